@@ -1,0 +1,200 @@
+Guillemot-SAQ interface
+=======================
+
+This page gives what is seen at the ports and registers of ``guillemot_saq``:
+every port, every register and record field, the order of events wherever
+two requests meet on one resource, and what each reset does. The arithmetic
+behind the record is in ``specification.rst``.
+
+Ports
+-----
+
+Every input is timed from the clock named here, every output leaves a
+register, and no combinational path runs from an input to an output.
+
+==================  =====  =====  ========  =====================================================
+port                dir    width  clock     meaning
+==================  =====  =====  ========  =====================================================
+``clk_core``        in     1               core clock, 909 ps
+``rst_n``           in     1      async     core reset, active low
+``pix_valid``       in     1      clk_core  a beat is offered
+``pix_ready``       out    1      clk_core  the intake takes the beat offered in this cycle
+``pix_sof``         in     1      clk_core  the beat is the first of a frame
+``pix_data``        in     80     clk_core  eight 10-bit samples, sample k at [10k+9:10k]
+``rec_valid``       out    1      clk_core  a record is offered
+``rec_ready``       in     1      clk_core  mode decision takes the record offered in this cycle
+``rec_data``        out    128    clk_core  the record
+``rt_target``       in     32     clk_core  rate target in eighths of a bit, a level
+``hclk``            in     1               AHB clock, 2.5 ns
+``hresetn``         in     1      hclk      AHB reset, active low, synchronous
+``hsel``            in     1      hclk      slave select
+``haddr``           in     12     hclk      byte address
+``htrans``          in     2      hclk      transfer type
+``hwrite``          in     1      hclk      write
+``hsize``           in     3      hclk      transfer size
+``hwdata``          in     32     hclk      write data
+``hready``          in     1      hclk      the bus's ready
+``hreadyout``       out    1      hclk      this slave's ready
+``hresp``           out    1      hclk      response, always OKAY (0)
+``hrdata``          out    32     hclk      read data
+``tck``             in     1               test clock, 10 ns
+``trst_n``          in     1      async     TAP reset, active low
+``tms``             in     1      tck       TAP mode select
+``tdi``             in     1      tck       TAP data in
+``tdo``             out    1      tck       TAP data out, changes on the falling edge
+``scan_mode``       in     1      static    scan test mode
+``scan_en``         in     1      tck       scan shift enable
+``scan_in``         in     16     tck       chain inputs, chain 15 in the hclk domain
+``scan_out``        out    16     tck       chain outputs, low until scan is inserted
+==================  =====  =====  ========  =====================================================
+
+Pixel stream
+~~~~~~~~~~~~
+
+A beat is taken in each cycle in which ``pix_valid`` and ``pix_ready`` are
+both high. ``pix_ready`` comes from a register and does not look at
+``pix_valid``, so the source may present a beat at any time. The intake
+lowers it while both coefficient buffers are full, while it pads a
+superblock after an early ``pix_sof``, while BIST runs, and during and
+right after reset.
+
+Record stream
+~~~~~~~~~~~~~
+
+A record is taken in each cycle in which ``rec_valid`` and ``rec_ready`` are
+both high. ``rec_valid`` and ``rec_data`` come from the output register,
+which ``rec_ready`` reloads from the second entry. A record offered stays
+unchanged until it is taken. Records leave in superblock order, one per
+superblock.
+
+======  ===========================================================================
+bits    field
+======  ===========================================================================
+47:0    ``seg``: segment of 16x16 block j at [3j+2:3j]
+63:48   ``pred``: block j predicted from the previous frame at bit 48 + j
+111:64  ``delta``: delta of segment s in force for this superblock at [64+6s+5:64+6s],
+        two's complement
+119:112 ``base_q``: base quantizer index in force
+120     ``sof``: superblock 0 of a frame that began with ``pix_sof``
+121     ``padded``: padded after an early ``pix_sof``
+123:122 ``action``: rate action taken after this superblock (0 hold, 1 down, 2 up)
+127:124 ``index``: superblock number in its frame, lowest four bits
+======  ===========================================================================
+
+The quantizer index of segment ``s`` for this superblock is
+``clamp(base_q + delta[s], 0, 255)``.
+
+Rate target
+~~~~~~~~~~~
+
+``rt_target`` is registered every cycle. A superblock's comparison uses the
+value registered in the cycle in which its last work item enters the lanes.
+A value that is stable from the superblock's first beat to its record is
+therefore the one used.
+
+AHB-Lite registers
+------------------
+
+The slave decodes ``haddr[11:2]``. Every access is a word access whatever
+``hsize`` says, and every response is OKAY. Unmapped addresses read zero and
+ignore writes. A write to a configuration register (0x08 to 0x3C) while a
+commit is in flight waits, with ``hreadyout`` low, until the commit is done,
+so the registers that cross never change during the handshake. Reads never
+wait.
+
+======  ==========  ======  ===========================================  ==========
+offset  register    access  fields                                       reset
+======  ==========  ======  ===========================================  ==========
+0x00    ``CTRL``    RW      [0] ``COMMIT``: write 1 to commit the        0
+                            configuration registers; reads 1 while the
+                            commit is in flight
+0x04    ``STATUS``  RO      [0] commit in flight, [1] ``SOF_EARLY``,     0
+                            [2] BIST done, [3] BIST fail, [4] BIST
+                            running, [5] ``prev_valid`` of the frame in
+                            progress
+0x08    ``QCFG``    RW      [7:0] ``base_q``, [18:16] ``step``           0x0001_0080
+0x0C    ``LAMBDA``  RW      [15:0] ``lambda``                            0x0000_0040
+0x10    ``BAND``    RW      [23:0] ``band``                              0x0000_0100
+0x14    ``FRAME``   RW      [6:0] ``frame_w``, [22:16] ``frame_h``, in   0x0022_003C
+                            superblocks
+0x20+4s ``SEG<s>``  RW      [5:0] ``dinit[s]``, [13:8] ``dmin[s]``,      0x001F_2000
+                            [21:16] ``dmax[s]``, two's complement
+0x40    ``ID``      RO      0x5A51_0100                                  0x5A51_0100
+======  ==========  ======  ===========================================  ==========
+
+The reset values of 0x08 to 0x3C are also the configuration in force after a
+core reset. A commit copies 0x08 to 0x3C into the clk_core domain, where it
+is pending until the next ``pix_sof`` (``specification.rst``). A second
+commit before that ``pix_sof`` replaces the pending one. Status bits 1 to 5
+come from clk_core through synchronizers and lag by up to three hclk cycles
+plus two clk_core cycles.
+
+Test access port
+----------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, reset to
+``IDCODE``. Unlisted codes select ``BYPASS``. ``tdo`` is low outside the
+Shift-IR and Shift-DR states.
+
+======  ==========  ======  ======================================================
+code    name        length  data register
+======  ==========  ======  ======================================================
+0001    IDCODE      32      0x1A5C_0001 (version 1, part 0xA5C0, manufacturer
+                            field left 0 for the chip to assign)
+1000    MBIST       3       capture {running, fail, done}; on Update-DR a 1 in
+                            bit 0 starts a BIST run unless one is running
+1111    BYPASS      1       capture 0
+======  ==========  ======  ======================================================
+
+The start request crosses into clk_core by a toggle and a synchronizer; the
+run begins within four clk_core cycles of Update-DR.
+
+Where requests meet
+-------------------
+
+======================================  ==========================================================
+requests                                outcome
+======================================  ==========================================================
+AHB write and core read of a            no overlap: the write waits while a commit is in flight,
+configuration register                  and the core copies only during the handshake
+two commits before one ``pix_sof``      the later one is applied
+commit arriving while a frame runs      pending until the next ``pix_sof`` beat is taken; the
+                                        old frame finishes on the old configuration
+commit arriving in the same cycle as    the commit is pending from the cycle after it arrives;
+a ``pix_sof`` beat is taken             a beat taken in that cycle applies the previous pending
+                                        one, if any
+predictor write and read in one         write of superblock s - 1 first, then read of s; they are
+bank                                    never in the same cycle
+BIST and a functional SRAM access       BIST wins from the cycle it starts; the functional access
+                                        is dropped and ``prev_valid`` cleared
+BIST start while a run is going         ignored
+``pix_sof`` inside a superblock         the superblock is padded with zeros and flagged; the beat
+                                        starts the new frame
+``rec_ready`` low for any length        the lanes wait for a free record entry; no record is lost
+rate target change inside a             the value registered when the last work item enters the
+superblock                              lanes is used
+======================================  ==========================================================
+
+Resets
+------
+
+Each reset acts on its own domain only.
+
+=========  ====================================================================================
+reset      effect
+=========  ====================================================================================
+rst_n      ``pix_ready`` and ``rec_valid`` fall at once. The intake, lanes, rate loop, record
+           buffer, predictor state, BIST controller and core side of the commit handshake
+           clear: the configuration in force and the pending one return to the reset values,
+           the deltas to ``clamp(dinit)``, ``prev_valid``, ``SOF_EARLY`` and the BIST result
+           to 0, and a BIST run stops. SRAM contents are kept but never used, because
+           ``prev_valid`` is 0. ``pix_ready`` is high again by the third rising edge of
+           clk_core after ``rst_n`` rises, and a beat offered in that first cycle is taken. A commit in flight is taken
+           again once the reset ends.
+hresetn    The configuration registers and ``CTRL`` return to their reset values and a commit
+           in flight is abandoned on the hclk side. ``hreadyout`` is high and no transfer is
+           taken while ``hresetn`` is low; a transfer whose address phase is in the first
+           cycle after it rises is served. The configuration in force in clk_core is kept.
+trst_n     The TAP goes to Test-Logic-Reset with ``IDCODE`` selected, at once and with tck
+           stopped. A BIST run already started goes on to its end.
+=========  ====================================================================================

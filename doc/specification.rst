@@ -1,0 +1,451 @@
+Guillemot-SAQ specification
+===========================
+
+Guillemot-SAQ picks one of eight segments for every 16x16 luma block and keeps
+the eight segment quantizer deltas on a rate target, one superblock (64x64
+luma samples) at a time. Mode decision, downstream, reads one 128-bit record
+per superblock. The block is built flat as the level ``guillemot_saq`` in
+ASAP7 and runs at 1.1 GHz (909 ps) at the SS corner (0.63 V, 100 C).
+
+This page is the plan: arithmetic, data flow, timing of the rate loop,
+memories, clocks, resets, modes, floorplan and power grid. What is seen at
+the ports and registers is in ``interface.rst``. The reference model in
+``model/`` follows this page bit for bit.
+
+Rates and sizes
+---------------
+
+One pipe is rated for 4K120 luma, 995.3 Mpixel/s. With 10% spare this sets
+clk_core at 1.1 GHz. The quantizer lanes do one work item (one coefficient
+for one segment) per lane per cycle, so ``LANES`` lanes take
+``ceil(32,768 / LANES)`` cycles for the 4,096 coefficients x 8 segments of a
+superblock. The rate loop adds at most 10 idle cycles, which gives the
+superblock interval.
+
+============================  ===========================  ==========================================
+item                          value                        derivation
+============================  ===========================  ==========================================
+clk_core                      909 ps                       995.3 Mpixel/s x 1.1
+superblock interval           ceil(32,768 / LANES) + 10    4,106 cycles at 8 lanes, 2,741 at 12
+frame                         2,040 superblocks            60 x 34, bottom row padded to 64 lines
+frame time                    8.38 M cycles (8 lanes)      120 frames/s use 91% of clk_core
+pixel beats                   512 per superblock           8 samples of 10 bits a beat
+SRAM                          8 x fakeram_256x128          one 128-bit word per superblock
+standard cells                about 50,000                 lanes are about two thirds
+============================  ===========================  ==========================================
+
+``LANES`` is a package constant (``saq_pkg::LANES``) between 8 and 12. The
+chosen value is recorded in ``runs/`` with the cell counts that set it.
+
+Beat order
+----------
+
+A beat is one row of one 8x8 block: sample ``k`` (column ``k`` of the row)
+is ``pix_data[10k+9:10k]``, unsigned. The eight rows of an 8x8 block come
+top to bottom. The four 8x8 blocks of a 16x16 block come in Z order (top
+left, top right, bottom left, bottom right), and the sixteen 16x16 blocks of
+a superblock in raster order, so 16x16 block ``j`` sits at row ``j div 4``,
+column ``j mod 4``. Every superblock arrives whole as 512 beats. The frame
+fetch pads the bottom superblock row of a 2160-line frame by repeating its
+last line, so 60 x 34 = 2,040 superblocks cover 4K.
+
+Superblocks of a frame come in raster order and are numbered ``s = 0, 1,
+...`` from the beat that carries ``pix_sof``.
+
+Arithmetic
+----------
+
+Every quantity below is an exact integer. The RTL, the reference model and
+the testbench use exactly these definitions.
+
+Transform
+~~~~~~~~~
+
+For one 8x8 block ``x[i][j]`` (row ``i``, column ``j``) the intake computes
+the two-dimensional Walsh-Hadamard transform in natural (Hadamard) order::
+
+    H[u][i] = (-1) ^ popcount(u & i)
+    Y[u][v] = sum over i, j of H[u][i] * H[v][j] * x[i][j]
+    a[u][v] = |Y[u][v]| >> 3
+
+The lanes use only the magnitude ``a`` (0 to 8,184, 13 bits). Coefficient
+``n`` of a superblock is ``a[u][v]`` of 8x8 block ``q = (n div 64) mod 4`` of
+16x16 block ``j = n div 256``, with ``u = (n mod 64) div 8`` and ``v = n mod
+8``.
+
+The activity of an 8x8 block is the sum of ``a[u][v]`` over the 63 AC
+positions (0 to 515,592, 19 bits). The activity of a superblock is the sum
+over its 64 8x8 blocks (26 bits).
+
+Quantizer ladder
+~~~~~~~~~~~~~~~~
+
+A quantizer index ``q`` (0 to 255) splits into a mantissa index ``m = q mod
+16`` and an exponent ``e = q div 16``. Two 16-entry tables give the step and
+its reciprocal:
+
+=====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+m      0    1    2    3    4    5    6    7    8    9    10   11   12   13   14   15
+=====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+MANT   64   67   70   73   76   79   83   87   91   95   99   103  108  112  117  123
+=====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+
+``MANT[m] = round(64 x 2^(m/16))`` and ``RECIP[m] = floor(2^20 / MANT[m])``,
+which gives 16384, 15650, 14979, 14364, 13797, 13273, 12633, 12052, 11522,
+11037, 10591, 10180, 9709, 9362, 8962 and 8525. The step is ``(MANT[m] <<
+e) >> 4``, from 4 at ``q = 0`` to 251,904 at ``q = 255``, an exponential
+ladder of 16 steps an octave.
+
+Lane work item
+~~~~~~~~~~~~~~
+
+For coefficient magnitude ``a`` and the quantizer index ``q`` of segment
+``s``::
+
+    level = (a * RECIP[m] + 2^(14 + e)) >> (16 + e)       0 to 2,046
+    rate  = LCOST[level]                   if level < 16
+          = 82 + 16 * bitlen(level - 15)   otherwise      0 to 258
+    dq    = (level * MANT[m] << e) >> 4                    0 to 10,835
+    err   = a - dq                                         -2,651 to 8,184
+    cost  = err * err + lambda * rate                      27 bits
+
+``bitlen(x)`` is the number of bits of ``x`` (``bitlen(1) = 1``). The
+rounding offset is a quarter of a step. Rates are in eighths of a bit:
+
+=======  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+level    0    1    2    3    4    5    6    7    8    9    10   11   12   13   14   15
+=======  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+LCOST    4    20   32   40   46   52   56   60   64   67   70   73   76   78   80   82
+=======  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+
+``lambda`` is the 16-bit Lagrange multiplier of the configuration in force.
+
+Decision
+~~~~~~~~
+
+For 16x16 block ``j`` and segment ``s``, ``COST[j][s]`` and ``RATE[j][s]``
+are the sums of ``cost`` and ``rate`` over the block's 256 coefficients.
+The block's segment is the ``s`` with the lowest ``COST[j][s]``; on a tie
+the lower index wins. With ``seg[j]`` that segment::
+
+    bits  = sum over j of RATE[j][seg[j]]                              21 bits
+    dist  = min(sum over j of (COST[j][seg[j]] - lambda * RATE[j][seg[j]]), 2^32 - 1)
+
+``bits`` is the superblock's estimated size in eighths of a bit and ``dist``
+its distortion.
+
+Rate control
+~~~~~~~~~~~~
+
+The controller holds eight signed 6-bit deltas ``d[s]``. The quantizer index
+of segment ``s`` is ``clamp(base_q + d[s], 0, 255)``. After each superblock,
+with ``T`` the sampled rate target and ``W`` the band::
+
+    bits > T + W      action up:    d[s] = clamp(d[s] + step, dmin[s], dmax[s])
+    bits + W < T      action down:  d[s] = clamp(d[s] - step, dmin[s], dmax[s])
+    otherwise         action hold:  d[s] unchanged
+
+``clamp(x, lo, hi)`` is ``lo`` if ``x < lo``, else ``hi`` if ``x > hi``,
+else ``x``, evaluated in that order. The sums are taken without overflow.
+The new deltas apply from the next superblock's first work item.
+
+Frames and configuration
+------------------------
+
+A configuration commit (``interface.rst``) is pending in the clk_core domain
+until the intake accepts a beat with ``pix_sof``. That superblock and the
+rest of its frame then use the new configuration: base index, step,
+``lambda``, band, frame size and the delta bounds, and the deltas restart at
+``clamp(dinit[s], dmin[s], dmax[s])``. A later commit waits for the next
+``pix_sof``. Superblocks of the old frame that are still in the lanes
+finish with the old configuration, so the last 16x16 block of a frame never
+mixes two configurations.
+
+Without a commit the deltas carry on from the last superblock of the old
+frame. After ``rst_n`` the configuration in force is the reset configuration
+(``interface.rst``), with the deltas at its ``clamp(dinit)``. So the first
+superblock of a frame always runs on quantizers that follow from the pixels
+and the configuration alone, however long the gap before ``pix_sof``.
+
+``pix_sof`` inside a superblock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A beat with ``pix_sof`` that is not beat 0 of a superblock is held
+(``pix_ready`` low) while the intake pads the current superblock to 512
+beats with zero samples, one beat a cycle. The padded superblock is
+finished and reported with its ``padded`` flag set, and the held beat then
+becomes beat 0 of superblock 0 of the new frame. The sticky status bit
+``SOF_EARLY`` is set. A frame that contains a padded superblock is not
+complete (see the prediction rule).
+
+Superblocks that arrive after reset and before the first ``pix_sof`` form a
+frame that starts at superblock 0 without ``pix_sof`` and is not complete.
+
+Rate loop and delta broadcast
+-----------------------------
+
+The lanes may take no new work for at most 10 cycles per superblock, counted
+from the superblock's last work item entering the lanes to the first work
+item of the next superblock entering them with the new quantizers. Cycles in
+which the next superblock's first 8x8 block is not yet transformed, or in
+which no record entry is free, do not count. The intake keeps accepting
+beats meanwhile. The loop is one pipeline of eleven register stages:
+
+=========  ===================================================================
+stage      work
+=========  ===================================================================
+1 to 2     reciprocal multiply and the rounding shift to the level
+3 to 4     rate lookup, dequantized value and error, lambda x rate
+5          error squared, kept in carry-save form
+6          cost and rate added into the block's per-segment sums
+7          argmin of the eight costs as 28 pairwise compares, and 16
+           speculative compares of (bits so far + rate of segment s) with
+           the band's two edges
+8          the argmin picks one compare pair, so one of three delta sets
+9 to 10    broadcast registers, one copy per pair of lanes
+11         quantizer registers of every lane
+=========  ===================================================================
+
+The controller builds the three candidate sets (down, hold, up) with their
+reciprocals and steps during the superblock, so stage 8 is a select. When
+the next superblock applies a commit, the set built from the new
+configuration is taken instead; it is built when the intake accepts the
+``pix_sof`` beat, at least eight cycles before that superblock can start.
+The rate target ``rt_target`` is a level held by frame rate control. It is
+registered every cycle, and the value registered when the superblock's last
+work item enters the lanes is the one compared.
+
+The testbench asserts the 10-cycle limit on every superblock, and the
+sustained workload prints ``FIGURE sb_cycles N``, the mean record interval,
+whose limit is 4,106 at 8 lanes.
+
+With more than 8 lanes, lane ``i`` takes work item ``w = k x LANES + i`` in
+issue cycle ``k`` of a superblock, which is coefficient ``w div 8`` for
+segment ``w mod 8``. Work items run on across 16x16 block boundaries, so one
+cycle can end a block and start the next; the gather keeps two sets of sums,
+selected by the block number's lowest bit. With 8 lanes, lane ``i`` always
+serves segment ``i``.
+
+Temporal predictor and memories
+-------------------------------
+
+Eight single-port SRAMs (``fakeram_256x128``) hold one word for each
+superblock of the previous frame: superblock ``s`` lives in bank ``s mod 8``,
+row ``s div 8``, so 2,040 superblocks use rows 0 to 254.
+
+========  ======================================
+bits      field
+========  ======================================
+47:0      segment of 16x16 block j at [3j+2:3j]
+73:48     superblock activity
+94:74     estimated bits
+126:95    distortion
+127       padded
+========  ======================================
+
+When superblock ``s`` enters the lanes, the predictor first writes the word
+of superblock ``s - 1`` (the last superblock seen, of whatever frame) and
+then reads the word at ``s``. So a one-superblock frame still reads the
+previous frame's word. Superblocks at ``s >= 2048`` are neither written nor
+read. The read word is needed by the first decision, 256 cycles later at 8
+lanes.
+
+Block ``j`` of superblock ``s`` is flagged as predicted when
+``prev_valid`` is set for the frame, ``s`` is below the frame's superblock
+count, and the stored segment of block ``j`` equals ``seg[j]``.
+
+``prev_valid`` is decided at each ``pix_sof``: it is set for the new frame
+only when the previous frame was complete and nothing since disturbed the
+stored words. The previous frame was complete when it began with
+``pix_sof`` after the last core reset, had exactly ``frame_w x frame_h``
+superblocks (at most 2,048), none padded, and the new frame has the same
+``frame_w`` and ``frame_h``. A BIST run that is active at any time from the
+previous frame's ``pix_sof`` to the write of its last word clears it, and
+every BIST run clears ``prev_valid`` of the frame in progress at once. A
+core reset clears it. Random power-up contents, stale words of another
+frame size and BIST patterns are so never compared.
+
+The platform's behavioural model of ``fakeram_256x128`` ORs each write into
+the old word. The project's model (``rtl/sim/fakeram_256x128.sv``) overwrites,
+follows the macro's pins and read timing, and is used in every simulation and
+named as the macro's model for sign-off.
+
+Each bank (``saq_bank``) registers the macro's address, data and enables
+beside its pins and registers the read data on the way out. Read data reaches
+the predictor over a registered AND-OR bus along the bank row. Every SRAM
+clock passes a clock gate (``saq_clock_gate``) that opens only for an access;
+in scan shift ``ce_in`` is held low and the gate is opened by ``scan_en``.
+
+Record
+------
+
+One 128-bit record leaves for every superblock, in order, including padded
+superblocks. The record unit holds two entries. A superblock enters the
+lanes only when a record entry has been reserved for it, so no record is
+lost however long ``rec_ready`` stays low; the lanes then wait, and the wait
+is not counted as idle. Field layout is in ``interface.rst``.
+
+Clocks, resets and modes
+------------------------
+
+========  =========  ========  ====================================================
+clock     port       period    domain
+========  =========  ========  ====================================================
+clk_core  clk_core   909 ps    intake, lanes, rate loop, predictor, record, BIST
+hclk      hclk       2.5 ns    AHB-Lite slave and shadow registers
+tck       tck        10 ns     TAP; every register in scan shift
+========  =========  ========  ====================================================
+
+The three clocks are asynchronous to each other. Crossings use two-flop
+synchronizers (``saq_sync``), and held data is qualified by a synchronized
+handshake: the configuration crosses from hclk to clk_core by a four-phase
+request and acknowledge, during which the shadow registers cannot change.
+
+Each domain has its own reset and a reset of one domain leaves the others
+running. ``interface.rst`` lists what each reset does.
+
+``rst_n`` is asserted asynchronously and released through ``saq_reset_sync``,
+whose two stages clear asynchronously and stay off the scan chains. The
+datapath registers reset synchronously from its output, because ASAP7's scan
+flops have no reset. ``pix_ready`` and ``rec_valid`` are cleared
+asynchronously, so no transfer is taken once ``rst_n`` falls.
+
+``hresetn`` is released by the AHB system on an hclk edge, so it is used
+directly as a synchronous reset and timed like an AHB input. ``hreadyout`` is
+high and no transfer is taken while it is low, and the first transfer after
+it rises is served.
+
+``trst_n`` clears the TAP asynchronously, because tck is often stopped while
+a probe holds it. TAP registers are flops with an asynchronous clear and stay
+off the chains.
+
+=====  ==========================  ======================================
+mode   clocks                      held by case analysis
+=====  ==========================  ======================================
+func   clk_core, hclk, tck         scan_mode = 0, scan_en = 0, BIST select = 0
+mbist  clk_core, hclk, tck         scan_mode = 0, scan_en = 0, BIST select = 1
+shift  tck                         scan_mode = 1, scan_en = 1
+=====  ==========================  ======================================
+
+The BIST select is the register ``u_mbist.bist_sel`` in ``saq_mbist``, set
+through the TAP. In scan mode ``saq_clock_mux`` puts tck on the clk_core and
+hclk trees, the reset synchronizers pass ``rst_n`` straight through, and
+every clock gate is opened by ``scan_en``. Scan has 16 chains, 15 in the
+clk_core domain and one in the hclk domain, stitched by location after
+global placement. TAP registers, asynchronously cleared registers and the
+synchronizers' first stages stay off the chains, and no chain ends on a
+synchronizer's first stage.
+
+Memory BIST
+-----------
+
+A TAP instruction starts March C- on all eight SRAMs at once, at clk_core::
+
+    up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
+
+with all-zero and all-one words, one operation a cycle, so 2,560 cycles and
+the pipeline of the bank registers. While it runs ``pix_ready`` is low, the
+functional SRAM accesses are dropped, and ``prev_valid`` is cleared. The
+superblocks already in the pipeline finish and their records leave. When it
+ends, every word is zero, ``done`` is set and ``fail`` tells whether any read
+differed. Both stay until the next run or a core reset, and read through the
+TAP and the ``STATUS`` register.
+
+Unit structure
+--------------
+
+==========================  ===========================================================
+module                      work
+==========================  ===========================================================
+``saq_intake``              pixel handshake, row and column transforms, two 8x8
+                            coefficient buffers, block activity, ``pix_sof`` handling
+                            and padding
+``saq_dispatch``            issue of ``LANES`` work items a cycle, superblock start,
+                            block tags
+``saq_lane``                level, rate, error and cost of one work item a cycle
+``saq_gather``              per-segment cost and rate sums, two sets by block tag
+``saq_decision``            argmin per 16x16 block, predicted flags, superblock sums
+``saq_ratectl``             delta update, candidate sets, broadcast, configuration
+                            in force
+``saq_predictor``           word write and read per superblock, ``prev_valid``,
+                            SRAM access mux for BIST
+``saq_bank``, ``saq_sram``  one SRAM with its registers and clock gate
+``saq_record``              two-entry record buffer and the ``rec_`` port
+``saq_ahb_regs``            AHB-Lite slave and shadow registers
+``saq_cfg_cdc``             commit handshake into clk_core, status back to hclk
+``saq_tap``                 IEEE 1149.1 TAP
+``saq_mbist``               March C- controller
+``saq_clock_gate``          kit clock gate
+``saq_clock_mux``           scan clock mux
+``saq_sync``                two-flop synchronizer
+``saq_reset_sync``          reset synchronizer with scan bypass
+==========================  ===========================================================
+
+The wrappers are the only modules that instantiate kit cells or macros.
+
+Unit interfaces
+---------------
+
+The units meet on the signals below, all in the clk_core domain unless a
+clock is named. ``blk_info_t``, ``cfg_t`` and the widths are in
+``saq_pkg``. A pulse is high for one cycle.
+
+Intake to dispatch
+~~~~~~~~~~~~~~~~~~
+
+=====================  =========  ===============================================================
+signal                 from       meaning
+=====================  =========  ===============================================================
+``blk_count[1:0]``     intake     transformed 8x8 blocks held, 0 to 2
+``blk_mag0[831:0]``    intake     head block, ``a[u][v]`` at [13(8u+v)+12:13(8u+v)]
+``blk_mag1[831:0]``    intake     the block after it, valid when ``blk_count`` is 2
+``blk_info0``          intake     ``blk_info_t`` of the head block
+``blk_info1``          intake     ``blk_info_t`` of the block after it
+``blk_pop``            dispatch   pulse: the head block is issued and its buffer is free
+=====================  =========  ===============================================================
+
+``blk_info_t`` holds ``first`` (8x8 block 0 of a superblock), ``sof``
+(the superblock began with ``pix_sof``), ``commit`` (the superblock applies
+the pending commit), ``padded`` (the superblock was padded, valid on its
+last 8x8 block) and ``activity`` (19 bits).
+
+Configuration
+~~~~~~~~~~~~~
+
+=======================  =========  ==============================================================
+signal                   from       meaning
+=======================  =========  ==============================================================
+``cfg_pend``             cfg_cdc    pending configuration (``cfg_t``)
+``cfg_pend_valid``       cfg_cdc    a commit is pending
+``cfg_take``             intake     pulse: a ``pix_sof`` beat was taken with ``cfg_pend_valid``
+                                    high; the cfg_cdc clears ``cfg_pend_valid`` and the rate
+                                    controller copies ``cfg_pend`` in the same cycle
+``sof_early``            intake     pulse: an early ``pix_sof`` was seen
+``bist_active``          mbist      BIST owns the SRAMs; the intake lowers ``pix_ready``
+=======================  =========  ==============================================================
+
+Rate loop to predictor and record
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=======================  ==========  =============================================================
+signal                   from        meaning
+=======================  ==========  =============================================================
+``sb_start``             dispatch    pulse: superblock ``sb_index`` is about to enter the lanes
+``sb_index[11:0]``       dispatch    its number in the frame
+``sb_sof``               dispatch    it began with ``pix_sof``
+``sb_frame_w[6:0]``      ratectl     frame width in force for it
+``sb_frame_h[6:0]``      ratectl     frame height in force for it
+``word_valid``           decision    pulse: the word of superblock ``word_index`` is complete
+``word_index[11:0]``     decision    its number in its frame
+``word_data[127:0]``     decision    the word (``specification.rst``)
+``prev_seg[47:0]``       predictor   stored segments of superblock ``sb_index``
+``prev_ok``              predictor   ``prev_valid`` and ``sb_index`` below the frame's count;
+                                     both are valid from 20 cycles after ``sb_start`` to the next
+``rec_free``             record      a record entry is free to reserve
+``rec_reserve``          dispatch    pulse with ``sb_start``: one entry is reserved
+``rec_push``             decision    pulse: ``rec_push_data[127:0]`` is the superblock's record
+=======================  ==========  =============================================================
+
+The predictor holds the last word until the next ``sb_start`` and then
+writes it before its read, so the last superblock of a stream stays in that
+register until another superblock starts.
