@@ -100,7 +100,9 @@ The slave decodes ``haddr[11:2]``. Every access is a word access whatever
 ignore writes. A write to a configuration register (0x08 to 0x3C) while a
 commit is in flight waits, with ``hreadyout`` low, until the commit is done,
 so the registers that cross never change during the handshake. Reads never
-wait.
+wait. A write of ``COMMIT`` while a commit is in flight does not wait. It is
+held and starts a second commit when the first is done. The handshake assumes
+that clk_core runs faster than hclk, as it does in every mode.
 
 ======  ==========  ======  ===========================================  ==========
 offset  register    access  fields                                       reset
@@ -146,8 +148,10 @@ code    name        length  data register
 1111    BYPASS      1       capture 0
 ======  ==========  ======  ======================================================
 
-The start request crosses into clk_core by a toggle and a synchronizer; the
-run begins within four clk_core cycles of Update-DR.
+The start request is a level held for the tck cycle after Update-DR. It
+crosses into clk_core through a synchronizer, and the run begins within four
+clk_core cycles. A level is used, not a toggle, so that ``trst_n`` can never
+leave a pending edge behind that would start a run.
 
 Where requests meet
 -------------------
@@ -185,12 +189,14 @@ reset      effect
 =========  ====================================================================================
 rst_n      ``pix_ready`` and ``rec_valid`` fall at once. The intake, lanes, rate loop, record
            buffer, predictor state, BIST controller and core side of the commit handshake
-           clear: the configuration in force and the pending one return to the reset values,
+           clear: the configuration in force returns to the reset values, a pending commit is dropped,
            the deltas to ``clamp(dinit)``, ``prev_valid``, ``SOF_EARLY`` and the BIST result
            to 0, and a BIST run stops. SRAM contents are kept but never used, because
            ``prev_valid`` is 0. ``pix_ready`` is high again by the third rising edge of
            clk_core after ``rst_n`` rises, and a beat offered in that first cycle is taken. A commit in flight is taken
-           again once the reset ends.
+           again once the reset ends, and so is one that finished in the last three hclk
+           cycles before ``rst_n`` fell. Taking a commit twice is harmless, because it
+           carries the same values.
 hresetn    The configuration registers and ``CTRL`` return to their reset values and a commit
            in flight is abandoned on the hclk side. ``hreadyout`` is high and no transfer is
            taken while ``hresetn`` is low; a transfer whose address phase is in the first

@@ -50,7 +50,8 @@ fetch pads the bottom superblock row of a 2160-line frame by repeating its
 last line, so 60 x 34 = 2,040 superblocks cover 4K.
 
 Superblocks of a frame come in raster order and are numbered ``s = 0, 1,
-...`` from the beat that carries ``pix_sof``.
+...`` from the beat that carries ``pix_sof``. The number is kept modulo
+4,096.
 
 Arithmetic
 ----------
@@ -105,8 +106,8 @@ For coefficient magnitude ``a`` and the quantizer index ``q`` of segment
     level = (a * RECIP[m] + 2^(14 + e)) >> (16 + e)       0 to 2,046
     rate  = LCOST[level]                   if level < 16
           = 82 + 16 * bitlen(level - 15)   otherwise      0 to 258
-    dq    = (level * MANT[m] << e) >> 4                    0 to 10,835
-    err   = a - dq                                         -2,651 to 8,184
+    dq    = (level * MANT[m] << e) >> 4                    0 to 10,624
+    err   = a - dq                                         -2,655 to 8,184
     cost  = err * err + lambda * rate                      27 bits
 
 ``bitlen(x)`` is the number of bits of ``x`` (``bitlen(1) = 1``). The
@@ -132,7 +133,9 @@ the lower index wins. With ``seg[j]`` that segment::
     dist  = min(sum over j of (COST[j][seg[j]] - lambda * RATE[j][seg[j]]), 2^32 - 1)
 
 ``bits`` is the superblock's estimated size in eighths of a bit and ``dist``
-its distortion.
+its distortion. Because ``|err|`` never exceeds ``a``, ``dist`` stays below
+4,286,582,784 (a flat superblock of 1023 at ``q = 255``), so the limit is
+never reached.
 
 Rate control
 ~~~~~~~~~~~~
@@ -153,7 +156,8 @@ Frames and configuration
 ------------------------
 
 A configuration commit (``interface.rst``) is pending in the clk_core domain
-until the intake accepts a beat with ``pix_sof``. That superblock and the
+until the intake accepts a beat with ``pix_sof``. A core reset drops a
+pending commit. That superblock and the
 rest of its frame then use the new configuration: base index, step,
 ``lambda``, band, frame size and the delta bounds, and the deltas restart at
 ``clamp(dinit[s], dmin[s], dmax[s])``. A later commit waits for the next
@@ -247,7 +251,9 @@ When superblock ``s`` enters the lanes, the predictor first writes the word
 of superblock ``s - 1`` (the last superblock seen, of whatever frame) and
 then reads the word at ``s``. So a one-superblock frame still reads the
 previous frame's word. Superblocks at ``s >= 2048`` are neither written nor
-read. The read word is needed by the first decision, 256 cycles later at 8
+read. The word of the last superblock waits in the predictor until the next
+superblock enters the lanes. A core reset or a BIST run drops it, like any
+other pending access. The read word is needed by the first decision, 256 cycles later at 8
 lanes.
 
 Block ``j`` of superblock ``s`` is flagged as predicted when

@@ -1,0 +1,82 @@
+"""Bad placed DEFs for scripts/check_floorplan.py, one broken floorplan rule each."""
+
+import os
+import sys
+
+import odb
+import openroad
+
+GOOD_DEF, FOLDER = sys.argv[1], sys.argv[2]
+LEF_FOLDER = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
+LEFS = ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
+        "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram_256x128.lef"]
+keep = []
+
+
+def load():
+    tech = openroad.Tech()
+    for lef in LEFS:
+        tech.readLef(os.path.join(LEF_FOLDER, lef))
+    design = openroad.Design(tech)
+    design.readDef(GOOD_DEF)
+    keep.append((tech, design))
+    return design.getBlock()
+
+
+def pin_on_east_edge(block):
+    term = block.findBTerm("pix_data[5]")
+    old = term.getBPins()[0]
+    box = old.getBoxes()[0]
+    layer = box.getTechLayer()
+    width, height = box.xMax() - box.xMin(), box.yMax() - box.yMin()
+    odb.dbBPin.destroy(old)
+    pin = odb.dbBPin.create(term)
+    right = block.getDieArea().xMax()
+    odb.dbBox.create(pin, layer, right - width, box.yMin(), right, box.yMin() + height)
+    pin.setPlacementStatus("FIRM")
+
+
+def sram_turned(block):
+    macros = sorted((inst for inst in block.getInsts() if inst.getMaster().isBlock()),
+                    key=lambda inst: inst.getBBox().xMin())
+    location = macros[2].getLocation()
+    macros[2].setPlacementStatus("PLACED")
+    macros[2].setOrient("R0")
+    macros[2].setLocation(*location)
+    macros[2].setPlacementStatus("FIRM")
+
+
+def m7_wire_in_band(block):
+    net = next(net for net in block.getNets()
+               if net.getSigType() == "SIGNAL" and net.getWire() is None and net.getITerms())
+    wire = odb.dbWire.create(net)
+    encoder = odb.dbWireEncoder()
+    encoder.begin(wire)
+    encoder.newPath(block.getTech().findLayer("M7"), "ROUTED")
+    encoder.addPoint(21616, 40000)
+    encoder.addPoint(21616, 60000)
+    encoder.end()
+
+
+def cell_in_halo(block):
+    macro = next(inst for inst in block.getInsts() if inst.getMaster().isBlock())
+    cell = next(inst for inst in block.getInsts() if inst.getMaster().getType() == "CORE")
+    box = macro.getBBox()
+    cell.setLocation(box.xMin() + 1080, box.yMin() - 1080)
+
+
+def slvt_cells(block):
+    db = block.getDb()
+    cells = [inst for inst in block.getInsts() if inst.getMaster().getType() == "CORE"]
+    for inst in cells[::3]:
+        master = db.findMaster(inst.getMaster().getName()[:-1] + "SL")
+        if master is not None:
+            inst.swapMaster(master)
+
+
+for fault in (pin_on_east_edge, sram_turned, cell_in_halo, m7_wire_in_band, slvt_cells):
+    block = load()
+    fault(block)
+    path = os.path.join(FOLDER, f"bad_{fault.__name__}.def")
+    odb.write_def(block, path)
+    print(f"wrote {path}")
