@@ -1,0 +1,197 @@
+Design review
+=============
+
+The plan was reviewed before any design work by engineers with no part in it,
+who had only the requirements and the plan. Each finding below is a failing
+case worked through the plan, with the fix that went into the specification
+and the testbench run or flow run that covers it. Runs named ``test=...`` are
+runs of the top-level testbench (``tb/guillemot_saq_tb.sv``). A second
+reading of the plan, later, added cases C1 to C5.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - ``rst_n`` falls shortly after an edge with ``pix_valid`` and
+       ``pix_ready`` high. A synchronously reset ``pix_ready`` stays high for
+       one more edge, so the source retires a beat that the intake drops.
+       ``rec_valid`` alike.
+     - high
+     - ``pix_ready`` and ``rec_valid`` are cleared asynchronously from the
+       reset synchronizer, whose stages clear asynchronously and stay off
+       the chains
+     - ``test=resets``: ``rst_n`` in mid-traffic on both streams, every beat
+       and record counted, a transfer in the first cycle after release
+   * - R2
+     - A probe holds ``trst_n`` low with tck stopped. Synchronously reset
+       TAP registers keep a random state that can decode to the BIST
+       instruction.
+     - high
+     - TAP registers clear asynchronously on ``trst_n`` and stay off the
+       chains
+     - ``test=tap``: ``trst_n`` pulse with tck stopped, then IDCODE in the
+       first tck cycle; gate-level runs from random starts
+   * - R3
+     - ``hresetn`` is released on an hclk edge. A synchronized reset keeps
+       the slave in reset for the next address phase, which completes with
+       OKAY and is lost. A one-cycle rate-target valid after ``rst_n`` is
+       lost the same way.
+     - high
+     - ``hresetn`` is a synchronous reset timed as an AHB input,
+       ``hreadyout`` is high in reset; the rate target is a level
+     - ``test=resets``: AHB write and read in the first cycle after
+       ``hresetn`` rises, ``hresetn`` in mid-traffic, ``rt_target`` changed
+       in the first cycle after ``rst_n``
+   * - R4
+     - After a one-superblock frame, a two-superblock frame reads bank 1
+       row 0, never written. After 1,000 superblocks a 2,040-superblock
+       frame reads rows of an older frame.
+     - high
+     - predict only when the previous frame was complete with the same
+       size; a change clears ``prev_valid``
+     - ``test=frames``: frames of 1, 2, 9 and 2 superblocks; gate-level runs
+       from random SRAM contents
+   * - R5
+     - BIST leaves ``prev_valid`` set, so the next frame predicts from the
+       March pattern, and BIST entered mid-superblock can take a bank
+       between write and read.
+     - medium
+     - every BIST run clears ``prev_valid`` and drops the functional access;
+       ``pix_ready`` is low while BIST runs
+     - ``test=bist``: BIST through the TAP between frames, then a frame
+       with no predicted flags
+   * - R6
+     - An unpadded 4K frame has 384 beats in each bottom superblock, so
+       every later record mixes two superblocks.
+     - high
+     - every superblock is 512 beats, the frame fetch repeats the last line,
+       and an early ``pix_sof`` pads the superblock with zeros
+     - ``test=frames``: early ``pix_sof``, padded flag and ``SOF_EARLY``
+   * - R7
+     - The platform's SRAM model ORs a write into the old word: ids 3 then
+       4 read back as 7, X is never overwritten, and March C- fails.
+     - medium
+     - the project's own overwrite model, used in every simulation and named
+       as the macro model for sign-off
+     - ``test=bist`` (March C- passes); ``test=frames`` and ``test=vectors``
+       (segments rewritten over several frames)
+   * - R8
+     - A commit landing three cycles after a superblock's last work item
+       leaves the broadcast on the old base index while the record reports
+       the new one.
+     - medium
+     - a commit takes effect at the next ``pix_sof`` and the commit's sets
+       are built before that frame's first superblock
+     - ``test=ahb``: commit timed into the last cycles of a superblock,
+       checked against the scoreboard at the frame boundary
+   * - R9
+     - With 9 to 12 lanes a 16x16 block that never shares a cycle takes
+       ``ceil(2,048 / LANES)`` cycles: 2,746 per superblock at 12 lanes,
+       not 2,741.
+     - medium
+     - work items run on across block boundaries, the gather keeps two sets
+       of sums, and the interval is ``ceil(32,768 / LANES) + 10``
+     - ``test=workload`` (``FIGURE sb_cycles``); unit simulation at 12 lanes
+   * - R10
+     - With one compare per segment, 30,001 bits against 30,000 moves the
+       deltas up and 29,999 down, so they change every superblock.
+     - low
+     - compare with the target plus and minus a programmed band
+     - ``test=rate``: estimates inside the band hold the deltas
+   * - R11
+     - If every input must go straight to a register, ``rec_valid`` for the
+       next cycle cannot see ``rec_ready`` and a record is presented twice.
+     - high
+     - no combinational path from an input to an output; ``rec_ready``
+       drives the output register's load enable
+     - ``test=stalls``: ``rec_ready`` toggling every cycle, each record
+       taken once
+   * - R12
+     - The workload touches each gated bank once in eight superblocks, so
+       the measured map misses about 16 mW of SRAM load and reads 2.4%
+       where the required load gives more than 3%.
+     - medium
+     - sign-off adds 2 mW to every SRAM, and the IR map at 1.25 times peak
+       uses the same figure
+     - sign-off ``ir``; IR map run
+   * - R13
+     - The east 88 um has no VDD bump column and the west 75 um no VSS
+       column. A uniform strap share drops about 20 mV there before M9 and
+       the lower stack.
+     - medium
+     - M6 and M8 strap shares set by region, confirmed by an early drop run
+       with the bumps as sources
+     - early drop run at placement; sign-off ``ir``
+   * - R14
+     - The argmin as a three-level compare tree takes about 1 ns.
+     - medium
+     - 28 pairwise compares in one stage
+     - placed timing of the rate loop
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - A pending commit moves the base index from 100 to 40. With frames back
+       to back the new sets are built in time, but after a 1,000-cycle gap
+       the old frame's last broadcast has already loaded values from 100 and
+       superblock 0 runs at 100. After a core reset it runs on reset values.
+     - high
+     - a superblock that applies a commit waits for a broadcast of the sets
+       built from it, which are built when the ``pix_sof`` beat is taken;
+       the first superblock after reset waits for the reset configuration's
+     - ``test=ahb``: the same frames and configuration back to back and
+       after a long gap give the same records
+   * - C2
+     - Frames back to back with a pending commit that doubles ``lambda``:
+       the new frame's ``pix_sof`` beat is taken about 64 cycles before the
+       old frame's last work item, so the old frame's last 16x16 block mixes
+       two values of ``lambda`` and its rate meets the new band.
+     - high
+     - the configuration follows the superblock: lanes, gather, decision and
+       rate compare switch only when the first superblock of the new frame
+       enters the lanes
+     - ``test=ahb``: commit with frames back to back, against the scoreboard
+   * - C3
+     - ``rec_ready`` low for 9,000 cycles with pixels arriving: the third
+       record has no entry and is lost, while a dispatch that stopped would
+       break the idle-cycle assertion.
+     - high
+     - a superblock enters the lanes only with a record entry reserved for
+       it; cycles without a free entry do not count as idle
+     - ``test=stalls``: a stall long enough for three records
+   * - C4
+     - A rotated stream changes 40 x 30 superblocks to 30 x 40. The count is
+       the same, so ``prev_valid`` stays set and superblock 30 is compared
+       with the word of another place.
+     - medium
+     - the frame's width and height are in the configuration, and a change
+       of either clears ``prev_valid``
+     - ``test=frames``: 3 x 2 then 2 x 3 superblocks, no predicted flags in
+       the first frame after the change
+   * - C5
+     - BIST during superblock 100 zeroes all words, then the frame completes
+       and the next frame, of the same count, predicts from the zeroed words
+       of superblocks 0 to 99.
+     - medium
+     - ``prev_valid`` is set only after a complete frame with no BIST active
+       from its ``pix_sof`` to its last word write
+     - ``test=bist``: BIST in mid-frame, then a frame with no predicted flags
