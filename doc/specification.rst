@@ -201,7 +201,8 @@ stage      work
 1 to 2     reciprocal multiply and the rounding shift to the level
 3 to 4     rate lookup, dequantized value and error, lambda x rate
 5          error squared, kept in carry-save form
-6          cost and rate added into the block's per-segment sums
+6          cost, rate and squared error added into the block's per-segment
+           sums (the squared-error sums give ``dist`` without a multiply)
 7          argmin of the eight costs as 28 pairwise compares, and 16
            speculative compares of (bits so far + rate of segment s) with
            the band's two edges
