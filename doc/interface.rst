@@ -15,7 +15,7 @@ register, and no combinational path runs from an input to an output.
 ==================  =====  =====  ========  =====================================================
 port                dir    width  clock     meaning
 ==================  =====  =====  ========  =====================================================
-``clk_core``        in     1               core clock, 909 ps
+``clk_core``        in     1      clock     core clock, 909 ps
 ``rst_n``           in     1      async     core reset, active low
 ``pix_valid``       in     1      clk_core  a beat is offered
 ``pix_ready``       out    1      clk_core  the intake takes the beat offered in this cycle
@@ -25,7 +25,7 @@ port                dir    width  clock     meaning
 ``rec_ready``       in     1      clk_core  mode decision takes the record offered in this cycle
 ``rec_data``        out    128    clk_core  the record
 ``rt_target``       in     32     clk_core  rate target in eighths of a bit, a level
-``hclk``            in     1               AHB clock, 2.5 ns
+``hclk``            in     1      clock     AHB clock, 2.5 ns
 ``hresetn``         in     1      hclk      AHB reset, active low, synchronous
 ``hsel``            in     1      hclk      slave select
 ``haddr``           in     12     hclk      byte address
@@ -37,7 +37,7 @@ port                dir    width  clock     meaning
 ``hreadyout``       out    1      hclk      this slave's ready
 ``hresp``           out    1      hclk      response, always OKAY (0)
 ``hrdata``          out    32     hclk      read data
-``tck``             in     1               test clock, 10 ns
+``tck``             in     1      clock     test clock, 10 ns
 ``trst_n``          in     1      async     TAP reset, active low
 ``tms``             in     1      tck       TAP mode select
 ``tdi``             in     1      tck       TAP data in
@@ -67,19 +67,18 @@ which ``rec_ready`` reloads from the second entry. A record offered stays
 unchanged until it is taken. Records leave in superblock order, one per
 superblock.
 
-======  ===========================================================================
-bits    field
-======  ===========================================================================
-47:0    ``seg``: segment of 16x16 block j at [3j+2:3j]
-63:48   ``pred``: block j predicted from the previous frame at bit 48 + j
-111:64  ``delta``: delta of segment s in force for this superblock at [64+6s+5:64+6s],
-        two's complement
-119:112 ``base_q``: base quantizer index in force
-120     ``sof``: superblock 0 of a frame that began with ``pix_sof``
-121     ``padded``: padded after an early ``pix_sof``
-123:122 ``action``: rate action taken after this superblock (0 hold, 1 down, 2 up)
-127:124 ``index``: superblock number in its frame, lowest four bits
-======  ===========================================================================
+=======  ====================================================================================================
+bits     field
+=======  ====================================================================================================
+47:0     ``seg``: segment of 16x16 block j at [3j+2:3j]
+63:48    ``pred``: block j predicted from the previous frame at bit 48 + j
+111:64   ``delta``: delta of segment s in force for this superblock at [64+6s+5:64+6s], two's complement
+119:112  ``base_q``: base quantizer index in force
+120      ``sof``: superblock 0 of a frame that began with ``pix_sof``
+121      ``padded``: padded after an early ``pix_sof``
+123:122  ``action``: rate action taken after this superblock (0 hold, 1 down, 2 up)
+127:124  ``index``: superblock number in its frame, lowest four bits
+=======  ====================================================================================================
 
 The quantizer index of segment ``s`` for this superblock is
 ``clamp(base_q + delta[s], 0, 255)``.
@@ -104,25 +103,30 @@ wait. A write of ``COMMIT`` while a commit is in flight does not wait. It is
 held and starts a second commit when the first is done. The handshake assumes
 that clk_core runs faster than hclk, as it does in every mode.
 
-======  ==========  ======  ===========================================  ==========
-offset  register    access  fields                                       reset
-======  ==========  ======  ===========================================  ==========
-0x00    ``CTRL``    RW      [0] ``COMMIT``: write 1 to commit the        0
-                            configuration registers; reads 1 while the
-                            commit is in flight
-0x04    ``STATUS``  RO      [0] commit in flight, [1] ``SOF_EARLY``,     0
-                            [2] BIST done, [3] BIST fail, [4] BIST
-                            running, [5] ``prev_valid`` of the frame in
-                            progress
-0x08    ``QCFG``    RW      [7:0] ``base_q``, [18:16] ``step``           0x0001_0080
-0x0C    ``LAMBDA``  RW      [15:0] ``lambda``                            0x0000_0040
-0x10    ``BAND``    RW      [23:0] ``band``                              0x0000_0100
-0x14    ``FRAME``   RW      [6:0] ``frame_w``, [22:16] ``frame_h``, in   0x0022_003C
-                            superblocks
-0x20+4s ``SEG<s>``  RW      [5:0] ``dinit[s]``, [13:8] ``dmin[s]``,      0x001F_2000
-                            [21:16] ``dmax[s]``, two's complement
-0x40    ``ID``      RO      0x5A51_0100                                  0x5A51_0100
-======  ==========  ======  ===========================================  ==========
+=======  =============  ======  ===========================================  ===========
+offset   register       access  fields                                       reset
+=======  =============  ======  ===========================================  ===========
+0x00     ``CTRL``       RW      [0] ``COMMIT``: write 1 to commit the        0
+                                configuration registers; reads 1 while the
+                                commit is in flight
+0x04     ``STATUS``     RO      [0] commit in flight, [1] ``SOF_EARLY``,     0
+                                [2] BIST done, [3] BIST fail, [4] BIST
+                                running, [5] ``prev_valid`` of the frame in
+                                progress
+0x08     ``QCFG``       RW      [7:0] ``base_q``, [18:16] ``step``           0x0001_0080
+0x0C     ``LAMBDA``     RW      [15:0] ``lambda``                            0x0000_0040
+0x10     ``BAND``       RW      [23:0] ``band``                              0x0000_0100
+0x14     ``FRAME``      RW      [6:0] ``frame_w``, [22:16] ``frame_h``, in   0x0022_003C
+                                superblocks
+0x20+4s  ``SEG<s>``     RW      [5:0] ``dinit[s]``, [13:8] ``dmin[s]``,      0x001F_2000
+                                [21:16] ``dmax[s]``, two's complement
+0x40     ``ID``         RO      0x5A51_0100                                  0x5A51_0100
+0x50     ``STAT_BITS``  RO      estimated bits of the last frame             0
+0x54     ``STAT_DIST``  RO      distortion of the last frame                 0
+0x58     ``STAT_ACT``   RO      activity of the last frame                   0
+0x5C     ``STAT_SB``    RO      [11:0] superblocks of the last frame,        0
+                                [31:16] statistics sequence number
+=======  =============  ======  ===========================================  ===========
 
 The reset values of 0x08 to 0x3C are also the configuration in force after a
 core reset. A commit copies 0x08 to 0x3C into the clk_core domain, where it
@@ -130,6 +134,20 @@ is pending until the next ``pix_sof`` (``specification.rst``). A second
 commit before that ``pix_sof`` replaces the pending one. Status bits 1 to 5
 come from clk_core through synchronizers and lag by up to three hclk cycles
 plus two clk_core cycles.
+
+Frame statistics
+~~~~~~~~~~~~~~~~
+
+The core adds up the ``bits``, ``dist`` and activity fields of every
+superblock's word, and counts the superblocks, as the words are completed.
+When a superblock that began with ``pix_sof`` enters the lanes, the sums of
+the superblocks since the previous ``pix_sof`` (or since the core reset)
+become the statistics of the last frame, and the sums restart. Sums stop at
+2^32 - 1 and the count at 4,095. The four values cross to hclk as one set,
+a few hclk cycles later, and the sequence number in ``STAT_SB`` then goes up
+by one, so software that reads it before and after the other three knows
+whether they belong together. A core reset clears the sums but sends no new
+set, and ``hresetn`` clears the hclk copies to zero.
 
 Test access port
 ----------------

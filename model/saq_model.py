@@ -24,6 +24,8 @@ BANKS = 8
 ROWS = 256
 SRAM_WORDS = BANKS * ROWS
 INDEX_MODULO = 4096
+STAT_MAX = (1 << 32) - 1
+STAT_COUNT_MAX = 4095
 DIST_MAX = (1 << 32) - 1
 
 # reset values of QCFG, LAMBDA, BAND, FRAME, SEG0..SEG7
@@ -323,6 +325,15 @@ class SaqModel:
         self.sof_early = False
         self.bist_done = False
         self.bist_fail = False
+        # frame statistics: the sums restart, the last set sent to hclk stays
+        self.stat_sums = [0, 0, 0, 0]
+        if not hasattr(self, "stats"):
+            self.stats = (0, 0, 0, 0)
+            self.stat_seq = 0
+
+    def hreset(self):
+        self.stats = (0, 0, 0, 0)
+        self.stat_seq = 0
 
     def commit(self, registers):
         if len(registers) != 12:
@@ -380,6 +391,9 @@ class SaqModel:
         # Frame and configuration. The superblock number is kept modulo 4096.
         if sof:
             self._start_frame()
+            self.stats = tuple(self.stat_sums)
+            self.stat_seq = (self.stat_seq + 1) & 0xFFFF
+            self.stat_sums = [0, 0, 0, 0]
         elif self.frame is None:
             self.frame = Frame(False, self.config.frame_w, self.config.frame_h, False)
         frame = self.frame
@@ -418,6 +432,9 @@ class SaqModel:
                         bits=result.bits, dist=result.dist, activity=result.activity,
                         qindices=qindices)
         self.held = (index, Word(result.seg, result.activity, result.bits, result.dist, padded))
+        for k, value in enumerate((result.bits, result.dist, result.activity)):
+            self.stat_sums[k] = min(self.stat_sums[k] + value, STAT_MAX)
+        self.stat_sums[3] = min(self.stat_sums[3] + 1, STAT_COUNT_MAX)
         frame.count += 1
         frame.padded = frame.padded or padded
         self.expect_sof = padded

@@ -645,3 +645,19 @@ def test_vector_file_replays():
         assert record.words() == words[position:position + 4]
         position += 4
     assert position == len(words)
+
+
+def test_frame_statistics():
+    model = SaqModel()
+    model.commit(registers(frame_w=2, frame_h=1))
+    first = run_frame(model, 2)
+    assert model.stats == (0, 0, 0, 0) and model.stat_seq == 1
+    run_frame(model, 1)
+    expected = (sum(r.bits for r in first), sum(r.dist for r in first), sum(r.activity for r in first), 2)
+    assert model.stats == expected and model.stat_seq == 2
+
+    # a core reset clears the sums and keeps the last set
+    model.core_reset()
+    assert model.stats == expected
+    model.hreset()
+    assert model.stats == (0, 0, 0, 0) and model.stat_seq == 0
