@@ -358,6 +358,84 @@ ends, every word is zero, ``done`` is set and ``fail`` tells whether any read
 differed. Both stay until the next run or a core reset, and read through the
 TAP and the ``STATUS`` register.
 
+Floorplan
+---------
+
+The outline is sized at 52% utilization, which is standard-cell and macro
+area over core area at the floorplan, and about 1.2:1, wide east-west. The
+core height is the SRAM height (84 um, 39 rows) plus whole steps of 2.16 um,
+where rows (0.27 um) and M4 tracks (0.048 um) line up, so the SRAMs sit flush
+with the north edge with their pins on M4 tracks. The die adds a 2.16 um
+margin on every side. ``flow/floorplan.tcl`` computes all of it from the
+synthesized netlist. With the first synthesis (10,092 um2 of cells, see
+``runs/``) the core is 220.8 x 185.8 um and the die 225.1 x 190.1 um.
+
+The eight SRAMs (16.72 x 84 um) stand along the north edge in four
+pin-facing pairs. The west SRAM of a pair is mirrored (MY) so that its pins
+face east, the east one is not (R0), and the 10 um channel between them
+holds both banks' registers, clock gate and hold buffers. The pairs are
+packed against the east end, near the predictor, which leaves about 41 um at
+the west end of the row for the TAP and the BIST controller. Each SRAM has a
+halo of 1 um at its sides and 2.16 um above and below.
+
+The logic band below the SRAM row follows the data flow from west to east:
+intake, lanes 0 to 3, then gather, decision and rate controller in the
+middle, lanes 4 to 7, then predictor and record. The loop logic sits between
+the two halves of the lanes, so the gather and the broadcast each span half
+the array. The AHB slave and configuration crossing sit at the south centre.
+Region guides by module (``flow/regions.tcl``) hold this order through
+global placement and are then removed, so that repair and hold buffers are
+not kept out of them.
+
+=========================  =============  ========================================
+ports                      edge           layer
+=========================  =============  ========================================
+``pix_*``                  west           M4, over the intake
+``rec_*``                  east           M4, over the record unit
+``rt_*``, ``h*``           south          M5
+``clk_core``, ``rst_n``    south centre   M5
+test and scan              north          M5, over the west end of the SRAM row
+=========================  =============  ========================================
+
+Signals route on M2 to M7. The top takes a third of the M7 tracks for its
+own buses: bands 4.8 um wide on a 14.4 um pitch, from x = 4.8 um, are
+blocked for every wire and via of the block, its grid included, and stay
+open in the abstract. M8 and M9 carry power only.
+
+Power grid
+----------
+
+The package's bumps are assumed on a 50 um grid at (25 + 50i, 25 + 50j) um
+from the die's lower-left corner, with 16 um pads, in columns that alternate
+VDD (even i) and VSS (odd i). A bump feeds the block when its whole pad lies
+on the die, which gives four columns of four bumps on the present die.
+
+==========  ======================================================================
+layer       grid
+==========  ======================================================================
+M1, M2      rails along every row
+M5          0.12 um straps on a 5.4 um pitch, also feeding the SRAMs' M4 pins
+M6          0.288 um straps in 2.7 um slots, shares by region
+M7          0.544 um straps, one in the middle of each free 9.6 um gap
+M8          1.6 um straps in 2.8 um slots, shares by region
+M9          five 1.6 um straps under each bump column
+==========  ======================================================================
+
+With four bump columns the east 88 um has no VDD column and the west 75 um
+no VSS column, so those strips are fed from one side only. An even share of
+M6 and M8 drops over 3% there. The slots are therefore shared by region:
+three in four go to VSS west of the first VSS column, to VDD east of the
+last VDD column, and two in four elsewhere. The cut pitches are 0.34 um by
+0.08 um between M6 and M7 and 0.114 um between M8 and M9, for the deck's cut
+spacing.
+
+The limit is 3% static drop per rail at 1.25 times peak power, with each
+SRAM counted at 2 mW. Drop is linear in load, so sign-off holds the measured
+peak to 2.4%. The first estimate was 60 mW of logic and 16 mW of SRAM. An
+early drop run on the placed design, with the bumps as sources and 95 mW
+(1.25 times the estimate), is part of the placement stage
+(``scripts/ir_early.tcl``); its figures are in ``runs/``.
+
 Unit structure
 --------------
 
