@@ -147,7 +147,9 @@ become the statistics of the last frame, and the sums restart. Sums stop at
 a few hclk cycles later, and the sequence number in ``STAT_SB`` then goes up
 by one, so software that reads it before and after the other three knows
 whether they belong together. A core reset clears the sums but sends no new
-set, and ``hresetn`` clears the hclk copies to zero.
+set, and a set already crossing when ``rst_n`` falls arrives whole or not at
+all. ``hresetn`` clears the hclk copies and the sequence number to zero, and a
+set crossing at that moment then arrives with sequence number 1.
 
 Test access port
 ----------------

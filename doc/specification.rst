@@ -456,8 +456,11 @@ module                      work
                             SRAM access mux for BIST
 ``saq_bank``, ``saq_sram``  one SRAM with its registers and clock gate
 ``saq_record``              two-entry record buffer and the ``rec_`` port
+``saq_stats``               frame sums of the superblock words for the statistics
+                            registers
 ``saq_ahb_regs``            AHB-Lite slave and shadow registers
-``saq_cfg_cdc``             commit handshake into clk_core, status back to hclk
+``saq_cfg_cdc``             commit handshake into clk_core, status and frame
+                            statistics back to hclk
 ``saq_tap``                 IEEE 1149.1 TAP
 ``saq_mbist``               March C- controller
 ``saq_clock_gate``          kit clock gate
@@ -530,6 +533,11 @@ signal                   from        meaning
 ``rec_reserve``          dispatch    pulse with ``sb_start``: one entry is reserved
 ``rec_push``             decision    pulse: ``rec_push_data[127:0]`` is the superblock's record
 =======================  ==========  =============================================================
+
+The statistics unit takes ``word_valid``, ``word_data``, ``sb_start`` and
+``sb_sof`` and gives ``stat_update`` (a pulse with a new set), ``stat_bits``,
+``stat_dist``, ``stat_activity`` and ``stat_count`` to the crossing, which
+copies them into hclk registers by a four-phase request and acknowledge.
 
 The predictor holds the last word until the next ``sb_start`` and then
 writes it before its read, so the last superblock of a stream stays in that
