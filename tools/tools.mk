@@ -1,0 +1,40 @@
+# Tool commands and options, included by the project Makefile
+
+SYNTH_TOOL ?= gatesyn
+PNR_TOOL ?= laypnr
+SIM_TOOL ?= poppy
+EQUIV_TOOL ?= eqcheck
+
+# synthesis
+SYNTH_EFFORT ?= medium
+synth_run = SYNTH_LIBS='$(SLOW_LIBS)' SYNTH_LEFS='$(TECH_LEFS)' SYNTH_DONT_USE='$(DONT_USE)' \
+  SYNTH_EFFORT=$(SYNTH_EFFORT) $(SYNTH_TOOL) tools/synth.tcl $(1) $(THREADS) $(2) $(3)
+
+# reference for the equivalence check: $(1) file, $(2) sources, $(3) ports that the netlist lacks
+reference_run = $(SYNTH_TOOL) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --threads $(THREADS) \
+  --ignore-assertions $(addprefix --remove-port ,$(3)) --findings $(1).found -o $(1) $(2)
+
+# equivalence: $(1) folder that holds job.yaml and its inputs one level below
+EQUIV_WALL_S ?= 3600
+EQUIV_JOB := tools/eqcheck_job.yaml
+comma := ,
+space := $(subst x, ,x)
+equiv_libs = $(subst $(space),$(comma)$(space),$(strip $(SLOW_LIBS)))
+equiv_job = sed -e 's|@TOP@|$(TOP)|g' -e 's|@LIBS@|$(equiv_libs)|' -e 's|@WALL@|$(EQUIV_WALL_S)|' \
+  -e 's|@THREADS@|$(THREADS)|' $(EQUIV_JOB)
+equiv_run = cd $$(realpath $(1)) && $(EQUIV_TOOL) --config job.yaml
+
+# place and route: the flow runs the router in place of openroad
+OPENROAD_EXE := $(shell command -v $(PNR_TOOL))
+PNR_FLOW_VARS = OPENROAD_EXE=$(or $(OPENROAD_EXE),$(error $(PNR_TOOL) is not on the PATH))
+
+# simulation: $(1) file list, $(2) top, $(3) seed, $(4) plusargs
+sim_run = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) --threads $(THREADS) $(4)
+
+# versions as the tools print them
+tool-versions:
+	@$(SYNTH_TOOL) --version
+	@$(PNR_TOOL) -version
+	@$(SIM_TOOL) --version
+	@$(EQUIV_TOOL) --version
+.PHONY: tool-versions
