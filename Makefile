@@ -1,0 +1,195 @@
+# Guillemot-SAQ build: synthesis, layout through placement, checks, simulation
+
+TOP := guillemot_saq
+THREADS ?= 4
+BUILD := build/flow
+STAMPS := $(BUILD)/stamps
+
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+# kit
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+SRAM_LIB := $(LIB_DIR)/fakeram_256x128.lib
+SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
+# Slow-corner libraries for synthesis. LVT comes first, so flops, buffers and
+# ties are LVT; SLVT is there for late paths, and the SRAM's view goes last.
+SYNTH_VT ?= LVT SLVT
+vt_tag = $(patsubst %VT,%,$(1))
+slow_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib
+SLOW_LIBS := $(foreach vt,$(SYNTH_VT),$(call slow_libs,$(vt))) $(SRAM_LIB)
+TECH_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef) \
+  $(SRAM_LEF)
+
+# Cells kept out of synthesis and repair. DFFHQx4 has no scan twin, so every
+# flop is a DFFHQN that the scan swap can replace with an SDFH.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+# design sources and bench, as design.json lists them
+json = $(shell python3 -c 'import json; d=json.load(open("design.json")); print(" ".join($(1)))')
+RTL := $(call json,d["files"])
+BENCH := $(call json,d["bench"]["files"])
+BENCH_TOP := $(call json,[d["bench"]["top"]])
+BENCH_INC := $(call json,d["bench"]["inc"])
+
+# constraints: the flow's own and the files that it sources
+FLOW_SDC := constraints/flow.sdc
+FLOW_SDC_FILES := $(FLOW_SDC) $(addprefix constraints/,clocks.sdc derates.sdc ports.sdc crossings.sdc)
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place equiv equiv-place early check-floorplan check-floorplan-bad test sim clean FORCE
+all: place
+
+# A stage runs only when the content of its inputs changes. The digest of
+# its inputs is written on every call and replaced only when it differs;
+# the stage's own stamp keeps the digest that it was built from.
+define digest
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+unchanged = cmp -s $< $@ && touch $@
+FORCE:
+
+# layout flow on the kit's scripts, in the stage folder $(1)
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(THREADS) \
+  $(PNR_FLOW_VARS) DONT_USE_CELLS='$(DONT_USE)' \
+  RESULTS_DIR=$(abspath $(1)) LOG_DIR=$(abspath $(1))/logs \
+  REPORTS_DIR=$(abspath $(1))/reports OBJECTS_DIR=$(abspath $(1))/objects
+# A constraint that names no object is only a warning to the timer, so the
+# stage fails on it here.
+sdc_clean = { ! grep -hE 'WARNING STA-[0-9]+\] .*(not found|does nothing)' $(1)/logs/*.log || \
+  { echo "a constraint matches nothing, see $(1)/logs"; false; }; }
+write_def = ODB_FILE=$(1) DEF_FILE=$(2) $(OPENROAD_EXE) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl
+write_netlist = ODB_FILE=$(1) NETLIST_FILE=$(2) $(OPENROAD_EXE) -exit -no_init flow/write_netlist.tcl
+
+FLOW_FILES = flow/config.mk $(wildcard flow/*.tcl) $(wildcard scripts/*.tcl) $(FLOW_SDC_FILES)
+
+# synthesis
+synth: $(STAMPS)/synth.done
+$(STAMPS)/synth.digest: FORCE
+	$(call digest,$(RTL) tools/synth.tcl tools/tools.mk $(FLOW_SDC_FILES),$(SLOW_LIBS) $(DONT_USE) $(SYNTH_EFFORT))
+$(STAMPS)/synth.done: $(STAMPS)/synth.digest
+	@$(unchanged) || { rm -rf $(BUILD)/synth && mkdir -p $(BUILD)/synth && \
+	  $(call synth_run,$(BUILD)/synth,$(FLOW_SDC),$(RTL)) 2>&1 | tee $(BUILD)/synth/synth.log && \
+	  cp $< $@; }
+
+# cell counts of the last synthesis, for the run records
+runs/synth_cells.rst: $(STAMPS)/synth.done
+	python3 scripts/synth_cells.py $(BUILD)/synth/$(TOP).v $(RTL) > $@
+
+# equivalence of the synthesized netlist with the RTL
+equiv: $(STAMPS)/equiv.done
+$(STAMPS)/equiv.digest: $(STAMPS)/synth.done FORCE
+	$(call digest,$(RTL) $(BUILD)/synth/$(TOP).v $(EQUIV_JOB),$(SLOW_LIBS) $(EQUIV_WALL_S))
+$(STAMPS)/equiv.done: $(STAMPS)/equiv.digest
+	@$(unchanged) || { rm -rf $(BUILD)/equiv && mkdir -p $(BUILD)/equiv/in && \
+	  $(call reference_run,$(BUILD)/equiv/in/ref.v,$(RTL)) && \
+	  cp $(BUILD)/synth/$(TOP).v $(BUILD)/equiv/in/netlist.v && \
+	  cp -r $(BUILD)/synth/stages $(BUILD)/equiv/in/stages && \
+	  $(equiv_job) > $(BUILD)/equiv/job.yaml && \
+	  ( $(call equiv_run,$(BUILD)/equiv) ) 2>&1 | tee $(BUILD)/equiv/run.log && \
+	  cp $< $@; }
+
+# equivalence of the placed netlist with the RTL, in functional mode; the
+# scan outputs that stitching added are left out of both
+equiv-place: $(STAMPS)/equiv-place.done
+$(STAMPS)/equiv-place.digest: $(STAMPS)/place.done FORCE
+	$(call digest,$(RTL) $(BUILD)/place/placed.def $(EQUIV_JOB),$(SLOW_LIBS) $(EQUIV_WALL_S))
+$(STAMPS)/equiv-place.done: $(STAMPS)/equiv-place.digest
+	@$(unchanged) || { rm -rf $(BUILD)/equiv-place && mkdir -p $(BUILD)/equiv-place/in && \
+	  $(call reference_run,$(BUILD)/equiv-place/in/ref.v,$(RTL),scan_out) && \
+	  $(call write_netlist,$(BUILD)/place/placed.odb,$(BUILD)/equiv-place/placed.v) && \
+	  python3 scripts/drop_port.py scan_out < $(BUILD)/equiv-place/placed.v > $(BUILD)/equiv-place/in/netlist.v && \
+	  cp -r $(BUILD)/synth/stages $(BUILD)/equiv-place/in/stages && \
+	  $(equiv_job) > $(BUILD)/equiv-place/job.yaml && \
+	  ( $(call equiv_run,$(BUILD)/equiv-place) ) 2>&1 | tee $(BUILD)/equiv-place/run.log && \
+	  cp $< $@; }
+
+# floorplan, macros, taps, grid and scan swap
+floorplan: $(STAMPS)/floorplan.done
+$(STAMPS)/floorplan.digest: $(STAMPS)/synth.done FORCE
+	$(call digest,$(BUILD)/synth/$(TOP).v $(FLOW_FILES),$(DONT_USE) $(OPENROAD_EXE))
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.digest
+	@$(unchanged) || { rm -rf $(BUILD)/floorplan && mkdir -p $(BUILD)/floorplan && \
+	  cp $(BUILD)/synth/$(TOP).v $(BUILD)/floorplan/1_2_yosys.v && \
+	  cp $(FLOW_SDC) $(BUILD)/floorplan/1_2_yosys.sdc && \
+	  $(call orfs,$(BUILD)/floorplan) do-1_synth do-floorplan && \
+	  $(call sdc_clean,$(BUILD)/floorplan) && \
+	  $(call write_def,$(BUILD)/floorplan/2_floorplan.odb,$(BUILD)/floorplan/floorplan.def) && \
+	  cp $(BUILD)/floorplan/2_floorplan.odb $(BUILD)/floorplan/floorplan.odb && \
+	  cp $< $@; }
+
+# global placement, scan stitch, repair and detailed placement
+place: $(STAMPS)/place.done
+$(STAMPS)/place.digest: $(STAMPS)/floorplan.done FORCE
+	$(call digest,$(BUILD)/floorplan/floorplan.def $(FLOW_FILES),$(DONT_USE) $(OPENROAD_EXE))
+$(STAMPS)/place.done: $(STAMPS)/place.digest
+	@$(unchanged) || { rm -rf $(BUILD)/place && mkdir -p $(BUILD)/place && \
+	  cp $(BUILD)/floorplan/2_floorplan.odb $(BUILD)/floorplan/2_floorplan.sdc $(BUILD)/place/ && \
+	  $(call orfs,$(BUILD)/place) do-place && \
+	  $(call sdc_clean,$(BUILD)/place) && \
+	  $(call write_def,$(BUILD)/place/3_place.odb,$(BUILD)/place/placed.def) && \
+	  cp $(BUILD)/place/3_place.odb $(BUILD)/place/placed.odb && \
+	  cp $< $@; }
+
+# constraints and taps on the placed design, by the sign-off command
+early: $(STAMPS)/place.done
+	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(BUILD)/place/placed.def --out $(BUILD)/early
+
+# floorplan and scan targets on the placed design
+check-floorplan: $(STAMPS)/place.done
+	FLOW_HOME=$(FLOW_HOME) openroad -python -exit scripts/check_floorplan.py \
+	  --floorplan $(BUILD)/floorplan/floorplan.def --placed $(BUILD)/place/placed.def \
+	  --chains $(BUILD)/place/scan_chains.txt
+
+# the floorplan check must fail on placed DEFs that each break one rule
+check-floorplan-bad: $(STAMPS)/place.done
+	rm -rf $(BUILD)/bad && mkdir -p $(BUILD)/bad
+	FLOW_HOME=$(FLOW_HOME) openroad -python -exit tests/cases/bad_floorplan.py $(BUILD)/place/placed.def $(BUILD)/bad
+	@count=0; for def in $(BUILD)/bad/bad_*.def; do \
+	  count=$$((count + 1)); \
+	  if FLOW_HOME=$(FLOW_HOME) openroad -python -exit scripts/check_floorplan.py \
+	    --floorplan $(BUILD)/floorplan/floorplan.def --placed $$def \
+	    --chains $(BUILD)/place/scan_chains.txt > $$def.log 2>&1; then \
+	    echo "check_floorplan passed $$def, which breaks a rule"; exit 1; \
+	  else echo "check_floorplan fails $$def: $$(grep -m1 FAIL $$def.log)"; fi; \
+	done; [ $$count -gt 0 ]
+
+# the project's test command
+test:
+	THREADS=$(THREADS) scripts/run_tests.sh
+
+# testbench runs on the RTL, as design.json lists them, with the simulation
+# models of the macro and of the kit cells that the RTL places
+SIM_MODELS ?= $(wildcard rtl/sim/*.sv)
+SIM_TESTS ?= $(patsubst +test=%,%,$(filter +test=%,$(call json,d["bench"]["plusargs"])))
+SIM_SEED ?= 1
+sim:
+	@mkdir -p $(BUILD)/sim
+	@printf '%s\n' $(addprefix +incdir+,$(BENCH_INC)) $(RTL) $(SIM_MODELS) $(BENCH) > $(BUILD)/sim/files.f
+	@passed=0; failed=0; \
+	for test in $(SIM_TESTS); do \
+	  $(call sim_run,$(BUILD)/sim/files.f,$(BENCH_TOP),$(SIM_SEED),+test=$$test) > $(BUILD)/sim/$$test.log 2>&1; \
+	  if [ $$? -eq 0 ] && grep -q '^BENCH PASS' $(BUILD)/sim/$$test.log; then \
+	    passed=$$((passed + 1)); echo "pass $$test"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$test, see $(BUILD)/sim/$$test.log"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+clean:
+	rm -rf $(BUILD)

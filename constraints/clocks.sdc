@@ -1,0 +1,22 @@
+# Clocks, in ps
+
+# core clock, 1.1 GHz
+if {$saq_mode ne "shift"} {
+  create_clock -name clk_core -period 909 [get_ports clk_core]
+  set_clock_uncertainty -setup 30 [get_clocks clk_core]
+  set_clock_uncertainty -hold 8 [get_clocks clk_core]
+}
+
+# AHB clock, 400 MHz
+if {$saq_mode ne "shift"} {
+  create_clock -name hclk -period 2500 [get_ports hclk]
+  set_clock_uncertainty -setup 30 [get_clocks hclk]
+  set_clock_uncertainty -hold 8 [get_clocks hclk]
+}
+
+# test clock, 100 MHz
+# In shift mode it is the only clock, and the scan clock muxes carry it onto the
+# clk_core and hclk trees.
+create_clock -name tck -period 10000 [get_ports tck]
+set_clock_uncertainty -setup 30 [get_clocks tck]
+set_clock_uncertainty -hold 8 [get_clocks tck]

@@ -1,0 +1,15 @@
+# Layout flow constraints
+# scan_en and the BIST select are left free, so that repair also covers the
+# shift paths and the BIST paths.
+set saq_mode flow
+
+source constraints/clocks.sdc
+
+# Functional clocks on the trees, reset synchronizers in use.
+set_case_analysis 0 [get_ports scan_mode]
+# scan_in reaches only the first SI of each chain, timed in shift mode.
+set_case_analysis 0 [get_ports {scan_in[*]}]
+
+source constraints/derates.sdc
+source constraints/ports.sdc
+source constraints/crossings.sdc

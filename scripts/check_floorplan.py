@@ -1,0 +1,451 @@
+"""Holds the floorplan and placed DEFs of guillemot_saq to the floorplan and scan targets."""
+
+import argparse
+import os
+import re
+import sys
+
+import odb
+import openroad
+
+# Targets
+UTILIZATION = 0.52
+UTILIZATION_TOLERANCE = 0.02
+ASPECT = 1.2
+ASPECT_TOLERANCE = 0.05
+MACRO_MASTER = "fakeram_256x128"
+MACRO_COUNT = 8
+CHANNEL_UM = (9.5, 10.5)
+HALO_SIDE_UM = 1.0
+HALO_SOUTH_UM = 2.0
+BAND_START_UM = 4.8
+BAND_WIDTH_UM = 4.8
+BAND_PITCH_UM = 14.4
+SIGNAL_LAYERS = ("M1", "M2", "M3", "M4", "M5", "M6", "M7")
+ROUTING_SETTINGS = {"MIN_ROUTING_LAYER": "M2", "MAX_ROUTING_LAYER": "M7"}
+SLVT_SHARE = 0.25
+CHAINS = {"clk_core": 15, "hclk": 1}
+CLOCK_PORTS = ("clk_core", "hclk", "tck")
+
+# Port edges, by the first pattern that matches
+PORT_EDGES = [
+    (r"pix_", "west"),
+    (r"rec_", "east"),
+    (r"rt_", "south"),
+    (r"(clk_core|rst_n)$", "south"),
+    (r"(tck|trst_n|tms|tdi|tdo)$", "north"),
+    (r"scan_", "north"),
+    (r"h", "south"),
+]
+
+failures = []
+# each DEF's database must outlive the checks on its block
+databases = []
+
+
+def report(ok, check, detail):
+    print(f"{'PASS' if ok else 'FAIL'} {check}: {detail}")
+    if not ok:
+        failures.append(check)
+
+
+def default_lefs():
+    platform = os.environ.get("PLATFORM_DIR") or os.path.join(
+        os.environ.get("FLOW_HOME", ""), "platforms", "asap7")
+    lef = os.path.join(platform, "lef")
+    names = ["asap7_tech_1x_201209.lef"]
+    names += [f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]
+    names += [f"{MACRO_MASTER}.lef"]
+    return [os.path.join(lef, name) for name in names]
+
+
+def read_def(lefs, path, what):
+    """Reads a DEF into a database of its own, since one holds only one block."""
+    if not path or not os.path.isfile(path):
+        report(False, "inputs", f"{what} DEF {path!r} is missing")
+        return None
+    tech = openroad.Tech()
+    for lef in lefs:
+        tech.readLef(lef)
+    design = openroad.Design(tech)
+    design.readDef(path)
+    databases.append((tech, design))
+    block = design.getBlock()
+    if block is None:
+        report(False, "inputs", f"{what} DEF {path} could not be read")
+    return block
+
+
+def read_settings(path):
+    settings = {}
+    if not path or not os.path.isfile(path):
+        return settings
+    pattern = re.compile(r"^\s*(?:export\s+)?([A-Z_]+)\s*[:?]?=\s*(\S*)")
+    with open(path) as config:
+        for line in config:
+            match = pattern.match(line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def um(value, block):
+    return value / block.getDefUnits()
+
+
+def is_logic(master):
+    return master.getType() == "CORE"
+
+
+def via_layers(via):
+    return [via.getBottomLayer().getName(), via.getTopLayer().getName()]
+
+
+def wire_shapes(net):
+    """Metal layers and box of every segment and via of a net's routed wire."""
+    wire = net.getWire()
+    if wire is None:
+        return
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    while paths.getNextPath(path):
+        shape = odb.dbWirePathShape()
+        while paths.getNextShape(shape):
+            item = shape.shape
+            if item.isVia():
+                via = item.getTechVia() or item.getVia()
+                yield via_layers(via), item
+            else:
+                yield [item.getTechLayer().getName()], item
+
+
+def supply_shapes(net):
+    """Metal layers and box of every special wire and via of a net."""
+    for swire in net.getSWires():
+        for box in swire.getWires():
+            if box.isVia():
+                yield via_layers(box.getTechVia() or box.getBlockVia()), box
+            else:
+                yield [box.getTechLayer().getName()], box
+
+
+def bands(block):
+    die_width = um(block.getDieArea().xMax(), block)
+    start = BAND_START_UM
+    while start < die_width:
+        yield start, min(start + BAND_WIDTH_UM, die_width)
+        start += BAND_PITCH_UM
+
+
+def in_band(block, x_min, x_max):
+    low, high = um(x_min, block), um(x_max, block)
+    return any(high > start and low < end for start, end in bands(block))
+
+
+def check_outline(block):
+    core = block.getCoreArea()
+    cells = 0.0
+    macros = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        area = master.getWidth() * master.getHeight()
+        if master.isBlock():
+            macros += area
+        elif is_logic(master):
+            cells += area
+    utilization = (cells + macros) / (core.dx() * core.dy())
+    report(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE, "utilization",
+           f"{100 * utilization:.2f}% of the core at the floorplan, "
+           f"target {100 * UTILIZATION:.0f} +/- {100 * UTILIZATION_TOLERANCE:.0f} points")
+    aspect = core.dx() / core.dy()
+    report(abs(aspect - ASPECT) <= ASPECT_TOLERANCE, "aspect",
+           f"core {um(core.dx(), block):.2f} x {um(core.dy(), block):.2f} um, {aspect:.3f}:1 "
+           f"east-west, target {ASPECT} +/- {ASPECT_TOLERANCE}")
+
+
+def check_macros(block):
+    core = block.getCoreArea()
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    others = [inst.getName() for inst in macros if inst.getMaster().getName() != MACRO_MASTER]
+    report(len(macros) == MACRO_COUNT and not others, "macros",
+           f"{len(macros)} macros, expected {MACRO_COUNT} of {MACRO_MASTER}" +
+           (f", others: {others}" if others else ""))
+    if len(macros) != MACRO_COUNT:
+        return
+    site = block.getRows()[0].getSite()
+    m4_pitch = block.getTech().findLayer("M4").getPitch()
+    problems = []
+    for inst in macros:
+        box = inst.getBBox()
+        name = inst.getName()
+        if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
+            problems.append(f"{name} is {inst.getPlacementStatus()}, not fixed")
+        if box.yMax() != core.yMax():
+            problems.append(f"{name} top at {um(box.yMax(), block):.3f} um, core top at "
+                            f"{um(core.yMax(), block):.3f} um")
+        if (box.xMin() - core.xMin()) % site.getWidth():
+            problems.append(f"{name} x {um(box.xMin(), block):.3f} um is off the site grid")
+        if box.yMin() % m4_pitch:
+            problems.append(f"{name} y {um(box.yMin(), block):.3f} um puts its pins off the M4 tracks")
+        if box.xMin() < core.xMin() or box.xMax() > core.xMax() or box.yMin() < core.yMin():
+            problems.append(f"{name} leaves the core")
+    macros.sort(key=lambda inst: inst.getBBox().xMin())
+    for pair in range(MACRO_COUNT // 2):
+        west, east = macros[2 * pair], macros[2 * pair + 1]
+        if west.getOrient() != "MY" or east.getOrient() != "R0":
+            problems.append(f"pair {pair} is {west.getOrient()} {east.getOrient()}, not MY R0 "
+                            f"with pins facing")
+        channel = um(east.getBBox().xMin() - west.getBBox().xMax(), block)
+        if not CHANNEL_UM[0] <= channel <= CHANNEL_UM[1]:
+            problems.append(f"pair {pair} channel {channel:.3f} um, not {CHANNEL_UM[0]} to "
+                            f"{CHANNEL_UM[1]}")
+    report(not problems, "macro placement",
+           "; ".join(problems) or f"{MACRO_COUNT} SRAMs flush with the north core edge in "
+           f"{MACRO_COUNT // 2} pin-facing pairs, on the site grid and M4 tracks")
+
+
+def check_halos(block):
+    dbu = block.getDefUnits()
+    problems = []
+    keep_outs = []
+    for inst in block.getInsts():
+        if not inst.getMaster().isBlock():
+            continue
+        halo = inst.getHalo()
+        if halo is None:
+            problems.append(f"{inst.getName()} has no halo")
+            continue
+        # the database keeps a halo as a box, so only the smaller vertical margin is certain
+        side = min(halo.xMin(), halo.xMax())
+        vertical = min(halo.yMin(), halo.yMax())
+        if side < HALO_SIDE_UM * dbu or vertical < HALO_SOUTH_UM * dbu:
+            problems.append(f"{inst.getName()} halo {side / dbu:.2f} um at the sides and "
+                            f"{vertical / dbu:.2f} um below")
+        box = inst.getBBox()
+        keep_outs.append((inst.getName(), box.xMin() - halo.xMin(), box.yMin() - vertical,
+                          box.xMax() + halo.xMax(), box.yMax()))
+    intruders = 0
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock() or not inst.isPlaced():
+            continue
+        box = inst.getBBox()
+        for name, x1, y1, x2, y2 in keep_outs:
+            if box.xMax() > x1 and box.xMin() < x2 and box.yMax() > y1 and box.yMin() < y2:
+                intruders += 1
+                if intruders <= 5:
+                    problems.append(f"{inst.getName()} lies in the halo of {name}")
+    report(not problems, "halos", "; ".join(problems) or
+           f"every SRAM keeps {HALO_SIDE_UM} um at the sides and {HALO_SOUTH_UM} um below free")
+
+
+def check_m7_bands(block):
+    dbu = block.getDefUnits()
+    die = block.getDieArea()
+    problems = []
+    blocked = [(um(ob.getBBox().xMin(), block), um(ob.getBBox().xMax(), block), ob.getBBox())
+               for ob in block.getObstructions()
+               if ob.getBBox().getTechLayer().getName() == "M7" and not ob.isExceptPGNetsObstruction()]
+    band_list = list(bands(block))
+    for start, end in band_list:
+        covered = [box for low, high, box in blocked
+                   if low <= start + 1e-3 and high >= end - 1e-3
+                   and box.yMin() <= die.yMin() and box.yMax() >= die.yMax()]
+        if not covered:
+            problems.append(f"band {start:.1f} to {end:.1f} um has no M7 blockage over the die")
+    for net in block.getNets():
+        for layers, box in list(supply_shapes(net)) + list(wire_shapes(net)):
+            if "M7" in layers and in_band(block, box.xMin(), box.xMax()):
+                problems.append(f"{net.getName()} has a wire or via on M7 at "
+                                f"({box.xMin() / dbu:.3f}, {box.yMin() / dbu:.3f}) um in a band")
+                break
+        if len(problems) > 10:
+            break
+    report(not problems, "M7 reservation", "; ".join(problems[:10]) or
+           f"{len(band_list)} bands of {BAND_WIDTH_UM} um on {BAND_PITCH_UM} um blocked and free "
+           "of the block's wires and vias")
+
+
+def port_edge(name):
+    for pattern, edge in PORT_EDGES:
+        if re.match(pattern, name):
+            return edge
+    return None
+
+
+def check_pins(block):
+    die = block.getDieArea()
+    problems = []
+    counts = {"west": 0, "east": 0, "south": 0, "north": 0}
+    for term in block.getBTerms():
+        if term.getSigType() in ("POWER", "GROUND"):
+            continue
+        name = term.getName()
+        edge = port_edge(name)
+        if edge is None:
+            problems.append(f"{name} has no edge assigned")
+            continue
+        pins = [pin for pin in term.getBPins() if pin.getPlacementStatus() != "NONE"]
+        if not pins:
+            problems.append(f"{name} is not placed")
+            continue
+        for pin in pins:
+            for box in pin.getBoxes():
+                touches = {"west": box.xMin() <= die.xMin(), "east": box.xMax() >= die.xMax(),
+                           "south": box.yMin() <= die.yMin(), "north": box.yMax() >= die.yMax()}
+                if not touches[edge]:
+                    problems.append(f"{name} at ({um(box.xMin(), block):.2f}, "
+                                    f"{um(box.yMin(), block):.2f}) um is not on the {edge} edge")
+                if box.getTechLayer().getName() not in SIGNAL_LAYERS:
+                    problems.append(f"{name} is on {box.getTechLayer().getName()}")
+        counts[edge] += 1
+        if name in ("clk_core", "rst_n"):
+            middle = (pins[0].getBBox().xMin() + pins[0].getBBox().xMax()) / 2
+            if not die.dx() / 3 <= middle - die.xMin() <= 2 * die.dx() / 3:
+                problems.append(f"{name} is not in the middle third of the south edge")
+    report(not problems, "pin sides", "; ".join(problems[:10]) or
+           ", ".join(f"{count} {edge}" for edge, count in counts.items()))
+
+
+def check_layers(block, settings):
+    problems = []
+    for key, value in ROUTING_SETTINGS.items():
+        if key not in settings:
+            problems.append(f"{key} is not set in the flow's settings")
+        elif settings[key] != value:
+            problems.append(f"{key} is {settings[key]}, not {value}")
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND"):
+            continue
+        for layers, box in list(supply_shapes(net)) + list(wire_shapes(net)):
+            above = [layer for layer in layers if layer not in SIGNAL_LAYERS]
+            if above:
+                problems.append(f"signal {net.getName()} has a wire or via on {above[0]}")
+                break
+    report(not problems, "routing layers", "; ".join(problems[:10]) or
+           "signals on M2 to M7 by the settings and in the layout, M8 and M9 supply only")
+
+
+def check_slvt(block):
+    logic = [inst for inst in block.getInsts() if is_logic(inst.getMaster())]
+    if not logic:
+        report(False, "SLVT share", "no standard cells")
+        return
+    slvt = sum(1 for inst in logic if inst.getMaster().getName().endswith("_SL"))
+    share = slvt / len(logic)
+    report(share <= SLVT_SHARE, "SLVT share",
+           f"{slvt} of {len(logic)} cells, {100 * share:.1f}%, limit {100 * SLVT_SHARE:.0f}%")
+
+
+def clock_ports(net, cache, depth=0):
+    """Clock ports that reach a net backwards, through a clock gate by its clock pin only."""
+    key = net.getName()
+    if key in cache:
+        return cache[key]
+    cache[key] = set()
+    ports = {term.getName() for term in net.getBTerms()} & set(CLOCK_PORTS)
+    if depth < 16:
+        for iterm in net.getITerms():
+            if not iterm.isOutputSignal():
+                continue
+            inst = iterm.getInst()
+            inputs = [pin for pin in inst.getITerms() if pin.isInputSignal() and pin.getNet()]
+            if inst.getMaster().getName().startswith("ICG"):
+                inputs = [pin for pin in inputs if pin.getMTerm().getName() == "CLK"]
+            for pin in inputs:
+                ports |= clock_ports(pin.getNet(), cache, depth + 1)
+    cache[key] = ports
+    return ports
+
+
+def check_chains(block, path):
+    """The chain file holds a line 'chain position instance' for each scan flop."""
+    scan_flops = {inst.getName(): inst for inst in block.getInsts()
+                  if inst.getMaster().getName().startswith("SDF")}
+    if not path or not os.path.isfile(path):
+        report(not scan_flops, "scan chains",
+               "no chain file and no scan flops: scan is not inserted yet" if not scan_flops
+               else f"{len(scan_flops)} scan flops but no chain file {path!r}")
+        return
+    problems = []
+    chains = {}
+    with open(path) as order:
+        for number, line in enumerate(order, 1):
+            fields = line.split("#")[0].split()
+            if not fields:
+                continue
+            if len(fields) != 3 or not fields[0].isdigit() or not fields[1].isdigit():
+                problems.append(f"line {number} is not 'chain position instance'")
+                continue
+            chains.setdefault(int(fields[0]), []).append((int(fields[1]), fields[2]))
+    if sorted(chains) != list(range(sum(CHAINS.values()))):
+        problems.append(f"chains {sorted(chains)}, expected 0 to {sum(CHAINS.values()) - 1}")
+    seen = set()
+    cache = {}
+    domains = {}
+    for chain, links in sorted(chains.items()):
+        if sorted(position for position, _ in links) != list(range(len(links))):
+            problems.append(f"chain {chain} has gaps or repeats in its positions")
+        clocks = set()
+        for _, name in links:
+            if name in seen:
+                problems.append(f"{name} is on two chains")
+            seen.add(name)
+            inst = scan_flops.get(name)
+            if inst is None:
+                problems.append(f"chain {chain} holds {name}, which is no scan flop of the layout")
+                continue
+            clock = inst.findITerm("CLK")
+            clocks |= clock_ports(clock.getNet(), cache) - {"tck"} if clock and clock.getNet() else set()
+        if len(clocks) != 1:
+            problems.append(f"chain {chain} is clocked from {sorted(clocks) or 'no clock port'}")
+        else:
+            domain = clocks.pop()
+            domains[domain] = domains.get(domain, 0) + 1
+    if domains != CHAINS:
+        problems.append(f"chains by clock {domains}, expected {CHAINS}")
+    unchained = len(set(scan_flops) - seen)
+    if unchained:
+        problems.append(f"{unchained} scan flops are on no chain")
+    report(not problems, "scan chains", "; ".join(problems[:10]) or
+           f"{len(chains)} chains ({domains}) over {len(seen)} scan flops")
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description=__doc__, epilog="run as: openroad -python -exit scripts/check_floorplan.py "
+        "--floorplan F.def --placed P.def; any miss or unreadable input exits 1")
+    parser.add_argument("--floorplan", required=True, help="DEF at the end of the floorplan")
+    parser.add_argument("--placed", required=True, help="DEF after placement")
+    parser.add_argument("--config", default="flow/config.mk", help="the flow's settings")
+    parser.add_argument("--chains", help="scan_chains.txt of the placement stage")
+    parser.add_argument("--lef", action="append", help="LEF files, technology first")
+    args = parser.parse_args(sys.argv[1:])
+
+    lefs = args.lef or default_lefs()
+    for lef in lefs:
+        if not os.path.isfile(lef):
+            report(False, "inputs", f"LEF {lef} is missing")
+    lefs = [lef for lef in lefs if os.path.isfile(lef)]
+    settings = read_settings(args.config)
+    if not settings:
+        report(False, "inputs", f"no settings read from {args.config!r}")
+
+    floorplan = read_def(lefs, args.floorplan, "floorplan")
+    placed = read_def(lefs, args.placed, "placed")
+    if floorplan is not None:
+        check_outline(floorplan)
+    if placed is not None:
+        check_macros(placed)
+        check_halos(placed)
+        check_m7_bands(placed)
+        check_pins(placed)
+        check_layers(placed, settings)
+        check_slvt(placed)
+        check_chains(placed, args.chains)
+
+    print(f"{len(failures)} failed" if failures else "floorplan checks passed")
+    sys.exit(1 if failures else 0)
+
+
+main()

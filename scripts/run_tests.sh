@@ -1,0 +1,60 @@
+#!/usr/bin/env bash
+# The project's test command: sign-off's function checks, the model's tests,
+# and the layout flow through placement with its checks. Every step runs,
+# and the last line counts them.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-8}
+function_threads=${FUNCTION_THREADS:-6}
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "== $name"
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "pass $name"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name, see $out/$name.log"
+    tail -20 "$out/$name.log"
+  fi
+}
+
+# Sign-off's bench and mutant checks run beside the layout flow.
+echo "== function (in the background)"
+signoff run signoff/guillemot_saq.toml --only lock,design,bench,mutants -j "$function_threads" \
+  --out "$out/function" > "$out/function.log" 2>&1 &
+function_pid=$!
+
+step lock signoff lock
+step model python3 -m pytest -q model
+step synth make synth THREADS="$threads"
+step equiv make equiv THREADS="$threads"
+step place make place THREADS="$threads"
+step equiv-place make equiv-place THREADS="$threads"
+step check-floorplan make check-floorplan
+step check-floorplan-bad make check-floorplan-bad
+step early make early THREADS="$threads"
+
+echo "== function"
+if wait "$function_pid"; then
+  passed=$((passed + 1))
+  echo "pass function"
+else
+  failed=$((failed + 1))
+  failures+=("function")
+  echo "FAIL function, see $out/function.log"
+fi
+tail -8 "$out/function.log"
+
+[ ${#failures[@]} -eq 0 ] || echo "failed: ${failures[*]}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
