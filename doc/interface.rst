@@ -96,7 +96,7 @@ AHB-Lite registers
 
 The slave decodes ``haddr[11:2]``. Every access is a word access whatever
 ``hsize`` says, and every response is OKAY. Unmapped addresses read zero and
-ignore writes. A write to a configuration register (0x08 to 0x3C) while a
+ignore writes, and bits that the table does not list read zero. A write to a configuration register (0x08 to 0x3C) while a
 commit is in flight waits, with ``hreadyout`` low, until the commit is done,
 so the registers that cross never change during the handshake. Reads never
 wait. A write of ``COMMIT`` while a commit is in flight does not wait. It is
@@ -214,9 +214,11 @@ rst_n      ``pix_ready`` and ``rec_valid`` fall at once. The intake, lanes, rate
            to 0, and a BIST run stops. SRAM contents are kept but never used, because
            ``prev_valid`` is 0. ``pix_ready`` is high again by the third rising edge of
            clk_core after ``rst_n`` rises, and a beat offered in that first cycle is taken. A commit in flight is taken
-           again once the reset ends, and so is one that finished in the last three hclk
-           cycles before ``rst_n`` fell. Taking a commit twice is harmless, because it
-           carries the same values.
+           again once the reset ends. A commit that had finished, with ``CTRL`` reading 0,
+           was pending in the core and is dropped with it, so software commits again
+           after a core reset. One that finished in the last three hclk cycles before
+           ``rst_n`` fell may be taken again, which is harmless because it carries the
+           same values.
 hresetn    The configuration registers and ``CTRL`` return to their reset values and a commit
            in flight is abandoned on the hclk side. ``hreadyout`` is high and no transfer is
            taken while ``hresetn`` is low; a transfer whose address phase is in the first
