@@ -351,7 +351,9 @@ A TAP instruction starts March C- on all eight SRAMs at once, at clk_core::
     up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
 
 with all-zero and all-one words, one operation a cycle, so 2,560 cycles and
-the pipeline of the bank registers. While it runs ``pix_ready`` is low, the
+the pipeline of the bank registers. The BIST controls are registered again at
+the entry of each bank, so that their fanout stays inside the bank, and a run
+takes 2,573 cycles in all. While it runs ``pix_ready`` is low, the
 functional SRAM accesses are dropped, and ``prev_valid`` is cleared. The
 superblocks already in the pipeline finish and their records leave. When it
 ends, every word is zero, ``done`` is set and ``fail`` tells whether any read
