@@ -39,7 +39,7 @@ First review
      - TAP registers clear asynchronously on ``trst_n`` and stay off the
        chains
      - ``test=tap``: ``trst_n`` pulse with tck stopped, then IDCODE in the
-       first tck cycle; gate-level runs from random starts
+       first tck cycle; gate-level runs from random starts (not run yet)
    * - R3
      - ``hresetn`` is released on an hclk edge. A synchronized reset keeps
        the slave in reset for the next address phase, which completes with
@@ -59,7 +59,7 @@ First review
      - predict only when the previous frame was complete with the same
        size; a change clears ``prev_valid``
      - ``test=frames``: frames of 1, 2, 9 and 2 superblocks; gate-level runs
-       from random SRAM contents
+       from random SRAM contents (not run yet)
    * - R5
      - BIST leaves ``prev_valid`` set, so the next frame predicts from the
        March pattern, and BIST entered mid-superblock can take a bank
@@ -100,7 +100,8 @@ First review
      - medium
      - work items run on across block boundaries, the gather keeps two sets
        of sums, and the interval is ``ceil(32,768 / LANES) + 10``
-     - ``test=workload`` (``FIGURE sb_cycles``); unit simulation at 12 lanes
+     - ``test=workload`` (``FIGURE sb_cycles``) at 8 lanes; no committed
+       test runs 9 to 12 lanes
    * - R10
      - With one compare per segment, 30,001 bits against 30,000 moves the
        deltas up and 29,999 down, so they change every superblock.
@@ -122,7 +123,7 @@ First review
      - medium
      - sign-off adds 2 mW to every SRAM, and the IR map at 1.25 times peak
        uses the same figure
-     - sign-off ``ir``; IR map run
+     - sign-off ``ir``; IR map run (neither run yet)
    * - R13
      - The east 88 um has no VDD bump column and the west 75 um no VSS
        column. A uniform strap share drops about 20 mV there before M9 and
@@ -130,12 +131,13 @@ First review
      - medium
      - M6 and M8 strap shares set by region, confirmed by an early drop run
        with the bumps as sources
-     - early drop run at placement; sign-off ``ir``
+     - early drop run at placement (``runs/place_timing.rst``); sign-off
+       ``ir`` (not run yet)
    * - R14
      - The argmin as a three-level compare tree takes about 1 ns.
      - medium
      - 28 pairwise compares in one stage
-     - placed timing of the rate loop
+     - placed timing of the rate loop (``runs/place_timing.rst``)
 
 Second review
 -------------
