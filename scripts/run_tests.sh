@@ -30,7 +30,7 @@ step() {
 
 # Sign-off's bench and mutant checks run beside the layout flow.
 echo "== function (in the background)"
-signoff run signoff/guillemot_saq.toml --only lock,design,bench,mutants -j "$function_threads" \
+signoff run signoff/guillemot_saq.toml --only lock,design,bench,mutants,coverage -j "$function_threads" \
   --out "$out/function" > "$out/function.log" 2>&1 &
 function_pid=$!
 

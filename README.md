@@ -20,7 +20,7 @@ make test
 
 This is what `.ci/run` runs. It checks the locked limits, the RTL and
 testbench with the sign-off command (`signoff run --only
-lock,design,bench,mutants`), runs the reference model's tests, synthesizes,
+lock,design,bench,mutants,coverage`), runs the reference model's tests, synthesizes,
 floorplans and places the design, proves the synthesized and placed netlists
 equal to the RTL, runs `signoff run --early` on the placed DEF, and holds the
 placed design to the floorplan and scan targets.
@@ -71,6 +71,7 @@ check.
 | equivalence with the RTL | proved | synthesized and placed netlists equivalent | met |
 | testbench | ten runs pass in Verilator | 10 of 10 (sign-off `bench`) | met |
 | mutants | 85% of 30, 70% of 20 | 96.7%, 95% | met |
+| coverage | 90% of lines and of branches | 100% of lines, 99.6% of branches (sign-off `coverage` on the working tree of `674bd52`) | met |
 | sign-off constraints (early run) | `lock, placement, exceptions, constrained, sdc` pass | all pass, `SIGNOFF PARTIAL` | met |
 | sign-off | `SIGNOFF PASS` on the routed design | not run: the layout stops at placement | open |
 
@@ -83,8 +84,6 @@ modes, and the flow through placement with its checks. Open:
 - Clock trees, routing, fill, GDS, abstract and a whole sign-off run in
   every mode; hold at the FF corner; measured power and the IR map at 1.25
   times peak power.
-- Coverage is not yet in CI. The testbench reached 99.9% of lines and 99.5%
-  of branches in an earlier run, before the frame statistics were added.
 - Two mutants survive the testbench (listed in `tb/pending` with their
   cause), inside the bars.
 - The cell count is 74,781 against the plan's 50,000 (ceiling 100,000).
