@@ -71,7 +71,7 @@ check.
 | equivalence with the RTL | proved | synthesized and placed netlists equivalent | met |
 | testbench | ten runs pass in Verilator | 10 of 10 (sign-off `bench`) | met |
 | mutants | 85% of 30, 70% of 20 | 96.7%, 95% | met |
-| coverage | 90% of lines and of branches | 100% of lines, 99.6% of branches (sign-off `coverage` on the working tree of `674bd52`) | met |
+| coverage | 90% of lines and of branches | 100% of lines, 99.6% of branches (sign-off `coverage` in a fresh clone of `bcb235f`) | met |
 | sign-off constraints (early run) | `lock, placement, exceptions, constrained, sdc` pass | all pass, `SIGNOFF PARTIAL` | met |
 | sign-off | `SIGNOFF PASS` on the routed design | not run: the layout stops at placement | open |
 
