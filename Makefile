@@ -47,7 +47,7 @@ FLOW_SDC_FILES := $(FLOW_SDC) $(addprefix constraints/,clocks.sdc derates.sdc po
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place equiv equiv-place early check-floorplan check-floorplan-bad test sim clean FORCE
+.PHONY: all synth floorplan place cts route final equiv equiv-place early check-floorplan check-floorplan-bad test sim clean FORCE
 all: place
 
 # A stage runs only when the content of its inputs changes. The digest of
@@ -74,7 +74,14 @@ sdc_clean = { ! grep -hE 'WARNING STA-[0-9]+\] .*(not found|does nothing)' $(1)/
 write_def = ODB_FILE=$(1) DEF_FILE=$(2) $(OPENROAD_EXE) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl
 write_netlist = ODB_FILE=$(1) NETLIST_FILE=$(2) $(OPENROAD_EXE) -exit -no_init flow/write_netlist.tcl
 
-FLOW_FILES = flow/config.mk $(wildcard flow/*.tcl) $(wildcard scripts/*.tcl) $(FLOW_SDC_FILES)
+# inputs of each layout stage, beside the stage before it
+FLOW_BASE = flow/config.mk $(FLOW_SDC_FILES)
+FLOORPLAN_FILES = $(FLOW_BASE) $(addprefix flow/,scan_swap.tcl floorplan.tcl post_floorplan.tcl pins.tcl regions.tcl pdn.tcl)
+PLACE_FILES = $(FLOW_BASE) $(addprefix flow/,post_global_place.tcl regions.tcl scan_stitch.tcl post_detail_place.tcl \
+  report_place.tcl check_place.tcl) scripts/ir_early.tcl scripts/bumps.tcl
+CTS_FILES = $(FLOW_BASE) $(addprefix flow/,cts.mk pre_cts.tcl post_cts.tcl report_cts.tcl)
+ROUTE_FILES = $(CTS_FILES) $(addprefix flow/,route.mk post_global_route.tcl)
+FINAL_FILES = $(ROUTE_FILES) flow/pre_final_report.tcl scripts/bumps.tcl
 
 # synthesis
 synth: $(STAMPS)/synth.done
@@ -120,7 +127,7 @@ $(STAMPS)/equiv-place.done: $(STAMPS)/equiv-place.digest
 # floorplan, macros, taps, grid and scan swap
 floorplan: $(STAMPS)/floorplan.done
 $(STAMPS)/floorplan.digest: $(STAMPS)/synth.done FORCE
-	$(call digest,$(BUILD)/synth/$(TOP).v $(FLOW_FILES),$(DONT_USE) $(OPENROAD_EXE))
+	$(call digest,$(BUILD)/synth/$(TOP).v $(FLOORPLAN_FILES),$(DONT_USE) $(OPENROAD_EXE))
 $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.digest
 	@$(unchanged) || { rm -rf $(BUILD)/floorplan && mkdir -p $(BUILD)/floorplan && \
 	  cp $(BUILD)/synth/$(TOP).v $(BUILD)/floorplan/1_2_yosys.v && \
@@ -134,7 +141,7 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.digest
 # global placement, scan stitch, repair and detailed placement
 place: $(STAMPS)/place.done
 $(STAMPS)/place.digest: $(STAMPS)/floorplan.done FORCE
-	$(call digest,$(BUILD)/floorplan/floorplan.def $(FLOW_FILES),$(DONT_USE) $(OPENROAD_EXE))
+	$(call digest,$(BUILD)/floorplan/floorplan.def $(PLACE_FILES),$(DONT_USE) $(OPENROAD_EXE))
 $(STAMPS)/place.done: $(STAMPS)/place.digest
 	@$(unchanged) || { rm -rf $(BUILD)/place && mkdir -p $(BUILD)/place && \
 	  cp $(BUILD)/floorplan/2_floorplan.odb $(BUILD)/floorplan/2_floorplan.sdc $(BUILD)/place/ && \
@@ -142,6 +149,45 @@ $(STAMPS)/place.done: $(STAMPS)/place.digest
 	  $(call sdc_clean,$(BUILD)/place) && \
 	  $(call write_def,$(BUILD)/place/3_place.odb,$(BUILD)/place/placed.def) && \
 	  cp $(BUILD)/place/3_place.odb $(BUILD)/place/placed.odb && \
+	  cp $< $@; }
+
+# clock trees, with timing repair once the trees stand
+cts: $(STAMPS)/cts.done
+$(STAMPS)/cts.digest: $(STAMPS)/place.done FORCE
+	$(call digest,$(BUILD)/place/placed.def $(CTS_FILES),$(DONT_USE) $(OPENROAD_EXE))
+$(STAMPS)/cts.done: $(STAMPS)/cts.digest
+	@$(unchanged) || { rm -rf $(BUILD)/cts && mkdir -p $(BUILD)/cts && \
+	  cp $(BUILD)/place/3_place.odb $(BUILD)/place/3_place.sdc $(BUILD)/cts/ && \
+	  $(call orfs,$(BUILD)/cts) do-cts && \
+	  $(call sdc_clean,$(BUILD)/cts) && \
+	  $(call write_def,$(BUILD)/cts/4_cts.odb,$(BUILD)/cts/cts.def) && \
+	  cp $< $@; }
+
+# global and detailed routing, with repair on the global routes
+route: $(STAMPS)/route.done
+$(STAMPS)/route.digest: $(STAMPS)/cts.done FORCE
+	$(call digest,$(BUILD)/cts/cts.def $(ROUTE_FILES),$(DONT_USE) $(OPENROAD_EXE))
+$(STAMPS)/route.done: $(STAMPS)/route.digest
+	@$(unchanged) || { rm -rf $(BUILD)/route && mkdir -p $(BUILD)/route && \
+	  cp $(BUILD)/cts/4_cts.odb $(BUILD)/cts/4_cts.sdc $(BUILD)/route/ && \
+	  $(call orfs,$(BUILD)/route) do-route && \
+	  $(call sdc_clean,$(BUILD)/route) && \
+	  $(call write_def,$(BUILD)/route/5_route.odb,$(BUILD)/route/routed.def) && \
+	  cp $< $@; }
+
+# fill, final reports, the GDS merge, and the views for sign-off in final/
+final: $(STAMPS)/final.done
+$(STAMPS)/final.digest: $(STAMPS)/route.done FORCE
+	$(call digest,$(BUILD)/route/routed.def $(FINAL_FILES),$(DONT_USE) $(OPENROAD_EXE))
+$(STAMPS)/final.done: $(STAMPS)/final.digest
+	@$(unchanged) || { rm -rf $(BUILD)/final && mkdir -p $(BUILD)/final && \
+	  cp $(BUILD)/route/5_route.odb $(BUILD)/route/5_route.sdc $(BUILD)/final/ && \
+	  $(call orfs,$(BUILD)/final) do-finish do-gds && \
+	  $(call sdc_clean,$(BUILD)/final) && \
+	  cp $(BUILD)/final/6_final.def $(BUILD)/final/$(TOP).def && \
+	  cp $(BUILD)/final/6_final.gds $(BUILD)/final/$(TOP).gds && \
+	  cp $(BUILD)/final/6_final.v $(BUILD)/final/$(TOP).v && \
+	  cp $(BUILD)/place/scan_chains.txt $(BUILD)/final/ && \
 	  cp $< $@; }
 
 # constraints and taps on the placed design, by the sign-off command

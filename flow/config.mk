@@ -45,3 +45,8 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
 # routing layers, M8 and M9 carry power only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+
+# later stages
+include $(FLOW_DIR)/cts.mk
+include $(FLOW_DIR)/route.mk

@@ -60,7 +60,8 @@ for {set i 0} {$bump_first + $bump_pitch * $i + $pad_size / 2 <= $die_width} {in
 # Sign-off sources
 set toml [open [file join $bump_folder power_sources.toml] w]
 puts $toml "# Feed points on M9 under the package bumps, written by scripts/bumps.tcl from the built grid."
-puts $toml "# They belong under \[power\] in signoff/guillemot_saq.toml."
+puts $toml "# signoff/guillemot_saq.toml includes a committed copy, which must equal the last build's."
+puts $toml "\[power\]"
 foreach net {VDD VSS} {
   set entries {}
   foreach point [dict get $points $net] {

@@ -1,4 +1,4 @@
-include = "signoff/guillemot_saq.limits.toml"
+include = ["signoff/guillemot_saq.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
@@ -25,6 +25,11 @@ sdc = ["constraints/shift.sdc"]
 [power]
 mode = "func"
 workload = "test=workload"
+
+# bump feed points, from the grid as built
+[[rebuilt]]
+committed = "signoff/power_sources.toml"
+built = "build/flow/final/power_sources.toml"
 
 # scan flops and chains are inserted after synthesis
 [[inserted]]

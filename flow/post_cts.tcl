@@ -1,0 +1,18 @@
+# Clock tree stage, after the tree: the constraints again for the port
+# budgets, then repair and legalization
+
+# Port budgets count from the mean arrival at the registers, which the
+# constraints read from the built tree.
+set ::clock_tree_built 1
+source $::env(SAQ_FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+source [file dirname [info script]]/report_cts.tcl
+report_tree before_repair
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_tree after_repair
