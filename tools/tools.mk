@@ -31,6 +31,11 @@ PNR_FLOW_VARS = OPENROAD_EXE=$(or $(OPENROAD_EXE),$(error $(PNR_TOOL) is not on 
 # simulation: $(1) file list, $(2) top, $(3) seed, $(4) plusargs
 sim_run = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) --threads $(THREADS) $(4)
 
+# gate netlist simulation: $(1) file list, $(2) top; the kit's cell models
+# run without their timing
+NETLIST_SIM_THREADS ?= 4
+sim_netlist_run = $(SIM_TOOL) sim -f $(1) --top $(2) --threads $(NETLIST_SIM_THREADS) -nospecify
+
 # versions as the tools print them
 tool-versions:
 	@$(SYNTH_TOOL) --version
