@@ -213,6 +213,50 @@ check-floorplan-bad: $(STAMPS)/place.done
 	  else echo "check_floorplan fails $$def: $$(grep -m1 FAIL $$def.log)"; fi; \
 	done; [ $$count -gt 0 ]
 
+# scan shift through every chain, on the final netlist once there is one
+SCAN_DIR := $(BUILD)/scan-sim
+NETLIST ?= $(firstword $(wildcard $(BUILD)/final/$(TOP).v) $(SCAN_DIR)/placed.v)
+CHAINS ?= $(firstword $(wildcard $(BUILD)/final/scan_chains.txt) $(BUILD)/place/scan_chains.txt)
+scan_sim = python3 scripts/scan_sim.py --netlist $(1) --chains $(2) --kit-models $(PLATFORM_DIR)/verilog/stdcell \
+  --files $(3)/files.f --run "$(call sim_netlist_run,$(3)/files.f,scan_shift_tb)"
+
+$(SCAN_DIR)/placed.v: $(STAMPS)/place.done
+	@mkdir -p $(SCAN_DIR)
+	$(call write_netlist,$(BUILD)/place/placed.odb,$@)
+
+scan-sim: $(NETLIST)
+	$(call scan_sim,$(NETLIST),$(CHAINS),$(SCAN_DIR))
+
+# the scan simulation must fail on a cut link, two flops in swapped places,
+# a stuck scan_out and a chain file of the wrong length
+scan-sim-bad: $(NETLIST)
+	python3 tests/cases/bad_scan.py --netlist $(NETLIST) --chains $(CHAINS) --out $(SCAN_DIR)/bad
+	@count=0; for case in $(SCAN_DIR)/bad/*/; do \
+	  count=$$((count + 1)); \
+	  if $(call scan_sim,$${case}netlist.v,$${case}scan_chains.txt,$${case}sim) > $${case}result.txt 2>&1; then \
+	    echo "scan-sim passed $$case, which breaks a chain"; exit 1; \
+	  else echo "scan-sim fails on $$(cat $${case}case.txt): $$(grep -m1 '^FAIL' $${case}result.txt)"; fi; \
+	done; [ $$count -eq 4 ]
+
+# four-state run of the RTL from power-up through the three resets
+RESET_DIR := $(BUILD)/reset-sim
+reset_run = mkdir -p $(1) && printf '%s\n' $(2) $(SIM_MODELS) tb/reset_x_tb.sv > $(1)/files.f && \
+  { $(call sim_run,$(1)/files.f,reset_x_tb,$(SIM_SEED),) > $(1)/sim.log 2>&1; status=$$?; \
+    grep '^RESET' $(1)/sim.log; [ $$status -eq 0 ] && grep -q '^RESET PASS' $(1)/sim.log; }
+
+reset-sim:
+	@$(call reset_run,$(RESET_DIR),$(RTL))
+
+# the reset run must fail once spare_valid of the record buffer loses its reset
+reset-sim-bad:
+	@mkdir -p $(RESET_DIR)/bad
+	python3 tests/cases/bad_reset.py rtl/saq_record.sv spare_valid $(RESET_DIR)/bad/saq_record.sv
+	@if $(call reset_run,$(RESET_DIR)/bad,$(subst rtl/saq_record.sv,$(RESET_DIR)/bad/saq_record.sv,$(RTL))); then \
+	  echo "reset-sim passed a record buffer without the reset of spare_valid"; exit 1; \
+	else echo "reset-sim fails on a record buffer without the reset of spare_valid"; fi
+
+.PHONY: scan-sim scan-sim-bad reset-sim reset-sim-bad
+
 # the project's test command
 test:
 	THREADS=$(THREADS) scripts/run_tests.sh

@@ -223,7 +223,7 @@ while {[llength $sinks] > $limit} {
   set index 0
   foreach group [split_sinks $sinks $limit] {
     set name "scan_en_tree_${level}_$index"
-    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
     set net [odb::dbNet_create $block $name]
     [$buffer findITerm Y] connect $net
     foreach sink $group {
