@@ -213,6 +213,39 @@ check-floorplan-bad: $(STAMPS)/place.done
 	  else echo "check_floorplan fails $$def: $$(grep -m1 FAIL $$def.log)"; fi; \
 	done; [ $$count -gt 0 ]
 
+# floorplan, pin, Vt and M7 targets on the routed design
+ROUTED_DEF ?= $(BUILD)/final/$(TOP).def
+check-routed: $(STAMPS)/final.done
+	FLOW_HOME=$(FLOW_HOME) openroad -python -exit scripts/check_floorplan.py --routed $(ROUTED_DEF)
+
+# the routed check must fail on routed DEFs that each break one rule
+check-routed-bad: $(STAMPS)/final.done
+	rm -rf $(BUILD)/bad-routed && mkdir -p $(BUILD)/bad-routed
+	FLOW_HOME=$(FLOW_HOME) openroad -python -exit tests/cases/bad_floorplan.py $(ROUTED_DEF) $(BUILD)/bad-routed routed
+	@count=0; for def in $(BUILD)/bad-routed/bad_*.def; do count=$$((count + 1)); \
+	  if FLOW_HOME=$(FLOW_HOME) openroad -python -exit scripts/check_floorplan.py --routed $$def > $$def.log 2>&1; then \
+	    echo "check_floorplan passed $$def, which breaks a rule"; exit 1; \
+	  else echo "check_floorplan fails $$def: $$(grep -m1 FAIL $$def.log)"; fi; done; [ $$count -gt 0 ]
+
+# IR map at 1.25 times the power of a sign-off run that took in power and ir
+SIGNOFF_OUT ?= build/signoff/$(TOP)
+IR_PYTHON ?= $(or $(PYTHON_EXE),python3)
+ir-map:
+	FLOW_HOME=$(FLOW_HOME) $(IR_PYTHON) scripts/ir_map.py --report $(SIGNOFF_OUT) --def $(ROUTED_DEF) \
+	  --sources signoff/power_sources.toml --out $(BUILD)/ir-map
+
+# the IR map must fail on a drop over the bound, a cut row and a missing file
+ir-map-bad:
+	rm -rf $(BUILD)/bad-ir && mkdir -p $(BUILD)/bad-ir
+	python3 tests/cases/bad_ir.py $(SIGNOFF_OUT) $(BUILD)/bad-ir
+	@count=0; for report in $(BUILD)/bad-ir/bad_*; do count=$$((count + 1)); \
+	  if FLOW_HOME=$(FLOW_HOME) $(IR_PYTHON) scripts/ir_map.py --report $$report --def $(ROUTED_DEF) \
+	    --sources signoff/power_sources.toml --out $$report/map > $$report.log 2>&1; then \
+	    echo "ir_map passed $$report, which is bad"; exit 1; \
+	  else echo "ir_map fails $$report: $$(grep -m1 -E '^(ERROR|FAIL)' $$report.log)"; fi; done; [ $$count -gt 0 ]
+
+.PHONY: check-routed check-routed-bad ir-map ir-map-bad
+
 # scan shift through every chain, on the final netlist once there is one
 SCAN_DIR := $(BUILD)/scan-sim
 NETLIST ?= $(firstword $(wildcard $(BUILD)/final/$(TOP).v) $(SCAN_DIR)/placed.v)

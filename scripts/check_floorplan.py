@@ -1,6 +1,7 @@
-"""Holds the floorplan and placed DEFs of guillemot_saq to the floorplan and scan targets."""
+"""Holds the floorplan, placed and routed DEFs of guillemot_saq to the floorplan and scan targets."""
 
 import argparse
+import itertools
 import os
 import re
 import sys
@@ -26,6 +27,18 @@ ROUTING_SETTINGS = {"MIN_ROUTING_LAYER": "M2", "MAX_ROUTING_LAYER": "M7"}
 SLVT_SHARE = 0.25
 CHAINS = {"clk_core": 15, "hclk": 1}
 CLOCK_PORTS = ("clk_core", "hclk", "tck")
+
+# Routed utilization bound
+# Placement adds the scan swap and repair to the 52% of the floorplan, about
+# 1.3 points. The clock tree adds about 0.4 (1,400 buffers of 0.117 um2 for
+# 14,000 sinks), and hold repair up to 2.3 more, which is one 0.073 um2 buffer
+# for every scan flop. Above 56% the design has grown past both.
+ROUTED_UTILIZATION = 0.56
+
+# Fill and decap cells (class CORE SPACER in ASAP7) and taps carry no logic,
+# so they count in neither the area nor the Vt mix.
+NON_LOGIC_TYPES = ("CORE_SPACER", "CORE_WELLTAP", "CORE_ANTENNACELL")
+NON_LOGIC_NAMES = ("FILLER", "DECAP", "TAPCELL")
 
 # Port edges, by the first pattern that matches
 PORT_EDGES = [
@@ -94,15 +107,26 @@ def um(value, block):
 
 
 def is_logic(master):
-    return master.getType() == "CORE"
+    """Standard cells with a function, ties included."""
+    if master.isBlock() or not master.getType().startswith("CORE"):
+        return False
+    return (master.getType() not in NON_LOGIC_TYPES
+            and not master.getName().startswith(NON_LOGIC_NAMES))
 
 
-def via_layers(via):
-    return [via.getBottomLayer().getName(), via.getTopLayer().getName()]
+def via_metals(via, cache):
+    """Metal boxes of a via about its origin, as (layer, x1, y1, x2, y2)."""
+    key = (via.getObjectType(), via.getName())
+    if key not in cache:
+        cache[key] = [(box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                      for box in via.getBoxes()
+                      if box.getTechLayer() is not None
+                      and box.getTechLayer().getType() == "ROUTING"]
+    return cache[key]
 
 
-def wire_shapes(net):
-    """Metal layers and box of every segment and via of a net's routed wire."""
+def wire_metals(net, cache):
+    """Every metal box of a net's routed wire, vias by their layers."""
     wire = net.getWire()
     if wire is None:
         return
@@ -114,20 +138,23 @@ def wire_shapes(net):
         while paths.getNextShape(shape):
             item = shape.shape
             if item.isVia():
-                via = item.getTechVia() or item.getVia()
-                yield via_layers(via), item
+                x, y = shape.point.x(), shape.point.y()
+                for layer, x1, y1, x2, y2 in via_metals(item.getTechVia() or item.getVia(), cache):
+                    yield layer, x + x1, y + y1, x + x2, y + y2
             else:
-                yield [item.getTechLayer().getName()], item
+                yield item.getTechLayer().getName(), item.xMin(), item.yMin(), item.xMax(), item.yMax()
 
 
-def supply_shapes(net):
-    """Metal layers and box of every special wire and via of a net."""
+def supply_metals(net, cache):
+    """Every metal box of a net's special wires and vias."""
     for swire in net.getSWires():
         for box in swire.getWires():
             if box.isVia():
-                yield via_layers(box.getTechVia() or box.getBlockVia()), box
+                x, y = box.getViaXY()
+                for layer, x1, y1, x2, y2 in via_metals(box.getTechVia() or box.getBlockVia(), cache):
+                    yield layer, x + x1, y + y1, x + x2, y + y2
             else:
-                yield [box.getTechLayer().getName()], box
+                yield box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()
 
 
 def bands(block):
@@ -138,13 +165,35 @@ def bands(block):
         start += BAND_PITCH_UM
 
 
-def in_band(block, x_min, x_max):
-    low, high = um(x_min, block), um(x_max, block)
-    return any(high > start and low < end for start, end in bands(block))
+def survey_wiring(block):
+    """One walk over every wire: M7 boxes in a band, signal and supply apart,
+    and signal boxes above the signal layers."""
+    dbu = block.getDefUnits()
+    band_edges = [(round(start * dbu), round(end * dbu)) for start, end in bands(block)]
+    cache = {}
+    survey = {"signal_in_band": [], "supply_in_band": [], "signal_above": [],
+              "signal_m7": 0, "supply_m7": 0, "routed_nets": 0}
+    for net in block.getNets():
+        kind = "supply" if net.getSigType() in ("POWER", "GROUND") else "signal"
+        shapes = supply_metals(net, cache)
+        if kind == "signal" and net.getWire() is not None:
+            survey["routed_nets"] += 1
+            shapes = itertools.chain(wire_metals(net, cache), shapes)
+        above = False
+        for layer, x1, y1, x2, y2 in shapes:
+            if layer == "M7":
+                survey[f"{kind}_m7"] += 1
+                if any(x2 > low and x1 < high for low, high in band_edges):
+                    survey[f"{kind}_in_band"].append((net.getName(), x1 / dbu, y1 / dbu, x2 / dbu))
+            elif kind == "signal" and layer not in SIGNAL_LAYERS and not above:
+                survey["signal_above"].append((net.getName(), layer))
+                above = True
+    return survey
 
 
-def check_outline(block):
-    core = block.getCoreArea()
+def areas(block):
+    """Standard-cell, macro and core area in um2."""
+    dbu2 = block.getDefUnits() ** 2
     cells = 0.0
     macros = 0.0
     for inst in block.getInsts():
@@ -154,7 +203,14 @@ def check_outline(block):
             macros += area
         elif is_logic(master):
             cells += area
-    utilization = (cells + macros) / (core.dx() * core.dy())
+    core = block.getCoreArea()
+    return cells / dbu2, macros / dbu2, core.dx() * core.dy() / dbu2
+
+
+def check_outline(block):
+    core = block.getCoreArea()
+    cells, macros, core_area = areas(block)
+    utilization = (cells + macros) / core_area
     report(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE, "utilization",
            f"{100 * utilization:.2f}% of the core at the floorplan, "
            f"target {100 * UTILIZATION:.0f} +/- {100 * UTILIZATION_TOLERANCE:.0f} points")
@@ -162,6 +218,15 @@ def check_outline(block):
     report(abs(aspect - ASPECT) <= ASPECT_TOLERANCE, "aspect",
            f"core {um(core.dx(), block):.2f} x {um(core.dy(), block):.2f} um, {aspect:.3f}:1 "
            f"east-west, target {ASPECT} +/- {ASPECT_TOLERANCE}")
+
+
+def check_routed_utilization(block):
+    cells, macros, core_area = areas(block)
+    utilization = (cells + macros) / core_area
+    report(utilization <= ROUTED_UTILIZATION, "utilization",
+           f"{cells:.0f} um2 of standard cells and {macros:.0f} um2 of SRAM on {core_area:.0f} um2 "
+           f"of core, {100 * utilization:.2f}%, limit {100 * ROUTED_UTILIZATION:.0f}% "
+           "(fill, decap and tap cells not counted)")
 
 
 def check_macros(block):
@@ -239,31 +304,39 @@ def check_halos(block):
            f"every SRAM keeps {HALO_SIDE_UM} um at the sides and {HALO_SOUTH_UM} um below free")
 
 
-def check_m7_bands(block):
-    dbu = block.getDefUnits()
+def check_m7_bands(block, survey, blockages=True):
+    """The grid draws its M7 straps and their vias only in the gaps between the
+    bands, so no supply box on M7 may reach into a band either."""
     die = block.getDieArea()
     problems = []
-    blocked = [(um(ob.getBBox().xMin(), block), um(ob.getBBox().xMax(), block), ob.getBBox())
-               for ob in block.getObstructions()
-               if ob.getBBox().getTechLayer().getName() == "M7" and not ob.isExceptPGNetsObstruction()]
     band_list = list(bands(block))
-    for start, end in band_list:
-        covered = [box for low, high, box in blocked
-                   if low <= start + 1e-3 and high >= end - 1e-3
-                   and box.yMin() <= die.yMin() and box.yMax() >= die.yMax()]
-        if not covered:
-            problems.append(f"band {start:.1f} to {end:.1f} um has no M7 blockage over the die")
-    for net in block.getNets():
-        for layers, box in list(supply_shapes(net)) + list(wire_shapes(net)):
-            if "M7" in layers and in_band(block, box.xMin(), box.xMax()):
-                problems.append(f"{net.getName()} has a wire or via on M7 at "
-                                f"({box.xMin() / dbu:.3f}, {box.yMin() / dbu:.3f}) um in a band")
-                break
-        if len(problems) > 10:
-            break
-    report(not problems, "M7 reservation", "; ".join(problems[:10]) or
-           f"{len(band_list)} bands of {BAND_WIDTH_UM} um on {BAND_PITCH_UM} um blocked and free "
-           "of the block's wires and vias")
+    if blockages:
+        blocked = [ob.getBBox() for ob in block.getObstructions()
+                   if ob.getBBox().getTechLayer().getName() == "M7"
+                   and not ob.isExceptPGNetsObstruction()]
+        for start, end in band_list:
+            covered = [box for box in blocked
+                       if um(box.xMin(), block) <= start + 1e-3 and um(box.xMax(), block) >= end - 1e-3
+                       and box.yMin() <= die.yMin() and box.yMax() >= die.yMax()]
+            if not covered:
+                problems.append(f"band {start:.1f} to {end:.1f} um has no M7 blockage over the die")
+    if not blockages and not survey["routed_nets"]:
+        problems.append("no signal net carries routing, so the DEF is not routed")
+    for kind, what in (("signal", "signal wire or via"), ("supply", "supply strap or via")):
+        found = survey[f"{kind}_in_band"]
+        named = {}
+        for net, x1, y1, x2 in found:
+            named.setdefault(net, (x1, y1, x2))
+        for net, (x1, y1, x2) in list(named.items())[:5]:
+            problems.append(f"{what} of {net} on M7 at x {x1:.3f} to {x2:.3f} um, y {y1:.3f} um, "
+                            f"in a band")
+        if len(named) > 5:
+            problems.append(f"{len(found)} {kind} boxes on {len(named)} nets in bands in all")
+    checked = (f"{len(band_list)} bands of {BAND_WIDTH_UM} um on {BAND_PITCH_UM} um"
+               + (" blocked" if blockages else "") +
+               f", none of {survey['supply_m7']} supply and {survey['signal_m7']} signal boxes on M7 "
+               f"({survey['routed_nets']} routed nets) in one")
+    report(not problems, "M7 reservation", "; ".join(problems) or checked)
 
 
 def port_edge(name):
@@ -307,22 +380,16 @@ def check_pins(block):
            ", ".join(f"{count} {edge}" for edge, count in counts.items()))
 
 
-def check_layers(block, settings):
+def check_layers(block, settings, survey):
     problems = []
     for key, value in ROUTING_SETTINGS.items():
         if key not in settings:
             problems.append(f"{key} is not set in the flow's settings")
         elif settings[key] != value:
             problems.append(f"{key} is {settings[key]}, not {value}")
-    for net in block.getNets():
-        if net.getSigType() in ("POWER", "GROUND"):
-            continue
-        for layers, box in list(supply_shapes(net)) + list(wire_shapes(net)):
-            above = [layer for layer in layers if layer not in SIGNAL_LAYERS]
-            if above:
-                problems.append(f"signal {net.getName()} has a wire or via on {above[0]}")
-                break
-    report(not problems, "routing layers", "; ".join(problems[:10]) or
+    for net, layer in survey["signal_above"][:10]:
+        problems.append(f"signal {net} has a wire or via on {layer}")
+    report(not problems, "routing layers", "; ".join(problems) or
            "signals on M2 to M7 by the settings and in the layout, M8 and M9 supply only")
 
 
@@ -334,7 +401,8 @@ def check_slvt(block):
     slvt = sum(1 for inst in logic if inst.getMaster().getName().endswith("_SL"))
     share = slvt / len(logic)
     report(share <= SLVT_SHARE, "SLVT share",
-           f"{slvt} of {len(logic)} cells, {100 * share:.1f}%, limit {100 * SLVT_SHARE:.0f}%")
+           f"{slvt} of {len(logic)} cells, {100 * share:.1f}%, limit {100 * SLVT_SHARE:.0f}% "
+           "(fill, decap and tap cells not counted)")
 
 
 def clock_ports(net, cache, depth=0):
@@ -414,13 +482,17 @@ def check_chains(block, path):
 def main():
     parser = argparse.ArgumentParser(
         description=__doc__, epilog="run as: openroad -python -exit scripts/check_floorplan.py "
-        "--floorplan F.def --placed P.def; any miss or unreadable input exits 1")
-    parser.add_argument("--floorplan", required=True, help="DEF at the end of the floorplan")
-    parser.add_argument("--placed", required=True, help="DEF after placement")
+        "--floorplan F.def --placed P.def, or with --routed R.def alone; any miss or "
+        "unreadable input exits 1")
+    parser.add_argument("--floorplan", help="DEF at the end of the floorplan")
+    parser.add_argument("--placed", help="DEF after placement")
+    parser.add_argument("--routed", help="final DEF; its checks replace the other two's")
     parser.add_argument("--config", default="flow/config.mk", help="the flow's settings")
     parser.add_argument("--chains", help="scan_chains.txt of the placement stage")
     parser.add_argument("--lef", action="append", help="LEF files, technology first")
     args = parser.parse_args(sys.argv[1:])
+    if not args.routed and not (args.floorplan and args.placed):
+        parser.error("give --floorplan and --placed, or --routed")
 
     lefs = args.lef or default_lefs()
     for lef in lefs:
@@ -431,16 +503,32 @@ def main():
     if not settings:
         report(False, "inputs", f"no settings read from {args.config!r}")
 
+    if args.routed:
+        # The flow's final report deletes every obstruction before it writes
+        # the DEF, so the bands are checked by the wires alone.
+        routed = read_def(lefs, args.routed, "routed")
+        if routed is not None:
+            survey = survey_wiring(routed)
+            check_routed_utilization(routed)
+            check_macros(routed)
+            check_m7_bands(routed, survey, blockages=False)
+            check_pins(routed)
+            check_layers(routed, settings, survey)
+            check_slvt(routed)
+        print(f"{len(failures)} failed" if failures else "routed checks passed")
+        sys.exit(1 if failures else 0)
+
     floorplan = read_def(lefs, args.floorplan, "floorplan")
     placed = read_def(lefs, args.placed, "placed")
     if floorplan is not None:
         check_outline(floorplan)
     if placed is not None:
+        survey = survey_wiring(placed)
         check_macros(placed)
         check_halos(placed)
-        check_m7_bands(placed)
+        check_m7_bands(placed, survey)
         check_pins(placed)
-        check_layers(placed, settings)
+        check_layers(placed, settings, survey)
         check_slvt(placed)
         check_chains(placed, args.chains)
 

@@ -1,4 +1,4 @@
-"""Bad placed DEFs for scripts/check_floorplan.py, one broken floorplan rule each."""
+"""Bad placed or routed DEFs for scripts/check_floorplan.py, one broken floorplan rule each."""
 
 import os
 import sys
@@ -7,6 +7,7 @@ import odb
 import openroad
 
 GOOD_DEF, FOLDER = sys.argv[1], sys.argv[2]
+ROUTED = sys.argv[3:] == ["routed"]
 LEF_FOLDER = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
 LEFS = ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
         "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram_256x128.lef"]
@@ -74,7 +75,37 @@ def slvt_cells(block):
             inst.swapMaster(master)
 
 
-for fault in (pin_on_east_edge, sram_turned, cell_in_halo, m7_wire_in_band, slvt_cells):
+def routed_wire_in_band(block):
+    """A routed signal net gains a V6 via and an M7 run in the band from 19.2 to 24 um."""
+    tech = block.getTech()
+    dbu = block.getDefUnits()
+    net = next(net for net in block.getNets()
+               if net.getSigType() == "SIGNAL" and net.getWire() is not None)
+    x = round(21.6 * dbu)
+    encoder = odb.dbWireEncoder()
+    encoder.append(net.getWire())
+    encoder.newPath(tech.findLayer("M6"), "ROUTED")
+    encoder.addPoint(x, round(40 * dbu))
+    encoder.addTechVia(tech.findVia("VIA67"))
+    encoder.addPoint(x, round(60 * dbu))
+    encoder.end()
+
+
+def routed_strap_in_band(block):
+    """VDD gains an M7 strap in the band from 33.6 to 38.4 um."""
+    dbu = block.getDefUnits()
+    core = block.getCoreArea()
+    wire = block.findNet("VDD").getSWires()[0]
+    x = round(35.728 * dbu)
+    odb.dbSBox_create(wire, block.getTech().findLayer("M7"), x, core.yMin(),
+                      x + round(0.544 * dbu), core.yMax(), "STRIPE")
+
+
+if ROUTED:
+    faults = (routed_wire_in_band, routed_strap_in_band, slvt_cells)
+else:
+    faults = (pin_on_east_edge, sram_turned, cell_in_halo, m7_wire_in_band, slvt_cells)
+for fault in faults:
     block = load()
     fault(block)
     path = os.path.join(FOLDER, f"bad_{fault.__name__}.def")
