@@ -79,8 +79,8 @@ FLOW_BASE = flow/config.mk $(FLOW_SDC_FILES)
 FLOORPLAN_FILES = $(FLOW_BASE) $(addprefix flow/,scan_swap.tcl floorplan.tcl post_floorplan.tcl pins.tcl regions.tcl pdn.tcl)
 PLACE_FILES = $(FLOW_BASE) $(addprefix flow/,post_global_place.tcl regions.tcl scan_stitch.tcl post_detail_place.tcl \
   report_place.tcl check_place.tcl) scripts/ir_early.tcl scripts/bumps.tcl
-CTS_FILES = $(FLOW_BASE) $(addprefix flow/,cts.mk pre_cts.tcl post_cts.tcl report_cts.tcl)
-ROUTE_FILES = $(CTS_FILES) $(addprefix flow/,route.mk post_global_route.tcl)
+CTS_FILES = $(FLOW_BASE) constraints/shift.sdc $(addprefix flow/,cts.mk pre_cts.tcl post_cts.tcl report_cts.tcl timing_modes.tcl)
+ROUTE_FILES = $(CTS_FILES) $(addprefix flow/,route.mk pre_global_route.tcl post_global_route.tcl)
 FINAL_FILES = $(ROUTE_FILES) flow/pre_final_report.tcl scripts/bumps.tcl
 
 # synthesis
@@ -289,6 +289,19 @@ reset-sim-bad:
 	else echo "reset-sim fails on a record buffer without the reset of spare_valid"; fi
 
 .PHONY: scan-sim scan-sim-bad reset-sim reset-sim-bad
+
+# the whole level from a clean checkout: layout to GDS, the sign-off command,
+# then the project's own checks, each of which runs whatever failed before
+OWN_CHECKS := check-routed check-routed-bad scan-sim scan-sim-bad reset-sim reset-sim-bad ir-map ir-map-bad
+signoff: $(STAMPS)/final.done
+	@status=0; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check THREADS=$(THREADS) || { echo "FAIL $$check"; status=1; }; \
+	done; \
+	exit $$status
+.PHONY: signoff
 
 # the project's test command
 test:

@@ -7,8 +7,6 @@ source constraints/clocks.sdc
 
 # Functional clocks on the trees, reset synchronizers in use.
 set_case_analysis 0 [get_ports scan_mode]
-# scan_in reaches only the first SI of each chain, timed in shift mode.
-set_case_analysis 0 [get_ports {scan_in[*]}]
 
 source constraints/derates.sdc
 source constraints/ports.sdc

@@ -46,12 +46,29 @@ set_output_delay {*}$bus -max 1000 $bus_out
 set_output_delay {*}$bus -min 0 $bus_out
 
 # TAP and scan
-set test_in [get_ports {tms tdi scan_mode scan_in[*]}]
+set test_in [get_ports {tms tdi scan_mode}]
 set test_out [get_ports {tdo scan_out[*]}]
 set_input_delay {*}$test -max 3000 $test_in
 set_input_delay {*}$test -min 0 $test_in
 set_output_delay {*}$test -max 3000 $test_out
 set_output_delay {*}$test -min 0 $test_out
+
+# scan inputs
+# The layout flow times each chain's input against the clock of its chain, so
+# that the first link gets hold repair. The sign-off modes time them against
+# tck.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+  scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set bus_scan_in [get_ports {scan_in[15]}]
+if {$saq_mode eq "flow"} {
+  set_input_delay {*}$core -max 0 $core_scan_in
+  set_input_delay {*}$core -min 0 $core_scan_in
+  set_input_delay {*}$bus -max 0 $bus_scan_in
+  set_input_delay {*}$bus -min 0 $bus_scan_in
+} else {
+  set_input_delay {*}$test -max 3000 [get_ports {scan_in[*]}]
+  set_input_delay {*}$test -min 0 [get_ports {scan_in[*]}]
+}
 
 # scan enable
 # The layout flow leaves scan_en free and times it against clk_core, so that

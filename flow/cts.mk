@@ -7,3 +7,4 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SAQ_FLOW_SDC = $(SDC_FILE)
 export CTS_ARGS = -max_skew 30
 export HOLD_SLACK_MARGIN = 15
+export SAQ_SHIFT_SDC = $(PROJECT)/constraints/shift.sdc

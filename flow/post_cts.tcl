@@ -3,9 +3,7 @@
 
 # Port budgets count from the mean arrival at the registers, which the
 # constraints read from the built tree.
-set ::clock_tree_built 1
-source $::env(SAQ_FLOW_SDC)
-set_propagated_clock [all_clocks]
+source [file dirname [info script]]/timing_modes.tcl
 estimate_parasitics -placement
 
 source [file dirname [info script]]/report_cts.tcl

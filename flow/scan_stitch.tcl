@@ -13,6 +13,23 @@ proc center {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+proc center_of {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Buffer at an input port, whose output net it returns
+# The placement's port buffers went in before the chains, when scan_in had
+# no load, so the stitch adds its own.
+proc port_buffer {block master port_name name port_net} {
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_out]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}[center_of [[$block findBTerm $port_name] getBBox]]
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
 # Clocks at a flop, less tck where it comes with another clock, as through a
 # scan clock mux whose select the timer does not resolve.
 proc functional_clocks {inst} {
@@ -136,7 +153,11 @@ set order_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
 puts $order_file "# chain position instance; each link inverts, so position k holds the\
   scan_in bit inverted when k is odd, and scan_out shows the last flop inverted"
 dict for {chain flops} $chains {
-  set net [loaded_net [port_net $block "scan_in\[$chain\]"]]
+  set port [port_net $block "scan_in\[$chain\]"]
+  set net [loaded_net $port]
+  if {$net eq $port} {
+    set net [port_buffer $block $buffer_master "scan_in\[$chain\]" scan_in_buffer_$chain $port]
+  }
   set position 0
   foreach flop $flops {
     set inst [lindex $flop 0]
@@ -167,6 +188,15 @@ dict for {chain flops} $chains {
   set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
   [$gate findITerm A] connect $net
   [$gate findITerm B] connect $scan_mode_net
+  set port [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  if {$tie_net eq $port} {
+    set tie_net [odb::dbNet_create $block scan_out_gated_$chain]
+    set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
+    [$buffer findITerm A] connect $tie_net
+    [$buffer findITerm Y] connect $port
+    $buffer setLocation {*}[center_of [[$block findBTerm "scan_out\[$chain\]"] getBBox]]
+    $buffer setPlacementStatus PLACED
+  }
   [$gate findITerm Y] connect $tie_net
   $gate setLocation {*}$location
   $gate setPlacementStatus PLACED

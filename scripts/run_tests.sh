@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # The project's test command: sign-off's function checks, the model's tests,
-# and the layout flow through placement with its checks. Every step runs,
-# and the last line counts them.
+# the layout flow through placement with its checks, and the scan and reset
+# simulations. Every step runs, and the last line counts them.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -43,6 +43,10 @@ step equiv-place make equiv-place THREADS="$threads"
 step check-floorplan make check-floorplan
 step check-floorplan-bad make check-floorplan-bad
 step early make early THREADS="$threads"
+step scan-sim make scan-sim
+step scan-sim-bad make scan-sim-bad
+step reset-sim make reset-sim
+step reset-sim-bad make reset-sim-bad
 
 echo "== function"
 if wait "$function_pid"; then
