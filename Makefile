@@ -1,7 +1,7 @@
 # Guillemot-SAQ build: synthesis, layout through placement, checks, simulation
 
 TOP := guillemot_saq
-THREADS ?= 4
+THREADS ?= 8
 BUILD := build/flow
 STAMPS := $(BUILD)/stamps
 

@@ -436,7 +436,29 @@ SRAM counted at 2 mW. Drop is linear in load, so sign-off holds the measured
 peak to 2.4%. The first estimate was 60 mW of logic and 16 mW of SRAM. An
 early drop run on the placed design, with the bumps as sources and 95 mW
 (1.25 times the estimate), is part of the placement stage
-(``scripts/ir_early.tcl``); its figures are in ``runs/``.
+(``scripts/ir_early.tcl``); its figures are in ``runs/``. Sign-off measures
+the power of the routed design on the testbench's sustained workload and
+feeds the grid at the bump points of ``signoff/power_sources.toml``, which
+``scripts/bumps.tcl`` writes from the grid as built. ``scripts/ir_map.py``
+scales that run's drop by 1.25 and draws it per rail with the bumps.
+
+Clock trees and repair
+----------------------
+
+Each clock gets one tree, with skew held to 30 ps. An SRAM's clock gate is
+a sink of the register tree and its SRAM hangs behind it, so the tree
+balances the SRAM clock pin against the flops. Held off the tree and joined
+afterwards, as a separate macro tree would be, the SRAMs were clocked about
+300 ps after the flops, which the read paths can't afford.
+
+Port budgets count from the mean clock arrival at the registers, so the
+constraints are read again once the trees stand. From then on every repair
+step times two modes: the flow's own constraints (functional and BIST paths,
+``scan_en`` free and timed against the chain clocks) and shift mode, where
+tck drives every tree through the scan clock muxes. Hold is repaired to a
+15 ps margin in both, at SS and FF. Shift mode matters for hold at the
+chains' first links and at the crossing registers, whose functional
+constraints cut hold but which share one clock in shift.
 
 Unit structure
 --------------
