@@ -39,7 +39,8 @@ First review
      - TAP registers clear asynchronously on ``trst_n`` and stay off the
        chains
      - ``test=tap``: ``trst_n`` pulse with tck stopped, then IDCODE in the
-       first tck cycle; gate-level runs from random starts (not run yet)
+       first tck cycle; sign-off ``gatesim`` on the synthesized and final
+       netlists from three random starts and all ones (R2)
    * - R3
      - ``hresetn`` is released on an hclk edge. A synchronized reset keeps
        the slave in reset for the next address phase, which completes with
@@ -58,8 +59,9 @@ First review
      - high
      - predict only when the previous frame was complete with the same
        size; a change clears ``prev_valid``
-     - ``test=frames``: frames of 1, 2, 9 and 2 superblocks; gate-level runs
-       from random SRAM contents (not run yet)
+     - ``test=frames``: frames of 1, 2, 9 and 2 superblocks; sign-off
+       ``gatesim`` from random starts (R2), where the SRAM model's array is
+       not known to take the random start
    * - R5
      - BIST leaves ``prev_valid`` set, so the next frame predicts from the
        March pattern, and BIST entered mid-superblock can take a bank
@@ -123,7 +125,8 @@ First review
      - medium
      - sign-off adds 2 mW to every SRAM, and the IR map at 1.25 times peak
        uses the same figure
-     - sign-off ``ir``; IR map run (neither run yet)
+     - sign-off ``ir`` and ``make ir-map`` on R2: 2.13% and 2.08% at 1.25
+       times the measured 50.4 mW
    * - R13
      - The east 88 um has no VDD bump column and the west 75 um no VSS
        column. A uniform strap share drops about 20 mV there before M9 and
@@ -132,7 +135,7 @@ First review
      - M6 and M8 strap shares set by region, confirmed by an early drop run
        with the bumps as sources
      - early drop run at placement (``runs/place_timing.rst``); sign-off
-       ``ir`` (not run yet)
+       ``ir`` on R2, worst drop at the east edge (``runs/ir_VDD.png``)
    * - R14
      - The argmin as a three-level compare tree takes about 1 ns.
      - medium
