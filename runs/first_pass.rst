@@ -63,6 +63,10 @@ run took 48 minutes and failed five checks (excerpt in ``signoff_R1.txt``):
   buffers every ``scan_in`` and ``scan_out`` itself.
 - ``record``: ``runs/signoff.csv`` did not exist yet.
 
+The input hashes in ``signoff_R1.txt`` are those of R2's build, which had
+replaced R1's in the build folder by the time the run ended and wrote its
+report; R1's figures are its own.
+
 All other checks passed. Functional timing closed with room at every corner
 (setup +81.4 ps at SS, hold +12.6 ps at FF), the kit's DRC found nothing
 beyond the markers that stock blocks carry, and the static drop at the

@@ -47,7 +47,9 @@ project's own checks on the routed design:
 | `ir-map` | static drop at 1.25 times the signed-off power, per rail, with the bumps (`build/flow/ir-map/`) |
 
 Each has a `-bad` twin that runs it on broken inputs and passes only when it
-fails there. The layout stages are described in `flow/` and in the
+fails there. The hand-over views are in `build/flow/final/`: the GDS, the
+DEF, the netlist, and the abstract `guillemot_saq.lef`, whose M7
+obstructions include the 16 bands reserved for the top's buses. The layout stages are described in `flow/` and in the
 specification's sections on the floorplan, power grid and clock trees.
 
 ## Tools
