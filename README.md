@@ -49,8 +49,9 @@ project's own checks on the routed design:
 Each has a `-bad` twin that runs it on broken inputs and passes only when it
 fails there. The hand-over views are in `build/flow/final/`: the GDS, the
 DEF, the netlist, and the abstract `guillemot_saq.lef`, whose M7
-obstructions include the 16 bands reserved for the top's buses. The layout stages are described in `flow/` and in the
-specification's sections on the floorplan, power grid and clock trees.
+obstructions include the 16 bands reserved for the top's buses. The layout
+stages are described in `flow/` and in the specification's sections on the
+floorplan, power grid and clock trees.
 
 ## Tools
 
@@ -79,20 +80,21 @@ specification's sections on the floorplan, power grid and clock trees.
 
 ## RTL freeze
 
-The RTL is frozen at its state in commit `9a5be39`, which the routed runs
-R1 and R2 were built from; the first pass to GDS called for no RTL change.
+The RTL is frozen at its state in commit `9a5be39`, which the routed runs R1
+and R2 were built from; the first pass to GDS called for no RTL change.
 Later RTL changes need a reason from a report, a review or a failing test.
-At the freeze the synthesized netlist has 74,773 (sign-off's `synth_cells` in R2) cells, and the
-measured outline at 52% utilization (51.99% at the floorplan) is a core of
-228.15 x 192.24 um (43,860 um2) in a die of 232.47 x 196.56 um (45,694 um2).
+At the freeze the synthesized netlist has 74,773 cells (sign-off's
+`synth_cells` in R2), and the measured outline at 52% utilization (51.99% at
+the floorplan) is a core of 228.15 x 192.24 um (43,860 um2) in a die of
+232.47 x 196.56 um (45,694 um2).
 
 ## Targets and results
 
-Figures come from commit `28304a3` in run R2 of
-[runs/README.rst](runs/README.rst): `make final` at 8 threads, then the whole
-sign-off run on that build. The record of the pass is
-[runs/first_pass.rst](runs/first_pass.rst), and the sign-off report's excerpt is
-[runs/signoff_R2.txt](runs/signoff_R2.txt).
+Figures come from run R2 of [runs/README.rst](runs/README.rst): `make final`
+at 8 threads on the layout inputs of commit `28304a3`, then the whole
+sign-off run on that build with the configuration of commit `e86f988`. The
+record of the pass is [runs/first_pass.rst](runs/first_pass.rst), and the
+sign-off report's excerpt is [runs/signoff_R2.txt](runs/signoff_R2.txt).
 
 | target | required | measured (R2) | status |
 |---|---|---|---|
