@@ -86,7 +86,7 @@ from +81.4 ps to +19.2 ps, now on the ``rec_ready`` input::
     hold/shift/SS: 0.026138 ns
 
 The whole sign-off run took 49 minutes and ended ``SIGNOFF PASS`` with all
-29 judged checks passing (excerpt in ``signoff_R2.txt``). It was run with
+29 judged checks passing. It was run with
 ``--record``, which wrote ``signoff.csv``, so its ``record`` check compared
 nothing. The measured power on the sustained workload is 50.4 mW, 17.0 mW of
 it in the SRAMs at their counted 2 mW each, and the static drop at that power
@@ -108,6 +108,18 @@ check               result on R2
 ``reset-sim``       no unknown control output after the three resets
 ``ir-map``          both rails within 3% at 1.25 times the measured power
 ==================  ===================================================================
+
+R3: ``make signoff`` from a clean checkout (``631f377``)
+--------------------------------------------------------
+
+A fresh clone rebuilt the level from synthesis in ``make signoff``. Its
+final DEF equals R2's byte for byte, so the layout repeats exactly at 8
+threads. The sign-off command ended ``SIGNOFF PASS`` with 30 checks passing,
+``record`` now among them against R2's figures, and the project's own checks
+and their ``-bad`` twins all passed. The whole target took 52 minutes.
+``signoff_R3.txt`` is the excerpt of its report::
+
+    SIGNOFF PASS guillemot_saq: 30 passed; not applicable: frozen, antenna, levels, faults
 
 Before and after
 ----------------

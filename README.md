@@ -90,11 +90,13 @@ the floorplan) is a core of 228.15 x 192.24 um (43,860 um2) in a die of
 
 ## Targets and results
 
-Figures come from run R2 of [runs/README.rst](runs/README.rst): `make final`
-at 8 threads on the layout inputs of commit `28304a3`, then the whole
-sign-off run on that build with the configuration of commit `e86f988`. The
-record of the pass is [runs/first_pass.rst](runs/first_pass.rst), and the
-sign-off report's excerpt is [runs/signoff_R2.txt](runs/signoff_R2.txt).
+The level is signed off: `make signoff` in a fresh clone of commit
+`631f377` (run R3 of [runs/README.rst](runs/README.rst)) rebuilt it to GDS,
+the sign-off command gave `SIGNOFF PASS` with 30 checks passing, and the
+project's own checks all passed. R3's layout is byte for byte that of R2,
+whose figures are below. The record of the pass is
+[runs/first_pass.rst](runs/first_pass.rst), and the sign-off report's
+excerpt is [runs/signoff_R3.txt](runs/signoff_R3.txt).
 
 | target | required | measured (R2) | status |
 |---|---|---|---|
@@ -117,19 +119,15 @@ sign-off report's excerpt is [runs/signoff_R2.txt](runs/signoff_R2.txt).
 | testbench, gate-level | all runs pass on RTL and netlists | `bench` 15 of 15, `gatesim` 20 of 20 | met |
 | mutants | 85% of 30, 70% of 20 | 96.7%, 95% | met |
 | coverage | 90% of lines and of branches | 100% of lines, 99.6% of branches | met |
-| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks passed, 5 not applicable | met on R2 |
+| sign-off | `SIGNOFF PASS` from `make signoff` | `SIGNOFF PASS`, 30 checks passed, 4 not applicable (R3) | met |
 
 ## Open items
 
-The whole sign-off run R2 passed on the routed design, and the project's own
-checks passed on its build. The level is not yet declared signed off,
-because R2 was run on a build in the working tree: the requirement is a
-`make signoff` run from a clean checkout, which has not been made yet.
-Closed so far: the specification, reference model, RTL at eight lanes
-(frozen), testbench with mutants and coverage, constraints in three modes,
-the layout to GDS with its checks, and the IR map. Open:
+The level is signed off (R3). Closed: the specification, reference model,
+RTL at eight lanes (frozen at `9a5be39`), testbench with mutants and
+coverage, constraints in three modes, the layout to GDS with its checks, the
+IR map, and the sign-off run. Open or weak:
 
-- `make signoff` from a clean checkout, to give the level's sign-off run.
 - Two mutants survive the testbench (listed in `tb/pending` with their
   cause), inside the bars.
 - The cell count is 74,773 against the plan's 50,000 (ceiling 100,000).
