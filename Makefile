@@ -200,15 +200,19 @@ check-floorplan: $(STAMPS)/place.done
 	  --floorplan $(BUILD)/floorplan/floorplan.def --placed $(BUILD)/place/placed.def \
 	  --chains $(BUILD)/place/scan_chains.txt
 
-# the floorplan check must fail on placed DEFs that each break one rule
+# the floorplan check must fail on floorplan and placed DEFs that each break one rule
 check-floorplan-bad: $(STAMPS)/place.done
 	rm -rf $(BUILD)/bad && mkdir -p $(BUILD)/bad
 	FLOW_HOME=$(FLOW_HOME) openroad -python -exit tests/cases/bad_floorplan.py $(BUILD)/place/placed.def $(BUILD)/bad
+	FLOW_HOME=$(FLOW_HOME) openroad -python -exit tests/cases/bad_floorplan.py $(BUILD)/floorplan/floorplan.def $(BUILD)/bad floorplan
 	@count=0; for def in $(BUILD)/bad/bad_*.def; do \
 	  count=$$((count + 1)); \
+	  case $$def in \
+	    */bad_floorplan_*) stages="--floorplan $$def --placed $(BUILD)/place/placed.def" ;; \
+	    *) stages="--floorplan $(BUILD)/floorplan/floorplan.def --placed $$def" ;; \
+	  esac; \
 	  if FLOW_HOME=$(FLOW_HOME) openroad -python -exit scripts/check_floorplan.py \
-	    --floorplan $(BUILD)/floorplan/floorplan.def --placed $$def \
-	    --chains $(BUILD)/place/scan_chains.txt > $$def.log 2>&1; then \
+	    $$stages --chains $(BUILD)/place/scan_chains.txt > $$def.log 2>&1; then \
 	    echo "check_floorplan passed $$def, which breaks a rule"; exit 1; \
 	  else echo "check_floorplan fails $$def: $$(grep -m1 FAIL $$def.log)"; fi; \
 	done; [ $$count -gt 0 ]

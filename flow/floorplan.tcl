@@ -41,19 +41,21 @@ while {$align % $m4_pitch != 0} {
   incr align $row_height
 }
 
-# Core at 52% utilization, 1.2 to 1 wide
-set utilization 0.52
-set aspect 1.2
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
+# Frozen outline
+# The core and die were sized at RTL freeze for 52% utilization, 1.2 to 1
+# wide, and stay fixed from then on, so a change of synthesis moves the
+# utilization and never the outline. The core is 712 rows high, the SRAM's
+# 312 rows plus 50 alignment steps.
+set core_width [expr {round(228.15 * $dbu)}]
+set core_height [expr {round(192.24 * $dbu)}]
+set margin $align
 set macro_master [[lindex $macros 0] getMaster]
 set macro_width [$macro_master getWidth]
 set macro_height [$macro_master getHeight]
 set macro_rows [expr {int(ceil(double($macro_height) / $row_height))}]
-set height_target [expr {sqrt($core_target / $aspect) * $dbu}]
-set logic_steps [expr {round(($height_target - $macro_rows * $row_height) / $align)}]
-set core_height [expr {$macro_rows * $row_height + $logic_steps * $align}]
-set core_width [expr {round($core_target * $dbu * $dbu / $core_height / $site_width) * $site_width}]
-set margin $align
+if {$core_width % $site_width != 0 || ($core_height - $macro_rows * $row_height) % $align != 0} {
+  utl::error FLW 703 "frozen core [expr {$core_width / double($dbu)}] x [expr {$core_height / double($dbu)}] um is off the site and row grid"
+}
 set core_lx $margin
 set core_ly $margin
 set core_ux [expr {$core_lx + $core_width}]

@@ -10,6 +10,10 @@ import odb
 import openroad
 
 # Targets
+# The outline is frozen (die and core in um, lower left at the origin), and
+# the cells may fill it to the planned 52% plus or minus two points.
+DIE_UM = (0.0, 0.0, 232.47, 196.56)
+CORE_UM = (2.16, 2.16, 230.31, 194.40)
 UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.02
 ASPECT = 1.2
@@ -207,7 +211,17 @@ def areas(block):
     return cells / dbu2, macros / dbu2, core.dx() * core.dy() / dbu2
 
 
+def check_frozen_outline(block):
+    dbu = block.getDefUnits()
+    for name, box, frozen in (("die", block.getDieArea(), DIE_UM), ("core", block.getCoreArea(), CORE_UM)):
+        corners = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+        report(corners == tuple(round(value * dbu) for value in frozen), f"{name} outline",
+               f"({', '.join(f'{value / dbu:.2f}' for value in corners)}) um, frozen "
+               f"({', '.join(f'{value:.2f}' for value in frozen)})")
+
+
 def check_outline(block):
+    check_frozen_outline(block)
     core = block.getCoreArea()
     cells, macros, core_area = areas(block)
     utilization = (cells + macros) / core_area
@@ -509,6 +523,7 @@ def main():
         routed = read_def(lefs, args.routed, "routed")
         if routed is not None:
             survey = survey_wiring(routed)
+            check_frozen_outline(routed)
             check_routed_utilization(routed)
             check_macros(routed)
             check_m7_bands(routed, survey, blockages=False)

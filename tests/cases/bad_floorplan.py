@@ -1,4 +1,4 @@
-"""Bad placed or routed DEFs for scripts/check_floorplan.py, one broken floorplan rule each."""
+"""Bad floorplan, placed or routed DEFs for scripts/check_floorplan.py, one broken floorplan rule each."""
 
 import os
 import sys
@@ -7,7 +7,7 @@ import odb
 import openroad
 
 GOOD_DEF, FOLDER = sys.argv[1], sys.argv[2]
-ROUTED = sys.argv[3:] == ["routed"]
+STAGE = sys.argv[3] if len(sys.argv) > 3 else "placed"
 LEF_FOLDER = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
 LEFS = ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
         "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram_256x128.lef"]
@@ -101,13 +101,32 @@ def routed_strap_in_band(block):
                       x + round(0.544 * dbu), core.yMax(), "STRIPE")
 
 
-if ROUTED:
+def cells_over_utilization(block):
+    """Netlist growth of 3% of the core in flops, past the planned 52% plus two points."""
+    db = block.getDb()
+    master = db.findMaster("DFFHQNx1_ASAP7_75t_L")
+    core = block.getCoreArea()
+    extra = 0.03 * core.dx() * core.dy()
+    for number in range(int(extra / (master.getWidth() * master.getHeight())) + 1):
+        odb.dbInst_create(block, master, f"extra_flop_{number}")
+
+
+def die_grown(block):
+    """The die 7.5 um wider than the frozen outline."""
+    die = block.getDieArea()
+    block.setDieArea(odb.Rect(die.xMin(), die.yMin(), die.xMax() + 7500, die.yMax()))
+
+
+if STAGE == "routed":
     faults = (routed_wire_in_band, routed_strap_in_band, slvt_cells)
+elif STAGE == "floorplan":
+    faults = (cells_over_utilization, die_grown)
 else:
     faults = (pin_on_east_edge, sram_turned, cell_in_halo, m7_wire_in_band, slvt_cells)
 for fault in faults:
     block = load()
     fault(block)
-    path = os.path.join(FOLDER, f"bad_{fault.__name__}.def")
+    prefix = "bad_floorplan_" if STAGE == "floorplan" else "bad_"
+    path = os.path.join(FOLDER, f"{prefix}{fault.__name__}.def")
     odb.write_def(block, path)
     print(f"wrote {path}")
