@@ -308,6 +308,36 @@ synchronizers (``saq_sync``), and held data is qualified by a synchronized
 handshake: the configuration crosses from hclk to clk_core by a four-phase
 request and acknowledge, during which the shadow registers cannot change.
 
+Every path between the domains is bounded instead of timed against a capture
+edge. A signal into a synchronizer gets one hclk period (2.5 ns), from the
+launching register to the first stage, with clock latency left out. Held data
+gets the bound that its handshake guarantees, as in the table below.
+
+==============================  ========  ==============================================
+crossing                        bound     reason
+==============================  ========  ==============================================
+``hold`` to ``cfg_pend``        909 ps    word and request leave on one hclk edge
+``stat_*`` to ``bus_stat_*``    1.818 ns  words are loaded two clk_core cycles before
+                                          their request
+==============================  ========  ==============================================
+
+For the configuration, ``hold`` and ``request`` change on the same hclk edge.
+The first stage of the request synchronizer can catch the request at the very
+next clk_core edge, the second stage passes it one edge later, and
+``cfg_pend`` loads on the edge after that. The earliest capture is therefore
+two clk_core periods (1.818 ns) after the launch. We bound the data path to
+one period, which leaves the other for the latency difference between the two
+trees, the capture register's setup and a first stage that resolves early.
+Under the 2.5 ns bound alone, a 2.0 ns path from ``hold`` could still be
+changing when ``cfg_pend`` loads.
+
+For the statistics, ``saq_stats`` loads the snapshot on the frame start, in
+the same cycle in which ``stat_update`` rises. ``stat_pending`` follows one
+cycle later and ``stat_request`` one cycle after that, so the words are two
+clk_core periods ahead of their request. A data path of at most 1.818 ns has
+settled before the request leaves, and hclk loads ``bus_stat_*`` at least two
+hclk edges after that.
+
 Each domain has its own reset and a reset of one domain leaves the others
 running. ``interface.rst`` lists what each reset does.
 
