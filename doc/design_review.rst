@@ -1,12 +1,12 @@
 Design review
 =============
 
-The plan was reviewed before any design work by engineers with no part in it,
-who had only the requirements and the plan. Each finding below is a failing
-case worked through the plan, with the fix that went into the specification
-and the testbench run or flow run that covers it. Runs named ``test=...`` are
-runs of the top-level testbench (``tb/guillemot_saq_tb.sv``). A second
-reading of the plan, later, added cases C1 to C5.
+Before any design work the plan was reviewed from the requirements and the
+plan alone, by working concrete cases through it step by step. Each finding
+below is a failing case worked through the plan, with the fix that went into
+the specification and the testbench run or flow run that covers it. Runs named
+``test=...`` are runs of the top-level testbench (``tb/guillemot_saq_tb.sv``).
+A second reading of the plan, later, added cases C1 to C5.
 
 First review
 ------------

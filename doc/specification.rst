@@ -31,11 +31,75 @@ frame                         2,040 superblocks            60 x 34, bottom row p
 frame time                    8.38 M cycles (8 lanes)      120 frames/s use 91% of clk_core
 pixel beats                   512 per superblock           8 samples of 10 bits a beat
 SRAM                          8 x fakeram_256x128          one 128-bit word per superblock
-standard cells                about 50,000                 lanes are about two thirds
+standard cells                74,773 at 8 lanes            synthesis at ``9a5be39``, lanes a quarter
 ============================  ===========================  ==========================================
 
 ``LANES`` is a package constant (``saq_pkg::LANES``) between 8 and 12. The
 chosen value is recorded in ``runs/`` with the cell counts that set it.
+
+Where the cells go
+~~~~~~~~~~~~~~~~~~
+
+Synthesis at ``LANES = 8`` gives 74,773 standard cells, 14,092 of them flops,
+besides the eight SRAMs (``runs/synth_cells.rst``, written by
+``scripts/synth_cells.py`` at commit ``9a5be39``). That is half as much again
+as the 50,000 first planned, with ``LANES`` already at its lowest value, and
+the lanes take a quarter of it rather than two thirds. The predictor's row
+leaves out the eight SRAMs, which that file counts in the unit.
+
+=====================================  ======  ======  =====
+unit                                   cells   flops   share
+=====================================  ======  ======  =====
+intake (``u_intake``)                  18,911  3,391   25%
+lanes, all eight (``u_lane``)          18,391  3,016   25%
+gather (``u_gather``)                  11,331  1,541   15%
+predictor and banks (``u_predictor``)  8,852   2,746   12%
+decision (``u_decision``)              5,202   398     7%
+rate controller (``u_ratectl``)        5,001   1,444   7%
+configuration crossing (``u_cdc``)     1,586   578     2%
+statistics (``u_stats``)               1,332   217     2%
+AHB slave (``u_ahb``)                  956     253     1%
+dispatch (``u_dispatch``)              920     171     1%
+record, TAP, BIST and wrappers         1,118   337     1%
+outside any unit                       1,173   0       2%
+total                                  74,773  14,092  100%
+=====================================  ======  ======  =====
+
+The intake holds three 8x8 blocks. The block being transformed lives in the
+64 column sums (18 bits each, 1,152 flops), because every coefficient takes a
+term from each of the eight rows and is final only after the last. A finished
+block moves as 64 13-bit magnitudes into the next buffer (832 flops), where
+the activity tree sums it, and then into the head buffer (832 flops) that the
+dispatch issues from. At 8 lanes the dispatch spends 64 cycles on a block,
+which arrives in 8 beats, and the next buffer has the following block
+transformed, with its activity, by the time the head's last coefficient
+leaves, so no cycle is lost at a block boundary. With more than 8 lanes one
+cycle can read both buffers. The intake's logic is mainly the 64 column
+adders, the 64 magnitudes, the activity tree and a load-enable mux on every
+held register, since ASAP7's flops have no enable.
+
+The gather keeps two sets of sums, each with a 35-bit cost, a 34-bit
+distortion and a 17-bit rate per segment (1,376 flops), and every one of the
+48 sums has its own adder. The decision compares a finished block's costs in
+the cycle after its last result and takes the chosen rate and distortion one
+cycle later. By then the next block's first results are being added, so the
+two sets alternate by the block number's lowest bit.
+
+In the predictor, 2,296 flops sit in the eight banks, 287 a bank. Each bank
+registers the 128-bit write word, the address and the enables beside its
+macro's pins and the 128-bit read word on the way out, so that the macro's own
+paths stay inside its channel and the wires along the SRAM row get cycles of
+their own. The read register keeps the whole word because the BIST compares
+all 128 bits. Only the 48 segment bits go on, over the two register stages of
+the AND-OR bus (240 flops), and the predictor also holds the 128-bit pending
+word.
+
+A lane is about 2,300 cells with 377 flops, for the reciprocal and dequantizer
+products, lambda times rate and the square, each kept in carry-save form, over
+five stages. Most of the rest is the decision's 28 pairwise compares of 35-bit
+costs and its band compares, and the rate controller's two configurations (in
+force and next frame), its candidate sets and the broadcast copies. The cells
+outside any unit are mostly inverters that the netlist names at the top level.
 
 Beat order
 ----------
