@@ -75,11 +75,11 @@ write_def = ODB_FILE=$(1) DEF_FILE=$(2) $(OPENROAD_EXE) -exit -no_init $(FLOW_HO
 write_netlist = ODB_FILE=$(1) NETLIST_FILE=$(2) $(OPENROAD_EXE) -exit -no_init flow/write_netlist.tcl
 
 # inputs of each layout stage, beside the stage before it
-FLOW_BASE = flow/config.mk $(FLOW_SDC_FILES)
+FLOW_BASE = flow/config.mk $(FLOW_SDC_FILES) tools/parasitics.tcl
 FLOORPLAN_FILES = $(FLOW_BASE) $(addprefix flow/,scan_swap.tcl floorplan.tcl post_floorplan.tcl pins.tcl regions.tcl pdn.tcl)
 PLACE_FILES = $(FLOW_BASE) $(addprefix flow/,post_global_place.tcl regions.tcl scan_stitch.tcl post_detail_place.tcl \
   report_place.tcl check_place.tcl) scripts/ir_early.tcl scripts/bumps.tcl
-CTS_FILES = $(FLOW_BASE) constraints/shift.sdc $(addprefix flow/,cts.mk pre_cts.tcl post_cts.tcl report_cts.tcl timing_modes.tcl)
+CTS_FILES = $(FLOW_BASE) constraints/shift.sdc $(addprefix flow/,cts.mk post_cts.tcl report_cts.tcl timing_modes.tcl)
 ROUTE_FILES = $(CTS_FILES) $(addprefix flow/,route.mk pre_global_route.tcl post_global_route.tcl)
 FINAL_FILES = $(ROUTE_FILES) flow/pre_final_report.tcl scripts/bumps.tcl
 

@@ -1,8 +1,11 @@
 # Clock tree stage, after the tree: the constraints again for the port
 # budgets, then repair and legalization
 
-# Port budgets count from the mean arrival at the registers, which the
-# constraints read from the built tree.
+# Port budgets count from the register whose clock arrival is nearest the
+# mean, which the constraints pick from the built tree, so the wires are
+# estimated before they are read. Shift mode's scenes only come with them,
+# and get their wires from the second estimate.
+estimate_parasitics -placement
 source [file dirname [info script]]/timing_modes.tcl
 estimate_parasitics -placement
 
