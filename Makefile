@@ -46,6 +46,8 @@ FLOW_SDC := constraints/flow.sdc
 FLOW_SDC_FILES := $(FLOW_SDC) $(addprefix constraints/,clocks.sdc derates.sdc ports.sdc crossings.sdc)
 
 include tools/tools.mk
+include flow/views.mk
+.DEFAULT_GOAL := all
 
 .PHONY: all synth floorplan place cts route final equiv equiv-place early check-floorplan check-floorplan-bad test sim clean FORCE
 all: place
@@ -294,12 +296,24 @@ reset-sim-bad:
 
 .PHONY: scan-sim scan-sim-bad reset-sim reset-sim-bad
 
-# the whole level from a clean checkout: layout to GDS, the sign-off command,
-# then the project's own checks, each of which runs whatever failed before
-OWN_CHECKS := check-routed check-routed-bad scan-sim scan-sim-bad reset-sim reset-sim-bad ir-map ir-map-bad
+# hold buffers of the routed design by class and binding scene
+# (runs/hold_repair.rst)
+hold-classes: $(STAMPS)/final.done
+	HOLD_DB=6_final.odb HOLD_SDC=6_final.sdc HOLD_SPEF=$(abspath $(BUILD)/final/6_final.spef) \
+	  HOLD_OUT=$(abspath $(BUILD)/final/hold_classes.tsv) \
+	  $(call orfs,$(BUILD)/final) run RUN_SCRIPT=$(CURDIR)/scripts/hold_classes.tcl RUN_LOG_NAME_STEM=hold_classes
+	python3 scripts/hold_summary.py $(BUILD)/final/hold_classes.tsv
+.PHONY: hold-classes
+
+# the whole level from a clean checkout: layout to GDS, the sign-off command
+# (SIGNOFF_ARGS=--release for a release), then the project's own checks and
+# the hand-off views, each of which runs whatever failed before
+OWN_CHECKS := check-routed check-routed-bad scan-sim scan-sim-bad reset-sim reset-sim-bad ir-map ir-map-bad \
+  views views-bad
+SIGNOFF_ARGS ?=
 signoff: $(STAMPS)/final.done
 	@status=0; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check THREADS=$(THREADS) || { echo "FAIL $$check"; status=1; }; \

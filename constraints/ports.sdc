@@ -1,7 +1,11 @@
 # Port drivers, loads and budgets, in ps and fF
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The timing views are written with saq_port_drivers at 0, since a model
+# writer can count the clock port's driver into every arc.
+if {![info exists saq_port_drivers] || $saq_port_drivers} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # Budgets count from the mean clock arrival at the registers once the tree is
