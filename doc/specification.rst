@@ -554,6 +554,13 @@ tck drives every tree through the scan clock muxes. Hold is repaired to a
 chains' first links and at the crossing registers, whose functional
 constraints cut hold but which share one clock in shift.
 
+Every layout estimate comes from the extraction rules that timing sign-off
+extracts with, so the tree is balanced and hold is padded against wires as
+they will be extracted. Repair then aims at 80 ps of setup slack, and that
+margin survives routing. With the platform's plain wire values the global
+route step found 811 new hold misses, most of them over-padded once
+extracted, and setup ended at +19 ps (``runs/hold_repair.rst``).
+
 Unit structure
 --------------
 

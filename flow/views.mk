@@ -147,3 +147,10 @@ views-bad: $(VIEW_STAMPS)/timing_ff.done $(VIEW_STAMPS)/timing_ss.done $(VIEW_ST
 
 .SECONDARY: $(foreach stage,$(addprefix liberty_,$(VIEW_CORNERS)) $(addprefix timing_,$(VIEW_CORNERS)) \
   $(addprefix sdc_,$(VIEW_MODES)),$(VIEW_STAMPS)/$(stage).digest $(VIEW_STAMPS)/$(stage).done)
+
+# excerpt of the comparison and read-back for runs/, with the layout it read
+views-excerpt: $(VIEW_STAMPS)/check.done
+	{ echo "# Excerpt of make views: $(VIEWS)/compare.txt (scripts/views_compare.py) and the read-back (scripts/views_layout.py), written by make views-excerpt"; \
+	  echo "input $(FINAL)/$(TOP).def sha256 $$(sha256sum $(FINAL)/$(TOP).def | cut -c1-16)"; \
+	  echo; cat $(VIEWS)/compare.txt; echo; echo "read-back of the abstract and GDS:"; cat $(VIEW_LOGS)/layout.log; } > runs/views.txt
+.PHONY: views-excerpt
