@@ -1,0 +1,487 @@
+Guillemot-SAQ integration notes
+===============================
+
+Guillemot-SAQ comes to the chip as one hardened block, ``guillemot_saq``,
+built flat in ASAP7 for 1.1 GHz. Luma enters on the west edge, one record
+per superblock leaves on the east edge, configuration arrives over AHB-Lite
+on the south edge, and the TAP and the 16 scan chains sit on the north edge.
+The block takes its supply straight from the package bumps above it, on its
+own M9 straps, and the top crosses it on M7 in 16 bands kept free for it.
+This page tells the chip team how to place the block, feed it, clock it,
+reset it and test it. What the ports and registers do is in
+``interface.rst``, and how the block works is in ``specification.rst``.
+
+Figures that a new layout can move are given in tables and name their run.
+They are those of run R4 (``runs/README.rst``), the sign-off of the layout
+of ``610b9fe``, which the release is built from.
+Figures that rest on the typical-only view of the SRAM are marked as
+estimates and listed at the end.
+
+Outline and placement
+---------------------
+
+The origin is the die's lower-left corner, and every position on this page
+is in um from it.
+
+==========================  ==============================================
+item                        value
+==========================  ==============================================
+die                         232.47 x 196.56, corners (0, 0), (232.47, 0),
+                            (232.47, 196.56) and (0, 196.56)
+core                        (2.16, 2.16) to (230.31, 194.40), 228.15 x
+                            192.24
+margin around the core      2.16 on every side, no cells
+orientation                 R0 only
+SRAM row                    eight ``fakeram_256x128`` (16.72 x 84), y =
+                            110.40 to 194.40, x = 50.49 to 230.29
+SRAM halo                   1 at the sides, 2.16 above and below
+TAP and BIST controller     west of bank 0, beside the SRAM row
+logic band                  below the SRAM row, intake west, record east
+==========================  ==============================================
+
+The block must be placed in R0. The pin edges and the bump grid that the
+power grid was built on (see below) hold in that orientation only, so a
+mirrored or rotated copy would meet neither.
+
+The SRAMs stand in four pin-facing pairs. The west one of each pair is
+mirrored, so that the two face the 10 um channel between them. The x column
+gives each SRAM's lower-left corner.
+
+=====  ===================================================  =======  =============
+bank   instance                                             x        orientation
+=====  ===================================================  =======  =============
+0      ``u_predictor.u_bank[0].u_bank.u_sram.u_macro``      50.490   FN (MY)
+1      ``u_predictor.u_bank[1].u_bank.u_sram.u_macro``      77.220   N (R0)
+2      ``u_predictor.u_bank[2].u_bank.u_sram.u_macro``      95.958   FN (MY)
+3      ``u_predictor.u_bank[3].u_bank.u_sram.u_macro``      122.688  N (R0)
+4      ``u_predictor.u_bank[4].u_bank.u_sram.u_macro``      141.372  FN (MY)
+5      ``u_predictor.u_bank[5].u_bank.u_sram.u_macro``      168.102  N (R0)
+6      ``u_predictor.u_bank[6].u_bank.u_sram.u_macro``      186.840  FN (MY)
+7      ``u_predictor.u_bank[7].u_bank.u_sram.u_macro``      213.570  N (R0)
+=====  ===================================================  =======  =============
+
+The top routes over the block in its M7 bands alone, and the layers are
+shared out as follows:
+
+========  ===================================================================
+layer     over the block
+========  ===================================================================
+M1 to M6  the block's own, with its shapes as obstructions in the abstract
+M7        the block's own, except the 16 bands below, which are the top's
+M8        the block's power straps, covered by obstructions over the whole
+          core in the abstract
+M9        the block's VDD and VSS straps under the four bump columns, 14.4
+          um wide each, which are its supply pins, and free between them
+========  ===================================================================
+
+Pins
+----
+
+All 374 signal pins are 0.024 um wide and reach 0.084 um in from the die
+edge, on M4 on the west and east edges and on M5 on the south and north
+edges. The table gives each group's range along its edge (y on the west
+and east edges, x on the south and north edges), at the pin centres. Buses
+run in index order, bit 0 at the low end. The full list, with every pin's shape, is in the
+abstract ``guillemot_saq.lef`` written by ``make views``.
+
+=====  =====  ====================================  =====================
+edge   layer  pins                                  position (um)
+=====  =====  ====================================  =====================
+west   M4     ``pix_data[0]`` to ``pix_data[79]``   y = 2.796 to 105.852
+west   M4     ``pix_ready``                         y = 107.148
+west   M4     ``pix_sof``                           y = 108.444
+west   M4     ``pix_valid``                         y = 109.740
+east   M4     ``rec_data[0]`` to ``rec_data[127]``  y = 2.556 to 108.300
+east   M4     ``rec_ready``                         y = 109.164
+east   M4     ``rec_valid``                         y = 109.980
+south  M5     ``rt_target[0]`` to ``[31]``          x = 97.068 to 105.996
+south  M5     ``hrdata[0]`` to ``[31]``             x = 106.284 to 115.212
+south  M5     ``hreadyout``, ``hresp``              x = 115.500, 115.788
+south  M5     ``clk_core``, ``rst_n``               x = 116.076, 116.364
+south  M5     ``haddr[0]`` to ``[11]``              x = 116.652 to 119.820
+south  M5     ``hclk``, ``hready``, ``hresetn``,    x = 120.108 to 120.972
+              ``hsel``
+south  M5     ``hsize[0]`` to ``[2]``               x = 121.260 to 121.836
+south  M5     ``htrans[0]``, ``htrans[1]``          x = 122.124, 122.412
+south  M5     ``hwdata[0]`` to ``[31]``             x = 122.700 to 131.628
+south  M5     ``hwrite``                            x = 131.916
+north  M5     ``tck``, ``trst_n``, ``tms``,         x = 2.748 to 10.044
+              ``tdi``, ``tdo``, ``scan_mode``,
+              ``scan_en``
+north  M5     ``scan_in[0]`` to ``[15]``            x = 11.244 to 29.484
+north  M5     ``scan_out[0]`` to ``[15]``           x = 30.684 to 48.876
+=====  =====  ====================================  =====================
+
+The south pins stand 0.288 um apart, with ``clk_core`` near the middle of the
+die (x = 116.235). The seven north pins before the scan buses come in the
+order listed.
+
+Some AHB inputs are not read, because every access is taken as a word
+access: ``hsize``, ``haddr[1:0]``, ``htrans[0]`` and ``hwdata[31:24]``.
+They still need a driver, like every input. ``hresp`` is a constant 0
+(OKAY).
+
+M7 bands for the top
+--------------------
+
+A third of M7 is the top's, for buses that cross the block north to south.
+The bands are 4.8 um wide on a 14.4 um pitch from x = 4.8 um and run the
+full die height (y = 0 to 196.56). ``flow/floorplan.tcl`` blocks them for
+every wire and via of the block, the power grid included. The routed check
+(``make check-routed``) of R4's layout found none of its 36,954 signal and
+2,201 supply boxes on M7 inside them.
+
+====  ===============  ====  ===============
+band  x (um)           band  x (um)
+====  ===============  ====  ===============
+0     4.8 to 9.6       8     120.0 to 124.8
+1     19.2 to 24.0     9     134.4 to 139.2
+2     33.6 to 38.4     10    148.8 to 153.6
+3     48.0 to 52.8     11    163.2 to 168.0
+4     62.4 to 67.2     12    177.6 to 182.4
+5     76.8 to 81.6     13    192.0 to 196.8
+6     91.2 to 96.0     14    206.4 to 211.2
+7     105.6 to 110.4   15    220.8 to 225.6
+====  ===============  ====  ===============
+
+Between the bands the block has its M7 power straps, 0.544 um wide in the
+middle of each 9.6 um gap, and its own M7 signal wiring. The abstract
+(``guillemot_saq.lef``) leaves the bands free and covers the 17 strips
+between and beside them with M7 obstructions over the whole die height, so
+a top router takes the bands and nothing else on M7. ``make views`` reads
+the abstract back and fails if any band is under an obstruction, if any
+strip is left open, or if a pin lies in a band.
+
+Bumps and power grid
+--------------------
+
+The grid was built for package bumps on a 50 um grid at (25 + 50i, 25 + 50j)
+um from the die's origin, with 16 um pads, in columns that alternate VDD
+(even i) and VSS (odd i). A bump feeds the block when its whole pad lies on
+the die, which gives 16 bumps, 8 per rail. The package must keep these
+positions and nets exactly, because the block's M9 straps lie only under
+these columns.
+
+=========  ======  ============================  ===============================
+column x   net     bumps at y                    block's M9 straps (x)
+=========  ======  ============================  ===============================
+25         VDD     25, 75, 125, 175              17.8 to 32.2
+75         VSS     25, 75, 125, 175              67.8 to 82.2
+125        VDD     25, 75, 125, 175              117.8 to 132.2
+175        VSS     25, 75, 125, 175              167.8 to 182.2
+=========  ======  ============================  ===============================
+
+The next column (x = 225, VDD) and the next row (y = 225) have pads that do
+not lie wholly on the die, so they do not feed the block. Under each bump
+column there are five 1.6 um M9 straps on a 3.2 um pitch, which are the
+block's supply pins in the abstract. Sign-off feeds the grid at three points
+on each strap under each pad (``signoff/power_sources.toml``, written from
+the built grid by ``scripts/bumps.tcl``), 120 points per rail.
+
+The grid by layer, from ``flow/pdn.tcl``:
+
+=====  =========================================================================
+layer  straps
+=====  =========================================================================
+M1     rails along every row
+M2     rails along every row
+M5     0.12 um on a 5.4 um pitch, also feeding the SRAMs' M4 pins
+M6     0.288 um in 2.7 um slots, shared by region
+M7     0.544 um, one in the middle of each 9.6 um gap between the bands
+M8     1.6 um in 2.8 um slots, shared by region
+M9     five 1.6 um straps under each bump column
+=====  =========================================================================
+
+M8 and M9 carry power only. West of the first VSS column and east of the
+last VDD column, three slots in four of M6 and M8 go to the rail that has no
+bump column there, and two in four elsewhere.
+
+Power and IR drop
+-----------------
+
+Peak power is the testbench's sustained workload on high-detail noise with
+every lane busy, measured by sign-off on the routed layout in functional
+mode at the TT corner. Each SRAM is counted at its view's own power plus
+2 mW, as if all eight were active. The grid is held to 3% static drop per
+rail at 1.25 times that power.
+
+=============================================  ============================
+figure                                         R4
+=============================================  ============================
+power on the sustained workload                50.0 mW (estimate)
+of it in the eight SRAMs                       17.0 mW (estimate)
+of it in registers                             20.1 mW
+of it in the clock network                     8.5 mW
+of it in other logic                           4.4 mW
+grid load, 1.25 times the peak                 62.5 mW (estimate)
+static drop at the peak, VDD                   11.90 mV, 1.70% (estimate)
+static drop at the peak, VSS                   11.92 mV, 1.70% (estimate)
+static drop at 1.25 times, VDD                 14.87 mV, 2.12% (estimate)
+static drop at 1.25 times, VSS                 14.90 mV, 2.13% (estimate)
+share of the 3% used by the block, VDD         71% (estimate)
+share of the 3% used by the block, VSS         71% (estimate)
+left to the top at 1.25 times, VDD             6.13 mV, 0.88% (estimate)
+left to the top at 1.25 times, VSS             6.10 mV, 0.87% (estimate)
+=============================================  ============================
+
+The supply is 0.70 V, so the 3% limit is 21.0 mV per rail. The drop runs
+hold every bump point at its ideal voltage, so the package, the bumps and
+anything the top puts between them and the block's M9 straps are not in
+these figures. Drops of the two levels add, which leaves the top the last
+two rows of the table. The worst points lie east of the last bump column,
+VDD at (217.2, 28.4) and VSS at (224.3, 35.6), both on M1.
+``runs/ir_VDD.png`` and ``runs/ir_VSS.png`` show the drop at 1.25 times the
+peak with the bumps and SRAM outlines, and ``runs/ir_map.txt`` holds the
+figures (``make ir-map``).
+
+Clocks
+------
+
+The three clocks are asynchronous to each other. The block makes every
+crossing between them itself, with two-flop synchronizers and synchronized
+handshakes.
+
+============  ========  =======================================  ========================
+clock         period    uncertainty (setup, hold)                drives
+============  ========  =======================================  ========================
+``clk_core``  909 ps    30 ps, 8 ps                              datapath, SRAMs, BIST
+``hclk``      2.5 ns    30 ps, 8 ps                              AHB-Lite slave
+``tck``       10 ns     30 ps, 8 ps                              TAP, every register in
+                                                                 scan shift
+============  ========  =======================================  ========================
+
+The port budgets count from the mean clock arrival at the block's
+registers, not from its clock pin. A top that clocks its own registers on
+these ports at the same instant as that mean arrival has the whole budget
+for its launch and wires, so the top balances its tree against the
+latencies below, taken as the insertion delay of the block's clock pin. The
+table gives the mean arrival at the registers of each clock from its port,
+and in brackets the earliest and latest register. The functional and BIST
+modes give the same figures.
+
+===================================  ========================  ========================  ========================
+clock and mode (R4)                  SS (ps)                   TT (ps)                   FF (ps)
+===================================  ========================  ========================  ========================
+``clk_core``, func and mbist         241.8 (235.2 to 251.8)    189.5 (180.0 to 198.7)    161.4 (149.2 to 170.3)
+``hclk``, func and mbist             129.3 (128.2 to 130.4)    97.0 (95.9 to 98.4)       79.0 (77.6 to 80.6)
+``tck``, func and mbist              346.5 (346.1 to 351.6)    274.0 (272.4 to 274.3)    233.6 (230.4 to 234.0)
+``tck``, shift, all registers        339.6 (332.9 to 351.6)    268.1 (258.9 to 277.6)    230.0 (216.2 to 239.5)
+===================================  ========================  ========================  ========================
+
+Port skew is the largest distance of a register on a port path from that
+mean. Sign-off's figure (``port_skew_ns``) is the largest over all modes and
+corners, 13.8 ps in R4.
+
+=============================  ============  =========  =========  =========
+clock and mode (R4)            registers     SS (ps)    TT (ps)    FF (ps)
+=============================  ============  =========  =========  =========
+``clk_core``, func and mbist   246           6.7        7.6        8.4
+``hclk``, func and mbist       400           1.1        1.3        1.4
+``tck``, func and mbist        10            5.2        1.6        3.1
+``tck``, shift                 687           12.0       7.9        13.8
+=============================  ============  =========  =========  =========
+
+The means are sign-off's ``clock_arrival_*`` figures and the skews those
+of its ``clocks`` check, both from R4's ``report.json``. The earliest and
+latest registers come from its timing reports (``timing/MODE/CORNER/sta.tsv``
+in the sign-off output).
+
+Two scan clock muxes, ``u_clk_core_mux`` and ``u_hclk_mux``
+(``saq_clock_mux``), put ``tck`` on the ``clk_core`` and ``hclk`` trees when
+``scan_mode`` is 1. They are plain AND-OR gates, so ``scan_mode`` is a static
+input. The top changes it only while ``clk_core`` and ``hclk`` are held low,
+as the shift constraints assume.
+
+Resets
+------
+
+Each clock domain has its own reset, and a reset of one domain leaves the
+others running. ``interface.rst`` gives the full effect of each. At power-up
+the top asserts all three. The four-state reset simulation (``make
+reset-sim``) starts that way and releases ``rst_n``, then ``trst_n``, then
+``hresetn``. No other order is simulated at power-up, although each reset
+acts on its own domain only.
+
+===========  ====================  ==================================  ==========================================
+reset        assertion, release    alone, it                           first access after it
+===========  ====================  ==================================  ==========================================
+``rst_n``    asynchronous, then    drops ``pix_ready`` and             ``pix_ready`` is high again by the third
+             released through a    ``rec_valid`` at once, clears the   rising ``clk_core`` edge after ``rst_n``
+             synchronizer, so      core, returns the configuration in  rises, and a beat offered in that first
+             ``clk_core`` must     force to the reset values, drops a  cycle is taken
+             run for the release   pending commit and stops a BIST
+                                   run
+``hresetn``  synchronous to        returns the AHB registers and       a transfer whose address phase is in the
+             ``hclk``, released    ``CTRL`` to their reset values,     first ``hclk`` cycle after it rises is
+             on an ``hclk`` edge   keeps ``hreadyout`` high and takes  served
+             and timed as an AHB   no transfer while low, and keeps
+             input                 the configuration in force
+``trst_n``   asynchronous, also    puts the TAP in Test-Logic-Reset    ``IDCODE`` is selected from the first
+             with ``tck``          with ``IDCODE`` selected, and lets  ``tck`` cycle after it rises
+             stopped               a BIST run go on to its end
+===========  ====================  ==================================  ==========================================
+
+Note that a core reset drops the configuration that software committed.
+The AHB registers keep their values, so software writes ``CTRL.COMMIT``
+again after every ``rst_n`` to restore it. ``hresetn`` is sampled on
+``hclk`` edges, so ``hclk`` must run while it is low.
+
+Scan and test
+-------------
+
+Scan has 16 chains, stitched by location after global placement. Chains 0
+to 14 hold registers of the ``clk_core`` domain and chain 15 those of the
+``hclk`` domain, and in shift ``tck`` clocks all of them through the scan
+clock muxes. Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. The
+lengths are those of ``scan_chains.txt`` in the final layout of R4.
+
+========================  ============  =========================
+chains                    domain        flops per chain (R4)
+========================  ============  =========================
+0 and 7                   ``clk_core``  894
+1 to 6, 8 to 14           ``clk_core``  895
+15                        ``hclk``      601
+========================  ============  =========================
+
+That is 14,024 of the block's 14,092 registers. The other 68 are the TAP's
+registers, the two stages of the reset synchronizer, the two asynchronously cleared handshake
+outputs (``pix_ready`` and ``rec_valid``) and the first stages of the
+crossing synchronizers. ASAP7's scan flop has an inverting output, so every
+link inverts. A bit shifted in appears at position ``k`` inverted when
+``k`` is odd, and ``scan_out`` shows the last flop inverted.
+
+Shift is the only scan mode that is timed and simulated. In shift
+``scan_mode`` and ``scan_en`` are 1, ``clk_core`` and ``hclk`` are held low,
+and ``tck`` clocks every chain. The shift simulation (``make scan-sim``, all
+16 chains of the final netlist) also holds ``rst_n`` and ``hresetn`` high and
+``trst_n`` low, and changes ``scan_in`` on the falling edge of ``tck``. In
+the functional and BIST modes ``scan_mode`` and ``scan_en`` are 0. With ``scan_mode`` at 1 the
+reset synchronizer passes ``rst_n`` straight through and ``scan_en`` opens
+every clock gate. Capture (``scan_mode`` 1, ``scan_en`` 0) is neither timed
+nor simulated.
+
+The TAP follows IEEE 1149.1, with a 4-bit instruction register that resets
+to ``IDCODE``. Unlisted codes select ``BYPASS``, and ``tdo`` changes on the
+falling edge of ``tck``.
+
+======  ==========  ======  =================================================
+code    name        length  data register
+======  ==========  ======  =================================================
+0001    IDCODE      32      0x1A5C_0001, manufacturer field left 0 for the
+                            chip to assign
+1000    MBIST       3       capture {running, fail, done}, and a 1 in bit 0
+                            at Update-DR starts a BIST run unless one is
+                            running
+1111    BYPASS      1       capture 0
+======  ==========  ======  =================================================
+
+The memory BIST runs March C- on all eight SRAMs at once, on ``clk_core``,
+which must run. A run takes 2,573 ``clk_core`` cycles and begins within four
+``clk_core`` cycles of the start request. While it runs
+``pix_ready`` is low and the predictor's previous-frame data is marked
+invalid, so the frame after a BIST run has no predicted blocks. At its end
+every SRAM word is zero, and ``done`` and ``fail`` stay until the next run
+or a core reset. They read through the TAP and in the ``STATUS`` register
+(bit 2 done, bit 3 fail, bit 4 running). Superblocks already in the pipeline
+when a run starts finish, and their records leave.
+
+Port budgets
+------------
+
+Each budget is the part of the clock period that lies outside the block,
+counted from the mean clock arrival at the block's registers. No
+combinational path runs from an input to an output, and every output leaves
+a register.
+
+========================================  ======  ==========  ========  =========
+ports                                     edge    clock       input     output
+========================================  ======  ==========  ========  =========
+``pix_valid``, ``pix_sof``, ``pix_data``  west    clk_core    320 ps
+``pix_ready``                             west    clk_core              320 ps
+``rec_ready``                             east    clk_core    455 ps
+``rec_valid``, ``rec_data``               east    clk_core              455 ps
+``rt_target``                             south   clk_core    410 ps
+AHB-Lite inputs, ``hresetn`` among them   south   hclk        1.0 ns
+``hreadyout``, ``hresp``, ``hrdata``      south   hclk                  1.0 ns
+``tms``, ``tdi``, ``scan_mode``,          north   tck         3.0 ns
+``scan_in``, ``scan_en``
+``tdo``, ``scan_out``                     north   tck                   3.0 ns
+========================================  ======  ==========  ========  =========
+
+Sign-off assumed that every input is driven by ``BUFx4_ASAP7_75t_L`` and
+that every output drives 10 fF. ``rst_n`` and ``trst_n`` are asynchronous
+and are bounded at 2.5 ns from their pins instead of timed. ``rt_target``
+is a level and is registered every cycle. Each superblock uses the value
+registered as its last work item enters the lanes, so a value held from the
+superblock's first beat to its record is the one used.
+
+==========================================================  ========================
+worst port path, all modes (R4)                             slack
+==========================================================  ========================
+input setup, ``rec_ready`` to ``u_record.rec_data[78]``     +132.0 ps at SS
+input hold, ``haddr[9]`` to ``u_ahb.data_word[7]``          +8.2 ps at FF, shift mode
+output setup, ``u_intake.pix_ready`` to ``pix_ready``       +159.2 ps at SS
+output hold, ``u_record.rec_data[31]`` to ``rec_data[31]``  +51.7 ps at FF
+==========================================================  ========================
+
+``rec_ready`` is the tightest port for setup, because it loads the record's
+output stage in the same cycle.
+
+Hand-off views
+--------------
+
+``make views`` writes the views from the final layout into
+``build/views/``, and ``make signoff`` builds them too. The full pin list is
+in the abstract.
+
+=====================================  ========================================================
+file                                   contents
+=====================================  ========================================================
+``guillemot_saq.gds``                  layout with fill, as signed off
+``guillemot_saq.lef``                  abstract with outline, pins, M9 supply pins, obstructions
+``guillemot_saq_ss.lib``,              timing model for each corner, each written in a session
+``guillemot_saq_tt.lib``,              of its own from the functional constraints without
+``guillemot_saq_ff.lib``               ``set_driving_cell``
+``guillemot_saq.v``                    final netlist
+``guillemot_saq_ss.spef``,             parasitics for SS, TT and FF; the platform has one
+``guillemot_saq_tt.spef``,             extraction model, so the three are one extraction, the
+``guillemot_saq_ff.spef``              same that timing sign-off reads
+``guillemot_saq_func.sdc``,            constraints of each mode, with the clocks, uncertainties
+``guillemot_saq_mbist.sdc``,           and port budgets above
+``guillemot_saq_shift.sdc``
+=====================================  ========================================================
+
+The timing models leave out the driving cell, so their arcs start at the
+pins, and the top times its own drivers into them. Their clock-to-output
+delays leave out the 5% on-chip variation, which their setup and hold
+values keep, so the top applies its 5% derates to the model cell as to any
+other. ``make views`` times each model as a cell and compares it with the
+block's own timing on every bit of the pixel input setup, the record
+clock-to-output and an AHB input hold. ``runs/views.txt`` holds the
+comparison of the release.
+
+ASAP7's maximum and minimum RC corners are not separate here. The
+platform ships one set of extraction rules, and sign-off extracts with it
+at every corner, so the SPEF views carry the same wire capacitance at SS, TT
+and FF.
+
+Estimates
+---------
+
+``fakeram_256x128`` has one Liberty view, at the typical corner. Sign-off
+derates its delays by 10% each way at every corner and counts its power as
+the view's own plus 2 mW. The figures that rest on that view are therefore
+estimates:
+
+- the power on the workload and the SRAMs' share of it (50.0 and 17.0 mW),
+  and the grid load at 1.25 times (62.5 mW)
+- the static drop of both rails, at the peak and at 1.25 times, and the
+  shares of the 3% that follow from it
+- the timing of the SRAM read and write paths inside the block, whose
+  tightest is a hold of +16.9 ps at FF into a write data pin of bank 6.
+
+The power also leaves out glitches, because the workload's activity comes
+from a run without cell delays. No port path passes through an SRAM, so the
+port budgets, the slacks at the ports, the clock arrivals and the port skews
+do not rest on its view. Neither does the block's worst hold, +8.2 ps at FF
+in shift mode on the ``haddr[9]`` input.
