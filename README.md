@@ -37,21 +37,40 @@ rebuilds the level from a clean checkout to GDS (synthesis, floorplan,
 placement, clock trees, routing, fill, GDS merge), runs the whole sign-off
 command (`signoff run signoff/guillemot_saq.toml`, all checks, all three
 modes at SS, TT and FF) into `build/signoff/guillemot_saq`, and then the
-project's own checks on the routed design:
+project's own checks on the routed design and the hand-off views.
+`make signoff SIGNOFF_ARGS=--release` is the release run.
 
 | target | check |
 |---|---|
-| `check-routed` | utilization, SLVT share, pin sides, macro orientation, routing layers and the M7 reservation of the final DEF |
+| `check-routed` | frozen outline, utilization, SLVT share, pin sides, macro orientation, routing layers and the M7 reservation of the final DEF |
 | `scan-sim` | scan shift through all 16 chains of the final netlist |
 | `reset-sim` | four-state run of the RTL, no unknown control output after reset |
 | `ir-map` | static drop at 1.25 times the signed-off power, per rail, with the bumps (`build/flow/ir-map/`) |
+| `views` | writes the hand-off views into `build/views/`, reads each back, and compares the timing models with the block's own timing at SS, TT and FF |
 
 Each has a `-bad` twin that runs it on broken inputs and passes only when it
-fails there. The hand-over views are in `build/flow/final/`: the GDS, the
-DEF, the netlist, and the abstract `guillemot_saq.lef`, whose M7
-obstructions include the 16 bands reserved for the top's buses. The layout
-stages are described in `flow/` and in the specification's sections on the
-floorplan, power grid and clock trees.
+fails there. The layout stages are described in `flow/` and in the
+specification's sections on the floorplan, power grid and clock trees.
+
+## Hand-off
+
+`make views` (also run by `make signoff`) writes the views of the final
+layout into `build/views/`. None is committed.
+
+| view | file |
+|---|---|
+| GDS, with fill, as signed off | `guillemot_saq.gds` |
+| abstract; the 16 M7 bands for the top's buses are left open, M7 between them is blocked | `guillemot_saq.lef` |
+| Liberty timing model per corner, each written in a session of its own | `guillemot_saq_ss.lib`, `_tt.lib`, `_ff.lib` |
+| final netlist | `guillemot_saq.v` |
+| SPEF per corner (one extraction, see the open items) | `guillemot_saq_ss.spef`, `_tt.spef`, `_ff.spef` |
+| SDC per mode, for the integrator | `guillemot_saq_func.sdc`, `_mbist.sdc`, `_shift.sdc` |
+
+The IR maps at 1.25 times the peak power, with the bump positions, are
+[runs/ir_VDD.png](runs/ir_VDD.png) and [runs/ir_VSS.png](runs/ir_VSS.png)
+(figures in [runs/ir_map.txt](runs/ir_map.txt)), from `make ir-map` in run
+R4. How to place, feed, clock, reset and test the block is in
+[doc/integration.rst](doc/integration.rst).
 
 ## Tools
 
@@ -74,70 +93,87 @@ floorplan, power grid and clock trees.
 | `flow/` | layout settings and hook scripts by stage (floorplan, grid, scan, clock trees, routing, finishing) |
 | `scripts/` | the project's own checks and reports |
 | `signoff/` | sign-off configuration, locked limits, bump feed points |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, [integration notes](doc/integration.rst) |
 | `runs/` | run table, run records, sign-off excerpts, layout picture, IR maps |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 
 ## RTL freeze
 
-The RTL is frozen at its state in commit `9a5be39`, which the routed runs R1
-and R2 were built from; the first pass to GDS called for no RTL change.
-Later RTL changes need a reason from a report, a review or a failing test.
-At the freeze the synthesized netlist has 74,773 cells (sign-off's
-`synth_cells` in R2), and the measured outline at 52% utilization (51.99% at
-the floorplan) is a core of 228.15 x 192.24 um (43,860 um2) in a die of
-232.47 x 196.56 um (45,694 um2).
+The RTL is frozen at its state in commit `9a5be39`, from which every routed
+run was built; no pass to GDS has called for an RTL change. Later RTL changes
+need a reason from a report, a review or a failing test. At the freeze the
+synthesized netlist had 74,773 cells (sign-off's `synth_cells` in R2). The
+crossing bounds added since (`constraints/crossings.sdc`) change how
+synthesis sizes those paths, and the same RTL now gives 75,108 (R4). The
+outline is frozen with the RTL: `flow/floorplan.tcl` sets a core of 228.15 x
+192.24 um (43,860 um2) in a die of 232.47 x 196.56 um (45,694 um2), which
+52% utilization gave at the freeze, and sign-off holds the die to the locked
+goal of 45,700 um2.
+
+## Release
+
+Release 1.0 is made by `make signoff SIGNOFF_ARGS=--release` in a fresh
+clone, which applies sign-off's release bars (every check, nothing left
+open), then runs the project's own checks and builds the hand-off views. Its
+record will be `runs/release.rst`.
 
 ## Targets and results
 
-The level is signed off: `make signoff` in a fresh clone of commit
-`631f377` (run R3 of [runs/README.rst](runs/README.rst)) rebuilt it to GDS,
-the sign-off command gave `SIGNOFF PASS` with 30 checks passing, and the
-project's own checks all passed. R3's layout is byte for byte that of R2,
-whose figures are below. The record of the pass is
-[runs/first_pass.rst](runs/first_pass.rst), and the sign-off report's
-excerpt is [runs/signoff_R3.txt](runs/signoff_R3.txt).
+The level is signed off: `make signoff` on the layout of commit `610b9fe`
+(run R4 of [runs/README.rst](runs/README.rst)) rebuilt it to GDS, the
+sign-off command gave `SIGNOFF PASS` with 29 checks passing, and the
+project's own checks and the views all passed. The sign-off report's
+excerpt is [runs/signoff_R4.txt](runs/signoff_R4.txt), and
+[runs/hold_repair.rst](runs/hold_repair.rst) records how the setup margin
+came back.
 
-| target | required | measured (R2) | status |
+| target | required | measured (R4) | status |
 |---|---|---|---|
-| clk_core at SS 0.63 V 100 C, 5% OCV, 30 ps | 909 ps, no negative slack in func and mbist | setup +19.2 ps (`rec_ready` input), TNS 0 | met |
-| hold at SS, TT and FF, all modes | no negative slack | +12.4 ps (FF), shift mode +12.4 ps | met |
+| clk_core at SS 0.63 V 100 C, 5% OCV, 30 ps | 909 ps, no negative slack in func and mbist | setup +95.0 ps (lane level path), TNS 0; R2 had +19.2 ps ([runs/hold_repair.rst](runs/hold_repair.rst)) | met |
+| hold at SS, TT and FF, all modes | no negative slack | +8.2 ps (shift mode, FF), functional +11.5 ps (FF) | met |
 | hclk, tck | 2.5 ns, 10 ns | setup and hold met in every mode and corner | met |
-| port budgets and skew at port registers | as specified | sign-off `clocks` and `sdc` pass, port skew 16 ps | met |
+| crossings | bounded, every one with a scheme | 386 crossings listed; the configuration word bounded at 909 ps and the statistics at 1,818 ps, the rest at 2.5 ns; 25 exceptions, each with its reason | met |
+| port budgets and skew at port registers | as specified | sign-off `clocks` and `sdc` pass, port skew 13.8 ps | met |
 | throughput | mean record interval <= 4,106 cycles | `FIGURE sb_cycles 4106` | met |
-| lane count | 8 to 12, nearest 50,000 cells | 8 lanes, 74,773 cells after synthesis ([runs/lanes.rst](runs/lanes.rst)) | 8 set; count is 50% over the plan |
-| SLVT share | at most 25% of cells | 4.2% of routed cells (`make check-routed`) | met |
-| utilization at the floorplan | 52% | 51.99%; 55.1% routed, cells and SRAMs | met |
-| outline | about 1.2:1, wide east-west | core 228.15 x 192.24 um (1.187:1), die 232.47 x 196.56 um | met |
-| pin edges, SRAM row, M7 reservation | as specified | all routed checks pass; no M7 wire in the 16 bands | met |
-| static IR drop | 3% at 1.25 x peak (2.4% at measured peak) | measured 50.4 mW: VDD 1.70%, VSS 1.66%; at 1.25 x, VDD 2.13%, VSS 2.08% ([runs/ir_VDD.png](runs/ir_VDD.png)) | met |
+| lane count | 8 to 12, nearest 50,000 cells | 8 lanes, 75,108 cells after synthesis ([runs/lanes.rst](runs/lanes.rst)) | 8 set; count is 50% over the plan |
+| SLVT share | at most 25% of cells | 6.6% of routed cells (`make check-routed`) | met |
+| outline | about 1.2:1, wide east-west, 52% at the start; die at most 45,700 um2 | core 228.15 x 192.24 um (1.187:1), die 232.47 x 196.56 um (45,694 um2), 52.0% at the floorplan, 55.1% routed | met |
+| pin edges, SRAM row, M7 reservation | as specified | all routed checks pass; no M7 wire in the 16 bands; the bands open in the abstract | met |
+| static IR drop | 3% at 1.25 x peak (2.4% at measured peak) | measured 50.0 mW: VDD 1.70%, VSS 1.70%; at 1.25 x, VDD 2.12%, VSS 2.13% ([runs/ir_VDD.png](runs/ir_VDD.png)) | met |
 | routing, DRC, LVS | no violation beyond a stock block's | router 0, sign-off `routing`, `drc`, `lvs` pass | met |
 | equivalence | final netlist equal to synthesis and RTL | sign-off `equiv` and `rtl` pass | met |
-| crossings | every crossing with a scheme | 386 crossings, all listed, `crossings` passes | met |
 | scan | 16 chains, every chain shifts | 16 of 16 shift in `make scan-sim` on the final netlist | met |
 | control outputs after reset | never unknown | `make reset-sim` passes | met |
 | testbench, gate-level | all runs pass on RTL and netlists | `bench` 15 of 15, `gatesim` 20 of 20 | met |
 | mutants | 85% of 30, 70% of 20 | 96.7%, 95% | met |
 | coverage | 90% of lines and of branches | 100% of lines, 99.6% of branches | met |
-| sign-off | `SIGNOFF PASS` from `make signoff` | `SIGNOFF PASS`, 30 checks passed, 4 not applicable (R3) | met |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make views` writes and reads back all; models within 0.3 ps of the block's timing | met |
+| sign-off | `SIGNOFF PASS` from `make signoff` | `SIGNOFF PASS`, 29 checks passed, 5 not applicable (R4) | met |
 
 ## Open items
 
-The level is signed off (R3). Closed: the specification, reference model,
-RTL at eight lanes (frozen at `9a5be39`), testbench with mutants and
-coverage, constraints in three modes, the layout to GDS with its checks, the
-IR map, and the sign-off run. Open or weak:
+Closed: the specification, reference model, RTL at eight lanes (frozen at
+`9a5be39`), testbench with mutants and coverage, constraints in three modes
+with crossing bounds from their handshakes, the layout to GDS at the frozen
+outline with its checks, the IR map, the hand-off views, and the sign-off
+run. Open or weak, each also a row of `signoff/pending` with its figure:
 
-- Two mutants survive the testbench (listed in `tb/pending` with their
-  cause), inside the bars.
-- The cell count is 74,773 against the plan's 50,000 (ceiling 100,000).
-- The functional setup slack is +19.2 ps at SS, on the `rec_ready` input;
-  R1 had +81.4 ps before shift-mode hold repair joined the flow.
+- Two mutants survive the testbench, inside the bars. The one in
+  `u_intake.absolute` is equivalent, since the read it inverts feeds only a
+  sign test; the other is a lost reset that every reset of the block covers.
+- The cell count is 75,108 against the plan's 50,000 (ceiling 100,000).
 - Every SRAM figure (read and write paths, power, drop) rests on the
   typical-only view of `fakeram_256x128` with a 10% derate, so those figures
-  are estimates. Sign-off's DRC ran on 96 of 480 windows, as it draws them.
+  are estimates.
+- The platform has one set of extraction rules, so the three SPEF views are
+  one extraction, with no separate maximum and minimum RC.
+- Sign-off's DRC ran on 96 of 480 windows, as it draws them.
+- Scan shift is timed and simulated; scan capture is neither.
+- The worst hold slack is +8.2 ps, in shift mode at FF. About 3,200 hold
+  buffers on scan links and 900 on crossing registers and inputs in shift
+  mode remain; they sit on no functional setup path
+  ([runs/hold_repair.rst](runs/hold_repair.rst)).
 - Not simulated: superblocks beyond number 2,047, frames of more than 2,048
   superblocks, the statistics counters at their limits, a BIST run that
   fails, and any lane count other than 8 at the top level (the rate loop's
-  own unit bench covered 8 to 12). The scan simulation checks shift only,
-  not capture.
+  own unit bench covered 8 to 12).
