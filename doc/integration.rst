@@ -13,8 +13,8 @@ reset it and test it. What the ports and registers do is in
 
 Figures that a new layout can move are given in tables and name their run.
 They are those of run R4 (``runs/README.rst``), the sign-off of the layout
-of ``610b9fe``, which the release is built from.
-Figures that rest on the typical-only view of the SRAM are marked as
+of ``610b9fe``. The release run R5, at ``3231e11``, rebuilt that layout
+byte for byte and repeated every figure. Figures that rest on the typical-only view of the SRAM are marked as
 estimates and listed at the end.
 
 Outline and placement

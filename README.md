@@ -68,8 +68,8 @@ layout into `build/views/`. None is committed.
 
 The IR maps at 1.25 times the peak power, with the bump positions, are
 [runs/ir_VDD.png](runs/ir_VDD.png) and [runs/ir_VSS.png](runs/ir_VSS.png)
-(figures in [runs/ir_map.txt](runs/ir_map.txt)), from `make ir-map` in run
-R4. How to place, feed, clock, reset and test the block is in
+(figures in [runs/ir_map.txt](runs/ir_map.txt)), from `make ir-map` in the
+release run R5. How to place, feed, clock, reset and test the block is in
 [doc/integration.rst](doc/integration.rst).
 
 ## Tools
@@ -92,7 +92,7 @@ R4. How to place, feed, clock, reset and test the block is in
 | `constraints/` | SDC by mode: `func.sdc`, `mbist.sdc`, `shift.sdc`, and `flow.sdc` for layout |
 | `flow/` | layout settings and hook scripts by stage (floorplan, grid, scan, clock trees, routing, finishing) |
 | `scripts/` | the project's own checks and reports |
-| `signoff/` | sign-off configuration, locked limits, bump feed points |
+| `signoff/` | sign-off configuration, locked limits, bump feed points, the list of open items (`pending`) |
 | `doc/` | specification, interface, design review, [integration notes](doc/integration.rst) |
 | `runs/` | run table, run records, sign-off excerpts, layout picture, IR maps |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
@@ -112,22 +112,26 @@ goal of 45,700 um2.
 
 ## Release
 
-Release 1.0 is made by `make signoff SIGNOFF_ARGS=--release` in a fresh
-clone, which applies sign-off's release bars (every check, nothing left
-open), then runs the project's own checks and builds the hand-off views. Its
-record will be `runs/release.rst`.
+Release 1.0 is commit `3231e11`. `make signoff THREADS=8
+SIGNOFF_ARGS=--release` in a fresh clone of it (run R5, recorded in
+[runs/release.rst](runs/release.rst)) rebuilt the level to GDS, and the
+sign-off command, with its release bars, gave `SIGNOFF PASS` with 30 checks
+passing and 4 not applicable (frozen, antenna, levels, faults). The
+project's own checks and the views all passed, and R5 rebuilt R4's layout
+byte for byte in its DEF, with equal figures. The views it built are those
+listed under Hand-off. What is still open is listed under Open items and in
+`signoff/pending`.
 
 ## Targets and results
 
-The level is signed off: `make signoff` on the layout of commit `610b9fe`
-(run R4 of [runs/README.rst](runs/README.rst)) rebuilt it to GDS, the
-sign-off command gave `SIGNOFF PASS` with 29 checks passing, and the
-project's own checks and the views all passed. The sign-off report's
-excerpt is [runs/signoff_R4.txt](runs/signoff_R4.txt), and
+The level is signed off, and the figures below are those of the release
+run R5, which equal R4's (the sign-off of the same layout, run R4 of
+[runs/README.rst](runs/README.rst)). The sign-off report's excerpt is
+[runs/signoff_R5.txt](runs/signoff_R5.txt), and
 [runs/hold_repair.rst](runs/hold_repair.rst) records how the setup margin
 came back.
 
-| target | required | measured (R4) | status |
+| target | required | measured (R5) | status |
 |---|---|---|---|
 | clk_core at SS 0.63 V 100 C, 5% OCV, 30 ps | 909 ps, no negative slack in func and mbist | setup +95.0 ps (lane level path), TNS 0; R2 had +19.2 ps ([runs/hold_repair.rst](runs/hold_repair.rst)) | met |
 | hold at SS, TT and FF, all modes | no negative slack | +8.2 ps (shift mode, FF), functional +11.5 ps (FF) | met |
@@ -148,7 +152,7 @@ came back.
 | mutants | 85% of 30, 70% of 20 | 96.7%, 95% | met |
 | coverage | 90% of lines and of branches | 100% of lines, 99.6% of branches | met |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make views` writes and reads back all; models within 0.3 ps of the block's timing | met |
-| sign-off | `SIGNOFF PASS` from `make signoff` | `SIGNOFF PASS`, 29 checks passed, 5 not applicable (R4) | met |
+| sign-off | `SIGNOFF PASS` from `make signoff` | `SIGNOFF PASS` with `--release`, 30 checks passed, 4 not applicable (R5, commit `3231e11`) | met |
 
 ## Open items
 
