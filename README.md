@@ -151,7 +151,7 @@ came back.
 | testbench, gate-level | all runs pass on RTL and netlists | `bench` 15 of 15, `gatesim` 20 of 20 | met |
 | mutants | 85% of 30, 70% of 20 | 96.7%, 95% | met |
 | coverage | 90% of lines and of branches | 100% of lines, 99.6% of branches | met |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make views` writes and reads back all; models within 0.3 ps of the block's timing | met |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make views` writes and reads back all; models within 0.3 ps of the block's timing; the three SPEF views are one extraction | met, SPEF corners open |
 | sign-off | `SIGNOFF PASS` from `make signoff` | `SIGNOFF PASS` with `--release`, 30 checks passed, 4 not applicable (R5, commit `3231e11`) | met |
 
 ## Open items
