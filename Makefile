@@ -35,7 +35,8 @@ TECH_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
 # design sources and bench, as design.json lists them
-json = $(shell python3 -c 'import json; d=json.load(open("design.json")); print(" ".join($(1)))')
+DESIGN_JSON ?= design.json
+json = $(shell python3 -c 'import json; d=json.load(open("$(DESIGN_JSON)")); print(" ".join($(1)))')
 RTL := $(call json,d["files"])
 BENCH := $(call json,d["bench"]["files"])
 BENCH_TOP := $(call json,[d["bench"]["top"]])
@@ -47,6 +48,7 @@ FLOW_SDC_FILES := $(FLOW_SDC) $(addprefix constraints/,clocks.sdc derates.sdc po
 
 include tools/tools.mk
 include flow/views.mk
+include eco/eco.mk
 .DEFAULT_GOAL := all
 
 .PHONY: all synth floorplan place cts route final equiv equiv-place early check-floorplan check-floorplan-bad test sim clean FORCE
