@@ -6,7 +6,10 @@ plan alone, by working concrete cases through it step by step. Each finding
 below is a failing case worked through the plan, with the fix that went into
 the specification and the testbench run or flow run that covers it. Runs named
 ``test=...`` are runs of the top-level testbench (``tb/guillemot_saq_tb.sv``).
-A second reading of the plan, later, added cases C1 to C5.
+A second reading of the plan, later, added cases C1 to C5. The plan of
+release 1.1, which changes the decision's tie rule as an ECO on the 1.0
+layout, was reviewed the same way from the requirements and the whole plan,
+and gave E1 to E3.
 
 First review
 ------------
@@ -200,3 +203,62 @@ Second review
      - ``prev_valid`` is set only after a complete frame with no BIST active
        from its ``pix_sof`` to its last word write
      - ``test=bist``: BIST in mid-frame, then a frame with no predicted flags
+
+Release 1.1
+-----------
+
+The tie rule is defined in ``specification.rst`` (Release 1.1 tie rule). The
+runs below belong to the 1.1 build, which applies the patches in ``eco/``,
+and to the ECO's sign-off configuration ``guillemot_saq_eco``
+(``signoff/guillemot_saq_eco.toml``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The rule read the rate controller's deltas and base index, which load
+       the next set at the broadcast, one cycle before block 15 is decided.
+       Base 100, step 4, delta -12 for segment 0 in [-16, 16] and -8 for
+       segment 3 in [-16, -8], block 15 with ``COST[15][0]`` below
+       ``COST[15][3]`` and stored segment 3. The action is up, delta 0
+       becomes -8 and delta 3 stays at -8, so the compare sees index 92
+       twice and takes segment 3, which did not have the lowest cost at 88
+       against 92 (case A). A commit for the next frame taken while the last
+       blocks are in decision, base 100 to 4 where both indices clamp to 0,
+       does the same (case B).
+     - high
+     - the rule reads the indices that the lanes used, from the ``delta``
+       and ``base_q`` that the record captures at block 0, and for block 0
+       from the controller's outputs that the capture takes
+     - the 1.1 testbench's tie cases A and B against the 1.1 model, and the
+       1.1 model's own tests of both cases
+   * - E2
+     - The ECO could not add a register, although a correct rule may need
+       storage. Copying fan-in cones by register name never creates a
+       register, a new flop would sit on no chain, and taking the clock
+       tree out of ``[frozen]`` would let a rebuilt tree pass.
+     - medium
+     - new registers come from the patched netlist, are clocked from the
+       nearest leaf buffer of their tree and stitched into the nearest chain
+       of their domain; ``[frozen]`` keeps the clock tree and excepts only
+       added sinks
+     - shift simulation through every chain of the ECO's final netlist;
+       ``frozen`` (item ``clock_tree``), ``equiv`` and ``rtl`` of
+       ``guillemot_saq_eco``
+   * - E3
+     - Repair ran after the reroute, so its buffers and resized cells were
+       left unrouted (opens in the GDS and at LVS, timing on estimates), and
+       an upsized kept cell could be legalized only by moving a locked
+       neighbour.
+     - low
+     - repair on placement estimates, incremental route, post-route repair
+       limited to ECO cells or resizing in place, route again, then fill and
+       GDS
+     - ``routing``, ``lvs`` and ``frozen`` (item ``placement``) of
+       ``guillemot_saq_eco``, and its ``nets_rerouted`` goal

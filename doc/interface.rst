@@ -83,6 +83,25 @@ bits     field
 The quantizer index of segment ``s`` for this superblock is
 ``clamp(base_q + delta[s], 0, 255)``.
 
+Segment on a quantizer tie
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Segments with equal quantizer indices have equal costs, and the releases
+differ in which of them ``seg`` reports. Release 1.0 reports the lowest-cost
+segment, the lower index on a tie, and sets ``pred[j]`` when the stored
+segment of block ``j`` equals it. Release 1.1 reports the stored segment
+instead when the block has one and its index, from this record's ``delta``
+and ``base_q``, equals that of the 1.0 choice. The block has a stored
+segment when ``prev_valid`` is set for the frame and the superblock is
+within the frame's count. The rule is defined in ``specification.rst``
+(Release 1.1 tie rule).
+
+In both releases ``pred[j]`` is 1 when ``seg[j]`` equals the stored segment
+and the block has one. For the same input every other record field, the
+frame statistics and the interval between records are the same in both
+releases. The stored word holds ``seg`` as reported, so the next frame's
+stored segments follow the release too.
+
 Rate target
 ~~~~~~~~~~~
 
@@ -120,7 +139,7 @@ offset   register       access  fields                                       res
                                 superblocks
 0x20+4s  ``SEG<s>``     RW      [5:0] ``dinit[s]``, [13:8] ``dmin[s]``,      0x001F_2000
                                 [21:16] ``dmax[s]``, two's complement
-0x40     ``ID``         RO      0x5A51_0100                                  0x5A51_0100
+0x40     ``ID``         RO      release ID (`Releases`_)                     release ID
 0x50     ``STAT_BITS``  RO      estimated bits of the last frame             0
 0x54     ``STAT_DIST``  RO      distortion of the last frame                 0
 0x58     ``STAT_ACT``   RO      activity of the last frame                   0
@@ -161,8 +180,9 @@ Shift-IR and Shift-DR states.
 ======  ==========  ======  ======================================================
 code    name        length  data register
 ======  ==========  ======  ======================================================
-0001    IDCODE      32      0x1A5C_0001 (version 1, part 0xA5C0, manufacturer
-                            field left 0 for the chip to assign)
+0001    IDCODE      32      release IDCODE (`Releases`_): version in [31:28],
+                            part 0xA5C0, manufacturer field left 0 for the
+                            chip to assign
 1000    MBIST       3       capture {running, fail, done}; on Update-DR a 1 in
                             bit 0 starts a BIST run unless one is running
 1111    BYPASS      1       capture 0
@@ -226,3 +246,19 @@ hresetn    The configuration registers and ``CTRL`` return to their reset values
 trst_n     The TAP goes to Test-Logic-Reset with ``IDCODE`` selected, at once and with tck
            stopped. A BIST run already started goes on to its end.
 =========  ====================================================================================
+
+``scan_mode`` changes only while ``clk_core`` and ``hclk`` are held low and
+``rst_n`` is low (``specification.rst``, Changing scan_mode). Scan leaves
+shifted data in every chain register, so all three resets are asserted
+after test and before functional use.
+
+Releases
+--------
+
+=======  ===========  ===========  =================================================
+release  ``ID``       IDCODE       change
+=======  ===========  ===========  =================================================
+1.0      0x5A51_0100  0x1A5C_0001  first release
+1.1      0x5A51_0101  0x2A5C_0001  ``seg`` keeps the stored segment on a quantizer
+                                   tie (`Segment on a quantizer tie`_)
+=======  ===========  ===========  =================================================

@@ -201,6 +201,10 @@ its distortion. Because ``|err|`` never exceeds ``a``, ``dist`` stays below
 4,286,582,784 (a flat superblock of 1023 at ``q = 255``), so the limit is
 never reached.
 
+This is the rule of release 1.0. Release 1.1 keeps a block's stored segment
+when it runs on the same quantizer as the winner (see `Release 1.1 tie
+rule`_), which changes ``seg[j]`` but neither ``bits`` nor ``dist``.
+
 Rate control
 ~~~~~~~~~~~~
 
@@ -356,6 +360,134 @@ lanes only when a record entry has been reserved for it, so no record is
 lost however long ``rec_ready`` stays low; the lanes then wait, and the wait
 is not counted as idle. Field layout is in ``interface.rst``.
 
+Release 1.1 tie rule
+--------------------
+
+Two segments whose quantizer indices are equal always tie. The lanes give
+them the same step and reciprocal, so each coefficient gets the same level,
+rate and error in both, and the block's ``COST``, ``RATE`` and distortion
+are equal. This is common. The deltas start at ``clamp(dinit)``, move by one
+common step and stop at their bounds, and the index itself clamps at 0 and
+255. Under the reset configuration all eight deltas are 0 and every segment
+runs at index 128. Release 1.0 takes the lowest index among tied segments,
+so a block whose stored segment is a higher one on the same quantizer is not
+flagged as predicted, and the segment map flips between interchangeable
+segments from frame to frame.
+
+Release 1.1 keeps the stored segment in that case. For block ``j``, ``w`` is
+the segment that the 1.0 rule picks and ``p`` the stored segment of block
+``j`` (``prev_seg``). The indices are those that the lanes used for this
+superblock, which follow from the record's own ``delta`` and ``base_q``
+fields::
+
+    q(s)   = clamp(base_q + delta[s], 0, 255)
+    seg[j] = p    if prev_ok and q(p) = q(w)
+           = w    otherwise
+
+``prev_ok`` is the condition of the prediction rule (``prev_valid`` set and
+the superblock within the frame's count). The predicted flag keeps its
+definition, the stored segment equal to ``seg[j]``. In 1.1 that comes to
+``prev_ok`` and ``q(p) = q(w)``, because ``p = w`` gives equal indices. The
+``ID`` register and the TAP IDCODE carry a new version (``interface.rst``).
+
+=================  ===========================  ==========================================
+item               release 1.0                  release 1.1
+=================  ===========================  ==========================================
+``seg[j]``         ``w``                        ``p`` if ``prev_ok`` and ``q(p) = q(w)``,
+                                                else ``w``
+predicted flag     ``prev_ok`` and ``p = w``    ``prev_ok`` and ``q(p) = q(w)``
+=================  ===========================  ==========================================
+
+As an example, take block 6 of a superblock with ``base_q = 100``, stored
+segment 3 and ``prev_ok`` set. Segments 4 to 7 cost more than these four.
+
+=======  =====  ===  =========
+segment  delta  q    COST
+=======  =====  ===  =========
+0        -12    88   1,412,530
+1        -8     92   1,398,204
+2        -4     96   1,401,977
+3        -8     92   1,398,204
+=======  =====  ===  =========
+
+Segments 1 and 3 tie on index 92, so ``w = 1``, and release 1.0 reports
+segment 1, not predicted. Since ``q(3) = q(1)``, release 1.1 reports segment
+3, predicted. The two have the same ``RATE`` and distortion, so ``bits`` and
+``dist`` do not move. Had the stored segment been 2, both releases would
+report segment 1, not predicted.
+
+Where it lands
+~~~~~~~~~~~~~~
+
+The rule sits in stage 9 of ``saq_decision``, where 1.0 already writes
+``segments[j]`` and ``predicted[j]`` from the stage 8 registers and
+``prev_seg``. We add two index clamps, their compare and a mux in front of
+``segments[j]`` between those registers, and no register. The indices come
+from the superblock's captured ``delta`` and ``base_q``, the registers
+behind the record's fields, which load at block 0 from the rate controller's
+``sb_delta`` and ``sb_base_q``. Block 0 is decided on that same edge, so for
+block 0 the rule reads ``sb_delta`` and ``sb_base_q`` directly. The
+controller loaded them at the broadcast for this superblock and cannot load
+again before this superblock's block 15 has been compared, so they are the
+values that the lanes use.
+
+The controller's own registers would be wrong for the later blocks. They
+load the next superblock's set at its broadcast, which can come in the cycle
+after block 15's compares are registered in stage 7, one cycle before block
+15 reaches stage 9. Case A of the design review shows it. With ``base_q =
+100`` and step 4, segment 0 has delta -12 within bounds [-16, 16] and
+segment 3 has delta -8 within [-16, -8]. Block 15 has ``COST[15][0]`` below
+``COST[15][3]`` (indices 88 and 92) and stored segment 3, so it must take
+segment 0. The superblock ends above the band and the action is up, so delta
+0 becomes -8 while delta 3 stays at its bound. Read after the broadcast, the
+live registers give index 92 to both segments, and block 15 would take
+segment 3, which did not have the lowest cost at the indices the lanes used.
+The captured values still give 88 and 92. Case B is the same fault from a
+commit. The next frame's first broadcast moves ``base_q`` from 100 to 4 while
+block 15 is in decision, and with deltas -12 and -8 again both indices clamp
+to 0.
+
+What stays the same
+~~~~~~~~~~~~~~~~~~~
+
+For the same input, a 1.1 record differs from the 1.0 record only in its
+``seg`` and ``pred`` fields, and a stored word only in bits 47:0. We can
+follow this along the pipeline.
+
+Equal indices give segments ``p`` and ``w`` the same step and reciprocal in
+every lane, with one ``lambda``, so the block's ``COST``, ``RATE`` and
+distortion are the same for both. Stage 8 still registers the rate,
+distortion and action of ``w`` (``s8_rate``, ``s8_dist``, ``s8_action``), and
+the rule changes only what stage 9 writes into ``segments`` and
+``predicted``. The sums ``bits_sum`` and ``dist_sum``, and with them the
+word's ``bits`` and ``dist``, are therefore those of 1.0, and the activity
+comes from the dispatch as before.
+
+The rate controller picks its next set from the stage 7 registers
+(``pair_less``, ``band_above``, ``band_below``) and ``sb_decided``. The band
+compares of stage 7 use the margins left after ``bits_sum``, which adds up
+the stage 8 chosen rate. The rule touches none of these, so the rate action,
+the next deltas, the record's ``action``, ``delta`` and ``base_q`` fields and
+the cycle of every broadcast stay as in 1.0.
+
+The statistics read only the ``bits``, ``dist`` and activity of each word,
+and the predictor's frame bookkeeping only ``word_valid`` and the padded bit,
+so the statistics registers and ``prev_valid`` follow 1.0 as well. No
+register, stall condition or handshake is added, so the superblock interval
+and ``FIGURE sb_cycles`` do not change either.
+
+The stored segments do change, so the next frame's ``prev_seg`` differs from
+1.0. Nothing reads ``prev_seg`` but the predicted flags and this rule, so the
+argument holds from frame to frame. The new logic lengthens the path from
+stage 8 into stage 9 (the stored segment of block ``j``, two delta selects,
+two clamps and a compare), which the ECO's own timing sign-off covers.
+
+Release 1.1 is built as an ECO on the signed-off 1.0 layout. The 1.0 RTL,
+testbench and model stay as they are, and ``make eco-src`` applies the
+patches in ``eco/`` to copies under ``build/eco/src``. The ECO has its own
+sign-off configuration, ``signoff/guillemot_saq_eco.toml``, with the same
+limits and a ``[frozen]`` table against the 1.0 database.
+
 Clocks, resets and modes
 ------------------------
 
@@ -436,6 +568,49 @@ clk_core domain and one in the hclk domain, stitched by location after
 global placement. TAP registers, asynchronously cleared registers and the
 synchronizers' first stages stay off the chains, and no chain ends on a
 synchronizer's first stage.
+
+Changing scan_mode
+~~~~~~~~~~~~~~~~~~
+
+``scan_mode`` is a static input. The top changes it only while ``clk_core``
+and ``hclk`` are held low and ``rst_n`` is low. The two scan clock muxes and
+the reset synchronizer's bypass are AND-OR gates in which ``scan_mode``
+reaches the output twice, directly on one term and through an inverter on
+the other. Such a gate's output cannot move while both of its data inputs
+are low, whatever the order in which the two terms switch. The rule holds
+both data inputs of the bypass low, and the functional clock input of each
+clock mux.
+
+With ``clk_core`` and ``hclk`` low the clock muxes pass only ``tck``. If
+``tck`` is high when ``scan_mode`` rises, the trees see one rising edge.
+That edge loads only registers that the shift then overwrites or that the
+resets after test clear, and at most one access in each SRAM, whose word is
+written again before a complete frame lets it be read.
+
+The bypass passes the synchronizer's second stage while ``scan_mode`` is low
+and ``rst_n`` itself while it is high. With ``rst_n`` low both inputs are
+low, because ``rst_n`` clears both stages asynchronously, so the core reset
+stays asserted through the change. With ``rst_n`` high and the synchronizer
+released both inputs are high instead. A fall of ``scan_mode`` then turns
+the ``rst_n`` term off one inverter delay before the other term turns on,
+and the core reset drops for about that long. The synchronously reset
+registers do not see the pulse, because the trees get no rising edge during
+a fall of ``scan_mode``, but ``pix_ready``
+and ``rec_valid`` clear asynchronously and take it, in full or, for a pulse
+shorter than the flop's minimum width, only in part. On a rise the direct
+path switches first, so the gate itself leaves no gap, but holding ``rst_n``
+low keeps the bypass independent of how its inputs are routed. Once
+``scan_mode`` is low, ``rst_n`` may rise, and the core leaves reset through
+the synchronizer two ``clk_core`` edges later, as after any core reset.
+
+``hresetn`` and ``trst_n`` reach no gate that ``scan_mode`` drives.
+``hresetn`` is a synchronous reset of registers on the hclk tree, and
+``trst_n`` clears the TAP, which ``tck`` clocks directly, so their level does
+not matter for the change itself. After scan, though, every chain register
+holds shifted data, and the TAP has followed ``tms`` unless ``trst_n`` was
+held low. The top therefore asserts all three resets after test and before
+functional use, as at power-up. Leaving test, the ``rst_n`` that is low
+while ``scan_mode`` falls is that core reset.
 
 Memory BIST
 -----------
