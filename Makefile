@@ -47,8 +47,8 @@ FLOW_SDC := constraints/flow.sdc
 FLOW_SDC_FILES := $(FLOW_SDC) $(addprefix constraints/,clocks.sdc derates.sdc ports.sdc crossings.sdc)
 
 include tools/tools.mk
-include flow/views.mk
 include eco/eco.mk
+include flow/views.mk
 .DEFAULT_GOAL := all
 
 .PHONY: all synth floorplan place cts route final equiv equiv-place early check-floorplan check-floorplan-bad test sim clean FORCE
@@ -223,14 +223,15 @@ check-floorplan-bad: $(STAMPS)/place.done
 
 # floorplan, pin, Vt and M7 targets on the routed design
 ROUTED_DEF ?= $(BUILD)/final/$(TOP).def
+BAD_ROUTED_DIR ?= $(BUILD)/bad-routed
 check-routed: $(STAMPS)/final.done
 	FLOW_HOME=$(FLOW_HOME) openroad -python -exit scripts/check_floorplan.py --routed $(ROUTED_DEF)
 
 # the routed check must fail on routed DEFs that each break one rule
 check-routed-bad: $(STAMPS)/final.done
-	rm -rf $(BUILD)/bad-routed && mkdir -p $(BUILD)/bad-routed
-	FLOW_HOME=$(FLOW_HOME) openroad -python -exit tests/cases/bad_floorplan.py $(ROUTED_DEF) $(BUILD)/bad-routed routed
-	@count=0; for def in $(BUILD)/bad-routed/bad_*.def; do count=$$((count + 1)); \
+	rm -rf $(BAD_ROUTED_DIR) && mkdir -p $(BAD_ROUTED_DIR)
+	FLOW_HOME=$(FLOW_HOME) openroad -python -exit tests/cases/bad_floorplan.py $(ROUTED_DEF) $(BAD_ROUTED_DIR) routed
+	@count=0; for def in $(BAD_ROUTED_DIR)/bad_*.def; do count=$$((count + 1)); \
 	  if FLOW_HOME=$(FLOW_HOME) openroad -python -exit scripts/check_floorplan.py --routed $$def > $$def.log 2>&1; then \
 	    echo "check_floorplan passed $$def, which breaks a rule"; exit 1; \
 	  else echo "check_floorplan fails $$def: $$(grep -m1 FAIL $$def.log)"; fi; done; [ $$count -gt 0 ]
@@ -238,15 +239,16 @@ check-routed-bad: $(STAMPS)/final.done
 # IR map at 1.25 times the power of a sign-off run that took in power and ir
 SIGNOFF_OUT ?= build/signoff/$(TOP)
 IR_PYTHON ?= $(or $(PYTHON_EXE),python3)
+IR_DIR ?= $(BUILD)/ir-map
 ir-map:
 	FLOW_HOME=$(FLOW_HOME) $(IR_PYTHON) scripts/ir_map.py --report $(SIGNOFF_OUT) --def $(ROUTED_DEF) \
-	  --sources signoff/power_sources.toml --out $(BUILD)/ir-map
+	  --sources signoff/power_sources.toml --out $(IR_DIR)
 
 # the IR map must fail on a drop over the bound, a cut row and a missing file
 ir-map-bad:
-	rm -rf $(BUILD)/bad-ir && mkdir -p $(BUILD)/bad-ir
-	python3 tests/cases/bad_ir.py $(SIGNOFF_OUT) $(BUILD)/bad-ir
-	@count=0; for report in $(BUILD)/bad-ir/bad_*; do count=$$((count + 1)); \
+	rm -rf $(IR_DIR)/bad && mkdir -p $(IR_DIR)/bad
+	python3 tests/cases/bad_ir.py $(SIGNOFF_OUT) $(IR_DIR)/bad
+	@count=0; for report in $(IR_DIR)/bad/bad_*; do count=$$((count + 1)); \
 	  if FLOW_HOME=$(FLOW_HOME) $(IR_PYTHON) scripts/ir_map.py --report $$report --def $(ROUTED_DEF) \
 	    --sources signoff/power_sources.toml --out $$report/map > $$report.log 2>&1; then \
 	    echo "ir_map passed $$report, which is bad"; exit 1; \
@@ -255,7 +257,7 @@ ir-map-bad:
 .PHONY: check-routed check-routed-bad ir-map ir-map-bad
 
 # scan shift through every chain, on the final netlist once there is one
-SCAN_DIR := $(BUILD)/scan-sim
+SCAN_DIR ?= $(BUILD)/scan-sim
 NETLIST ?= $(firstword $(wildcard $(BUILD)/final/$(TOP).v) $(SCAN_DIR)/placed.v)
 CHAINS ?= $(firstword $(wildcard $(BUILD)/final/scan_chains.txt) $(BUILD)/place/scan_chains.txt)
 scan_sim = python3 scripts/scan_sim.py --netlist $(1) --chains $(2) --kit-models $(PLATFORM_DIR)/verilog/stdcell \
@@ -280,19 +282,21 @@ scan-sim-bad: $(NETLIST)
 	done; [ $$count -eq 4 ]
 
 # four-state run of the RTL from power-up through the three resets
-RESET_DIR := $(BUILD)/reset-sim
+RESET_DIR ?= $(BUILD)/reset-sim
+RESET_RTL ?= $(RTL)
+RECORD_RTL = $(filter %saq_record.sv,$(RESET_RTL))
 reset_run = mkdir -p $(1) && printf '%s\n' $(2) $(SIM_MODELS) tb/reset_x_tb.sv > $(1)/files.f && \
   { $(call sim_run,$(1)/files.f,reset_x_tb,$(SIM_SEED),) > $(1)/sim.log 2>&1; status=$$?; \
     grep '^RESET' $(1)/sim.log; [ $$status -eq 0 ] && grep -q '^RESET PASS' $(1)/sim.log; }
 
 reset-sim:
-	@$(call reset_run,$(RESET_DIR),$(RTL))
+	@$(call reset_run,$(RESET_DIR),$(RESET_RTL))
 
 # the reset run must fail once spare_valid of the record buffer loses its reset
 reset-sim-bad:
 	@mkdir -p $(RESET_DIR)/bad
-	python3 tests/cases/bad_reset.py rtl/saq_record.sv spare_valid $(RESET_DIR)/bad/saq_record.sv
-	@if $(call reset_run,$(RESET_DIR)/bad,$(subst rtl/saq_record.sv,$(RESET_DIR)/bad/saq_record.sv,$(RTL))); then \
+	python3 tests/cases/bad_reset.py $(RECORD_RTL) spare_valid $(RESET_DIR)/bad/saq_record.sv
+	@if $(call reset_run,$(RESET_DIR)/bad,$(patsubst $(RECORD_RTL),$(RESET_DIR)/bad/saq_record.sv,$(RESET_RTL))); then \
 	  echo "reset-sim passed a record buffer without the reset of spare_valid"; exit 1; \
 	else echo "reset-sim fails on a record buffer without the reset of spare_valid"; fi
 
@@ -307,20 +311,33 @@ hold-classes: $(STAMPS)/final.done
 	python3 scripts/hold_summary.py $(BUILD)/final/hold_classes.tsv
 .PHONY: hold-classes
 
-# the whole level from a clean checkout: layout to GDS, the sign-off command
-# (SIGNOFF_ARGS=--release for a release), then the project's own checks and
-# the hand-off views, each of which runs whatever failed before
+# Both releases from a clean checkout: the 1.0 layout to GDS and the ECO on
+# it, then for each release the sign-off command (SIGNOFF_ARGS=--release for
+# a release) and the project's own checks and hand-off views. Every check
+# runs whatever failed before it.
 OWN_CHECKS := check-routed check-routed-bad scan-sim scan-sim-bad reset-sim reset-sim-bad ir-map ir-map-bad \
   views views-bad
 SIGNOFF_ARGS ?=
-signoff: $(STAMPS)/final.done
-	@status=0; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+RELEASE_1.0 := VIEW_RELEASE=1.0
+RELEASE_1.1 = VIEW_RELEASE=1.1 ROUTED_DEF=$(ECO)/final/$(TOP).def BAD_ROUTED_DIR=$(ECO)/bad-routed \
+  NETLIST=$(ECO)/final/$(TOP).v CHAINS=$(ECO)/final/scan_chains.txt SCAN_DIR=$(ECO)/scan-sim \
+  RESET_RTL='$(ECO_RTL)' RESET_DIR=$(ECO)/reset-sim SIGNOFF_OUT=build/signoff/$(TOP)_eco IR_DIR=$(ECO)/ir-map
+release_checks = status=0; \
+	signoff run $(1) -j $(THREADS) --out $(2) $(SIGNOFF_ARGS) 2>&1 | tee $(2).log || status=1; \
 	for check in $(OWN_CHECKS); do \
-	  echo "== $$check"; \
-	  $(MAKE) --no-print-directory $$check THREADS=$(THREADS) || { echo "FAIL $$check"; status=1; }; \
+	  echo "== $$check ($(3))"; \
+	  $(MAKE) --no-print-directory $$check THREADS=$(THREADS) $(4) || { echo "FAIL $$check ($(3))"; status=1; }; \
 	done; \
-	exit $$status
+	echo "$$status" > $(2).status
+
+signoff: $(STAMPS)/final.done $(ECO_FINAL_DONE)
+	@mkdir -p build/signoff
+	@$(call release_checks,signoff/$(TOP).toml,$(SIGNOFF_OUT),1.0,$(RELEASE_1.0))
+	@$(call release_checks,signoff/$(TOP)_eco.toml,build/signoff/$(TOP)_eco,1.1,$(RELEASE_1.1))
+	@status=0; for release in $(TOP) $(TOP)_eco; do \
+	  echo "$$release: $$(grep -h '^SIGNOFF' build/signoff/$$release.log || echo 'no verdict')"; \
+	  [ "$$(cat build/signoff/$$release.status)" = 0 ] || status=1; \
+	done; exit $$status
 .PHONY: signoff
 
 # the project's test command

@@ -4,6 +4,7 @@ ECO := build/eco
 ECO_SRC := $(ECO)/src
 ECO_STAMPS := $(ECO)/stamps
 ECO_DESIGN := $(ECO)/design.json
+ECO_FINAL_DONE := $(ECO_STAMPS)/final.done
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_TREES := rtl tb model
 

@@ -1,11 +1,21 @@
 # Hand-off views of the final layout, and their read-back
 
+# The views are those of release 1.1, from the ECO's database, unless
+# VIEW_RELEASE=1.0 asks for the 1.0 layout's.
+VIEW_RELEASE ?= 1.1
+ifeq ($(VIEW_RELEASE),1.0)
+VIEWS := build/views-1.0
+FINAL := $(BUILD)/final
+FINAL_DONE := $(STAMPS)/final.done
+else
 VIEWS := build/views
+FINAL := $(ECO)/final
+FINAL_DONE := $(ECO_FINAL_DONE)
+endif
 VIEW_STAMPS := $(VIEWS)/stamps
 VIEW_LOGS := $(VIEWS)/logs
 VIEW_CHECK := $(VIEWS)/check
 VIEW_THREADS := 4
-FINAL := $(BUILD)/final
 FINAL_ODB := $(FINAL)/6_final.odb
 
 VIEW_CORNERS := ss tt ff
@@ -34,14 +44,14 @@ view_log = { ! grep -E '^(\[?(ERROR|WARNING)|Error|Warning)' $(1) | grep -vE '$(
 views: $(VIEW_STAMPS)/check.done
 
 # GDS with fill, as signed off
-$(VIEW_STAMPS)/gds.digest: $(STAMPS)/final.done FORCE
+$(VIEW_STAMPS)/gds.digest: $(FINAL_DONE) FORCE
 	@mkdir -p $(VIEW_STAMPS)
 	$(call digest,$(FINAL)/$(TOP).gds,)
 $(VIEW_STAMPS)/gds.done: $(VIEW_STAMPS)/gds.digest
 	@$(unchanged) || { cp $(FINAL)/$(TOP).gds $(VIEWS)/$(TOP).gds && cp $< $@; }
 
 # abstract, as the final stage wrote it with the bands open, and netlist
-$(VIEW_STAMPS)/database.digest: $(STAMPS)/final.done FORCE
+$(VIEW_STAMPS)/database.digest: $(FINAL_DONE) FORCE
 	@mkdir -p $(VIEW_STAMPS)
 	$(call digest,$(FINAL_ODB) $(FINAL)/$(TOP).lef flow/views_database.tcl,$(OPENROAD_EXE))
 $(VIEW_STAMPS)/database.done: $(VIEW_STAMPS)/database.digest
@@ -53,7 +63,7 @@ $(VIEW_STAMPS)/database.done: $(VIEW_STAMPS)/database.digest
 # Parasitics come from OpenROAD's extractor on the DEF that sign-off reads,
 # because the router's own extraction gives each net several percent more
 # wire capacitance than sign-off's does.
-$(VIEW_STAMPS)/spef.digest: $(STAMPS)/final.done FORCE
+$(VIEW_STAMPS)/spef.digest: $(FINAL_DONE) FORCE
 	@mkdir -p $(VIEW_STAMPS)
 	$(call digest,$(FINAL)/$(TOP).def $(TECH_LEFS) $(RCX_RULES) $(RC_SETTINGS) flow/views_spef.tcl,$(VIEW_CORNERS))
 $(VIEW_STAMPS)/spef.done: $(VIEW_STAMPS)/spef.digest
@@ -151,6 +161,6 @@ views-bad: $(VIEW_STAMPS)/timing_ff.done $(VIEW_STAMPS)/timing_ss.done $(VIEW_ST
 # excerpt of the comparison and read-back for runs/, with the layout it read
 views-excerpt: $(VIEW_STAMPS)/check.done
 	{ echo "# Excerpt of make views: $(VIEWS)/compare.txt (scripts/views_compare.py) and the read-back (scripts/views_layout.py), written by make views-excerpt"; \
-	  echo "input $(FINAL)/$(TOP).def sha256 $$(sha256sum $(FINAL)/$(TOP).def | cut -c1-16)"; \
-	  echo; cat $(VIEWS)/compare.txt; echo; echo "read-back of the abstract and GDS:"; cat $(VIEW_LOGS)/layout.log; } > runs/views.txt
+	  echo "release $(VIEW_RELEASE), input $(FINAL)/$(TOP).def sha256 $$(sha256sum $(FINAL)/$(TOP).def | cut -c1-16)"; \
+	  echo; cat $(VIEWS)/compare.txt; echo; echo "read-back of the abstract and GDS:"; cat $(VIEW_LOGS)/layout.log; } > runs/views$(if $(filter 1.0,$(VIEW_RELEASE)),_1.0).txt
 .PHONY: views-excerpt
