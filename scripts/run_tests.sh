@@ -6,7 +6,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 threads=${THREADS:-8}
-function_threads=${FUNCTION_THREADS:-6}
+function_threads=${FUNCTION_THREADS:-4}
 out=build/ci
 mkdir -p "$out"
 passed=0
@@ -28,11 +28,17 @@ step() {
   fi
 }
 
-# Sign-off's bench and mutant checks run beside the layout flow.
+# Sign-off's bench and mutant checks of both releases run beside the layout
+# flow. Release 1.1's sources are the patched copy under build/eco.
 echo "== function (in the background)"
 signoff run signoff/guillemot_saq.toml --only lock,design,bench,mutants,coverage -j "$function_threads" \
   --out "$out/function" > "$out/function.log" 2>&1 &
 function_pid=$!
+echo "== function-1.1 (in the background)"
+make eco-src > "$out/eco-src.log" 2>&1
+signoff run signoff/guillemot_saq_eco.toml --only lock,design,bench,mutants,coverage -j "$function_threads" \
+  --out "$out/function-1.1" > "$out/function-1.1.log" 2>&1 &
+function_eco_pid=$!
 
 step lock signoff lock
 step model python3 -m pytest -q model
@@ -47,17 +53,26 @@ step scan-sim make scan-sim
 step scan-sim-bad make scan-sim-bad
 step reset-sim make reset-sim
 step reset-sim-bad make reset-sim-bad
+step model-1.1 python3 -m pytest -q build/eco/src/model
+step reset-sim-1.1 make eco-reset-sim
 
-echo "== function"
-if wait "$function_pid"; then
-  passed=$((passed + 1))
-  echo "pass function"
-else
-  failed=$((failed + 1))
-  failures+=("function")
-  echo "FAIL function, see $out/function.log"
-fi
-tail -8 "$out/function.log"
+background() {
+  local name=$1
+  local pid=$2
+  echo "== $name"
+  if wait "$pid"; then
+    passed=$((passed + 1))
+    echo "pass $name"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name, see $out/$name.log"
+  fi
+  tail -8 "$out/$name.log"
+}
+
+background function "$function_pid"
+background function-1.1 "$function_eco_pid"
 
 [ ${#failures[@]} -eq 0 ] || echo "failed: ${failures[*]}"
 echo "$passed passed, $failed failed"
