@@ -12,6 +12,12 @@ VIEWS := build/views
 FINAL := $(ECO)/final
 FINAL_DONE := $(ECO_FINAL_DONE)
 endif
+# 1.1's abstract must equal 1.0's outside the block's own layers
+ifeq ($(VIEW_RELEASE),1.0)
+abstract_compare = true
+else
+abstract_compare = python3 scripts/abstract_compare.py $(BUILD)/final/$(TOP).lef $(1)
+endif
 VIEW_STAMPS := $(VIEWS)/stamps
 VIEW_LOGS := $(VIEWS)/logs
 VIEW_CHECK := $(VIEWS)/check
@@ -121,6 +127,7 @@ $(VIEW_STAMPS)/check.done: $(VIEW_STAMPS)/check.digest
 	@$(unchanged) || { \
 	  $(VIEW_PYTHON) scripts/views_layout.py --lef $(VIEWS)/$(TOP).lef --gds $(VIEWS)/$(TOP).gds \
 	    --netlist $(VIEWS)/$(TOP).v --top $(TOP) | tee $(VIEW_LOGS)/layout.log && \
+	  $(call abstract_compare,$(VIEWS)/$(TOP).lef) | tee $(VIEW_LOGS)/abstract.log && \
 	  LIB_FILES='$(call corner_libs,ss)' NETLIST_FILE=$(VIEWS)/$(TOP).v SDC_FILES='$(VIEW_SDCS)' \
 	    sta -threads $(VIEW_THREADS) -no_splash -exit flow/views_sdc_check.tcl > $(VIEW_LOGS)/sdc_check.log 2>&1 && \
 	  $(call view_log,$(VIEW_LOGS)/sdc_check.log) && grep '^SDC' $(VIEW_LOGS)/sdc_check.log && \
@@ -154,6 +161,12 @@ views-bad: $(VIEW_STAMPS)/timing_ff.done $(VIEW_STAMPS)/timing_ss.done $(VIEW_ST
 	  if $(VIEW_PYTHON) scripts/views_layout.py --lef $$lef --gds $(VIEWS)/$(TOP).gds --netlist $(VIEWS)/$(TOP).v \
 	    --top $(TOP) > $$lef.log 2>&1; then echo "the read-back passed $$lef"; exit 1; \
 	  else echo "the read-back fails $$lef: $$(grep -m1 '^FAIL' $$lef.log)"; fi; done; [ $$count -eq 3 ]
+ifneq ($(VIEW_RELEASE),1.0)
+	mkdir -p $(VIEW_BAD)/abstract && python3 tests/cases/bad_abstract.py $(VIEWS)/$(TOP).lef $(VIEW_BAD)/abstract
+	@count=0; for lef in $(VIEW_BAD)/abstract/bad_*.lef $(VIEW_BAD)/bad_blocked_band.lef; do count=$$((count + 1)); \
+	  if $(call abstract_compare,$$lef) > $$lef.compare.log 2>&1; then echo "the compare with 1.0 passed $$lef"; exit 1; \
+	  else echo "the compare with 1.0 fails $$lef: $$(grep -m1 '^FAIL' $$lef.compare.log)"; fi; done; [ $$count -eq 4 ]
+endif
 
 .SECONDARY: $(foreach stage,$(addprefix liberty_,$(VIEW_CORNERS)) $(addprefix timing_,$(VIEW_CORNERS)) \
   $(addprefix sdc_,$(VIEW_MODES)),$(VIEW_STAMPS)/$(stage).digest $(VIEW_STAMPS)/$(stage).done)
@@ -162,5 +175,6 @@ views-bad: $(VIEW_STAMPS)/timing_ff.done $(VIEW_STAMPS)/timing_ss.done $(VIEW_ST
 views-excerpt: $(VIEW_STAMPS)/check.done
 	{ echo "# Excerpt of make views: $(VIEWS)/compare.txt (scripts/views_compare.py) and the read-back (scripts/views_layout.py), written by make views-excerpt"; \
 	  echo "release $(VIEW_RELEASE), input $(FINAL)/$(TOP).def sha256 $$(sha256sum $(FINAL)/$(TOP).def | cut -c1-16)"; \
-	  echo; cat $(VIEWS)/compare.txt; echo; echo "read-back of the abstract and GDS:"; cat $(VIEW_LOGS)/layout.log; } > runs/views$(if $(filter 1.0,$(VIEW_RELEASE)),_1.0).txt
+	  echo; cat $(VIEWS)/compare.txt; echo; echo "read-back of the abstract and GDS:"; cat $(VIEW_LOGS)/layout.log; \
+	  ! [ -s $(VIEW_LOGS)/abstract.log ] || { echo; echo "abstract against 1.0's:"; cat $(VIEW_LOGS)/abstract.log; }; } > runs/views$(if $(filter 1.0,$(VIEW_RELEASE)),_1.0).txt
 .PHONY: views-excerpt
