@@ -371,8 +371,8 @@ common step and stop at their bounds, and the index itself clamps at 0 and
 255. Under the reset configuration all eight deltas are 0 and every segment
 runs at index 128. Release 1.0 takes the lowest index among tied segments,
 so a block whose stored segment is a higher one on the same quantizer is not
-flagged as predicted, and the segment map flips between interchangeable
-segments from frame to frame.
+flagged as predicted, and the segment map moves between interchangeable
+segments whenever the deltas regroup them.
 
 Release 1.1 keeps the stored segment in that case. For block ``j``, ``w`` is
 the segment that the 1.0 rule picks and ``p`` the stored segment of block
@@ -421,8 +421,9 @@ Where it lands
 
 The rule sits in stage 9 of ``saq_decision``, where 1.0 already writes
 ``segments[j]`` and ``predicted[j]`` from the stage 8 registers and
-``prev_seg``. We add two index clamps, their compare and a mux in front of
-``segments[j]`` between those registers, and no register. The indices come
+``prev_seg``. We add a select of block 0's source for the 48 delta and 8
+base bits, two 8:1 delta selects (by ``p`` and by ``w``), two index clamps,
+their compare and a mux in front of ``segments[j]``, and no register. The indices come
 from the superblock's captured ``delta`` and ``base_q``, the registers
 behind the record's fields, which load at block 0 from the rate controller's
 ``sb_delta`` and ``sb_base_q``. Block 0 is decided on that same edge, so for
@@ -478,9 +479,17 @@ and ``FIGURE sb_cycles`` do not change either.
 
 The stored segments do change, so the next frame's ``prev_seg`` differs from
 1.0. Nothing reads ``prev_seg`` but the predicted flags and this rule, so the
-argument holds from frame to frame. The new logic lengthens the path from
-stage 8 into stage 9 (the stored segment of block ``j``, two delta selects,
-two clamps and a compare), which the ECO's own timing sign-off covers.
+argument holds from frame to frame.
+
+The new logic gives ``segments`` and ``predicted`` paths from ``s8_block``
+and ``s8_segment``, from ``prev_seg``, from the captured ``delta`` and
+``base_q``, and for block 0 from the rate controller's ``deltas`` and
+``cfg_run.base_q``. The one from ``s8_block`` is the longest, through the
+select of the stored segment, a delta select, a clamp, the compare and the
+final mux. The ECO's timing sign-off covers
+them all, and ``runs/eco.rst`` gives their slack once routed. Should that
+fall short, a 28-bit matrix of equal indices, registered at block 0, would
+leave stage 9 a select by ``p`` and ``w``.
 
 Release 1.1 is built as an ECO on the signed-off 1.0 layout. The 1.0 RTL,
 testbench and model stay as they are, and ``make eco-src`` applies the
@@ -562,7 +571,7 @@ shift  tck                         scan_mode = 1, scan_en = 1
 
 The BIST select is the register ``u_mbist.bist_sel`` in ``saq_mbist``, set
 through the TAP. In scan mode ``saq_clock_mux`` puts tck on the clk_core and
-hclk trees, the reset synchronizers pass ``rst_n`` straight through, and
+hclk trees, the reset synchronizer ``u_rst_sync`` passes ``rst_n`` straight through, and
 every clock gate is opened by ``scan_en``. Scan has 16 chains, 15 in the
 clk_core domain and one in the hclk domain, stitched by location after
 global placement. TAP registers, asynchronously cleared registers and the
