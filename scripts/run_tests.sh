@@ -54,6 +54,9 @@ step scan-sim-bad make scan-sim-bad
 step reset-sim make reset-sim
 step reset-sim-bad make reset-sim-bad
 step model-1.1 python3 -m pytest -q build/eco/src/model
+step vectors-1.1 make eco-vectors
+step vectors-1.1-bad make eco-vectors-bad
+step bench-1.1-on-1.0 make eco-sim-1.0 THREADS="$threads"
 step reset-sim-1.1 make eco-reset-sim
 
 background() {
