@@ -69,3 +69,24 @@ eco-sim-1.0: $(ECO_STAMPS)/src.done
 	  done; \
 	  [ $$status -eq 0 ] && echo "eco-sim-1.0 PASS" || echo "eco-sim-1.0 FAIL"; \
 	  exit $$status ) > ../summary.txt; status=$$?; cat ../summary.txt; exit $$status
+
+# The tie cases must fail on two wrong rules: one that reads the rate
+# controller's live deltas, which move on before block 15 is decided, and
+# one whose block 0 reads the previous superblock's captured values.
+BENCH_BAD := $(ECO)/bench-bad
+BENCH_BAD_CASES := tie_live:captured tie_block0:ties
+
+eco-sim-bad: $(ECO_STAMPS)/src.done
+	@rm -rf $(BENCH_BAD) && mkdir -p $(BENCH_BAD)
+	@count=0; for item in $(BENCH_BAD_CASES); do count=$$((count + 1)); \
+	  name=$${item%%:*}; run=$${item#*:}; copy=$(BENCH_BAD)/$$name; \
+	  mkdir -p $$copy && cp -r $(ECO_SRC)/rtl $$copy/ && \
+	  patch -p1 -s -d $$copy < tests/cases/bad_$$name.patch || exit 1; \
+	  python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	    d["files"] = [path.replace(sys.argv[2], sys.argv[3]) for path in d["files"]]; json.dump(d, sys.stdout)' \
+	    $(ECO_DESIGN) $(ECO_SRC)/rtl $$copy/rtl > $$copy/design.json; \
+	  if $(MAKE) --no-print-directory sim DESIGN_JSON=$$copy/design.json BUILD=$$copy SIM_TESTS=$$run > $$copy/sim.txt 2>&1; then \
+	    echo "run $$run passed the rule of bad_$$name.patch"; exit 1; \
+	  else echo "run $$run fails the rule of bad_$$name.patch: $$(grep -h -m1 '^ERROR' $$copy/sim/$$run.log)"; fi; \
+	done; [ $$count -eq 2 ]
+.PHONY: eco-sim-bad

@@ -57,6 +57,7 @@ step model-1.1 python3 -m pytest -q build/eco/src/model
 step vectors-1.1 make eco-vectors
 step vectors-1.1-bad make eco-vectors-bad
 step bench-1.1-on-1.0 make eco-sim-1.0 THREADS="$threads"
+step bench-1.1-bad make eco-sim-bad THREADS="$threads"
 step reset-sim-1.1 make eco-reset-sim
 
 background() {
