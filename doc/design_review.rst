@@ -236,8 +236,13 @@ and to the ECO's sign-off configuration ``guillemot_saq_eco``
      - the rule reads the indices that the lanes used, from the ``delta``
        and ``base_q`` that the record captures at block 0, and for block 0
        from the controller's outputs that the capture takes
-     - the 1.1 testbench's tie cases A and B against the 1.1 model, and the
-       1.1 model's own tests of both cases
+     - ``test=captured`` of the 1.1 testbench (cases ``e1_case_a`` and
+       ``e1_case_b``, each with the next superblock streamed right behind)
+       against the 1.1 model, the model tests
+       ``test_e1_case_a_action_up`` and
+       ``test_e1_case_b_commit_for_next_frame``, and ``make eco-sim-bad``,
+       where ``test=captured`` fails on a decision that reads the
+       controller's live deltas
    * - E2
      - The ECO could not add a register, although a correct rule may need
        storage. Copying fan-in cones by register name never creates a
@@ -262,3 +267,54 @@ and to the ECO's sign-off configuration ``guillemot_saq_eco``
        GDS
      - ``routing``, ``lvs`` and ``frozen`` (item ``placement``) of
        ``guillemot_saq_eco``, and its ``nets_rerouted`` goal
+
+The specification's section on the 1.1 rule, with the patch, was then read
+by a reviewer who had no part in the patch, with the aim of breaking it. It
+found no fault in the rule and four small ones in the text and the tests.
+The reviewer's own runs (a lockstep simulation of 1.0 and 1.1 and a
+structural trace of what the chosen segment reaches) are not part of the
+project.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The section named two clamps, a compare and a mux as the new logic,
+       and only the path from stage 8 as longer. The patch also adds the
+       block-0 select of 56 delta and base bits and two 8:1 delta selects,
+       and new paths into ``segments`` and ``predicted`` start at the rate
+       controller's ``deltas`` and ``cfg_run.base_q`` and at ``prev_seg``.
+     - low
+     - the section lists the added logic and every new start point, and
+       names the path from ``s8_block`` as the longest
+     - the ECO's timing sign-off; ``runs/eco.rst`` gives the slack of the
+       new paths
+   * - V2
+     - The text spoke of reset synchronizers, but the core has one
+       (``u_rst_sync``), on which the section on ``scan_mode`` builds.
+     - low
+     - one synchronizer named
+     - reading of ``rtl/guillemot_saq.sv``
+   * - V3
+     - The section said the segment map flips between tied segments from
+       frame to frame, but under the reset configuration every segment runs
+       at index 128, both releases report segment 0 everywhere and 1.1
+       changes nothing.
+     - low
+     - the map moves only when the deltas regroup the segments
+     - ``test=ties`` (case ``equal_deltas``)
+   * - V4
+     - Cases A and B concern block 15 only, and no named case covered the
+       block-0 bypass. A decision whose block 0 reads the previous
+       superblock's captured values gives wrong indices there.
+     - low
+     - no change to the rule; the bench is shown to catch that fault
+     - ``make eco-sim-bad``: ``test=ties`` fails at case ``equal_deltas``
+       on that decision
+
