@@ -72,9 +72,11 @@ foreach net [$block getNets] {
   while {[$block findInst eco_isolation_$index] != "NULL"} {
     incr index
   }
+  # The net's name must differ from the cell's: a netlist names both in one
+  # scope.
   set name eco_isolation_$index
   set buffer [odb::dbInst_create $block $buffer_master $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_out]
   foreach iterm $new_loads {
     $iterm disconnect
     $iterm connect $output
