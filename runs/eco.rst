@@ -87,7 +87,7 @@ The ``hrdata[0]`` path has 1,009 ps to spare and the IDCODE bits over 9 ns.
 figure (sign-off)                            1.0 (R4, R5)       1.1 (R6)
 ===========================================  =================  =================
 setup, func and mbist at SS                  +95.0 ps           +95.0 ps
-worst path                                   lane ``m1_sum`` to ``lv_level``, in both
+worst path at SS                             lane, ``m1_sum``   lane, ``m1_sum``
 new logic at SS                              --                 +98.1 ps
 hold, worst of every mode and corner         +8.2 ps (shift)    +9.6 ps (shift)
 hold, func at FF                             +11.5 ps           +12.1 ps
