@@ -11,11 +11,34 @@ This page tells the chip team how to place the block, feed it, clock it,
 reset it and test it. What the ports and registers do is in
 ``interface.rst``, and how the block works is in ``specification.rst``.
 
-Figures that a new layout can move are given in tables and name their run.
-They are those of run R4 (``runs/README.rst``), the sign-off of the layout
-of ``610b9fe``. The release run R5, at ``3231e11``, rebuilt that layout
-byte for byte and repeated every figure. Figures that rest on the typical-only view of the SRAM are marked as
-estimates and listed at the end.
+Figures that a new layout can move are given in tables and name their run
+(``runs/README.rst``). Power, drop and the worst port paths are those of run
+R6, the sign-off of release 1.1's ECO database (``runs/eco.rst``). The
+clock, skew and scan tables are those of R4, the sign-off of the 1.0 layout
+that R5 released, because the ECO kept the clock trees, the chains and every
+1.0 cell. R6 moved each mean clock arrival by at most 0.3 ps and the port
+skew from 13.8 to 14.0 ps. Figures that rest on the typical-only view of the
+SRAM are marked as estimates and listed at the end.
+
+Release 1.1
+-----------
+
+Release 1.1 changes one rule of the decision stage. Where a block's stored
+segment runs on the same quantizer index as the lowest-cost segment, the
+block keeps its stored segment, so the record's ``seg`` and ``pred`` fields
+and the stored word can differ from 1.0's for the same input. Cost, rate,
+distortion, ``bits``, ``dist``, the rate action, the statistics and the
+throughput do not change (``specification.rst``, Release 1.1 tie rule). The
+``ID`` register reads 0x5A51_0101 and the TAP IDCODE 0x2A5C_0001, so
+software and the tester can tell the releases apart.
+
+The change was made as an ECO on the routed 1.0 layout, and the hand-off
+database is the ECO's. Ports, pin shapes and order, outline, the power grid,
+the bumps it was built for, the M7 bands and the clock trees are those of
+1.0. Every 1.0 cell keeps its place, 170 cells of the old logic are gone and
+the new logic stands in the gaps. The 1.1 abstract equals 1.0's in its
+outline, pins and M7 to M9 obstructions (``make views`` compares them), so a
+top placed and routed around 1.0 needs no change beyond the new views.
 
 Outline and placement
 ---------------------
@@ -129,7 +152,7 @@ The bands are 4.8 um wide on a 14.4 um pitch from x = 4.8 um and run the
 full die height (y = 0 to 196.56). ``flow/floorplan.tcl`` blocks them for
 every wire and via of the block, the power grid included. The routed check
 (``make check-routed``) of R4's layout found none of its 36,954 signal and
-2,201 supply boxes on M7 inside them.
+2,201 supply boxes on M7 inside them, and that of R6 none either.
 
 ====  ===============  ====  ===============
 band  x (um)           band  x (um)
@@ -206,22 +229,22 @@ mode at the TT corner. Each SRAM is counted at its view's own power plus
 rail at 1.25 times that power.
 
 =============================================  ============================
-figure                                         R4
+figure                                         R6
 =============================================  ============================
-power on the sustained workload                50.0 mW (estimate)
+power on the sustained workload                50.1 mW (estimate)
 of it in the eight SRAMs                       17.0 mW (estimate)
 of it in registers                             20.1 mW
 of it in the clock network                     8.5 mW
 of it in other logic                           4.4 mW
-grid load, 1.25 times the peak                 62.5 mW (estimate)
-static drop at the peak, VDD                   11.90 mV, 1.70% (estimate)
-static drop at the peak, VSS                   11.92 mV, 1.70% (estimate)
-static drop at 1.25 times, VDD                 14.87 mV, 2.12% (estimate)
-static drop at 1.25 times, VSS                 14.90 mV, 2.13% (estimate)
+grid load, 1.25 times the peak                 62.6 mW (estimate)
+static drop at the peak, VDD                   11.91 mV, 1.70% (estimate)
+static drop at the peak, VSS                   11.93 mV, 1.70% (estimate)
+static drop at 1.25 times, VDD                 14.89 mV, 2.13% (estimate)
+static drop at 1.25 times, VSS                 14.92 mV, 2.13% (estimate)
 share of the 3% used by the block, VDD         71% (estimate)
 share of the 3% used by the block, VSS         71% (estimate)
-left to the top at 1.25 times, VDD             6.13 mV, 0.88% (estimate)
-left to the top at 1.25 times, VSS             6.10 mV, 0.87% (estimate)
+left to the top at 1.25 times, VDD             6.11 mV, 0.87% (estimate)
+left to the top at 1.25 times, VSS             6.08 mV, 0.87% (estimate)
 =============================================  ============================
 
 The supply is 0.70 V, so the 3% limit is 21.0 mV per rail. The drop runs
@@ -291,6 +314,18 @@ Two scan clock muxes, ``u_clk_core_mux`` and ``u_hclk_mux``
 ``scan_mode`` is 1. They are plain AND-OR gates, so ``scan_mode`` is a static
 input. The top changes it only while ``clk_core`` and ``hclk`` are held low,
 as the shift constraints assume.
+
+The reset synchronizer's scan bypass is an AND-OR gate of the same kind, so
+the top also holds ``rst_n`` low whenever ``scan_mode`` changes. With
+``rst_n`` high, a fall of ``scan_mode`` can drop the core reset for about
+one inverter delay and clear ``pix_ready`` and ``rec_valid``, the two
+asynchronously cleared registers. With ``rst_n`` low the core reset stays
+low through the change. ``hresetn`` and ``trst_n`` reach no gate that
+``scan_mode`` drives, so their level does not matter for the change itself.
+After scan every chain register and the TAP hold test data, so the top
+asserts ``rst_n``, ``hresetn`` and ``trst_n`` before functional use, as at
+power-up. The specification's section on changing ``scan_mode`` gives the
+reasoning.
 
 Resets
 ------
@@ -367,8 +402,9 @@ falling edge of ``tck``.
 ======  ==========  ======  =================================================
 code    name        length  data register
 ======  ==========  ======  =================================================
-0001    IDCODE      32      0x1A5C_0001, manufacturer field left 0 for the
-                            chip to assign
+0001    IDCODE      32      0x2A5C_0001 in release 1.1 (0x1A5C_0001 in
+                            1.0), manufacturer field left 0 for the chip to
+                            assign
 1000    MBIST       3       capture {running, fail, done}, and a 1 in bit 0
                             at Update-DR starts a BIST run unless one is
                             running
@@ -416,12 +452,12 @@ registered as its last work item enters the lanes, so a value held from the
 superblock's first beat to its record is the one used.
 
 ==========================================================  ========================
-worst port path, all modes (R4)                             slack
+worst port path, all modes (R6)                             slack
 ==========================================================  ========================
-input setup, ``rec_ready`` to ``u_record.rec_data[78]``     +132.0 ps at SS
-input hold, ``haddr[9]`` to ``u_ahb.data_word[7]``          +8.2 ps at FF, shift mode
-output setup, ``u_intake.pix_ready`` to ``pix_ready``       +159.2 ps at SS
-output hold, ``u_record.rec_data[31]`` to ``rec_data[31]``  +51.7 ps at FF
+input setup, ``rec_ready`` to ``u_record.rec_data[78]``     +131.9 ps at SS
+input hold, ``hwdata[19]`` to ``u_ahb.cfg_shadow[147]``     +9.6 ps at FF, shift mode
+output setup, ``u_intake.pix_ready`` to ``pix_ready``       +159.3 ps at SS
+output hold, ``u_record.rec_data[31]`` to ``rec_data[31]``  +52.1 ps at FF
 ==========================================================  ========================
 
 ``rec_ready`` is the tightest port for setup, because it loads the record's
@@ -430,9 +466,10 @@ output stage in the same cycle.
 Hand-off views
 --------------
 
-``make views`` writes the views from the final layout into
-``build/views/``, and ``make signoff`` builds them too. The full pin list is
-in the abstract.
+``make views`` writes release 1.1's views from the ECO's final layout into
+``build/views/``, and ``make signoff`` builds them too (``make views
+VIEW_RELEASE=1.0`` writes 1.0's into ``build/views-1.0/``). The full pin
+list is in the abstract.
 
 =====================================  ========================================================
 file                                   contents
@@ -457,8 +494,9 @@ delays leave out the 5% on-chip variation, which their setup and hold
 values keep, so the top applies its 5% derates to the model cell as to any
 other. ``make views`` times each model as a cell and compares it with the
 block's own timing on every bit of the pixel input setup, the record
-clock-to-output and an AHB input hold. ``runs/views.txt`` holds the
-comparison of the release.
+clock-to-output and an AHB input hold, and holds the 1.1 abstract to 1.0's
+outline, pins and M7 to M9 obstructions. ``runs/views.txt`` holds the
+comparison of R6 (``runs/views_1.0.txt`` that of R5).
 
 ASAP7's maximum and minimum RC corners are not separate here. The
 platform ships one set of extraction rules, and sign-off extracts with it
@@ -473,15 +511,15 @@ derates its delays by 10% each way at every corner and counts its power as
 the view's own plus 2 mW. The figures that rest on that view are therefore
 estimates:
 
-- the power on the workload and the SRAMs' share of it (50.0 and 17.0 mW),
-  and the grid load at 1.25 times (62.5 mW)
+- the power on the workload and the SRAMs' share of it (50.1 and 17.0 mW),
+  and the grid load at 1.25 times (62.6 mW)
 - the static drop of both rails, at the peak and at 1.25 times, and the
   shares of the 3% that follow from it
 - the timing of the SRAM read and write paths inside the block, whose
-  tightest is a hold of +16.9 ps at FF into a write data pin of bank 6.
+  tightest is a hold of +17.3 ps at FF into a write data pin of bank 6 (R6).
 
 The power also leaves out glitches, because the workload's activity comes
 from a run without cell delays. No port path passes through an SRAM, so the
 port budgets, the slacks at the ports, the clock arrivals and the port skews
-do not rest on its view. Neither does the block's worst hold, +8.2 ps at FF
-in shift mode on the ``haddr[9]`` input.
+do not rest on its view. Neither does the block's worst hold, +9.6 ps at FF
+in shift mode on the ``hwdata[19]`` input (R6).
