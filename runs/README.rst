@@ -25,7 +25,11 @@ is ``make signoff`` with ``--record`` on the working tree, after the fixes of
 ``hold_repair.rst``, and R5, the release, is ``make signoff`` with
 ``--release`` in a fresh clone. R6 is release 1.1's ECO, ``make eco`` on
 the routed database of R4 and R5, followed by a whole sign-off run of
-``guillemot_saq_eco`` with ``--record`` (``eco.rst``).
+``guillemot_saq_eco`` with ``--record`` (``eco.rst``). R7, release 1.1, is
+``make signoff`` with ``--release`` in a fresh clone, which rebuilds both
+releases and signs off both configurations; its row gives the ECO
+configuration's figures, and its 1.0 figures equal R5's
+(``release_1.1.rst``).
 Their WNS, TNS and hold are sign-off's, with extracted parasitics: WNS is the
 worst setup slack of the functional and BIST modes at SS, hold the worst hold
 slack over all three modes and corners. Overflow and DRC are the router's.
@@ -47,6 +51,7 @@ H4     ``5b80c38``         routed     +89.2      0          +12.2      0        
 R4     ``610b9fe+``        sign-off   +95.0      0          +8.2       0         0    24,005
 R5     ``3231e11``         release    +95.0      0          +8.2       0         0    24,005
 R6     ``aa7d207``         ECO        +95.0      0          +9.6       0         0    24,090
+R7     ``d67bb6b``         release    +95.0      0          +9.6       0         0    24,090
 =====  ==================  =========  =========  =========  =========  ========  ===  ==========
 
 ``--`` marks a figure that the run did not measure. P1 and P2 are runs on
@@ -91,6 +96,9 @@ Records
 - ``eco.rst``: release 1.1's ECO, run R6: what changed, cells and nets,
   timing, power and drop before and after, the tests that fail on 1.0, and
   what was not run; ``signoff_R6.txt`` is its excerpt.
+- ``release_1.1.rst``: release 1.1, run R7, both configurations' verdicts
+  and figures; ``signoff_R7.txt`` is the excerpt of the ECO configuration's
+  report.
 - ``routed.png``: the routed layout of R6, release 1.1; ``routed_1.0.png``
   that of R4 (``scripts/layout_image.tcl``).
 - ``ir_VDD.png``, ``ir_VSS.png``, ``ir_map.txt``: the static drop of R6 at

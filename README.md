@@ -137,23 +137,27 @@ still builds release 1.0.
 | release | commit | release run | verdict | hand-off database |
 |---|---|---|---|---|
 | 1.0 | `3231e11` (tag `v1.0`) | R5, [runs/release.rst](runs/release.rst) | `SIGNOFF PASS`, 30 passed, 4 not applicable | `build/flow/final/` |
-| 1.1 | this commit | R7, in a fresh clone, to follow | R6 on the working tree of `aa7d207`: `SIGNOFF PASS`, 30 passed, 4 not applicable | `build/eco/final/`, the ECO's |
+| 1.1 | `d67bb6b` (tag `v1.1`) | R7, [runs/release_1.1.rst](runs/release_1.1.rst) | `SIGNOFF PASS` for `guillemot_saq_eco`, 31 passed, 3 not applicable, and for `guillemot_saq`, 30 passed, 4 not applicable | `build/eco/final/`, the ECO's |
 
 `make signoff THREADS=8 SIGNOFF_ARGS=--release` in a fresh clone is the
 release run. For 1.0, R5 rebuilt the level to GDS, and the sign-off
 command, with its release bars, gave `SIGNOFF PASS`; the project's own
 checks and the views all passed, and R5 rebuilt R4's layout byte for byte in
-its DEF, with equal figures. For 1.1 the same command rebuilds 1.0, runs the
-ECO on it and signs off both configurations. R6 is `make eco` and a whole
-sign-off run of `guillemot_saq_eco` on the working tree
-([runs/eco.rst](runs/eco.rst)). What is still open is listed under Open
-items and in `signoff/pending`.
+its DEF, with equal figures. For 1.1, R7 rebuilt 1.0 and ran the ECO on it,
+both DEFs byte for byte those of R5 and R6, and both configurations ended
+`SIGNOFF PASS` with the release bars; every own check and the views of both
+releases passed. R6 is `make eco` and a whole sign-off run of
+`guillemot_saq_eco` on the working tree ([runs/eco.rst](runs/eco.rst)),
+whose figures R7's `record` check held. What is still open is listed under
+Open items and in `signoff/pending`.
 
 ## Targets and results
 
-Release 1.1 is signed off by R6 and its figures stand below, with 1.0's
-(R5, equal to R4's) in brackets where they differ. The sign-off reports'
-excerpts are [runs/signoff_R6.txt](runs/signoff_R6.txt) and
+Release 1.1 is signed off, and its figures below are those of R6, which the
+release run R7 repeated; 1.0's (R5, equal to R4's) stand in brackets where
+they differ. The sign-off reports' excerpts are
+[runs/signoff_R7.txt](runs/signoff_R7.txt),
+[runs/signoff_R6.txt](runs/signoff_R6.txt) and
 [runs/signoff_R5.txt](runs/signoff_R5.txt), and
 [runs/hold_repair.rst](runs/hold_repair.rst) records how 1.0's setup margin
 came back.
@@ -182,7 +186,7 @@ came back.
 | mutants | 85% of 30, 70% of 20 | 96.7%, 95% | met |
 | coverage | 90% of lines and of branches | 100% of lines, 99.6% of branches | met |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make views` writes and reads back all from the ECO's database; models within 0.3 ps of the block's timing; the three SPEF views are one extraction | met, SPEF corners open |
-| sign-off | `SIGNOFF PASS` from `make signoff` for each configuration | `guillemot_saq_eco`: `SIGNOFF PASS`, 30 checks passed (R6); `guillemot_saq`: `SIGNOFF PASS` with `--release` (R5) | met |
+| sign-off | `SIGNOFF PASS` from `make signoff` for each configuration | `SIGNOFF PASS` for both with `--release` (R7, commit `d67bb6b`): `guillemot_saq_eco` 31 checks passed, `guillemot_saq` 30 | met |
 
 ## Open items
 
