@@ -311,33 +311,23 @@ hold-classes: $(STAMPS)/final.done
 	python3 scripts/hold_summary.py $(BUILD)/final/hold_classes.tsv
 .PHONY: hold-classes
 
-# Both releases from a clean checkout: the 1.0 layout to GDS and the ECO on
-# it, then for each release the sign-off command (SIGNOFF_ARGS=--release for
-# a release) and the project's own checks and hand-off views. Every check
-# runs whatever failed before it.
+# The release from a clean checkout: the layout to GDS, then the sign-off
+# command (SIGNOFF_ARGS=--release for a release), the project's own checks
+# and the hand-off views. Every check runs whatever failed before it.
 OWN_CHECKS := check-routed check-routed-bad scan-sim scan-sim-bad reset-sim reset-sim-bad ir-map ir-map-bad \
   views views-bad
 SIGNOFF_ARGS ?=
-RELEASE_1.0 := VIEW_RELEASE=1.0
-RELEASE_1.1 = VIEW_RELEASE=1.1 ROUTED_DEF=$(ECO)/final/$(TOP).def BAD_ROUTED_DIR=$(ECO)/bad-routed \
-  NETLIST=$(ECO)/final/$(TOP).v CHAINS=$(ECO)/final/scan_chains.txt SCAN_DIR=$(ECO)/scan-sim \
-  RESET_RTL='$(ECO_RTL)' RESET_DIR=$(ECO)/reset-sim SIGNOFF_OUT=build/signoff/$(TOP)_eco IR_DIR=$(ECO)/ir-map
-release_checks = status=0; \
-	signoff run $(1) -j $(THREADS) --out $(2) $(SIGNOFF_ARGS) 2>&1 | tee $(2).log || status=1; \
-	for check in $(OWN_CHECKS); do \
-	  echo "== $$check ($(3))"; \
-	  $(MAKE) --no-print-directory $$check THREADS=$(THREADS) $(4) || { echo "FAIL $$check ($(3))"; status=1; }; \
-	done; \
-	echo "$$status" > $(2).status
 
-signoff: $(STAMPS)/final.done $(ECO_FINAL_DONE)
+signoff: $(STAMPS)/final.done
 	@mkdir -p build/signoff
-	@$(call release_checks,signoff/$(TOP).toml,$(SIGNOFF_OUT),1.0,$(RELEASE_1.0))
-	@$(call release_checks,signoff/$(TOP)_eco.toml,build/signoff/$(TOP)_eco,1.1,$(RELEASE_1.1))
-	@status=0; for release in $(TOP) $(TOP)_eco; do \
-	  echo "$$release: $$(grep -h '^SIGNOFF' build/signoff/$$release.log || echo 'no verdict')"; \
-	  [ "$$(cat build/signoff/$$release.status)" = 0 ] || status=1; \
-	done; exit $$status
+	@status=0; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_OUT).log || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check THREADS=$(THREADS) || { echo "FAIL $$check"; status=1; }; \
+	done; \
+	echo "$(TOP): $$(grep -h '^SIGNOFF' $(SIGNOFF_OUT).log || echo 'no verdict')"; \
+	exit $$status
 .PHONY: signoff
 
 # the project's test command
@@ -363,6 +353,46 @@ sim:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# The committed vector case must be what the model's generator writes, and
+# the compare must fail on a copy with one record word changed.
+VECTORS := tests/cases/model_vectors_1_1.hex
+VECTORS_DIR := $(BUILD)/vectors
+VECTORS_CHECKED ?= $(VECTORS)
+vectors:
+	@mkdir -p $(VECTORS_DIR)
+	python3 model/gen_vectors.py $(VECTORS_DIR)/model_vectors.hex
+	@cmp -s $(VECTORS_DIR)/model_vectors.hex $(VECTORS_CHECKED) || \
+	  { echo "$(VECTORS_CHECKED) is not what the generator writes"; false; }
+	@echo "$(VECTORS_CHECKED) is what the generator writes"
+
+vectors-bad:
+	@mkdir -p $(VECTORS_DIR)
+	sed '$$ y/0123456789abcdef/123456789abcdef0/' $(VECTORS) > $(VECTORS_DIR)/spoiled.hex
+	@if $(MAKE) --no-print-directory vectors VECTORS_CHECKED=$(VECTORS_DIR)/spoiled.hex \
+	    > $(VECTORS_DIR)/spoiled.log 2>&1; then \
+	  echo "vectors passed a spoiled vector file"; exit 1; \
+	else echo "vectors fails on a spoiled vector file: $$(grep -m1 'is not what' $(VECTORS_DIR)/spoiled.log)"; fi
+
+# The tie cases must fail on two wrong rules: one that reads the rate
+# controller's live deltas, which move on before block 15 is decided, and
+# one whose block 0 reads the previous superblock's captured values.
+BENCH_BAD := $(BUILD)/bench-bad
+BENCH_BAD_CASES := tie_live:captured tie_block0:ties
+bench-bad:
+	@rm -rf $(BENCH_BAD) && mkdir -p $(BENCH_BAD)
+	@count=0; for item in $(BENCH_BAD_CASES); do count=$$((count + 1)); \
+	  name=$${item%%:*}; run=$${item#*:}; copy=$(BENCH_BAD)/$$name; \
+	  mkdir -p $$copy && cp -r rtl $$copy/ && \
+	  patch -p1 -s -d $$copy < tests/cases/bad_$$name.patch || exit 1; \
+	  python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	    d["files"] = [sys.argv[2] + "/" + path for path in d["files"]]; json.dump(d, sys.stdout)' \
+	    $(DESIGN_JSON) $$copy > $$copy/design.json; \
+	  if $(MAKE) --no-print-directory sim DESIGN_JSON=$$copy/design.json BUILD=$$copy SIM_TESTS=$$run > $$copy/sim.txt 2>&1; then \
+	    echo "run $$run passed the rule of bad_$$name.patch"; exit 1; \
+	  else echo "run $$run fails the rule of bad_$$name.patch: $$(grep -h -m1 '^ERROR' $$copy/sim/$$run.log)"; fi; \
+	done; [ $$count -eq 2 ]
+.PHONY: vectors vectors-bad bench-bad
 
 clean:
 	rm -rf $(BUILD)

@@ -402,9 +402,9 @@ falling edge of ``tck``.
 ======  ==========  ======  =================================================
 code    name        length  data register
 ======  ==========  ======  =================================================
-0001    IDCODE      32      0x2A5C_0001 in release 1.1 (0x1A5C_0001 in
-                            1.0), manufacturer field left 0 for the chip to
-                            assign
+0001    IDCODE      32      0x3A5C_0001 in release 1.2 (0x2A5C_0001 in
+                            1.1, 0x1A5C_0001 in 1.0), manufacturer field
+                            left 0 for the chip to assign
 1000    MBIST       3       capture {running, fail, done}, and a 1 in bit 0
                             at Update-DR starts a BIST run unless one is
                             running
@@ -466,10 +466,8 @@ output stage in the same cycle.
 Hand-off views
 --------------
 
-``make views`` writes release 1.1's views from the ECO's final layout into
-``build/views/``, and ``make signoff`` builds them too (``make views
-VIEW_RELEASE=1.0`` writes 1.0's into ``build/views-1.0/``). The full pin
-list is in the abstract.
+``make views`` writes the views of the final layout into ``build/views/``,
+and ``make signoff`` builds them too. The full pin list is in the abstract.
 
 =====================================  ========================================================
 file                                   contents
@@ -494,9 +492,9 @@ delays leave out the 5% on-chip variation, which their setup and hold
 values keep, so the top applies its 5% derates to the model cell as to any
 other. ``make views`` times each model as a cell and compares it with the
 block's own timing on every bit of the pixel input setup, the record
-clock-to-output and an AHB input hold, and holds the 1.1 abstract to 1.0's
-outline, pins and M7 to M9 obstructions. ``runs/views.txt`` holds the
-comparison of R6 (``runs/views_1.0.txt`` that of R5).
+clock-to-output and an AHB input hold, and holds the abstract to release
+1.1's outline, pins and M7 to M9 obstructions. ``runs/views.txt`` holds the
+comparison of R6, release 1.1 (``runs/views_1.0.txt`` that of R5).
 
 ASAP7's maximum and minimum RC corners are not separate here. The
 platform ships one set of extraction rules, and sign-off extracts with it

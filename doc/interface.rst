@@ -261,4 +261,6 @@ release  ``ID``       IDCODE       change
 1.0      0x5A51_0100  0x1A5C_0001  first release
 1.1      0x5A51_0101  0x2A5C_0001  ``seg`` keeps the stored segment on a quantizer
                                    tie (`Segment on a quantizer tie`_)
+1.2      0x5A51_0102  0x3A5C_0001  function of 1.1; clock gating, so the scan content
+                                   and chain order change
 =======  ===========  ===========  =================================================

@@ -491,11 +491,10 @@ them all, and ``runs/eco.rst`` gives their slack once routed. Should that
 fall short, a 28-bit matrix of equal indices, registered at block 0, would
 leave stage 9 a select by ``p`` and ``w``.
 
-Release 1.1 is built as an ECO on the signed-off 1.0 layout. The 1.0 RTL,
-testbench and model stay as they are, and ``make eco-src`` applies the
-patches in ``eco/`` to copies under ``build/eco/src``. The ECO has its own
-sign-off configuration, ``signoff/guillemot_saq_eco.toml``, with the same
-limits and a ``[frozen]`` table against the 1.0 database.
+Release 1.1 was built as an ECO on the signed-off 1.0 layout, with the RTL,
+testbench and model changes as patches to copies of the 1.0 sources. From
+release 1.2 on, the sources hold the 1.1 function and the layout is built
+from them.
 
 Clocks, resets and modes
 ------------------------

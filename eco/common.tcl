@@ -26,7 +26,7 @@ proc net_pins {net} {
   lsort $pins
 }
 
-# Cells and nets of a database, by prefix: 0_start for release 1.0, which
+# Cells and nets of a database, by prefix: 0_start for the routed release, which
 # the first step writes, and a route step's own for the next one
 proc write_lists {block prefix} {
   set stream [open $::eco_results/${prefix}_cells.tsv w]

@@ -5,8 +5,6 @@ import json
 import sys
 
 TREES = ("rtl/", "tb/", "model/")
-VECTORS = {"tests/cases/model_vectors.hex": "tests/cases/model_vectors_1_1.hex"}
-RUNS = ["+test=ties", "+test=captured"]
 
 
 def moved(path, root):
@@ -25,8 +23,7 @@ def main():
     bench = design["bench"]
     bench["files"] = [moved(path, root) for path in bench["files"]]
     bench["inc"] = [moved(path, root) for path in bench["inc"]]
-    bench["data"] = [VECTORS.get(path, moved(path, root)) for path in bench["data"]]
-    bench["plusargs"] = bench["plusargs"] + RUNS
+    bench["data"] = [moved(path, root) for path in bench["data"]]
     design["model"] = moved(design["model"], root)
 
     json.dump(design, sys.stdout, indent=2)

@@ -1,4 +1,4 @@
-# Release 1.1: the patched sources, their synthesis and the ECO on the 1.0 layout
+# A late change: the patched sources, their synthesis and the ECO on the routed layout
 
 ECO := build/eco
 ECO_SRC := $(ECO)/src
@@ -10,7 +10,7 @@ ECO_TREES := rtl tb model
 
 .PHONY: eco-src eco-synth eco-equiv eco-sim eco-reset-sim
 
-# Copies of the 1.0 sources with the patches applied, and a design file
+# Copies of the sources with the patches applied, and a design file
 # that names the copies. The vectors and the memory model are shared.
 eco-src: $(ECO_STAMPS)/src.done
 $(ECO_STAMPS)/src.digest: FORCE
@@ -25,7 +25,7 @@ $(ECO_STAMPS)/src.done: $(ECO_STAMPS)/src.digest
 
 ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
 
-# synthesis of the patched copy with the script of 1.0
+# synthesis of the patched copy with the release script
 eco-synth: $(ECO_STAMPS)/synth.done
 $(ECO_STAMPS)/synth.digest: $(ECO_STAMPS)/src.done FORCE
 	$(call digest,$(ECO_RTL) tools/synth.tcl tools/tools.mk $(FLOW_SDC_FILES),$(SLOW_LIBS) $(DONT_USE) $(SYNTH_EFFORT))
@@ -47,12 +47,11 @@ $(ECO_STAMPS)/equiv.done: $(ECO_STAMPS)/equiv.digest
 	  ( $(call equiv_run,$(ECO)/equiv) ) 2>&1 | tee $(ECO)/equiv/run.log && \
 	  cp $< $@; }
 
-# the 1.1 testbench and the reset run on the patched RTL
+# the testbench and the reset run on the patched RTL
 eco-sim: $(ECO_STAMPS)/src.done
 	@$(MAKE) --no-print-directory sim DESIGN_JSON=$(ECO_DESIGN) BUILD=$(ECO)/bench
 
 eco-reset-sim: $(ECO_STAMPS)/src.done
 	@$(MAKE) --no-print-directory reset-sim DESIGN_JSON=$(ECO_DESIGN) RESET_DIR=$(ECO)/reset-sim
 
--include eco/bench.mk
 -include eco/layout.mk

@@ -56,7 +56,7 @@ foreach inst [$block getInsts] {
   }
 }
 set report [open $::eco_results/8_fill.rpt w]
-puts $report "Fillers and decaps of release 1.0 put back: $restored"
+puts $report "Fillers and decaps of the routed release put back: $restored"
 puts $report "Left out where new cells stand: $left_out"
 puts $report "New fillers in the gaps: $added"
 close $report

@@ -1,4 +1,4 @@
-# Release 1.1 layout: the ECO steps on the routed database of release 1.0
+# ECO layout: the steps of a late change on the routed database
 
 ECO_LAYOUT := $(ECO)/layout
 ECO_FINAL := $(ECO)/final
@@ -7,7 +7,7 @@ ECO_NETLIST := $(ECO)/synth/$(TOP).v
 ECO_REPAIR_SETTINGS := tools/eco_repair.tcl
 
 # Setup slack that repair aims at on the new logic, in ps. It lies above the
-# worst slack of release 1.0 in the flow's final report (+89 ps), because the
+# worst slack of the routed design in the flow's final report (+89 ps in 1.0), because the
 # new paths lose slack from the estimates to the extracted wires with fill;
 # with the flow's own 80 ps they became the worst paths of the block.
 ECO_SETUP_MARGIN ?= 110

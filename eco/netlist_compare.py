@@ -461,7 +461,7 @@ def is_clock_pin(master, pin):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--old", required=True, help="synthesized netlist of release 1.0")
+    parser.add_argument("--old", required=True, help="synthesized netlist of the routed release")
     parser.add_argument("--new", required=True, help="synthesized netlist of the patched RTL")
     parser.add_argument("--layout", required=True, help="netlist written from the routed database")
     parser.add_argument("--lef", nargs="+", required=True)
@@ -485,9 +485,9 @@ def main():
     added = sorted(new_registers - old_registers)
     removed = sorted(old_registers - new_registers)
     if removed:
-        sys.exit("ERROR: registers of release 1.0 that the patched netlist lacks: " + " ".join(removed[:20]))
+        sys.exit("ERROR: registers of the routed release that the patched netlist lacks: " + " ".join(removed[:20]))
     if new.inputs != old.inputs or new.outputs != old.outputs:
-        sys.exit("ERROR: the patched netlist has other ports than release 1.0")
+        sys.exit("ERROR: the patched netlist has other ports than the routed release")
     for name in added:
         if name in layout.cells:
             sys.exit(f"ERROR: new register {name} has the name of a cell of the routed database")
@@ -560,12 +560,12 @@ def main():
                 continue
             driver = new.driver.get(current)
             if driver is None:
-                sys.exit(f"ERROR: net {current} of the patched netlist has no driver and no match in release 1.0")
+                sys.exit(f"ERROR: net {current} of the patched netlist has no driver and no match in the routed release")
             name, pin = driver
             master, _ = new.cells[name]
             if library.is_boundary(master):
                 if name not in added:
-                    sys.exit(f"ERROR: register {name} has no net of release 1.0 at {pin}")
+                    sys.exit(f"ERROR: register {name} has no net of the routed release at {pin}")
                 resolved[current] = ("inst", name, pin)
                 stack.pop()
                 continue
@@ -610,10 +610,10 @@ def main():
         references = sorted(load for load, pin in new.loads[net]
                             if load in old_registers and is_clock_pin(new.cells[load][0], pin))
         if not references:
-            sys.exit(f"ERROR: new register {name} shares its clock net with no register of release 1.0")
+            sys.exit(f"ERROR: new register {name} shares its clock net with no register of the routed release")
         clock_references[name] = (clock_pins[0], references)
 
-    # neighbors of new registers: registers of release 1.0 that they read or feed
+    # neighbors of new registers: registers of the routed release that they read or feed
     neighbors = {}
     for name in added:
         found = set()
@@ -648,7 +648,7 @@ def main():
         by_master[function_of(master)] += 1
     with open(arguments.report, "w") as stream:
         stream.write("Netlist comparison\n")
-        stream.write(f"release 1.0:  {arguments.old}, {len(old.cells)} cells, {len(old_registers)} registers and macros\n")
+        stream.write(f"the routed release:  {arguments.old}, {len(old.cells)} cells, {len(old_registers)} registers and macros\n")
         stream.write(f"patched:      {arguments.new}, {len(new.cells)} cells, {len(new_registers)} registers and macros\n")
         stream.write(f"layout:       {arguments.layout}, {len(layout.cells)} cells\n\n")
         stream.write(f"vectors: {arguments.blocks * arguments.width} at every register, macro and input port; inputs that\n"

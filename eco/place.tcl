@@ -1,4 +1,4 @@
-# ECO step 4: the new cells placed among the locked cells of release 1.0
+# ECO step 4: the new cells placed among the locked cells of the routed release
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_cones.odb 0_start.sdc

@@ -49,7 +49,7 @@ while {[gets $stream line] >= 0} {
 }
 close $stream
 
-# chains of release 1.0 and the domain of each
+# chains of the routed release and the domain of each
 set chain_header {}
 set chains [dict create]
 set stream [open $::env(ECO_CHAINS_IN)]

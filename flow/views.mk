@@ -1,23 +1,13 @@
 # Hand-off views of the final layout, and their read-back
 
-# The views are those of release 1.1, from the ECO's database, unless
-# VIEW_RELEASE=1.0 asks for the 1.0 layout's.
-VIEW_RELEASE ?= 1.1
-ifeq ($(VIEW_RELEASE),1.0)
-VIEWS := build/views-1.0
+VIEWS := build/views
 FINAL := $(BUILD)/final
 FINAL_DONE := $(STAMPS)/final.done
-else
-VIEWS := build/views
-FINAL := $(ECO)/final
-FINAL_DONE := $(ECO_FINAL_DONE)
-endif
-# 1.1's abstract must equal 1.0's outside the block's own layers
-ifeq ($(VIEW_RELEASE),1.0)
-abstract_compare = true
-else
-abstract_compare = python3 scripts/abstract_compare.py $(BUILD)/final/$(TOP).lef $(1)
-endif
+
+# The abstract must equal release 1.1's outside the block's own layers. The
+# reference holds 1.1's header, pins and M7 to M9 obstructions.
+ABSTRACT_REFERENCE := tests/cases/abstract_1_1.lef
+abstract_compare = python3 scripts/abstract_compare.py $(ABSTRACT_REFERENCE) $(1)
 VIEW_STAMPS := $(VIEWS)/stamps
 VIEW_LOGS := $(VIEWS)/logs
 VIEW_CHECK := $(VIEWS)/check
@@ -111,7 +101,7 @@ $(VIEW_STAMPS)/timing_%.done: $(VIEW_STAMPS)/timing_%.digest
 # read-back of every view, and the models against the block
 VIEW_FILES = $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEW_SPEFS) $(VIEW_LIBS) $(VIEW_SDCS) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK)/block_$(corner).tsv)
-VIEW_CHECK_FILES = flow/views_model.tcl flow/views_figures.tcl flow/views_sdc_check.tcl scripts/views_layout.py scripts/views_compare.py
+VIEW_CHECK_FILES = $(ABSTRACT_REFERENCE) scripts/abstract_compare.py flow/views_model.tcl flow/views_figures.tcl flow/views_sdc_check.tcl scripts/views_layout.py scripts/views_compare.py
 VIEW_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # the model of one corner timed as a cell: $(1) corner, $(2) Liberty, $(3) figures
@@ -161,12 +151,10 @@ views-bad: $(VIEW_STAMPS)/timing_ff.done $(VIEW_STAMPS)/timing_ss.done $(VIEW_ST
 	  if $(VIEW_PYTHON) scripts/views_layout.py --lef $$lef --gds $(VIEWS)/$(TOP).gds --netlist $(VIEWS)/$(TOP).v \
 	    --top $(TOP) > $$lef.log 2>&1; then echo "the read-back passed $$lef"; exit 1; \
 	  else echo "the read-back fails $$lef: $$(grep -m1 '^FAIL' $$lef.log)"; fi; done; [ $$count -eq 3 ]
-ifneq ($(VIEW_RELEASE),1.0)
 	mkdir -p $(VIEW_BAD)/abstract && python3 tests/cases/bad_abstract.py $(VIEWS)/$(TOP).lef $(VIEW_BAD)/abstract
 	@count=0; for lef in $(VIEW_BAD)/abstract/bad_*.lef $(VIEW_BAD)/bad_blocked_band.lef; do count=$$((count + 1)); \
-	  if $(call abstract_compare,$$lef) > $$lef.compare.log 2>&1; then echo "the compare with 1.0 passed $$lef"; exit 1; \
-	  else echo "the compare with 1.0 fails $$lef: $$(grep -m1 '^FAIL' $$lef.compare.log)"; fi; done; [ $$count -eq 4 ]
-endif
+	  if $(call abstract_compare,$$lef) > $$lef.compare.log 2>&1; then echo "the compare with 1.1 passed $$lef"; exit 1; \
+	  else echo "the compare with 1.1 fails $$lef: $$(grep -m1 '^FAIL' $$lef.compare.log)"; fi; done; [ $$count -eq 4 ]
 
 .SECONDARY: $(foreach stage,$(addprefix liberty_,$(VIEW_CORNERS)) $(addprefix timing_,$(VIEW_CORNERS)) \
   $(addprefix sdc_,$(VIEW_MODES)),$(VIEW_STAMPS)/$(stage).digest $(VIEW_STAMPS)/$(stage).done)
@@ -174,7 +162,7 @@ endif
 # excerpt of the comparison and read-back for runs/, with the layout it read
 views-excerpt: $(VIEW_STAMPS)/check.done
 	{ echo "# Excerpt of make views: $(VIEWS)/compare.txt (scripts/views_compare.py) and the read-back (scripts/views_layout.py), written by make views-excerpt"; \
-	  echo "release $(VIEW_RELEASE), input $(FINAL)/$(TOP).def sha256 $$(sha256sum $(FINAL)/$(TOP).def | cut -c1-16)"; \
+	  echo "input $(FINAL)/$(TOP).def sha256 $$(sha256sum $(FINAL)/$(TOP).def | cut -c1-16)"; \
 	  echo; cat $(VIEWS)/compare.txt; echo; echo "read-back of the abstract and GDS:"; cat $(VIEW_LOGS)/layout.log; \
-	  ! [ -s $(VIEW_LOGS)/abstract.log ] || { echo; echo "abstract against 1.0's:"; cat $(VIEW_LOGS)/abstract.log; }; } > runs/views$(if $(filter 1.0,$(VIEW_RELEASE)),_1.0).txt
+	  ! [ -s $(VIEW_LOGS)/abstract.log ] || { echo; echo "abstract against 1.1's:"; cat $(VIEW_LOGS)/abstract.log; }; } > runs/views.txt
 .PHONY: views-excerpt

@@ -210,6 +210,16 @@ def analyse(beats, qindices, lam):
     return Analysis(seg, block_cost, block_rate, activity, bits, min(dist, DIST_MAX))
 
 
+def keep_stored(winners, stored, qindices):
+    """Segments of the 16 blocks under the stored-segment rule.
+
+    A block keeps its stored segment when that segment's quantizer index
+    equals the winner's. Both then have the same cost, rate and distortion.
+    """
+    return [stored[j] if qindices[stored[j]] == qindices[winners[j]] else winners[j]
+            for j in range(16)]
+
+
 def rate_action(bits, target, band):
     if bits > target + band:
         return ACTION_UP
@@ -267,6 +277,7 @@ class Record:
     dist: int = 0
     activity: int = 0
     qindices: list = field(default_factory=list)
+    winners: list = field(default_factory=list)
 
     def value(self):
         value = pack_segments(self.seg)
@@ -417,21 +428,25 @@ class SaqModel:
         # A padded superblock is decided, flagged and moves the deltas like
         # any other.
         result = analyse(beats, qindices, config.lam)
+        seg = result.seg
+        pred = [False] * 16
+
+        # The tie rule compares this superblock's own quantizers, never the
+        # deltas that its rate action or a commit puts in force next.
         if predict_ok:
             previous_seg = unpack_segments(stored)
-            pred = [previous_seg[j] == result.seg[j] for j in range(16)]
-        else:
-            pred = [False] * 16
+            seg = keep_stored(result.seg, previous_seg, qindices)
+            pred = [previous_seg[j] == seg[j] for j in range(16)]
 
         # rate action for the next superblock
         action = rate_action(result.bits, rt_target & 0xFFFF_FFFF, config.band)
         self.deltas = update_deltas(deltas, action, config)
 
-        record = Record(seg=result.seg, pred=pred, delta=deltas, base_q=config.base_q,
+        record = Record(seg=seg, pred=pred, delta=deltas, base_q=config.base_q,
                         sof=sof, padded=padded, action=action, index=index,
                         bits=result.bits, dist=result.dist, activity=result.activity,
-                        qindices=qindices)
-        self.held = (index, Word(result.seg, result.activity, result.bits, result.dist, padded))
+                        qindices=qindices, winners=result.seg)
+        self.held = (index, Word(seg, result.activity, result.bits, result.dist, padded))
         for k, value in enumerate((result.bits, result.dist, result.activity)):
             self.stat_sums[k] = min(self.stat_sums[k] + value, STAT_MAX)
         self.stat_sums[3] = min(self.stat_sums[3] + 1, STAT_COUNT_MAX)

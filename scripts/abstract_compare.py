@@ -1,12 +1,12 @@
 #!/usr/bin/env python3
-"""Compare release 1.1's abstract with 1.0's: outline, pins and the top's layers must be equal."""
+"""Compare the abstract with a reference release's: outline, pins and the top's layers must be equal."""
 
 import argparse
 import re
 import sys
 
 # Obstructions on these layers follow the cells and wires inside the block,
-# which the ECO may add to. Every other part of the abstract must be equal.
+# which a new release may change. Every other part of the abstract must be equal.
 INNER_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "LVTN", "LVTP", "SLVTN", "SLVTP"}
 
 
@@ -51,11 +51,48 @@ def read_abstract(path):
     return header, pins, obstructions
 
 
+def reduce_abstract(path, out, origin):
+    """Write the parts of an abstract that are compared, as a LEF without inner obstructions."""
+    with open(path) as stream:
+        lines = stream.read().splitlines()
+    kept = []
+    in_obs = False
+    keep_layer = False
+    for line in lines:
+        text = line.strip()
+        if text.startswith("#"):
+            continue
+        if text == "OBS":
+            in_obs = True
+        elif in_obs and text == "END":
+            in_obs = False
+        elif in_obs and text.startswith("LAYER "):
+            keep_layer = text.split()[1] not in INNER_LAYERS
+            if keep_layer:
+                kept.append(line)
+            continue
+        elif in_obs:
+            if keep_layer:
+                kept.append(line)
+            continue
+        kept.append(line)
+    with open(out, "w") as stream:
+        stream.write(f"# Written by scripts/abstract_compare.py --reduce from {origin or path}: the outline, pins and\n")
+        stream.write("# M7 to M9 obstructions of the abstract, without the obstructions inside the block.\n")
+        stream.write("\n".join(kept) + "\n")
+    read_abstract(out)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("reference", help="1.0 abstract")
-    parser.add_argument("abstract", help="1.1 abstract")
+    parser.add_argument("reference", help="reference abstract, or the abstract to reduce")
+    parser.add_argument("abstract", help="abstract to compare, or the reduced file to write")
+    parser.add_argument("--reduce", action="store_true", help="write the compared parts of the reference")
+    parser.add_argument("--origin", help="what the reduced file names as its source")
     args = parser.parse_args()
+    if args.reduce:
+        reduce_abstract(args.reference, args.abstract, args.origin)
+        return
 
     ref_header, ref_pins, ref_obs = read_abstract(args.reference)
     header, pins, obs = read_abstract(args.abstract)
@@ -88,9 +125,9 @@ def main():
     for fault in faults[:20]:
         print(f"FAIL {fault}")
     if faults:
-        print(f"FAIL the abstract differs from 1.0's in {len(faults)} places outside the block's own layers")
+        print(f"FAIL the abstract differs from the reference in {len(faults)} places outside the block's own layers")
         sys.exit(1)
-    print("PASS the abstract equals 1.0's in its outline, pins and the M7 to M9 obstructions")
+    print("PASS the abstract equals the reference in its outline, pins and the M7 to M9 obstructions")
 
 
 if __name__ == "__main__":

@@ -28,17 +28,11 @@ step() {
   fi
 }
 
-# Sign-off's bench and mutant checks of both releases run beside the layout
-# flow. Release 1.1's sources are the patched copy under build/eco.
+# Sign-off's bench, mutant and coverage checks run beside the layout flow.
 echo "== function (in the background)"
 signoff run signoff/guillemot_saq.toml --only lock,design,bench,mutants,coverage -j "$function_threads" \
   --out "$out/function" > "$out/function.log" 2>&1 &
 function_pid=$!
-echo "== function-1.1 (in the background)"
-make eco-src > "$out/eco-src.log" 2>&1
-signoff run signoff/guillemot_saq_eco.toml --only lock,design,bench,mutants,coverage -j "$function_threads" \
-  --out "$out/function-1.1" > "$out/function-1.1.log" 2>&1 &
-function_eco_pid=$!
 
 step lock signoff lock
 step model python3 -m pytest -q model
@@ -53,12 +47,9 @@ step scan-sim make scan-sim
 step scan-sim-bad make scan-sim-bad
 step reset-sim make reset-sim
 step reset-sim-bad make reset-sim-bad
-step model-1.1 python3 -m pytest -q build/eco/src/model
-step vectors-1.1 make eco-vectors
-step vectors-1.1-bad make eco-vectors-bad
-step bench-1.1-on-1.0 make eco-sim-1.0 THREADS="$threads"
-step bench-1.1-bad make eco-sim-bad THREADS="$threads"
-step reset-sim-1.1 make eco-reset-sim
+step vectors make vectors
+step vectors-bad make vectors-bad
+step bench-bad make bench-bad
 
 background() {
   local name=$1
@@ -76,7 +67,6 @@ background() {
 }
 
 background function "$function_pid"
-background function-1.1 "$function_eco_pid"
 
 [ ${#failures[@]} -eq 0 ] || echo "failed: ${failures[*]}"
 echo "$passed passed, $failed failed"

@@ -10,12 +10,12 @@ record per superblock. The block is built flat in ASAP7 at 1.1 GHz (909 ps),
 with eight 256x128 SRAMs, an AHB-Lite configuration port, memory BIST and a
 TAP.
 
-Release 1.1 keeps a block's stored segment where it runs on the same
-quantizer index as the cheapest segment, and carries new revision IDs. It is
-built as an ECO on the signed-off 1.0 layout: the 1.0 RTL, testbench and
-layout scripts stay as they are and still rebuild 1.0, the 1.1 changes are
-patches in `eco/`, and `make eco` patches the routed 1.0 database. The
-hand-off database is the ECO's.
+The sources hold the function of release 1.1, which keeps a block's stored
+segment where it runs on the same quantizer index as the cheapest segment,
+and the revision IDs of release 1.2 (`ID` 0x5A51_0102, IDCODE 0x3A5C_0001).
+Release 1.2 is a power and area recovery with the same function: clock
+gating of the held registers and scan chains ordered by clock leaf. It is
+not yet released; the figures below are release 1.1's.
 
 ![routed layout](runs/routed.png)
 
@@ -26,18 +26,15 @@ make test
 ```
 
 This is what `.ci/run` runs. It checks the locked limits, the RTL and
-testbench of both releases with the sign-off command (`signoff run --only
-lock,design,bench,mutants,coverage` on `guillemot_saq` and on
-`guillemot_saq_eco`, whose sources are the patched copy that `make eco-src`
-writes), runs the reference model's tests and the patched model's,
-synthesizes, floorplans and places the 1.0 design, proves the synthesized and
-placed netlists equal to the RTL, runs `signoff run --early` on the placed
-DEF, holds the placed design to the floorplan and scan targets, shifts every
-scan chain of the placed netlist, and runs the four-state reset simulation
-on both releases' RTL. For 1.1 it also holds the committed vector case to
-the patched model, runs the 1.1 testbench on the 1.0 RTL, where the new
-cases must fail, and on two wrong tie rules, where they must fail too. Each
-of the project's own checks also runs on broken inputs, where it must fail.
+testbench with the sign-off command (`signoff run --only
+lock,design,bench,mutants,coverage`), runs the reference model's tests,
+holds the committed vector case to the model, synthesizes, floorplans and
+places the design, proves the synthesized and placed netlists equal to the
+RTL, runs `signoff run --early` on the placed DEF, holds the placed design to
+the floorplan and scan targets, shifts every scan chain of the placed
+netlist, and runs the four-state reset simulation. The tie cases of the
+testbench also run on two wrong tie rules, where they must fail. Each of the
+project's own checks also runs on broken inputs, where it must fail.
 
 ## Sign-off
 
@@ -45,26 +42,22 @@ of the project's own checks also runs on broken inputs, where it must fail.
 make signoff
 ```
 
-rebuilds both releases from a clean checkout: release 1.0 to GDS
-(synthesis, floorplan, placement, clock trees, routing, fill, GDS merge),
-then the ECO of release 1.1 on that routed database (`make eco`, steps in
-`eco/layout.mk`). For each release it runs the whole sign-off command (all
-checks, all three modes at SS, TT and FF), `signoff/guillemot_saq.toml` into
-`build/signoff/guillemot_saq` and `signoff/guillemot_saq_eco.toml` into
-`build/signoff/guillemot_saq_eco`, and then the project's own checks on that
-release's routed design and its hand-off views, and it ends with both
-verdicts. The ECO's configuration holds its layout to 1.0's (`[frozen]`:
-ports, pins, pin order, outline, placement of every kept cell, clock trees)
-and proves its netlist against the patched RTL.
-`make signoff SIGNOFF_ARGS=--release` is the release run.
+rebuilds the design from a clean checkout to GDS (synthesis, floorplan,
+placement, clock trees, routing, fill, GDS merge), runs the whole sign-off
+command (all checks, all three modes at SS, TT and FF) with
+`signoff/guillemot_saq.toml` into `build/signoff/guillemot_saq`, then the
+project's own checks on the routed design and its hand-off views, and ends
+with the verdict. `make signoff SIGNOFF_ARGS=--release` is the release run.
+The steps for a late change on the routed database stay in `eco/` (`make
+eco`, with patches in `eco/*.patch` applied to a copy of the sources).
 
 | target | check |
 |---|---|
 | `check-routed` | frozen outline, utilization, SLVT share, pin sides, macro orientation, routing layers and the M7 reservation of the final DEF |
 | `scan-sim` | scan shift through all 16 chains of the final netlist |
 | `reset-sim` | four-state run of the RTL, no unknown control output after reset |
-| `ir-map` | static drop at 1.25 times the signed-off power, per rail, with the bumps (`build/flow/ir-map/`, `build/eco/ir-map/`) |
-| `views` | writes the hand-off views (1.1 into `build/views/`, 1.0 into `build/views-1.0/`), reads each back, compares the timing models with the block's own timing at SS, TT and FF, and holds 1.1's abstract to 1.0's |
+| `ir-map` | static drop at 1.25 times the signed-off power, per rail, with the bumps (`build/flow/ir-map/`) |
+| `views` | writes the hand-off views into `build/views/`, reads each back, compares the timing models with the block's own timing at SS, TT and FF, and holds the abstract to release 1.1's (`tests/cases/abstract_1_1.lef`) |
 
 Each has a `-bad` twin that runs it on broken inputs and passes only when it
 fails there. The layout stages are described in `flow/` and in the
@@ -72,9 +65,8 @@ specification's sections on the floorplan, power grid and clock trees.
 
 ## Hand-off
 
-`make views` (also run by `make signoff`) writes release 1.1's views, from
-the ECO's final layout, into `build/views/`; `make views VIEW_RELEASE=1.0`
-writes 1.0's into `build/views-1.0/`. None is committed.
+`make views` (also run by `make signoff`) writes the views of the final
+layout into `build/views/`. None is committed.
 
 | view | file |
 |---|---|
@@ -104,15 +96,15 @@ ECO's sign-off run R6; 1.0's are beside them with `_1.0` in their names. How to 
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog of release 1.0, one module per file; `rtl/sim/` holds the SRAM's behavioural model |
-| `eco/` | release 1.1: patches of the RTL, model and testbench, the make targets that apply them to copies under `build/eco/`, and the ECO's layout steps |
+| `rtl/` | SystemVerilog, one module per file; `rtl/sim/` holds the SRAM's behavioural model |
+| `eco/` | steps of a late change: patches applied to a copy of the sources under `build/eco/`, and the ECO's layout steps on the routed database |
 | `tb/` | top-level testbench, the scan shift bench and the reset bench |
 | `model/` | bit-exact reference model and its tests |
 | `tests/cases/` | inputs written by the project, and the writers of broken inputs |
 | `constraints/` | SDC by mode: `func.sdc`, `mbist.sdc`, `shift.sdc`, and `flow.sdc` for layout |
 | `flow/` | layout settings and hook scripts by stage (floorplan, grid, scan, clock trees, routing, finishing) |
 | `scripts/` | the project's own checks and reports |
-| `signoff/` | sign-off configurations of 1.0 and of the ECO, their shared part, locked limits, bump feed points, the list of open items (`pending`) |
+| `signoff/` | sign-off configuration, its shared part, locked limits, bump feed points, the list of open items (`pending`) |
 | `doc/` | specification, interface, design review, [integration notes](doc/integration.rst) |
 | `runs/` | run table, run records, sign-off excerpts, layout picture, IR maps |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
@@ -128,27 +120,31 @@ synthesis sizes those paths, and the same RTL now gives 75,108 (R4). The
 outline is frozen with the RTL: `flow/floorplan.tcl` sets a core of 228.15 x
 192.24 um (43,860 um2) in a die of 232.47 x 196.56 um (45,694 um2), which
 52% utilization gave at the freeze, and sign-off holds the die to the locked
-goal of 45,700 um2. Release 1.1's RTL change is not made in `rtl/`: it is
-`eco/rtl.patch`, which `make eco-src` applies to a copy, so the frozen RTL
-still builds release 1.0.
+goal of 45,700 um2. Release 1.1's change was made as patches to a copy, so
+that the frozen RTL still built release 1.0; those patches are now part of
+`rtl/`, `model/` and `tb/`.
 
 ## Release
 
 | release | commit | release run | verdict | hand-off database |
 |---|---|---|---|---|
-| 1.0 | `3231e11` (tag `v1.0`) | R5, [runs/release.rst](runs/release.rst) | `SIGNOFF PASS`, 30 passed, 4 not applicable | `build/flow/final/` |
-| 1.1 | `d67bb6b` (tag `v1.1`) | R7, [runs/release_1.1.rst](runs/release_1.1.rst) | `SIGNOFF PASS` for `guillemot_saq_eco`, 31 passed, 3 not applicable, and for `guillemot_saq`, 30 passed, 4 not applicable | `build/eco/final/`, the ECO's |
+| 1.0 | `3231e11` | R5, [runs/release.rst](runs/release.rst) | `SIGNOFF PASS`, 30 passed, 4 not applicable | `build/flow/final/` |
+| 1.1 | `d67bb6b` | R7, [runs/release_1.1.rst](runs/release_1.1.rst) | `SIGNOFF PASS` for `guillemot_saq_eco`, 31 passed, 3 not applicable, and for `guillemot_saq`, 30 passed, 4 not applicable | `build/eco/final/`, the ECO's |
 
-`make signoff THREADS=8 SIGNOFF_ARGS=--release` in a fresh clone is the
-release run. For 1.0, R5 rebuilt the level to GDS, and the sign-off
-command, with its release bars, gave `SIGNOFF PASS`; the project's own
-checks and the views all passed, and R5 rebuilt R4's layout byte for byte in
-its DEF, with equal figures. For 1.1, R7 rebuilt 1.0 and ran the ECO on it,
-both DEFs byte for byte those of R5 and R6, and both configurations ended
-`SIGNOFF PASS` with the release bars; every own check and the views of both
-releases passed. R6 is `make eco` and a whole sign-off run of
-`guillemot_saq_eco` on the working tree ([runs/eco.rst](runs/eco.rst)),
-whose figures R7's `record` check held. What is still open is listed under
+A release is rebuilt from its commit in a fresh clone:
+
+```
+git clone REPOSITORY guillemot_saq && cd guillemot_saq
+git checkout d67bb6b
+make signoff THREADS=8 SIGNOFF_ARGS=--release
+```
+
+with `3231e11` in place of `d67bb6b` for release 1.0. At `d67bb6b` the run
+rebuilds 1.0 to GDS, then 1.1 as an ECO on that database, and signs off both.
+For 1.0, R5 rebuilt R4's layout byte for byte in its DEF, with equal figures.
+For 1.1, R7 rebuilt both DEFs byte for byte (those of R5 and R6), and both
+configurations ended `SIGNOFF PASS` with the release bars; every own check
+and the views of both releases passed. What is still open is listed under
 Open items and in `signoff/pending`.
 
 ## Targets and results
@@ -182,7 +178,7 @@ came back.
 | scan | 16 chains, every chain shifts | 16 of 16 shift in `make scan-sim` on the ECO's final netlist | met |
 | control outputs after reset | never unknown | `make reset-sim` passes on the patched RTL | met |
 | testbench, gate-level | all runs pass on RTL and netlists | `bench` 17 of 17 (12 runs), `gatesim` 24 of 24; [15 of 15, 20 of 20] | met |
-| 1.1 tests against 1.0 | the new cases fail on the 1.0 RTL | `make eco-sim-1.0` passes: IDs, vectors, frames and 8 tie cases fail on 1.0 | met |
+| 1.1 tests against 1.0 | the new cases fail on the 1.0 RTL | `make eco-sim-1.0` at `d67bb6b` passes: IDs, vectors, frames and 8 tie cases fail on 1.0 | met |
 | mutants | 85% of 30, 70% of 20 | 96.7%, 95% | met |
 | coverage | 90% of lines and of branches | 100% of lines, 99.6% of branches | met |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make views` writes and reads back all from the ECO's database; models within 0.3 ps of the block's timing; the three SPEF views are one extraction | met, SPEF corners open |
