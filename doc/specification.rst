@@ -620,6 +620,576 @@ held low. The top therefore asserts all three resets after test and before
 functional use, as at power-up. Leaving test, the ``rst_n`` that is low
 while ``scan_mode`` falls is that core reset.
 
+Clock gating
+------------
+
+Release 1.2 has the function of release 1.1 and stops the clock of registers
+while they hold. ASAP7's flops have no enable, so in 1.1 every held register
+reloaded itself through a mux on every edge, and every flop was clocked in
+every cycle. In 1.2 the registers that load on one condition are grouped
+behind one clock gate (``saq_clock_gate``, the kit's ``ICGx1_ASAP7_75t_L``
+with its test enable), with at least about 16 flops behind a gate so that the
+gate saves more than it costs. The enable is the condition on which the group
+loaded in 1.1, or a cheaper superset of it. Where it is exactly that
+condition the mux is gone, and the gate alone holds the value. A register
+that ran free although its inputs change only at known events (the activity
+tree's partial sums, the rate controller's candidate sets, the broadcast
+copies, the predictor's read bus) is gated by those events.
+
+Registers that load in every cycle keep the free clock. These are the lane
+pipelines, the tag pipelines of the dispatch and the gather, the record's
+output stage, the rate target's input register, the synchronizers and the
+small control registers that form the enables.
+
+Nothing seen at a port changes, the 4,106-cycle record interval included.
+The scan content and the chain order do change, so ``ID`` and the TAP
+IDCODE carry release 1.2's values (``interface.rst``, Releases), and a
+tester cannot load a 1.1 pattern set into a 1.2 part by mistake.
+
+Groups
+~~~~~~
+
+The table lists every gate added in 1.2. The eight SRAM gates of 1.1 stay as
+they were. Flops are counted as register bits of the RTL. The last column is
+the share of clock edges on which the gate is open on the sustained workload,
+from the schedule of one 4,106-cycle superblock at 8 lanes: 512 beats, 64
+8x8 blocks, 16 16x16 blocks and one broadcast. Every gate is on clk_core
+unless another clock is named, and "reset" in an enable means the gate's own
+domain's reset (see Resets below).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 8 32 10
+
+   * - gate
+     - registers
+     - flops
+     - enable
+     - open
+   * - ``u_intake.u_row_gate``
+     - ``half_row``, ``half_tag``, ``half_value``
+     - 111
+     - a beat leaves the input register for the row transform (``issue``),
+       or reset
+     - 1/8
+   * - ``u_intake.u_sums_gate``
+     - ``column_sum``, ``column_tag``
+     - 1,156
+     - a transformed row enters the column sums (``half_valid``), or reset
+     - 1/8
+   * - ``u_intake.u_next_gate``
+     - ``next_mag``, ``next_tag``
+     - 836
+     - a finished block moves into the next buffer (``move``), or reset
+     - 1/64
+   * - ``u_intake.u_partial_a_gate``
+     - ``partial_a``
+     - 240
+     - the cycle after a move (``activity_valid_a``), or reset
+     - 1/64
+   * - ``u_intake.u_partial_b_gate``
+     - ``partial_b``
+     - 68
+     - the cycle after that (``activity_valid_b``), or reset
+     - 1/64
+   * - ``u_intake.u_next_activity_gate``
+     - ``next_activity``
+     - 19
+     - the block's activity is summed (``activity_done``), or reset
+     - 1/64
+   * - ``u_intake.u_head_gate``
+     - ``head_mag``, ``head_tag``, ``head_activity``
+     - 855
+     - the next block moves up to the head (``shift``), or reset
+     - 1/64
+   * - ``u_dispatch.u_position_gate``
+     - ``coef``, ``coef_hot``
+     - 76
+     - work items are issued (``issue_fire``), or reset
+     - 4,096/4,106
+   * - ``u_dispatch.u_pop_gate``
+     - ``pop_activity``, ``sb_padded``
+     - 20
+     - the head block is popped (``blk_pop``), or reset
+     - 1/64
+   * - ``u_dispatch.u_superblock_gate``
+     - ``sb_index``, ``sb_sof``, ``sb_activity``
+     - 39
+     - a superblock starts, the cycle after a pop (``pop_taken``), or reset
+     - 65/4,106
+   * - ``u_lane[i].u.u_quantizer_gate``, 8 gates
+     - ``quant_q``, ``lambda_q``
+     - 8 x 42
+     - the lane's broadcast copy is loaded (``pair_valid``)
+     - 1/4,106
+   * - ``u_gather.g_segment[s].g_set[k].u_sum_gate``, 16 gates
+     - ``cost_sum``, ``dist_sum``, ``rate_sum`` of one segment and set
+     - 16 x 86
+     - the set takes a lane result for the segment or clears (``low_take``,
+       ``high_take``, ``clear``)
+     - 1/2
+   * - ``u_gather.u_finished_block_gate``
+     - ``block_index``, ``cost_set``, ``done_set``
+     - 52
+     - a block's last result (``done_q[5]``)
+     - 16/4,106
+   * - ``u_decision.u_compare_gate``
+     - ``pair_less``, ``band_above``, ``band_below``, ``s7_block``
+     - 48
+     - a block's sums are complete (``block_done``)
+     - 16/4,106
+   * - ``u_decision.u_choice_gate``
+     - ``s8_block``, ``s8_segment``, ``s8_rate``, ``s8_dist``, ``s8_action``
+     - 60
+     - stage 7 holds a block (``s7_valid``)
+     - 16/4,106
+   * - ``u_decision.u_block_gate``
+     - ``bits_sum``, ``dist_sum``, ``segments``, ``predicted``
+     - 117
+     - stage 8 holds a block (``s8_valid``)
+     - 16/4,106
+   * - ``u_decision.u_first_block_gate``
+     - ``delta``, ``base_q``, ``sof``, ``index``
+     - 69
+     - stage 8 holds block 0
+     - 1/4,106
+   * - ``u_decision.u_last_block_gate``
+     - ``activity``, ``padded``, ``action``
+     - 29
+     - stage 8 holds block 15
+     - 1/4,106
+   * - ``u_ratectl.u_target_gate``
+     - ``target_sb``
+     - 32
+     - the superblock's last work item is issued (``sb_last``)
+     - 1/4,106
+   * - ``u_ratectl.u_next_configuration_gate``
+     - ``cfg_new``
+     - 209
+     - a commit is taken at ``pix_sof`` (``cfg_take``), or reset
+     - once per commit
+   * - ``u_ratectl.u_run_configuration_gate``
+     - ``cfg_run``
+     - 209
+     - the restart set is broadcast (``fire`` with ``take_restart``), or
+       reset
+     - once per commit
+   * - ``u_ratectl.u_restart_gate``
+     - ``new_deltas``, ``new_index``
+     - 112
+     - reset, and three edges after it or after ``cfg_take``
+       (``new_settle`` below 3)
+     - 0 inside a frame
+   * - ``u_ratectl.u_candidate_gate``
+     - ``band_high``, ``band_low``, ``up_deltas``, ``down_deltas``,
+       ``hold_index``, ``up_index``, ``down_index``
+     - 355
+     - reset, three edges after it or after a broadcast (``run_settle``
+       below 3), and the cycle after ``sb_last`` (``target_loaded``)
+     - 4/4,106
+   * - ``u_ratectl.u_delta_gate``
+     - ``deltas``
+     - 48
+     - a broadcast (``fire``), or reset
+     - 1/4,106
+   * - ``u_ratectl.u_chosen_gate``
+     - ``chosen_index``, ``chosen_lambda``
+     - 80
+     - a broadcast (``fire``)
+     - 1/4,106
+   * - ``u_ratectl.g_pair[k].u_copy_gate``, 4 gates
+     - ``copy_index``, ``copy_lambda``
+     - 4 x 32
+     - the cycle after ``fire`` (``broadcast``)
+     - 1/4,106
+   * - ``u_ratectl.g_pair[k].u_pair_gate``, 4 gates
+     - ``pair_quant``, ``pair_lambda``
+     - 4 x 68
+     - the copy has loaded (``copy_valid[k]``)
+     - 1/4,106
+   * - ``u_predictor.u_pending_gate``
+     - ``pend_data``, ``pend_index``
+     - 140
+     - a superblock's word is complete (``word_valid``)
+     - 1/4,106
+   * - ``u_predictor.u_frame_gate``
+     - ``read_index``, ``read_sel``, ``frame_w``, ``frame_h``,
+       ``frame_size``, ``frame_count``
+     - 60
+     - ``sb_start``, ``read_step``, the cycle after a frame start
+       (``size_step``), or reset
+     - 2/4,106
+   * - ``u_predictor.g_pair[p].u_pair_gate``, 4 gates
+     - one register of the read bus's first stage (``pair_seg``)
+     - 4 x 48
+     - the pair's bank read registers or ``read_sel`` loaded at the last
+       edge, reset and one edge after
+     - about 2/4,106
+   * - ``u_predictor.u_previous_gate``
+     - ``prev_seg``
+     - 48
+     - a first-stage register loaded at the last edge (``pair_loaded``),
+       reset and two edges after
+     - about 3/4,106
+   * - ``u_predictor.u_bank[b].u_bank.u_port_gate``, 8 gates
+     - ``wdata_q``, ``we_q``, ``addr_q``, ``bist_we_q``, ``bist_addr_q``,
+       ``bist_data_q``
+     - 8 x 147
+     - ``port_active`` (``write_step``, ``read_step``, the cycle after a new
+       pending word, or a BIST run), or reset
+     - 3/4,106
+   * - ``u_predictor.u_bank[b].u_bank.u_read_data_gate``, 8 gates
+     - ``rdata``
+     - 8 x 128
+     - the bank's macro access is done (``access_done``)
+     - 2 in 8 superblocks
+   * - ``u_stats.u_sums_gate``
+     - ``bits_sum``, ``dist_sum``, ``activity_sum``, ``count``
+     - 108
+     - a word is complete, a frame starts, or reset
+     - 1/4,106
+   * - ``u_stats.u_snapshot_gate``
+     - ``stat_bits``, ``stat_dist``, ``stat_activity``, ``stat_count``
+     - 108
+     - a frame starts (``sb_start`` with ``sb_sof``), never on reset
+     - once a frame
+   * - ``u_record.u_spare_gate``
+     - ``spare_data``
+     - 128
+     - a record is pushed (``rec_push``)
+     - 1/4,106
+   * - ``u_cdc.u_pending_gate``
+     - ``cfg_pend``
+     - 209
+     - first cycle of the synchronized commit request (``capture``), or
+       reset
+     - once per commit
+   * - ``u_cdc.u_hold_gate``, hclk
+     - ``hold``
+     - 209
+     - a commit raises its request (``launch``), never on reset
+     - once per commit
+   * - ``u_cdc.u_statistics_gate``, hclk
+     - ``bus_stat_bits``, ``bus_stat_dist``, ``bus_stat_activity``,
+       ``bus_stat_count``, ``bus_stat_sequence``
+     - 124
+     - first cycle of the synchronized statistics request
+       (``stat_capture``), or reset
+     - once a frame
+   * - ``u_ahb.u_quantizer_frame_gate``, hclk
+     - ``QCFG`` and ``FRAME`` shadows
+     - 25
+     - a write to either, or reset
+     - per write
+   * - ``u_ahb.u_lambda_gate``, hclk
+     - ``LAMBDA`` shadow
+     - 16
+     - a write to it, or reset
+     - per write
+   * - ``u_ahb.u_band_gate``, hclk
+     - ``BAND`` shadow
+     - 24
+     - a write to it, or reset
+     - per write
+   * - ``u_ahb.g_segment[s].u_segment_gate``, hclk, 8 gates
+     - ``SEG<s>`` shadow
+     - 8 x 18
+     - a write to it, or reset
+     - per write
+   * - ``u_ahb.u_read_data_gate``, hclk
+     - ``hrdata``
+     - 32
+     - a read's address phase is accepted, or reset
+     - per read
+
+That makes 95 gates, 82 on clk_core and 13 on hclk. The shares by unit are:
+
+=====================================  ======  ======  =====
+unit                                   flops   gated   share
+=====================================  ======  ======  =====
+intake (``u_intake``)                  3,391   3,285   97%
+lanes, all eight (``u_lane``)          3,016   336     11%
+predictor and banks (``u_predictor``)  2,758   2,640   96%
+gather (``u_gather``)                  1,559   1,428   92%
+rate controller (``u_ratectl``)        1,493   1,445   97%
+configuration crossing (``u_cdc``)     578     542     94%
+decision (``u_decision``)              398     323     81%
+record (``u_record``)                  260     128     49%
+AHB slave (``u_ahb``)                  253     241     95%
+statistics (``u_stats``)               217     216     100%
+dispatch (``u_dispatch``)              175     135     77%
+TAP, BIST and reset synchronizer       77      0       0%
+total                                  14,175  10,719  76%
+=====================================  ======  ======  =====
+
+Synthesis removes 69 of these bits, which nothing reads at 8 lanes: the
+``delta_init`` field of ``cfg_run`` (48), which only the removed mux read,
+the gather's lane offsets (18) and the dispatch's offset (3). That leaves
+14,106 flops, 1.1's 14,092 and 14 new flops that carry enables, with 10,671
+of them gated, again 76%. The target is at least 65%. About 3,200 flops must
+load in every cycle, so about 77% is the most that gating can reach. Of the
+3,456 ungated flops, 2,680 are the lanes' pipelines. The others are the
+record's output stage and the intake's input register (see Port registers),
+the decision's two band margins (70 flops, which follow the rate
+controller's band edges in every cycle), the gather's and dispatch's tag
+pipelines, synchronizers, the TAP, the BIST controller and the bank's BIST
+expect pipeline, and control flops too few for a gate.
+
+Enables and their timing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A gate holds its enable in a latch that is open while the clock is low, so
+the enable must settle before the rising edge at the gate's clock pin, and
+that pin runs early by the gate's delay (see Clock trees below). At SS the
+budget of an enable, from the clock pin of the register that launches it,
+is:
+
+=====================================  ======  ==============================================
+item                                   ps      source
+=====================================  ======  ==============================================
+clk_core period                        909
+setup uncertainty                      -30     the clock targets
+gate setup                             -57     kit table, 80 ps enable edge, 40 ps clock edge
+gate lead, ``ICGx1`` into 16 flops     -75     worked below
+budget                                 747
+=====================================  ======  ==============================================
+
+5% OCV on the clock paths below the point where the launching register's
+clock and the gate's clock part takes a few ps more. A gate over a large
+group drives clock buffers, and its lead is then its own delay plus theirs,
+about 150 ps at SS for the groups of several hundred flops, which leaves
+about 670 ps. On hclk the same sum leaves about 2.3 ns, and 1.3 ns for an
+enable that takes an AHB input, which arrives 1.0 ns into the cycle.
+
+No enable has to be computed a cycle early. Every enable is a register, or a
+decode of a few registers ORed with the domain's reset, except that of
+``hrdata``, which takes the AHB inputs (see Port registers). The latest is
+the dispatch's ``issue_fire``, which settles about 430 ps after its clock pin
+in 1.1's routed database, at the end of the position counter's carry chain.
+The longest wire is that of ``port_active``, an OR of four registers, one of
+them in the BIST controller at the west end, which runs to the eight bank
+channels along the SRAM row, so placement must confirm it. Some enables are
+the event of the previous cycle, registered (``pop_taken``,
+``target_loaded``, ``size_step``, ``word_loaded``, ``rdata_loaded``,
+``select_loaded``, ``pair_loaded``). They gate a register that follows its
+inputs one cycle after those inputs load.
+
+The gate's hold check gains what its setup loses. An enable launched at an
+edge changes at least one clock-to-output after that edge reaches the flops,
+and the gate's own pin saw it a lead earlier. The gating checks (enable
+setup and hold at every gate) are timed in every mode and corner, and repair
+treats them like any other endpoint.
+
+Clock trees
+~~~~~~~~~~~
+
+The tree builder balances the flops behind each gate against the ungated
+flops and the SRAM clock pins of the same domain. A gate's clock pin
+therefore runs early by the gate's delay, and its enable pays for it.
+Balanced the other way, with the gate pins level with the ungated flops,
+every gated flop would be a gate delay late. With three quarters of the
+flops that late, the mean arrival would move by about 55 ps, past the port
+skew that sign-off allows (45.5 ps at clk_core), and paths from ungated to
+gated flops would lose about 35 ps of hold at FF.
+
+As a worked figure, take an ``ICGx1`` with 16 flops behind it. Their clock
+pins load it with 16 x 0.46 fF = 7.4 fF, and about 28 um of clock wire at
+0.145 fF/um adds 4.1 fF, so 11.5 fF in all. From a 40 ps clock edge at SS the
+kit's table gives a rising delay of 75 ps, with a 136 ps edge at the flops.
+That edge is too slow. At TT the same gate gives 88 ps, and sign-off holds
+the slew at ASAP7 clock pins to 60 ps there. Every gate must therefore drive
+its flops through at least one clock buffer, or be sized up by the tree
+builder. The same load on an ``ICGx4`` gives 41 ps with a 40 ps edge at SS,
+so an upsized gate runs early by less and leaves its enable more time. A
+larger group has a subtree of buffers below its gate, and its lead is the
+whole subtree's delay.
+
+Skew is counted at register and SRAM clock pins only, never at gate pins,
+and is held to 30 ps in each domain. The port budgets count from the mean
+arrival at the registers, gated and ungated alike. Gates are placed at the
+centroid of their flops before the tree is built, so that the gated leaves
+stay short.
+
+Resets
+~~~~~~
+
+The datapath and the hclk registers reset synchronously, so a reset needs
+clock edges at them. A gate with registers that reset behind it is therefore
+held open while its own domain's reset is asserted. A gate on clk_core opens
+on the synchronized core reset (the unit's ``rst_n`` input, which
+``u_rst_sync`` drives), and a gate on hclk opens on ``hresetn``. The groups
+table shows which enables take the reset. No enable takes the reset of
+another domain. A core reset must leave the hclk side alone, and ``rst_n`` in
+an hclk enable would be an unsynchronized crossing besides. An hclk gate
+can't rely on the core reset either. Take the statistics registers after set
+2 has arrived, with ``hresetn`` low for five hclk edges and ``rst_n`` high.
+Were their gate opened only by the synchronized statistics request and the
+core reset, the ``bus_stat_*`` registers would get no edge, and ``STAT_*``
+would still read set 2 after ``hresetn``.
+
+A group without a reset whose value must outlast the reset is not opened by
+it. The statistics snapshot (``u_stats.stat_*``) may be crossing to hclk
+when ``rst_n`` falls, and the configuration crossing's ``hold`` may be
+crossing when ``hresetn`` falls (see Crossings). Other groups without a
+reset hold data that a reset register qualifies and that is loaded again
+before it is read, so whether the reset opens their gate does not matter.
+
+Registers without a reset that are loaded from reset registers need edges
+after the reset, as many as their pipeline is deep, and a short core reset
+gives only two. ``rst_n`` clears both synchronizer stages at once, and the
+core reset stays asserted until the second stage has taken a 1, so a pulse
+on ``rst_n`` shorter than a clk_core cycle is seen at exactly two edges.
+Each such group keeps its gate open after the reset until its pipeline has
+settled. In the rate controller this concerns the restart set
+(``new_deltas`` and ``new_index``, from ``cfg_new``) and the candidate sets
+with the band edges (from ``cfg_run`` and ``deltas``). Their gates open on
+the settle counters ``new_settle`` and ``run_settle``, which the core reset
+clears and which then count up to 3, so each gate stays open for three edges
+after the reset, and after every ``cfg_take`` or broadcast. The restart set
+after a sub-cycle reset, with e1 and e2 the two edges in reset, goes as
+follows:
+
+=====  ==========  ============  ====================  =========================  ===============
+edge   core reset  ``cfg_new``   ``new_deltas``        ``new_index``              restart gate
+=====  ==========  ============  ====================  =========================  ===============
+e1     asserted    reset values  old configuration's   old configuration's        open, reset
+e2     asserted    reset values  reset values          old deltas on reset base   open, reset
+e3                 reset values  reset values          reset values               open, settle 0
+e4                 reset values  reset values          reset values               open, settle 1
+e5                 reset values  reset values          reset values               open, settle 2
+e6                 reset values  reset values          reset values               closed
+=====  ==========  ============  ====================  =========================  ===============
+
+Had the gate opened only on the reset and on configuration events,
+``new_index`` would keep its value of e2, and the next superblock would be
+quantized with indices built from the old configuration's deltas while its
+record reports the reset configuration. The broadcast cannot take the set
+too early, because it waits for both counters to reach 3. The bench
+``tb/gating_tb.sv`` (run ``short_reset``) streams a superblock straight
+after such a reset.
+
+The same holds one stage down, where a register without a reset follows
+another one a cycle later. The predictor's read bus loads only in the cycle
+after the stage before it loaded (``rdata_loaded``, ``select_loaded``,
+``pair_loaded``). A bank's read register can still load at the first reset
+edge, from an access in the cycle before, so these flags reset to 1 and the
+bus follows that load. The banks' port registers follow the BIST
+controller's reset registers at a depth of one edge and settle within the
+two edges of a short reset, so their gate opens on the reset alone.
+
+No enable depends on a value that is unknown after reset. Every enable is a
+decode of registers that reset, or is qualified by one (``s8_valid`` for the
+decision's block decodes), ORed with its domain's reset where the group
+needs it.
+
+Port registers
+~~~~~~~~~~~~~~
+
+Registers loaded by an input port's handshake on clk_core keep their
+load-enable mux and stay on the free clock, so that the port budgets are not
+cut by a gate's setup and lead. These are the intake's input register
+(``beat_data`` and ``beat_sof``, loaded while ``pix_ready`` is high, with
+``beat_valid`` taking ``pix_valid``) and the record's output stage
+(``rec_data`` and ``rec_valid``, which ``rec_ready`` reloads). As an enable,
+``pix_valid`` would have 909 - 320 - 30 = 559 ps and ``rec_ready`` only
+909 - 455 - 30 = 424 ps, before the gate's setup and a lead of 75 ps or
+more. Through the mux each needs one level of logic in front of the flop.
+
+On hclk the AHB budget leaves room for a gate. ``hrdata`` is gated on the
+accepted address phase of a read, so its enable takes ``hsel``, ``htrans``,
+``hready`` and ``hwrite``, and it still has about 1.3 ns. Every hclk enable
+takes ``hresetn``, which is timed like an AHB input.
+
+Crossings
+~~~~~~~~~
+
+The two qualified crossings keep their schemes. A gated register that holds
+data for a crossing still holds it for as long as the handshake needs, and a
+register loaded on a synchronized request is gated by that request.
+
+===========================  ========  =====  ====================================================
+register                     clock     flops  gate and enable
+===========================  ========  =====  ====================================================
+``u_cdc.hold``               hclk      209    ``u_hold_gate``, on ``launch``, the edge that raises
+                                              the commit request, never on ``hresetn``
+``u_cdc.cfg_pend``           clk_core  209    ``u_pending_gate``, on ``capture``, the first cycle
+                                              of the synchronized commit request, or the core
+                                              reset
+``u_stats.stat_*``           clk_core  108    ``u_snapshot_gate``, on the frame start, two cycles
+                                              before the statistics request rises, never on the
+                                              core reset
+``u_cdc.bus_stat_*``         hclk      124    ``u_statistics_gate``, on ``stat_capture``, the
+                                              first cycle of the synchronized statistics
+                                              request, or ``hresetn``
+===========================  ========  =====  ====================================================
+
+``hold`` is not opened by ``hresetn``. With its mux gone, a gate opened by
+the reset would load the shadow registers' reset values while a request is
+up, and the core could capture a word that was never committed. ``hold``
+therefore changes only on ``launch``, as in 1.1, and the bounds of both
+crossings (909 ps and 1.818 ns, see Clocks, resets and modes) stand as they
+were. The status bits, the commit request and acknowledge and the BIST start
+pass their synchronizers on the free clock.
+
+Test modes
+~~~~~~~~~~
+
+``scan_en`` drives every gate's test enable, so in scan shift every gate is
+open and every chain register sees ``tck``. The SRAM gates were opened the
+same way in 1.1, with ``ce_in`` held low so that shift leaves the contents
+alone.
+
+In mbist ``scan_en`` is 0 and the gates follow their enables. The BIST
+controller stays on the free clock, and each bank keeps its own gating. The
+SRAM gate opens for each BIST operation as for a functional access, and the
+bank's port gate is held open by ``bist_active`` for the whole run, so the
+BIST controls reach the macro pins in every cycle as in 1.1.
+
+Expected power
+~~~~~~~~~~~~~~
+
+Release 1.1 took 33.0 mW of logic on the sustained workload (run R6, at TT):
+8.5 mW in the clock tree, 20.1 mW in flops and 4.4 mW in other cells. Nearly
+all of a flop's power is drawn by its clock pin. In R6 a flop that holds
+takes 1.31 uW and one that loads in every cycle 1.4 to 1.9 uW, against
+0.08 uW of leakage. The leaves of the clk_core tree, the last buffers and
+their nets to 13,430 flops, take 7.3 mW of the 8.5 mW, or 0.54 uW a flop.
+The rest is the trunk, which gating leaves running.
+
+A gated flop saves both for every edge on which its gate is closed. We take
+each gated register's own power from R6's power by instance and scale it by
+the closed share of the table above. For the clock leaves we take 0.54 uW a
+flop on clk_core and 0.19 uW on hclk.
+
+======================================  ======  =====  =================  ==================
+units                                   flops   open   flops saved (mW)   leaves saved (mW)
+======================================  ======  =====  =================  ==================
+intake                                  3,285   5.8%   4.09               1.67
+predictor and banks                     2,640   0.0%   3.55               1.43
+rate controller                         1,397   0.0%   1.90               0.76
+gather                                  1,428   48%    1.07               0.40
+decision, statistics, record, dispatch  802     9.7%   0.99               0.39
+configuration crossing and AHB slave    783     0.0%   0.57               0.23
+lanes                                   336     0.0%   0.46               0.18
+total                                   10,671  9.0%   12.63              5.06
+======================================  ======  =====  =================  ==================
+
+The flops count as synthesized. A closed gate still costs its clock pin. R6's
+SRAM gates, closed nearly all the time, take 0.42 uW each, and the pin adds
+about 1.1 uW to the leaf that feeds it, so the 95 new gates cost about 0.15
+mW. The removed muxes held still and drew little, so the other cells stay at
+4.4 mW. The estimate is therefore 33.0 - 12.6 - 5.1 + 0.15 = 15.5 mW of
+logic, against a target of at most 25 mW (sign-off's ``power_mw`` less
+``macro_power_mw``). Should the rebuilt tree's gated leaves save only half of
+what 1.1's leaves cost, the figure is still about 18 mW.
+
+This is an estimate until a sign-off run measures the gated layout on the
+same workload with the same annotation. It assumes that the new tree's
+leaves cost what 1.1's did for each flop, it counts nothing for data that
+changes at the pins of closed flops, and it takes the open shares from the
+schedule rather than from the run, which also holds reset, configuration and
+the filling of the pipeline.
+
 Memory BIST
 -----------
 
