@@ -352,7 +352,7 @@ sim:
 	  fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
 # The committed vector case must be what the model's generator writes, and
 # the compare must fail on a copy with one record word changed.
@@ -393,6 +393,55 @@ bench-bad:
 	  else echo "run $$run fails the rule of bad_$$name.patch: $$(grep -h -m1 '^ERROR' $$copy/sim/$$run.log)"; fi; \
 	done; [ $$count -eq 2 ]
 .PHONY: vectors vectors-bad bench-bad
+
+# Share of the flops behind a clock gate, by unit, in the synthesized
+# netlist; it must fail on a copy whose gated flops take the free clock.
+GATED_NETLIST ?= $(BUILD)/synth/$(TOP).v
+gated-share: $(STAMPS)/synth.done
+	python3 scripts/gated_share.py $(GATED_NETLIST)
+
+gated-share-bad: $(STAMPS)/synth.done
+	@mkdir -p $(BUILD)/gated-bad
+	python3 tests/cases/bad_gated_share.py $(GATED_NETLIST) $(BUILD)/gated-bad/bypassed.v
+	@if python3 scripts/gated_share.py $(BUILD)/gated-bad/bypassed.v > $(BUILD)/gated-bad/share.txt; then \
+	  echo "gated-share passed a netlist with its gates bypassed"; exit 1; \
+	else echo "gated-share fails on a netlist with its gates bypassed: $$(grep '^FAIL' $(BUILD)/gated-bad/share.txt)"; fi
+.PHONY: gated-share gated-share-bad
+
+# Directed runs of the clock gating, in a testbench of their own beside the
+# locked one, on the RTL that design.json lists
+GATING_BENCH := tb/saq_tb_pkg.sv tb/gating_tb.sv
+GATING_TESTS ?= short_reset hreset core_reset bist_frame
+gating-sim:
+	@$(MAKE) --no-print-directory sim BUILD=$(BUILD)/gating BENCH='$(GATING_BENCH)' BENCH_TOP=gating_tb \
+	  SIM_TESTS='$(GATING_TESTS)'
+
+# Each patch breaks one enable in a copy of rtl/, and the run named beside it
+# must end in BENCH FAIL there. A crash or a missing verdict is no detection.
+GATING_BAD := $(BUILD)/gating-bad
+GATING_BAD_RTL ?= rtl
+GATING_BAD_PATCHES ?= tests/cases
+GATING_BAD_CASES ?= stats_hresetn:hreset restart_settle:short_reset sums_core_reset:core_reset bist_port:bist_frame
+gating-sim-bad:
+	@rm -rf $(GATING_BAD) && mkdir -p $(GATING_BAD)
+	@count=0; for item in $(GATING_BAD_CASES); do count=$$((count + 1)); \
+	  name=$${item%%:*}; run=$${item#*:}; copy=$(abspath $(GATING_BAD))/$$name; \
+	  mkdir -p $$copy && cp -r $(GATING_BAD_RTL) $$copy/rtl && \
+	  patch -p1 -s -d $$copy < $(GATING_BAD_PATCHES)/bad_gate_$$name.patch || exit 1; \
+	  python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	    d["files"] = [sys.argv[2] + "/" + path for path in d["files"]]; json.dump(d, sys.stdout)' \
+	    $(DESIGN_JSON) $$copy > $$copy/design.json; \
+	  $(MAKE) --no-print-directory gating-sim DESIGN_JSON=$$copy/design.json BUILD=$$copy GATING_TESTS=$$run \
+	    > $$copy/sim.txt 2>&1; \
+	  log=$$copy/gating/sim/$$run.log; \
+	  if grep -q '^BENCH FAIL' $$log; then \
+	    echo "run $$run fails on bad_gate_$$name.patch: $$(grep -h -m1 '^ERROR' $$log)"; \
+	  else echo "run $$run gave no BENCH FAIL on bad_gate_$$name.patch, see $$log"; exit 1; fi; \
+	done; \
+	patches=$$(ls $(GATING_BAD_PATCHES)/bad_gate_*.patch | wc -l); \
+	[ $$count -gt 0 ] && [ $$count -eq $$patches ] || \
+	  { echo "$$patches patches in $(GATING_BAD_PATCHES) against $$count cases listed"; false; }
+.PHONY: gating-sim gating-sim-bad
 
 clean:
 	rm -rf $(BUILD)

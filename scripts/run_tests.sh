@@ -37,6 +37,8 @@ function_pid=$!
 step lock signoff lock
 step model python3 -m pytest -q model
 step synth make synth THREADS="$threads"
+step gated-share make gated-share
+step gated-share-bad make gated-share-bad
 step equiv make equiv THREADS="$threads"
 step place make place THREADS="$threads"
 step equiv-place make equiv-place THREADS="$threads"
@@ -50,6 +52,8 @@ step reset-sim-bad make reset-sim-bad
 step vectors make vectors
 step vectors-bad make vectors-bad
 step bench-bad make bench-bad
+step gating-sim make gating-sim
+step gating-sim-bad make gating-sim-bad
 
 background() {
   local name=$1
