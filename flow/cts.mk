@@ -6,10 +6,15 @@
 # them, so the tree balances each SRAM clock pin against the flops. Held off
 # the tree and joined again afterwards, the SRAMs were clocked 314 ps after
 # the flops.
+export PRE_CTS_TCL = $(FLOW_DIR)/gate_place.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SAQ_FLOW_SDC = $(SDC_FILE)
-export CTS_ARGS = -max_skew 30
+# The tree builder stops balancing once its skew is inside -max_skew, and the
+# gated branches, one cell deeper than the free ones, then came out 11 ps
+# late on average (28 ps of skew at 30). Routing adds up to 20 ps more, so
+# the tree aims at half the specification's 30 ps.
+export CTS_ARGS = -max_skew 15
 export HOLD_SLACK_MARGIN = 15
 # Repair aims past zero setup slack, since estimates from the extraction rules
 # leave the routed design close to what repair saw.

@@ -1,5 +1,7 @@
-# Clock tree stage, after the tree: the constraints again for the port
-# budgets, then repair and legalization
+# Clock tree stage, after the tree: scan chains by clock leaf, the
+# constraints again for the port budgets, then repair and legalization
+
+source [file dirname [info script]]/scan_order.tcl
 
 # Port budgets count from the register whose clock arrival is nearest the
 # mean, which the constraints pick from the built tree, so the wires are

@@ -216,20 +216,17 @@ if {[llength [input_pins $enable_net]] == 1 && [string match BUF* [[[$first getI
 set sinks {}
 set old_cells {}
 set old_nets {}
-set pending [list [list $enable_net 0]]
+set pending [list $enable_net]
 while {[llength $pending] > 0} {
-  set pending [lassign $pending item]
-  lassign $item net inverted
+  set pending [lassign $pending net]
   foreach iterm [input_pins $net] {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|HB|CKBUF|INV|CKINV)} $master -> kind]} {
+    if {[regexp {^(BUF|HB|CKBUF)} $master]} {
       lappend old_cells $inst
       set output [[$inst getFirstOutput] getNet]
       lappend old_nets $output
-      lappend pending [list $output [expr {[string match *INV $kind] ? !$inverted : $inverted}]]
-    } elseif {$inverted} {
-      utl::error FLW 9207 "[$inst getName] takes scan_en inverted."
+      lappend pending $output
     } else {
       lappend sinks [list $iterm {*}[center $inst]]
     }

@@ -1,0 +1,78 @@
+# Clock tree stage, before the tree: every clock gate to the centroid of
+# the clock pins behind it, then legalization
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+proc center_of {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Clock pins below a gate, through buffers and inverters that placement
+# repair may have put on its output. A pin is taken where it lies, so an
+# SRAM's gate goes to the SRAM's clock pin and not to the macro's middle.
+proc gate_sinks {gate} {
+  set sinks {}
+  set pending [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    if {$net == "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        lappend pending [[$inst getFirstOutput] getNet]
+      } else {
+        lappend sinks [center_of [$iterm getBBox]]
+      }
+    }
+  }
+  return $sinks
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+
+set moved 0
+set distances {}
+foreach gate $gates {
+  set sinks [gate_sinks $gate]
+  if {[llength $sinks] == 0} {
+    utl::warn FLW 9301 "Clock gate [$gate getName] drives no clock pin and stays where it is."
+    continue
+  }
+  set x [expr {round([tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 0}]] / double([llength $sinks]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / double([llength $sinks]))}]
+  set box [$gate getBBox]
+  lassign [center_of $box] old_x old_y
+  lappend distances [expr {(abs($x - $old_x) + abs($y - $old_y)) / double($dbu)}]
+  $gate setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+  $gate setPlacementStatus PLACED
+  incr moved
+}
+if {$moved > 0} {
+  utl::info FLW 9302 [format "Clock gates: %d moved to the centroid of their clock pins, by %.1f um on average and %.1f um at most." \
+    $moved [expr {[tcl::mathop::+ {*}$distances] / $moved}] [tcl::mathfunc::max {*}$distances]]
+}
+
+detailed_placement
+check_placement -verbose
+
+# distance from each gate to its centroid once legal
+set offsets {}
+foreach gate $gates {
+  set sinks [gate_sinks $gate]
+  if {[llength $sinks] == 0} continue
+  set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 0}]] / double([llength $sinks])}]
+  set y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / double([llength $sinks])}]
+  lassign [center_of [$gate getBBox]] gate_x gate_y
+  lappend offsets [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
+}
+if {[llength $offsets] > 0} {
+  utl::info FLW 9303 [format "Clock gates after legalization: %.1f um from their centroid on average, %.1f um at most." \
+    [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}] [tcl::mathfunc::max {*}$offsets]]
+}
