@@ -309,13 +309,64 @@ hold-classes: $(STAMPS)/final.done
 	HOLD_DB=6_final.odb HOLD_SDC=6_final.sdc HOLD_SPEF=$(abspath $(BUILD)/final/6_final.spef) \
 	  HOLD_OUT=$(abspath $(BUILD)/final/hold_classes.tsv) \
 	  $(call orfs,$(BUILD)/final) run RUN_SCRIPT=$(CURDIR)/scripts/hold_classes.tcl RUN_LOG_NAME_STEM=hold_classes
-	python3 scripts/hold_summary.py $(BUILD)/final/hold_classes.tsv
-.PHONY: hold-classes
+	python3 scripts/hold_summary.py $(BUILD)/final/hold_classes.tsv --link-limit $(HOLD_LINK_LIMIT)
+
+# Half of release 1.1's 3,222 hold buffers on scan links
+HOLD_LINK_LIMIT := 1611
+
+# the limit must fail on a copy of the table with 1.1's buffers on its links
+hold-classes-bad: $(BUILD)/final/hold_classes.tsv
+	python3 tests/cases/bad_hold_links.py $< $(BUILD)/final/hold_classes_bad.tsv
+	@if python3 scripts/hold_summary.py $(BUILD)/final/hold_classes_bad.tsv --link-limit $(HOLD_LINK_LIMIT) \
+	    > $(BUILD)/final/hold_classes_bad.txt 2>&1; then \
+	  echo "hold-classes passed a table with 1.1's buffers on its scan links"; exit 1; \
+	elif grep -q '^FAIL .* on scan links' $(BUILD)/final/hold_classes_bad.txt; then \
+	  echo "hold-classes fails on it: $$(grep '^FAIL' $(BUILD)/final/hold_classes_bad.txt)"; \
+	else echo "hold-classes failed without a verdict, see $(BUILD)/final/hold_classes_bad.txt"; exit 1; fi
+$(BUILD)/final/hold_classes.tsv:
+	$(MAKE) --no-print-directory hold-classes
+.PHONY: hold-classes hold-classes-bad
+
+# Clock skew by register and SRAM clock pin, per clock, in functional and
+# shift mode at SS and FF, on the routed database and its parasitics
+SKEW_DIR ?= $(BUILD)/clock-skew
+SKEW_LIMIT := 30
+SKEW_MODES := func shift
+SKEW_CORNERS := ss ff
+skew_run = SKEW_DB=$(1) SKEW_SPEF=$(2) SKEW_MODE=$(4) SKEW_CORNER=$(call corner_name,$(5)) \
+  SKEW_LIMIT=$(SKEW_LIMIT) SKEW_OUT=$(3)/$(4)_$(5).tsv LIB_FILES='$(call corner_libs,$(5))' \
+  $(OPENROAD_EXE) -threads 4 -no_splash -exit -no_init scripts/clock_skew.tcl > $(3)/$(4)_$(5).log 2>&1
+# Each session must end with a verdict for every clock of its mode; a crash
+# or a missing line fails.
+clock_skew = mkdir -p $(3) && status=0; \
+  $(foreach mode,$(SKEW_MODES),$(foreach corner,$(SKEW_CORNERS),\
+    { $(call skew_run,$(1),$(2),$(3),$(mode),$(corner)) || status=1; \
+      grep -h -A1 -E '^(PASS|FAIL)' $(3)/$(mode)_$(corner).log; \
+      [ $$(grep -c '^PASS skew $(mode) ' $(3)/$(mode)_$(corner).log) -eq $(if $(filter func,$(mode)),3,1) ] || status=1; };)) \
+  [ $$status -eq 0 ]
+
+clock-skew: $(STAMPS)/final.done
+	@$(call clock_skew,$(BUILD)/final/6_final.odb,$(BUILD)/final/6_final.spef,$(SKEW_DIR))
+
+# The check must fail, with a skew verdict, on a routed copy whose busiest
+# clk_core leaf has an extra buffer ahead of its registers.
+clock-skew-bad: $(STAMPS)/final.done
+	rm -rf $(SKEW_DIR)/bad && mkdir -p $(SKEW_DIR)/bad
+	SKEW_DB=$(BUILD)/final/6_final.odb LIB_FILES='$(call corner_libs,ss)' RULES_FILE=$(RCX_RULES) BAD_DIR=$(SKEW_DIR)/bad \
+	  $(OPENROAD_EXE) -threads $(THREADS) -no_splash -exit -no_init tests/cases/bad_skew.tcl > $(SKEW_DIR)/bad/write.log 2>&1
+	@if { $(call clock_skew,$(SKEW_DIR)/bad/bad_skew.odb,$(SKEW_DIR)/bad/bad_skew.spef,$(SKEW_DIR)/bad/check); } \
+	    > $(SKEW_DIR)/bad/check.log 2>&1; then \
+	  echo "clock-skew passed a copy with a late leaf"; exit 1; \
+	elif grep -q '^FAIL skew func [SF]* clk_core' $(SKEW_DIR)/bad/check.log; then \
+	  echo "clock-skew fails on a copy with a late leaf: $$(grep -m1 '^FAIL skew' $(SKEW_DIR)/bad/check.log)"; \
+	else echo "clock-skew failed without a skew verdict, see $(SKEW_DIR)/bad/check.log"; exit 1; fi
+.PHONY: clock-skew clock-skew-bad
 
 # The release from a clean checkout: the layout to GDS, then the sign-off
 # command (SIGNOFF_ARGS=--release for a release), the project's own checks
 # and the hand-off views. Every check runs whatever failed before it.
 OWN_CHECKS := check-routed check-routed-bad scan-sim scan-sim-bad reset-sim reset-sim-bad ir-map ir-map-bad \
+  clock-skew clock-skew-bad hold-classes hold-classes-bad gated-share gated-share-bad power-table power-table-bad \
   views views-bad
 SIGNOFF_ARGS ?=
 
@@ -408,6 +459,42 @@ gated-share-bad: $(STAMPS)/synth.done
 	  echo "gated-share passed a netlist with its gates bypassed"; exit 1; \
 	else echo "gated-share fails on a netlist with its gates bypassed: $$(grep '^FAIL' $(BUILD)/gated-bad/share.txt)"; fi
 .PHONY: gated-share gated-share-bad
+
+# Power of a sign-off run by unit and class, beside an earlier run when there
+# is one. The class totals must agree with the run's report within 1%.
+# Release 1.1's figures come from its power sign-off (R6), rebuilt at d67bb6b
+# and copied with its final netlist under build/keep/.
+POWER_RUN ?= $(SIGNOFF_OUT)
+POWER_NETLIST ?= $(BUILD)/final/$(TOP).v
+POWER_BEFORE ?= build/keep/r6_signoff
+POWER_BEFORE_NETLIST ?= build/keep/r6_final/$(TOP).v
+POWER_BAD_DIR ?= $(BUILD)/power-bad
+power_table = python3 scripts/power_table.py $(1) --netlist $(2)
+power-table:
+	@if [ -n "$(POWER_BEFORE)" ] && [ -d "$(POWER_BEFORE)" ]; then \
+	  $(call power_table,$(POWER_RUN),$(POWER_NETLIST)) --before $(POWER_BEFORE) --before-netlist $(POWER_BEFORE_NETLIST); \
+	else \
+	  echo "no earlier run at POWER_BEFORE='$(POWER_BEFORE)', so $(POWER_RUN) stands alone"; \
+	  $(call power_table,$(POWER_RUN),$(POWER_NETLIST)); \
+	fi
+
+# the agreement must fail on a copy whose clock buffers lost their switching power
+power-table-bad:
+	rm -rf $(POWER_BAD_DIR) && mkdir -p $(POWER_BAD_DIR)
+	python3 tests/cases/bad_power.py $(POWER_RUN) $(POWER_BAD_DIR)/run
+	@if $(call power_table,$(POWER_BAD_DIR)/run,$(POWER_NETLIST)) > $(POWER_BAD_DIR)/table.txt 2>&1; then \
+	  echo "power-table passed a table whose clock buffers lost their switching power"; exit 1; \
+	elif grep -q '^FAIL .*: clock ' $(POWER_BAD_DIR)/table.txt; then \
+	  echo "power-table fails on it: $$(grep -m1 '^FAIL' $(POWER_BAD_DIR)/table.txt)"; \
+	else echo "power-table failed without a class verdict, see $(POWER_BAD_DIR)/table.txt"; exit 1; fi
+.PHONY: power-table power-table-bad
+
+# picture of the cells by unit for the README, with the SRAM row and M7 bands
+LAYOUT_DEF ?= $(BUILD)/final/$(TOP).def
+UNIT_PNG ?= runs/units.png
+unit-picture:
+	FLOW_HOME=$(FLOW_HOME) $(or $(PYTHON_EXE),python3) scripts/unit_picture.py $(LAYOUT_DEF) $(UNIT_PNG)
+.PHONY: unit-picture
 
 # Directed runs of the clock gating, in a testbench of their own beside the
 # locked one, on the RTL that design.json lists

@@ -1,6 +1,6 @@
 # Hold buffers of a layout stage by chain, with the worst hold path through
-# each chain in every scene of the repair steps and the worst setup path at
-# SS. `make hold-classes` runs it on the final stage; HOLD_DB and HOLD_SDC
+# each chain in every scene of the repair steps, whether that path's ends sit
+# on one clock leaf, and the worst setup path at SS. `make hold-classes` runs it on the final stage; HOLD_DB and HOLD_SDC
 # name the database and constraints in RESULTS_DIR, HOLD_SPEF (optional) the
 # parasitics and HOLD_OUT the table.
 
@@ -108,17 +108,38 @@ proc sink_class {load source_kind source} {
   return logic
 }
 
-# worst path through each pin in one scene: slack in time units, start and end
+# Clock leaves at both ends of a path between registers: one when both
+# clock pins hang on the same net, two when not, - where an end is a port
+proc path_leaves {start end} {
+  set nets {}
+  foreach pin [list $start $end] {
+    if {[get_property $pin is_port]} {
+      return -
+    }
+    set clock [[[sta::sta_to_db_pin $pin] getInst] findITerm CLK]
+    if {$clock == "NULL" || [$clock getNet] == "NULL"} {
+      return -
+    }
+    lappend nets [[$clock getNet] getName]
+  }
+  return [expr {[lindex $nets 0] eq [lindex $nets 1] ? "one" : "two"}]
+}
+
+# worst path through each pin in one scene: slack in time units, start, end,
+# the clock leaves at its ends and the cell at its end
 proc scene_paths {pins mode scene delay} {
   set_mode $mode
   set found [lmap pin $pins {
     set ends [expr {$pin eq "" ? {} : [find_timing_paths -through $pin -path_delay $delay -scenes $scene -group_path_count 1]}]
     if {[llength $ends] == 0} {
-      list - - -
+      list - - - - -
     } else {
       set end [lindex $ends 0]
-      list [format %.1f [get_property $end slack]] [get_full_name [get_property $end startpoint]] \
-        [get_full_name [get_property $end endpoint]]
+      set start_pin [get_property $end startpoint]
+      set end_pin [get_property $end endpoint]
+      set end_cell [expr {[get_property $end_pin is_port] ? "port" : [[[[sta::sta_to_db_pin $end_pin] getInst] getMaster] getName]}]
+      list [format %.1f [get_property $end slack]] [get_full_name $start_pin] [get_full_name $end_pin] \
+        [path_leaves $start_pin $end_pin] $end_cell
     }
   }]
   set_mode flow
@@ -194,25 +215,29 @@ foreach {mode scene} {flow fast flow slow shift shift_fast shift shift_slow} {
 }
 
 set out [open $::env(HOLD_OUT) w]
-puts $out "head\tbuffers\tsource\tsink_class\tsinks\tfirst_sink\tsetup_slow\tsetup_start\tsetup_end\t[join $header \t]\tbinding\thold_start\thold_end"
+puts $out "head\tbuffers\tsource\tsink_class\tsinks\tfirst_sink\tsetup_slow\tsetup_start\tsetup_end\t[join $header \t]\tbinding\thold_start\thold_end\tleaves\tend_cell"
 for {set index 0} {$index < [llength $rows]} {incr index} {
   set binding -
   set worst 1e30
   set start -
   set end -
+  set leaves -
+  set end_cell -
   set slacks {}
   foreach scene_name $header column $holds {
-    lassign [lindex $column $index] slack path_start path_end
+    lassign [lindex $column $index] slack path_start path_end path_leaves path_cell
     lappend slacks $slack
     if {$slack ne "-" && $slack < $worst} {
       set worst $slack
       set binding $scene_name
       set start $path_start
       set end $path_end
+      set leaves $path_leaves
+      set end_cell $path_cell
     }
   }
   lassign [lindex $setup $index] setup_slack setup_start setup_end
-  puts $out "[join [lindex $rows $index] \t]\t$setup_slack\t$setup_start\t$setup_end\t[join $slacks \t]\t$binding\t$start\t$end"
+  puts $out "[join [lindex $rows $index] \t]\t$setup_slack\t$setup_start\t$setup_end\t[join $slacks \t]\t$binding\t$start\t$end\t$leaves\t$end_cell"
 }
 close $out
 puts "hold buffers: $counted in [llength $chains] chains, table in $::env(HOLD_OUT)"
