@@ -499,23 +499,25 @@ unit-picture:
 # Directed runs of the clock gating, in a testbench of their own beside the
 # locked one, on the RTL that design.json lists
 GATING_BENCH := tb/saq_tb_pkg.sv tb/gating_tb.sv
-GATING_TESTS ?= short_reset hreset core_reset bist_frame
+GATING_TESTS ?= short_reset hreset core_reset bist_frame second_commit bist_stuck
 gating-sim:
 	@$(MAKE) --no-print-directory sim BUILD=$(BUILD)/gating BENCH='$(GATING_BENCH)' BENCH_TOP=gating_tb \
 	  SIM_TESTS='$(GATING_TESTS)'
 
-# Each patch breaks one enable in a copy of rtl/, and the run named beside it
-# must end in BENCH FAIL there. A crash or a missing verdict is no detection.
+# Each patch breaks one enable, or applies one mutant that outlived the locked
+# bench, in a copy of rtl/, and the run named beside it must end in BENCH FAIL
+# there. A crash or a missing verdict is no detection.
 GATING_BAD := $(BUILD)/gating-bad
 GATING_BAD_RTL ?= rtl
 GATING_BAD_PATCHES ?= tests/cases
-GATING_BAD_CASES ?= stats_hresetn:hreset restart_settle:short_reset sums_core_reset:core_reset bist_port:bist_frame
+GATING_BAD_CASES ?= bad_gate_stats_hresetn:hreset bad_gate_restart_settle:short_reset bad_gate_sums_core_reset:core_reset \
+  bad_gate_bist_port:bist_frame mutant_bank_bist_data:bist_stuck mutant_ratectl_next_configuration:second_commit
 gating-sim-bad:
 	@rm -rf $(GATING_BAD) && mkdir -p $(GATING_BAD)
 	@count=0; for item in $(GATING_BAD_CASES); do count=$$((count + 1)); \
 	  name=$${item%%:*}; run=$${item#*:}; copy=$(abspath $(GATING_BAD))/$$name; \
 	  mkdir -p $$copy && cp -r $(GATING_BAD_RTL) $$copy/rtl && \
-	  patch -p1 -s -d $$copy < $(GATING_BAD_PATCHES)/bad_gate_$$name.patch || exit 1; \
+	  patch -p1 -s -d $$copy < $(GATING_BAD_PATCHES)/$$name.patch || exit 1; \
 	  python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
 	    d["files"] = [sys.argv[2] + "/" + path for path in d["files"]]; json.dump(d, sys.stdout)' \
 	    $(DESIGN_JSON) $$copy > $$copy/design.json; \
@@ -523,10 +525,10 @@ gating-sim-bad:
 	    > $$copy/sim.txt 2>&1; \
 	  log=$$copy/gating/sim/$$run.log; \
 	  if grep -q '^BENCH FAIL' $$log; then \
-	    echo "run $$run fails on bad_gate_$$name.patch: $$(grep -h -m1 '^ERROR' $$log)"; \
-	  else echo "run $$run gave no BENCH FAIL on bad_gate_$$name.patch, see $$log"; exit 1; fi; \
+	    echo "run $$run fails on $$name.patch: $$(grep -h -m1 '^ERROR' $$log)"; \
+	  else echo "run $$run gave no BENCH FAIL on $$name.patch, see $$log"; exit 1; fi; \
 	done; \
-	patches=$$(ls $(GATING_BAD_PATCHES)/bad_gate_*.patch | wc -l); \
+	patches=$$(ls $(GATING_BAD_PATCHES)/bad_gate_*.patch $(GATING_BAD_PATCHES)/mutant_*.patch | wc -l); \
 	[ $$count -gt 0 ] && [ $$count -eq $$patches ] || \
 	  { echo "$$patches patches in $(GATING_BAD_PATCHES) against $$count cases listed"; false; }
 .PHONY: gating-sim gating-sim-bad

@@ -1237,6 +1237,108 @@ module gating_tb;
     expect_statistics(4, "statistics at the end");
   endtask
 
+  // A commit that arrives after a frame's pix_sof beat, while the superblock before it is still in
+  // the lanes, stays pending for the next frame. The frame must run on the configuration that its
+  // pix_sof beat took, although the new one reaches the core before that frame's broadcast.
+  task automatic run_second_commit();
+    reg_image_t image;
+    int first;
+    longint sof_cycle;
+
+    bring_up();
+    rt_target = 32'd40000;
+    rec_mode = READY_ALWAYS;
+
+    // three frames of one superblock, the first on the reset configuration
+    first = plan_size;
+    for (int i = 0; i < 3; i++)
+      void'(add_superblock(32'h2C0A_0000 + 32'(i), KIND_MIXED, 1'b1));
+    start_plan(first, first + 3);
+
+    // frame 2's configuration, pending from inside frame 1
+    wait_beats(100);
+    program_image(bounded_spread(make_image(80, 2, 200, 300, 2, 1), -18, 5));
+    commit("second commit, taken by frame 2");
+
+    // frame 3's configuration, written now and committed right after frame 2's first beat
+    image = bounded_spread(make_image(170, 6, 40, 900, 2, 1), 14, -4);
+    program_image(image);
+    wait_beats(512 + 1);
+    sof_cycle = cycle;
+    commit("second commit, pending for frame 3");
+    if (offers != 0)
+      fail($sformatf("bench: the second commit was done %0d cycles after frame 2's first beat, with frame 1's record offered",
+                     cycle - sof_cycle));
+    else
+      note($sformatf("second commit done %0d cycles after frame 2's first beat, before frame 1's record", cycle - sof_cycle));
+
+    drain();
+    expect_registers("registers after the second commit");
+  endtask
+
+  // Stuck cells for BIST. gating_stuck_cell, bound into every SRAM model, clears one bit of one row
+  // after every edge of its macro's clock while stuck_bank names its bank.
+  int stuck_bank = -1;
+
+  bind fakeram_256x128 gating_stuck_cell u_stuck (.clk(clk));
+
+  task automatic start_bist(output longint start_cycle);
+    logic [31:0] got;
+    tap_ir(IR_MBIST);
+    tap_dr(3, 32'b001, got);
+    model.bist_started();
+    start_cycle = cycle;
+  endtask
+
+  // STATUS until BIST fail or done shows, and the cycles since the start
+  task automatic poll_bist(longint start_cycle, output logic [31:0] value);
+    do
+      bus_read(ADDR_STATUS, value);
+    while (value[3] !== 1'b1 && value[2] !== 1'b1 && cycle < start_cycle + 2 * BIST_CYCLES);
+  endtask
+
+  // A cell stuck at 0 in each bank in turn must fail BIST. Once the fail shows, rst_n stops the
+  // run. Then a run with every cell good must pass.
+  task automatic run_bist_stuck();
+    logic [31:0] value;
+    logic [2:0] status;
+    bit ignored;
+    longint start_cycle;
+
+    bring_up();
+    tck_enable = 1'b1;
+    tap_cycle(1'b0, 1'b0, ignored);
+
+    for (int b = 0; b < 8; b++) begin
+      stuck_bank = b;
+      start_bist(start_cycle);
+      poll_bist(start_cycle, value);
+      if (value[3] !== 1'b1)
+        fail($sformatf("BIST with a stuck cell in bank %0d: STATUS %08h after %0d cycles, no fail",
+                       b, value, cycle - start_cycle));
+      else if (verbose)
+        note($sformatf("bank %0d: BIST fail seen %0d cycles after the start", b, cycle - start_cycle));
+      stuck_bank = -1;
+
+      // stop the run
+      @(posedge clk_core);
+      #(core_period * 0.6);
+      rst_n = 1'b0;
+      core_wait(4);
+      release_core_reset();
+      core_wait(40);
+      expect_status(32'h1C, 32'h0, $sformatf("STATUS after rst_n stopped the run with bank %0d stuck", b));
+    end
+
+    start_bist(start_cycle);
+    poll_bist(start_cycle, value);
+    if (value[2] !== 1'b1 || value[3] !== 1'b0)
+      fail($sformatf("BIST with every cell good: STATUS %08h after %0d cycles", value, cycle - start_cycle));
+    tap_bist_status(status);
+    if (status !== 3'b001)
+      fail($sformatf("MBIST status %03b after the good run, expected done only", status));
+  endtask
+
   // run selection and watchdog
 
   longint watchdog_cycles = 100000;
@@ -1250,6 +1352,8 @@ module gating_tb;
       "hreset": watchdog_cycles = 60000;
       "core_reset": watchdog_cycles = 70000;
       "bist_frame": watchdog_cycles = 60000;
+      "second_commit": watchdog_cycles = 30000;
+      "bist_stuck": watchdog_cycles = 40000;
       default: watchdog_cycles = 1000;
     endcase
   end
@@ -1281,9 +1385,37 @@ module gating_tb;
       "hreset": run_hreset();
       "core_reset": run_core_reset();
       "bist_frame": run_bist_frame();
+      "second_commit": run_second_commit();
+      "bist_stuck": run_bist_stuck();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     verdict();
   end
+
+endmodule
+
+// Stuck-at-0 cell for gating_tb, bound into each SRAM model. The bank number is read from the
+// instance path, which holds u_bank[N] in the RTL and in a flattened netlist alike.
+module gating_stuck_cell (
+  input logic clk
+);
+
+  int bank = -1;
+  int row;
+  int column;
+  string path;
+
+  initial begin
+    path = $sformatf("%m");
+    for (int i = 0; i + 7 < path.len(); i++)
+      if (path.substr(i, i + 6) == "u_bank[")
+        bank = path.getc(i + 7) - "0";
+    row = 5 + 3 * bank;
+    column = 7 + 15 * bank;
+  end
+
+  always @(negedge clk)
+    if (bank >= 0 && gating_tb.stuck_bank == bank)
+      fakeram_256x128.mem[row][column] = 1'b0;
 
 endmodule
