@@ -128,11 +128,13 @@ $(VIEW_STAMPS)/check.done: $(VIEW_STAMPS)/check.digest
 	  cp $< $@; }
 
 # The comparison must fail on spoiled models: the fast one written without
-# its parasitics, and the slow one without the timer settings. The read-back
-# must fail on abstracts with a band blocked, with a strip between bands left
-# open and with a pin in a band.
+# its parasitics, and the slow one from the typical corner's cells. A slow
+# model written without the settings of $(MODEL_SETTINGS) came within the
+# 5 ps on the gated layout (R9), so it no longer serves as a fault. The
+# read-back must fail on abstracts with a band blocked, with a strip between
+# bands left open and with a pin in a band.
 VIEW_BAD := $(VIEWS)/bad
-bad_model = LIB_FILES='$(call corner_libs,$(1))' ODB_FILE=$(FINAL_ODB) SPEF_FILE=$(VIEWS)/$(TOP)_$(1).spef \
+bad_model = LIB_FILES='$(call corner_libs,$(or $(3),$(1)))' ODB_FILE=$(FINAL_ODB) SPEF_FILE=$(VIEWS)/$(TOP)_$(1).spef \
   MODEL_SETTINGS=$(MODEL_SETTINGS) SPOIL=$(2) LIBRARY_NAME=$(TOP)_$(1) LIBERTY_FILE=$(VIEW_BAD)/$(2)/$(TOP)_$(1).lib \
   $(OPENROAD_EXE) -threads $(VIEW_THREADS) -no_splash -exit -no_init tests/cases/bad_views.tcl > $(VIEW_BAD)/$(2)/liberty.log 2>&1 && \
   $(call view_model,$(1),$(VIEW_BAD)/$(2)/$(TOP)_$(1).lib,$(VIEW_BAD)/$(2)/model.tsv) && \
@@ -142,10 +144,10 @@ bad_model = LIB_FILES='$(call corner_libs,$(1))' ODB_FILE=$(FINAL_ODB) SPEF_FILE
   else echo "the comparison fails a $(1) model spoiled by $(2):"; grep '^FAIL' $(VIEW_BAD)/$(2)/compare.txt; fi
 
 views-bad: $(VIEW_STAMPS)/timing_ff.done $(VIEW_STAMPS)/timing_ss.done $(VIEW_STAMPS)/database.done $(VIEW_STAMPS)/gds.done
-	rm -rf $(VIEW_BAD) && mkdir -p $(VIEW_BAD)/parasitics $(VIEW_BAD)/settings
+	rm -rf $(VIEW_BAD) && mkdir -p $(VIEW_BAD)/parasitics $(VIEW_BAD)/library
 	python3 scripts/views_compare.py wrapper $(VIEWS)/$(TOP).v --top $(TOP) --out $(VIEW_CHECK)/wrapper.v
 	@$(call bad_model,ff,parasitics)
-	@$(call bad_model,ss,settings)
+	@$(call bad_model,ss,library,tt)
 	python3 tests/cases/bad_views.py $(VIEWS)/$(TOP).lef $(VIEW_BAD)
 	@count=0; for lef in $(VIEW_BAD)/bad_*.lef; do count=$$((count + 1)); \
 	  if $(VIEW_PYTHON) scripts/views_layout.py --lef $$lef --gds $(VIEWS)/$(TOP).gds --netlist $(VIEWS)/$(TOP).v \

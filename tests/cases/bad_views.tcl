@@ -1,6 +1,7 @@
 # Timing models with faults that the view comparison must catch: one written
 # without its corner's parasitics (SPOIL parasitics), one without the timer
-# settings that sign-off times with (SPOIL settings)
+# settings that sign-off times with (SPOIL settings), and one from another
+# corner's cells, which the caller gives as LIB_FILES (SPOIL library)
 foreach lib $::env(LIB_FILES) { read_liberty $lib }
 read_db $::env(ODB_FILE)
 if {$::env(SPOIL) ne "settings"} { source $::env(MODEL_SETTINGS) }
