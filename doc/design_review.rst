@@ -318,3 +318,213 @@ project.
      - ``make eco-sim-bad``: ``test=ties`` fails at case ``equal_deltas``
        on that decision
 
+
+Release 1.2
+-----------
+
+Release 1.2 keeps the function of 1.1, gates the clocks of held registers and
+recovers hold buffers on scan links. Its plan was reviewed the same way from
+the requirements and the whole plan, with the released RTL and constraints
+for facts, and gave G1 to G4. The gating is defined in ``specification.rst``
+(Clock gating). Runs named ``gating_tb`` are runs of ``tb/gating_tb.sv``
+(``make gating-sim``), and ``make gating-sim-bad`` applies each of the patches
+``tests/cases/bad_gate_*.patch`` and ``tests/cases/mutant_*.patch`` to a copy
+of ``rtl/`` and passes only when the run named for it fails there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Statistics set 2 has reached the hclk copy, then ``hresetn`` is low
+       for five hclk edges with ``rst_n`` high. Were the gate of the
+       ``bus_stat_*`` registers opened only by the synchronized statistics
+       request and the core reset, they would get no edge and ``STAT_*``
+       would still read set 2. A core reset term in an hclk enable would
+       also be an unsynchronized crossing.
+     - high
+     - each gate is held open while the reset of its own domain is asserted
+       (the synchronized core reset on clk_core, ``hresetn`` on hclk), and
+       no enable takes the reset of the other domain
+     - ``gating_tb`` run ``hreset`` and ``test=resets``, both failing on
+       ``bad_gate_stats_hresetn.patch``; run ``core_reset`` and
+       ``test=resets``, both failing on ``bad_gate_sums_core_reset.patch``;
+       sign-off ``crossings`` and ``gatesim``
+   * - G2
+     - With each gate's clock pin balanced level with the ungated flops,
+       every gated flop is a gate delay late, about 75 ps for an ``ICGx1``
+       into 16 flops at SS. With three quarters of the flops gated the mean
+       arrival moves past the ungated port registers by more than the
+       45.5 ps of port skew allowed, and paths from ungated to gated flops
+       lose about 35 ps of hold at FF.
+     - medium
+     - the tree balances the flops behind each gate with the ungated flops
+       and SRAM clock pins, so a gate runs early by its own delay, which its
+       enable's budget pays; skew counts register and SRAM clock pins only
+     - sign-off ``clocks`` (port skew) and ``slack`` (gating checks, hold);
+       ``scripts/clock_skew.tcl`` (``make clock-skew``), which on the routed
+       1.2 design of R9 gives a clk_core spread of 15.1 ps at SS and
+       14.9 ps at FF, with the means of gated and free pins 0.6 ps apart at
+       SS
+   * - G3
+     - A core reset shorter than a cycle gives two edges. ``cfg_new`` resets
+       at the first and ``new_deltas`` follows at the second, but
+       ``new_index``, which has no reset and whose gate opens only on
+       configuration events, keeps indices built from the old
+       configuration's deltas. The next superblock is quantized with them
+       while its record reports the reset configuration. The locked bench
+       runs no superblock after its short reset.
+     - medium
+     - a gated register without a reset that follows reset registers keeps
+       its gate open after the reset until its pipeline has settled; the
+       rate controller's settle counters hold the restart and candidate
+       gates open for three edges after a reset, a ``cfg_take`` or a
+       broadcast (``fire``)
+     - ``gating_tb`` run ``short_reset``, which fails on
+       ``bad_gate_restart_settle.patch``; ``test=resets`` and ``test=bist``
+       of the locked bench pass on that patch, so this run is the only
+       cover
+   * - G4
+     - With 1.1's ``ID`` and IDCODE kept while the chain order and the scan
+       content change, a tester can load 1.1 patterns into a good 1.2 part.
+     - low
+     - ``ID`` 0x5A51_0102 and IDCODE 0x3A5C_0001, held in the testbench
+       package, the one testbench file that is not locked
+     - ``test=ahb``, ``test=tap`` and ``test=resets`` of the locked bench,
+       with the new values
+
+The specification's section on clock gating was then read, with the 1.2 RTL,
+by a reviewer who had no part in it, with the aim of breaking it. Every
+group's enable was compared with the condition on which its registers loaded
+in the 1.1 RTL, every gate with the reset of its domain, and every enable
+with the values that are known after reset. The counts and shares were
+recomputed from the RTL and the synthesized netlist, and the worked figures
+from the kit's tables. A lockstep simulation of the 1.1 and 1.2 RTL side by
+side, outside the project, ran the twelve runs of the locked bench and the
+four ``gating_tb`` runs and found no port that differs.
+
+No fault was found in the gating itself. Every enable covers the loads of its
+group in 1.1, every gate with reset registers behind it opens on the reset of
+its own domain and on no other, and no enable depends on a value that is
+unknown after reset (``reset-sim`` passes). The intake's input register and
+the record's output stage keep their load-enable mux and the free clock, and
+both qualified crossings keep their schemes. The core reset is asserted
+asynchronously and so reaches some enables close to a clock edge, but only
+those of groups whose registers the following edges of the reset set again
+or that are loaded again before they are read. Every gate has at least 16
+flops. The faults found are in the text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The section counts 95 gates, 13 of them on hclk. The groups table and
+       the RTL have 96: 82 on clk_core and 14 on hclk (``u_hold_gate`` and
+       ``u_statistics_gate`` in ``u_cdc``, twelve in ``u_ahb``). The
+       synthesized netlist has 104 gates, these and the eight SRAM gates.
+     - low
+     - "96 gates, 82 on clk_core and 14 on hclk", and "the 96 new gates"
+       under Expected power, where 0.15 mW still holds
+     - ``make gated-share`` (its ``gates`` line)
+   * - C2
+     - "Of the 3,456 ungated flops" follows the netlist's 14,106 flops with
+       10,671 gated, which leave 3,435. The 3,456 are the RTL's bits
+       (14,175 less 10,719).
+     - low
+     - "Of the 3,435 ungated flops of the netlist"
+     - ``make gated-share`` (14,106 flops, 10,671 gated, 75.6%)
+   * - C3
+     - Port registers says that every hclk enable takes ``hresetn``. The
+       enable of ``u_cdc.u_hold_gate`` is ``launch`` alone, as the groups
+       table and Crossings require.
+     - low
+     - "Every hclk enable except that of ``hold`` takes ``hresetn``"
+     - reading of ``rtl/saq_cfg_cdc.sv``
+   * - C4
+     - The section names ``issue_fire`` as the latest enable, at the end of
+       the position counter's carry chain. The head buffer's enable
+       (``shift``) and the pop gate's (``blk_pop``) take ``run_fire``, the
+       late part of ``issue_fire``, through up to three more gates, and the
+       head gate drives 855 flops. In the sign-off timing of R9 at SS the
+       worst gating check is ``u_intake.u_head_gate`` at
+       +191 ps, from ``u_dispatch.coef[0]``, while the position gate's worst
+       (+234 ps) starts at ``u_record.reserved`` and runs through
+       ``rec_free`` and ``start_fire``.
+     - low
+     - the head gate's enable, through ``blk_pop``, is named as the latest,
+       on the budget of about 670 ps for a large group, with its slack in
+       R9 in place of the 430 ps of 1.1
+     - sign-off ``slack`` (gating checks in every mode and corner)
+   * - C5
+     - The enable budget takes a lead of 75 ps for an ``ICGx1`` driving 16
+       flops, which the next section rules out (a 136 ps edge at SS). "At
+       TT the same gate gives 88 ps" reads as a delay, but 88 ps is the
+       edge at TT, where the delay is 50 ps. The kit's tables at a 40 ps
+       clock edge and 11.5 fF give 75.2 ps and a 136.1 ps edge at SS,
+       50.2 ps and an 87.9 ps edge at TT, 41.0 ps for an ``ICGx4``, and an
+       enable setup of 57.2 ps at an 80 ps enable edge.
+     - low
+     - "At TT the same gate gives an 88 ps edge"; the budget's lead named
+       as that of the gate with the buffer or the size that the tree
+       builder gives it, with 75 ps as the worked figure
+     - sign-off ``slack`` (gating checks) and ``clocks`` (slew at clock
+       pins)
+   * - C6
+     - Expected power gave only the estimate of 15.5 mW. The power check
+       of sign-off run R9, by instance, gives
+       16.46 mW of logic (7.72 mW of it in flops), inside the 25 mW target
+       and the section's bound of about 18 mW.
+     - low
+     - R9's measured figure beside the estimate
+     - sign-off ``power`` and the goal ``logic_power_mw``
+   * - C7
+     - Where the cells go still describes the 1.0 netlist, 74,773 cells with
+       "a load-enable mux on every held register", without saying so. The
+       1.2 synthesis gives 65,054 cells, 14,106 flops and 104 clock gates.
+     - low
+     - the table is named as release 1.0's (``runs/synth_cells_1.0.rst``),
+       and the 1.2 counts come from ``runs/synth_cells.rst``, written from
+       the 1.2 synthesis
+     - ``make runs/synth_cells.rst``
+   * - C8
+     - The read bus's flags (``rdata_loaded``, ``select_loaded``,
+       ``pair_loaded``) reset to 1 so that the bus follows a read register
+       loaded at the first reset edge. No port depends on it, because a core
+       reset clears ``prev_valid`` and the first read after it loads the
+       bus again: with the three flags reset to 0, three ``gating_tb`` runs
+       and ``test=resets``, ``test=bist`` and ``test=frames`` give the same
+       ports in the lockstep simulation.
+     - low
+     - no RTL change; the section says that the reset value keeps the bus
+       equal to its inputs and that no port sees it, so a mutant of it is
+       equivalent
+     - none can; a surviving mutant of these reset values is listed as
+       equivalent with this reason
+   * - C9
+     - Crossings says that a gate of ``hold`` opened by ``hresetn`` would
+       let the core capture a word that was never committed. That cannot
+       happen. The first edge with ``hresetn`` low clears ``request`` and
+       would load ``hold`` from the shadow registers' values before the
+       reset, which are still the committed word, because writes wait while
+       a commit is in flight. ``hold`` could take reset values only one
+       hclk period (2.5 ns) later, and a capture that the request started
+       loads ``cfg_pend`` at most 1.818 ns after the request was last
+       sampled high. With ``hresetn`` added to the enable of
+       ``u_hold_gate``, ``test=resets``, ``test=ahb`` and the ``gating_tb``
+       runs ``hreset`` and ``core_reset`` all pass.
+     - low
+     - no RTL change; the reason becomes that ``hold`` has no reset and is
+       loaded at every ``launch``, so its gate needs no reset term and
+       ``hold`` changes only on ``launch``, as in 1.1
+     - none can; such a mutant is equivalent at the ports, for this reason

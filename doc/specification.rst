@@ -40,11 +40,14 @@ chosen value is recorded in ``runs/`` with the cell counts that set it.
 Where the cells go
 ~~~~~~~~~~~~~~~~~~
 
-Synthesis at ``LANES = 8`` gives 74,773 standard cells, 14,092 of them flops,
-besides the eight SRAMs (``runs/synth_cells.rst``, written by
-``scripts/synth_cells.py`` at commit ``9a5be39``). That is half as much again
-as the 50,000 first planned, with ``LANES`` already at its lowest value, and
-the lanes take a quarter of it rather than two thirds. The predictor's row
+In release 1.0, synthesis at ``LANES = 8`` gave 74,773 standard cells,
+14,092 of them flops, besides the eight SRAMs (``runs/synth_cells_1.0.rst``,
+written by ``scripts/synth_cells.py`` at commit ``9a5be39``), and the table
+below is that netlist's. Release 1.2, whose clock gates replace the
+load-enable muxes of the held registers, synthesizes to 65,054 cells with
+14,106 flops and 104 clock gates (``runs/synth_cells.rst``). The 1.0 count
+is half as much again as the 50,000 first planned, with ``LANES`` already at
+its lowest value, and the lanes take a quarter of it rather than two thirds. The predictor's row
 leaves out the eight SRAMs, which that file counts in the unit.
 
 =====================================  ======  ======  =====
@@ -75,8 +78,8 @@ which arrives in 8 beats, and the next buffer has the following block
 transformed, with its activity, by the time the head's last coefficient
 leaves, so no cycle is lost at a block boundary. With more than 8 lanes one
 cycle can read both buffers. The intake's logic is mainly the 64 column
-adders, the 64 magnitudes, the activity tree and a load-enable mux on every
-held register, since ASAP7's flops have no enable.
+adders, the 64 magnitudes, the activity tree and, up to release 1.1, a
+load-enable mux on every held register, since ASAP7's flops have no enable.
 
 The gather keeps two sets of sums, each with a 35-bit cost, a 34-bit
 distortion and a 17-bit rate per segment (1,376 flops), and every one of the
@@ -902,7 +905,8 @@ domain's reset (see Resets below).
      - a read's address phase is accepted, or reset
      - per read
 
-That makes 95 gates, 82 on clk_core and 13 on hclk. The shares by unit are:
+That makes 96 gates, 82 on clk_core and 14 on hclk, and with the eight SRAM
+gates the synthesized netlist has 104. The shares by unit are:
 
 =====================================  ======  ======  =====
 unit                                   flops   gated   share
@@ -928,7 +932,7 @@ the gather's lane offsets (18) and the dispatch's offset (3). That leaves
 14,106 flops, 1.1's 14,092 and 14 new flops that carry enables, with 10,671
 of them gated, again 76%. The target is at least 65%. About 3,200 flops must
 load in every cycle, so about 77% is the most that gating can reach. Of the
-3,456 ungated flops, 2,680 are the lanes' pipelines. The others are the
+3,435 ungated flops of the netlist, 2,680 are the lanes' pipelines. The others are the
 record's output stage and the intake's input register (see Port registers),
 the decision's two band margins (70 flops, which follow the rate
 controller's band edges in every cycle), the gather's and dispatch's tag
@@ -950,7 +954,7 @@ item                                   ps      source
 clk_core period                        909
 setup uncertainty                      -30     the clock targets
 gate setup                             -57     kit table, 80 ps enable edge, 40 ps clock edge
-gate lead, ``ICGx1`` into 16 flops     -75     worked below
+gate lead, ``ICGx1`` into 16 flops     -75     worked figure below
 budget                                 747
 =====================================  ======  ==============================================
 
@@ -964,8 +968,11 @@ enable that takes an AHB input, which arrives 1.0 ns into the cycle.
 No enable has to be computed a cycle early. Every enable is a register, or a
 decode of a few registers ORed with the domain's reset, except that of
 ``hrdata``, which takes the AHB inputs (see Port registers). The latest is
-the dispatch's ``issue_fire``, which settles about 430 ps after its clock pin
-in 1.1's routed database, at the end of the position counter's carry chain.
+that of the intake's head buffer (``shift``, through ``blk_pop``), which takes
+``run_fire``, the late part of the dispatch's ``issue_fire``, through up to
+three more gates, on the budget of about 670 ps of a gate over 855 flops. In
+sign-off run R9 its gating check at SS has +191 ps of slack, from
+``u_dispatch.coef[0]``.
 The longest wire is that of ``port_active``, an OR of four registers, one of
 them in the BIST controller at the west end, which runs to the eight bank
 channels along the SRAM row, so placement must confirm it. Some enables are
@@ -996,13 +1003,15 @@ As a worked figure, take an ``ICGx1`` with 16 flops behind it. Their clock
 pins load it with 16 x 0.46 fF = 7.4 fF, and about 28 um of clock wire at
 0.145 fF/um adds 4.1 fF, so 11.5 fF in all. From a 40 ps clock edge at SS the
 kit's table gives a rising delay of 75 ps, with a 136 ps edge at the flops.
-That edge is too slow. At TT the same gate gives 88 ps, and sign-off holds
-the slew at ASAP7 clock pins to 60 ps there. Every gate must therefore drive
+That edge is too slow. At TT the same gate gives an 88 ps edge (a delay of
+50 ps), and sign-off holds the slew at ASAP7 clock pins to 60 ps there. Every gate must therefore drive
 its flops through at least one clock buffer, or be sized up by the tree
 builder. The same load on an ``ICGx4`` gives 41 ps with a 40 ps edge at SS,
 so an upsized gate runs early by less and leaves its enable more time. A
 larger group has a subtree of buffers below its gate, and its lead is the
-whole subtree's delay.
+whole subtree's delay. The lead in the enable budget above is therefore that
+of the gate with the buffer or the size that the tree builder gives it, and
+the 75 ps of the bare ``ICGx1`` stand there as a worked figure.
 
 Skew is counted at register and SRAM clock pins only, never at gate pins,
 and is held to 30 ps in each domain. The port budgets count from the mean
@@ -1073,7 +1082,9 @@ another one a cycle later. The predictor's read bus loads only in the cycle
 after the stage before it loaded (``rdata_loaded``, ``select_loaded``,
 ``pair_loaded``). A bank's read register can still load at the first reset
 edge, from an access in the cycle before, so these flags reset to 1 and the
-bus follows that load. The banks' port registers follow the BIST
+bus follows that load. No port sees that reset value, because the core reset
+clears ``prev_valid`` and the first read after it loads the bus again, so a
+change of it is not observable. The banks' port registers follow the BIST
 controller's reset registers at a depth of one edge and settle within the
 two edges of a short reset, so their gate opens on the reset alone.
 
@@ -1098,7 +1109,7 @@ more. Through the mux each needs one level of logic in front of the flop.
 On hclk the AHB budget leaves room for a gate. ``hrdata`` is gated on the
 accepted address phase of a read, so its enable takes ``hsel``, ``htrans``,
 ``hready`` and ``hwrite``, and it still has about 1.3 ns. Every hclk enable
-takes ``hresetn``, which is timed like an AHB input.
+except that of ``hold`` takes ``hresetn``, which is timed like an AHB input.
 
 Crossings
 ~~~~~~~~~
@@ -1123,10 +1134,9 @@ register                     clock     flops  gate and enable
                                               request, or ``hresetn``
 ===========================  ========  =====  ====================================================
 
-``hold`` is not opened by ``hresetn``. With its mux gone, a gate opened by
-the reset would load the shadow registers' reset values while a request is
-up, and the core could capture a word that was never committed. ``hold``
-therefore changes only on ``launch``, as in 1.1, and the bounds of both
+``hold`` is not opened by ``hresetn``. It has no reset and is loaded at
+every ``launch``, so its gate needs no reset term, and ``hold`` changes only
+on ``launch``, as in 1.1. The bounds of both
 crossings (909 ps and 1.818 ns, see Clocks, resets and modes) stand as they
 were. The status bits, the commit request and acknowledge and the BIST start
 pass their synchronizers on the free clock.
@@ -1176,19 +1186,22 @@ total                                   10,671  9.0%   12.63              5.06
 
 The flops count as synthesized. A closed gate still costs its clock pin. R6's
 SRAM gates, closed nearly all the time, take 0.42 uW each, and the pin adds
-about 1.1 uW to the leaf that feeds it, so the 95 new gates cost about 0.15
+about 1.1 uW to the leaf that feeds it, so the 96 new gates cost about 0.15
 mW. The removed muxes held still and drew little, so the other cells stay at
 4.4 mW. The estimate is therefore 33.0 - 12.6 - 5.1 + 0.15 = 15.5 mW of
 logic, against a target of at most 25 mW (sign-off's ``power_mw`` less
 ``macro_power_mw``). Should the rebuilt tree's gated leaves save only half of
 what 1.1's leaves cost, the figure is still about 18 mW.
 
-This is an estimate until a sign-off run measures the gated layout on the
-same workload with the same annotation. It assumes that the new tree's
-leaves cost what 1.1's did for each flop, it counts nothing for data that
-changes at the pins of closed flops, and it takes the open shares from the
-schedule rather than from the run, which also holds reset, configuration and
-the filling of the pipeline.
+The estimate assumes that the new tree's leaves cost what 1.1's did for each
+flop, it counts nothing for data that changes at the pins of closed flops,
+and it takes the open shares from the schedule rather than from the run,
+which also holds reset, configuration and the filling of the pipeline.
+Sign-off run R9 measured the routed 1.2 design on the same workload with the
+same annotation at 16.46 mW of logic: 4.01 mW in the clock tree, 7.72 mW in
+flops and 4.72 mW in other cells (``runs/gating.rst`` has the table by
+unit). The flops and the tree came out close to the estimate, and the other
+cells 0.3 mW above 1.1's, mostly in the gather.
 
 Memory BIST
 -----------
