@@ -104,7 +104,7 @@ wire capacitance                             180.5 pF           183.6 pF
 router violations, DRC                       0, 0               0, 0
 ===========================================  =================  =================
 
-The drop figures come from ``make ir-map`` (``ir_map.txt``; 1.0's are in
+The drop figures come from ``make ir-map`` (``ir_map_1.1.txt``; 1.0's are in
 ``ir_map_1.0.txt``) and, like the power, rest on the SRAM's typical-only
 view, so they are estimates. No limit was eased, and the ECO gives away no
 setup margin.
@@ -159,7 +159,7 @@ Other checks on the ECO's layout
 reset simulation passed on the patched RTL, ``make check-routed`` passed
 (SLVT 7.3% of cells), and ``make views`` wrote the 1.1 views, whose models
 lie within 0.3 ps of the block at every compared edge and whose abstract
-equals 1.0's in outline, pins and the M7 to M9 obstructions (``views.txt``).
+equals 1.0's in outline, pins and the M7 to M9 obstructions (``views_1.1.txt``).
 Each ran with its ``-bad`` twin, which failed on its broken inputs as it must.
 
 Not run or not covered

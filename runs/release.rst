@@ -92,15 +92,15 @@ SLVT 6.6%, pins, SRAMs, the M7 bands), ``scan-sim`` (16 of 16 chains),
 ``reset-sim``, ``ir-map`` (VDD 2.12%, VSS 2.13% at 1.25 times, limit 3%)
 and ``views`` (every compared model edge within 0.3 ps of the block at SS,
 TT and FF, limit 5 ps; abstract, GDS, SPEF and SDC read back), each with its
-``-bad`` twin. ``ir_VDD.png``, ``ir_VSS.png``, ``ir_map.txt`` and
-``views.txt`` are R5's, and equal to R4's.
+``-bad`` twin. ``ir_VDD_1.0.png``, ``ir_VSS_1.0.png``, ``ir_map_1.0.txt`` and
+``views_1.0.txt`` are R5's, and equal to R4's.
 
 Views built
 -----------
 
 ``make views`` wrote these into ``build/views/`` of the clone, read each one
 back and compared the timing models with the block's own timing
-(``runs/views.txt`` is R5's excerpt):
+(``runs/views_1.0.txt`` is R5's excerpt):
 
 - ``guillemot_saq.gds``, the signed-off GDS with fill;
 - ``guillemot_saq.lef``, the abstract with the 16 M7 bands open and M7

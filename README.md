@@ -10,14 +10,20 @@ record per superblock. The block is built flat in ASAP7 at 1.1 GHz (909 ps),
 with eight 256x128 SRAMs, an AHB-Lite configuration port, memory BIST and a
 TAP.
 
-The sources hold the function of release 1.1, which keeps a block's stored
-segment where it runs on the same quantizer index as the cheapest segment,
-and the revision IDs of release 1.2 (`ID` 0x5A51_0102, IDCODE 0x3A5C_0001).
-Release 1.2 is a power and area recovery with the same function: clock
-gating of the held registers and scan chains ordered by clock leaf. It is
-not yet released; the figures below are release 1.1's.
+The sources hold release 1.2. Its function is that of release 1.1, which
+keeps a block's stored segment where it runs on the same quantizer index as
+the cheapest segment, and it is a power and area recovery of 1.1: 104 clock
+gates stop the clocks of held registers (75.6% of the 14,106 flops sit
+behind one), and the scan chains are ordered by clock leaf. Pins, outline,
+power grid, bumps and M7 bands are 1.1's, and only the revision IDs change
+at the ports (`ID` 0x5A51_0102, IDCODE 0x3A5C_0001). Logic power on the
+sustained workload fell from 33.0 to 16.5 mW (run R9, `SIGNOFF PASS`).
 
-![routed layout](runs/routed.png)
+![placement by unit, routed, with the SRAM row and the M7 bands](runs/units.png)
+
+The picture shows the routed cells of R9 coloured by unit, with the eight
+SRAMs along the north edge and the 16 M7 bands that the top routes in
+(`make unit-picture`).
 
 ## Test command
 
@@ -32,8 +38,10 @@ holds the committed vector case to the model, synthesizes, floorplans and
 places the design, proves the synthesized and placed netlists equal to the
 RTL, runs `signoff run --early` on the placed DEF, holds the placed design to
 the floorplan and scan targets, shifts every scan chain of the placed
-netlist, and runs the four-state reset simulation. The tie cases of the
-testbench also run on two wrong tie rules, where they must fail. Each of the
+netlist, runs the four-state reset simulation, holds the synthesized
+netlist's share of gated flops, and runs the clock-gating testbench, whose
+runs must also fail on broken enables and on two mutants. The tie cases of
+the testbench also run on two wrong tie rules, where they must fail. Each of the
 project's own checks also runs on broken inputs, where it must fail.
 
 ## Sign-off
@@ -57,6 +65,10 @@ eco`, with patches in `eco/*.patch` applied to a copy of the sources).
 | `scan-sim` | scan shift through all 16 chains of the final netlist |
 | `reset-sim` | four-state run of the RTL, no unknown control output after reset |
 | `ir-map` | static drop at 1.25 times the signed-off power, per rail, with the bumps (`build/flow/ir-map/`) |
+| `clock-skew` | arrival spread at register and SRAM clock pins per clock, func and shift, SS and FF, at most 30 ps |
+| `hold-classes` | hold buffers of the routed design by endpoint class and clock leaf; at most 1,611 on scan links |
+| `gated-share` | share of flops behind a clock gate, by unit, at least 65% |
+| `power-table` | sign-off power by unit and class, beside release 1.1's R6 where `build/keep/` holds it, agreeing with the report within 1% |
 | `views` | writes the hand-off views into `build/views/`, reads each back, compares the timing models with the block's own timing at SS, TT and FF, and holds the abstract to release 1.1's (`tests/cases/abstract_1_1.lef`) |
 
 Each has a `-bad` twin that runs it on broken inputs and passes only when it
@@ -79,8 +91,9 @@ layout into `build/views/`. None is committed.
 
 The IR maps at 1.25 times the peak power, with the bump positions, are
 [runs/ir_VDD.png](runs/ir_VDD.png) and [runs/ir_VSS.png](runs/ir_VSS.png)
-(figures in [runs/ir_map.txt](runs/ir_map.txt)), from `make ir-map` on the
-ECO's sign-off run R6; 1.0's are beside them with `_1.0` in their names. How to place, feed, clock, reset and test the block is in
+(figures in [runs/ir_map.txt](runs/ir_map.txt)), from `make ir-map` on
+sign-off run R9; 1.1's and 1.0's are beside them with `_1.1` and `_1.0` in
+their names. How to place, feed, clock, reset and test the block is in
 [doc/integration.rst](doc/integration.rst).
 
 ## Tools
@@ -98,7 +111,7 @@ ECO's sign-off run R6; 1.0's are beside them with `_1.0` in their names. How to 
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/sim/` holds the SRAM's behavioural model |
 | `eco/` | steps of a late change: patches applied to a copy of the sources under `build/eco/`, and the ECO's layout steps on the routed database |
-| `tb/` | top-level testbench, the scan shift bench and the reset bench |
+| `tb/` | top-level testbench, the scan shift bench, the reset bench and the clock-gating bench (`gating_tb.sv`) |
 | `model/` | bit-exact reference model and its tests |
 | `tests/cases/` | inputs written by the project, and the writers of broken inputs |
 | `constraints/` | SDC by mode: `func.sdc`, `mbist.sdc`, `shift.sdc`, and `flow.sdc` for layout |
@@ -122,7 +135,9 @@ outline is frozen with the RTL: `flow/floorplan.tcl` sets a core of 228.15 x
 52% utilization gave at the freeze, and sign-off holds the die to the locked
 goal of 45,700 um2. Release 1.1's change was made as patches to a copy, so
 that the frozen RTL still built release 1.0; those patches are now part of
-`rtl/`, `model/` and `tb/`.
+`rtl/`, `model/` and `tb/`. Release 1.2's RTL is frozen at `2783ad9`, which
+adds the clock gating to 1.1's function and the IDs of `814e6aa`; its
+synthesis gives 65,046 cells (R9), and the outline stays that of 1.0.
 
 ## Release
 
@@ -149,76 +164,80 @@ Open items and in `signoff/pending`.
 
 ## Targets and results
 
-Release 1.1 is signed off, and its figures below are those of R6, which the
-release run R7 repeated; 1.0's (R5, equal to R4's) stand in brackets where
-they differ. The sign-off reports' excerpts are
-[runs/signoff_R7.txt](runs/signoff_R7.txt),
-[runs/signoff_R6.txt](runs/signoff_R6.txt) and
-[runs/signoff_R5.txt](runs/signoff_R5.txt), and
+Release 1.2's figures are those of R9 (the sign-off of the routed 1.2
+layout, [runs/gating.rst](runs/gating.rst), excerpt
+[runs/signoff_R9.txt](runs/signoff_R9.txt)); release 1.1's (R6, repeated
+by its release run R7) stand beside them. The power table by unit is
+[runs/power_R9.txt](runs/power_R9.txt), and
 [runs/hold_repair.rst](runs/hold_repair.rst) records how 1.0's setup margin
 came back.
 
-| target | required | measured, 1.1 (R6), [1.0 (R5)] | status |
-|---|---|---|---|
-| clk_core at SS 0.63 V 100 C, 5% OCV, 30 ps | 909 ps, no negative slack in func and mbist | setup +95.0 ps (lane level path), TNS 0, the ECO's new logic +98.1 ps; [+95.0 ps] | met |
-| ECO margin | setup within 10 ps of 1.0's, hold positive, no limit eased | setup unchanged, hold +9.6 ps | met |
-| hold at SS, TT and FF, all modes | no negative slack | +9.6 ps (shift mode, FF), functional +12.1 ps (FF); [+8.2, +11.5 ps] | met |
-| hclk, tck | 2.5 ns, 10 ns | setup and hold met in every mode and corner | met |
-| crossings | bounded, every one with a scheme | 386 crossings listed; the configuration word bounded at 909 ps and the statistics at 1,818 ps, the rest at 2.5 ns; 25 exceptions, each with its reason | met |
-| port budgets and skew at port registers | as specified | sign-off `clocks` and `sdc` pass, port skew 14.0 ps [13.8 ps] | met |
-| throughput | mean record interval <= 4,106 cycles | `FIGURE sb_cycles 4106` | met |
-| lane count | 8 to 12, nearest 50,000 cells | 8 lanes, 75,762 cells after synthesis of the patched RTL [75,108] ([runs/lanes.rst](runs/lanes.rst)) | 8 set; count is 50% over the plan |
-| SLVT share | at most 25% of cells | 7.3% of routed cells [6.6%] (`make check-routed`) | met |
-| outline | about 1.2:1, wide east-west, 52% at the start; die at most 45,700 um2 | core 228.15 x 192.24 um (1.187:1), die 232.47 x 196.56 um (45,694 um2), 52.0% at the floorplan, 55.3% routed [55.1%] | met |
-| pin edges, SRAM row, M7 reservation | as specified | all routed checks pass; no M7 wire in the 16 bands; the bands open in the abstract, which equals 1.0's outside the block's own layers | met |
-| ECO change | cells added at most 1,700, nets rerouted at most 2,400; kept cells, pins, outline and clock trees frozen | 1,010 added, 170 removed, 0 moved, 0 resized, 1,758 nets rerouted; sign-off `frozen` passes | met |
-| static IR drop | 3% at 1.25 x peak (2.4% at measured peak) | measured 50.1 mW: VDD 1.70%, VSS 1.70%; at 1.25 x, VDD 2.13%, VSS 2.13% ([runs/ir_VDD.png](runs/ir_VDD.png)); [50.0 mW, 2.12%, 2.13%] | met |
-| routing, DRC, LVS | no violation beyond a stock block's | router 0, sign-off `routing`, `drc`, `lvs` pass | met |
-| equivalence | final netlist equal to synthesis and RTL | sign-off `equiv` and `rtl` pass, against the patched RTL and its synthesis | met |
-| scan | 16 chains, every chain shifts | 16 of 16 shift in `make scan-sim` on the ECO's final netlist | met |
-| control outputs after reset | never unknown | `make reset-sim` passes on the patched RTL | met |
-| testbench, gate-level | all runs pass on RTL and netlists | `bench` 17 of 17 (12 runs), `gatesim` 24 of 24; [15 of 15, 20 of 20] | met |
-| 1.1 tests against 1.0 | the new cases fail on the 1.0 RTL | `make eco-sim-1.0` at `d67bb6b` passes: IDs, vectors, frames and 8 tie cases fail on 1.0 | met |
-| mutants | 85% of 30, 70% of 20 | 96.7%, 95% | met |
-| coverage | 90% of lines and of branches | 100% of lines, 99.6% of branches | met |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make views` writes and reads back all from the ECO's database; models within 0.3 ps of the block's timing; the three SPEF views are one extraction | met, SPEF corners open |
-| sign-off | `SIGNOFF PASS` from `make signoff` for each configuration | `SIGNOFF PASS` for both with `--release` (R7, commit `d67bb6b`): `guillemot_saq_eco` 31 checks passed, `guillemot_saq` 30 | met |
+| target | required | 1.2 (R9) | 1.1 (R6) | status |
+|---|---|---|---|---|
+| logic power, sustained workload | at most 25.0 mW (`power_mw` less `macro_power_mw`), same workload and annotation | 16.46 mW (clock 4.01, flops 7.72, other 4.72), 100% of pins annotated | 33.03 mW (8.51, 20.08, 4.44) | met |
+| total power | as measured | 33.49 mW, SRAMs 17.03 (estimate) | 50.06 mW | |
+| flops behind a clock gate | at least 65% | 75.6% of 14,106, 104 gates (`make gated-share`) | 0 of 14,092 (8 SRAM gates) | met |
+| hold buffers on scan links | at most 1,611 (half of 1.1's) | 834 of 2,775 (`make hold-classes`) | 3,222 of 4,229 | met |
+| clk_core at SS 0.63 V 100 C, 5% OCV, 30 ps | 909 ps; at least +50 ps in func and mbist | setup +97.0 ps, TNS 0 | +95.0 ps | met |
+| gating checks | timed in every mode and corner | 104 gates, setup +190.8 ps at SS, hold +68.9 ps | none | met |
+| hold at SS, TT and FF, all modes | no negative slack | +4.3 ps (shift, FF), functional +13.2 ps (FF) | +9.6, +12.1 ps | met |
+| clock skew at register and SRAM pins | at most 30 ps a domain | clk_core 15.1 ps SS, 14.9 ps FF; hclk 4.7, 5.0; tck 4.5, 4.7; shift 17.0, 24.5 (`make clock-skew`) | not measured this way | met |
+| port skew at port registers | as specified (45.5 ps at clk_core) | sign-off `clocks` passes, 6.1 ps at clk_core (SS) | 14.0 ps | met |
+| hclk, tck | 2.5 ns, 10 ns | setup and hold met in every mode and corner | met | met |
+| crossings | bounded, every one with a scheme | 386 crossings, 25 exceptions, each with its reason | 386, 25 | met |
+| throughput | mean record interval <= 4,106 cycles | `FIGURE sb_cycles 4106` | 4106 | met |
+| lane count | 8 to 12, nearest 50,000 cells | 8 lanes, 65,046 cells after synthesis | 75,762 | 8 set; count is 30% over the plan |
+| SLVT share | at most 25% of cells | 10.1% of routed cells (`make check-routed`) | 7.3% | met |
+| outline | die at most 45,700 um2, as 1.1 | core 228.15 x 192.24 um, die 232.47 x 196.56 um (45,694 um2), 52.7% routed | same outline, 55.3% | met |
+| pins, SRAM row, grid, M7 bands, abstract | those of 1.1 | all routed checks pass; the abstract equals 1.1's in outline, pins, pin order and M7 to M9 (`make views`) | | met |
+| static IR drop | 3% at 1.25 x peak | 33.5 mW measured: at 1.25 x, VDD 1.19%, VSS 1.21% ([runs/ir_VDD.png](runs/ir_VDD.png)) | 2.13%, 2.13% | met |
+| routing, DRC, LVS | no violation beyond a stock block's | router 0, sign-off `routing`, `drc`, `lvs` pass | same | met |
+| equivalence | final netlist equal to synthesis and RTL | sign-off `equiv` and `rtl` pass; `make equiv` proves synthesis equal to the RTL | same | met |
+| scan | 16 chains, every chain shifts | 16 of 16 shift in `make scan-sim` on the final netlist; 13,200 of 14,022 links on one clock leaf | 16 of 16 | met |
+| control outputs after reset | never unknown | `make reset-sim` passes | passes | met |
+| testbench, gate-level | all runs pass on RTL and netlists | `bench` 17 of 17 (12 runs), `gatesim` 24 of 24 | same | met |
+| gating tests | short core reset, `hresetn` alone, `rst_n` alone, BIST then a frame, each failing on a broken enable | 6 runs of `tb/gating_tb.sv` pass, 6 patches caught (`make gating-sim`, `gating-sim-bad`) | | met |
+| mutants | 85% of 30, 70% of 20 | 93.3%, 70.0% (at the bar) | 96.7%, 95% | met |
+| coverage | 90% of lines and of branches | 100% of lines, 99.6% of branches | 100%, 99.6% | met |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make views` writes and reads back all; every compared model edge within 5 ps of the block; the three SPEF views are one extraction | same | met, SPEF corners open |
+| sign-off | `SIGNOFF PASS` from `make signoff` | `SIGNOFF PASS` in R9, 29 checks passed, `record` renewed | `SIGNOFF PASS` (R7) | met; release run below |
 
 ## Open items
 
-Closed: the specification, reference model, RTL at eight lanes (frozen at
-`9a5be39`), testbench with mutants and coverage, constraints in three modes
-with crossing bounds from their handshakes, the layout to GDS at the frozen
-outline with its checks, the IR map, the hand-off views, and the sign-off
-run of release 1.0; for release 1.1 the tie rule and IDs as patches, the 1.1
-model and testbench with their directed cases, the ECO stage with its own
-sign-off configuration, the 1.1 views and IR maps, and R6's sign-off. Open
-or weak, each also a row of `signoff/pending` with its figure:
+Closed: the specification, reference model, RTL at eight lanes, testbench
+with mutants and coverage, constraints in three modes with crossing bounds,
+the layout to GDS at the frozen outline with its checks, the IR map, the
+hand-off views, and the sign-off runs of releases 1.0 and 1.1. For release
+1.2: the 1.1 function folded into the sources with the new IDs, the
+clock-gating section of the specification and its review, the gated RTL,
+the gating testbench, the layout with gates at their flops' centroid and
+chains by clock leaf, its own checks, and R9's sign-off. Open or weak, each
+also a row of `signoff/pending` where it concerns a sign-off item:
 
-- Two mutants survive the testbench in both releases, inside the bars. The
-  one in `u_intake.absolute` is equivalent, since the read it inverts feeds
-  only a sign test; the other is a lost reset that every reset of the block
-  covers.
-- The cell count is 75,108 (1.0) and 75,762 (1.1) against the plan's 50,000
+- Seven mutants survive the locked testbench, inside the bars, and the
+  control draw sits exactly at its bar (14 of 20). Two of them are caught
+  by runs of `tb/gating_tb.sv`, which the sign-off command does not run.
+  The other five are argued equivalent in `signoff/pending`, one of them
+  (`u_ahb.read_data_enable` stuck at 1) because it changes `hrdata` only
+  outside a read's data phase.
+- The worst hold slack is +4.3 ps, in shift mode at FF, against +9.6 ps in
+  1.1. Hold buffers on register-to-register paths (691) and crossings (716)
+  rose against 1.1's, for causes that were not traced
+  ([runs/gating.rst](runs/gating.rst)).
+- The cell count is 65,046 after synthesis against the plan's 50,000
   (ceiling 100,000).
 - Every SRAM figure (read and write paths, power, drop) rests on the
   typical-only view of `fakeram_256x128` with a 10% derate, so those figures
-  are estimates.
+  are estimates. The power comes from a run without cell delays, so glitch
+  power is left out.
 - The platform has one set of extraction rules, so the three SPEF views are
   one extraction, with no separate maximum and minimum RC.
-- Sign-off's DRC ran on 96 of 480 windows, as it draws them, in both
-  releases, so ECO cells outside those windows were not checked by its deck.
+- Sign-off's DRC runs on the windows that it draws, not on the whole die.
 - Scan shift is timed and simulated; scan capture is neither.
-- The worst hold slack is +9.6 ps in 1.1 (+8.2 ps in 1.0), in shift mode
-  at FF. About 3,200 hold buffers on scan links and 900 on crossing
-  registers and inputs in shift mode remain; they sit on no functional
-  setup path
-  ([runs/hold_repair.rst](runs/hold_repair.rst)).
 - Not simulated: superblocks beyond number 2,047, frames of more than 2,048
-  superblocks, the statistics counters at their limits, a BIST run that
-  fails, and any lane count other than 8 at the top level (the rate loop's
-  own unit bench covered 8 to 12).
-- The ECO's step for new registers (clock from the nearest leaf, stitch into
-  the nearest chain) had nothing to do in 1.1, which adds no register, and
-  its trial on a made-up register is not part of the project. Its handling
-  of a changed output port has not run either ([runs/eco.rst](runs/eco.rst)).
+  superblocks, the statistics counters at their limits, and any lane count
+  other than 8 at the top level (the rate loop's own unit bench covered 8
+  to 12). A failing BIST run is simulated only in `gating_tb` run
+  `bist_stuck`.
+- The ECO steps in `eco/` for a late change have not yet run on the 1.2
+  database.
