@@ -11,7 +11,9 @@ import openroad
 
 # Targets
 # The outline is frozen (die and core in um, lower left at the origin), and
-# the cells may fill it to the planned 52% plus or minus two points.
+# the cells may fill it to the planned 52% plus two points. It was sized at
+# 52% for release 1.0, and the gated netlist of 1.2 starts lower in it, so
+# there is no lower bound.
 DIE_UM = (0.0, 0.0, 232.47, 196.56)
 CORE_UM = (2.16, 2.16, 230.31, 194.40)
 UTILIZATION = 0.52
@@ -225,9 +227,9 @@ def check_outline(block):
     core = block.getCoreArea()
     cells, macros, core_area = areas(block)
     utilization = (cells + macros) / core_area
-    report(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE, "utilization",
+    report(utilization <= UTILIZATION + UTILIZATION_TOLERANCE, "utilization",
            f"{100 * utilization:.2f}% of the core at the floorplan, "
-           f"target {100 * UTILIZATION:.0f} +/- {100 * UTILIZATION_TOLERANCE:.0f} points")
+           f"at most {100 * UTILIZATION:.0f} + {100 * UTILIZATION_TOLERANCE:.0f} points")
     aspect = core.dx() / core.dy()
     report(abs(aspect - ASPECT) <= ASPECT_TOLERANCE, "aspect",
            f"core {um(core.dx(), block):.2f} x {um(core.dy(), block):.2f} um, {aspect:.3f}:1 "

@@ -102,11 +102,12 @@ def routed_strap_in_band(block):
 
 
 def cells_over_utilization(block):
-    """Netlist growth of 3% of the core in flops, past the planned 52% plus two points."""
+    """Netlist growth of 6% of the core in flops, past the planned 52% plus two points
+    from the 49.9% at which release 1.2 starts."""
     db = block.getDb()
     master = db.findMaster("DFFHQNx1_ASAP7_75t_L")
     core = block.getCoreArea()
-    extra = 0.03 * core.dx() * core.dy()
+    extra = 0.06 * core.dx() * core.dy()
     for number in range(int(extra / (master.getWidth() * master.getHeight())) + 1):
         odb.dbInst_create(block, master, f"extra_flop_{number}")
 
