@@ -90,7 +90,6 @@ pins' mean arrival 0.6 ps from the free pins' at SS. The tree builder saw
 ::
 
     [INFO FLW-9302] Clock gates: 104 moved to the centroid of their clock pins, by 39.7 um on average and 258.1 um at most.
-    [INFO CTS-0901]  Latency 267.8 - 277.3 ps, skew 9.5 ps, largest slew at a register 36.5 ps, wire 27619 um
     [INFO FLW-9407] Scan links: 13200 of 14022 join flops on one clock leaf (94.1%), 51180 um between flop centres; 18 buffers of the old links removed.
 
 Hold buffers by class, on the routed databases (``make hold-classes``):

@@ -226,6 +226,10 @@ also a row of `signoff/pending` where it concerns a sign-off item:
   ([runs/gating.rst](runs/gating.rst)).
 - The cell count is 65,046 after synthesis against the plan's 50,000
   (ceiling 100,000).
+- Release 1.2 keeps 1.1's outline, which was sized at the required starting
+  utilization of 52%, and its gated netlist starts in it at 49.9%, so the
+  52% is no longer met. `make check-floorplan` holds the floorplan to at
+  most 54% and has no lower bound.
 - Every SRAM figure (read and write paths, power, drop) rests on the
   typical-only view of `fakeram_256x128` with a 10% derate, so those figures
   are estimates. The power comes from a run without cell delays, so glitch
