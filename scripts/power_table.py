@@ -3,13 +3,14 @@
 
 import argparse
 import csv
-import glob
 import json
 import math
 import os
 import re
 import sys
 import tomllib
+
+import lef_cells
 
 UNITS = ["u_intake"] + [f"u_lane[{lane}]" for lane in range(8)] + [
     "u_gather", "u_decision", "u_ratectl", "u_predictor", "u_cdc", "u_ahb", "u_stats", "u_record",
@@ -45,33 +46,9 @@ def unit_of(name):
 
 
 def read_lefs(lef_dir):
-    """Pin directions and class of every cell in the kit's LEFs."""
-    cells = {}
-    paths = sorted(glob.glob(os.path.join(lef_dir, "*.lef")))
-    if not paths:
+    cells = lef_cells.read_lefs(lef_dir)
+    if not cells:
         fail(f"no LEF in {lef_dir}")
-    for path in paths:
-        cell = pin = None
-        with open(path) as stream:
-            for line in stream:
-                words = line.split()
-                if not words:
-                    continue
-                if words[0] == "MACRO":
-                    cell = cells.setdefault(words[1], {"class": None, "outputs": set(), "inputs": set()})
-                elif cell is None:
-                    continue
-                elif words[0] == "CLASS" and pin is None:
-                    cell["class"] = words[1]
-                elif words[0] == "PIN":
-                    pin = words[1]
-                elif words[0] == "DIRECTION" and pin is not None:
-                    cell["outputs" if words[1] == "OUTPUT" else "inputs"].add(pin)
-                elif words[0] == "END" and len(words) > 1:
-                    if words[1] == pin:
-                        pin = None
-                    elif cell is cells.get(words[1]):
-                        cell = None
     return cells
 
 

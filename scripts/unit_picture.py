@@ -1,13 +1,14 @@
 """Picture of a placed or routed DEF with every standard cell coloured by its unit."""
 
 import argparse
-import glob
 import os
 import re
 import sys
 
 import klayout.db as db
 import klayout.lay as lay
+
+import lef_cells
 
 LANES = [f"u_lane[{lane}]" for lane in range(8)]
 
@@ -54,29 +55,9 @@ def unit_of(name):
 
 
 def read_lefs(lef_dir):
-    """Size and class of every cell in the kit's LEFs, in um."""
-    cells = {}
-    paths = sorted(glob.glob(os.path.join(lef_dir, "*.lef")))
-    if not paths:
+    cells = lef_cells.read_lefs(lef_dir)
+    if not cells:
         fail(f"no LEF in {lef_dir}")
-    for path in paths:
-        cell = None
-        with open(path) as stream:
-            for line in stream:
-                words = line.split()
-                if not words:
-                    continue
-                if words[0] == "MACRO":
-                    cell = words[1]
-                    cells[cell] = {"size": None, "class": ""}
-                elif cell is None:
-                    continue
-                elif words[0] == "SIZE":
-                    cells[cell]["size"] = (float(words[1]), float(words[3]))
-                elif words[0] == "CLASS" and not cells[cell]["class"]:
-                    cells[cell]["class"] = " ".join(words[1:]).rstrip(" ;")
-                elif words[0] == "END" and len(words) > 1 and words[1] == cell:
-                    cell = None
     return cells
 
 
