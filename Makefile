@@ -99,7 +99,7 @@ $(STAMPS)/synth.done: $(STAMPS)/synth.digest
 
 # cell counts of the last synthesis, for the run records
 runs/synth_cells.rst: $(STAMPS)/synth.done
-	python3 scripts/synth_cells.py $(BUILD)/synth/$(TOP).v $(RTL) > $@
+	python3 scripts/synth_cells.py $(BUILD)/synth/$(TOP).v $(RTL) > $@.new && mv $@.new $@
 
 # equivalence of the synthesized netlist with the RTL
 equiv: $(STAMPS)/equiv.done
