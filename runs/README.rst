@@ -32,7 +32,9 @@ configuration's figures, and its 1.0 figures equal R5's
 (``release_1.1.rst``). R8 is release 1.2's first layout, ``make final`` at
 8 threads on the gated RTL with the flow changes that ``b2cd38b`` holds,
 followed by a whole sign-off run, and R9 is ``make signoff`` with
-``--record`` on the same layout inputs (``gating.rst``).
+``--record`` on the same layout inputs (``gating.rst``). R10, release 1.2,
+is ``make signoff`` with ``--release`` in a fresh clone
+(``release_1.2.rst``).
 Their WNS, TNS and hold are sign-off's, with extracted parasitics: WNS is the
 worst setup slack of the functional and BIST modes at SS, hold the worst hold
 slack over all three modes and corners. Overflow and DRC are the router's.
@@ -57,6 +59,7 @@ R6     ``aa7d207``         ECO        +95.0      0          +9.6       0        
 R7     ``d67bb6b``         release    +95.0      0          +9.6       0         0    24,090
 R8     ``d39bc02+``        sign-off   +97.0      0          +4.3       0         0    22,954
 R9     ``e18ee07``         sign-off   +97.0      0          +4.3       0         0    22,954
+R10    ``55d3a15``         release    +97.0      0          +4.3       0         0    22,954
 =====  ==================  =========  =========  =========  =========  ========  ===  ==========
 
 ``--`` marks a figure that the run did not measure. P1 and P2 are runs on
@@ -75,7 +78,9 @@ byte for byte, held all 16 recorded figures, and ended ``SIGNOFF PASS`` with
 the release bars, every own check and the views passing, in 57 minutes
 (``release.rst``). R8 ended ``SIGNOFF FAIL`` on ``record`` alone, which
 still held 1.0's figures, and R9 ended ``SIGNOFF PASS`` and wrote
-``signoff.csv`` anew.
+``signoff.csv`` anew. R10 rebuilt R9's DEF byte for byte, held all 17
+recorded figures, and ended ``SIGNOFF PASS`` with the release bars, every
+own check and the views passing, in 29.5 minutes.
 
 Records
 -------
@@ -111,6 +116,8 @@ Records
   cells, timing, hold and hold-buffer classes beside release 1.1's, and what
   was not run; ``signoff_R9.txt`` is R9's excerpt and ``power_R9.txt`` its
   power table by unit beside R6's (``make power-table``).
+- ``release_1.2.rst``: release 1.2, run R10, its verdict and figures
+  beside 1.1's; ``signoff_R10.txt`` is its excerpt.
 - ``units.png``: the routed layout of R9 by unit, with the SRAM row and the
   M7 bands (``make unit-picture``, which runs ``scripts/unit_picture.py``).
 - ``routed_1.1.png``: the routed layout of R6, release 1.1;

@@ -17,7 +17,8 @@ gates stop the clocks of held registers (75.6% of the 14,106 flops sit
 behind one), and the scan chains are ordered by clock leaf. Pins, outline,
 power grid, bumps and M7 bands are 1.1's, and only the revision IDs change
 at the ports (`ID` 0x5A51_0102, IDCODE 0x3A5C_0001). Logic power on the
-sustained workload fell from 33.0 to 16.5 mW (run R9, `SIGNOFF PASS`).
+sustained workload fell from 33.0 to 16.5 mW. Release 1.2 is signed off:
+the release run R10 of commit `55d3a15` ended `SIGNOFF PASS`.
 
 ![placement by unit, routed, with the SRAM row and the M7 bands](runs/units.png)
 
@@ -145,17 +146,20 @@ synthesis gives 65,046 cells (R9), and the outline stays that of 1.0.
 |---|---|---|---|---|
 | 1.0 | `3231e11` | R5, [runs/release.rst](runs/release.rst) | `SIGNOFF PASS`, 30 passed, 4 not applicable | `build/flow/final/` |
 | 1.1 | `d67bb6b` | R7, [runs/release_1.1.rst](runs/release_1.1.rst) | `SIGNOFF PASS` for `guillemot_saq_eco`, 31 passed, 3 not applicable, and for `guillemot_saq`, 30 passed, 4 not applicable | `build/eco/final/`, the ECO's |
+| 1.2 | `55d3a15` | R10, [runs/release_1.2.rst](runs/release_1.2.rst) | `SIGNOFF PASS`, 30 passed, 4 not applicable | `build/flow/final/` |
 
 A release is rebuilt from its commit in a fresh clone:
 
 ```
 git clone REPOSITORY guillemot_saq && cd guillemot_saq
-git checkout d67bb6b
+git checkout 55d3a15
 make signoff THREADS=8 SIGNOFF_ARGS=--release
 ```
 
-with `3231e11` in place of `d67bb6b` for release 1.0. At `d67bb6b` the run
-rebuilds 1.0 to GDS, then 1.1 as an ECO on that database, and signs off both.
+with `d67bb6b` in place of `55d3a15` for release 1.1, and `3231e11` for
+release 1.0. At `55d3a15` the run rebuilds 1.2 to GDS and signs it off
+(R10 rebuilt R9's DEF byte for byte, held every recorded figure and passed
+every own check and the views). At `d67bb6b` the run rebuilds 1.0 to GDS, then 1.1 as an ECO on that database, and signs off both.
 For 1.0, R5 rebuilt R4's layout byte for byte in its DEF, with equal figures.
 For 1.1, R7 rebuilt both DEFs byte for byte (those of R5 and R6), and both
 configurations ended `SIGNOFF PASS` with the release bars; every own check
@@ -200,7 +204,7 @@ came back.
 | mutants | 85% of 30, 70% of 20 | 93.3%, 70.0% (at the bar) | 96.7%, 95% | met |
 | coverage | 90% of lines and of branches | 100% of lines, 99.6% of branches | 100%, 99.6% | met |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make views` writes and reads back all; every compared model edge within 5 ps of the block; the three SPEF views are one extraction | same | met, SPEF corners open |
-| sign-off | `SIGNOFF PASS` from `make signoff` | `SIGNOFF PASS` in R9, 29 checks passed, `record` renewed | `SIGNOFF PASS` (R7) | met; release run below |
+| sign-off | `SIGNOFF PASS` from `make signoff` | `SIGNOFF PASS` in R9 (29 checks passed, `record` renewed) and with `--release` in R10 (30 passed), commit `55d3a15` | `SIGNOFF PASS` (R7) | met |
 
 ## Open items
 
@@ -211,7 +215,7 @@ hand-off views, and the sign-off runs of releases 1.0 and 1.1. For release
 1.2: the 1.1 function folded into the sources with the new IDs, the
 clock-gating section of the specification and its review, the gated RTL,
 the gating testbench, the layout with gates at their flops' centroid and
-chains by clock leaf, its own checks, and R9's sign-off. Open or weak, each
+chains by clock leaf, its own checks, R9's sign-off and the release run R10. Open or weak, each
 also a row of `signoff/pending` where it concerns a sign-off item:
 
 - Seven mutants survive the locked testbench, inside the bars, and the
