@@ -12,13 +12,51 @@ reset it and test it. What the ports and registers do is in
 ``interface.rst``, and how the block works is in ``specification.rst``.
 
 Figures that a new layout can move are given in tables and name their run
-(``runs/README.rst``). Power, drop and the worst port paths are those of run
-R6, the sign-off of release 1.1's ECO database (``runs/eco.rst``). The
-clock, skew and scan tables are those of R4, the sign-off of the 1.0 layout
-that R5 released, because the ECO kept the clock trees, the chains and every
-1.0 cell. R6 moved each mean clock arrival by at most 0.3 ps and the port
-skew from 13.8 to 14.0 ps. Figures that rest on the typical-only view of the
-SRAM are marked as estimates and listed at the end.
+(``runs/README.rst``). They are those of R9, the sign-off of the routed
+release 1.2 layout (``runs/gating.rst``), which the release run R10 rebuilt
+byte for byte. Release 1.2 is a new layout with new clock trees and chains,
+so every clock, skew, scan, power, drop and port figure moved. Where it
+helps, the figures of release 1.1 (R6, the sign-off of its ECO database)
+stand beside them. Figures that rest on the typical-only view of the SRAM
+are marked as estimates and listed at the end.
+
+Release 1.2
+-----------
+
+Release 1.2 has the function of release 1.1 and draws less power. Its
+registers that hold a value for many cycles are clocked through 96 new clock
+gates (the kit's ``ICGx1_ASAP7_75t_L``; 104 with the SRAM gates of 1.1),
+so 75.6% of the 14,106 flops see no
+clock edge while their group holds, and the logic takes 16.5 mW on the
+sustained workload instead of 33.0 mW. Nothing at a port changes except
+the revision IDs: ``ID`` reads 0x5A51_0102 and the TAP IDCODE 0x3A5C_0001.
+Port timing, budgets, the register map, the record interval and the
+resets behave as in 1.1.
+
+For the chip team three things change:
+
+- Power. The block takes 33.5 mW on the sustained workload (R9) against
+  50.1 mW in 1.1, and the grid load at 1.25 times the peak falls from 62.6
+  to 41.9 mW (estimates, since the SRAMs' share rests on their typical-only
+  view). The static drop at 1.25 times falls from 2.13% to 1.21% on the
+  worse rail, which leaves the top 1.79% of the 3%.
+- Scan content and chain order. The chains were stitched again by clock
+  leaf once the trees were built, so a pattern set for 1.1 does not apply
+  to 1.2, and the new IDs let a tester tell the parts apart. The 16 ports,
+  the domains of the chains and the shift protocol are unchanged, and the
+  lengths are in Scan and test below. In shift ``scan_en`` opens every
+  clock gate.
+- Clock latency. The clock trees are new. The mean arrival at clk_core's
+  port registers is 266.3 ps at SS (R9), against 1.1's 241.8 ps, so a top
+  balanced to 1.1's latency moves its taps by the difference in the Clocks
+  tables below.
+
+Pins, pin order, pin shapes, the outline, the SRAM placement, the power
+grid, the bumps it was built for and the M7 bands are 1.1's. The 1.2
+abstract equals 1.1's in its outline, pins, pin order and M7 to M9
+obstructions (``make views`` compares it with
+``tests/cases/abstract_1_1.lef``), so a top placed and routed around 1.1
+needs only the new views.
 
 Release 1.1
 -----------
@@ -152,7 +190,8 @@ The bands are 4.8 um wide on a 14.4 um pitch from x = 4.8 um and run the
 full die height (y = 0 to 196.56). ``flow/floorplan.tcl`` blocks them for
 every wire and via of the block, the power grid included. The routed check
 (``make check-routed``) of R4's layout found none of its 36,954 signal and
-2,201 supply boxes on M7 inside them, and that of R6 none either.
+2,201 supply boxes on M7 inside them, that of R6 none either, and that of
+R9 none of its 24,029 signal and 2,201 supply boxes.
 
 ====  ===============  ====  ===============
 band  x (um)           band  x (um)
@@ -228,31 +267,32 @@ mode at the TT corner. Each SRAM is counted at its view's own power plus
 2 mW, as if all eight were active. The grid is held to 3% static drop per
 rail at 1.25 times that power.
 
-=============================================  ============================
-figure                                         R6
-=============================================  ============================
-power on the sustained workload                50.1 mW (estimate)
-of it in the eight SRAMs                       17.0 mW (estimate)
-of it in registers                             20.1 mW
-of it in the clock network                     8.5 mW
-of it in other logic                           4.4 mW
-grid load, 1.25 times the peak                 62.6 mW (estimate)
-static drop at the peak, VDD                   11.91 mV, 1.70% (estimate)
-static drop at the peak, VSS                   11.93 mV, 1.70% (estimate)
-static drop at 1.25 times, VDD                 14.89 mV, 2.13% (estimate)
-static drop at 1.25 times, VSS                 14.92 mV, 2.13% (estimate)
-share of the 3% used by the block, VDD         71% (estimate)
-share of the 3% used by the block, VSS         71% (estimate)
-left to the top at 1.25 times, VDD             6.11 mV, 0.87% (estimate)
-left to the top at 1.25 times, VSS             6.08 mV, 0.87% (estimate)
-=============================================  ============================
+=============================================  ==========================  ==========================
+figure                                         R9, release 1.2             R6, release 1.1
+=============================================  ==========================  ==========================
+power on the sustained workload                33.5 mW (estimate)          50.1 mW (estimate)
+of it in the eight SRAMs                       17.0 mW (estimate)          17.0 mW (estimate)
+of it in registers                             7.7 mW                      20.1 mW
+of it in the clock network                     4.0 mW                      8.5 mW
+of it in other logic                           4.7 mW                      4.4 mW
+grid load, 1.25 times the peak                 41.9 mW (estimate)          62.6 mW (estimate)
+static drop at the peak, VDD                   6.67 mV, 0.95% (estimate)   11.91 mV, 1.70% (estimate)
+static drop at the peak, VSS                   6.77 mV, 0.97% (estimate)   11.93 mV, 1.70% (estimate)
+static drop at 1.25 times, VDD                 8.34 mV, 1.19% (estimate)   14.89 mV, 2.13% (estimate)
+static drop at 1.25 times, VSS                 8.46 mV, 1.21% (estimate)   14.92 mV, 2.13% (estimate)
+share of the 3% used by the block, VDD         40% (estimate)              71% (estimate)
+share of the 3% used by the block, VSS         40% (estimate)              71% (estimate)
+left to the top at 1.25 times, VDD             12.66 mV, 1.81% (estimate)  6.11 mV, 0.87% (estimate)
+left to the top at 1.25 times, VSS             12.54 mV, 1.79% (estimate)  6.08 mV, 0.87% (estimate)
+=============================================  ==========================  ==========================
 
 The supply is 0.70 V, so the 3% limit is 21.0 mV per rail. The drop runs
 hold every bump point at its ideal voltage, so the package, the bumps and
 anything the top puts between them and the block's M9 straps are not in
 these figures. Drops of the two levels add, which leaves the top the last
-two rows of the table. The worst points lie east of the last bump column,
-VDD at (217.2, 28.4) and VSS at (224.3, 35.6), both on M1.
+two rows of the table. In R9 the worst points of both rails lie at
+(221.9, 152.3) on M1, at bank 7's SRAM in the north-east corner, east of the
+last bump column.
 ``runs/ir_VDD.png`` and ``runs/ir_VSS.png`` show the drop at 1.25 times the
 peak with the bumps and SRAM outlines, and ``runs/ir_map.txt`` holds the
 figures (``make ir-map``).
@@ -278,36 +318,41 @@ registers, not from its clock pin. A top that clocks its own registers on
 these ports at the same instant as that mean arrival has the whole budget
 for its launch and wires, so the top balances its tree against the
 latencies below, taken as the insertion delay of the block's clock pin. The
-table gives the mean arrival at the registers of each clock from its port,
-and in brackets the earliest and latest register. The functional and BIST
-modes give the same figures.
+table gives the mean arrival at the port registers of each clock from its
+port, and in brackets the earliest and latest of all its register and SRAM
+clock pins. The functional and BIST modes give the same figures.
 
 ===================================  ========================  ========================  ========================
-clock and mode (R4)                  SS (ps)                   TT (ps)                   FF (ps)
+clock and mode (R9)                  SS (ps)                   TT (ps)                   FF (ps)
 ===================================  ========================  ========================  ========================
-``clk_core``, func and mbist         241.8 (235.2 to 251.8)    189.5 (180.0 to 198.7)    161.4 (149.2 to 170.3)
-``hclk``, func and mbist             129.3 (128.2 to 130.4)    97.0 (95.9 to 98.4)       79.0 (77.6 to 80.6)
-``tck``, func and mbist              346.5 (346.1 to 351.6)    274.0 (272.4 to 274.3)    233.6 (230.4 to 234.0)
-``tck``, shift, all registers        339.6 (332.9 to 351.6)    268.1 (258.9 to 277.6)    230.0 (216.2 to 239.5)
+``clk_core``, func and mbist         266.3 (265.9 to 281.0)    207.8 (204.6 to 218.3)    176.4 (171.6 to 186.5)
+``hclk``, func and mbist             169.0 (171.6 to 176.3)    126.2 (127.0 to 131.6)    102.7 (102.4 to 107.4)
+``tck``, func and mbist              361.0 (364.0 to 368.5)    291.3 (291.8 to 293.4)    254.6 (251.2 to 255.8)
+``tck``, shift, all registers        355.5 (353.2 to 370.3)    284.1 (274.3 to 294.4)    246.6 (231.6 to 256.1)
 ===================================  ========================  ========================  ========================
+
+In release 1.1 (R4) the clk_core mean was 241.8 ps at SS, 189.5 ps at TT
+and 161.4 ps at FF. The means are sign-off's ``clock_arrival_*`` figures,
+timed with its derates, and the ranges come from ``make clock-skew``
+(``scripts/clock_skew.tcl``) on the routed database and its parasitics,
+without derates, which is why a mean can lie a few ps outside its range.
+Skew counts register and SRAM clock pins only, never the clock gates' own
+pins, which the tree runs early by the gate's delay.
 
 Port skew is the largest distance of a register on a port path from that
 mean. Sign-off's figure (``port_skew_ns``) is the largest over all modes and
-corners, 13.8 ps in R4.
+corners, 16.4 ps in R9 (14.0 ps in R6).
 
 =============================  ============  =========  =========  =========
-clock and mode (R4)            registers     SS (ps)    TT (ps)    FF (ps)
+clock and mode (R9)            registers     SS (ps)    TT (ps)    FF (ps)
 =============================  ============  =========  =========  =========
-``clk_core``, func and mbist   246           6.7        7.6        8.4
-``hclk``, func and mbist       400           1.1        1.3        1.4
-``tck``, func and mbist        10            5.2        1.6        3.1
-``tck``, shift                 687           12.0       7.9        13.8
+``clk_core``, func and mbist   246           6.1        6.0        7.2
+``hclk``, func and mbist       400           3.0        3.2        3.5
+``tck``, func and mbist        10            4.5        1.1        4.3
+``tck``, shift                 685           10.0       12.9       16.4
 =============================  ============  =========  =========  =========
 
-The means are sign-off's ``clock_arrival_*`` figures and the skews those
-of its ``clocks`` check, both from R4's ``report.json``. The earliest and
-latest registers come from its timing reports (``timing/MODE/CORNER/sta.tsv``
-in the sign-off output).
+The skews are those of sign-off's ``clocks`` check in R9's ``report.json``.
 
 Two scan clock muxes, ``u_clk_core_mux`` and ``u_hclk_mux``
 (``saq_clock_mux``), put ``tck`` on the ``clk_core`` and ``hclk`` trees when
@@ -364,21 +409,24 @@ again after every ``rst_n`` to restore it. ``hresetn`` is sampled on
 Scan and test
 -------------
 
-Scan has 16 chains, stitched by location after global placement. Chains 0
-to 14 hold registers of the ``clk_core`` domain and chain 15 those of the
-``hclk`` domain, and in shift ``tck`` clocks all of them through the scan
-clock muxes. Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. The
-lengths are those of ``scan_chains.txt`` in the final layout of R4.
+Scan has 16 chains. They are stitched by location after global placement,
+and in release 1.2 stitched again by clock leaf once the clock trees are
+built, so that 13,200 of the 14,022 links (94.1%) join flops on one leaf.
+Chains 0 to 14 hold registers of the ``clk_core`` domain and chain 15 those
+of the ``hclk`` domain, and in shift ``tck`` clocks all of them through the
+scan clock muxes. Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``.
+The lengths are those of ``scan_chains.txt`` in the final layout of R9, and
+the order of the flops on each chain differs from 1.1's.
 
 ========================  ============  =========================
-chains                    domain        flops per chain (R4)
+chains                    domain        flops per chain (R9)
 ========================  ============  =========================
-0 and 7                   ``clk_core``  894
-1 to 6, 8 to 14           ``clk_core``  895
+0, 5 and 10               ``clk_core``  895
+1 to 4, 6 to 9, 11 to 14  ``clk_core``  896
 15                        ``hclk``      601
 ========================  ============  =========================
 
-That is 14,024 of the block's 14,092 registers. The other 68 are the TAP's
+That is 14,038 of the block's 14,106 registers (1.1: 14,024 of 14,092). The other 68 are the TAP's
 registers, the two stages of the reset synchronizer, the two asynchronously cleared handshake
 outputs (``pix_ready`` and ``rec_valid``) and the first stages of the
 crossing synchronizers. ASAP7's scan flop has an inverting output, so every
@@ -390,10 +438,10 @@ Shift is the only scan mode that is timed and simulated. In shift
 and ``tck`` clocks every chain. The shift simulation (``make scan-sim``, all
 16 chains of the final netlist) also holds ``rst_n`` and ``hresetn`` high and
 ``trst_n`` low, and changes ``scan_in`` on the falling edge of ``tck``. In
-the functional and BIST modes ``scan_mode`` and ``scan_en`` are 0. With ``scan_mode`` at 1 the
-reset synchronizer passes ``rst_n`` straight through and ``scan_en`` opens
-every clock gate. Capture (``scan_mode`` 1, ``scan_en`` 0) is neither timed
-nor simulated.
+the functional and BIST modes ``scan_mode`` and ``scan_en`` are 0. With
+``scan_mode`` at 1 the reset synchronizer passes ``rst_n`` straight through,
+and ``scan_en`` opens every clock gate, all 104 of release 1.2. Capture
+(``scan_mode`` 1, ``scan_en`` 0) is neither timed nor simulated.
 
 The TAP follows IEEE 1149.1, with a 4-bit instruction register that resets
 to ``IDCODE``. Unlisted codes select ``BYPASS``, and ``tdo`` changes on the
@@ -451,14 +499,17 @@ is a level and is registered every cycle. Each superblock uses the value
 registered as its last work item enters the lanes, so a value held from the
 superblock's first beat to its record is the one used.
 
-==========================================================  ========================
-worst port path, all modes (R6)                             slack
-==========================================================  ========================
-input setup, ``rec_ready`` to ``u_record.rec_data[78]``     +131.9 ps at SS
-input hold, ``hwdata[19]`` to ``u_ahb.cfg_shadow[147]``     +9.6 ps at FF, shift mode
-output setup, ``u_intake.pix_ready`` to ``pix_ready``       +159.3 ps at SS
-output hold, ``u_record.rec_data[31]`` to ``rec_data[31]``  +52.1 ps at FF
-==========================================================  ========================
+========================================================================  ========================
+worst port path, all modes (R9)                                           slack
+========================================================================  ========================
+input setup, ``rec_ready`` to ``u_record.rec_data[76]``                   +123.3 ps at SS
+input hold, ``scan_in[7]`` to the first flop of chain 7                   +4.3 ps at FF, shift mode
+output setup, ``u_record.rec_valid`` to ``rec_valid``                     +226.5 ps at SS
+output hold, ``u_ahb.hrdata[20]`` to ``hrdata[20]``                       +47.4 ps at FF, shift mode
+========================================================================  ========================
+
+In R6 these were +131.9 ps (``rec_ready``), +9.6 ps (``hwdata[19]``),
++159.3 ps (``pix_ready``) and +52.1 ps (``rec_data[31]``).
 
 ``rec_ready`` is the tightest port for setup, because it loads the record's
 output stage in the same cycle.
@@ -493,8 +544,9 @@ values keep, so the top applies its 5% derates to the model cell as to any
 other. ``make views`` times each model as a cell and compares it with the
 block's own timing on every bit of the pixel input setup, the record
 clock-to-output and an AHB input hold, and holds the abstract to release
-1.1's outline, pins and M7 to M9 obstructions. ``runs/views.txt`` holds the
-comparison of R6, release 1.1 (``runs/views_1.0.txt`` that of R5).
+1.1's outline, pins, pin order and M7 to M9 obstructions.
+``runs/views.txt`` holds the comparison of R9, release 1.2
+(``runs/views_1.1.txt`` that of R6 and ``runs/views_1.0.txt`` that of R5).
 
 ASAP7's maximum and minimum RC corners are not separate here. The
 platform ships one set of extraction rules, and sign-off extracts with it
@@ -509,15 +561,16 @@ derates its delays by 10% each way at every corner and counts its power as
 the view's own plus 2 mW. The figures that rest on that view are therefore
 estimates:
 
-- the power on the workload and the SRAMs' share of it (50.1 and 17.0 mW),
-  and the grid load at 1.25 times (62.6 mW)
+- the power on the workload and the SRAMs' share of it (33.5 and 17.0 mW
+  in R9), and the grid load at 1.25 times (41.9 mW)
 - the static drop of both rails, at the peak and at 1.25 times, and the
   shares of the 3% that follow from it
 - the timing of the SRAM read and write paths inside the block, whose
-  tightest is a hold of +17.3 ps at FF into a write data pin of bank 6 (R6).
+  tightest is a hold of +14.3 ps at FF in shift mode into a write data pin
+  of bank 7 (R9).
 
 The power also leaves out glitches, because the workload's activity comes
 from a run without cell delays. No port path passes through an SRAM, so the
 port budgets, the slacks at the ports, the clock arrivals and the port skews
-do not rest on its view. Neither does the block's worst hold, +9.6 ps at FF
-in shift mode on the ``hwdata[19]`` input (R6).
+do not rest on its view. Neither does the block's worst hold, +4.3 ps at FF
+in shift mode from the ``scan_in[7]`` input (R9).
