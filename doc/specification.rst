@@ -576,7 +576,8 @@ through the TAP. In scan mode ``saq_clock_mux`` puts tck on the clk_core and
 hclk trees, the reset synchronizer ``u_rst_sync`` passes ``rst_n`` straight through, and
 every clock gate is opened by ``scan_en``. Scan has 16 chains, 15 in the
 clk_core domain and one in the hclk domain, stitched by location after
-global placement. TAP registers, asynchronously cleared registers and the
+global placement and stitched again by clock leaf once the clock trees are
+built (see Clock trees and repair). TAP registers, asynchronously cleared registers and the
 synchronizers' first stages stay off the chains, and no chain ends on a
 synchronizer's first stage.
 
@@ -1305,7 +1306,11 @@ scales that run's drop by 1.25 and draws it per rail with the bumps.
 Clock trees and repair
 ----------------------
 
-Each clock gets one tree, with skew held to 30 ps. An SRAM's clock gate is
+Each clock gets one tree, with skew held to 30 ps at register and SRAM clock
+pins. Before the tree is built each clock gate moves to the centroid of the
+clock pins behind it, and the tree builder aims at 15 ps, because routing
+adds up to about 20 ps and the gated branches, a cell deeper than the free
+ones, come out late when it stops at 30. An SRAM's clock gate is
 a sink of the register tree and its SRAM hangs behind it, so the tree
 balances the SRAM clock pin against the flops. Held off the tree and joined
 afterwards, as a separate macro tree would be, the SRAMs were clocked about
@@ -1326,6 +1331,15 @@ they will be extracted. Repair then aims at 80 ps of setup slack, and that
 margin survives routing. With the platform's plain wire values the global
 route step found 811 new hold misses, most of them over-padded once
 extracted, and setup ended at +19 ps (``runs/hold_repair.rst``).
+
+Once the trees stand, the scan chains are stitched again. The flops of each
+domain are grouped by the leaf net that clocks them, the leaves are cut into
+as many strips as the domain has chains, west to east, and each strip runs
+north to south and back, so that both ends stay near the test pins. A link
+between two flops on one leaf sees almost no skew and seldom needs a hold
+buffer. In release 1.2 13,200 of the 14,022 links join flops on one leaf,
+and the scan links carry 834 hold buffers, against 3,222 in release 1.1
+(``runs/gating.rst``).
 
 Unit structure
 --------------
