@@ -14,24 +14,27 @@ reset it and test it. What the ports and registers do is in
 Figures that a new layout can move are given in tables and name their run
 (``runs/README.rst``). They are those of R9, the sign-off of the routed
 release 1.2 layout (``runs/gating.rst``), which the release run R10 rebuilt
-byte for byte. Release 1.2 is a new layout with new clock trees and chains,
-so every clock, skew, scan, power, drop and port figure moved. Where it
-helps, the figures of release 1.1 (R6, the sign-off of its ECO database)
-stand beside them. Figures that rest on the typical-only view of the SRAM
-are marked as estimates and listed at the end.
+byte for byte. Release 1.2 is a new layout with new placement, clock trees
+and chains, so every clock, skew, scan, power, drop and port figure moved.
+The figures of release 1.1 stand beside them. Power, drop and the port paths
+of 1.1 are those of R6, the sign-off of its ECO database. Its clock, skew
+and scan figures are those of R4, the 1.0 layout whose trees and chains the
+ECO kept, and R6 moved each mean clock arrival by at most 0.3 ps and the
+port skew from 13.8 to 14.0 ps. Figures that rest on the typical-only view
+of the SRAM are marked as estimates and listed at the end.
 
 Release 1.2
 -----------
 
 Release 1.2 has the function of release 1.1 and draws less power. Its
 registers that hold a value for many cycles are clocked through 96 new clock
-gates (the kit's ``ICGx1_ASAP7_75t_L``; 104 with the SRAM gates of 1.1),
-so 75.6% of the 14,106 flops see no
-clock edge while their group holds, and the logic takes 16.5 mW on the
-sustained workload instead of 33.0 mW. Nothing at a port changes except
+gates (the kit's ``ICGx1_ASAP7_75t_L``, 104 with the SRAM gates of 1.1), so
+75.6% of the 14,106 flops see no clock edge while their group holds, and
+the logic takes 16.5 mW on the sustained workload instead of 33.0 mW (R9
+against R6). Nothing at a port changes except
 the revision IDs: ``ID`` reads 0x5A51_0102 and the TAP IDCODE 0x3A5C_0001.
-Port timing, budgets, the register map, the record interval and the
-resets behave as in 1.1.
+The port budgets, the register map, the record interval and the resets
+are those of 1.1.
 
 For the chip team three things change:
 
@@ -46,10 +49,15 @@ For the chip team three things change:
   the domains of the chains and the shift protocol are unchanged, and the
   lengths are in Scan and test below. In shift ``scan_en`` opens every
   clock gate.
-- Clock latency. The clock trees are new. The mean arrival at clk_core's
-  port registers is 266.3 ps at SS (R9), against 1.1's 241.8 ps, so a top
-  balanced to 1.1's latency moves its taps by the difference in the Clocks
-  tables below.
+- Clock latency. The clock trees are new, and they balance the flops behind
+  each gate against the free ones, so a gate's own clock pin runs early by
+  the gate's delay. The mean arrival at clk_core's registers is 266.3 ps at
+  SS in R9, against 241.8 ps in R4, so a top balanced to 1.1's latency
+  moves its taps by the difference (Clocks below, for every clock and
+  corner). The clock ports drive the same cells as in 1.1 (``clk_core``
+  and ``hclk`` an input of their scan clock mux, ``tck`` the root buffer
+  of its tree), so each clock pin presents the same cell input to the top's
+  tree.
 
 Pins, pin order, pin shapes, the outline, the SRAM placement, the power
 grid, the bumps it was built for and the M7 bands are 1.1's. The 1.2
@@ -272,9 +280,10 @@ figure                                         R9, release 1.2             R6, r
 =============================================  ==========================  ==========================
 power on the sustained workload                33.5 mW (estimate)          50.1 mW (estimate)
 of it in the eight SRAMs                       17.0 mW (estimate)          17.0 mW (estimate)
-of it in registers                             7.7 mW                      20.1 mW
-of it in the clock network                     4.0 mW                      8.5 mW
-of it in other logic                           4.7 mW                      4.4 mW
+of it in logic, all but the SRAMs              16.5 mW                     33.0 mW
+of the logic, registers                        7.7 mW                      20.1 mW
+of the logic, the clock network                4.0 mW                      8.5 mW
+of the logic, other cells                      4.7 mW                      4.4 mW
 grid load, 1.25 times the peak                 41.9 mW (estimate)          62.6 mW (estimate)
 static drop at the peak, VDD                   6.67 mV, 0.95% (estimate)   11.91 mV, 1.70% (estimate)
 static drop at the peak, VSS                   6.77 mV, 0.97% (estimate)   11.93 mV, 1.70% (estimate)
@@ -292,10 +301,11 @@ anything the top puts between them and the block's M9 straps are not in
 these figures. Drops of the two levels add, which leaves the top the last
 two rows of the table. In R9 the worst points of both rails lie at
 (221.9, 152.3) on M1, at bank 7's SRAM in the north-east corner, east of the
-last bump column.
-``runs/ir_VDD.png`` and ``runs/ir_VSS.png`` show the drop at 1.25 times the
-peak with the bumps and SRAM outlines, and ``runs/ir_map.txt`` holds the
-figures (``make ir-map``).
+last bump column. In R6 they lay east of that column near the south edge,
+VDD at (217.2, 28.4) and VSS at (224.3, 35.6). ``runs/ir_VDD.png`` and
+``runs/ir_VSS.png`` show the drop at 1.25 times the peak with the bumps and
+SRAM outlines, and ``runs/ir_map.txt`` holds the figures (``make
+ir-map``).
 
 Clocks
 ------
@@ -318,41 +328,63 @@ registers, not from its clock pin. A top that clocks its own registers on
 these ports at the same instant as that mean arrival has the whole budget
 for its launch and wires, so the top balances its tree against the
 latencies below, taken as the insertion delay of the block's clock pin. The
-table gives the mean arrival at the port registers of each clock from its
-port, and in brackets the earliest and latest of all its register and SRAM
-clock pins. The functional and BIST modes give the same figures.
+table gives the mean arrival at the registers of each clock from its port
+in R9, and in brackets the earliest and latest register. The last column
+holds R4's means at SS, TT and FF. The functional and BIST modes give the
+same figures.
 
-===================================  ========================  ========================  ========================
-clock and mode (R9)                  SS (ps)                   TT (ps)                   FF (ps)
-===================================  ========================  ========================  ========================
-``clk_core``, func and mbist         266.3 (265.9 to 281.0)    207.8 (204.6 to 218.3)    176.4 (171.6 to 186.5)
-``hclk``, func and mbist             169.0 (171.6 to 176.3)    126.2 (127.0 to 131.6)    102.7 (102.4 to 107.4)
-``tck``, func and mbist              361.0 (364.0 to 368.5)    291.3 (291.8 to 293.4)    254.6 (251.2 to 255.8)
-``tck``, shift, all registers        355.5 (353.2 to 370.3)    284.1 (274.3 to 294.4)    246.6 (231.6 to 256.1)
-===================================  ========================  ========================  ========================
+=============================  ======================  ======================  ======================  ===================
+clock and mode                 SS (ps), R9             TT (ps), R9             FF (ps), R9             R4 means (ps)
+=============================  ======================  ======================  ======================  ===================
+``clk_core``, func and mbist   266.3 (260.5 to 273.2)  207.8 (201.6 to 215.4)  176.4 (169.1 to 184.5)  241.8, 189.5, 161.4
+``hclk``, func and mbist       169.0 (166.5 to 172.0)  126.2 (123.7 to 129.4)  102.7 (100.2 to 106.2)  129.3, 97.0, 79.0
+``tck``, func and mbist        361.0 (360.6 to 365.5)  291.3 (290.2 to 291.6)  254.6 (250.3 to 254.9)  346.5, 274.0, 233.6
+``tck``, shift, all registers  355.5 (347.5 to 365.5)  284.1 (271.3 to 292.2)  246.6 (230.2 to 255.3)  339.6, 268.1, 230.0
+=============================  ======================  ======================  ======================  ===================
 
-In release 1.1 (R4) the clk_core mean was 241.8 ps at SS, 189.5 ps at TT
-and 161.4 ps at FF. The means are sign-off's ``clock_arrival_*`` figures,
-timed with its derates, and the ranges come from ``make clock-skew``
-(``scripts/clock_skew.tcl``) on the routed database and its parasitics,
-without derates, which is why a mean can lie a few ps outside its range.
-Skew counts register and SRAM clock pins only, never the clock gates' own
-pins, which the tree runs early by the gate's delay.
+The means are sign-off's ``clock_arrival_*`` figures, and the earliest and
+latest registers come from its timing reports (``timing/MODE/CORNER/sta.tsv``
+in the sign-off output), both with its derates. The widest of these
+spreads, 25.1 ps for ``tck`` in shift at FF, is sign-off's
+``clock_skew_ns`` (23.7 ps in R6).
 
-Port skew is the largest distance of a register on a port path from that
-mean. Sign-off's figure (``port_skew_ns``) is the largest over all modes and
-corners, 16.4 ps in R9 (14.0 ps in R6).
+``make clock-skew`` (``scripts/clock_skew.tcl``) measures the spread again
+on the routed database with the flow's parasitics and no derates. It counts
+register and SRAM clock pins, never the clock gates' own pins, which the
+tree runs early by the gate's delay, and holds each spread to 30 ps. It
+runs in the functional and shift modes at SS and FF only, so there is no
+TT or BIST figure.
 
-=============================  ============  =========  =========  =========
-clock and mode (R9)            registers     SS (ps)    TT (ps)    FF (ps)
-=============================  ============  =========  =========  =========
-``clk_core``, func and mbist   246           6.1        6.0        7.2
-``hclk``, func and mbist       400           3.0        3.2        3.5
-``tck``, func and mbist        10            4.5        1.1        4.3
-``tck``, shift                 685           10.0       12.9       16.4
-=============================  ============  =========  =========  =========
+=============================  ==========  ===============  ===============
+clock and mode (R9)            clock pins  spread, SS (ps)  spread, FF (ps)
+=============================  ==========  ===============  ===============
+``clk_core``, func             13,452      15.1             14.9
+``hclk``, func                 609         4.7              5.0
+``tck``, func                  53          4.5              4.7
+``tck``, shift                 14,114      17.0             24.5
+=============================  ==========  ===============  ===============
 
-The skews are those of sign-off's ``clocks`` check in R9's ``report.json``.
+Of clk_core's pins, 10,105 sit behind a clock gate. At SS their mean
+arrival lies 0.6 ps after that of the 3,347 free pins, and at FF 5.4 ps
+before it.
+
+Port skew is the largest distance of a register on a port path from the
+mean arrival of its clock. Sign-off's figure (``port_skew_ns``) is the
+largest over all modes and corners, 16.4 ps in R9 (14.0 ps in R6, 13.8 ps
+in R4).
+
+=============================  =========  ======  ======  ======  =========  ======  ======  ======
+clock and mode                 registers  SS      TT      FF      registers  SS      TT      FF
+                               (R9)       (R9)    (R9)    (R9)    (R4)       (R4)    (R4)    (R4)
+=============================  =========  ======  ======  ======  =========  ======  ======  ======
+``clk_core``, func and mbist   246        6.1     6.0     7.2     246        6.7     7.6     8.4
+``hclk``, func and mbist       400        3.0     3.2     3.5     400        1.1     1.3     1.4
+``tck``, func and mbist        10         4.5     1.1     4.3     10         5.2     1.6     3.1
+``tck``, shift                 685        10.0    12.9    16.4    687        12.0    7.9     13.8
+=============================  =========  ======  ======  ======  =========  ======  ======  ======
+
+The port skews, in ps, are those of sign-off's ``clocks`` check in each
+run's ``report.json``.
 
 Two scan clock muxes, ``u_clk_core_mux`` and ``u_hclk_mux``
 (``saq_clock_mux``), put ``tck`` on the ``clk_core`` and ``hclk`` trees when
@@ -415,21 +447,25 @@ built, so that 13,200 of the 14,022 links (94.1%) join flops on one leaf.
 Chains 0 to 14 hold registers of the ``clk_core`` domain and chain 15 those
 of the ``hclk`` domain, and in shift ``tck`` clocks all of them through the
 scan clock muxes. Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``.
-The lengths are those of ``scan_chains.txt`` in the final layout of R9, and
-the order of the flops on each chain differs from 1.1's.
+The lengths are those of ``scan_chains.txt`` in the final layouts of R9 and
+R4, and the order of the flops on each chain differs from 1.1's.
 
-========================  ============  =========================
-chains                    domain        flops per chain (R9)
-========================  ============  =========================
-0, 5 and 10               ``clk_core``  895
-1 to 4, 6 to 9, 11 to 14  ``clk_core``  896
-15                        ``hclk``      601
-========================  ============  =========================
+==========================  ============  ===============  ===============
+chains                      domain        flops per chain  flops per chain
+                                          (R9)             (R4)
+==========================  ============  ===============  ===============
+0                           ``clk_core``  895              894
+5 and 10                    ``clk_core``  895              895
+7                           ``clk_core``  896              894
+1 to 4, 6, 8, 9, 11 to 14   ``clk_core``  896              895
+15                          ``hclk``      601              601
+==========================  ============  ===============  ===============
 
-That is 14,038 of the block's 14,106 registers (1.1: 14,024 of 14,092). The other 68 are the TAP's
-registers, the two stages of the reset synchronizer, the two asynchronously cleared handshake
-outputs (``pix_ready`` and ``rec_valid``) and the first stages of the
-crossing synchronizers. ASAP7's scan flop has an inverting output, so every
+That is 14,038 of the block's 14,106 registers in R9, and 14,024 of 14,092
+in R4 and R6. The other 68 are the TAP's registers, the two stages of the
+reset synchronizer, the two asynchronously cleared handshake outputs
+(``pix_ready`` and ``rec_valid``) and the first stages of the crossing
+synchronizers. ASAP7's scan flop has an inverting output, so every
 link inverts. A bit shifted in appears at position ``k`` inverted when
 ``k`` is odd, and ``scan_out`` shows the last flop inverted.
 
@@ -499,17 +535,25 @@ is a level and is registered every cycle. Each superblock uses the value
 registered as its last work item enters the lanes, so a value held from the
 superblock's first beat to its record is the one used.
 
-========================================================================  ========================
-worst port path, all modes (R9)                                           slack
-========================================================================  ========================
-input setup, ``rec_ready`` to ``u_record.rec_data[76]``                   +123.3 ps at SS
-input hold, ``scan_in[7]`` to the first flop of chain 7                   +4.3 ps at FF, shift mode
-output setup, ``u_record.rec_valid`` to ``rec_valid``                     +226.5 ps at SS
-output hold, ``u_ahb.hrdata[20]`` to ``hrdata[20]``                       +47.4 ps at FF, shift mode
-========================================================================  ========================
+================  ==============================================  ============================================
+worst port path   R9, release 1.2                                 R6, release 1.1
+================  ==============================================  ============================================
+input setup       +123.3 ps at SS, ``rec_ready`` to               +131.9 ps at SS, ``rec_ready`` to
+                  ``u_record.rec_data[76]``                       ``u_record.rec_data[78]``
+input hold        +4.3 ps at FF in shift mode, ``scan_in[7]``     +9.6 ps at FF in shift mode, ``hwdata[19]``
+                  to the first flop of chain 7                    to ``u_ahb.cfg_shadow[147]``
+                  (``u_predictor.u_bank[2].u_bank.rdata[107]``)
+output setup      +226.5 ps at SS, ``u_record.rec_valid`` to      +159.3 ps at SS, ``u_intake.pix_ready`` to
+                  ``rec_valid``                                   ``pix_ready``
+output hold       +47.4 ps at FF in shift mode,                   +52.1 ps at FF, ``u_record.rec_data[31]``
+                  ``u_ahb.hrdata[20]`` to ``hrdata[20]``          to ``rec_data[31]``
+================  ==============================================  ============================================
 
-In R6 these were +131.9 ps (``rec_ready``), +9.6 ps (``hwdata[19]``),
-+159.3 ps (``pix_ready``) and +52.1 ps (``rec_data[31]``).
+The R9 figures are the worst rows of sign-off's timing reports
+(``timing/MODE/CORNER/sta.tsv``) over the three modes and corners. Outside
+the scan inputs the tightest input hold in R9 is +6.6 ps at FF in shift
+mode, from ``rec_ready`` to ``u_record.spare_valid``. ``pix_ready``, 1.1's
+tightest output for setup, has +349.8 ps at SS in R9.
 
 ``rec_ready`` is the tightest port for setup, because it loads the record's
 output stage in the same cycle.
@@ -518,7 +562,8 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of the final layout into ``build/views/``,
-and ``make signoff`` builds them too. The full pin list is in the abstract.
+and ``make signoff`` builds them too. The views of release 1.2 are those of
+R9's layout, and the full pin list is in the abstract.
 
 =====================================  ========================================================
 file                                   contents
@@ -566,8 +611,8 @@ estimates:
 - the static drop of both rails, at the peak and at 1.25 times, and the
   shares of the 3% that follow from it
 - the timing of the SRAM read and write paths inside the block, whose
-  tightest is a hold of +14.3 ps at FF in shift mode into a write data pin
-  of bank 7 (R9).
+  tightest is a hold of +14.3 ps at FF, in every mode, into a write data
+  pin of bank 7 (R9).
 
 The power also leaves out glitches, because the workload's activity comes
 from a run without cell delays. No port path passes through an SRAM, so the
