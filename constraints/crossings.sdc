@@ -1,15 +1,20 @@
 # Asynchronous inputs and clock domain crossings, in ps
 
-# rst_n clears the core reset synchronizer at any time, and in scan mode it
+# rst_n clears the core reset synchronizer at any time, and in shift it
 # passes straight through to the core, so it is bounded instead of timed.
-set_max_delay 2500 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+# Capture holds it at 1 by case analysis, so there it starts no path.
+if {$saq_mode ne "capture"} {
+  set_max_delay 2500 -ignore_clock_latency -from [get_ports rst_n]
+  set_false_path -hold -from [get_ports rst_n]
+}
 
 # trst_n clears the TAP while tck may be stopped.
 set_max_delay 2500 -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
 
-if {$saq_mode ne "shift"} {
+# In the scan modes tck clocks both sides of every crossing below, so they
+# are timed paths there, with no exception.
+if {!$saq_scan_mode} {
   # Configuration commit: the request and its acknowledge pass two-flop
   # synchronizers, and the shadow registers stay still while the core copies
   # them, so these paths need only a bound, not a capture edge.

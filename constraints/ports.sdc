@@ -12,8 +12,8 @@ set_load 10 [all_outputs]
 # built, so every delay below goes through at_mean_arrival.
 source /opt/signoff/sdc.tcl
 
-# In shift mode tck times every port.
-if {$saq_mode eq "shift"} {
+# In the scan modes tck times every port.
+if {$saq_scan_mode} {
   set core [at_mean_arrival tck]
   set bus [at_mean_arrival tck]
 } else {

@@ -1,4 +1,4 @@
-# Modes, power, scan, allowances and crossings of both releases
+# Modes, power, scan, allowances and crossings of every release
 
 [[macro]]
 name = "fakeram_256x128"
@@ -15,6 +15,10 @@ sdc = ["constraints/mbist.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
 
 [power]
 mode = "func"
