@@ -156,7 +156,7 @@ proc report_timing_summary {file title block new_cells} {
   set stream [open $file a]
   puts $stream "\n== $title"
   puts $stream [format "%-12s %10s %12s %10s %12s" scene setup_wns setup_tns hold_wns hold_tns]
-  foreach scene {slow fast shift_slow shift_fast} {
+  foreach scene {slow fast shift_slow shift_fast capture_slow capture_fast} {
     puts $stream [format "%-12s %10.1f %12.1f %10.1f %12.1f" $scene \
       [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
       [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]

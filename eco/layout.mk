@@ -11,7 +11,7 @@ ECO_REPAIR_SETTINGS := tools/eco_repair.tcl
 # new paths lose slack from the estimates to the extracted wires with fill;
 # with the flow's own 80 ps they became the worst paths of the block.
 ECO_SETUP_MARGIN ?= 110
-ECO_FILES = eco/layout.mk eco/common.tcl $(FLOW_BASE) flow/timing_modes.tcl constraints/shift.sdc
+ECO_FILES = eco/layout.mk eco/common.tcl $(FLOW_BASE) flow/timing_modes.tcl constraints/shift.sdc constraints/capture.sdc
 
 # One step of the ECO in the router: $(1) script, $(2) database read,
 # $(3) database written, $(4) lists of the database whose nets are compared

@@ -12,7 +12,7 @@ set report $::eco_results/$step.rpt
 file delete $report
 
 # Parasitics as in the flow's stages, read again once the timing modes have
-# added the shift scenes
+# added the scan scenes
 proc parasitics {} {
   if {$::env(ECO_PARASITICS) eq "routed"} {
     extract_parasitics -for_timing

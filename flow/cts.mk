@@ -20,3 +20,4 @@ export HOLD_SLACK_MARGIN = 15
 # leave the routed design close to what repair saw.
 export SETUP_SLACK_MARGIN = 80
 export SAQ_SHIFT_SDC = $(PROJECT)/constraints/shift.sdc
+export SAQ_CAPTURE_SDC = $(PROJECT)/constraints/capture.sdc
