@@ -282,6 +282,40 @@ scan-sim-bad: $(NETLIST)
 	  else echo "scan-sim fails on $$(cat $${case}case.txt): $$(grep -m1 '^FAIL' $${case}result.txt)"; fi; \
 	done; [ $$count -eq 4 ]
 
+# scan capture of random patterns through every chain, against the synthesized
+# netlist before scan insertion; on the final netlist once there is one
+CAPTURE_DIR ?= build/capture-sim
+CAPTURE_NETLIST ?= $(firstword $(wildcard $(BUILD)/final/$(TOP).v) $(CAPTURE_DIR)/placed.v)
+CAPTURE_REFERENCE ?= $(BUILD)/synth/$(TOP).v
+CAPTURE_PATTERNS ?= 64
+CAPTURE_SEED ?= 1
+capture_sim = python3 scripts/capture_sim.py --netlist $(1) --chains $(2) --reference $(CAPTURE_REFERENCE) \
+  --liberty $(SLOW_LIBS) --kit-models $(PLATFORM_DIR)/verilog/stdcell --patterns $(CAPTURE_PATTERNS) \
+  --seed $(CAPTURE_SEED) --files $(3)/files.f --run "$(call sim_netlist_run,$(3)/files.f,scan_capture_tb)"
+
+$(CAPTURE_DIR)/placed.v: $(STAMPS)/place.done
+	@mkdir -p $(CAPTURE_DIR)
+	$(call write_netlist,$(BUILD)/place/placed.odb,$@)
+
+capture-sim: $(CAPTURE_NETLIST)
+	$(call capture_sim,$(CAPTURE_NETLIST),$(CHAINS),$(CAPTURE_DIR)/sim)
+
+# The capture simulation must fail, with wrong captures, on a netlist with one
+# clock gate's test enable tied high, one with two flops in swapped places
+# and one whose SRAM enables are cut by scan_en alone, as in release 1.2. The
+# RTL patch of that last change must still apply to the sources.
+capture-sim-bad: $(CAPTURE_NETLIST)
+	patch -p1 -s --dry-run < tests/cases/sram_enable_1_2.patch
+	python3 tests/cases/bad_capture.py --netlist $(CAPTURE_NETLIST) --chains $(CHAINS) --out $(CAPTURE_DIR)/bad
+	@count=0; for case in $(CAPTURE_DIR)/bad/*/; do \
+	  count=$$((count + 1)); \
+	  if $(call capture_sim,$${case}netlist.v,$${case}scan_chains.txt,$${case}sim) > $${case}result.txt 2>&1; then \
+	    echo "capture-sim passed $$case, which captures wrongly"; exit 1; \
+	  elif grep -q '^FAIL pattern [0-9]*: [0-9]* compared, [0-9]* wrong' $${case}result.txt; then \
+	    echo "capture-sim fails on $$(cat $${case}case.txt): $$(grep -m1 '^FAIL pattern' $${case}result.txt)"; \
+	  else echo "capture-sim failed on $$(cat $${case}case.txt) without a wrong capture, see $${case}result.txt"; exit 1; fi; \
+	done; [ $$count -eq 3 ]
+
 # four-state run of the RTL from power-up through the three resets
 RESET_DIR ?= $(BUILD)/reset-sim
 RESET_RTL ?= $(RTL)
@@ -301,7 +335,7 @@ reset-sim-bad:
 	  echo "reset-sim passed a record buffer without the reset of spare_valid"; exit 1; \
 	else echo "reset-sim fails on a record buffer without the reset of spare_valid"; fi
 
-.PHONY: scan-sim scan-sim-bad reset-sim reset-sim-bad
+.PHONY: scan-sim scan-sim-bad capture-sim capture-sim-bad reset-sim reset-sim-bad
 
 # hold buffers of the routed design by class and binding scene
 # (runs/hold_repair.rst)
@@ -309,30 +343,47 @@ hold-classes: $(STAMPS)/final.done
 	HOLD_DB=6_final.odb HOLD_SDC=6_final.sdc HOLD_SPEF=$(abspath $(BUILD)/final/6_final.spef) \
 	  HOLD_OUT=$(abspath $(BUILD)/final/hold_classes.tsv) \
 	  $(call orfs,$(BUILD)/final) run RUN_SCRIPT=$(CURDIR)/scripts/hold_classes.tcl RUN_LOG_NAME_STEM=hold_classes
-	python3 scripts/hold_summary.py $(BUILD)/final/hold_classes.tsv --link-limit $(HOLD_LINK_LIMIT)
+	python3 scripts/hold_summary.py $(BUILD)/final/hold_classes.tsv $(HOLD_LIMITS)
 
-# Half of release 1.1's 3,222 hold buffers on scan links
+# Half of release 1.1's 3,222 hold buffers on scan links, and at most 3,000
+# in all once capture is timed (release 1.2 had 2,775)
 HOLD_LINK_LIMIT := 1611
+HOLD_TOTAL_LIMIT := 3000
+HOLD_LIMITS = --link-limit $(HOLD_LINK_LIMIT) --total-limit $(HOLD_TOTAL_LIMIT)
 
-# the limit must fail on a copy of the table with 1.1's buffers on its links
+# The limits must fail on copies of the table: one with 1.1's buffers on its
+# links, and one that holds a buffer more than the total's limit, the last
+# of them on a chain bound only in capture, while its links still pass.
 hold-classes-bad: $(BUILD)/final/hold_classes.tsv
 	python3 tests/cases/bad_hold_links.py $< $(BUILD)/final/hold_classes_bad.tsv
-	@if python3 scripts/hold_summary.py $(BUILD)/final/hold_classes_bad.tsv --link-limit $(HOLD_LINK_LIMIT) \
+	@if python3 scripts/hold_summary.py $(BUILD)/final/hold_classes_bad.tsv $(HOLD_LIMITS) \
 	    > $(BUILD)/final/hold_classes_bad.txt 2>&1; then \
 	  echo "hold-classes passed a table with 1.1's buffers on its scan links"; exit 1; \
 	elif grep -q '^FAIL .* on scan links' $(BUILD)/final/hold_classes_bad.txt; then \
 	  echo "hold-classes fails on it: $$(grep '^FAIL' $(BUILD)/final/hold_classes_bad.txt)"; \
 	else echo "hold-classes failed without a verdict, see $(BUILD)/final/hold_classes_bad.txt"; exit 1; fi
+	python3 tests/cases/bad_hold_total.py $< $(BUILD)/final/hold_classes_bad_total.tsv $(HOLD_TOTAL_LIMIT)
+	@if python3 scripts/hold_summary.py $(BUILD)/final/hold_classes_bad_total.tsv $(HOLD_LIMITS) \
+	    > $(BUILD)/final/hold_classes_bad_total.txt 2>&1; then \
+	  echo "hold-classes passed a table with $$(($(HOLD_TOTAL_LIMIT) + 1)) buffers or more"; exit 1; \
+	elif grep -q '^FAIL .* in all' $(BUILD)/final/hold_classes_bad_total.txt && \
+	    grep -q '^PASS .* on scan links' $(BUILD)/final/hold_classes_bad_total.txt; then \
+	  echo "hold-classes fails on it: $$(grep '^FAIL' $(BUILD)/final/hold_classes_bad_total.txt)"; \
+	else echo "hold-classes failed without the total's verdict alone, see $(BUILD)/final/hold_classes_bad_total.txt"; exit 1; fi
 $(BUILD)/final/hold_classes.tsv:
 	$(MAKE) --no-print-directory hold-classes
 .PHONY: hold-classes hold-classes-bad
 
-# Clock skew by register and SRAM clock pin, per clock, in functional and
-# shift mode at SS and FF, on the routed database and its parasitics
+# Clock skew by register and SRAM clock pin, per clock, in functional, shift
+# and capture mode at SS and FF, on the routed database and its parasitics
 SKEW_DIR ?= $(BUILD)/clock-skew
 SKEW_LIMIT := 30
-SKEW_MODES := func shift
+SKEW_MODES := func shift capture
 SKEW_CORNERS := ss ff
+# clocks of each mode; in the scan modes tck alone drives every tree
+SKEW_CLOCKS_func := 3
+SKEW_CLOCKS_shift := 1
+SKEW_CLOCKS_capture := 1
 skew_run = SKEW_DB=$(1) SKEW_SPEF=$(2) SKEW_MODE=$(4) SKEW_CORNER=$(call corner_name,$(5)) \
   SKEW_LIMIT=$(SKEW_LIMIT) SKEW_OUT=$(3)/$(4)_$(5).tsv LIB_FILES='$(call corner_libs,$(5))' \
   $(OPENROAD_EXE) -threads 4 -no_splash -exit -no_init scripts/clock_skew.tcl > $(3)/$(4)_$(5).log 2>&1
@@ -342,14 +393,15 @@ clock_skew = mkdir -p $(3) && status=0; \
   $(foreach mode,$(SKEW_MODES),$(foreach corner,$(SKEW_CORNERS),\
     { $(call skew_run,$(1),$(2),$(3),$(mode),$(corner)) || status=1; \
       grep -h -A1 -E '^(PASS|FAIL)' $(3)/$(mode)_$(corner).log; \
-      [ $$(grep -c '^PASS skew $(mode) ' $(3)/$(mode)_$(corner).log) -eq $(if $(filter func,$(mode)),3,1) ] || status=1; };)) \
+      [ $$(grep -c '^PASS skew $(mode) ' $(3)/$(mode)_$(corner).log) -eq $(or $(SKEW_CLOCKS_$(mode)),none) ] || status=1; };)) \
   [ $$status -eq 0 ]
 
 clock-skew: $(STAMPS)/final.done
 	@$(call clock_skew,$(BUILD)/final/6_final.odb,$(BUILD)/final/6_final.spef,$(SKEW_DIR))
 
 # The check must fail, with a skew verdict, on a routed copy whose busiest
-# clk_core leaf has an extra buffer ahead of its registers.
+# clk_core leaf has an extra buffer ahead of its registers, both for clk_core
+# in func and for tck in capture, where tck drives the same leaf.
 clock-skew-bad: $(STAMPS)/final.done
 	rm -rf $(SKEW_DIR)/bad && mkdir -p $(SKEW_DIR)/bad
 	SKEW_DB=$(BUILD)/final/6_final.odb LIB_FILES='$(call corner_libs,ss)' RULES_FILE=$(RCX_RULES) BAD_DIR=$(SKEW_DIR)/bad \
@@ -357,15 +409,17 @@ clock-skew-bad: $(STAMPS)/final.done
 	@if { $(call clock_skew,$(SKEW_DIR)/bad/bad_skew.odb,$(SKEW_DIR)/bad/bad_skew.spef,$(SKEW_DIR)/bad/check); } \
 	    > $(SKEW_DIR)/bad/check.log 2>&1; then \
 	  echo "clock-skew passed a copy with a late leaf"; exit 1; \
-	elif grep -q '^FAIL skew func [SF]* clk_core' $(SKEW_DIR)/bad/check.log; then \
-	  echo "clock-skew fails on a copy with a late leaf: $$(grep -m1 '^FAIL skew' $(SKEW_DIR)/bad/check.log)"; \
-	else echo "clock-skew failed without a skew verdict, see $(SKEW_DIR)/bad/check.log"; exit 1; fi
+	elif grep -q '^FAIL skew func [SF]* clk_core' $(SKEW_DIR)/bad/check.log && \
+	    grep -q '^FAIL skew capture [SF]* tck' $(SKEW_DIR)/bad/check.log; then \
+	  echo "clock-skew fails on a copy with a late leaf:"; \
+	  grep -m1 '^FAIL skew func' $(SKEW_DIR)/bad/check.log; grep -m1 '^FAIL skew capture' $(SKEW_DIR)/bad/check.log; \
+	else echo "clock-skew failed without a skew verdict on clk_core in func and tck in capture, see $(SKEW_DIR)/bad/check.log"; exit 1; fi
 .PHONY: clock-skew clock-skew-bad
 
 # The release from a clean checkout: the layout to GDS, then the sign-off
 # command (SIGNOFF_ARGS=--release for a release), the project's own checks
 # and the hand-off views. Every check runs whatever failed before it.
-OWN_CHECKS := check-routed check-routed-bad scan-sim scan-sim-bad reset-sim reset-sim-bad ir-map ir-map-bad \
+OWN_CHECKS := check-routed check-routed-bad scan-sim scan-sim-bad capture-sim capture-sim-bad reset-sim reset-sim-bad ir-map ir-map-bad \
   clock-skew clock-skew-bad hold-classes hold-classes-bad gated-share gated-share-bad power-table power-table-bad \
   views views-bad
 SIGNOFF_ARGS ?=

@@ -15,7 +15,7 @@ VIEW_THREADS := 4
 FINAL_ODB := $(FINAL)/6_final.odb
 
 VIEW_CORNERS := ss tt ff
-VIEW_MODES := func mbist shift
+VIEW_MODES := func mbist shift capture
 corner_name = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
 corner_libs = $(foreach vt,$(SYNTH_VT),$(subst _SS_,_$(call corner_name,$(1))_,$(call slow_libs,$(vt)))) $(SRAM_LIB)
 
@@ -23,7 +23,7 @@ MODEL_SETTINGS := tools/timing_model.tcl
 RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 RC_SETTINGS := $(PLATFORM_DIR)/setRC.tcl
 SDC_HELPER := /opt/signoff/sdc.tcl
-VIEW_SDC_FILES := $(addprefix constraints/,func.sdc mbist.sdc shift.sdc clocks.sdc derates.sdc ports.sdc crossings.sdc) \
+VIEW_SDC_FILES := $(addprefix constraints/,$(addsuffix .sdc,$(VIEW_MODES)) clocks.sdc derates.sdc ports.sdc crossings.sdc) \
   $(SDC_HELPER)
 
 VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef)

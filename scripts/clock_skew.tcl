@@ -1,9 +1,9 @@
 # Clock arrival at register and SRAM clock pins, by clock, in one mode and
 # corner of a layout (make clock-skew). Gate clock pins do not count.
 # SKEW_DB: database; SKEW_SPEF: its parasitics, or none for placement
-# estimates; SKEW_MODE: func or shift; SKEW_CORNER: a name for the report;
-# LIB_FILES: that corner's libraries; SKEW_LIMIT: largest spread in ps;
-# SKEW_OUT: table of every pin.
+# estimates; SKEW_MODE: func, shift or capture; SKEW_CORNER: a name for the
+# report; LIB_FILES: that corner's libraries; SKEW_LIMIT: largest spread in
+# ps; SKEW_OUT: table of every pin.
 
 set mode $::env(SKEW_MODE)
 set corner $::env(SKEW_CORNER)
@@ -29,6 +29,8 @@ source constraints/$mode.sdc
 # In shift mode scan_en holds every clock gate open through its test enable.
 # OpenSTA passes no clock through a gate whose enable is held at 1, so the
 # enable is freed here; it reaches no clock pin, and no arrival moves.
+# Capture holds scan_en at 0 as func does, and its gates follow their own
+# enables, so it keeps the case analysis of its constraints.
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
 }

@@ -1,8 +1,9 @@
 # Hold buffers of a layout stage by chain, with the worst hold path through
-# each chain in every scene of the repair steps, whether that path's ends sit
-# on one clock leaf, and the worst setup path at SS. `make hold-classes` runs it on the final stage; HOLD_DB and HOLD_SDC
-# name the database and constraints in RESULTS_DIR, HOLD_SPEF (optional) the
-# parasitics and HOLD_OUT the table.
+# each chain in every scene of the repair steps (flow, shift and capture at
+# SS and FF), whether that path's ends sit on one clock leaf, and the worst
+# setup path at SS. `make hold-classes` runs it on the final stage; HOLD_DB
+# and HOLD_SDC name the database and constraints in RESULTS_DIR, HOLD_SPEF
+# (optional) the parasitics and HOLD_OUT the table.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(HOLD_DB) $::env(HOLD_SDC)
@@ -209,7 +210,7 @@ foreach chain $chains {
 set setup [scene_paths $setup_pins flow slow max]
 set header {}
 set holds {}
-foreach {mode scene} {flow fast flow slow shift shift_fast shift shift_slow} {
+foreach {mode scene} {flow fast flow slow shift shift_fast shift shift_slow capture capture_fast capture capture_slow} {
   lappend header "hold_$scene"
   lappend holds [scene_paths $setup_pins $mode $scene min]
 }

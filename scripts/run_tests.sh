@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # The project's test command: sign-off's function checks, the model's tests,
-# the layout flow through placement with its checks, and the scan and reset
-# simulations. Every step runs, and the last line counts them.
+# the layout flow through placement with its checks, and the scan shift,
+# scan capture and reset simulations. Every step runs, and the last line counts them.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -47,6 +47,8 @@ step check-floorplan-bad make check-floorplan-bad
 step early make early THREADS="$threads"
 step scan-sim make scan-sim
 step scan-sim-bad make scan-sim-bad
+step capture-sim make capture-sim CAPTURE_PATTERNS=8
+step capture-sim-bad make capture-sim-bad CAPTURE_PATTERNS=8
 step reset-sim make reset-sim
 step reset-sim-bad make reset-sim-bad
 step vectors make vectors
