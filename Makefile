@@ -83,7 +83,7 @@ FLOW_BASE = flow/config.mk $(FLOW_SDC_FILES) tools/parasitics.tcl
 FLOORPLAN_FILES = $(FLOW_BASE) $(addprefix flow/,scan_swap.tcl floorplan.tcl post_floorplan.tcl pins.tcl regions.tcl pdn.tcl)
 PLACE_FILES = $(FLOW_BASE) $(addprefix flow/,post_global_place.tcl regions.tcl scan_stitch.tcl post_detail_place.tcl \
   report_place.tcl check_place.tcl) scripts/ir_early.tcl scripts/bumps.tcl
-CTS_FILES = $(FLOW_BASE) constraints/shift.sdc constraints/capture.sdc $(addprefix flow/,cts.mk gate_place.tcl post_cts.tcl scan_order.tcl \
+CTS_FILES = $(FLOW_BASE) tools/repair.tcl constraints/shift.sdc constraints/capture.sdc $(addprefix flow/,cts.mk gate_place.tcl post_cts.tcl scan_order.tcl \
   report_cts.tcl timing_modes.tcl)
 ROUTE_FILES = $(CTS_FILES) $(addprefix flow/,route.mk pre_global_route.tcl post_global_route.tcl)
 FINAL_FILES = $(ROUTE_FILES) flow/pre_final_report.tcl scripts/bumps.tcl

@@ -14,6 +14,7 @@ estimate_parasitics -placement
 source [file dirname [info script]]/report_cts.tcl
 report_tree before_repair
 
+source $::env(SAQ_REPAIR_SETTINGS)
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -5,3 +5,6 @@
 # as the reference of the port budgets, so the wires are estimated first.
 estimate_parasitics -placement
 source [file dirname [info script]]/timing_modes.tcl
+
+# settings of the repair that the stage runs next
+source $::env(SAQ_REPAIR_SETTINGS)
