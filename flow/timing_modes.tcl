@@ -9,6 +9,9 @@ set ::clock_tree_built 1
 source $::env(SAQ_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+# Input hold in the scan modes gets 10 ps more here than sign-off asks
+# (constraints/ports.sdc).
+set ::saq_input_hold_pad 10
 foreach {mode sdc} [list shift $::env(SAQ_SHIFT_SDC) capture $::env(SAQ_CAPTURE_SDC)] {
   read_sdc -mode $mode $sdc
   set_mode $mode
@@ -18,4 +21,5 @@ foreach {mode sdc} [list shift $::env(SAQ_SHIFT_SDC) capture $::env(SAQ_CAPTURE_
       -liberty [concat [lmap lib [get_libs $pattern] {get_name $lib}] fakeram_256x128]
   }
 }
+unset ::saq_input_hold_pad
 set_mode flow
