@@ -528,3 +528,234 @@ flops. The faults found are in the text.
        loaded at every ``launch``, so its gate needs no reset term and
        ``hold`` changes only on ``launch``, as in 1.1
      - none can; such a mutant is equivalent at the ports, for this reason
+
+Release 1.3
+-----------
+
+Release 1.3 keeps the function of 1.2 and makes scan capture a timed and
+simulated mode. Its plan was reviewed the same way from the requirements and
+the whole plan, with the released RTL, constraints and sign-off configuration
+for facts, and gave S1 and S2. Capture is defined in ``specification.rst``
+(Scan capture). ``make capture-sim`` runs the capture simulation, and ``make
+capture-sim-bad`` runs it on broken inputs, where it must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The SRAMs are not held still in capture. ``saq_bank`` drives the
+       macro enable with ``ce_q & ~scan_en``, and ``ce_q`` is a scan flop. A
+       pattern that loads ``ce_q`` = 1 in bank 2 reads the macro at the
+       capture pulse, or writes the random ``wdata_q`` where ``we_q`` is
+       loaded 1 too, so the next pattern's capture of ``rdata`` sees that
+       access's word instead of the word read before scan. A random pattern
+       accesses each bank about half of the time, so a 64-pattern simulation
+       fails, and patterns that take the SRAM outputs as fixed fail on a
+       tester.
+     - high
+     - the macro enable is cut by ``scan_mode`` (``ce_q & ~scan_mode``),
+       which equals the old enable in func, mbist and shift and needs no
+       flop
+     - ``make capture-sim``, with patterns that load ``ce_q`` = 1 and
+       ``we_q`` = 1 in every bank, checked against the synthesized netlist
+       before scan; ``make capture-sim-bad``, where it fails on the 1.2
+       enable (``tests/cases/sram_enable_1_2.patch``); sign-off ``equiv``
+       and ``rtl``, which compare the final netlist with the RTL in
+       functional mode; the locked testbench (sign-off ``bench`` and
+       ``gatesim``)
+   * - S2
+     - ``rst_n`` reaches every clk_core datapath register in capture. With
+       ``scan_mode`` at 1 the reset bypass passes ``rst_n`` straight to
+       ``core_rst_n``, and with ``scan_en`` at 0 every scan flop takes its
+       functional input, synchronous reset included. The ``reset`` scheme of
+       ``rst_n``, under which the raw reset reaches only its synchronizer,
+       then fails in the crossing search of mode capture. Shift passes only
+       because ``scan_en`` holds every scan flop on ``SI``.
+     - medium
+     - ``constraints/capture.sdc`` holds ``rst_n`` at 1 by case analysis,
+       because the tester holds it high through capture
+     - sign-off ``crossings`` in mode capture, in the run of ``make
+       signoff`` (``signoff run --early`` does not search crossings)
+
+The review found the scan clock muxes, the reset bypass, the clock gates'
+test enable, the registers kept off the chains and the timing of capture
+across the two trees and the TAP sound. Capture times the functional paths
+on the trees that already carry them in func, and only the paths between
+clk_core, hclk and the TAP are new, so it found the hold-buffer, skew and
+setup targets not at risk.
+
+A review of the specification section by someone who had not written it
+then read the section on scan capture, with the parts of
+``integration.rst``, ``interface.rst`` and this page that it touches,
+against the 1.3 RTL, the constraints, the sign-off configuration, the
+layout's scan scripts and the final netlist, and gave P1 to P12. Each was
+checked against the RTL, constraints and scripts, and the documents were
+fixed. None of the fixes changes the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The steps began with ``scan_mode`` rising and never made the SRAM
+       outputs known, though the capture simulation sets them. A part that
+       follows the steps after power-up keeps its power-up word on each
+       macro's outputs, so a pattern that loads ``access_done`` = 1 in a
+       bank captures 128 unknown bits into ``rdata``. About half of random
+       patterns do this in each bank. A write also returns the old word, so
+       the word kept is that of the last access, not of the last read.
+     - high
+     - step 0: with the clocks running, after a core reset and with
+       ``pix_valid`` low, BIST runs through the TAP (MBIST, a 1 in bit 0 at
+       Update-DR, ``done`` after 2,573 ``clk_core`` cycles), and its last
+       element, up(r0), leaves 0 on every macro when it passes. The word is
+       named as that of the last access. The simulation's random read word,
+       which differs from every stored word, is named as standing for it.
+     - ``specification.rst`` and ``integration.rst``, Scan capture;
+       ``test=bist`` of the locked bench runs the BIST of step 0 through the
+       TAP and checks ``done`` and ``fail``; ``make capture-sim`` with the
+       read words set. Step 0 followed by scan is not covered.
+   * - P2
+     - The list of registers that ``pix_ready`` and ``rec_valid`` reach
+       ended with "the dispatch's superblock start". ``rec_free`` enables
+       ``start_fire``, which loads the dispatch's ``state``,
+       ``issue_valid``, ``sb_start`` and ``rec_reserve`` and opens the
+       position and superblock gates (``coef``, ``coef_hot``,
+       ``sb_index``, ``sb_activity``). Patterns masked from the table by
+       hand would compare these flops against an unknown value.
+     - medium
+     - both documents list every register that the two reach in one
+       capture, checked against the RTL and a trace of the synthesized
+       netlist, with ``issue_done``, ``last_issued`` and ``sb_sof`` too,
+       and say that the capture simulation masks them
+     - ``make capture-sim``, which finds its masks in the netlist and not
+       from the list
+   * - P3
+     - The steps said only "while tck is low". A test controller that drops
+       ``scan_en`` 1 ns before the capture edge meets them, and every
+       sign-off mode holds ``scan_en`` by case analysis, so nothing signed
+       off times its edge to the scan flops and clock gates.
+     - medium
+     - a waveform table in ``integration.rst``: ``tck`` at 10 ns and 50%
+       duty with rising edges at least 10 ns apart around the capture,
+       inputs and ``scan_en`` changed at a falling edge at least 5 ns
+       before the next rising edge, ``scan_out`` strobed before each shift
+       edge. The text says that sign-off does not time ``scan_en`` and that
+       the layout flow bounds its arrival to under one core period.
+     - the layout flow's timing of ``scan_en`` against ``clk_core``. Not
+       covered by sign-off, and the capture simulation runs without cell
+       delays.
+   * - P4
+     - With ``rst_n`` held at 1 through capture (S2), an open on one branch
+       of the ``core_rst_n`` tree, which leaves the reset term of its flops
+       stuck inactive, passes every pattern. No document said which logic
+       capture cannot test.
+     - medium
+     - "What capture cannot test" in the specification and a paragraph in
+       ``integration.rst``: the reset network, the SRAM boundary, the TAP
+       and the clock gates' test enables, each with the test that covers
+       it where one does, and no ATPG tool installed
+     - MBIST for the SRAM array, scan shift for the chains and the test
+       enables. The reset network and the TAP are not covered.
+   * - P5
+     - "In shift the same flops take ``SI``, so ``rst_n`` reaches no D pin"
+       is false. Through the bypass ``rst_n`` is the synchronous reset of
+       ``u_cdc.u_request_sync.stage1``,
+       ``u_cdc.u_stat_acknowledge_sync.stage1`` and
+       ``u_mbist.u_start_sync.stage1``, plain flops off the chains, and it
+       clears ``pix_ready`` and ``rec_valid``.
+     - low
+     - the sentence names these registers
+     - the text, checked against ``rtl/saq_sync.sv`` and the final netlist
+   * - P6
+     - The TAP row gave ``u_tap.u_status_sync`` as set by the ``trst_n``
+       pulse. After the pulse its stages take the BIST flags, which are
+       chain flops, at every tck edge, so its six flops are unknown at the
+       capture.
+     - low
+     - a row of its own: unknown after a pulse, cleared while ``trst_n`` is
+       held low, reaching nothing that is observed
+     - ``make capture-sim``, which derives the TAP's state from the pulse
+       and reports the TAP registers that stay unknown
+   * - P7
+     - The shift simulation held ``trst_n`` low, while capture step 3
+       pulsed it and then held it high, so a tester had two rules. The
+       capture simulation starts in scan mode, so it leaves the entry and
+       exit steps out, and no document said so.
+     - low
+     - one rule for step 3: a pulse and then high with ``tms`` high, or low
+       throughout, both of which keep the TAP in Test-Logic-Reset with
+       ``tdo`` at 0. Both documents say which steps the capture simulation
+       covers.
+     - ``make scan-sim`` (held low) and ``make capture-sim`` (pulse, steps
+       4 to 8). Steps 0 to 2 and 9 are not covered.
+   * - P8
+     - In 1.2 a high ``scan_en`` held every macro still. From 1.3 the
+       enable is cut by ``scan_mode`` alone, so a chip that raises a shared
+       ``scan_en`` while this block's ``scan_mode`` is 0 and ``clk_core``
+       runs lets the shifting ``ce_q`` and ``we_q`` read and write the
+       SRAMs. No document forbade that state.
+     - low
+     - ``interface.rst`` (Ports, Resets) and ``integration.rst`` (Scan and
+       test) state that ``scan_en`` must be 0 whenever ``scan_mode`` is 0,
+       and why
+     - not covered. No test drives the state.
+   * - P9
+     - The last load leaves ``ce_q`` = 1 and ``we_q`` = 1 in a bank. At
+       the first ``clk_core`` edge after ``scan_mode`` falls, the macro
+       enable is ``ce_q`` again, and the random ``wdata_q`` is written at
+       ``addr_q``. Release 1.2 did the same. ``prev_valid`` keeps the word
+       from a record, but contents read after test change.
+     - low
+     - Changing scan_mode and ``integration.rst`` describe the access and
+       ask for a last load with every ``ce_q`` = 0 where the contents
+       matter
+     - not covered. No simulation leaves scan mode.
+   * - P10
+     - The text said that ``scan_mode`` reaches each AND-OR gate directly
+       on one term and through an inverter on the other. In the final
+       netlist the repair has chained the three select inverters behind a
+       buffer, so the bypass takes its ``rst_n`` term after two inverters
+       and its functional term after three, and the clock muxes after three
+       and four.
+     - low
+     - the gates are described by their two complementary terms, the order
+       is said to be the layout's, and the current netlist's order is given.
+       The argument with both data inputs low does not depend on it.
+     - reading of the final netlist. Not covered by a check, and a new
+       layout can change the order.
+   * - P11
+     - The ID change was put down to capture among the repair modes, with
+       no comparison of the chains. The plan changes the IDs only where the
+       chains change.
+     - low
+     - the reason given is the new netlist: synthesis of the 1.3 RTL gives
+       64,560 cells against 1.2's 65,046 (sign-off's ``synth_cells``, R9
+       for 1.2), so placement and both stitches differ
+     - sign-off ``synth_cells``. The chain files of 1.2 and 1.3 are not
+       compared.
+   * - P12
+     - Hand-off gave no figures of capture, neither timing nor simulation,
+       and did not name them as open.
+     - low
+     - ``integration.rst`` names setup and hold of capture at SS, TT and FF,
+       the skew of ``tck`` in capture and the capture simulation's counts as
+       open until the 1.3 sign-off run, and no text gives a figure that no
+       run has made
+     - not covered until that run
+
+The review also worked through and dropped three cases: hold between the
+TAP and the two trees through the clock muxes in capture, the one
+falling-edge flop (``u_tap.tdo``, 0 in Test-Logic-Reset), and S1's enable
+in func, mbist and shift.

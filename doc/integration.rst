@@ -23,6 +23,41 @@ ECO kept, and R6 moved each mean clock arrival by at most 0.3 ps and the
 port skew from 13.8 to 14.0 ps. Figures that rest on the typical-only view
 of the SRAM are marked as estimates and listed at the end.
 
+Release 1.3
+-----------
+
+Release 1.3 has the function of release 1.2 and makes scan capture a test
+mode that is timed and simulated. A pattern loaded through the chains
+captures the logic's response on one ``tck`` pulse with ``scan_en`` low, and
+the response is shifted out while the next pattern goes in (Scan capture
+below). ``ID`` reads 0x5A51_0103 and the TAP IDCODE 0x4A5C_0001. The port
+budgets, the register map, the record interval and the resets are those of
+1.2.
+
+For the chip team three things change:
+
+- SRAM enable. Each bank's macro enable is cut by ``scan_mode`` instead of
+  ``scan_en``, so in capture the SRAMs are neither read nor written and
+  their outputs keep the word of the last access before scan. In the
+  functional, BIST and shift modes the enable is the one of 1.2. It differs
+  only with ``scan_en`` high and ``scan_mode`` low, which the chip must
+  never drive (Scan and test below).
+- Scan content and chain order. Synthesis of the 1.3 RTL gives a netlist
+  with fewer cells than 1.2's (``specification.rst``, Scan capture), so
+  placement and both stitches differ and the chain order changes. A pattern
+  set for 1.2 does not apply to 1.3, and the new IDs let a tester tell the
+  parts apart. The 16 ports, the domains of the chains and the
+  shift protocol are unchanged.
+- Capture constraints. The views add ``guillemot_saq_capture.sdc``, so that
+  the chip can time its own test mode with the block in capture.
+
+Pins, pin order, outline, SRAM placement, power grid and M7 bands stay those
+of 1.2, and ``make views`` holds the abstract to the same reference as
+before. The 1.3 layout has no sign-off run yet, so the figures on this page
+are still those of release 1.2. The figures of capture are open until that
+run: its setup and hold at SS, TT and FF, the skew of ``tck`` in capture,
+and the flops that the capture simulation masks and compares.
+
 Release 1.2
 -----------
 
@@ -320,7 +355,7 @@ clock         period    uncertainty (setup, hold)                drives
 ``clk_core``  909 ps    30 ps, 8 ps                              datapath, SRAMs, BIST
 ``hclk``      2.5 ns    30 ps, 8 ps                              AHB-Lite slave
 ``tck``       10 ns     30 ps, 8 ps                              TAP, every register in
-                                                                 scan shift
+                                                                 scan shift and capture
 ============  ========  =======================================  ========================
 
 The port budgets count from the mean clock arrival at the block's
@@ -352,8 +387,8 @@ spreads, 25.1 ps for ``tck`` in shift at FF, is sign-off's
 on the routed database with the flow's parasitics and no derates. It counts
 register and SRAM clock pins, never the clock gates' own pins, which the
 tree runs early by the gate's delay, and holds each spread to 30 ps. It
-runs in the functional and shift modes at SS and FF only, so there is no
-TT or BIST figure.
+runs at SS and FF only, in the functional and shift modes and, from release
+1.3, in capture, so there is no TT or BIST figure.
 
 =============================  ==========  ===============  ===============
 clock and mode (R9)            clock pins  spread, SS (ps)  spread, FF (ps)
@@ -390,12 +425,13 @@ Two scan clock muxes, ``u_clk_core_mux`` and ``u_hclk_mux``
 (``saq_clock_mux``), put ``tck`` on the ``clk_core`` and ``hclk`` trees when
 ``scan_mode`` is 1. They are plain AND-OR gates, so ``scan_mode`` is a static
 input. The top changes it only while ``clk_core`` and ``hclk`` are held low,
-as the shift constraints assume.
+as the shift and capture constraints assume.
 
 The reset synchronizer's scan bypass is an AND-OR gate of the same kind, so
 the top also holds ``rst_n`` low whenever ``scan_mode`` changes. With
-``rst_n`` high, a fall of ``scan_mode`` can drop the core reset for about
-one inverter delay and clear ``pix_ready`` and ``rec_valid``, the two
+``rst_n`` high, a fall of ``scan_mode`` can drop the core reset for the
+time between the switching of the gate's two terms, about one inverter delay
+in the current netlist, and clear ``pix_ready`` and ``rec_valid``, the two
 asynchronously cleared registers. With ``rst_n`` low the core reset stays
 low through the change. ``hresetn`` and ``trst_n`` reach no gate that
 ``scan_mode`` drives, so their level does not matter for the change itself.
@@ -469,15 +505,22 @@ synchronizers. ASAP7's scan flop has an inverting output, so every
 link inverts. A bit shifted in appears at position ``k`` inverted when
 ``k`` is odd, and ``scan_out`` shows the last flop inverted.
 
-Shift is the only scan mode that is timed and simulated. In shift
-``scan_mode`` and ``scan_en`` are 1, ``clk_core`` and ``hclk`` are held low,
-and ``tck`` clocks every chain. The shift simulation (``make scan-sim``, all
-16 chains of the final netlist) also holds ``rst_n`` and ``hresetn`` high and
-``trst_n`` low, and changes ``scan_in`` on the falling edge of ``tck``. In
-the functional and BIST modes ``scan_mode`` and ``scan_en`` are 0. With
-``scan_mode`` at 1 the reset synchronizer passes ``rst_n`` straight through,
-and ``scan_en`` opens every clock gate, all 104 of release 1.2. Capture
-(``scan_mode`` 1, ``scan_en`` 0) is neither timed nor simulated.
+Both scan modes, shift and capture, are timed by sign-off and simulated on
+the final netlist. In shift ``scan_mode`` and ``scan_en`` are 1, ``clk_core``
+and ``hclk`` are held low, and ``tck`` clocks every chain. The shift
+simulation (``make scan-sim``, all 16 chains of the final netlist) also holds
+``rst_n`` and ``hresetn`` high and ``trst_n`` low, and changes ``scan_in`` on
+the falling edge of ``tck``. In the functional and BIST modes ``scan_mode``
+and ``scan_en`` are 0. With ``scan_mode`` at 1 the reset synchronizer passes
+``rst_n`` straight through, and in shift ``scan_en`` opens every clock gate,
+all 104 of release 1.2. Capture is described in the next section.
+
+``scan_en`` must be 0 whenever ``scan_mode`` is 0, so a ``scan_en`` shared
+with other blocks must stay low while this block runs. From release 1.3 the
+SRAM macro enable is cut by ``scan_mode`` alone. With ``scan_en`` high and
+``clk_core`` running in functional use, the clock gates would open, every
+scan flop would take ``SI`` as in 1.2, and the shifting ``ce_q`` and
+``we_q`` of each bank would now also read and write its macro.
 
 The TAP follows IEEE 1149.1, with a 4-bit instruction register that resets
 to ``IDCODE``. Unlisted codes select ``BYPASS``, and ``tdo`` changes on the
@@ -486,9 +529,10 @@ falling edge of ``tck``.
 ======  ==========  ======  =================================================
 code    name        length  data register
 ======  ==========  ======  =================================================
-0001    IDCODE      32      0x3A5C_0001 in release 1.2 (0x2A5C_0001 in
-                            1.1, 0x1A5C_0001 in 1.0), manufacturer field
-                            left 0 for the chip to assign
+0001    IDCODE      32      0x4A5C_0001 in release 1.3 (0x3A5C_0001 in
+                            1.2, 0x2A5C_0001 in 1.1, 0x1A5C_0001 in
+                            1.0), manufacturer field left 0 for the chip
+                            to assign
 1000    MBIST       3       capture {running, fail, done}, and a 1 in bit 0
                             at Update-DR starts a BIST run unless one is
                             running
@@ -504,6 +548,209 @@ every SRAM word is zero, and ``done`` and ``fail`` stay until the next run
 or a core reset. They read through the TAP and in the ``STATUS`` register
 (bit 2 done, bit 3 fail, bit 4 running). Superblocks already in the pipeline
 when a run starts finish, and their records leave.
+
+Scan capture
+------------
+
+In capture every scan flop takes its functional input on one ``tck`` pulse,
+so a pattern tests the logic between the chains. This is stuck-at capture at
+the 10 ns test clock. Capture at speed would need an on-chip clock
+controller, which the block does not have. No patterns and no stuck-at
+coverage come with the block, because they need an ATPG tool, which is not
+installed.
+
+A capture can load an SRAM macro's outputs into a bank's ``rdata``, and
+those outputs keep the word of the macro's last access, a write included,
+which returns the old word. The test controller makes that word known before
+scan with a BIST run (step 0). March C- ends by reading every row, row 255
+last, and compares each read with the whole expected word, so when BIST
+passes every macro's outputs hold 0.
+
+The chip's test controller drives the block's pins in the order below.
+``clk_core`` and ``hclk`` stay low and ``scan_mode`` stays high from step 1
+to step 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - step
+     - pins
+   * - 0
+     - ``clk_core``, ``hclk`` and ``tck`` running, a core reset, and
+       ``pix_valid`` held low from then on. BIST runs through the TAP: the
+       instruction MBIST (1000), then a 1 in bit 0 of its data register at
+       Update-DR. The run begins within four ``clk_core`` cycles and takes
+       2,573. ``done`` (bit 0 of the MBIST register, the first bit out on
+       ``tdo`` after Capture-DR, or ``STATUS`` bit 2) shows its end, and
+       ``fail`` (bit 1, or ``STATUS`` bit 3) must be 0. Then ``clk_core``,
+       ``hclk`` and ``tck`` stop low.
+   * - 1
+     - ``rst_n`` low, then ``scan_mode`` high
+   * - 2
+     - ``rst_n`` and ``hresetn`` high, and held high through every shift and
+       capture
+   * - 3
+     - ``trst_n`` either pulsed low and then held high with ``tms`` high, or
+       held low until step 9. Either keeps the TAP in Test-Logic-Reset with
+       ``tdo`` at 0, and the second also keeps its status synchronizer
+       cleared. The same rule serves shift alone.
+   * - 4
+     - ``scan_en`` high, and the first pattern shifted in
+   * - 5
+     - the pattern's primary inputs applied, and held through the capture
+       pulse
+   * - 6
+     - ``scan_en`` low
+   * - 7
+     - one ``tck`` pulse
+   * - 8
+     - ``scan_en`` high, and the response shifted out while the next
+       pattern goes in. Steps 5 to 8 repeat for every pattern.
+   * - 9
+     - ``scan_en`` low, then ``rst_n`` low, then ``scan_mode`` low, and all
+       three resets asserted before functional use, as at power-up
+
+The pins follow this waveform from step 3 to step 9. ``tms`` and ``trst_n``
+stay as step 3 sets them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - pin
+     - waveform
+   * - ``tck``
+     - 10 ns period and 50% duty. Around the capture pulse the rising edges
+       are at least 10 ns apart, so the low time before and after it may be
+       longer.
+   * - ``scan_in``
+     - changes at a falling edge of ``tck``
+   * - primary inputs
+     - change only at a falling edge of ``tck``, at least 5 ns before the
+       next rising edge
+   * - ``scan_en``
+     - changes only at a falling edge of ``tck``, at least 5 ns before the
+       next rising edge
+   * - ``scan_out``
+     - strobed before each shift edge (a rising edge of ``tck``), no
+       earlier than 3 ns before it, which is its output budget
+
+Sign-off holds ``scan_en`` constant in every mode (0 in func, mbist and
+capture, 1 in shift), so no sign-off check times its edges. The layout flow
+times it instead. Its own constraints leave ``scan_en`` free and time it
+against ``clk_core`` (909 ps, ``constraints/ports.sdc`` in the flow's mode),
+which bounds its arrival at every scan flop and clock gate to under one core
+period, well inside the 5 ns of the waveform.
+
+``rst_n`` must stay high through capture. With ``scan_mode`` at 1 the reset
+bypass passes it straight to the synchronous reset of every ``clk_core``
+register, so a low ``rst_n`` at the pulse would reset the core instead of
+capturing its response, and the capture constraints hold it at 1. ``tck`` is
+low while ``scan_mode`` rises, because a high ``tck`` would give the trees
+one edge, which can make one more access in each SRAM. ``scan_en`` falls
+with ``tck`` low so that each clock gate's latch takes its functional enable
+before the pulse.
+
+In capture each clock gate follows its functional enable, since its test
+enable is ``scan_en``, and a group behind a closed gate keeps its loaded
+value. The SRAMs are neither read nor written, because ``scan_mode`` cuts
+their macro enable.
+
+Leaving scan mode can access each SRAM once. At the first ``clk_core`` edge
+after step 9 the macro enable is ``ce_q`` again, so a bank whose ``ce_q``
+was loaded 1 by the last pattern reads its macro, or writes the loaded
+``wdata_q`` where ``we_q`` was loaded 1 as well. The core is in reset at
+that edge, and the reset clears ``prev_valid``, so the word is never
+compared. Where the SRAM contents matter after test, the last load sets every
+``ce_q`` to 0.
+
+A pattern sets the scan flops and the inputs, and nothing else. The
+registers below stay off the chains, and they and the SRAM outputs can hold
+values that no load sets. The chip's patterns either set them as the table
+says or mask every scan flop whose captured value depends on them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - source
+     - registers
+     - in capture
+   * - TAP
+     - ``u_tap.state``, ``ir``, ``ir_shift``, ``dr_shift``, ``bypass``,
+       ``bist_start``, ``tdo``
+     - set by step 3. The TAP stays in Test-Logic-Reset, so ``bist_start``
+       and ``tdo`` are 0.
+   * - TAP status synchronizer
+     - ``u_tap.u_status_sync.stage1`` and ``stage2``
+     - unknown after a ``trst_n`` pulse, because they follow the BIST flags,
+       which are chain flops, and 0 while ``trst_n`` is held low. They reach
+       nothing that is observed, since the TAP never enters Capture-DR.
+   * - synchronizer first stages, ``clk_core``
+     - ``u_cdc.u_request_sync.stage1``,
+       ``u_cdc.u_stat_acknowledge_sync.stage1``,
+       ``u_mbist.u_start_sync.stage1``
+     - hold what the last shift edge left, except
+       ``u_mbist.u_start_sync.stage1``, which holds ``bist_start`` (0) once
+       the TAP is reset. Each one's ``stage2`` captures it.
+   * - synchronizer first stages, ``hclk``
+     - ``u_cdc.u_acknowledge_sync.stage1``,
+       ``u_cdc.u_core_reset_sync.stage1``,
+       ``u_cdc.u_stat_request_sync.stage1``,
+       ``u_cdc.u_status_sync.stage1`` (5 bits)
+     - hold what the last shift edge left. Each one's ``stage2`` captures
+       it.
+   * - asynchronously cleared registers
+     - ``u_intake.pix_ready``, ``u_record.rec_valid``
+     - hold what the last shift edge left. ``pix_ready`` reaches
+       ``u_intake.beat_data``, ``beat_sof``, ``beat_valid`` and
+       ``beat_new``. ``rec_valid`` reaches ``u_record.rec_data`` and
+       ``spare_valid``, and through ``rec_free`` and the superblock start
+       ``u_dispatch.state``, ``coef``, ``coef_hot``, ``issue_valid``,
+       ``issue_done``, ``last_issued``, ``sb_start``, ``rec_reserve``,
+       ``sb_index``, ``sb_sof`` and ``sb_activity``. The capture simulation
+       masks these.
+   * - SRAM outputs
+     - the read port of each bank's macro
+     - 0 after a BIST run that passed (step 0), and unknown without one. A
+       bank's ``rdata`` takes the word when its ``access_done`` is loaded
+       1.
+
+The reset synchronizer's two stages are also off the chains, but they hold
+1 from the second ``tck`` edge after ``rst_n`` rises, and in scan mode the
+bypass leaves them out. At the outputs, ``pix_ready`` and ``rec_valid`` are
+unknown in capture, since they come straight from the two asynchronously
+cleared registers. ``tdo`` is 0, ``hresp`` is a constant 0, and every other
+output comes from a scan flop.
+
+Capture cannot test logic that the protocol holds still. No other test of
+the block covers the reset network either (the bypass, the ``core_rst_n``
+tree, every synchronous reset term and the clears of ``pix_ready`` and
+``rec_valid``), nor the TAP, which stays in reset. At the SRAM boundary no
+flop observes the macro's inputs and ``rdata`` sees one word, and MBIST
+tests the array behind it. Scan shift tests the clock gates' test enables,
+which must open for the chains to shift. The specification's section on scan
+capture gives the list with its reasons.
+
+``guillemot_saq_capture.sdc``, among the views, times capture. ``tck`` is the
+only clock, at 10 ns with the uncertainties and derates of the other modes.
+``scan_mode`` is held at 1, ``scan_en``, ``scan_in``, ``clk_core`` and
+``hclk`` at 0, and ``rst_n`` at 1. Every port keeps its budget (Port budgets
+below), and the paths between the ``clk_core``, ``hclk`` and ``tck``
+registers are timed with no exception. ``trst_n`` keeps its 2.5 ns bound,
+as in every mode. Sign-off times capture at SS, TT and FF like the other
+modes.
+
+The capture simulation (``make capture-sim``) compares every scan flop of
+the final netlist that no unknown value reaches with the synthesized netlist
+before scan (``specification.rst``, Scan capture). It starts in scan mode,
+with ``scan_mode``, ``rst_n`` and ``hresetn`` high from its first instant,
+pulses ``trst_n`` with ``tms`` high as in step 3, and sets each macro's read
+word directly, in place of step 0, to a random word that differs from every
+stored word, so that a capture which read or wrote a macro would show. It
+then runs steps 4 to 8 for every pattern. Steps 0 to 2 and 9 are not
+simulated.
 
 Port budgets
 ------------
@@ -529,9 +776,11 @@ AHB-Lite inputs, ``hresetn`` among them   south   hclk        1.0 ns
 ========================================  ======  ==========  ========  =========
 
 Sign-off assumed that every input is driven by ``BUFx4_ASAP7_75t_L`` and
-that every output drives 10 fF. ``rst_n`` and ``trst_n`` are asynchronous
-and are bounded at 2.5 ns from their pins instead of timed. ``rt_target``
-is a level and is registered every cycle. Each superblock uses the value
+that every output drives 10 fF. In the scan modes every budget counts from
+the mean arrival of ``tck``. ``rst_n`` and ``trst_n`` are asynchronous and
+are bounded at 2.5 ns from their pins instead of timed, except that capture
+holds ``rst_n`` at 1. ``rt_target`` is a level and is registered every
+cycle. Each superblock uses the value
 registered as its last work item enters the lanes, so a value held from the
 superblock's first beat to its record is the one used.
 
@@ -579,7 +828,8 @@ file                                   contents
 ``guillemot_saq_ff.spef``              same that timing sign-off reads
 ``guillemot_saq_func.sdc``,            constraints of each mode, with the clocks, uncertainties
 ``guillemot_saq_mbist.sdc``,           and port budgets above
-``guillemot_saq_shift.sdc``
+``guillemot_saq_shift.sdc``,
+``guillemot_saq_capture.sdc``
 =====================================  ========================================================
 
 The timing models leave out the driving cell, so their arcs start at the

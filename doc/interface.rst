@@ -43,7 +43,8 @@ port                dir    width  clock     meaning
 ``tdi``             in     1      tck       TAP data in
 ``tdo``             out    1      tck       TAP data out, changes on the falling edge
 ``scan_mode``       in     1      static    scan test mode
-``scan_en``         in     1      tck       scan shift enable
+``scan_en``         in     1      tck       scan shift enable, low for the capture pulse,
+                                              0 whenever ``scan_mode`` is 0
 ``scan_in``         in     16     tck       chain inputs, chain 15 in the hclk domain
 ``scan_out``        out    16     tck       chain outputs, low until scan is inserted
 ==================  =====  =====  ========  =====================================================
@@ -120,7 +121,8 @@ commit is in flight waits, with ``hreadyout`` low, until the commit is done,
 so the registers that cross never change during the handshake. Reads never
 wait. A write of ``COMMIT`` while a commit is in flight does not wait. It is
 held and starts a second commit when the first is done. The handshake assumes
-that clk_core runs faster than hclk, as it does in every mode.
+that clk_core runs faster than hclk, as it does in the functional and BIST
+modes.
 
 =======  =============  ======  ===========================================  ===========
 offset   register       access  fields                                       reset
@@ -252,6 +254,12 @@ trst_n     The TAP goes to Test-Logic-Reset with ``IDCODE`` selected, at once an
 shifted data in every chain register, so all three resets are asserted
 after test and before functional use.
 
+``scan_en`` must be 0 whenever ``scan_mode`` is 0. Each bank's SRAM macro
+enable is cut by ``scan_mode`` alone, so a high ``scan_en`` with
+``clk_core`` running in functional use would let the bank's shifting ``ce_q``
+and ``we_q`` read and write the macro. The clock gates would open and every
+scan flop would take its scan input in any case.
+
 Releases
 --------
 
@@ -263,4 +271,8 @@ release  ``ID``       IDCODE       change
                                    tie (`Segment on a quantizer tie`_)
 1.2      0x5A51_0102  0x3A5C_0001  function of 1.1; clock gating, so the scan content
                                    and chain order change
+1.3      0x5A51_0103  0x4A5C_0001  function of 1.1; the SRAM macro enable is cut by
+                                   ``scan_mode``, so the SRAMs stay still in scan
+                                   capture, and a new netlist changes the chain
+                                   order
 =======  ===========  ===========  =================================================

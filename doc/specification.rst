@@ -351,8 +351,10 @@ named as the macro's model for sign-off.
 Each bank (``saq_bank``) registers the macro's address, data and enables
 beside its pins and registers the read data on the way out. Read data reaches
 the predictor over a registered AND-OR bus along the bank row. Every SRAM
-clock passes a clock gate (``saq_clock_gate``) that opens only for an access;
-in scan shift ``ce_in`` is held low and the gate is opened by ``scan_en``.
+clock passes a clock gate (``saq_clock_gate``) that opens only for an access.
+In both scan modes ``scan_mode`` holds the macro enable low, so scan leaves
+the contents and the word of the last access alone, and in shift the gate is
+opened by ``scan_en`` (see Scan capture).
 
 Record
 ------
@@ -507,7 +509,7 @@ clock     port       period    domain
 ========  =========  ========  ====================================================
 clk_core  clk_core   909 ps    intake, lanes, rate loop, predictor, record, BIST
 hclk      hclk       2.5 ns    AHB-Lite slave and shadow registers
-tck       tck        10 ns     TAP; every register in scan shift
+tck       tck        10 ns     TAP; every register in scan shift and capture
 ========  =========  ========  ====================================================
 
 The three clocks are asynchronous to each other. Crossings use two-flop
@@ -515,10 +517,12 @@ synchronizers (``saq_sync``), and held data is qualified by a synchronized
 handshake: the configuration crosses from hclk to clk_core by a four-phase
 request and acknowledge, during which the shadow registers cannot change.
 
-Every path between the domains is bounded instead of timed against a capture
-edge. A signal into a synchronizer gets one hclk period (2.5 ns), from the
-launching register to the first stage, with clock latency left out. Held data
-gets the bound that its handshake guarantees, as in the table below.
+In the functional and BIST modes every path between the domains is bounded
+instead of timed against a capture edge. A signal into a synchronizer gets
+one hclk period (2.5 ns), from the launching register to the first stage,
+with clock latency left out. Held data gets the bound that its handshake
+guarantees, as in the table below. In the scan modes tck clocks both sides,
+and these paths are timed like any other.
 
 ==============================  ========  ==============================================
 crossing                        bound     reason
@@ -563,18 +567,22 @@ it rises is served.
 a probe holds it. TAP registers are flops with an asynchronous clear and stay
 off the chains.
 
-=====  ==========================  ======================================
-mode   clocks                      held by case analysis
-=====  ==========================  ======================================
-func   clk_core, hclk, tck         scan_mode = 0, scan_en = 0, BIST select = 0
-mbist  clk_core, hclk, tck         scan_mode = 0, scan_en = 0, BIST select = 1
-shift  tck                         scan_mode = 1, scan_en = 1
-=====  ==========================  ======================================
+=======  ==========================  ==================================================
+mode     clocks                      held by case analysis
+=======  ==========================  ==================================================
+func     clk_core, hclk, tck         scan_mode = 0, scan_en = 0, BIST select = 0
+mbist    clk_core, hclk, tck         scan_mode = 0, scan_en = 0, BIST select = 1
+shift    tck                         scan_mode = 1, scan_en = 1, clk_core = hclk = 0
+capture  tck                         scan_mode = 1, scan_en = 0, clk_core = hclk = 0,
+                                     rst_n = 1
+=======  ==========================  ==================================================
 
 The BIST select is the register ``u_mbist.bist_sel`` in ``saq_mbist``, set
-through the TAP. In scan mode ``saq_clock_mux`` puts tck on the clk_core and
-hclk trees, the reset synchronizer ``u_rst_sync`` passes ``rst_n`` straight through, and
-every clock gate is opened by ``scan_en``. Scan has 16 chains, 15 in the
+through the TAP. In both scan modes ``saq_clock_mux`` puts tck on the
+clk_core and hclk trees and the reset synchronizer ``u_rst_sync`` passes
+``rst_n`` straight through. In shift every clock gate is opened by
+``scan_en``, and in capture every gate follows its functional enable (see
+Scan capture). Scan has 16 chains, 15 in the
 clk_core domain and one in the hclk domain, stitched by location after
 global placement and stitched again by clock leaf once the clock trees are
 built (see Clock trees and repair). TAP registers, asynchronously cleared registers and the
@@ -586,12 +594,19 @@ Changing scan_mode
 
 ``scan_mode`` is a static input. The top changes it only while ``clk_core``
 and ``hclk`` are held low and ``rst_n`` is low. The two scan clock muxes and
-the reset synchronizer's bypass are AND-OR gates in which ``scan_mode``
-reaches the output twice, directly on one term and through an inverter on
-the other. Such a gate's output cannot move while both of its data inputs
-are low, whatever the order in which the two terms switch. The rule holds
-both data inputs of the bypass low, and the functional clock input of each
-clock mux.
+the reset synchronizer's bypass are AND-OR gates that take ``scan_mode`` on
+one term and its complement on the other. Such a gate's output cannot move
+while both of its data inputs are low, whatever the order in which the two
+terms switch. The rule holds both data inputs of the bypass low, and the
+functional clock input of each clock mux.
+
+That order is set by the layout, not by the RTL. Each wrapper has its own
+select inverter, but in the final netlist the repair has chained the three
+behind one buffer on ``scan_mode``, so every term sees ``scan_mode`` through
+two to four inverters. In the current netlist the clock muxes' functional
+terms take the third inverter and their ``tck`` terms a fourth, and the
+bypass takes its ``rst_n`` term from the second and its functional term
+from the third.
 
 With ``clk_core`` and ``hclk`` low the clock muxes pass only ``tck``. If
 ``tck`` is high when ``scan_mode`` rises, the trees see one rising edge.
@@ -603,17 +618,18 @@ The bypass passes the synchronizer's second stage while ``scan_mode`` is low
 and ``rst_n`` itself while it is high. With ``rst_n`` low both inputs are
 low, because ``rst_n`` clears both stages asynchronously, so the core reset
 stays asserted through the change. With ``rst_n`` high and the synchronizer
-released both inputs are high instead. A fall of ``scan_mode`` then turns
-the ``rst_n`` term off one inverter delay before the other term turns on,
-and the core reset drops for about that long. The synchronously reset
-registers do not see the pulse, because the trees get no rising edge during
-a fall of ``scan_mode``, but ``pix_ready``
+released both inputs are high instead. In the current netlist a fall of
+``scan_mode`` then turns the ``rst_n`` term off about one inverter delay
+before the other term turns on, and the core reset drops for about that
+long. The synchronously reset registers do not see the pulse, because the
+trees get no rising edge during a fall of ``scan_mode``, but ``pix_ready``
 and ``rec_valid`` clear asynchronously and take it, in full or, for a pulse
-shorter than the flop's minimum width, only in part. On a rise the direct
-path switches first, so the gate itself leaves no gap, but holding ``rst_n``
-low keeps the bypass independent of how its inputs are routed. Once
-``scan_mode`` is low, ``rst_n`` may rise, and the core leaves reset through
-the synchronizer two ``clk_core`` edges later, as after any core reset.
+shorter than the flop's minimum width, only in part. On a rise the ``rst_n``
+term switches first there, so the gate leaves no gap, but another layout can
+reverse the order, and holding ``rst_n`` low keeps the bypass independent of
+it. Once ``scan_mode`` is low, ``rst_n`` may rise, and the core leaves reset
+through the synchronizer two ``clk_core`` edges later, as after any core
+reset.
 
 ``hresetn`` and ``trst_n`` reach no gate that ``scan_mode`` drives.
 ``hresetn`` is a synchronous reset of registers on the hclk tree, and
@@ -623,6 +639,341 @@ holds shifted data, and the TAP has followed ``tms`` unless ``trst_n`` was
 held low. The top therefore asserts all three resets after test and before
 functional use, as at power-up. Leaving test, the ``rst_n`` that is low
 while ``scan_mode`` falls is that core reset.
+
+Leaving scan mode can access each SRAM once. The last load leaves each
+bank's ``ce_q``, ``we_q``, ``addr_q`` and ``wdata_q`` as the pattern set
+them, and once ``scan_mode`` is low the macro enable is ``ce_q`` again. The
+first ``clk_core`` edge after test, with the core still in reset, therefore
+reads the macro of a bank whose ``ce_q`` was loaded 1, or writes the loaded
+``wdata_q`` at ``addr_q`` where ``we_q`` was loaded 1 as well. The same edge
+clears ``ce_q``, so there is at most one such access, as in release 1.2. It
+cannot reach a record, because the core reset clears ``prev_valid`` and a
+stored word is compared only after a complete frame has written it. Where
+the SRAM contents matter after test, the last load sets every ``ce_q`` to 0.
+
+Scan capture
+------------
+
+From release 1.3 the tester checks the logic between the chains as well as
+the chains themselves. It loads a pattern through the 16 chains, gives one
+tck pulse with ``scan_en`` low, on which every scan flop takes its functional
+input, and shifts the response out while the next pattern goes in. This is
+stuck-at capture at the 10 ns test clock. Capture at speed would need an
+on-chip clock controller, which the block does not have.
+
+Release 1.3 keeps the function of 1.2. Synthesis of the 1.3 RTL gives a new
+netlist, 64,560 cells against the 65,046 of release 1.2 (sign-off's
+``synth_cells``, R9 for 1.2), so placement and both stitches, by location
+after global placement and by clock leaf once the trees are built, come out
+differently, and the chain order changes. ``ID`` and the TAP IDCODE
+therefore carry release 1.3's values (``interface.rst``, Releases).
+
+Protocol
+~~~~~~~~
+
+A capture can load the outputs of an SRAM macro into a bank's ``rdata``, so
+those outputs must hold a known word. A macro's outputs keep the word of its
+last access, and a write returns the old word of its address as a read does
+(the macro's model, ``rtl/sim/fakeram_256x128.sv``). Scan holds the macro
+enable low, so the word that every capture sees is that of the last access
+before scan. The tester makes it known with a BIST run (step 0). March C-
+ends with up(r0), whose last operation reads row 255 of every bank, and the
+BIST compares every read with the whole expected word. When BIST passes, the
+outputs of every macro therefore hold 0.
+
+``clk_core`` and ``hclk`` stay low and ``scan_mode`` stays high from step 1
+to step 8. The tester drives the pins in this order:
+
+0. With ``clk_core``, ``hclk`` and ``tck`` running, after a core reset and
+   with ``pix_valid`` held low, BIST runs through the TAP (see Memory BIST).
+   The TAP loads the instruction MBIST (1000), and a 1 in bit 0 of the
+   MBIST data register at Update-DR starts the run, which begins within four
+   ``clk_core`` cycles and takes 2,573. It has ended when ``done`` reads 1,
+   which a Capture-DR of the MBIST register shifts out first on ``tdo``
+   (``STATUS`` bit 2 shows it as well), and it has passed when ``fail``, the
+   next bit, is 0. With ``pix_valid`` low no superblock starts, so no
+   predictor access follows the run. ``clk_core``, ``hclk`` and ``tck`` then
+   stop low.
+1. With ``clk_core``, ``hclk``, ``tck`` and ``rst_n`` low, ``scan_mode``
+   rises (see Changing scan_mode).
+2. ``rst_n`` and ``hresetn`` rise and stay high through every shift and
+   capture.
+3. ``trst_n`` is either pulsed low and then held high with ``tms`` high, or
+   held low until step 9. Either way the TAP stays in Test-Logic-Reset at
+   every tck pulse, so ``bist_start`` and ``tdo`` stay 0. Held low, it also
+   keeps the TAP's status synchronizer cleared.
+4. ``scan_en`` rises and the first pattern is shifted in, one bit a tck
+   cycle, with ``scan_in`` changed on the falling edge of ``tck``.
+5. With ``tck`` low, the pattern's primary inputs are applied (``pix_*``,
+   ``rec_ready``, ``rt_target``, ``tdi`` and the AHB inputs, ``hresetn``
+   still high). They are held until the capture pulse has ended.
+6. ``scan_en`` falls while ``tck`` is low.
+7. One tck pulse captures.
+8. ``scan_en`` rises while ``tck`` is low, and the response is shifted out
+   while the next pattern goes in. Steps 5 to 8 repeat for every pattern.
+9. After the last unload ``scan_en`` falls, then ``rst_n``, then
+   ``scan_mode``, and all three resets are asserted before functional use,
+   as Changing scan_mode requires.
+
+``scan_en`` falls with ``tck`` low because each clock gate holds its enable
+in a latch that is open while its clock is low. The latch then takes the
+functional enable before the pulse. ``tck`` is low when ``scan_mode`` rises
+because a high ``tck`` would give the trees one edge, which can make one more
+access in each SRAM and change the word that its outputs keep. The
+waveform, with the times between edges, is in ``integration.rst`` (Scan
+capture).
+
+What each part does
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - part
+     - in capture
+   * - scan clock muxes (``u_clk_core_mux``, ``u_hclk_mux``)
+     - put ``tck`` on the clk_core and hclk trees. The TAP takes ``tck``
+       directly, as in every mode.
+   * - reset bypass (``u_rst_sync``)
+     - passes ``rst_n``, which is held high, so no clk_core register resets.
+       The synchronizer's two stages are left out of the core reset.
+   * - ``hresetn``
+     - held high, so no hclk register resets
+   * - clock gates (``saq_clock_gate``, 104)
+     - the test enable is ``scan_en``, which is 0, so each gate follows its
+       functional enable, decoded from the loaded registers and the inputs.
+       A group behind a closed gate keeps its loaded value. The reset terms
+       of the enables are 0.
+   * - SRAM banks (``saq_bank``)
+     - the macro enable ``ce_q & ~scan_mode`` is 0, so the macro is neither
+       read nor written and its outputs keep the word of the last access
+       before scan, 0 after step 0. A bank's ``rdata`` takes that word when
+       its loaded ``access_done`` is 1.
+   * - synchronizers (``saq_sync``)
+     - the first stage, off the chains, takes its input at every tck edge,
+       and the second stage, on a chain, captures the first
+   * - TAP (``u_tap``)
+     - stays in Test-Logic-Reset, so ``bist_start`` and ``tdo`` stay 0
+   * - every other scan flop
+     - takes its functional input
+
+Up to release 1.2 the macro enable was ``ce_q & ~scan_en``, which holds the
+macro still in shift only. ``ce_q`` is a scan flop, so a pattern that loads
+a 1 into it makes the capture pulse read the macro, or write the random
+``wdata_q`` when ``we_q`` is loaded 1 as well. The next pattern's capture of
+``rdata`` then sees the word of that access, not the word left by step 0.
+A random pattern loads ``ce_q`` = 1 in a given bank half of the time, so
+patterns that take the SRAM outputs as fixed would fail on a tester. In
+release 1.3 ``saq_bank`` cuts the enable with ``scan_mode`` instead
+(``ce_q & ~scan_mode``). In func and mbist ``scan_mode`` and ``scan_en`` are
+both 0 and in shift both are 1, so the new enable equals the old one in those
+three modes, and it adds no flop. The two differ only with ``scan_en`` at 1
+and ``scan_mode`` at 0, which the top must never drive (``interface.rst``,
+Resets).
+
+``rst_n`` is held high for a reason of its own. With ``scan_mode`` at 1 the
+bypass passes ``rst_n`` straight to ``core_rst_n``, the synchronous reset of
+every clk_core datapath register, and with ``scan_en`` at 0 each scan flop
+takes its functional input, reset term included. The raw reset would then
+reach far more than its synchronizer, which the ``reset`` scheme of
+``rst_n`` in the crossing check does not allow. In shift the scan flops
+take ``SI``, so besides its own synchronizer ``rst_n`` reaches only the
+first stages of the three clk_core synchronizers, plain flops that stay off
+the chains, the asynchronous clears of ``pix_ready`` and ``rec_valid``, and
+the enables of the clk_core clock gates, which ``scan_en`` overrides. The
+tester holds ``rst_n`` high through capture, and ``constraints/capture.sdc``
+holds it at 1 by case analysis, so in capture it starts no path.
+
+Unknown values
+~~~~~~~~~~~~~~
+
+A pattern sets the scan flops and the inputs, and nothing else. The
+registers below are off the chains, and they and the SRAM outputs can hold
+values that no load sets. Each source is either set, the TAP by step 3 and
+the SRAM outputs by step 0, or masked, which means that a scan flop whose
+captured value depends on it is not compared.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 25 25
+
+   * - source
+     - registers
+     - set by
+     - reaches
+   * - TAP
+     - ``u_tap.state``, ``ir``, ``ir_shift``, ``dr_shift``, ``bypass``,
+       ``bist_start``, ``tdo``
+     - step 3, after which the TAP stays in Test-Logic-Reset
+     - ``tdo`` and ``u_mbist.u_start_sync.stage1``
+   * - TAP status synchronizer
+     - ``u_tap.u_status_sync.stage1`` and ``stage2`` (3 bits each)
+     - nothing, unless ``trst_n`` is held low through scan (step 3).
+       After a ``trst_n`` pulse they take the BIST flags, which are chain
+       flops, at every tck edge.
+     - nothing that is observed. The TAP reads them only in Capture-DR,
+       which it never enters.
+   * - synchronizer first stages on clk_core
+     - ``u_cdc.u_request_sync.stage1``,
+       ``u_cdc.u_stat_acknowledge_sync.stage1``,
+       ``u_mbist.u_start_sync.stage1``
+     - ``u_mbist.u_start_sync.stage1`` takes ``bist_start``, which is 0 once
+       the TAP is reset. The others hold what the last shift edge left.
+     - each one's ``stage2``
+   * - synchronizer first stages on hclk
+     - ``u_cdc.u_acknowledge_sync.stage1``,
+       ``u_cdc.u_core_reset_sync.stage1``,
+       ``u_cdc.u_stat_request_sync.stage1``,
+       ``u_cdc.u_status_sync.stage1`` (5 bits)
+     - nothing. They hold what the last shift edge left.
+     - each one's ``stage2``
+   * - asynchronously cleared registers
+     - ``u_intake.pix_ready``, ``u_record.rec_valid``
+     - nothing, since ``rst_n`` is high. They hold what the last shift edge
+       left.
+     - the registers in the next table, and the ``pix_ready`` and
+       ``rec_valid`` ports
+   * - SRAM outputs
+     - the read port of each bank's macro
+     - step 0, which leaves 0 when BIST passes. Without it they are
+       unknown.
+     - ``rdata`` of a bank whose ``access_done`` is loaded 1
+
+``pix_ready`` and ``rec_valid`` reach these scan flops in one capture, and
+the capture simulation masks them wherever their captured value depends on
+the two. ``rec_valid`` reaches the dispatch through ``rec_free``, which
+enables ``start_fire``, the start of a superblock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - from
+     - registers
+     - path
+   * - ``pix_ready``
+     - ``u_intake.beat_data``, ``beat_sof``, ``beat_valid``, ``beat_new``
+     - the input register's load and valid
+   * - ``rec_valid``
+     - ``u_record.rec_data``, ``spare_valid``
+     - the output entry and the second entry
+   * - ``rec_valid``
+     - ``u_dispatch.state``, ``issue_valid``, ``issue_done``,
+       ``last_issued``, ``sb_start``, ``rec_reserve``
+     - ``start_fire`` directly
+   * - ``rec_valid``
+     - ``u_dispatch.coef``, ``coef_hot``
+     - the enable of ``u_position_gate``
+   * - ``rec_valid``
+     - ``u_dispatch.sb_index``, ``sb_sof``, ``sb_activity``
+     - the enable and data of ``u_superblock_gate``'s group
+
+The reset synchronizer's stages (``u_rst_sync.stage1`` and ``stage2``) are
+also cleared asynchronously and stay off the chains. They hold 1 from the
+second tck edge after ``rst_n`` rises, and in scan mode the bypass leaves
+them out, so no capture depends on them.
+
+At the outputs, ``pix_ready`` and ``rec_valid`` are unknown in capture,
+because they come straight from the two asynchronously cleared registers.
+``tdo`` is 0 while the TAP is in Test-Logic-Reset, ``hresp`` is a constant
+0, and every other output comes from a scan flop or, for ``scan_out``, from
+the last flop of its chain.
+
+What capture cannot test
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The protocol holds some logic at one value through every pattern, so no
+capture can find a fault in it. Other tests reach part of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - logic
+     - why capture cannot test it
+     - other test
+   * - the reset network: the bypass in ``u_rst_sync``, the ``core_rst_n``
+       tree, the synchronous reset term of every clk_core register, and the
+       asynchronous clears of ``pix_ready`` and ``rec_valid``
+     - ``rst_n`` is held high
+     - none
+   * - the SRAM boundary: the macro's inputs and the paths to them from
+       ``ce_q``, ``we_q``, ``addr_q`` and ``wdata_q``, and the macro's
+       outputs
+     - no flop observes the macro's inputs, and each bit of ``rdata`` sees
+       one fixed word for a whole pattern set, so it is tested for one
+       stuck value only
+     - MBIST, for the array, through the bank's own port registers
+   * - the TAP
+     - held in Test-Logic-Reset by step 3
+     - none
+   * - the test enables of the 104 clock gates
+     - ``scan_en`` is 0 at the capture pulse
+     - scan shift, in which a gate that does not open stops its group
+       from shifting
+
+No patterns and no stuck-at coverage come with the block. Both need an ATPG
+tool, which is not installed.
+
+Timing
+~~~~~~
+
+``constraints/capture.sdc`` times capture. tck is the only clock, at 10 ns,
+with the uncertainties (30 ps for setup, 8 ps for hold) and the derates (5%,
+and 10% on the SRAM's typical view) of the other modes. ``scan_mode`` is held
+at 1, ``scan_en``, ``scan_in``, ``clk_core`` and ``hclk`` at 0 and ``rst_n``
+at 1, each by case analysis with its reason beside it. Every port keeps its
+budget, counted from the mean arrival of tck. The crossings between
+clk_core, hclk and tck join two registers on one clock in capture, so they
+are timed for setup and hold with no exception, as in shift. Only
+``trst_n`` keeps its 2.5 ns bound, as in every mode. Hold must be positive
+on every capture path at SS, TT and FF.
+
+``capture.sdc`` has no false or multicycle path of its own. Such an exception is
+allowed only on a path whose endpoint is off the chains and whose value no
+unload sees after a single capture pulse, and each needs its reason written
+beside it. A blanket false path is not allowed. Capture may add hold
+buffers, up to 3,000 in the whole block (release 1.2 has 2,775,
+``runs/gating.rst``), while those on scan links stay within 1,611.
+
+Sign-off holds ``scan_en`` constant in every mode, so no sign-off check
+times its edges. The layout flow's own constraints leave it free and time it
+against ``clk_core`` (909 ps, ``constraints/ports.sdc``), which bounds its
+arrival at every scan flop and clock gate to under one core period. The
+tester's waveform (``integration.rst``, Scan capture) gives it at least
+5 ns before the next rising edge of ``tck``.
+
+Capture simulation
+~~~~~~~~~~~~~~~~~~
+
+The capture simulation loads random patterns through all 16 chains of the
+final netlist, gives one capture pulse with ``scan_en`` low and the primary
+inputs held, unloads, and compares every scan flop with the value that it
+should capture. The expected value comes from the synthesized netlist before
+scan insertion, set to the loaded register values, with the same inputs and
+one clock edge, and never from the netlist under test. Patterns load
+``ce_q`` = 1 in every bank, some of them with ``we_q`` = 1 as well. The flops
+that the unknown sources reach are masked, and the simulation reports how
+many flops it masks and why. CI runs it on the placed netlist with a few
+patterns, and ``make signoff`` on the final netlist with at least 64. It
+must fail on a netlist in which one gate's test enable is tied high, on one
+in which two scan links are swapped, and on the enable of release 1.2.
+
+The simulation sets each macro's read word directly, to a random word that
+differs from every word stored in that macro. It stands for the word that
+step 0 leaves. Because it differs from the stored words, a capture that
+read or wrote a macro would show in the ``rdata`` of a later pattern. After
+BIST on a tester the stored words and the read word are all 0, so such an
+access would not show there.
+
+The simulation starts in scan mode. ``scan_mode``, ``rst_n`` and
+``hresetn`` are high and ``clk_core`` and ``hclk`` low from its first
+instant, ``trst_n`` is pulsed with ``tms`` high (step 3, first form), and
+the read words stand in for step 0. It then runs steps 4 to 8 for every
+pattern. Steps 0 to 2 and 9, which change ``scan_mode``, ``rst_n`` and the
+clocks, are not simulated, and neither is the second form of step 3, which
+the shift simulation uses.
 
 Clock gating
 ------------
@@ -1147,8 +1498,9 @@ Test modes
 
 ``scan_en`` drives every gate's test enable, so in scan shift every gate is
 open and every chain register sees ``tck``. The SRAM gates were opened the
-same way in 1.1, with ``ce_in`` held low so that shift leaves the contents
-alone.
+same way in 1.1, with the macro enable held low so that shift leaves the
+contents alone. In capture ``scan_en`` is 0, and every gate follows its
+functional enable on the capture pulse (see Scan capture).
 
 In mbist ``scan_en`` is 0 and the gates follow their enables. The BIST
 controller stays on the free clock, and each bank keeps its own gating. The
@@ -1318,12 +1670,14 @@ afterwards, as a separate macro tree would be, the SRAMs were clocked about
 
 Port budgets count from the mean clock arrival at the registers, so the
 constraints are read again once the trees stand. From then on every repair
-step times two modes: the flow's own constraints (functional and BIST paths,
-``scan_en`` free and timed against the chain clocks) and shift mode, where
-tck drives every tree through the scan clock muxes. Hold is repaired to a
-15 ps margin in both, at SS and FF. Shift mode matters for hold at the
-chains' first links and at the crossing registers, whose functional
-constraints cut hold but which share one clock in shift.
+step times three modes: the flow's own constraints (functional and BIST
+paths, ``scan_en`` free and timed against the chain clocks), shift and
+capture, where tck drives every tree through the scan clock muxes
+(``flow/timing_modes.tcl``). Hold is repaired to a 15 ps margin in each, at
+SS and FF. Shift matters for hold at the chains' first links. Both scan
+modes matter at the crossing registers, whose functional constraints cut hold
+but which share one clock in scan, and capture also times the functional
+input of every scan flop on tck, the paths between the two trees among them.
 
 Every layout estimate comes from the extraction rules that timing sign-off
 extracts with, so the tree is balanced and hold is padded against wires as
