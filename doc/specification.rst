@@ -1678,6 +1678,13 @@ SS and FF. Shift matters for hold at the chains' first links. Both scan
 modes matter at the crossing registers, whose functional constraints cut hold
 but which share one clock in scan, and capture also times the functional
 input of every scan flop on tck, the paths between the two trees among them.
+Repair pads only the ends that miss the margin. Left to pad ends that
+already met it as well, the repair on the global routes of the first 1.3
+layout added 1,270 buffers for 144 ends under the margin. In the shift and
+capture scenes every input's minimum delay is lowered by 10 ps, because the
+flow picks each port's reference register with both corners loaded, and
+sign-off, which picks one for each corner, read a scan input's first link
+8.4 ps tighter than the flow did (``runs/capture.rst``).
 
 Every layout estimate comes from the extraction rules that timing sign-off
 extracts with, so the tree is balanced and hold is padded against wires as

@@ -10,19 +10,20 @@ record per superblock. The block is built flat in ASAP7 at 1.1 GHz (909 ps),
 with eight 256x128 SRAMs, an AHB-Lite configuration port, memory BIST and a
 TAP.
 
-The sources hold release 1.2. Its function is that of release 1.1, which
-keeps a block's stored segment where it runs on the same quantizer index as
-the cheapest segment, and it is a power and area recovery of 1.1: 104 clock
-gates stop the clocks of held registers (75.6% of the 14,106 flops sit
-behind one), and the scan chains are ordered by clock leaf. Pins, outline,
-power grid, bumps and M7 bands are 1.1's, and only the revision IDs change
-at the ports (`ID` 0x5A51_0102, IDCODE 0x3A5C_0001). Logic power on the
-sustained workload fell from 33.0 to 16.5 mW. Release 1.2 is signed off:
-the release run R10 of commit `55d3a15` ended `SIGNOFF PASS`.
+The sources hold release 1.3. Its function is that of releases 1.1 and 1.2,
+which keep a block's stored segment where it runs on the same quantizer
+index as the cheapest segment, with 1.2's 104 clock gates (75.6% of the
+14,106 flops sit behind one) and scan chains ordered by clock leaf. Release
+1.3 makes scan capture (`scan_mode` 1, `scan_en` 0, one `tck` pulse) a
+fourth timed mode beside func, mbist and shift, and simulates it on the
+final netlist. Each SRAM bank's macro enable is now cut by `scan_mode`, so a
+capture pulse neither reads nor writes a macro. Pins, outline, power grid,
+bumps and M7 bands are those of 1.1 and 1.2, and only the revision IDs change
+at the ports (`ID` 0x5A51_0103, IDCODE 0x4A5C_0001).
 
 ![placement by unit, routed, with the SRAM row and the M7 bands](runs/units.png)
 
-The picture shows the routed cells of R9 coloured by unit, with the eight
+The picture shows the routed cells of R13 coloured by unit, with the eight
 SRAMs along the north edge and the 16 M7 bands that the top routes in
 (`make unit-picture`).
 
@@ -39,7 +40,8 @@ holds the committed vector case to the model, synthesizes, floorplans and
 places the design, proves the synthesized and placed netlists equal to the
 RTL, runs `signoff run --early` on the placed DEF, holds the placed design to
 the floorplan and scan targets, shifts every scan chain of the placed
-netlist, runs the four-state reset simulation, holds the synthesized
+netlist, runs 8 capture patterns through the placed netlist against the
+synthesized one, runs the four-state reset simulation, holds the synthesized
 netlist's share of gated flops, and runs the clock-gating testbench, whose
 runs must also fail on broken enables and on two mutants. The tie cases of
 the testbench also run on two wrong tie rules, where they must fail. Each of the
@@ -53,7 +55,7 @@ make signoff
 
 rebuilds the design from a clean checkout to GDS (synthesis, floorplan,
 placement, clock trees, routing, fill, GDS merge), runs the whole sign-off
-command (all checks, all three modes at SS, TT and FF) with
+command (all checks, all four modes at SS, TT and FF) with
 `signoff/guillemot_saq.toml` into `build/signoff/guillemot_saq`, then the
 project's own checks on the routed design and its hand-off views, and ends
 with the verdict. `make signoff SIGNOFF_ARGS=--release` is the release run.
@@ -64,10 +66,11 @@ eco`, with patches in `eco/*.patch` applied to a copy of the sources).
 |---|---|
 | `check-routed` | frozen outline, utilization, SLVT share, pin sides, macro orientation, routing layers and the M7 reservation of the final DEF |
 | `scan-sim` | scan shift through all 16 chains of the final netlist |
+| `capture-sim` | scan capture of 64 seeded random patterns through all 16 chains of the final netlist, each flop compared with the synthesized netlist before scan; masked flops counted by reason |
 | `reset-sim` | four-state run of the RTL, no unknown control output after reset |
 | `ir-map` | static drop at 1.25 times the signed-off power, per rail, with the bumps (`build/flow/ir-map/`) |
-| `clock-skew` | arrival spread at register and SRAM clock pins per clock, func and shift, SS and FF, at most 30 ps |
-| `hold-classes` | hold buffers of the routed design by endpoint class and clock leaf; at most 1,611 on scan links |
+| `clock-skew` | arrival spread at register and SRAM clock pins per clock, func, shift and capture, SS and FF, at most 30 ps |
+| `hold-classes` | hold buffers of the routed design by endpoint class and clock leaf, with a class for capture-only endpoints; at most 1,611 on scan links and 3,000 in all |
 | `gated-share` | share of flops behind a clock gate, by unit, at least 65% |
 | `power-table` | sign-off power by unit and class, beside release 1.1's R6 where `build/keep/` holds it, agreeing with the report within 1% |
 | `views` | writes the hand-off views into `build/views/`, reads each back, compares the timing models with the block's own timing at SS, TT and FF, and holds the abstract to release 1.1's (`tests/cases/abstract_1_1.lef`) |
@@ -88,13 +91,13 @@ layout into `build/views/`. None is committed.
 | Liberty timing model per corner, each written in a session of its own | `guillemot_saq_ss.lib`, `_tt.lib`, `_ff.lib` |
 | final netlist | `guillemot_saq.v` |
 | SPEF per corner (one extraction, see the open items) | `guillemot_saq_ss.spef`, `_tt.spef`, `_ff.spef` |
-| SDC per mode, for the integrator | `guillemot_saq_func.sdc`, `_mbist.sdc`, `_shift.sdc` |
+| SDC per mode, for the integrator | `guillemot_saq_func.sdc`, `_mbist.sdc`, `_shift.sdc`, `_capture.sdc` |
 
 The IR maps at 1.25 times the peak power, with the bump positions, are
 [runs/ir_VDD.png](runs/ir_VDD.png) and [runs/ir_VSS.png](runs/ir_VSS.png)
 (figures in [runs/ir_map.txt](runs/ir_map.txt)), from `make ir-map` on
-sign-off run R9; 1.1's and 1.0's are beside them with `_1.1` and `_1.0` in
-their names. How to place, feed, clock, reset and test the block is in
+sign-off run R13; 1.2's, 1.1's and 1.0's are beside them with `_1.2`, `_1.1`
+and `_1.0` in their names. How to place, feed, clock, reset and test the block is in
 [doc/integration.rst](doc/integration.rst).
 
 ## Tools
@@ -115,7 +118,7 @@ their names. How to place, feed, clock, reset and test the block is in
 | `tb/` | top-level testbench, the scan shift bench, the reset bench and the clock-gating bench (`gating_tb.sv`) |
 | `model/` | bit-exact reference model and its tests |
 | `tests/cases/` | inputs written by the project, and the writers of broken inputs |
-| `constraints/` | SDC by mode: `func.sdc`, `mbist.sdc`, `shift.sdc`, and `flow.sdc` for layout |
+| `constraints/` | SDC by mode: `func.sdc`, `mbist.sdc`, `shift.sdc`, `capture.sdc`, and `flow.sdc` for layout |
 | `flow/` | layout settings and hook scripts by stage (floorplan, grid, scan, clock trees, routing, finishing) |
 | `scripts/` | the project's own checks and reports |
 | `signoff/` | sign-off configuration, its shared part, locked limits, bump feed points, the list of open items (`pending`) |
@@ -139,6 +142,9 @@ that the frozen RTL still built release 1.0; those patches are now part of
 `rtl/`, `model/` and `tb/`. Release 1.2's RTL is frozen at `2783ad9`, which
 adds the clock gating to 1.1's function and the IDs of `814e6aa`; its
 synthesis gives 65,046 cells (R9), and the outline stays that of 1.0.
+Release 1.3's RTL change is the banks' SRAM enable and the IDs (`d9e1e9c`,
+with a comment reworded in `7220632`); its synthesis gives 64,560 cells
+(R11 to R13).
 
 ## Release
 
@@ -168,84 +174,99 @@ Open items and in `signoff/pending`.
 
 ## Targets and results
 
-Release 1.2's figures are those of R9 (the sign-off of the routed 1.2
-layout, [runs/gating.rst](runs/gating.rst), excerpt
-[runs/signoff_R9.txt](runs/signoff_R9.txt)); release 1.1's (R6, repeated
-by its release run R7) stand beside them. The power table by unit is
-[runs/power_R9.txt](runs/power_R9.txt), and
+Release 1.3's figures are those of R13 (the sign-off of the routed 1.3
+layout, [runs/capture.rst](runs/capture.rst), excerpt
+[runs/signoff_R13.txt](runs/signoff_R13.txt)); release 1.2's (R9, repeated
+by its release run R10) stand beside them. The power table by unit is
+[runs/power_R13.txt](runs/power_R13.txt), and
 [runs/hold_repair.rst](runs/hold_repair.rst) records how 1.0's setup margin
 came back.
 
-| target | required | 1.2 (R9) | 1.1 (R6) | status |
+| target | required | 1.3 (R13) | 1.2 (R9) | status |
 |---|---|---|---|---|
-| logic power, sustained workload | at most 25.0 mW (`power_mw` less `macro_power_mw`), same workload and annotation | 16.46 mW (clock 4.01, flops 7.72, other 4.72), 100% of pins annotated | 33.03 mW (8.51, 20.08, 4.44) | met |
-| total power | as measured | 33.49 mW, SRAMs 17.03 (estimate) | 50.06 mW | |
-| flops behind a clock gate | at least 65% | 75.6% of 14,106, 104 gates (`make gated-share`) | 0 of 14,092 (8 SRAM gates) | met |
-| hold buffers on scan links | at most 1,611 (half of 1.1's) | 834 of 2,775 (`make hold-classes`) | 3,222 of 4,229 | met |
-| clk_core at SS 0.63 V 100 C, 5% OCV, 30 ps | 909 ps; at least +50 ps in func and mbist | setup +97.0 ps, TNS 0 | +95.0 ps | met |
-| gating checks | timed in every mode and corner | 104 gates, setup +190.8 ps at SS, hold +68.9 ps | none | met |
-| hold at SS, TT and FF, all modes | no negative slack | +4.3 ps (shift, FF), functional +13.2 ps (FF) | +9.6, +12.1 ps | met |
-| clock skew at register and SRAM pins | at most 30 ps a domain | clk_core 15.1 ps SS, 14.9 ps FF; hclk 4.7, 5.0; tck 4.5, 4.7; shift 17.0, 24.5 (`make clock-skew`) | not measured this way | met |
-| port skew at port registers | as specified (45.5 ps at clk_core) | sign-off `clocks` passes, 6.1 ps at clk_core (SS) | 14.0 ps | met |
+| logic power, sustained workload | at most 25.0 mW (`power_mw` less `macro_power_mw`), same workload and annotation | 16.87 mW (clock 4.54, flops 7.74, other 4.59), 100% of pins annotated | 16.46 mW (4.01, 7.72, 4.72) | met |
+| total power | as measured | 33.90 mW, SRAMs 17.03 (estimate) | 33.49 mW | |
+| flops behind a clock gate | at least 65% | 75.6% of 14,106, 104 gates (`make gated-share`) | 75.6% | met |
+| hold buffers | at most 1,611 on scan links, at most 3,000 in all, with a class for capture-only endpoints | 713 on scan links of 2,606 in all, none on capture-only endpoints (`make hold-classes`) | 834 of 2,775 | met |
+| clk_core at SS 0.63 V 100 C, 5% OCV, 30 ps | 909 ps; at least +50 ps in func and mbist | setup +92.7 ps, TNS 0 | +97.0 ps | met |
+| scan capture timing | setup and hold met at SS, TT and FF (`setup_slack_capture_SS_ns`, `hold_slack_capture_FF_ns` at least 0) | setup +1,872.0 ps at SS; hold +22.0, +16.3, +8.7 ps at SS, TT, FF | not timed | met |
+| gating checks | timed in every mode and corner | 104 gates in func, mbist and capture and 130 enable pins in shift, at SS, TT and FF: setup +233.7 ps (SS), hold +70.1 ps | setup +190.8 ps, hold +68.9 ps | met |
+| hold at SS, TT and FF, all modes | no negative slack | +8.7 ps (func, shift and capture, FF) | +4.3 ps (shift, FF) | met |
+| clock skew at register and SRAM pins | at most 30 ps a domain | clk_core 13.8 ps SS, 19.1 ps FF; hclk 3.5, 6.3; tck in shift and capture 17.2, 26.1 (`make clock-skew`) | clk_core 15.1, 14.9; shift 17.0, 24.5 | met |
+| port skew at port registers | as specified (45.5 ps at clk_core) | sign-off `clocks` passes, 16.7 ps worst | 16.4 ps worst | met |
 | hclk, tck | 2.5 ns, 10 ns | setup and hold met in every mode and corner | met | met |
-| crossings | bounded, every one with a scheme | 386 crossings, 25 exceptions, each with its reason | 386, 25 | met |
+| crossings | bounded, every one with a scheme, in every mode | 386 crossings, 30 exceptions, each with its reason; `crossings` passes in capture with `rst_n` held at 1 | 386, 25 | met |
 | throughput | mean record interval <= 4,106 cycles | `FIGURE sb_cycles 4106` | 4106 | met |
-| lane count | 8 to 12, nearest 50,000 cells | 8 lanes, 65,046 cells after synthesis | 75,762 | 8 set; count is 30% over the plan |
-| SLVT share | at most 25% of cells | 10.1% of routed cells (`make check-routed`) | 7.3% | met |
-| outline | die at most 45,700 um2, as 1.1 | core 228.15 x 192.24 um, die 232.47 x 196.56 um (45,694 um2), 52.7% routed | same outline, 55.3% | met |
-| pins, SRAM row, grid, M7 bands, abstract | those of 1.1 | all routed checks pass; the abstract equals 1.1's in outline, pins, pin order and M7 to M9 (`make views`) | | met |
-| static IR drop | 3% at 1.25 x peak | 33.5 mW measured: at 1.25 x, VDD 1.19%, VSS 1.21% ([runs/ir_VDD.png](runs/ir_VDD.png)) | 2.13%, 2.13% | met |
+| lane count | 8 to 12, nearest 50,000 cells | 8 lanes, 64,560 cells after synthesis | 65,046 | 8 set; count is 29% over the plan |
+| SLVT share | at most 25% of cells | 9.2% of routed cells (`make check-routed`) | 10.1% | met |
+| outline | die at most 45,700 um2, as 1.1 | core 228.15 x 192.24 um, die 232.47 x 196.56 um (45,694 um2), 52.3% routed | same outline, 52.7% | met |
+| pins, SRAM row, grid, M7 bands, abstract | those of 1.2 | all routed checks pass; the abstract equals 1.1's in outline, pins, pin order and M7 to M9 (`make views`) | same | met |
+| static IR drop | 3% at 1.25 x peak | 33.9 mW measured: at 1.25 x, VDD 1.72%, VSS 1.51% ([runs/ir_VDD.png](runs/ir_VDD.png)) | 1.19%, 1.21% | met |
 | routing, DRC, LVS | no violation beyond a stock block's | router 0, sign-off `routing`, `drc`, `lvs` pass | same | met |
 | equivalence | final netlist equal to synthesis and RTL | sign-off `equiv` and `rtl` pass; `make equiv` proves synthesis equal to the RTL | same | met |
-| scan | 16 chains, every chain shifts | 16 of 16 shift in `make scan-sim` on the final netlist; 13,200 of 14,022 links on one clock leaf | 16 of 16 | met |
+| scan | 16 chains; every chain shifts, and capture is timed and simulated | 16 of 16 shift in `make scan-sim`; 64 capture patterns pass in `make capture-sim`, 890,466 of 898,432 flop captures compared, 293 flops masked (10 synchronizer stages, 283 behind `pix_ready` and `rec_valid`) | shift only | met; no ATPG |
 | control outputs after reset | never unknown | `make reset-sim` passes | passes | met |
 | testbench, gate-level | all runs pass on RTL and netlists | `bench` 17 of 17 (12 runs), `gatesim` 24 of 24 | same | met |
-| gating tests | short core reset, `hresetn` alone, `rst_n` alone, BIST then a frame, each failing on a broken enable | 6 runs of `tb/gating_tb.sv` pass, 6 patches caught (`make gating-sim`, `gating-sim-bad`) | | met |
-| mutants | 85% of 30, 70% of 20 | 93.3%, 70.0% (at the bar) | 96.7%, 95% | met |
-| coverage | 90% of lines and of branches | 100% of lines, 99.6% of branches | 100%, 99.6% | met |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `make views` writes and reads back all; every compared model edge within 5 ps of the block; the three SPEF views are one extraction | same | met, SPEF corners open |
-| sign-off | `SIGNOFF PASS` from `make signoff` | `SIGNOFF PASS` in R9 (29 checks passed, `record` renewed) and with `--release` in R10 (30 passed), commit `55d3a15` | `SIGNOFF PASS` (R7) | met |
+| gating tests | short core reset, `hresetn` alone, `rst_n` alone, BIST then a frame, each failing on a broken enable | 6 runs of `tb/gating_tb.sv` pass, 6 patches caught (`make gating-sim`, `gating-sim-bad`) | same | met |
+| mutants | 85% of 30, 70% of 20 | 93.3%, 70.0% (at the bar), the same eight survivors as 1.2 | 93.3%, 70.0% | met |
+| coverage | 90% of lines and of branches | 100% of lines, 99.6% of branches | same | met |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC per mode with capture | `make views` writes and reads back all; every compared model edge within 5 ps of the block; the three SPEF views are one extraction | same without capture | met, SPEF corners open |
+| sign-off | `SIGNOFF PASS` from `make signoff` | `SIGNOFF PASS` in R13 (29 checks passed, `record` renewed) | `SIGNOFF PASS` (R9, R10) | met |
 
 ## Open items
 
 Closed: the specification, reference model, RTL at eight lanes, testbench
-with mutants and coverage, constraints in three modes with crossing bounds,
-the layout to GDS at the frozen outline with its checks, the IR map, the
-hand-off views, and the sign-off runs of releases 1.0 and 1.1. For release
-1.2: the 1.1 function folded into the sources with the new IDs, the
-clock-gating section of the specification and its review, the gated RTL,
-the gating testbench, the layout with gates at their flops' centroid and
-chains by clock leaf, its own checks, R9's sign-off and the release run R10. Open or weak, each
-also a row of `signoff/pending` where it concerns a sign-off item:
+with mutants and coverage, constraints with crossing bounds, the layout to
+GDS at the frozen outline with its checks, the IR map, the hand-off views,
+and the sign-off runs of releases 1.0, 1.1 and 1.2. For release 1.3: the
+capture mode in the constraints and the sign-off configuration, the SRAM
+enable cut by `scan_mode` with the new IDs, the specification's section on
+scan capture and its review, capture in the layout's repair steps, the
+capture simulation with its broken cases, the skew, hold-class and view
+checks in capture, the hold repair kept to the ends that miss, and R13's
+sign-off. Open or weak, each also a row of `signoff/pending` where it
+concerns a sign-off item:
 
-- Seven mutants survive the locked testbench, inside the bars, and the
-  control draw sits exactly at its bar (14 of 20). Two of them are caught
-  by runs of `tb/gating_tb.sv`, which the sign-off command does not run.
-  The other five are argued equivalent in `signoff/pending`, one of them
-  (`u_ahb.read_data_enable` stuck at 1) because it changes `hrdata` only
-  outside a read's data phase.
-- The worst hold slack is +4.3 ps, in shift mode at FF, against +9.6 ps in
-  1.1. Hold buffers on register-to-register paths (691) and crossings (716)
-  rose against 1.1's, for causes that were not traced
-  ([runs/gating.rst](runs/gating.rst)).
-- The cell count is 65,046 after synthesis against the plan's 50,000
+- No capture pattern set is generated and no stuck-at coverage is measured,
+  because both need an ATPG tool, which is not installed. The capture
+  simulation runs 64 seeded random patterns.
+- Capture cannot test the reset network (`rst_n` is held high), the SRAM
+  boundary beyond one read word a bank, or the TAP, which stays in reset
+  (specification, Scan capture). The `scan_en` transition is not timed by
+  sign-off, which holds it constant in every mode; the flow's timing puts
+  its latest pin 593.5 ps after the port at SS in R13, against the 5 ns
+  that the protocol leaves. The BIST run before scan that makes the SRAM
+  outputs known is not simulated together with scan.
+- Eight mutants survive the locked testbench, inside the bars, the same as
+  in 1.2, and the control draw sits exactly at its bar (14 of 20). Two of
+  them are caught by runs of `tb/gating_tb.sv`, which the sign-off command
+  does not run. The other six are argued equivalent in `signoff/pending`,
+  one of them (`u_ahb.read_data_enable` stuck at 1) because it changes
+  `hrdata` only outside a read's data phase.
+- The worst hold slack is +8.7 ps at FF. The register-to-register and
+  crossing hold buffers that grew in 1.2 were traced to the 5% clock
+  derates on the clock paths of registers behind different gates, which
+  part near the tree's root; the tree was not rebuilt to share more of
+  them ([runs/capture.rst](runs/capture.rst)).
+- The cell count is 64,560 after synthesis against the plan's 50,000
   (ceiling 100,000).
-- Release 1.2 keeps 1.1's outline, which was sized at the required starting
-  utilization of 52%, and its gated netlist starts in it at 49.9%, so the
-  52% is no longer met. `make check-floorplan` holds the floorplan to at
+- Releases 1.2 and 1.3 keep 1.1's outline, which was sized at the required
+  starting utilization of 52%, and the 1.3 netlist starts in it at 49.8%,
+  so the 52% is not met. `make check-floorplan` holds the floorplan to at
   most 54% and has no lower bound.
 - Every SRAM figure (read and write paths, power, drop) rests on the
   typical-only view of `fakeram_256x128` with a 10% derate, so those figures
   are estimates. The power comes from a run without cell delays, so glitch
-  power is left out.
+  power is left out. Logic power rose 0.41 mW against 1.2, mostly in the
+  clock tree, for a cause that was not traced.
 - The platform has one set of extraction rules, so the three SPEF views are
   one extraction, with no separate maximum and minimum RC.
 - Sign-off's DRC runs on the windows that it draws, not on the whole die.
-- Scan shift is timed and simulated; scan capture is neither.
 - Not simulated: superblocks beyond number 2,047, frames of more than 2,048
   superblocks, the statistics counters at their limits, and any lane count
   other than 8 at the top level (the rate loop's own unit bench covered 8
   to 12). A failing BIST run is simulated only in `gating_tb` run
   `bist_stuck`.
-- The ECO steps in `eco/` for a late change have not yet run on the 1.2
+- The ECO steps in `eco/` for a late change have not run on the 1.2 or 1.3
   database.
+
