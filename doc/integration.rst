@@ -12,16 +12,15 @@ reset it and test it. What the ports and registers do is in
 ``interface.rst``, and how the block works is in ``specification.rst``.
 
 Figures that a new layout can move are given in tables and name their run
-(``runs/README.rst``). They are those of R9, the sign-off of the routed
-release 1.2 layout (``runs/gating.rst``), which the release run R10 rebuilt
-byte for byte. Release 1.2 is a new layout with new placement, clock trees
-and chains, so every clock, skew, scan, power, drop and port figure moved.
-The figures of release 1.1 stand beside them. Power, drop and the port paths
-of 1.1 are those of R6, the sign-off of its ECO database. Its clock, skew
-and scan figures are those of R4, the 1.0 layout whose trees and chains the
-ECO kept, and R6 moved each mean clock arrival by at most 0.3 ps and the
-port skew from 13.8 to 14.0 ps. Figures that rest on the typical-only view
-of the SRAM are marked as estimates and listed at the end.
+(``runs/README.rst``). They are those of R13, ``make signoff --record``
+on the release 1.3 layout, which ended ``SIGNOFF PASS``
+(``runs/capture.rst``). Release 1.3 is a new layout from synthesis on, with
+new placement, clock trees and chains, so every clock, skew, scan, power,
+drop and port figure moved. The figures of release 1.2 stand beside them.
+They are those of R9, the sign-off of the routed 1.2 layout
+(``runs/gating.rst``), which the release run R10 rebuilt byte for byte.
+Figures that rest on the typical-only view of the SRAM are marked as
+estimates and listed at the end.
 
 Release 1.3
 -----------
@@ -53,10 +52,16 @@ For the chip team three things change:
 
 Pins, pin order, outline, SRAM placement, power grid and M7 bands stay those
 of 1.2, and ``make views`` holds the abstract to the same reference as
-before. The 1.3 layout has no sign-off run yet, so the figures on this page
-are still those of release 1.2. The figures of capture are open until that
-run: its setup and hold at SS, TT and FF, the skew of ``tck`` in capture,
-and the flops that the capture simulation masks and compares.
+before. The clock latencies move with the new trees. At SS the mean arrival
+at clk_core's registers is 272.0 ps in R13 against 266.3 ps in R9, and at
+hclk's 194.4 ps against 169.0 ps, so a top balanced to 1.2's latencies
+moves its taps by the difference (Clocks below, for every clock and
+corner). The block takes 33.9 mW on the sustained workload against 33.5 mW
+in R9, and the static drop at 1.25 times the peak rises from 1.21% to 1.72%
+on the worse rail, which leaves the top 1.28% of the 3% (estimates, Power
+and IR drop below). Capture is timed at SS, TT and FF with positive hold at
+every corner, and the capture simulation passes on the final netlist (Scan
+capture below).
 
 Release 1.2
 -----------
@@ -88,11 +93,10 @@ For the chip team three things change:
   each gate against the free ones, so a gate's own clock pin runs early by
   the gate's delay. The mean arrival at clk_core's registers is 266.3 ps at
   SS in R9, against 241.8 ps in R4, so a top balanced to 1.1's latency
-  moves its taps by the difference (Clocks below, for every clock and
-  corner). The clock ports drive the same cells as in 1.1 (``clk_core``
-  and ``hclk`` an input of their scan clock mux, ``tck`` the root buffer
-  of its tree), so each clock pin presents the same cell input to the top's
-  tree.
+  moves its taps by the difference. The clock ports drive the same cells as
+  in 1.1 (``clk_core`` and ``hclk`` an input of their scan clock mux,
+  ``tck`` the root buffer of its tree), so each clock pin presents the same
+  cell input to the top's tree.
 
 Pins, pin order, pin shapes, the outline, the SRAM placement, the power
 grid, the bumps it was built for and the M7 bands are 1.1's. The 1.2
@@ -232,9 +236,9 @@ A third of M7 is the top's, for buses that cross the block north to south.
 The bands are 4.8 um wide on a 14.4 um pitch from x = 4.8 um and run the
 full die height (y = 0 to 196.56). ``flow/floorplan.tcl`` blocks them for
 every wire and via of the block, the power grid included. The routed check
-(``make check-routed``) of R4's layout found none of its 36,954 signal and
-2,201 supply boxes on M7 inside them, that of R6 none either, and that of
-R9 none of its 24,029 signal and 2,201 supply boxes.
+(``make check-routed``) fails if any M7 box of the block lies inside them.
+On R13's layout it found none of the 24,714 signal and 2,201 supply boxes
+on M7 inside them (24,029 signal boxes in R9).
 
 ====  ===============  ====  ===============
 band  x (um)           band  x (um)
@@ -311,36 +315,38 @@ mode at the TT corner. Each SRAM is counted at its view's own power plus
 rail at 1.25 times that power.
 
 =============================================  ==========================  ==========================
-figure                                         R9, release 1.2             R6, release 1.1
+figure                                         R13, release 1.3            R9, release 1.2
 =============================================  ==========================  ==========================
-power on the sustained workload                33.5 mW (estimate)          50.1 mW (estimate)
+power on the sustained workload                33.9 mW (estimate)          33.5 mW (estimate)
 of it in the eight SRAMs                       17.0 mW (estimate)          17.0 mW (estimate)
-of it in logic, all but the SRAMs              16.5 mW                     33.0 mW
-of the logic, registers                        7.7 mW                      20.1 mW
-of the logic, the clock network                4.0 mW                      8.5 mW
-of the logic, other cells                      4.7 mW                      4.4 mW
-grid load, 1.25 times the peak                 41.9 mW (estimate)          62.6 mW (estimate)
-static drop at the peak, VDD                   6.67 mV, 0.95% (estimate)   11.91 mV, 1.70% (estimate)
-static drop at the peak, VSS                   6.77 mV, 0.97% (estimate)   11.93 mV, 1.70% (estimate)
-static drop at 1.25 times, VDD                 8.34 mV, 1.19% (estimate)   14.89 mV, 2.13% (estimate)
-static drop at 1.25 times, VSS                 8.46 mV, 1.21% (estimate)   14.92 mV, 2.13% (estimate)
-share of the 3% used by the block, VDD         40% (estimate)              71% (estimate)
-share of the 3% used by the block, VSS         40% (estimate)              71% (estimate)
-left to the top at 1.25 times, VDD             12.66 mV, 1.81% (estimate)  6.11 mV, 0.87% (estimate)
-left to the top at 1.25 times, VSS             12.54 mV, 1.79% (estimate)  6.08 mV, 0.87% (estimate)
+of it in logic, all but the SRAMs              16.9 mW                     16.5 mW
+of the logic, registers                        7.7 mW                      7.7 mW
+of the logic, the clock network                4.5 mW                      4.0 mW
+of the logic, other cells                      4.6 mW                      4.7 mW
+grid load, 1.25 times the peak                 42.4 mW (estimate)          41.9 mW (estimate)
+static drop at the peak, VDD                   9.63 mV, 1.38% (estimate)   6.67 mV, 0.95% (estimate)
+static drop at the peak, VSS                   8.48 mV, 1.21% (estimate)   6.77 mV, 0.97% (estimate)
+static drop at 1.25 times, VDD                 12.03 mV, 1.72% (estimate)  8.34 mV, 1.19% (estimate)
+static drop at 1.25 times, VSS                 10.60 mV, 1.51% (estimate)  8.46 mV, 1.21% (estimate)
+share of the 3% used by the block, VDD         57% (estimate)              40% (estimate)
+share of the 3% used by the block, VSS         50% (estimate)              40% (estimate)
+left to the top at 1.25 times, VDD             8.97 mV, 1.28% (estimate)   12.66 mV, 1.81% (estimate)
+left to the top at 1.25 times, VSS             10.40 mV, 1.49% (estimate)  12.54 mV, 1.79% (estimate)
 =============================================  ==========================  ==========================
 
 The supply is 0.70 V, so the 3% limit is 21.0 mV per rail. The drop runs
 hold every bump point at its ideal voltage, so the package, the bumps and
 anything the top puts between them and the block's M9 straps are not in
 these figures. Drops of the two levels add, which leaves the top the last
-two rows of the table. In R9 the worst points of both rails lie at
-(221.9, 152.3) on M1, at bank 7's SRAM in the north-east corner, east of the
-last bump column. In R6 they lay east of that column near the south edge,
-VDD at (217.2, 28.4) and VSS at (224.3, 35.6). ``runs/ir_VDD.png`` and
-``runs/ir_VSS.png`` show the drop at 1.25 times the peak with the bumps and
-SRAM outlines, and ``runs/ir_map.txt`` holds the figures (``make
-ir-map``).
+two rows of the table. In R13 the worst point of each rail lies on M1 at a
+clock leaf buffer in the channel of an SRAM pair, VDD at (205.2, 150.4)
+between banks 6 and 7, east of the last VDD bump column, and VSS at
+(166.5, 143.6) between banks 4 and 5. In R9 the worst points of both rails
+lay at (221.9, 152.3) on M1, at bank 7's SRAM in the north-east corner, east
+of the last bump column. ``runs/ir_VDD.png`` and ``runs/ir_VSS.png`` show
+the drop of R13 at 1.25 times the peak with the bumps and SRAM outlines, and
+``runs/ir_map.txt`` holds the figures (``make ir-map``). The files ending
+in ``_1.2`` are R9's.
 
 Clocks
 ------
@@ -364,24 +370,25 @@ these ports at the same instant as that mean arrival has the whole budget
 for its launch and wires, so the top balances its tree against the
 latencies below, taken as the insertion delay of the block's clock pin. The
 table gives the mean arrival at the registers of each clock from its port
-in R9, and in brackets the earliest and latest register. The last column
-holds R4's means at SS, TT and FF. The functional and BIST modes give the
-same figures.
+in R13, and in brackets the earliest and latest register. The last column
+holds R9's means at SS, TT and FF. The functional and BIST modes give the
+same figures, and so do shift and capture. R9 had no capture mode, so its
+last row is shift's.
 
-=============================  ======================  ======================  ======================  ===================
-clock and mode                 SS (ps), R9             TT (ps), R9             FF (ps), R9             R4 means (ps)
-=============================  ======================  ======================  ======================  ===================
-``clk_core``, func and mbist   266.3 (260.5 to 273.2)  207.8 (201.6 to 215.4)  176.4 (169.1 to 184.5)  241.8, 189.5, 161.4
-``hclk``, func and mbist       169.0 (166.5 to 172.0)  126.2 (123.7 to 129.4)  102.7 (100.2 to 106.2)  129.3, 97.0, 79.0
-``tck``, func and mbist        361.0 (360.6 to 365.5)  291.3 (290.2 to 291.6)  254.6 (250.3 to 254.9)  346.5, 274.0, 233.6
-``tck``, shift, all registers  355.5 (347.5 to 365.5)  284.1 (271.3 to 292.2)  246.6 (230.2 to 255.3)  339.6, 268.1, 230.0
-=============================  ======================  ======================  ======================  ===================
+=========================================  ======================  ======================  ======================  ===================
+clock and mode                             SS (ps), R13            TT (ps), R13            FF (ps), R13            R9 means (ps)
+=========================================  ======================  ======================  ======================  ===================
+``clk_core``, func and mbist               272.0 (266.5 to 280.3)  208.1 (200.8 to 215.8)  173.3 (163.0 to 181.0)  266.3, 207.8, 176.4
+``hclk``, func and mbist                   194.4 (191.5 to 196.8)  144.3 (140.4 to 146.9)  116.5 (111.5 to 119.6)  169.0, 126.2, 102.7
+``tck``, func and mbist                    371.4 (370.8 to 374.8)  291.3 (290.3 to 291.9)  246.8 (245.2 to 247.4)  361.0, 291.3, 254.6
+``tck``, shift and capture, all registers  361.4 (355.9 to 374.8)  282.8 (271.9 to 291.9)  240.3 (223.7 to 248.5)  355.5, 284.1, 246.6
+=========================================  ======================  ======================  ======================  ===================
 
 The means are sign-off's ``clock_arrival_*`` figures, and the earliest and
 latest registers come from its timing reports (``timing/MODE/CORNER/sta.tsv``
 in the sign-off output), both with its derates. The widest of these
-spreads, 25.1 ps for ``tck`` in shift at FF, is sign-off's
-``clock_skew_ns`` (23.7 ps in R6).
+spreads, 24.9 ps for ``tck`` in shift and capture at FF, is sign-off's
+``clock_skew_ns`` (25.1 ps in R9, in shift).
 
 ``make clock-skew`` (``scripts/clock_skew.tcl``) measures the spread again
 on the routed database with the flow's parasitics and no derates. It counts
@@ -390,32 +397,37 @@ tree runs early by the gate's delay, and holds each spread to 30 ps. It
 runs at SS and FF only, in the functional and shift modes and, from release
 1.3, in capture, so there is no TT or BIST figure.
 
-=============================  ==========  ===============  ===============
-clock and mode (R9)            clock pins  spread, SS (ps)  spread, FF (ps)
-=============================  ==========  ===============  ===============
-``clk_core``, func             13,452      15.1             14.9
-``hclk``, func                 609         4.7              5.0
-``tck``, func                  53          4.5              4.7
-``tck``, shift                 14,114      17.0             24.5
-=============================  ==========  ===============  ===============
+=============================  ==========  ===============  ===============  ===============  ===============
+clock and mode                 clock pins  spread, SS (ps)  spread, FF (ps)  spread, SS (ps)  spread, FF (ps)
+                               (R13)       (R13)            (R13)            (R9)             (R9)
+=============================  ==========  ===============  ===============  ===============  ===============
+``clk_core``, func             13,452      13.8             19.1             15.1             14.9
+``hclk``, func                 609         3.5              6.3              4.7              5.0
+``tck``, func                  53          3.3              2.2              4.5              4.7
+``tck``, shift                 14,114      17.2             26.1             17.0             24.5
+``tck``, capture               14,114      17.2             26.1
+=============================  ==========  ===============  ===============  ===============  ===============
 
-Of clk_core's pins, 10,105 sit behind a clock gate. At SS their mean
-arrival lies 0.6 ps after that of the 3,347 free pins, and at FF 5.4 ps
-before it.
+In R13 capture gives the same spread as shift, pin for pin, and R9 had no
+capture mode. Of clk_core's pins, 10,105 sit behind a clock gate. At SS
+their mean arrival lies 0.3 ps after that of the 3,347 free pins, and at FF
+0.6 ps before it (R13).
 
 Port skew is the largest distance of a register on a port path from the
 mean arrival of its clock. Sign-off's figure (``port_skew_ns``) is the
-largest over all modes and corners, 16.4 ps in R9 (14.0 ps in R6, 13.8 ps
-in R4).
+largest over all modes and corners, 16.7 ps in R13 (16.4 ps in R9). Capture
+counts fewer port registers than shift, since ``scan_in`` is held at 0 in
+capture.
 
 =============================  =========  ======  ======  ======  =========  ======  ======  ======
 clock and mode                 registers  SS      TT      FF      registers  SS      TT      FF
-                               (R9)       (R9)    (R9)    (R9)    (R4)       (R4)    (R4)    (R4)
+                               (R13)      (R13)   (R13)   (R13)   (R9)       (R9)    (R9)    (R9)
 =============================  =========  ======  ======  ======  =========  ======  ======  ======
-``clk_core``, func and mbist   246        6.1     6.0     7.2     246        6.7     7.6     8.4
-``hclk``, func and mbist       400        3.0     3.2     3.5     400        1.1     1.3     1.4
-``tck``, func and mbist        10         4.5     1.1     4.3     10         5.2     1.6     3.1
-``tck``, shift                 685        10.0    12.9    16.4    687        12.0    7.9     13.8
+``clk_core``, func and mbist   246        3.9     5.0     6.5     246        6.1     6.0     7.2
+``hclk``, func and mbist       400        2.9     3.9     5.0     400        3.0     3.2     3.5
+``tck``, func and mbist        10         3.4     1.0     1.7     10         4.5     1.1     4.3
+``tck``, shift                 685        13.3    10.9    16.7    685        10.0    12.9    16.4
+``tck``, capture               670        13.3    10.9    16.7
 =============================  =========  ======  ======  ======  =========  ======  ======  ======
 
 The port skews, in ps, are those of sign-off's ``clocks`` check in each
@@ -478,30 +490,28 @@ Scan and test
 -------------
 
 Scan has 16 chains. They are stitched by location after global placement,
-and in release 1.2 stitched again by clock leaf once the clock trees are
-built, so that 13,200 of the 14,022 links (94.1%) join flops on one leaf.
-Chains 0 to 14 hold registers of the ``clk_core`` domain and chain 15 those
-of the ``hclk`` domain, and in shift ``tck`` clocks all of them through the
-scan clock muxes. Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``.
-The lengths are those of ``scan_chains.txt`` in the final layouts of R9 and
-R4, and the order of the flops on each chain differs from 1.1's.
+and stitched again by clock leaf once the clock trees are built, so that
+13,110 of the 14,022 links (93.5%) join flops on one leaf in R13 (13,200 in
+R9). Chains 0 to 14 hold registers of the ``clk_core`` domain and chain 15
+those of the ``hclk`` domain, and in shift ``tck`` clocks all of them
+through the scan clock muxes. Chain ``k`` runs from ``scan_in[k]`` to
+``scan_out[k]``. The lengths are those of ``scan_chains.txt`` in the final
+layouts of R13 and R9. They are the same in both, but the order of the flops
+on each chain differs from 1.2's.
 
 ==========================  ============  ===============  ===============
 chains                      domain        flops per chain  flops per chain
-                                          (R9)             (R4)
+                                          (R13)            (R9)
 ==========================  ============  ===============  ===============
-0                           ``clk_core``  895              894
-5 and 10                    ``clk_core``  895              895
-7                           ``clk_core``  896              894
-1 to 4, 6, 8, 9, 11 to 14   ``clk_core``  896              895
+0, 5 and 10                 ``clk_core``  895              895
+1 to 4, 6 to 9, 11 to 14    ``clk_core``  896              896
 15                          ``hclk``      601              601
 ==========================  ============  ===============  ===============
 
-That is 14,038 of the block's 14,106 registers in R9, and 14,024 of 14,092
-in R4 and R6. The other 68 are the TAP's registers, the two stages of the
-reset synchronizer, the two asynchronously cleared handshake outputs
-(``pix_ready`` and ``rec_valid``) and the first stages of the crossing
-synchronizers. ASAP7's scan flop has an inverting output, so every
+That is 14,038 of the block's 14,106 registers in R13, as in R9. The other
+68 are the TAP's registers, the two stages of the reset synchronizer, the
+two asynchronously cleared handshake outputs (``pix_ready`` and
+``rec_valid``) and the first stages of the crossing synchronizers. ASAP7's scan flop has an inverting output, so every
 link inverts. A bit shifted in appears at position ``k`` inverted when
 ``k`` is odd, and ``scan_out`` shows the last flop inverted.
 
@@ -513,7 +523,7 @@ simulation (``make scan-sim``, all 16 chains of the final netlist) also holds
 the falling edge of ``tck``. In the functional and BIST modes ``scan_mode``
 and ``scan_en`` are 0. With ``scan_mode`` at 1 the reset synchronizer passes
 ``rst_n`` straight through, and in shift ``scan_en`` opens every clock gate,
-all 104 of release 1.2. Capture is described in the next section.
+all 104 of them. Capture is described in the next section.
 
 ``scan_en`` must be 0 whenever ``scan_mode`` is 0, so a ``scan_en`` shared
 with other blocks must stay low while this block runs. From release 1.3 the
@@ -638,10 +648,12 @@ stay as step 3 sets them.
 
 Sign-off holds ``scan_en`` constant in every mode (0 in func, mbist and
 capture, 1 in shift), so no sign-off check times its edges. The layout flow
-times it instead. Its own constraints leave ``scan_en`` free and time it
-against ``clk_core`` (909 ps, ``constraints/ports.sdc`` in the flow's mode),
-which bounds its arrival at every scan flop and clock gate to under one core
-period, well inside the 5 ns of the waveform.
+times it instead. Its own constraints (``constraints/flow.sdc``) leave
+``scan_en`` free and time it against ``clk_core`` at 909 ps, which bounds
+its arrival at every scan flop and clock gate to under one core period. On
+R13's routed database the latest scan-enable pin settles 593.5 ps after the
+``scan_en`` port at SS, in the flow's timing with extracted parasitics,
+against the 5 ns that the waveform leaves.
 
 ``rst_n`` must stay high through capture. With ``scan_mode`` at 1 the reset
 bypass passes it straight to the synchronous reset of every ``clk_core``
@@ -740,7 +752,26 @@ only clock, at 10 ns with the uncertainties and derates of the other modes.
 below), and the paths between the ``clk_core``, ``hclk`` and ``tck``
 registers are timed with no exception. ``trst_n`` keeps its 2.5 ns bound,
 as in every mode. Sign-off times capture at SS, TT and FF like the other
-modes.
+modes, with extracted parasitics.
+
+=====================  ==========  ==========  ===============
+capture, R13           SS          TT          FF
+=====================  ==========  ==========  ===============
+worst setup (ps)       +1,872.0    +1,900.4    +1,915.6
+worst hold (ps)        +22.0       +16.3       +8.7 (estimate)
+=====================  ==========  ==========  ===============
+
+Setup is never close, because a capture path has the whole 10 ns period,
+and its worst path is the ``tdo`` output budget, as in shift. At SS and TT
+the worst hold is a crossing, ``u_stats.stat_activity`` into
+``u_cdc.bus_stat_activity``, which capture times as a path on one clock. At
+FF it is bank 6's ``wdata_q[37]`` into its macro's ``wd_in[37]``, the
+block's worst hold in every mode, which rests on the SRAM's typical-only
+view. Each of these figures equals shift's in R13, and sign-off's crossings
+check passes in capture. The skew of ``tck`` in capture is also that of
+shift (Clocks above). In R13 sign-off's spread, with derates, is 24.9 ps at
+FF and its port skew 16.7 ps. Without derates ``make clock-skew`` measures
+17.2 ps at SS and 26.1 ps at FF, within its 30 ps limit.
 
 The capture simulation (``make capture-sim``) compares every scan flop of
 the final netlist that no unknown value reaches with the synthesized netlist
@@ -751,6 +782,15 @@ word directly, in place of step 0, to a random word that differs from every
 stored word, so that a capture which read or wrote a macro would show. It
 then runs steps 4 to 8 for every pattern. Steps 0 to 2 and 9 are not
 simulated.
+
+On R13's final netlist it ran 64 patterns from seed 1, of which 32 load
+``ce_q`` = 1 in all eight banks and 16 of those also ``we_q`` = 1, and all
+64 passed. Of the 68 registers off the chains, 18 are unknown at the
+capture pulse: 6 in the TAP, the two asynchronously cleared registers and 10
+synchronizer first stages. The simulation masks 293 of the 14,038 scan
+flops in some pattern, the 10 synchronizer second stages and 283 registers
+that ``pix_ready`` and ``rec_valid`` reach, and compares 890,466 of the
+898,432 flop captures (99.1%).
 
 Port budgets
 ------------
@@ -784,25 +824,27 @@ cycle. Each superblock uses the value
 registered as its last work item enters the lanes, so a value held from the
 superblock's first beat to its record is the one used.
 
-================  ==============================================  ============================================
-worst port path   R9, release 1.2                                 R6, release 1.1
-================  ==============================================  ============================================
-input setup       +123.3 ps at SS, ``rec_ready`` to               +131.9 ps at SS, ``rec_ready`` to
-                  ``u_record.rec_data[76]``                       ``u_record.rec_data[78]``
-input hold        +4.3 ps at FF in shift mode, ``scan_in[7]``     +9.6 ps at FF in shift mode, ``hwdata[19]``
-                  to the first flop of chain 7                    to ``u_ahb.cfg_shadow[147]``
-                  (``u_predictor.u_bank[2].u_bank.rdata[107]``)
-output setup      +226.5 ps at SS, ``u_record.rec_valid`` to      +159.3 ps at SS, ``u_intake.pix_ready`` to
-                  ``rec_valid``                                   ``pix_ready``
-output hold       +47.4 ps at FF in shift mode,                   +52.1 ps at FF, ``u_record.rec_data[31]``
-                  ``u_ahb.hrdata[20]`` to ``hrdata[20]``          to ``rec_data[31]``
-================  ==============================================  ============================================
+================  ==============================================  ==============================================
+worst port path   R13, release 1.3                                R9, release 1.2
+================  ==============================================  ==============================================
+input setup       +93.5 ps at SS, ``rec_ready`` to                +123.3 ps at SS, ``rec_ready`` to
+                  ``u_record.rec_data[59]``                       ``u_record.rec_data[76]``
+input hold        +10.3 ps at FF in shift mode, ``scan_in[4]``    +4.3 ps at FF in shift mode, ``scan_in[7]``
+                  to the first flop of chain 4                    to the first flop of chain 7
+                  (``u_lane[0].u.sq_carry[0]``)                   (``u_predictor.u_bank[2].u_bank.rdata[107]``)
+output setup      +174.2 ps at SS, ``u_intake.pix_ready`` to      +226.5 ps at SS, ``u_record.rec_valid`` to
+                  ``pix_ready``                                   ``rec_valid``
+output hold       +46.8 ps at FF in shift and capture,            +47.4 ps at FF in shift mode,
+                  ``u_ahb.hrdata[0]`` to ``hrdata[0]``            ``u_ahb.hrdata[20]`` to ``hrdata[20]``
+================  ==============================================  ==============================================
 
-The R9 figures are the worst rows of sign-off's timing reports
-(``timing/MODE/CORNER/sta.tsv``) over the three modes and corners. Outside
-the scan inputs the tightest input hold in R9 is +6.6 ps at FF in shift
-mode, from ``rec_ready`` to ``u_record.spare_valid``. ``pix_ready``, 1.1's
-tightest output for setup, has +349.8 ps at SS in R9.
+The R13 figures are the worst rows of sign-off's timing reports
+(``timing/MODE/CORNER/sta.tsv``) over the four modes and three corners, and
+R9's over its three modes. Outside the scan inputs the tightest input hold
+in R13 is +18.0 ps at FF in shift and capture, from ``hwdata[3]`` to
+``u_ahb.hrdata[3]`` (+6.6 ps in R9, at FF in shift mode, from ``rec_ready``
+to ``u_record.spare_valid``). ``rec_valid``, R9's tightest output for setup,
+has +181.5 ps at SS in R13.
 
 ``rec_ready`` is the tightest port for setup, because it loads the record's
 output stage in the same cycle.
@@ -811,8 +853,8 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of the final layout into ``build/views/``,
-and ``make signoff`` builds them too. The views of release 1.2 are those of
-R9's layout, and the full pin list is in the abstract.
+and ``make signoff`` builds them too. The views of release 1.3 are those of
+R13's layout, and the full pin list is in the abstract.
 
 =====================================  ========================================================
 file                                   contents
@@ -840,8 +882,9 @@ other. ``make views`` times each model as a cell and compares it with the
 block's own timing on every bit of the pixel input setup, the record
 clock-to-output and an AHB input hold, and holds the abstract to release
 1.1's outline, pins, pin order and M7 to M9 obstructions.
-``runs/views.txt`` holds the comparison of R9, release 1.2
-(``runs/views_1.1.txt`` that of R6 and ``runs/views_1.0.txt`` that of R5).
+``runs/views.txt`` holds the comparison of R13, release 1.3, and
+``runs/views_1.2.txt`` that of R9. The files ending in ``_1.1`` and
+``_1.0`` hold those of the earlier releases.
 
 ASAP7's maximum and minimum RC corners are not separate here. The
 platform ships one set of extraction rules, and sign-off extracts with it
@@ -856,16 +899,18 @@ derates its delays by 10% each way at every corner and counts its power as
 the view's own plus 2 mW. The figures that rest on that view are therefore
 estimates:
 
-- the power on the workload and the SRAMs' share of it (33.5 and 17.0 mW
-  in R9), and the grid load at 1.25 times (41.9 mW)
+- the power on the workload and the SRAMs' share of it (33.9 and 17.0 mW
+  in R13), and the grid load at 1.25 times (42.4 mW)
 - the static drop of both rails, at the peak and at 1.25 times, and the
   shares of the 3% that follow from it
 - the timing of the SRAM read and write paths inside the block, whose
-  tightest is a hold of +14.3 ps at FF, in every mode, into a write data
-  pin of bank 7 (R9).
+  tightest is a hold of +8.7 ps at FF, in every mode, from bank 6's
+  ``wdata_q[37]`` into its macro's write data pin ``wd_in[37]`` (R13). This
+  is also the block's worst hold in R13.
 
 The power also leaves out glitches, because the workload's activity comes
 from a run without cell delays. No port path passes through an SRAM, so the
 port budgets, the slacks at the ports, the clock arrivals and the port skews
-do not rest on its view. Neither does the block's worst hold, +4.3 ps at FF
-in shift mode from the ``scan_in[7]`` input (R9).
+do not rest on its view. The worst hold that does not pass through an SRAM
+is +9.1 ps at FF, in every mode, from lane 5's ``er_lrate_sum[24]`` to its
+``lrate[24]`` (R13).

@@ -178,7 +178,7 @@ figure                                     R9, 1.2      R13, 1.3
 =========================================  ===========  ===========
 cells after synthesis                      65,046       64,560
 cell area (um2)                            11,718       11,687
-utilization, routed                        52.7%        52.3%
+utilization, routed (sign-off)             52.7%        52.7%
 SLVT share of routed cells                 10.1%        9.2%
 wire length (um)                           904,698      813,619
 logic power (mW), goal 25.0                16.46        16.87

@@ -199,7 +199,7 @@ came back.
 | throughput | mean record interval <= 4,106 cycles | `FIGURE sb_cycles 4106` | 4106 | met |
 | lane count | 8 to 12, nearest 50,000 cells | 8 lanes, 64,560 cells after synthesis | 65,046 | 8 set; count is 29% over the plan |
 | SLVT share | at most 25% of cells | 9.2% of routed cells (`make check-routed`) | 10.1% | met |
-| outline | die at most 45,700 um2, as 1.1 | core 228.15 x 192.24 um, die 232.47 x 196.56 um (45,694 um2), 52.3% routed | same outline, 52.7% | met |
+| outline | die at most 45,700 um2, as 1.1 | core 228.15 x 192.24 um, die 232.47 x 196.56 um (45,694 um2), 52.7% routed | same outline, 52.7% | met |
 | pins, SRAM row, grid, M7 bands, abstract | those of 1.2 | all routed checks pass; the abstract equals 1.1's in outline, pins, pin order and M7 to M9 (`make views`) | same | met |
 | static IR drop | 3% at 1.25 x peak | 33.9 mW measured: at 1.25 x, VDD 1.72%, VSS 1.51% ([runs/ir_VDD.png](runs/ir_VDD.png)) | 1.19%, 1.21% | met |
 | routing, DRC, LVS | no violation beyond a stock block's | router 0, sign-off `routing`, `drc`, `lvs` pass | same | met |
