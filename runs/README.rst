@@ -65,6 +65,7 @@ R10    ``55d3a15``         release    +97.0      0          +4.3       0        
 R11    ``a95a6fb``         sign-off   +92.9      0          +7.9       0         0    22,886
 R12    ``d2cbc55``         sign-off   +95.0      0          +0.3       0         0    22,788
 R13    ``f1b3e81``         sign-off   +92.7      0          +8.7       0         0    22,923
+R14    ``1b028d7``         release    +92.7      0          +8.7       0         0    22,923
 =====  ==================  =========  =========  =========  =========  ========  ===  ==========
 
 ``--`` marks a figure that the run did not measure. P1 and P2 are runs on
@@ -90,7 +91,10 @@ FAIL`` on ``record`` alone, which still held 1.2's figures, and its 3,645
 hold buffers were over the new limit of 3,000. R12 and R13 ended ``SIGNOFF
 PASS`` and each wrote ``signoff.csv`` anew; R13's own checks all passed but
 ``capture-sim-bad``, whose patch no longer applied and was written again
-(``capture.rst``).
+(``capture.rst``). R14, release 1.3, is ``make signoff`` with ``--release``
+in a fresh clone; it rebuilt R13's DEF byte for byte, held all 17 recorded
+figures, and ended ``SIGNOFF PASS`` with the release bars, every own check
+and the views passing, in 38.1 minutes (``release_1.3.rst``).
 
 Records
 -------
@@ -135,6 +139,8 @@ Records
   what was not run; ``signoff_R13.txt`` is R13's excerpt and
   ``power_R13.txt`` its power table by unit (``make power-table``, standing
   alone since no earlier run was kept on this machine).
+- ``release_1.3.rst``: release 1.3, run R14, its verdict and figures beside
+  1.2's; ``signoff_R14.txt`` is its excerpt.
 - ``units.png``: the routed layout of R13 by unit, with the SRAM row and the
   M7 bands (``make unit-picture``, which runs ``scripts/unit_picture.py``);
   ``units_1.2.png`` is R9's.

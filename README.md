@@ -19,7 +19,9 @@ fourth timed mode beside func, mbist and shift, and simulates it on the
 final netlist. Each SRAM bank's macro enable is now cut by `scan_mode`, so a
 capture pulse neither reads nor writes a macro. Pins, outline, power grid,
 bumps and M7 bands are those of 1.1 and 1.2, and only the revision IDs change
-at the ports (`ID` 0x5A51_0103, IDCODE 0x4A5C_0001).
+at the ports (`ID` 0x5A51_0103, IDCODE 0x4A5C_0001). Release 1.3 is signed
+off: the release run R14 of commit `1b028d7` ended `SIGNOFF PASS`, and the
+figures below are those of R13, which R14 rebuilt byte for byte.
 
 ![placement by unit, routed, with the SRAM row and the M7 bands](runs/units.png)
 
@@ -153,19 +155,22 @@ with a comment reworded in `7220632`); its synthesis gives 64,560 cells
 | 1.0 | `3231e11` | R5, [runs/release.rst](runs/release.rst) | `SIGNOFF PASS`, 30 passed, 4 not applicable | `build/flow/final/` |
 | 1.1 | `d67bb6b` | R7, [runs/release_1.1.rst](runs/release_1.1.rst) | `SIGNOFF PASS` for `guillemot_saq_eco`, 31 passed, 3 not applicable, and for `guillemot_saq`, 30 passed, 4 not applicable | `build/eco/final/`, the ECO's |
 | 1.2 | `55d3a15` | R10, [runs/release_1.2.rst](runs/release_1.2.rst) | `SIGNOFF PASS`, 30 passed, 4 not applicable | `build/flow/final/` |
+| 1.3 | `1b028d7` | R14, [runs/release_1.3.rst](runs/release_1.3.rst) | `SIGNOFF PASS`, 30 passed, 4 not applicable | `build/flow/final/` |
 
 A release is rebuilt from its commit in a fresh clone:
 
 ```
 git clone REPOSITORY guillemot_saq && cd guillemot_saq
-git checkout 55d3a15
+git checkout 1b028d7
 make signoff THREADS=8 SIGNOFF_ARGS=--release
 ```
 
-with `d67bb6b` in place of `55d3a15` for release 1.1, and `3231e11` for
-release 1.0. At `55d3a15` the run rebuilds 1.2 to GDS and signs it off
-(R10 rebuilt R9's DEF byte for byte, held every recorded figure and passed
-every own check and the views). At `d67bb6b` the run rebuilds 1.0 to GDS, then 1.1 as an ECO on that database, and signs off both.
+with `55d3a15` in place of `1b028d7` for release 1.2, `d67bb6b` for release
+1.1, and `3231e11` for release 1.0. At `1b028d7` the run rebuilds 1.3 to
+GDS and signs it off in four modes (R14 rebuilt R13's DEF byte for byte,
+held every recorded figure and passed every own check, the capture
+simulation among them, and the views, in 38.1 minutes). At `55d3a15` it
+rebuilds 1.2 (R10 rebuilt R9's DEF byte for byte). At `d67bb6b` the run rebuilds 1.0 to GDS, then 1.1 as an ECO on that database, and signs off both.
 For 1.0, R5 rebuilt R4's layout byte for byte in its DEF, with equal figures.
 For 1.1, R7 rebuilt both DEFs byte for byte (those of R5 and R6), and both
 configurations ended `SIGNOFF PASS` with the release bars; every own check
@@ -211,7 +216,7 @@ came back.
 | mutants | 85% of 30, 70% of 20 | 93.3%, 70.0% (at the bar), the same eight survivors as 1.2 | 93.3%, 70.0% | met |
 | coverage | 90% of lines and of branches | 100% of lines, 99.6% of branches | same | met |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC per mode with capture | `make views` writes and reads back all; every compared model edge within 5 ps of the block; the three SPEF views are one extraction | same without capture | met, SPEF corners open |
-| sign-off | `SIGNOFF PASS` from `make signoff` | `SIGNOFF PASS` in R13 (29 checks passed, `record` renewed) | `SIGNOFF PASS` (R9, R10) | met |
+| sign-off | `SIGNOFF PASS` from `make signoff` | `SIGNOFF PASS` in R13 (29 checks passed, `record` renewed) and with `--release` in R14 (30 passed), commit `1b028d7` | `SIGNOFF PASS` (R9, R10) | met |
 
 ## Open items
 
@@ -223,8 +228,8 @@ capture mode in the constraints and the sign-off configuration, the SRAM
 enable cut by `scan_mode` with the new IDs, the specification's section on
 scan capture and its review, capture in the layout's repair steps, the
 capture simulation with its broken cases, the skew, hold-class and view
-checks in capture, the hold repair kept to the ends that miss, and R13's
-sign-off. Open or weak, each also a row of `signoff/pending` where it
+checks in capture, the hold repair kept to the ends that miss, R13's
+sign-off and the release run R14. Open or weak, each also a row of `signoff/pending` where it
 concerns a sign-off item:
 
 - No capture pattern set is generated and no stuck-at coverage is measured,
