@@ -4,10 +4,15 @@ VIEWS := build/views
 FINAL := $(BUILD)/final
 FINAL_DONE := $(STAMPS)/final.done
 
-# The abstract must equal release 1.1's outside the block's own layers. The
-# reference holds 1.1's header, pins and M7 to M9 obstructions.
+# The reference holds release 1.1's header, pins and M7 to M9 obstructions,
+# which the abstracts of 1.2 and 1.3 equal. Release 1.4 moves the outline and
+# the pin coordinates, so the abstract is held to the reference in pin names,
+# directions, layers, edges and order along each edge, in its M7 bands and M9
+# supply columns, and to the frozen outline of the floorplan check, with M8
+# blocked over the core.
 ABSTRACT_REFERENCE := tests/cases/abstract_1_1.lef
-abstract_compare = python3 scripts/abstract_compare.py $(ABSTRACT_REFERENCE) $(1)
+FROZEN_OUTLINE := scripts/check_floorplan.py
+abstract_compare = python3 scripts/abstract_compare.py --outline $(FROZEN_OUTLINE) $(ABSTRACT_REFERENCE) $(1)
 VIEW_STAMPS := $(VIEWS)/stamps
 VIEW_LOGS := $(VIEWS)/logs
 VIEW_CHECK := $(VIEWS)/check
@@ -101,7 +106,7 @@ $(VIEW_STAMPS)/timing_%.done: $(VIEW_STAMPS)/timing_%.digest
 # read-back of every view, and the models against the block
 VIEW_FILES = $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEW_SPEFS) $(VIEW_LIBS) $(VIEW_SDCS) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK)/block_$(corner).tsv)
-VIEW_CHECK_FILES = $(ABSTRACT_REFERENCE) scripts/abstract_compare.py flow/views_model.tcl flow/views_figures.tcl flow/views_sdc_check.tcl scripts/views_layout.py scripts/views_compare.py
+VIEW_CHECK_FILES = $(ABSTRACT_REFERENCE) $(FROZEN_OUTLINE) scripts/abstract_compare.py flow/views_model.tcl flow/views_figures.tcl flow/views_sdc_check.tcl scripts/views_layout.py scripts/views_compare.py
 VIEW_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # the model of one corner timed as a cell: $(1) corner, $(2) Liberty, $(3) figures
@@ -132,7 +137,10 @@ $(VIEW_STAMPS)/check.done: $(VIEW_STAMPS)/check.digest
 # model written without the settings of $(MODEL_SETTINGS) came within the
 # 5 ps on the gated layout (R9), so it no longer serves as a fault. The
 # read-back must fail on abstracts with a band blocked, with a strip between
-# bands left open and with a pin in a band.
+# bands left open and with a pin in a band. The compare with 1.3's abstract
+# must fail on the blocked band, two pins swapped on an edge, a taller
+# outline, the largest M8 obstruction or every one of them gone, and the west
+# VDD column missing on M9.
 VIEW_BAD := $(VIEWS)/bad
 bad_model = LIB_FILES='$(call corner_libs,$(or $(3),$(1)))' ODB_FILE=$(FINAL_ODB) SPEF_FILE=$(VIEWS)/$(TOP)_$(1).spef \
   MODEL_SETTINGS=$(MODEL_SETTINGS) SPOIL=$(2) LIBRARY_NAME=$(TOP)_$(1) LIBERTY_FILE=$(VIEW_BAD)/$(2)/$(TOP)_$(1).lib \
@@ -155,8 +163,8 @@ views-bad: $(VIEW_STAMPS)/timing_ff.done $(VIEW_STAMPS)/timing_ss.done $(VIEW_ST
 	  else echo "the read-back fails $$lef: $$(grep -m1 '^FAIL' $$lef.log)"; fi; done; [ $$count -eq 3 ]
 	mkdir -p $(VIEW_BAD)/abstract && python3 tests/cases/bad_abstract.py $(VIEWS)/$(TOP).lef $(VIEW_BAD)/abstract
 	@count=0; for lef in $(VIEW_BAD)/abstract/bad_*.lef $(VIEW_BAD)/bad_blocked_band.lef; do count=$$((count + 1)); \
-	  if $(call abstract_compare,$$lef) > $$lef.compare.log 2>&1; then echo "the compare with 1.1 passed $$lef"; exit 1; \
-	  else echo "the compare with 1.1 fails $$lef: $$(grep -m1 '^FAIL' $$lef.compare.log)"; fi; done; [ $$count -eq 4 ]
+	  if $(call abstract_compare,$$lef) > $$lef.compare.log 2>&1; then echo "the compare with 1.3 passed $$lef"; exit 1; \
+	  else echo "the compare with 1.3 fails $$lef: $$(grep -m1 '^FAIL' $$lef.compare.log)"; fi; done; [ $$count -eq 6 ]
 
 .SECONDARY: $(foreach stage,$(addprefix liberty_,$(VIEW_CORNERS)) $(addprefix timing_,$(VIEW_CORNERS)) \
   $(addprefix sdc_,$(VIEW_MODES)),$(VIEW_STAMPS)/$(stage).digest $(VIEW_STAMPS)/$(stage).done)
@@ -166,5 +174,5 @@ views-excerpt: $(VIEW_STAMPS)/check.done
 	{ echo "# Excerpt of make views: $(VIEWS)/compare.txt (scripts/views_compare.py) and the read-back (scripts/views_layout.py), written by make views-excerpt"; \
 	  echo "input $(FINAL)/$(TOP).def sha256 $$(sha256sum $(FINAL)/$(TOP).def | cut -c1-16)"; \
 	  echo; cat $(VIEWS)/compare.txt; echo; echo "read-back of the abstract and GDS:"; cat $(VIEW_LOGS)/layout.log; \
-	  ! [ -s $(VIEW_LOGS)/abstract.log ] || { echo; echo "abstract against 1.1's:"; cat $(VIEW_LOGS)/abstract.log; }; } > runs/views.txt
+	  ! [ -s $(VIEW_LOGS)/abstract.log ] || { echo; echo "abstract against 1.3's:"; cat $(VIEW_LOGS)/abstract.log; }; } > runs/views.txt
 .PHONY: views-excerpt

@@ -75,7 +75,7 @@ eco`, with patches in `eco/*.patch` applied to a copy of the sources).
 | `hold-classes` | hold buffers of the routed design by endpoint class and clock leaf, with a class for capture-only endpoints; at most 1,611 on scan links and 3,000 in all |
 | `gated-share` | share of flops behind a clock gate, by unit, at least 65% |
 | `power-table` | sign-off power by unit and class, beside release 1.1's R6 where `build/keep/` holds it, agreeing with the report within 1% |
-| `views` | writes the hand-off views into `build/views/`, reads each back, compares the timing models with the block's own timing at SS, TT and FF, and holds the abstract to release 1.1's (`tests/cases/abstract_1_1.lef`) |
+| `views` | writes the hand-off views into `build/views/`, reads each back, compares the timing models with the block's own timing at SS, TT and FF, and holds the abstract to release 1.3's (`tests/cases/abstract_1_1.lef`, which 1.1 to 1.3 share) in pin names, directions, layers, edges and order along each edge, M7 bands and M9 supply columns, on the frozen outline of `scripts/check_floorplan.py` with M8 blocked over the core |
 
 Each has a `-bad` twin that runs it on broken inputs and passes only when it
 fails there. The layout stages are described in `flow/` and in the
