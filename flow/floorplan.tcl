@@ -42,12 +42,20 @@ while {$align % $m4_pitch != 0} {
 }
 
 # Frozen outline
-# The core and die were sized at RTL freeze for 52% utilization, 1.2 to 1
-# wide, and stay fixed from then on, so a change of synthesis moves the
-# utilization and never the outline. The core is 712 rows high, the SRAM's
-# 312 rows plus 50 alignment steps.
-set core_width [expr {round(228.15 * $dbu)}]
-set core_height [expr {round(192.24 * $dbu)}]
+# Sized once for release 1.4 from the 1.3 netlist and held from then on, so a
+# change of synthesis moves the utilization and never the outline. The core
+# is the SRAM's 312 rows plus 48 alignment steps high (187.92 um) and 4134
+# sites wide, for 52% utilization about 1.19 to 1 east-west.
+set core_width [expr {round(223.236 * $dbu)}]
+set core_height [expr {round(187.92 * $dbu)}]
+
+# The sizing rule on this netlist, for a re-size once the utilization leaves
+# 51.5 to 52.5%: the width at 52% to the nearest site, at the frozen height.
+set sized_width [expr {round(($cell_area + $macro_area) * $dbu * $dbu / (0.52 * $core_height) / $site_width) * $site_width}]
+utl::info FLW 704 [format "sizing rule: core %.3f x %.3f um at 52%%, frozen %.3f x %.3f um" \
+  [expr {$sized_width / double($dbu)}] [expr {$core_height / double($dbu)}] \
+  [expr {$core_width / double($dbu)}] [expr {$core_height / double($dbu)}]]
+
 set margin $align
 set macro_master [[lindex $macros 0] getMaster]
 set macro_width [$macro_master getWidth]

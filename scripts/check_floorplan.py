@@ -10,14 +10,12 @@ import odb
 import openroad
 
 # Targets
-# The outline is frozen (die and core in um, lower left at the origin), and
-# the cells may fill it to the planned 52% plus two points. It was sized at
-# 52% for release 1.0, and the gated netlist of 1.2 starts lower in it, so
-# there is no lower bound.
-DIE_UM = (0.0, 0.0, 232.47, 196.56)
-CORE_UM = (2.16, 2.16, 230.31, 194.40)
-UTILIZATION = 0.52
-UTILIZATION_TOLERANCE = 0.02
+# The outline is frozen (die and core in um, lower left at the origin). It was
+# sized for release 1.4 at 52% starting utilization, and a netlist that starts
+# outside 51.5 to 52.5% in it needs the outline sized again.
+DIE_UM = (0.0, 0.0, 227.556, 192.24)
+CORE_UM = (2.16, 2.16, 225.396, 190.08)
+UTILIZATION = (0.515, 0.525)
 ASPECT = 1.2
 ASPECT_TOLERANCE = 0.05
 MACRO_MASTER = "fakeram_256x128"
@@ -36,9 +34,9 @@ CLOCK_PORTS = ("clk_core", "hclk", "tck")
 
 # Routed utilization bound
 # Placement adds the scan swap and repair to the 52% of the floorplan, about
-# 1.3 points. The clock tree adds about 0.4 (1,400 buffers of 0.117 um2 for
-# 14,000 sinks), and hold repair up to 2.3 more, which is one 0.073 um2 buffer
-# for every scan flop. Above 56% the design has grown past both.
+# 1.4 points. The clock tree adds about 0.4 (1,600 buffers of 0.117 um2), and
+# hold repair up to 2.4 more, which is one 0.073 um2 buffer for every scan
+# flop. Above 56% the design has grown past all three.
 ROUTED_UTILIZATION = 0.56
 
 # Fill and decap cells (class CORE SPACER in ASAP7) and taps carry no logic,
@@ -227,9 +225,10 @@ def check_outline(block):
     core = block.getCoreArea()
     cells, macros, core_area = areas(block)
     utilization = (cells + macros) / core_area
-    report(utilization <= UTILIZATION + UTILIZATION_TOLERANCE, "utilization",
+    low, high = UTILIZATION
+    report(low <= utilization <= high, "utilization",
            f"{100 * utilization:.2f}% of the core at the floorplan, "
-           f"at most {100 * UTILIZATION:.0f} + {100 * UTILIZATION_TOLERANCE:.0f} points")
+           f"window {100 * low:.1f} to {100 * high:.1f}%")
     aspect = core.dx() / core.dy()
     report(abs(aspect - ASPECT) <= ASPECT_TOLERANCE, "aspect",
            f"core {um(core.dx(), block):.2f} x {um(core.dy(), block):.2f} um, {aspect:.3f}:1 "
@@ -284,6 +283,38 @@ def check_macros(block):
     report(not problems, "macro placement",
            "; ".join(problems) or f"{MACRO_COUNT} SRAMs flush with the north core edge in "
            f"{MACRO_COUNT // 2} pin-facing pairs, on the site grid and M4 tracks")
+
+
+def check_channel_straps(block):
+    """The M5 straps are anchored at the core corner, not at the SRAM pairs, so
+    each channel is checked to hold at least one whole strap of each rail."""
+    macros = sorted((inst for inst in block.getInsts() if inst.getMaster().isBlock()),
+                    key=lambda inst: inst.getBBox().xMin())
+    if len(macros) != MACRO_COUNT:
+        report(False, "channel straps", f"{len(macros)} macros, so no pairs to check")
+        return
+    straps = {"VDD": [], "VSS": []}
+    for name in straps:
+        net = block.findNet(name)
+        for swire in net.getSWires() if net else []:
+            for box in swire.getWires():
+                if (not box.isVia() and box.getTechLayer().getName() == "M5"
+                        and box.getDY() > box.getDX()):
+                    straps[name].append((box.xMin(), box.xMax()))
+    problems = []
+    found = []
+    for pair in range(MACRO_COUNT // 2):
+        low = macros[2 * pair].getBBox().xMax()
+        high = macros[2 * pair + 1].getBBox().xMin()
+        counts = {name: len({x for x in boxes if x[0] >= low and x[1] <= high})
+                  for name, boxes in straps.items()}
+        found.append(f"{counts['VDD']}/{counts['VSS']}")
+        for name, count in counts.items():
+            if count == 0:
+                problems.append(f"channel {pair} ({um(low, block):.2f} to {um(high, block):.2f} um) "
+                                f"holds no {name} strap on M5")
+    report(not problems, "channel straps", "; ".join(problems) or
+           f"VDD/VSS M5 straps in the four channels, west to east: {', '.join(found)}")
 
 
 def check_halos(block):
@@ -528,6 +559,7 @@ def main():
             check_frozen_outline(routed)
             check_routed_utilization(routed)
             check_macros(routed)
+            check_channel_straps(routed)
             check_m7_bands(routed, survey, blockages=False)
             check_pins(routed)
             check_layers(routed, settings, survey)
@@ -539,6 +571,7 @@ def main():
     placed = read_def(lefs, args.placed, "placed")
     if floorplan is not None:
         check_outline(floorplan)
+        check_channel_straps(floorplan)
     if placed is not None:
         survey = survey_wiring(placed)
         check_macros(placed)

@@ -102,14 +102,41 @@ def routed_strap_in_band(block):
 
 
 def cells_over_utilization(block):
-    """Netlist growth of 6% of the core in flops, past the planned 52% plus two points
-    from the 49.9% at which release 1.2 starts."""
+    """Netlist growth of 6% of the core in flops, past the 52.5% top of the window."""
     db = block.getDb()
     master = db.findMaster("DFFHQNx1_ASAP7_75t_L")
     core = block.getCoreArea()
     extra = 0.06 * core.dx() * core.dy()
     for number in range(int(extra / (master.getWidth() * master.getHeight())) + 1):
         odb.dbInst_create(block, master, f"extra_flop_{number}")
+
+
+def cells_under_utilization(block):
+    """Standard cells taken out until the floorplan starts at 49.8%, as the 1.3
+    netlist did in the outline of 1.0 to 1.3."""
+    core = block.getCoreArea()
+    cells = [inst for inst in block.getInsts() if inst.getMaster().getType() == "CORE"
+             and not any(word in inst.getMaster().getName() for word in ("TAPCELL", "FILLER", "DECAP"))]
+    macros = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
+                 for inst in block.getInsts() if inst.getMaster().isBlock())
+    area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in cells)
+    target = 0.498 * core.dx() * core.dy() - macros
+    while area > target:
+        inst = cells.pop()
+        area -= inst.getMaster().getWidth() * inst.getMaster().getHeight()
+        odb.dbInst.destroy(inst)
+
+
+def channel_strap_removed(block):
+    """Every VDD strap on M5 inside the westmost SRAM channel taken out."""
+    macros = sorted((inst for inst in block.getInsts() if inst.getMaster().isBlock()),
+                    key=lambda inst: inst.getBBox().xMin())
+    low, high = macros[0].getBBox().xMax(), macros[1].getBBox().xMin()
+    for swire in block.findNet("VDD").getSWires():
+        for box in list(swire.getWires()):
+            if (not box.isVia() and box.getTechLayer().getName() == "M5"
+                    and box.xMin() >= low and box.xMax() <= high):
+                odb.dbSBox.destroy(box)
 
 
 def die_grown(block):
@@ -121,7 +148,7 @@ def die_grown(block):
 if STAGE == "routed":
     faults = (routed_wire_in_band, routed_strap_in_band, slvt_cells)
 elif STAGE == "floorplan":
-    faults = (cells_over_utilization, die_grown)
+    faults = (cells_over_utilization, cells_under_utilization, channel_strap_removed, die_grown)
 else:
     faults = (pin_on_east_edge, sram_turned, cell_in_halo, m7_wire_in_band, slvt_cells)
 for fault in faults:
