@@ -24,6 +24,28 @@ equiv_job = sed -e 's|@TOP@|$(TOP)|g' -e 's|@LIBS@|$(equiv_libs)|' -e 's|@WALL@|
   -e 's|@THREADS@|$(THREADS)|' $(EQUIV_JOB)
 equiv_run = cd $$(realpath $(1)) && $(EQUIV_TOOL) --config job.yaml
 
+# RTL against RTL. The checker reads word-level cells in its golden only, so
+# the candidate is the RTL in generic gates, from the synthesis front end
+# stopped before mapping; its own job proves it against its reference.
+# gates_run: $(1) file, $(2) sources
+gates_run = SYNTH_LIBS='$(SLOW_LIBS)' $(SYNTH_TOOL) $(CURDIR)/tools/rtl_gates.tcl $(1) $(THREADS) $(TOP) $(2)
+
+# equiv_rtl_job: $(1) folder with the inputs in in/, $(2) golden reference,
+# $(3) candidate, $(4) job name; registers are compared one to one
+EQUIV_RTL_WALL_S ?= 900
+EQUIV_RTL_JOB := tools/eqcheck_rtl_job.yaml
+equiv_rtl_job = sed -e 's|@GOLDEN@|$(2)|g' -e 's|@CANDIDATE@|$(3)|' -e 's|@NAME@|$(4)|g' -e 's|@TOP@|$(TOP)|g' \
+  -e 's|@LIBS@|$(equiv_libs)|' -e 's|@WALL@|$(EQUIV_RTL_WALL_S)|' -e 's|@THREADS@|$(THREADS)|' \
+  $(EQUIV_RTL_JOB) > $(1)/$(4).yaml
+
+# The outer time-out only catches a run that overstays its own budget.
+equiv_rtl_run = cd $$(realpath $(1)) && timeout $$(($(EQUIV_RTL_WALL_S) + 120)) $(EQUIV_TOOL) --config $(2).yaml
+
+# exit statuses of the checker, and its verdict line in the log $(1)
+EQUIV_EQUAL := 0
+EQUIV_DIFFERENT := 1
+equiv_verdict = sed -n 's/^.*Verdict: //p' $(1) | head -n 1
+
 # place and route: the flow runs the router in place of openroad
 OPENROAD_EXE := $(shell command -v $(PNR_TOOL))
 PNR_FLOW_VARS = OPENROAD_EXE=$(or $(OPENROAD_EXE),$(error $(PNR_TOOL) is not on the PATH)) \
