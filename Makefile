@@ -114,6 +114,68 @@ $(STAMPS)/equiv.done: $(STAMPS)/equiv.digest
 	  ( $(call equiv_run,$(BUILD)/equiv) ) 2>&1 | tee $(BUILD)/equiv/run.log && \
 	  cp $< $@; }
 
+# Equivalence of rtl/ with the RTL of release 1.3. Each side's ID constants
+# are first set to one literal, so any other change of logic fails. The
+# release's reference is the golden and a gate form of this checkout's RTL
+# the candidate; a job of its own proves that gate form against this
+# checkout's reference.
+RELEASE_COMMIT := 1b028d7
+RELEASE_IDS := ID_VALUE IDCODE
+RELEASE_ID_LITERAL := 32'h0000_0000
+RELEASE_EQUIV_DIR ?= $(BUILD)/equiv-release
+RELEASE_EQUIV_BAD_DIR ?= $(BUILD)/equiv-release-bad
+RELEASE_EQUIV_BAD_PATCH := tests/cases/bad_equiv_settle.patch
+design_files = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)/design.json)
+
+# Both sides' sources, references and jobs, and the gate form of this
+# checkout's side; $(1) folder, $(2) patch for this checkout's side or none
+release_inputs = rm -rf $(1) && mkdir -p $(1)/release $(1)/current $(1)/in && \
+  { git cat-file -e $(RELEASE_COMMIT)^{commit} 2>/dev/null || \
+    { echo "FAIL release 1.3 ($(RELEASE_COMMIT)) is not in the history of this checkout, as in a shallow clone"; false; }; } && \
+  { git archive $(RELEASE_COMMIT) design.json rtl | tar -x -C $(1)/release || \
+    { echo "FAIL no design.json and rtl/ in $(RELEASE_COMMIT)"; false; }; } && \
+  cp $(DESIGN_JSON) $(1)/current/design.json && cp -r rtl $(1)/current/ && \
+  $(if $(2),{ patch -p1 -s -d $(1)/current < $(2) || { echo "FAIL $(2) does not apply to rtl/"; false; }; } &&) \
+  for side in release current; do \
+    python3 scripts/set_ids.py $(1)/$$side "$(RELEASE_ID_LITERAL)" $(RELEASE_IDS) || \
+      { echo "FAIL the IDs of the $$side side are not set"; exit 1; }; \
+    ( cd $(1)/$$side && $(call reference_run,$(abspath $(1))/in/$$side.v,$(call design_files,.)) ) > $(1)/$$side-reference.log 2>&1 || \
+      { echo "FAIL no reference of the $$side side, see $(1)/$$side-reference.log"; exit 1; }; \
+  done && \
+  { ( cd $(1)/current && $(call gates_run,$(abspath $(1))/in/current_gates.v,$(call design_files,.)) ) > $(1)/current-gates.log 2>&1 || \
+    { echo "FAIL no gate form of the current side, see $(1)/current-gates.log"; false; }; } && \
+  $(call equiv_rtl_job,$(1),current.v,current_gates.v,gates) && \
+  $(call equiv_rtl_job,$(1),release.v,current_gates.v,release)
+
+# runs job $(2) of folder $(1) and leaves the checker's exit status in $$status
+release_job = status=0; ( $(call equiv_rtl_run,$(1),$(2)) ) > $(1)/$(2).log 2>&1 || status=$$?; \
+  echo "$(2): $$($(call equiv_verdict,$(1)/$(2).log))"
+gates_verdict = [ $$status -eq $(EQUIV_EQUAL) ] || \
+  { echo "FAIL the gate form is not proven equal to its RTL (exit $$status), see $(1)/gates.log"; exit 1; }
+
+equiv-release:
+	@$(call release_inputs,$(RELEASE_EQUIV_DIR))
+	@$(call release_job,$(RELEASE_EQUIV_DIR),gates); $(call gates_verdict,$(RELEASE_EQUIV_DIR))
+	@$(call release_job,$(RELEASE_EQUIV_DIR),release); \
+	case $$status in \
+	  $(EQUIV_EQUAL)) echo "PASS rtl/ is equivalent to release 1.3 ($(RELEASE_COMMIT)) with the IDs set alike";; \
+	  $(EQUIV_DIFFERENT)) echo "FAIL rtl/ differs from release 1.3 ($(RELEASE_COMMIT)) beyond its IDs, see $(RELEASE_EQUIV_DIR)/release.log"; exit 1;; \
+	  *) echo "FAIL no verdict against release 1.3 (exit $$status), see $(RELEASE_EQUIV_DIR)/release.log"; exit 1;; \
+	esac
+
+# The compare must find a copy of rtl/ with one line of logic changed (the
+# restart settle count reset full) not equivalent to the release.
+equiv-release-bad:
+	@$(call release_inputs,$(RELEASE_EQUIV_BAD_DIR),$(RELEASE_EQUIV_BAD_PATCH))
+	@$(call release_job,$(RELEASE_EQUIV_BAD_DIR),gates); $(call gates_verdict,$(RELEASE_EQUIV_BAD_DIR))
+	@$(call release_job,$(RELEASE_EQUIV_BAD_DIR),release); \
+	case $$status in \
+	  $(EQUIV_DIFFERENT)) echo "PASS the compare finds rtl/ with $(notdir $(RELEASE_EQUIV_BAD_PATCH)) not equivalent to release 1.3";; \
+	  $(EQUIV_EQUAL)) echo "FAIL equiv-release passed a copy of rtl/ with $(notdir $(RELEASE_EQUIV_BAD_PATCH))"; exit 1;; \
+	  *) echo "FAIL no verdict on $(notdir $(RELEASE_EQUIV_BAD_PATCH)) (exit $$status), see $(RELEASE_EQUIV_BAD_DIR)/release.log"; exit 1;; \
+	esac
+.PHONY: equiv-release equiv-release-bad
+
 # equivalence of the placed netlist with the RTL, in functional mode; the
 # scan outputs that stitching added are left out of both
 equiv-place: $(STAMPS)/equiv-place.done
@@ -421,7 +483,7 @@ clock-skew-bad: $(STAMPS)/final.done
 # and the hand-off views. Every check runs whatever failed before it.
 OWN_CHECKS := check-routed check-routed-bad scan-sim scan-sim-bad capture-sim capture-sim-bad reset-sim reset-sim-bad ir-map ir-map-bad \
   clock-skew clock-skew-bad hold-classes hold-classes-bad gated-share gated-share-bad power-table power-table-bad \
-  views views-bad
+  views views-bad equiv-release equiv-release-bad
 SIGNOFF_ARGS ?=
 
 signoff: $(STAMPS)/final.done

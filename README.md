@@ -76,10 +76,21 @@ eco`, with patches in `eco/*.patch` applied to a copy of the sources).
 | `gated-share` | share of flops behind a clock gate, by unit, at least 65% |
 | `power-table` | sign-off power by unit and class, beside release 1.1's R6 where `build/keep/` holds it, agreeing with the report within 1% |
 | `views` | writes the hand-off views into `build/views/`, reads each back, compares the timing models with the block's own timing at SS, TT and FF, and holds the abstract to release 1.3's (`tests/cases/abstract_1_1.lef`, which 1.1 to 1.3 share) in pin names, directions, layers, edges and order along each edge, M7 bands and M9 supply columns, on the frozen outline of `scripts/check_floorplan.py` with M8 blocked over the core |
+| `equiv-release` | `rtl/` equivalent to release 1.3's RTL (`1b028d7`), register by register, with the two ID constants set alike |
 
 Each has a `-bad` twin that runs it on broken inputs and passes only when it
 fails there. The layout stages are described in `flow/` and in the
 specification's sections on the floorplan, power grid and clock trees.
+
+`make equiv-release` shows that a release changes no logic but its IDs. It
+takes release 1.3's `design.json` and `rtl/` from the checkout's own history,
+so it fails in a shallow clone. `scripts/set_ids.py` sets `ID_VALUE` and
+`IDCODE` to one literal on both sides, and fails unless it finds each of them
+declared exactly once. The equivalence checker then compares the release's
+RTL with a gate form of the present RTL, which a second job proves against
+the present RTL, with no input held. Its bad twin applies
+`tests/cases/bad_equiv_settle.patch` to a copy of `rtl/`. On the RTL of
+`ea85101`, with `THREADS=2`, the check took 25 s and its twin 41 s.
 
 ## Hand-off
 
