@@ -128,9 +128,97 @@ foreach {layer slot} {M6 2.7 M8 2.8} {
   }
 }
 
+# SRAM channel straps
+# The M5 straps keep the core corner's pitch and do not follow the SRAM pairs,
+# so a channel can hold a single strap of a rail, up to 5 um from parts of its
+# rows, where a strong clock leaf buffer may sit. Each channel gets a VDD and a
+# VSS strap within 1.5 um of both ends of its rows, unless the pitch already
+# puts one there.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [list [[$inst getBBox] xMin] [[$inst getBBox] xMax] [[$inst getBBox] yMin]]
+  }
+}
+set macros [lsort -integer -index 0 $macros]
+
+set m5_boxes {}
+foreach net {VDD VSS} {
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+        lappend m5_boxes [list $net [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+      }
+    }
+  }
+}
+
+set strap_width 0.12
+for {set pair 0} {$pair < [llength $macros] / 2} {incr pair} {
+  set channel_lx [lindex $macros [expr {2 * $pair}] 1]
+  set channel_ux [lindex $macros [expr {2 * $pair + 1}] 0]
+  set sram_ly [lindex $macros [expr {2 * $pair}] 2]
+  set row_lx $channel_ux
+  set row_ux $channel_lx
+  set row_ly $core_uy
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $channel_lx && [$box xMax] <= $channel_ux && [$box yMax] > $sram_ly} {
+      set row_lx [expr {min($row_lx, [$box xMin])}]
+      set row_ux [expr {max($row_ux, [$box xMax])}]
+      set row_ly [expr {min($row_ly, [$box yMin] / double($dbu))}]
+    }
+  }
+  if {$row_lx >= $row_ux} {
+    utl::error FLW 741 "no rows found in SRAM channel $pair"
+  }
+  set row_lx [expr {$row_lx / double($dbu)}]
+  set row_ux [expr {$row_ux / double($dbu)}]
+
+  foreach {net west_x east_x} [list VDD [expr {$row_lx + 0.2}] [expr {$row_ux - 0.2 - $strap_width}] \
+                                    VSS [expr {$row_lx + 0.6}] [expr {$row_ux - 0.6 - $strap_width}]] {
+    foreach end [list $row_lx $row_ux] x [list $west_x $east_x] {
+      set near 0
+      foreach strap $m5_boxes {
+        lassign $strap strap_net x1 x2
+        if {$strap_net eq $net && $x2 > $row_lx && $x1 < $row_ux && abs(($x1 + $x2) / 2 - $end) <= 1.5} {
+          set near 1
+        }
+      }
+      if {$near} {
+        continue
+      }
+
+      # step inwards past a strap of the other rail
+      set step [expr {$end == $row_lx ? 0.2 : -0.2}]
+      for {set tries 0} {$tries < 6} {incr tries} {
+        set clash 0
+        foreach strap $m5_boxes {
+          lassign $strap strap_net x1 x2
+          if {$x2 > $x - 0.2 && $x1 < $x + $strap_width + 0.2} {
+            set clash 1
+          }
+        }
+        if {!$clash} {
+          break
+        }
+        set x [expr {$x + $step}]
+      }
+      if {$clash} {
+        utl::error FLW 742 "channel $pair: no room for a $net strap near x = $end um"
+      }
+      set x [expr {round($x * $dbu) / double($dbu)}]
+      add_strap $net M5 $x $row_ly [expr {$x + $strap_width}] $core_uy
+      lappend m5_boxes [list $net $x [expr {$x + $strap_width}]]
+      utl::info FLW 743 [format "channel %d: %s strap on M5 at x = %.3f um" $pair $net $x]
+    }
+  }
+}
+
 # Vias to the regional straps, made by the flow's pdngen over the wires in place
 pdngen -reset
 define_pdn_grid -name regional -existing
+add_pdn_connect -grid regional -layers {M2 M5}
 add_pdn_connect -grid regional -layers {M5 M6}
 add_pdn_connect -grid regional -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid regional -layers {M7 M8}

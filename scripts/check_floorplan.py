@@ -21,6 +21,7 @@ ASPECT_TOLERANCE = 0.05
 MACRO_MASTER = "fakeram_256x128"
 MACRO_COUNT = 8
 CHANNEL_UM = (9.5, 10.5)
+CHANNEL_STRAP_REACH_UM = 2.7
 HALO_SIDE_UM = 1.0
 HALO_SOUTH_UM = 2.0
 BAND_START_UM = 4.8
@@ -33,10 +34,10 @@ CHAINS = {"clk_core": 15, "hclk": 1}
 CLOCK_PORTS = ("clk_core", "hclk", "tck")
 
 # Routed utilization bound
-# Placement adds the scan swap and repair to the 52% of the floorplan, about
-# 1.4 points. The clock tree adds about 0.4 (1,600 buffers of 0.117 um2), and
-# hold repair up to 2.4 more, which is one 0.073 um2 buffer for every scan
-# flop. Above 56% the design has grown past all three.
+# From the 52% of the floorplan, placement adds about 1.2 points, the trees
+# about 0.45 (1,600 cells of 0.117 um2) and hold repair at most 0.52 (3,000
+# buffers of 0.073 um2). The rest, about 1.8 points, is left to setup repair
+# and sizing, which took 1.2 in the tree stage of the first 1.4 layout.
 ROUTED_UTILIZATION = 0.56
 
 # Fill and decap cells (class CORE SPACER in ASAP7) and taps carry no logic,
@@ -286,8 +287,10 @@ def check_macros(block):
 
 
 def check_channel_straps(block):
-    """The M5 straps are anchored at the core corner, not at the SRAM pairs, so
-    each channel is checked to hold at least one whole strap of each rail."""
+    """The M5 straps keep the core corner's pitch, not the SRAM pairs', and the
+    rails of a channel's rows stop at the halos. No point of those rows may lie
+    farther from a strap of each rail than half the pitch does in the logic
+    band."""
     macros = sorted((inst for inst in block.getInsts() if inst.getMaster().isBlock()),
                     key=lambda inst: inst.getBBox().xMin())
     if len(macros) != MACRO_COUNT:
@@ -300,21 +303,41 @@ def check_channel_straps(block):
             for box in swire.getWires():
                 if (not box.isVia() and box.getTechLayer().getName() == "M5"
                         and box.getDY() > box.getDX()):
-                    straps[name].append((box.xMin(), box.xMax()))
+                    straps[name].append(box)
     problems = []
     found = []
     for pair in range(MACRO_COUNT // 2):
         low = macros[2 * pair].getBBox().xMax()
         high = macros[2 * pair + 1].getBBox().xMin()
-        counts = {name: len({x for x in boxes if x[0] >= low and x[1] <= high})
-                  for name, boxes in straps.items()}
-        found.append(f"{counts['VDD']}/{counts['VSS']}")
-        for name, count in counts.items():
-            if count == 0:
-                problems.append(f"channel {pair} ({um(low, block):.2f} to {um(high, block):.2f} um) "
-                                f"holds no {name} strap on M5")
-    report(not problems, "channel straps", "; ".join(problems) or
-           f"VDD/VSS M5 straps in the four channels, west to east: {', '.join(found)}")
+        sram_low = macros[2 * pair].getBBox().yMin()
+        rows = [row.getBBox() for row in block.getRows()
+                if row.getBBox().xMin() >= low and row.getBBox().xMax() <= high
+                and row.getBBox().yMax() > sram_low]
+        if not rows:
+            problems.append(f"channel {pair} has no rows")
+            continue
+        row_lx = min(box.xMin() for box in rows)
+        row_ux = max(box.xMax() for box in rows)
+        row_ly = min(box.yMin() for box in rows)
+        row_uy = max(box.yMax() for box in rows)
+        reaches = []
+        for name, boxes in straps.items():
+            centres = sorted((box.xMin() + box.xMax()) / 2 for box in boxes
+                             if box.xMax() > row_lx and box.xMin() < row_ux
+                             and box.yMin() <= row_ly and box.yMax() >= row_uy)
+            if not centres:
+                problems.append(f"channel {pair} has no {name} strap over its rows")
+                continue
+            gaps = [centres[0] - row_lx, row_ux - centres[-1]]
+            gaps += [(right - left) / 2 for left, right in zip(centres, centres[1:])]
+            reach = um(max(gaps), block)
+            reaches.append(f"{name} {len(centres)} straps, {reach:.2f} um")
+            if reach > CHANNEL_STRAP_REACH_UM:
+                problems.append(f"channel {pair}'s rows ({um(row_lx, block):.2f} to "
+                                f"{um(row_ux, block):.2f} um) lie up to {reach:.2f} um from a {name} "
+                                f"strap, limit {CHANNEL_STRAP_REACH_UM}")
+        found.append(f"channel {pair}: " + ", ".join(reaches))
+    report(not problems, "channel straps", "; ".join(problems) or "; ".join(found))
 
 
 def check_halos(block):
