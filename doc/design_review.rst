@@ -759,3 +759,199 @@ The review also worked through and dropped three cases: hold between the
 TAP and the two trees through the clock muxes in capture, the one
 falling-edge flop (``u_tap.tdo``, 0 in Test-Logic-Reset), and S1's enable
 in func, mbist and shift.
+
+Release 1.4
+-----------
+
+Release 1.4 is the design of 1.3 in a new outline, sized at 52% starting
+utilization for the 1.3 netlist. Its plan was reviewed the same way from the
+requirements and the whole plan, with the released 1.3 scripts,
+specification and run records for facts, and gave O1 to O6. The outline is
+derived in ``specification.rst`` (Floorplan, Power grid). The review
+recomputed the outline at 52% and about 1.19:1 and found the SRAM row, the
+pin counts per edge, the 16 M7 bands, the 4 x 4 bumps and the boundaries of
+the strap shares sound. Its core was 223.506 um wide, which is five sites
+wider than the frozen 4,134 sites (223.236 um), and its die 43,797 um2
+against 43,745 um2. The review counted about 10,607 um2 of cells with the tie
+cells, while the outline is sized on the netlist before tie cells are inserted
+(10,578.5 um2).
+
+The review corrected two figures of the plan: the free strip at the west end
+of the SRAM row is about 43 um, and the region guides get about 4% wider,
+since the band height drops from about 106 to about 102 um. The plan also
+measured the east strip, which gets VDD from the west only, to the die's edge
+(about 107 um in the old outline and 103 um in the new one). The grid ends at
+the core's east edge, so the strip runs from x = 125 um for about 105 um in
+the old outline and about 100 um in the new one, as the specification gives
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - Nothing showed that only the ID constants change in the RTL. ``make
+       equiv`` and sign-off's ``equiv`` and ``rtl`` compare netlists with the
+       RTL of the same checkout, so a logic edit that rides with the ID
+       commit (the settle-counter fault of G3, for one) passes all three and
+       the locked testbench.
+     - medium
+     - an equivalence run of ``rtl/`` against the RTL of release 1.3 at
+       ``1b028d7``, with the two ID constants set to one value on both sides
+     - ``make equiv-release``, run in ``make signoff``, and ``make
+       equiv-release-bad``, where it must fail on a copy of ``rtl/`` with
+       the G3 fault put back (``tests/cases/bad_equiv_settle.patch``)
+   * - O2
+     - The abstract check planned for 1.4 compared pins and M7 bands and
+       left M8 and M9 out. An abstract without the M8 obstruction over the
+       core, or without one of the four M9 supply columns, would pass, while
+       the integration notes promise both to the top and the package.
+     - medium
+     - the views check compares the abstract with 1.3's in pin names,
+       directions, layers, edges and order along each edge and in the 16 M7
+       bands, and holds it to the new outline, an M8 obstruction over the
+       new core and M9 supply pins at 1.3's x spans (17.8 to 32.2, 67.8 to
+       82.2, 117.8 to 132.2 and 167.8 to 182.2 um) over the new core height
+     - ``make views``, and ``make views-bad``, where it must fail on an
+       abstract without the M8 obstruction and on one without one M9 column
+   * - O3
+     - The integration notes left the top the rest of the 3% above 1.3's
+       drop at 1.25 times, 8.97 mV on VDD and 10.40 mV on VSS. A 1.4 drop
+       of 2.0% passes the block's limits but leaves the top 7.0 mV.
+     - medium
+     - each rail stays at or below 1.3's drop at 1.25 times (12.03 mV on
+       VDD, 10.60 mV on VSS), and ``integration.rst`` gives the top's share
+       from the figures of 1.4
+     - ``make ir-map``, which holds each rail to these values, and
+       ``integration.rst``
+   * - O4
+     - Tracing 1.3's rise in drop (1.19% to 1.72% on VDD) and in clock
+       power (0.53 mW) on the 1.4 layout would mix its cause with the new
+       outline. The SRAM pairs move about 4.9 um west against M5 straps
+       anchored at the core's corner, and 1.3's worst VDD node lies in a
+       channel with a single VDD strap.
+     - low
+     - both rises are traced on 1.2's R9 against 1.3's R13, which share the
+       outline and rebuild from their release commits, and fixed in the flow
+       for 1.4. The drop rose along the rail between a strong clock leaf
+       buffer and the only VDD strap on its channel's rows. ``flow/pdn.tcl``
+       adds M5 straps of each rail at both ends of each channel's rows, and
+       no point of those rows may lie more than 2.7 um from a strap of each
+       rail. The clock power rose with 618 LVT buffers that the tree builder
+       mixed into the SLVT tree. ``flow/cts.mk`` names the SLVT buffers and
+       inverters, and the tree replayed on 1.3's placement then has 1,268
+       buffers against 1,558.
+     - the trace and the replayed tree in ``runs/outline_1.4.rst``, the check
+       "channel straps" in ``make check-floorplan`` and ``make
+       check-routed``, and ``make check-floorplan-bad``, where it must fail
+       on a floorplan without the VDD straps of the west channel
+   * - O5
+     - A window of 51.5 to 52.5% contradicts a frozen outline: a cell
+       change like 1.2's (964 um2 fewer) starts at about 49.7% and fails
+       every CI run from then on.
+     - low
+     - the window holds when the outline is sized, and a later change that
+       leaves it sizes the outline again in the same change, with its
+       abstract (``specification.rst``, Floorplan)
+     - ``make check-floorplan``, which holds the floorplan to the window, and
+       ``make check-floorplan-bad``, where it must fail on a floorplan at
+       49.8% (``cells_under_utilization``) and on one past 52.5%
+       (``cells_over_utilization``)
+   * - O6
+     - The locked die goal of at most 44,000 um2 differs from the limits in
+       the commits of releases 1.0 to 1.3. An older release rebuilt beside
+       the 1.4 limits fails sign-off's ``lock``, and with those limits
+       copied in fails ``goals`` at 45,694 um2.
+     - low
+     - none in the design. Each release's limits stand in its own commit,
+       and an older release is rebuilt in a fresh clone of its commit,
+       without newer limits beside it.
+     - the README's rebuild recipe (Release)
+
+The derivation of the 1.4 outline in ``specification.rst`` (Floorplan, Power
+grid) was then read against the scripts and the first 1.4 floorplan, placed
+and clock-tree databases by a reviewer who had not written it. Every figure
+of the outline, the SRAM row, the bands, the bumps and the pins was
+recomputed and found right. F1 to F11 were found, and the text and flow were
+fixed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 42
+
+   * - id
+     - failing case
+     - severity
+     - fix and what covers it
+   * - F1
+     - The rule that each SRAM channel holds a VDD and a VSS strap could not
+       fail: a 10 um channel always holds one strap of each rail at a 5.4 um
+       pitch, so 1.3's grid passed it, and channel 3 of the first 1.4
+       floorplan had one VDD strap on its rows. The check also compared x
+       alone.
+     - medium
+     - ``flow/pdn.tcl`` adds a strap of each rail at both row ends of every
+       channel, and check "channel straps" of ``make check-floorplan`` and
+       ``make check-routed`` holds every point of a channel's rows within
+       2.7 um of a strap of each rail that spans those rows. Its bad case
+       (``channel_strap_removed``) fails.
+   * - F2
+     - The routed utilization bound of 56% did not follow from its terms,
+       which added to 56.2%, and its hold term (one buffer a scan flop)
+       contradicted the limit of 3,000 hold buffers.
+     - medium
+     - derived again from the check's own measure and the 1.4 layout's steps,
+       with the hold term at 3,000 buffers, in the specification and in
+       ``scripts/check_floorplan.py``; ``make check-routed`` holds it
+   * - F3
+     - Three measures of the starting utilization were mixed (before tie
+       cells, with tie cells, and sign-off's with taps).
+     - low
+     - the specification names the measure that sizes the outline (before tie
+       cells) and the one that the window holds (with tie cells)
+   * - F4
+     - This section did not say that the frozen width is narrower than the
+       width that the plan's review recomputed, nor that the east strip was
+       measured to the die's edge.
+     - low
+     - both are stated above
+   * - F5
+     - The grid table gave one M7 strap in each free gap; there is a VDD and
+       a VSS strap 4.8 um apart.
+     - low
+     - the grid table is corrected
+   * - F6
+     - The west and east pins were said to spread over the logic band, which
+       they pass by 2.2 um, and two band heights were given.
+     - low
+     - the specification gives the pins' span and the guides' height
+   * - F7
+     - Every core corner was said to sit on the 2.16 um step; the east edge
+       sits on the site grid only.
+     - low
+     - reworded
+   * - F8
+     - The bumps at y = 225 um were said to cross the die's edge; they lie
+       off the die.
+     - low
+     - reworded
+   * - F9
+     - An even strap share was said to drop over 3% in the one-sided
+       strips, where R13 of the first review gives about 20 mV, or about 3%.
+     - low
+     - reworded
+   * - F10
+     - The specification pointed to README figures that did not exist, and
+       O4 to a run record not yet written.
+     - low
+     - layout figures are in ``runs/outline_1.4.rst``
+   * - F11
+     - Style: repeated words, an unclear sentence on the bound, and strung
+       cells in the table.
+     - low
+     - rewritten

@@ -1576,31 +1576,124 @@ TAP and the ``STATUS`` register.
 Floorplan
 ---------
 
-The outline is sized at 52% utilization, which is standard-cell and macro
-area over core area at the floorplan, and about 1.2:1, wide east-west. The
-core height is the SRAM height (84 um, 39 rows) plus whole steps of 2.16 um,
-where rows (0.27 um) and M4 tracks (0.048 um) line up, so the SRAMs sit flush
-with the north edge with their pins on M4 tracks. The die adds a 2.16 um
-margin on every side. ``flow/floorplan.tcl`` computes all of it from the
-synthesized netlist. With the first synthesis (10,092 um2 of cells, see
-``runs/``) the core is 220.8 x 185.8 um and the die 225.1 x 190.1 um.
+The outline is sized at 52% starting utilization, which is standard-cell and
+macro area over core area at the floorplan, and about 1.2:1, wide east-west.
+After rounding to the grid the utilization must lie between 51.5% and 52.5%
+and the aspect between 1.15 and 1.25. The die adds a 2.16 um margin on each
+side. ``flow/floorplan.tcl`` holds the outline as fixed numbers, so a later
+change of synthesis moves the utilization and not the outline. A change that
+takes the starting utilization out of its window sizes the outline again in
+the same change, with the abstract that follows from it. The present outline
+was sized for release 1.4, because the clock gating of 1.2 took about 4% of
+the cell area out and the 1.3 netlist started at 49.74% of the old core.
 
-The eight SRAMs (16.72 x 84 um) stand along the north edge in four
-pin-facing pairs. The west SRAM of a pair is mirrored (MY) so that its pins
-face east, the east one is not (R0), and the 10 um channel between them
-holds both banks' registers, clock gate and hold buffers. The pairs are
-packed against the east end, near the predictor, which leaves about 41 um at
-the west end of the row for the TAP and the BIST controller. Each SRAM has a
-halo of 1 um at its sides and 2.16 um above and below.
+Rows (0.27 um) and M4 tracks (0.048 um) line up every 2.16 um, which is 8 rows
+and 45 tracks, and placement sites are 0.054 um wide. The core's lower-left
+corner and its height sit on that step, and its width on the site grid. The
+height is the SRAM's 312 rows (84.24 um) plus whole steps. An SRAM flush with
+the north edge then has its pins on M4 tracks and its lower edge 0.24 um above
+a row boundary, clear of the rails. We take 48 steps, the count that brings
+the aspect nearest 1.2 (47 give 1.216 and 49 give 1.161), and the width that
+gives 52% at that height, to the nearest site.
+
+Two measures of the starting utilization are in use. The outline is sized on
+the cell area that ``flow/floorplan.tcl`` measures, which is the synthesized
+netlist before the flow inserts tie cells. ``make check-floorplan`` holds the
+window on the floorplan DEF, where the tie cells count as well (fill, decap
+and tap cells do not), so it reads a little higher.
+
+===========================  ===============================  ===============================================
+item                         value                            derivation
+===========================  ===============================  ===============================================
+standard cells               10,578.5 um2                     1.3 netlist before tie cells, as FLW-0702 gave
+                                                              it in the 1.3 release run R14 (49.74% of the
+                                                              old core)
+SRAM                         11,235.8 um2                     8 x 16.72 x 84.0 um
+core height                  187.92 um                        312 + 48 x 8 = 696 rows
+core width                   223.236 um                       21,814.3 um2 / (0.52 x 187.92 um) = 223.24 um,
+                                                              which is 4,134 sites of 0.054 um
+core                         223.236 x 187.92 um at           41,950.5 um2, 52.00%
+                             (2.16, 2.16)
+die                          227.556 x 192.24 um              43,745 um2, against the goal of at most
+                                                              44,000 um2
+aspect                       1.188                            window 1.15 to 1.25
+===========================  ===============================  ===============================================
+
+``flow/floorplan.tcl`` reports its measure at each run. FLW-0702 gives the
+cell and SRAM area and the utilization in the frozen outline, and FLW-0704
+gives the width that the sizing rule would choose for the netlist at hand.
+The 1.4 netlist differs from 1.3's only in the two ID constants. It measures
+10,587.7 um2 of cells, 52.02% of the core, and the rule would choose
+223.344 um for it, two sites wider. On the 1.4 floorplan
+``make check-floorplan`` reads 52.04%, inside the window, so the outline
+stays. The figures of the 1.4 layout in this section come from its run
+record (``runs/outline_1.4.rst``).
+
+Placement, the clock trees and repair add cells to the start.
+``make check-floorplan`` holds the routed layout to at most 56% on the same
+measure, which is the start on the 1.4 layout plus the following terms.
+
+============================  ============  ==================================================
+term                          points        basis
+============================  ============  ==================================================
+floorplan                     52.04         ``make check-floorplan`` on the 1.4 floorplan
+placement                     about 1.2     scan swap and repair, 53.20% placed
+clock trees                   about 0.45    1,300 to 1,600 clock cells of 0.117 um2
+hold repair                   at most 0.52  the 3,000 hold buffers allowed, 0.073 um2 each
+setup repair and sizing       about 1.8     margin
+routed bound                  56
+============================  ============  ==================================================
+
+The margin is left for setup repair and cell sizing. For scale, the
+clock-tree stage of the first 1.4 layout took the utilization from 53.20% to
+54.39%, which is 1.2 points for the trees, 2,178 hold buffers and that stage's
+repair together. We expect about 55% on the routed layout, and the run record
+gives the measured figure.
+
+SRAM row
+~~~~~~~~
+
+The eight SRAMs (16.72 x 84 um, from the kit's LEF of ``fakeram_256x128``)
+stand along the north edge in four pin-facing pairs. The west SRAM of a pair
+is mirrored (MY) so that its pins face east, the east one is not (R0), and the
+10 um channel between them holds both banks' registers, clock gate and hold
+buffers. Each SRAM has a halo of 1 um at its sides and 2.16 um above and
+below, so a pair takes 2 x 16.72 + 10 + 2 x 1 = 45.44 um. The pairs are
+packed against the east end, near the predictor, and each SRAM is placed on
+the site grid, rounded west.
+
+====  ===================  ===================  ===================
+pair  west SRAM, MY (um)   channel (um)         east SRAM, R0 (um)
+====  ===================  ===================  ===================
+0     45.576 to 62.296     62.296 to 72.306     72.306 to 89.026
+1     91.044 to 107.764    107.764 to 117.774   117.774 to 134.494
+2     136.458 to 153.178   153.178 to 163.188   163.188 to 179.908
+3     181.926 to 198.646   198.646 to 208.656   208.656 to 225.376
+====  ===================  ===================  ===================
+
+The row runs from y = 106.08 um to the core's north edge at 190.08 um. Its
+west end leaves 43.4 um between the core's west edge and the first SRAM for
+the TAP, the BIST controller and the north pins.
+
+Logic band
+~~~~~~~~~~
 
 The logic band below the SRAM row follows the data flow from west to east:
 intake, lanes 0 to 3, then gather, decision and rate controller in the
 middle, lanes 4 to 7, then predictor and record. The loop logic sits between
 the two halves of the lanes, so the gather and the broadcast each span half
 the array. The AHB slave and configuration crossing sit at the south centre.
-Region guides by module (``flow/regions.tcl``) hold this order through
-global placement and are then removed, so that repair and hold buffers are
-not kept out of them.
+The band runs from the core's south edge to the SRAMs' south halo, 187.92 -
+84 - 2.16 = 101.76 um. The region guides reach to 2 um below the SRAMs, and
+``flow/regions.tcl`` sizes them on that height, 101.92 um. It gives each
+module a column whose width follows its share of the cell area, and a guide in
+the middle of that column whose width is the module's cell area at 55% over
+101.92 um. The guides are therefore about 4% wider than in the 106 um band of
+the earlier outline. They hold the order through global placement and are
+then removed, so that repair and hold buffers are not kept out of them.
+
+Pins and routing layers
+~~~~~~~~~~~~~~~~~~~~~~~
 
 =========================  =============  ========================================
 ports                      edge           layer
@@ -1612,10 +1705,20 @@ ports                      edge           layer
 test and scan              north          M5, over the west end of the SRAM row
 =========================  =============  ========================================
 
+That is 39 pins on the north edge, 83 on the west, 130 on the east and 122
+on the south, as ``make check-floorplan`` counts them. ``flow/pins.tcl`` places
+them by query from the die and the SRAM row: the west and east pins spread
+from the core's south edge to the SRAMs' lower edge (y = 2.16 to 106.08 um),
+the south group one pin every 0.288 um with ``clk_core`` and ``rst_n`` at the
+die's centre, and the north pins from the core's west edge to 1 um short of
+the first SRAM. A new outline therefore keeps each pin's name, layer, edge and
+order along the edge, and the pins move with the units that they serve.
+
 Signals route on M2 to M7. The top takes a third of the M7 tracks for its
 own buses: bands 4.8 um wide on a 14.4 um pitch, from x = 4.8 um, are
 blocked for every wire and via of the block, its grid included, and stay
-open in the abstract. M8 and M9 carry power only.
+open in the abstract. Sixteen bands fit, the last from 220.8 to 225.6 um,
+inside the 227.556 um die. M8 and M9 carry power only.
 
 Power grid
 ----------
@@ -1623,37 +1726,69 @@ Power grid
 The package's bumps are assumed on a 50 um grid at (25 + 50i, 25 + 50j) um
 from the die's lower-left corner, with 16 um pads, in columns that alternate
 VDD (even i) and VSS (odd i). A bump feeds the block when its whole pad lies
-on the die, which gives four columns of four bumps on the present die.
+on the die. That gives four columns (x = 25, 75, 125 and 175 um) of four bumps
+(y = 25, 75, 125 and 175 um), since pads at x = 225 um or y = 225 um would lie
+off the die or cross its edge.
 
 ==========  ======================================================================
 layer       grid
 ==========  ======================================================================
-M1, M2      rails along every row
-M5          0.12 um straps on a 5.4 um pitch, also feeding the SRAMs' M4 pins
+M1, M2      rails along each row
+M5          0.12 um straps on a 5.4 um pitch, also feeding the SRAMs' M4 pins,
+            and straps at both row ends of each SRAM channel
 M6          0.288 um straps in 2.7 um slots, shares by region
-M7          0.544 um straps, one in the middle of each free 9.6 um gap
+M7          0.544 um straps, a VDD and a VSS strap 4.8 um apart, centred in each
+            free 9.6 um gap
 M8          1.6 um straps in 2.8 um slots, shares by region
-M9          five 1.6 um straps under each bump column
+M9          five 1.6 um straps under each bump column, at x = 17.8 to 32.2,
+            67.8 to 82.2, 117.8 to 132.2 and 167.8 to 182.2 um
 ==========  ======================================================================
 
-With four bump columns the east 88 um has no VDD column and the west 75 um
-no VSS column, so those strips are fed from one side only. An even share of
-M6 and M8 drops over 3% there. The slots are therefore shared by region:
-three in four go to VSS west of the first VSS column, to VDD east of the
-last VDD column, and two in four elsewhere. The cut pitches are 0.34 um by
-0.08 um between M6 and M7 and 0.114 um between M8 and M9, for the deck's cut
-spacing.
+The M5 straps are anchored at the core's lower-left corner, with the first
+VDD strap centred 1.35 um from it, and VDD and VSS alternate 2.7 um apart.
+They do not move with the SRAM pairs, and the M1 and M2 rails of a channel's
+rows stop at the SRAM halos. The pattern alone therefore left some channels
+with a single strap of a rail on their rows, up to 5.2 um from parts of the
+rows. In release 1.3 a strong clock leaf buffer (about 20 uW) sat 3.5 um from
+the only VDD strap of the east channel (banks 6 and 7). The drop along that piece of rail was
+the whole rise of the block's VDD drop from 1.19% in release 1.2 (run R9) to
+1.72% (run R13), as the trace in ``runs/outline_1.4.rst`` shows.
+
+``flow/pdn.tcl`` now adds a VDD and a VSS strap on M5 within 1.5 um of both
+row ends of each channel, unless the pattern already puts one there, with vias
+down to M2 and up to M6. Each channel then holds three straps of each rail.
+The check "channel straps" holds each point of a channel's rows within 2.7 um
+of a strap of each rail that spans those rows, which is half the pitch, as in
+the logic band. It runs on the floorplan in ``make check-floorplan`` and on the
+routed layout in ``make check-routed``. On the 1.4 floorplan the worst reach
+is 2.70 um, and on the grid without the added straps it was up to 5.24 um
+(``runs/outline_1.4.rst``).
+``make check-floorplan-bad`` must see the check fail on a floorplan without
+the VDD straps of the west channel.
+
+West of the first VSS column (x = 2.16 to 75 um) VSS is fed from one side
+only, and so is VDD east of the last VDD column (x = 125 to 225.4 um, about
+100 um, against about 105 um in the earlier outline). An even share of M6 and
+M8 drops about 3% in these strips, so the slots are shared by region: three
+in four go to VSS in the west strip and to VDD in the east strip, and two in
+four elsewhere. The regional straps break for 2 um where their net changes.
+The cut pitches are 0.34 um by 0.08 um between M6 and M7 and 0.114 um between
+M8 and M9, for the deck's cut spacing.
 
 The limit is 3% static drop per rail at 1.25 times peak power, with each
 SRAM counted at 2 mW. Drop is linear in load, so sign-off holds the measured
-peak to 2.4%. The first estimate was 60 mW of logic and 16 mW of SRAM. An
-early drop run on the placed design, with the bumps as sources and 95 mW
-(1.25 times the estimate), is part of the placement stage
-(``scripts/ir_early.tcl``); its figures are in ``runs/``. Sign-off measures
-the power of the routed design on the testbench's sustained workload and
-feeds the grid at the bump points of ``signoff/power_sources.toml``, which
-``scripts/bumps.tcl`` writes from the grid as built. ``scripts/ir_map.py``
-scales that run's drop by 1.25 and draws it per rail with the bumps.
+peak to 2.4%. The integration notes leave the top the rest of the 3% above
+the block's drop, so the block also holds each rail at or below the drop of
+release 1.3 at 1.25 times, 12.03 mV on VDD and 10.60 mV on VSS (run R13).
+The first estimate was 60 mW of logic and 16 mW of SRAM. An early drop run on
+the placed design, with the bumps as sources and 95 mW (1.25 times the
+estimate), is part of the placement stage (``scripts/ir_early.tcl``), and its
+figures are in ``runs/``. Sign-off measures the power of the routed design on
+the testbench's sustained workload and feeds the grid at the bump points of
+``signoff/power_sources.toml``, which ``scripts/bumps.tcl`` writes from the
+grid as built. ``scripts/ir_map.py`` scales that run's drop by 1.25 and draws
+it per rail with the bumps. The run record (``runs/outline_1.4.rst``) gives
+the drop of the 1.4 layout.
 
 Clock trees and repair
 ----------------------
@@ -1667,6 +1802,16 @@ a sink of the register tree and its SRAM hangs behind it, so the tree
 balances the SRAM clock pin against the flops. Held off the tree and joined
 afterwards, as a separate macro tree would be, the SRAMs were clocked about
 300 ps after the flops, which the read paths can't afford.
+
+The tree builder picks its buffer family from the placement unless one is
+named. On the placement of release 1.3 it mixed 618 LVT buffers into the
+SLVT tree, which came out 361 cells and 0.53 mW above release 1.2's tree, all
+SLVT. The difference lies in the upper levels (585 against 314 cells, 0.60 mW
+more). ``flow/cts.mk`` therefore names the SLVT buffers and inverters
+(``BUFx2`` to ``BUFx24`` and ``INVx1`` to ``INVx13``, ``_ASAP7_75t_SL``).
+Replayed on 1.3's placement with these cells, the tree has 1,268 buffers,
+against 1,197 in release 1.2 and 1,558 in release 1.3
+(``runs/outline_1.4.rst``).
 
 Port budgets count from the mean clock arrival at the registers, so the
 constraints are read again once the trees stand. From then on every repair
