@@ -14,14 +14,7 @@ export SAQ_FLOW_SDC = $(SDC_FILE)
 # gated branches, one cell deeper than the free ones, then came out 11 ps
 # late on average (28 ps of skew at 30). Routing adds up to 20 ps more, so
 # the tree aims at half the specification's 30 ps.
-#
-# The tree builder picks its buffer family from the placement unless one is
-# named. On 1.3's placement it mixed LVT buffers into the SLVT tree, which took
-# 361 more cells and 0.53 mW more than 1.2's SLVT tree, so the SLVT buffers
-# and inverters are named.
-CTS_BUFFERS = $(foreach size,2 3 4 4f 5 6f 8 10 12 12f 16f 24,BUFx$(size)_ASAP7_75t_SL) \
-  $(foreach size,1 2 3 4 5 6 8 11 13,INVx$(size)_ASAP7_75t_SL)
-export CTS_ARGS = -max_skew 15 -buf_list "$(CTS_BUFFERS)"
+export CTS_ARGS = -max_skew 15
 export HOLD_SLACK_MARGIN = 15
 # Repair aims past zero setup slack, since estimates from the extraction rules
 # leave the routed design close to what repair saw.
