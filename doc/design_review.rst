@@ -843,9 +843,10 @@ it.
        adds M5 straps of each rail at both ends of each channel's rows, and
        no point of those rows may lie more than 2.7 um from a strap of each
        rail. The clock power rose with 618 LVT buffers that the tree builder
-       mixed into the SLVT tree. ``flow/cts.mk`` names the SLVT buffers and
-       inverters, and the tree replayed on 1.3's placement then has 1,268
-       buffers against 1,558.
+       mixed into the SLVT tree. Named SLVT buffers and inverters give 1,268
+       buffers against 1,558 on 1.3's placement, but on the 1.4 layout they
+       put tck's skew in shift and capture over 30 ps, so the builder still
+       chooses, and this part is not fixed.
      - the trace and the replayed tree in ``runs/outline_1.4.rst``, the check
        "channel straps" in ``make check-floorplan`` and ``make
        check-routed``, and ``make check-floorplan-bad``, where it must fail

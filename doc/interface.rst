@@ -275,4 +275,6 @@ release  ``ID``       IDCODE       change
                                    ``scan_mode``, so the SRAMs stay still in scan
                                    capture, and a new netlist changes the chain
                                    order
+1.4      0x5A51_0104  0x5A5C_0001  function of 1.3 in a smaller outline; the
+                                   chains are stitched again on the new placement
 =======  ===========  ===========  =================================================

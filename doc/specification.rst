@@ -1807,10 +1807,12 @@ The tree builder picks its buffer family from the placement unless one is
 named. On the placement of release 1.3 it mixed 618 LVT buffers into the
 SLVT tree, which came out 361 cells and 0.53 mW above release 1.2's tree, all
 SLVT. The difference lies in the upper levels (585 against 314 cells, 0.60 mW
-more). ``flow/cts.mk`` therefore names the SLVT buffers and inverters
-(``BUFx2`` to ``BUFx24`` and ``INVx1`` to ``INVx13``, ``_ASAP7_75t_SL``).
-Replayed on 1.3's placement with these cells, the tree has 1,268 buffers,
-against 1,197 in release 1.2 and 1,558 in release 1.3
+more). Replayed on 1.3's placement with the SLVT buffers and inverters named,
+the tree has 1,268 buffers, against 1,197 in release 1.2 and 1,558 in
+release 1.3. On the 1.4 layout the named family gave 862 buffers, but the
+TAP's registers, which tck reaches without a scan clock mux, then came out
+35 ps ahead of the registers behind the muxes in shift and capture at SS,
+over the 30 ps limit, so the flow leaves the choice to the builder
 (``runs/outline_1.4.rst``).
 
 Port budgets count from the mean clock arrival at the registers, so the
