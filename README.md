@@ -10,22 +10,25 @@ record per superblock. The block is built flat in ASAP7 at 1.1 GHz (909 ps),
 with eight 256x128 SRAMs, an AHB-Lite configuration port, memory BIST and a
 TAP.
 
-The sources hold release 1.3. Its function is that of releases 1.1 and 1.2,
+The sources hold release 1.4. Its function is that of releases 1.1 to 1.3,
 which keep a block's stored segment where it runs on the same quantizer
 index as the cheapest segment, with 1.2's 104 clock gates (75.6% of the
-14,106 flops sit behind one) and scan chains ordered by clock leaf. Release
-1.3 makes scan capture (`scan_mode` 1, `scan_en` 0, one `tck` pulse) a
-fourth timed mode beside func, mbist and shift, and simulates it on the
-final netlist. Each SRAM bank's macro enable is now cut by `scan_mode`, so a
-capture pulse neither reads nor writes a macro. Pins, outline, power grid,
-bumps and M7 bands are those of 1.1 and 1.2, and only the revision IDs change
-at the ports (`ID` 0x5A51_0103, IDCODE 0x4A5C_0001). Release 1.3 is signed
-off: the release run R14 of commit `1b028d7` ended `SIGNOFF PASS`, and the
-figures below are those of R13, which R14 rebuilt byte for byte.
+14,106 flops sit behind one), scan chains ordered by clock leaf, and 1.3's
+scan capture (`scan_mode` 1, `scan_en` 0, one `tck` pulse) as a fourth timed
+mode beside func, mbist and shift. Release 1.4 moves the block into an
+outline sized at 52% starting utilization for the 1.3 netlist: a die of
+227.556 x 192.24 um (43,745 um2) in place of 232.47 x 196.56 um. Pin names,
+layers, edges and order, the SRAM pairs, the bumps, the M7 bands and the M9
+supply columns keep their rules and move with the outline. The grid gives
+every SRAM channel a strap of each rail at both ends of its rows. Only the
+revision IDs change in the RTL (`ID` 0x5A51_0104, IDCODE 0x5A5C_0001), which
+`make equiv-release` proves against 1.3's RTL. Run R17, `make signoff --record` on the 1.4
+layout, ended `SIGNOFF PASS` with every own check passing, and the figures
+below are its own.
 
 ![placement by unit, routed, with the SRAM row and the M7 bands](runs/units.png)
 
-The picture shows the routed cells of R13 coloured by unit, with the eight
+The picture shows the routed cells of R17 coloured by unit, with the eight
 SRAMs along the north edge and the 16 M7 bands that the top routes in
 (`make unit-picture`).
 
@@ -66,7 +69,7 @@ eco`, with patches in `eco/*.patch` applied to a copy of the sources).
 
 | target | check |
 |---|---|
-| `check-routed` | frozen outline, utilization, SLVT share, pin sides, macro orientation, routing layers and the M7 reservation of the final DEF |
+| `check-routed` | frozen outline, routed utilization (at most 56%), SLVT share, pin sides, macro orientation, the reach of the M5 straps in the SRAM channels, routing layers and the M7 reservation of the final DEF |
 | `scan-sim` | scan shift through all 16 chains of the final netlist |
 | `capture-sim` | scan capture of 64 seeded random patterns through all 16 chains of the final netlist, each flop compared with the synthesized netlist before scan; masked flops counted by reason |
 | `reset-sim` | four-state run of the RTL, no unknown control output after reset |
@@ -109,9 +112,9 @@ layout into `build/views/`. None is committed.
 The IR maps at 1.25 times the peak power, with the bump positions, are
 [runs/ir_VDD.png](runs/ir_VDD.png) and [runs/ir_VSS.png](runs/ir_VSS.png)
 (figures in [runs/ir_map.txt](runs/ir_map.txt)), from `make ir-map` on
-sign-off run R13; 1.2's, 1.1's and 1.0's are beside them with `_1.2`, `_1.1`
-and `_1.0` in their names. How to place, feed, clock, reset and test the block is in
-[doc/integration.rst](doc/integration.rst).
+sign-off run R17; 1.3's, 1.2's, 1.1's and 1.0's are beside them with `_1.3`,
+`_1.2`, `_1.1` and `_1.0` in their names. How to place, feed, clock, reset
+and test the block is in [doc/integration.rst](doc/integration.rst).
 
 ## Tools
 
@@ -147,17 +150,22 @@ need a reason from a report, a review or a failing test. At the freeze the
 synthesized netlist had 74,773 cells (sign-off's `synth_cells` in R2). The
 crossing bounds added since (`constraints/crossings.sdc`) change how
 synthesis sizes those paths, and the same RTL now gives 75,108 (R4). The
-outline is frozen with the RTL: `flow/floorplan.tcl` sets a core of 228.15 x
-192.24 um (43,860 um2) in a die of 232.47 x 196.56 um (45,694 um2), which
-52% utilization gave at the freeze, and sign-off holds the die to the locked
-goal of 45,700 um2. Release 1.1's change was made as patches to a copy, so
+outline was frozen with the RTL at 52% utilization and kept to release 1.3,
+which started in it at 49.8%, since 1.2's clock gating took about 4% of the
+cell area out. Release 1.4 sized it again with the same rules on the 1.3
+netlist, and `flow/floorplan.tcl` now holds a core of 223.236 x 187.92 um
+(41,951 um2) in a die of 227.556 x 192.24 um (43,745 um2), inside the
+locked goal of 44,000 um2. `make check-floorplan` holds the start to 51.5 to
+52.5%, and a change that leaves that window sizes the outline again, with
+its abstract (specification, Floorplan). Release 1.1's change was made as patches to a copy, so
 that the frozen RTL still built release 1.0; those patches are now part of
 `rtl/`, `model/` and `tb/`. Release 1.2's RTL is frozen at `2783ad9`, which
 adds the clock gating to 1.1's function and the IDs of `814e6aa`; its
 synthesis gives 65,046 cells (R9), and the outline stays that of 1.0.
 Release 1.3's RTL change is the banks' SRAM enable and the IDs (`d9e1e9c`,
 with a comment reworded in `7220632`); its synthesis gives 64,560 cells
-(R11 to R13).
+(R11 to R13). Release 1.4 changes only the IDs (`ea85101`); its synthesis
+gives 64,693 cells (R15 to R17).
 
 ## Release
 
@@ -172,117 +180,126 @@ A release is rebuilt from its commit in a fresh clone:
 
 ```
 git clone REPOSITORY guillemot_saq && cd guillemot_saq
-git checkout 1b028d7
+git checkout COMMIT
 make signoff THREADS=8 SIGNOFF_ARGS=--release
 ```
 
-with `55d3a15` in place of `1b028d7` for release 1.2, `d67bb6b` for release
-1.1, and `3231e11` for release 1.0. At `1b028d7` the run rebuilds 1.3 to
-GDS and signs it off in four modes (R14 rebuilt R13's DEF byte for byte,
-held every recorded figure and passed every own check, the capture
-simulation among them, and the views, in 38.1 minutes). At `55d3a15` it
-rebuilds 1.2 (R10 rebuilt R9's DEF byte for byte). At `d67bb6b` the run rebuilds 1.0 to GDS, then 1.1 as an ECO on that database, and signs off both.
-For 1.0, R5 rebuilt R4's layout byte for byte in its DEF, with equal figures.
-For 1.1, R7 rebuilt both DEFs byte for byte (those of R5 and R6), and both
-configurations ended `SIGNOFF PASS` with the release bars; every own check
-and the views of both releases passed. What is still open is listed under
-Open items and in `signoff/pending`.
+with the release's commit from the table in place of `COMMIT`: `1b028d7`
+for release 1.3, `55d3a15` for
+release 1.2, `d67bb6b` for release 1.1, and `3231e11` for release 1.0. Each
+release's locked limits stand in its own commit, so an older release is
+rebuilt in a clone of its own, with no newer limits beside it: 1.4's die
+goal of 44,000 um2 fails the 45,694 um2 of the older outline.
+At `1b028d7` the run rebuilds 1.3 (R14 rebuilt R13's DEF byte for byte, in
+38.1 minutes), and at `55d3a15` it rebuilds 1.2 (R10 rebuilt R9's DEF byte
+for byte; the same DEF came back in a clone at 4 threads during the trace of
+`runs/outline_1.4.rst`). At `d67bb6b` the run rebuilds 1.0 to GDS, then 1.1
+as an ECO on that database, and signs off both. For 1.0, R5 rebuilt R4's
+layout byte for byte in its DEF, with equal figures. For 1.1, R7 rebuilt
+both DEFs byte for byte (those of R5 and R6), and both configurations ended
+`SIGNOFF PASS` with the release bars; every own check and the views of both
+releases passed. What is still open is listed under Open items and in
+`signoff/pending`.
 
 ## Targets and results
 
-Release 1.3's figures are those of R13 (the sign-off of the routed 1.3
-layout, [runs/capture.rst](runs/capture.rst), excerpt
-[runs/signoff_R13.txt](runs/signoff_R13.txt)); release 1.2's (R9, repeated
-by its release run R10) stand beside them. The power table by unit is
-[runs/power_R13.txt](runs/power_R13.txt), and
+Release 1.4's figures are those of R17, `make signoff --record` on the
+1.4 layout ([runs/outline_1.4.rst](runs/outline_1.4.rst), excerpt
+[runs/signoff_R17.txt](runs/signoff_R17.txt)); release 1.3's (R13,
+repeated by its release run R14) stand beside them. The power table by unit
+is [runs/power_R17.txt](runs/power_R17.txt), and
 [runs/hold_repair.rst](runs/hold_repair.rst) records how 1.0's setup margin
 came back.
 
-| target | required | 1.3 (R13) | 1.2 (R9) | status |
+| target | required | 1.4 (R17) | 1.3 (R13) | status |
 |---|---|---|---|---|
-| logic power, sustained workload | at most 25.0 mW (`power_mw` less `macro_power_mw`), same workload and annotation | 16.87 mW (clock 4.54, flops 7.74, other 4.59), 100% of pins annotated | 16.46 mW (4.01, 7.72, 4.72) | met |
-| total power | as measured | 33.90 mW, SRAMs 17.03 (estimate) | 33.49 mW | |
+| outline | die at most 44,000 um2, 52% starting utilization (51.5 to 52.5%) | core 223.236 x 187.92 um, die 227.556 x 192.24 um (43,745 um2); 52.04% at the floorplan and 54.81% routed (`make check-floorplan`, `make check-routed`) | 45,694 um2; 49.8% at the floorplan | met |
+| logic power, sustained workload | at most 25.0 mW (`power_mw` less `macro_power_mw`), same workload and annotation | 16.61 mW (clock 4.24, flops 7.74, other 4.63), 100% of pins annotated | 16.87 mW (4.54, 7.74, 4.59) | met |
+| total power | as measured | 33.64 mW, SRAMs 17.03 (estimate) | 33.90 mW | |
 | flops behind a clock gate | at least 65% | 75.6% of 14,106, 104 gates (`make gated-share`) | 75.6% | met |
-| hold buffers | at most 1,611 on scan links, at most 3,000 in all, with a class for capture-only endpoints | 713 on scan links of 2,606 in all, none on capture-only endpoints (`make hold-classes`) | 834 of 2,775 | met |
-| clk_core at SS 0.63 V 100 C, 5% OCV, 30 ps | 909 ps; at least +50 ps in func and mbist | setup +92.7 ps, TNS 0 | +97.0 ps | met |
-| scan capture timing | setup and hold met at SS, TT and FF (`setup_slack_capture_SS_ns`, `hold_slack_capture_FF_ns` at least 0) | setup +1,872.0 ps at SS; hold +22.0, +16.3, +8.7 ps at SS, TT, FF | not timed | met |
-| gating checks | timed in every mode and corner | 104 gates in func, mbist and capture and 130 enable pins in shift, at SS, TT and FF: setup +233.7 ps (SS), hold +70.1 ps | setup +190.8 ps, hold +68.9 ps | met |
-| hold at SS, TT and FF, all modes | no negative slack | +8.7 ps (func, shift and capture, FF) | +4.3 ps (shift, FF) | met |
-| clock skew at register and SRAM pins | at most 30 ps a domain | clk_core 13.8 ps SS, 19.1 ps FF; hclk 3.5, 6.3; tck in shift and capture 17.2, 26.1 (`make clock-skew`) | clk_core 15.1, 14.9; shift 17.0, 24.5 | met |
-| port skew at port registers | as specified (45.5 ps at clk_core) | sign-off `clocks` passes, 16.7 ps worst | 16.4 ps worst | met |
+| hold buffers | at most 1,611 on scan links, at most 3,000 in all, with a class for capture-only endpoints | 796 on scan links of 2,333 in all, none on capture-only endpoints (`make hold-classes`) | 713 of 2,606 | met |
+| clk_core at SS 0.63 V 100 C, 5% OCV, 30 ps | 909 ps; at least +50 ps in func and mbist | setup +107.3 ps, TNS 0 | +92.7 ps | met |
+| scan capture timing | setup and hold met at SS, TT and FF | setup +1,879.3 ps at SS; hold +27.6, +19.5, +8.5 ps at SS, TT, FF | +1,872.0; +22.0, +16.3, +8.7 | met |
+| gating checks | timed in every mode and corner | sign-off `slack` passes, 90 of 90 items, the 104 gates and the enable pins in shift among them | setup +233.7 ps, hold +70.1 ps | met |
+| hold at SS, TT and FF, all modes | no negative slack | +8.5 ps (func, mbist, shift and capture, FF) | +8.7 ps | met |
+| clock skew at register and SRAM pins | at most 30 ps a domain | clk_core 18.9 ps SS, 21.5 ps FF; hclk 4.9, 7.2; tck in shift and capture 18.9, 27.1 (`make clock-skew`) | clk_core 13.8, 19.1; tck 17.2, 26.1 | met |
+| port skew at port registers | as specified (45.5 ps at clk_core) | sign-off `clocks` passes, 16.1 ps worst | 16.7 ps | met |
 | hclk, tck | 2.5 ns, 10 ns | setup and hold met in every mode and corner | met | met |
-| crossings | bounded, every one with a scheme, in every mode | 386 crossings, 30 exceptions, each with its reason; `crossings` passes in capture with `rst_n` held at 1 | 386, 25 | met |
+| crossings | bounded, every one with a scheme, in every mode | 386 crossings, 30 exceptions, each with its reason; `crossings` passes in all four modes | same | met |
 | throughput | mean record interval <= 4,106 cycles | `FIGURE sb_cycles 4106` | 4106 | met |
-| lane count | 8 to 12, nearest 50,000 cells | 8 lanes, 64,560 cells after synthesis | 65,046 | 8 set; count is 29% over the plan |
-| SLVT share | at most 25% of cells | 9.2% of routed cells (`make check-routed`) | 10.1% | met |
-| outline | die at most 45,700 um2, as 1.1 | core 228.15 x 192.24 um, die 232.47 x 196.56 um (45,694 um2), 52.7% routed | same outline, 52.7% | met |
-| pins, SRAM row, grid, M7 bands, abstract | those of 1.2 | all routed checks pass; the abstract equals 1.1's in outline, pins, pin order and M7 to M9 (`make views`) | same | met |
-| static IR drop | 3% at 1.25 x peak | 33.9 mW measured: at 1.25 x, VDD 1.72%, VSS 1.51% ([runs/ir_VDD.png](runs/ir_VDD.png)) | 1.19%, 1.21% | met |
+| lane count | 8 to 12, nearest 50,000 cells | 8 lanes, 64,693 cells after synthesis | 64,560 | 8 set; count is 29% over the plan |
+| SLVT share | at most 25% of cells | 9.3% of routed cells (`make check-routed`) | 9.2% | met |
+| pins, SRAM row, grid, M7 bands, abstract | rules of 1.3 in the new outline | all routed checks pass; the abstract keeps 1.3's pin names, directions, layers, edges and order, the 16 M7 bands and the M9 columns, with M8 over the new core (`make views`) | 1.1's outline | met |
+| SRAM channel straps | every point of a channel's rows within 2.7 um of a strap of each rail | 2.70 um worst, three straps of each rail in every channel | up to 5.2 um | met |
+| static IR drop | 3% at 1.25 x peak, and at most 1.3's per rail (12.03 mV VDD, 10.60 mV VSS) | 33.6 mW measured: at 1.25 x, VDD 8.51 mV (1.22%), VSS 7.32 mV (1.05%) ([runs/ir_VDD.png](runs/ir_VDD.png)) | 12.03 mV (1.72%), 10.60 mV (1.51%) | met |
 | routing, DRC, LVS | no violation beyond a stock block's | router 0, sign-off `routing`, `drc`, `lvs` pass | same | met |
-| equivalence | final netlist equal to synthesis and RTL | sign-off `equiv` and `rtl` pass; `make equiv` proves synthesis equal to the RTL | same | met |
-| scan | 16 chains; every chain shifts, and capture is timed and simulated | 16 of 16 shift in `make scan-sim`; 64 capture patterns pass in `make capture-sim`, 890,466 of 898,432 flop captures compared, 293 flops masked (10 synchronizer stages, 283 behind `pix_ready` and `rec_valid`) | shift only | met; no ATPG |
+| equivalence | final netlist equal to synthesis and RTL; RTL equal to 1.3's but for the IDs | sign-off `equiv` and `rtl` pass; `make equiv` proves synthesis equal to the RTL; `make equiv-release` proves `rtl/` equal to 1.3's with the IDs set alike | no release compare | met |
+| scan | 16 chains; every chain shifts, and capture is timed and simulated | 16 of 16 shift in `make scan-sim`; 64 capture patterns pass in `make capture-sim`, 890,466 of 898,432 flop captures compared, 293 flops masked | same | met; no ATPG |
 | control outputs after reset | never unknown | `make reset-sim` passes | passes | met |
 | testbench, gate-level | all runs pass on RTL and netlists | `bench` 17 of 17 (12 runs), `gatesim` 24 of 24 | same | met |
-| gating tests | short core reset, `hresetn` alone, `rst_n` alone, BIST then a frame, each failing on a broken enable | 6 runs of `tb/gating_tb.sv` pass, 6 patches caught (`make gating-sim`, `gating-sim-bad`) | same | met |
-| mutants | 85% of 30, 70% of 20 | 93.3%, 70.0% (at the bar), the same eight survivors as 1.2 | 93.3%, 70.0% | met |
+| gating tests | short core reset, `hresetn` alone, `rst_n` alone, BIST then a frame, each failing on a broken enable | 6 runs of `tb/gating_tb.sv` pass, 6 patches caught (`make gating-sim`, `gating-sim-bad`, in `make test`) | same | met |
+| mutants | 85% of 30, 70% of 20 | 93.3%, 70.0% (at the bar), the same eight survivors as 1.3 | 93.3%, 70.0% | met |
 | coverage | 90% of lines and of branches | 100% of lines, 99.6% of branches | same | met |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC per mode with capture | `make views` writes and reads back all; every compared model edge within 5 ps of the block; the three SPEF views are one extraction | same without capture | met, SPEF corners open |
-| sign-off | `SIGNOFF PASS` from `make signoff` | `SIGNOFF PASS` in R13 (29 checks passed, `record` renewed) and with `--release` in R14 (30 passed), commit `1b028d7` | `SIGNOFF PASS` (R9, R10) | met |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC per mode | `make views` writes and reads back all; every compared model edge within 5 ps of the block; the three SPEF views are one extraction | same | met, SPEF corners open |
+| sign-off | `SIGNOFF PASS` from `make signoff` | `SIGNOFF PASS` in R17 (29 checks passed, `record` renewed) | `SIGNOFF PASS` (R13, R14) | met |
 
 ## Open items
 
 Closed: the specification, reference model, RTL at eight lanes, testbench
 with mutants and coverage, constraints with crossing bounds, the layout to
-GDS at the frozen outline with its checks, the IR map, the hand-off views,
-and the sign-off runs of releases 1.0, 1.1 and 1.2. For release 1.3: the
-capture mode in the constraints and the sign-off configuration, the SRAM
-enable cut by `scan_mode` with the new IDs, the specification's section on
-scan capture and its review, capture in the layout's repair steps, the
-capture simulation with its broken cases, the skew, hold-class and view
-checks in capture, the hold repair kept to the ends that miss, R13's
-sign-off and the release run R14. Open or weak, each also a row of `signoff/pending` where it
-concerns a sign-off item:
+GDS with its checks, the IR map, the hand-off views, the sign-off runs of
+releases 1.0 to 1.3, and scan capture timed and simulated. For release 1.4:
+the outline sized again at 52% (52.04% at the floorplan of the signed-off
+layout, so the start of 1.0's specification is met again), the IDs with the
+equivalence of `rtl/` against 1.3's RTL, the trace of 1.3's rises in drop
+and clock power, the SRAM channel straps with their check, the views check
+on the new outline with M8 and M9, R17's sign-off and the release run.
+Open or weak, each also a row of `signoff/pending` where it concerns a
+sign-off item:
 
+- The clock-power rise of 1.3 was traced to the tree builder, which picks
+  its buffer family from the placement and mixed LVT buffers into 1.3's
+  tree. Naming the SLVT family gave the 1.4 layout a tree of 862 buffers
+  in place of 1,448, but put tck's skew in shift and capture at 34.9 ps
+  (R16), so the builder still chooses. R17's tree has 1,448 buffers and
+  4.24 mW of clock power, under 1.3's 4.54 mW and over 1.2's 4.01 mW
+  ([runs/outline_1.4.rst](runs/outline_1.4.rst)).
+- The tck skew in shift and capture at FF is 27.1 ps against the limit of
+  30 ps.
 - No capture pattern set is generated and no stuck-at coverage is measured,
   because both need an ATPG tool, which is not installed. The capture
   simulation runs 64 seeded random patterns.
 - Capture cannot test the reset network (`rst_n` is held high), the SRAM
   boundary beyond one read word a bank, or the TAP, which stays in reset
   (specification, Scan capture). The `scan_en` transition is not timed by
-  sign-off, which holds it constant in every mode; the flow's timing puts
-  its latest pin 593.5 ps after the port at SS in R13, against the 5 ns
-  that the protocol leaves. The BIST run before scan that makes the SRAM
-  outputs known is not simulated together with scan.
+  sign-off, which holds it constant in every mode. The BIST run before scan
+  that makes the SRAM outputs known is not simulated together with scan.
 - Eight mutants survive the locked testbench, inside the bars, the same as
-  in 1.2, and the control draw sits exactly at its bar (14 of 20). Two of
-  them are caught by runs of `tb/gating_tb.sv`, which the sign-off command
-  does not run. The other six are argued equivalent in `signoff/pending`,
-  one of them (`u_ahb.read_data_enable` stuck at 1) because it changes
-  `hrdata` only outside a read's data phase.
-- The worst hold slack is +8.7 ps at FF. The register-to-register and
+  in 1.2 and 1.3, and the control draw sits exactly at its bar (14 of 20).
+  Two of them are caught by runs of `tb/gating_tb.sv`, which the sign-off
+  command does not run. The other six are argued equivalent in
+  `signoff/pending`.
+- The worst hold slack is +8.5 ps at FF. The register-to-register and
   crossing hold buffers that grew in 1.2 were traced to the 5% clock
   derates on the clock paths of registers behind different gates, which
   part near the tree's root; the tree was not rebuilt to share more of
   them ([runs/capture.rst](runs/capture.rst)).
-- The cell count is 64,560 after synthesis against the plan's 50,000
+- The cell count is 64,693 after synthesis against the plan's 50,000
   (ceiling 100,000).
-- Releases 1.2 and 1.3 keep 1.1's outline, which was sized at the required
-  starting utilization of 52%, and the 1.3 netlist starts in it at 49.8%,
-  so the 52% is not met. `make check-floorplan` holds the floorplan to at
-  most 54% and has no lower bound.
 - Every SRAM figure (read and write paths, power, drop) rests on the
   typical-only view of `fakeram_256x128` with a 10% derate, so those figures
   are estimates. The power comes from a run without cell delays, so glitch
-  power is left out. Logic power rose 0.41 mW against 1.2, mostly in the
-  clock tree, for a cause that was not traced.
+  power is left out.
 - The platform has one set of extraction rules, so the three SPEF views are
   one extraction, with no separate maximum and minimum RC.
 - Sign-off's DRC runs on the windows that it draws, not on the whole die.
+- The abstract's M8 obstruction leaves narrow openings where the regional
+  straps change net, and a strip along the core's top edge; the views check
+  allows openings narrower than one 2.8 um strap slot.
 - Not simulated: superblocks beyond number 2,047, frames of more than 2,048
   superblocks, the statistics counters at their limits, and any lane count
   other than 8 at the top level (the rate loop's own unit bench covered 8
   to 12). A failing BIST run is simulated only in `gating_tb` run
   `bist_stuck`.
-- The ECO steps in `eco/` for a late change have not run on the 1.2 or 1.3
-  database.
-
+- The ECO steps in `eco/` for a late change have not run on the 1.2, 1.3 or
+  1.4 database.
