@@ -12,15 +12,77 @@ reset it and test it. What the ports and registers do is in
 ``interface.rst``, and how the block works is in ``specification.rst``.
 
 Figures that a new layout can move are given in tables and name their run
-(``runs/README.rst``). They are those of R13, ``make signoff --record``
-on the release 1.3 layout, which ended ``SIGNOFF PASS``
-(``runs/capture.rst``). Release 1.3 is a new layout from synthesis on, with
-new placement, clock trees and chains, so every clock, skew, scan, power,
-drop and port figure moved. The figures of release 1.2 stand beside them.
-They are those of R9, the sign-off of the routed 1.2 layout
-(``runs/gating.rst``), which the release run R10 rebuilt byte for byte.
-Figures that rest on the typical-only view of the SRAM are marked as
-estimates and listed at the end.
+(``runs/README.rst``). They are those of R17, ``make signoff --record`` on
+the release 1.4 layout (commit ``c559342``), which ended ``SIGNOFF PASS``
+with every own check passing (``runs/outline_1.4.rst``). Release 1.4 is a
+new layout in a new outline, with new placement, clock trees and chains, so
+every position, clock, skew, scan, power, drop and port figure moved. The
+figures of release 1.3 stand beside them. They are those of R13, the
+sign-off of the routed 1.3 layout (``runs/capture.rst``), which the release
+run R14 rebuilt byte for byte. Figures that rest on the typical-only view of
+the SRAM are marked as estimates and listed at the end.
+
+Release 1.4
+-----------
+
+Release 1.4 is the design of release 1.3 in a smaller outline. The outline
+had been sized for the 1.0 netlist, and the 1.3 netlist, about 4% smaller
+since the clock gating of 1.2, started in it at 49.8% utilization. Release
+1.4 sizes the outline again at 52% starting utilization with the same rules
+(``specification.rst``, Floorplan). The function, the register map, the
+pin list, the clocks, the modes, the constraints and the port budgets are
+those of 1.3. The chains are stitched again on the new placement, so the
+revision IDs change: ``ID`` reads 0x5A51_0104 and the TAP IDCODE
+0x5A5C_0001 (0x5A51_0103 and 0x4A5C_0001 in 1.3). Nothing else changes in
+the RTL, which ``make equiv-release`` shows against release 1.3's RTL with
+the two ID constants set alike.
+
+For the chip team these things change:
+
+- Outline. The die is 227.556 x 192.24 um (43,745 um2), against 232.47 x
+  196.56 um (45,694 um2) in 1.3, and the core runs from (2.16, 2.16) to
+  (225.396, 190.08) um. The origin stays at the die's lower-left corner, and
+  the block is still placed in R0 only.
+- Pin coordinates. Every pin keeps its name, layer, edge and order along its
+  edge, and moves with the outline. The west and east pins close up along
+  the shorter edges, the south group keeps its 0.288 um pitch and moves
+  2.448 um west with the die's centre, and the north pins close up toward the
+  west corner. The new positions are in Pins below, and every pin's shape is
+  in the abstract.
+- SRAMs. The row stays packed against the east end in the same four
+  pin-facing pairs, so every SRAM moves 4.914 um west and 4.32 um down
+  (Outline and placement below). The grid now adds a VDD and a VSS strap on
+  M5 at both ends of each SRAM channel's rows, so each channel holds three
+  straps of each rail (Bumps and power grid below).
+- Scan content and chain order. A pattern set for 1.3 does not apply to 1.4,
+  and the new IDs let a tester tell the parts apart. The 16 ports, the
+  domains and lengths of the chains and the shift and capture protocols are
+  unchanged.
+- IR drop. The block's static drop at 1.25 times the peak is 8.51 mV on VDD
+  and 7.32 mV on VSS in R17, against 12.03 and 10.60 mV in R13. Of the 21.0
+  mV that the 3% limit gives each rail, the top now has 12.49 mV on VDD and
+  13.68 mV on VSS, against 8.97 and 10.40 mV in 1.3 (estimates, Power and
+  IR drop below).
+- Clock latency. The trees are new. At SS the mean arrival at the registers
+  is 281.8 ps for ``clk_core`` (272.0 ps in R13), 172.4 ps for ``hclk``
+  (194.4 ps), 398.9 ps for ``tck`` in the functional modes (371.4 ps) and
+  390.2 ps for ``tck`` in the scan modes (361.4 ps). A top balanced to 1.3's
+  latencies moves its taps by the difference. The first table of Clocks
+  below gives every clock and corner of R17 beside R13's.
+
+The bumps keep their 4 x 4 positions from the die's lower-left corner, and
+so do the 16 M7 bands, which now run the new die height. The M9 supply pins
+keep their x spans and now run the new core height. The pin order, the port
+budgets, the clocks and their uncertainties are unchanged.
+
+The abstract's M8 obstruction follows the block's M8 straps, and the last
+of them (VSS) ends at y = 188.36 um, because another 2.8 um slot does not fit
+below the core's top edge. A strip 1.72 um high along that edge is therefore
+open on M8 in the abstract (0.44 um in 1.3), as are the 2 um breaks at x =
+74 to 76 um and 124 to 126 um, where the straps change net. The views check
+allows openings narrower than one 2.8 um slot. M8 over the block carries
+the block's power only, so the top routes nothing there, these openings
+included.
 
 Release 1.3
 -----------
@@ -33,7 +95,7 @@ below). ``ID`` reads 0x5A51_0103 and the TAP IDCODE 0x4A5C_0001. The port
 budgets, the register map, the record interval and the resets are those of
 1.2.
 
-For the chip team three things change:
+For the chip team three things changed:
 
 - SRAM enable. Each bank's macro enable is cut by ``scan_mode`` instead of
   ``scan_en``, so in capture the SRAMs are neither read nor written and
@@ -50,18 +112,12 @@ For the chip team three things change:
 - Capture constraints. The views add ``guillemot_saq_capture.sdc``, so that
   the chip can time its own test mode with the block in capture.
 
-Pins, pin order, outline, SRAM placement, power grid and M7 bands stay those
-of 1.2, and ``make views`` holds the abstract to the same reference as
-before. The clock latencies move with the new trees. At SS the mean arrival
-at clk_core's registers is 272.0 ps in R13 against 266.3 ps in R9, and at
-hclk's 194.4 ps against 169.0 ps, so a top balanced to 1.2's latencies
-moves its taps by the difference (Clocks below, for every clock and
-corner). The block takes 33.9 mW on the sustained workload against 33.5 mW
-in R9, and the static drop at 1.25 times the peak rises from 1.21% to 1.72%
-on the worse rail, which leaves the top 1.28% of the 3% (estimates, Power
-and IR drop below). Capture is timed at SS, TT and FF with positive hold at
-every corner, and the capture simulation passes on the final netlist (Scan
-capture below).
+Pins, pin order, outline, SRAM placement, power grid and M7 bands stayed
+those of 1.2. The clock latencies moved with the new trees, and the static
+drop at 1.25 times the peak rose from 1.21% (R9) to 1.72% (R13) on the
+worse rail, which left the top 1.28% of the 3%. Capture is timed at SS, TT
+and FF with positive hold at every corner, and the capture simulation
+passes on the final netlist (Scan capture below).
 
 Release 1.2
 -----------
@@ -134,14 +190,14 @@ is in um from it.
 ==========================  ==============================================
 item                        value
 ==========================  ==============================================
-die                         232.47 x 196.56, corners (0, 0), (232.47, 0),
-                            (232.47, 196.56) and (0, 196.56)
-core                        (2.16, 2.16) to (230.31, 194.40), 228.15 x
-                            192.24
+die                         227.556 x 192.24, corners (0, 0), (227.556, 0),
+                            (227.556, 192.24) and (0, 192.24)
+core                        (2.16, 2.16) to (225.396, 190.08), 223.236 x
+                            187.92
 margin around the core      2.16 on every side, no cells
 orientation                 R0 only
 SRAM row                    eight ``fakeram_256x128`` (16.72 x 84), y =
-                            110.40 to 194.40, x = 50.49 to 230.29
+                            106.08 to 190.08, x = 45.576 to 225.376
 SRAM halo                   1 at the sides, 2.16 above and below
 TAP and BIST controller     west of bank 0, beside the SRAM row
 logic band                  below the SRAM row, intake west, record east
@@ -152,21 +208,27 @@ power grid was built on (see below) hold in that orientation only, so a
 mirrored or rotated copy would meet neither.
 
 The SRAMs stand in four pin-facing pairs. The west one of each pair is
-mirrored, so that the two face the 10 um channel between them. The x column
-gives each SRAM's lower-left corner.
+mirrored, so that the two face the 10 um channel between them. The x
+columns give each SRAM's lower-left corner in R17's DEF and in R13's, and
+every SRAM's lower edge lies at y = 106.08 (110.40 in R13).
 
-=====  ===================================================  =======  =============
-bank   instance                                             x        orientation
-=====  ===================================================  =======  =============
-0      ``u_predictor.u_bank[0].u_bank.u_sram.u_macro``      50.490   FN (MY)
-1      ``u_predictor.u_bank[1].u_bank.u_sram.u_macro``      77.220   N (R0)
-2      ``u_predictor.u_bank[2].u_bank.u_sram.u_macro``      95.958   FN (MY)
-3      ``u_predictor.u_bank[3].u_bank.u_sram.u_macro``      122.688  N (R0)
-4      ``u_predictor.u_bank[4].u_bank.u_sram.u_macro``      141.372  FN (MY)
-5      ``u_predictor.u_bank[5].u_bank.u_sram.u_macro``      168.102  N (R0)
-6      ``u_predictor.u_bank[6].u_bank.u_sram.u_macro``      186.840  FN (MY)
-7      ``u_predictor.u_bank[7].u_bank.u_sram.u_macro``      213.570  N (R0)
-=====  ===================================================  =======  =============
+=====  ===================================================  =======  =======  =============
+bank   instance                                             x, R17   x, R13   orientation
+=====  ===================================================  =======  =======  =============
+0      ``u_predictor.u_bank[0].u_bank.u_sram.u_macro``      45.576   50.490   FN (MY)
+1      ``u_predictor.u_bank[1].u_bank.u_sram.u_macro``      72.306   77.220   N (R0)
+2      ``u_predictor.u_bank[2].u_bank.u_sram.u_macro``      91.044   95.958   FN (MY)
+3      ``u_predictor.u_bank[3].u_bank.u_sram.u_macro``      117.774  122.688  N (R0)
+4      ``u_predictor.u_bank[4].u_bank.u_sram.u_macro``      136.458  141.372  FN (MY)
+5      ``u_predictor.u_bank[5].u_bank.u_sram.u_macro``      163.188  168.102  N (R0)
+6      ``u_predictor.u_bank[6].u_bank.u_sram.u_macro``      181.926  186.840  FN (MY)
+7      ``u_predictor.u_bank[7].u_bank.u_sram.u_macro``      208.656  213.570  N (R0)
+=====  ===================================================  =======  =======  =============
+
+The channels run from x = 62.296 to 72.306, 107.764 to 117.774, 153.178 to
+163.188 and 198.646 to 208.656. Between the core's west edge and bank 0,
+where the TAP and the BIST controller sit below the north pins, the row
+leaves 43.4 um (48.3 um in 1.3).
 
 The top routes over the block in its M7 bands alone, and the layers are
 shared out as follows:
@@ -176,8 +238,9 @@ layer     over the block
 ========  ===================================================================
 M1 to M6  the block's own, with its shapes as obstructions in the abstract
 M7        the block's own, except the 16 bands below, which are the top's
-M8        the block's power straps, covered by obstructions over the whole
-          core in the abstract
+M8        the block's power straps, covered by obstructions over the core
+          in the abstract, except openings narrower than 2.8 um (Release 1.4
+          above)
 M9        the block's VDD and VSS straps under the four bump columns, 14.4
           um wide each, which are its supply pins, and free between them
 ========  ===================================================================
@@ -188,41 +251,45 @@ Pins
 All 374 signal pins are 0.024 um wide and reach 0.084 um in from the die
 edge, on M4 on the west and east edges and on M5 on the south and north
 edges. The table gives each group's range along its edge (y on the west
-and east edges, x on the south and north edges), at the pin centres. Buses
-run in index order, bit 0 at the low end. The full list, with every pin's shape, is in the
-abstract ``guillemot_saq.lef`` written by ``make views``.
+and east edges, x on the south and north edges), at the pin centres, in
+R17's abstract and, beside them, in R13's. Buses run in index order, bit 0
+at the low end. The full list, with every pin's shape, is in the abstract
+``guillemot_saq.lef`` written by ``make views``, and the DEF places every
+pin at the same point.
 
-=====  =====  ====================================  =====================
-edge   layer  pins                                  position (um)
-=====  =====  ====================================  =====================
-west   M4     ``pix_data[0]`` to ``pix_data[79]``   y = 2.796 to 105.852
-west   M4     ``pix_ready``                         y = 107.148
-west   M4     ``pix_sof``                           y = 108.444
-west   M4     ``pix_valid``                         y = 109.740
-east   M4     ``rec_data[0]`` to ``rec_data[127]``  y = 2.556 to 108.300
-east   M4     ``rec_ready``                         y = 109.164
-east   M4     ``rec_valid``                         y = 109.980
-south  M5     ``rt_target[0]`` to ``[31]``          x = 97.068 to 105.996
-south  M5     ``hrdata[0]`` to ``[31]``             x = 106.284 to 115.212
-south  M5     ``hreadyout``, ``hresp``              x = 115.500, 115.788
-south  M5     ``clk_core``, ``rst_n``               x = 116.076, 116.364
-south  M5     ``haddr[0]`` to ``[11]``              x = 116.652 to 119.820
-south  M5     ``hclk``, ``hready``, ``hresetn``,    x = 120.108 to 120.972
+=====  =====  ====================================  ========================  ========================
+edge   layer  pins                                  position, R17 (um)        position, R13 (um)
+=====  =====  ====================================  ========================  ========================
+west   M4     ``pix_data[0]`` to ``pix_data[79]``   y = 2.796 to 101.676      y = 2.796 to 105.852
+west   M4     ``pix_ready``                         y = 102.972               y = 107.148
+west   M4     ``pix_sof``                           y = 104.220               y = 108.444
+west   M4     ``pix_valid``                         y = 105.468               y = 109.740
+east   M4     ``rec_data[0]`` to ``rec_data[127]``  y = 2.556 to 104.076      y = 2.556 to 108.300
+east   M4     ``rec_ready``                         y = 104.892               y = 109.164
+east   M4     ``rec_valid``                         y = 105.660               y = 109.980
+south  M5     ``rt_target[0]`` to ``[31]``          x = 94.620 to 103.548     x = 97.068 to 105.996
+south  M5     ``hrdata[0]`` to ``[31]``             x = 103.836 to 112.764    x = 106.284 to 115.212
+south  M5     ``hreadyout``, ``hresp``              x = 113.052, 113.340      x = 115.500, 115.788
+south  M5     ``clk_core``, ``rst_n``               x = 113.628, 113.916      x = 116.076, 116.364
+south  M5     ``haddr[0]`` to ``[11]``              x = 114.204 to 117.372    x = 116.652 to 119.820
+south  M5     ``hclk``, ``hready``, ``hresetn``,    x = 117.660 to 118.524    x = 120.108 to 120.972
               ``hsel``
-south  M5     ``hsize[0]`` to ``[2]``               x = 121.260 to 121.836
-south  M5     ``htrans[0]``, ``htrans[1]``          x = 122.124, 122.412
-south  M5     ``hwdata[0]`` to ``[31]``             x = 122.700 to 131.628
-south  M5     ``hwrite``                            x = 131.916
-north  M5     ``tck``, ``trst_n``, ``tms``,         x = 2.748 to 10.044
-              ``tdi``, ``tdo``, ``scan_mode``,
-              ``scan_en``
-north  M5     ``scan_in[0]`` to ``[15]``            x = 11.244 to 29.484
-north  M5     ``scan_out[0]`` to ``[15]``           x = 30.684 to 48.876
-=====  =====  ====================================  =====================
+south  M5     ``hsize[0]`` to ``[2]``               x = 118.812 to 119.388    x = 121.260 to 121.836
+south  M5     ``htrans[0]``, ``htrans[1]``          x = 119.676, 119.964      x = 122.124, 122.412
+south  M5     ``hwdata[0]`` to ``[31]``             x = 120.252 to 129.180    x = 122.700 to 131.628
+south  M5     ``hwrite``                            x = 129.468               x = 131.916
+north  M5     ``tck``, ``trst_n``, ``tms``,         x = 2.700, 3.804, 4.860,  x = 2.748, 3.996, 5.196,
+              ``tdi``, ``tdo``, ``scan_mode``,      5.964, 7.068, 8.124,      6.396, 7.644, 8.844,
+              ``scan_en``                           9.228                     10.044
+north  M5     ``scan_in[0]`` to ``[15]``            x = 10.332 to 26.652      x = 11.244 to 29.484
+north  M5     ``scan_out[0]`` to ``[15]``           x = 27.708 to 44.028      x = 30.684 to 48.876
+=====  =====  ====================================  ========================  ========================
 
-The south pins stand 0.288 um apart, with ``clk_core`` near the middle of the
-die (x = 116.235). The seven north pins before the scan buses come in the
-order listed.
+The west pins stand 1.248 to 1.296 um apart (1.296 to 1.344 um in R13), the
+east pins 0.768 to 0.816 um (0.816 to 0.864 um) and the north pins 1.056 to
+1.104 um (1.2 to 1.248 um). The south pins stand 0.288 um apart, as before,
+with ``clk_core`` near the middle of the die (x = 113.778, against 116.235).
+The seven north pins before the scan buses come in the order listed.
 
 Some AHB inputs are not read, because every access is taken as a word
 access: ``hsize``, ``haddr[1:0]``, ``htrans[0]`` and ``hwdata[31:24]``.
@@ -234,11 +301,11 @@ M7 bands for the top
 
 A third of M7 is the top's, for buses that cross the block north to south.
 The bands are 4.8 um wide on a 14.4 um pitch from x = 4.8 um and run the
-full die height (y = 0 to 196.56). ``flow/floorplan.tcl`` blocks them for
+full die height (y = 0 to 192.24). ``flow/floorplan.tcl`` blocks them for
 every wire and via of the block, the power grid included. The routed check
 (``make check-routed``) fails if any M7 box of the block lies inside them.
-On R13's layout it found none of the 24,714 signal and 2,201 supply boxes
-on M7 inside them (24,029 signal boxes in R9).
+On R17's layout it found none of the 23,463 signal and 2,050 supply boxes
+on M7 inside them (24,714 and 2,201 in R13).
 
 ====  ===============  ====  ===============
 band  x (um)           band  x (um)
@@ -253,8 +320,9 @@ band  x (um)           band  x (um)
 7     105.6 to 110.4   15    220.8 to 225.6
 ====  ===============  ====  ===============
 
-Between the bands the block has its M7 power straps, 0.544 um wide in the
-middle of each 9.6 um gap, and its own M7 signal wiring. The abstract
+Between the bands the block has its M7 power straps, a VDD and a VSS strap
+0.544 um wide and 4.8 um apart in the middle of each 9.6 um gap, and its own
+M7 signal wiring. The abstract
 (``guillemot_saq.lef``) leaves the bands free and covers the 17 strips
 between and beside them with M7 obstructions over the whole die height, so
 a top router takes the bands and nothing else on M7. ``make views`` reads
@@ -280,12 +348,15 @@ column x   net     bumps at y                    block's M9 straps (x)
 175        VSS     25, 75, 125, 175              167.8 to 182.2
 =========  ======  ============================  ===============================
 
-The next column (x = 225, VDD) and the next row (y = 225) have pads that do
-not lie wholly on the die, so they do not feed the block. Under each bump
-column there are five 1.6 um M9 straps on a 3.2 um pitch, which are the
-block's supply pins in the abstract. Sign-off feeds the grid at three points
-on each strap under each pad (``signoff/power_sources.toml``, written from
-the built grid by ``scripts/bumps.tcl``), 120 points per rail.
+These are the positions of release 1.3, since the new die still holds the
+same 16 whole pads. The next column (x = 225, VDD) has pads that cross the
+die's east edge, and the next row (y = 225) lies above the die, so neither
+feeds the block. Under each bump column there are five 1.6 um M9 straps on a
+3.2 um pitch, which are the block's supply pins in the abstract. They run
+the core height, from y = 1.96 (VDD) or 2.15 (VSS) to 190.09, where 1.3's
+reached 194.41. Sign-off feeds the grid at three points on each strap
+under each pad (``signoff/power_sources.toml``, written from the built grid
+by ``scripts/bumps.tcl``), 120 points per rail, in R17 as in R13.
 
 The grid by layer, from ``flow/pdn.tcl``:
 
@@ -294,9 +365,11 @@ layer  straps
 =====  =========================================================================
 M1     rails along every row
 M2     rails along every row
-M5     0.12 um on a 5.4 um pitch, also feeding the SRAMs' M4 pins
+M5     0.12 um on a 5.4 um pitch, also feeding the SRAMs' M4 pins, and a
+       VDD and a VSS strap at both ends of each SRAM channel's rows
 M6     0.288 um in 2.7 um slots, shared by region
-M7     0.544 um, one in the middle of each 9.6 um gap between the bands
+M7     0.544 um, a VDD and a VSS strap 4.8 um apart in the middle of each
+       9.6 um gap between the bands
 M8     1.6 um in 2.8 um slots, shared by region
 M9     five 1.6 um straps under each bump column
 =====  =========================================================================
@@ -304,6 +377,15 @@ M9     five 1.6 um straps under each bump column
 M8 and M9 carry power only. West of the first VSS column and east of the
 last VDD column, three slots in four of M6 and M8 go to the rail that has no
 bump column there, and two in four elsewhere.
+
+The M5 straps keep a pitch anchored at the core's corner and do not follow
+the SRAM pairs, and the rails of a channel's rows stop at the SRAM halos. In
+1.3 that left some channels with a single strap of a rail on their rows, and
+the drop along such a rail was the whole rise of 1.3's VDD drop
+(``specification.rst``, Power grid). From 1.4 each channel's rows hold three
+straps of each rail, and the routed check holds every point of them within
+2.7 um of a strap of each rail. In R17 the farthest points lie 2.03 to 2.70
+um from one.
 
 Power and IR drop
 -----------------
@@ -315,38 +397,44 @@ mode at the TT corner. Each SRAM is counted at its view's own power plus
 rail at 1.25 times that power.
 
 =============================================  ==========================  ==========================
-figure                                         R13, release 1.3            R9, release 1.2
+figure                                         R17, release 1.4            R13, release 1.3
 =============================================  ==========================  ==========================
-power on the sustained workload                33.9 mW (estimate)          33.5 mW (estimate)
+power on the sustained workload                33.6 mW (estimate)          33.9 mW (estimate)
 of it in the eight SRAMs                       17.0 mW (estimate)          17.0 mW (estimate)
-of it in logic, all but the SRAMs              16.9 mW                     16.5 mW
+of it in logic, all but the SRAMs              16.6 mW                     16.9 mW
 of the logic, registers                        7.7 mW                      7.7 mW
-of the logic, the clock network                4.5 mW                      4.0 mW
-of the logic, other cells                      4.6 mW                      4.7 mW
-grid load, 1.25 times the peak                 42.4 mW (estimate)          41.9 mW (estimate)
-static drop at the peak, VDD                   9.63 mV, 1.38% (estimate)   6.67 mV, 0.95% (estimate)
-static drop at the peak, VSS                   8.48 mV, 1.21% (estimate)   6.77 mV, 0.97% (estimate)
-static drop at 1.25 times, VDD                 12.03 mV, 1.72% (estimate)  8.34 mV, 1.19% (estimate)
-static drop at 1.25 times, VSS                 10.60 mV, 1.51% (estimate)  8.46 mV, 1.21% (estimate)
-share of the 3% used by the block, VDD         57% (estimate)              40% (estimate)
-share of the 3% used by the block, VSS         50% (estimate)              40% (estimate)
-left to the top at 1.25 times, VDD             8.97 mV, 1.28% (estimate)   12.66 mV, 1.81% (estimate)
-left to the top at 1.25 times, VSS             10.40 mV, 1.49% (estimate)  12.54 mV, 1.79% (estimate)
+of the logic, the clock network                4.2 mW                      4.5 mW
+of the logic, other cells                      4.6 mW                      4.6 mW
+grid load, 1.25 times the peak                 42.1 mW (estimate)          42.4 mW (estimate)
+static drop at the peak, VDD                   6.81 mV, 0.97% (estimate)   9.63 mV, 1.38% (estimate)
+static drop at the peak, VSS                   5.85 mV, 0.84% (estimate)   8.48 mV, 1.21% (estimate)
+static drop at 1.25 times, VDD                 8.51 mV, 1.22% (estimate)   12.03 mV, 1.72% (estimate)
+static drop at 1.25 times, VSS                 7.32 mV, 1.05% (estimate)   10.60 mV, 1.51% (estimate)
+share of the 3% used by the block, VDD         41% (estimate)              57% (estimate)
+share of the 3% used by the block, VSS         35% (estimate)              50% (estimate)
+left to the top at 1.25 times, VDD             12.49 mV, 1.78% (estimate)  8.97 mV, 1.28% (estimate)
+left to the top at 1.25 times, VSS             13.68 mV, 1.95% (estimate)  10.40 mV, 1.49% (estimate)
 =============================================  ==========================  ==========================
 
 The supply is 0.70 V, so the 3% limit is 21.0 mV per rail. The drop runs
 hold every bump point at its ideal voltage, so the package, the bumps and
 anything the top puts between them and the block's M9 straps are not in
 these figures. Drops of the two levels add, which leaves the top the last
-two rows of the table. In R13 the worst point of each rail lies on M1 at a
-clock leaf buffer in the channel of an SRAM pair, VDD at (205.2, 150.4)
-between banks 6 and 7, east of the last VDD bump column, and VSS at
-(166.5, 143.6) between banks 4 and 5. In R9 the worst points of both rails
-lay at (221.9, 152.3) on M1, at bank 7's SRAM in the north-east corner, east
-of the last bump column. ``runs/ir_VDD.png`` and ``runs/ir_VSS.png`` show
-the drop of R13 at 1.25 times the peak with the bumps and SRAM outlines, and
+two rows of the table. Every 1.4 layout of the block is held at or below
+1.3's drop at 1.25 times on each rail (12.03 mV on VDD, 10.60 mV on VSS), so
+a top that keeps to 8.97 mV and 10.40 mV stays inside its share with any of
+them.
+
+In R17 the worst VDD point lies on M1 at the rail of a filler cell at
+(206.5, 158.5), in the channel between banks 6 and 7, east of the last VDD
+bump column. The worst VSS point lies at (217.0, 148.0) on M1, at bank 7's
+SRAM in the north-east corner, east of the last VSS column. In R13 both lay
+at clock leaf buffers in SRAM channels, VDD at (205.2, 150.4) between banks
+6 and 7 and VSS at (166.5, 143.6) between banks 4 and 5, in the larger
+outline. ``runs/ir_VDD.png`` and ``runs/ir_VSS.png`` show the drop of R17
+at 1.25 times the peak with the bumps and SRAM outlines, and
 ``runs/ir_map.txt`` holds the figures (``make ir-map``). The files ending
-in ``_1.2`` are R9's.
+in ``_1.3`` are R13's.
 
 Clocks
 ------
@@ -370,64 +458,64 @@ these ports at the same instant as that mean arrival has the whole budget
 for its launch and wires, so the top balances its tree against the
 latencies below, taken as the insertion delay of the block's clock pin. The
 table gives the mean arrival at the registers of each clock from its port
-in R13, and in brackets the earliest and latest register. The last column
-holds R9's means at SS, TT and FF. The functional and BIST modes give the
-same figures, and so do shift and capture. R9 had no capture mode, so its
-last row is shift's.
+in R17, and in brackets the earliest and latest register. The last column
+holds R13's means at SS, TT and FF. The functional and BIST modes give the
+same figures, and so do shift and capture.
 
 =========================================  ======================  ======================  ======================  ===================
-clock and mode                             SS (ps), R13            TT (ps), R13            FF (ps), R13            R9 means (ps)
+clock and mode                             SS (ps), R17            TT (ps), R17            FF (ps), R17            R13 means (ps)
 =========================================  ======================  ======================  ======================  ===================
-``clk_core``, func and mbist               272.0 (266.5 to 280.3)  208.1 (200.8 to 215.8)  173.3 (163.0 to 181.0)  266.3, 207.8, 176.4
-``hclk``, func and mbist                   194.4 (191.5 to 196.8)  144.3 (140.4 to 146.9)  116.5 (111.5 to 119.6)  169.0, 126.2, 102.7
-``tck``, func and mbist                    371.4 (370.8 to 374.8)  291.3 (290.3 to 291.9)  246.8 (245.2 to 247.4)  361.0, 291.3, 254.6
-``tck``, shift and capture, all registers  361.4 (355.9 to 374.8)  282.8 (271.9 to 291.9)  240.3 (223.7 to 248.5)  355.5, 284.1, 246.6
+``clk_core``, func and mbist               281.8 (274.2 to 293.5)  216.3 (207.6 to 227.8)  180.9 (171.1 to 192.8)  272.0, 208.1, 173.3
+``hclk``, func and mbist                   172.4 (169.4 to 174.7)  129.3 (126.1 to 131.2)  105.8 (101.4 to 108.1)  194.4, 144.3, 116.5
+``tck``, func and mbist                    398.9 (398.6 to 399.2)  309.0 (297.8 to 311.1)  258.6 (242.5 to 262.4)  371.4, 291.3, 246.8
+``tck``, shift and capture, all registers  390.2 (382.6 to 401.9)  301.1 (291.8 to 312.9)  252.8 (238.3 to 265.2)  361.4, 282.8, 240.3
 =========================================  ======================  ======================  ======================  ===================
 
 The means are sign-off's ``clock_arrival_*`` figures, and the earliest and
 latest registers come from its timing reports (``timing/MODE/CORNER/sta.tsv``
 in the sign-off output), both with its derates. The widest of these
-spreads, 24.9 ps for ``tck`` in shift and capture at FF, is sign-off's
-``clock_skew_ns`` (25.1 ps in R9, in shift).
+spreads, 26.9 ps for ``tck`` in shift and capture at FF, is sign-off's
+``clock_skew_ns`` (24.9 ps in R13, for the same clock and modes).
 
 ``make clock-skew`` (``scripts/clock_skew.tcl``) measures the spread again
 on the routed database with the flow's parasitics and no derates. It counts
 register and SRAM clock pins, never the clock gates' own pins, which the
 tree runs early by the gate's delay, and holds each spread to 30 ps. It
-runs at SS and FF only, in the functional and shift modes and, from release
-1.3, in capture, so there is no TT or BIST figure.
+runs at SS and FF only, in the functional, shift and capture modes, so there
+is no TT or BIST figure.
 
 =============================  ==========  ===============  ===============  ===============  ===============
 clock and mode                 clock pins  spread, SS (ps)  spread, FF (ps)  spread, SS (ps)  spread, FF (ps)
-                               (R13)       (R13)            (R13)            (R9)             (R9)
+                               (R17)       (R17)            (R17)            (R13)            (R13)
 =============================  ==========  ===============  ===============  ===============  ===============
-``clk_core``, func             13,452      13.8             19.1             15.1             14.9
-``hclk``, func                 609         3.5              6.3              4.7              5.0
-``tck``, func                  53          3.3              2.2              4.5              4.7
-``tck``, shift                 14,114      17.2             26.1             17.0             24.5
-``tck``, capture               14,114      17.2             26.1
+``clk_core``, func             13,452      18.9             21.5             13.8             19.1
+``hclk``, func                 609         4.9              7.2              3.5              6.3
+``tck``, func                  53          2.1              18.7             3.3              2.2
+``tck``, shift                 14,114      18.9             27.1             17.2             26.1
+``tck``, capture               14,114      18.9             27.1             17.2             26.1
 =============================  ==========  ===============  ===============  ===============  ===============
 
-In R13 capture gives the same spread as shift, pin for pin, and R9 had no
-capture mode. Of clk_core's pins, 10,105 sit behind a clock gate. At SS
-their mean arrival lies 0.3 ps after that of the 3,347 free pins, and at FF
-0.6 ps before it (R13).
+In both runs capture gives the same spread as shift, pin for pin. Of
+clk_core's pins, 10,105 sit behind a clock gate. At SS their mean arrival
+lies 0.1 ps before that of the 3,347 free pins, and at FF 1.5 ps before it
+(R17, against 0.3 ps after and 0.6 ps before in R13).
 
 Port skew is the largest distance of a register on a port path from the
 mean arrival of its clock. Sign-off's figure (``port_skew_ns``) is the
-largest over all modes and corners, 16.7 ps in R13 (16.4 ps in R9). Capture
-counts fewer port registers than shift, since ``scan_in`` is held at 0 in
-capture.
+largest over all modes and corners, 16.1 ps in R17, for ``tck``'s ten port
+registers in the functional modes at FF (16.7 ps in R13, for ``tck`` in
+shift and capture at FF). Capture counts fewer port registers than shift,
+since ``scan_in`` is held at 0 in capture.
 
 =============================  =========  ======  ======  ======  =========  ======  ======  ======
 clock and mode                 registers  SS      TT      FF      registers  SS      TT      FF
-                               (R13)      (R13)   (R13)   (R13)   (R9)       (R9)    (R9)    (R9)
+                               (R17)      (R17)   (R17)   (R17)   (R13)      (R13)   (R13)   (R13)
 =============================  =========  ======  ======  ======  =========  ======  ======  ======
-``clk_core``, func and mbist   246        3.9     5.0     6.5     246        6.1     6.0     7.2
-``hclk``, func and mbist       400        2.9     3.9     5.0     400        3.0     3.2     3.5
-``tck``, func and mbist        10         3.4     1.0     1.7     10         4.5     1.1     4.3
-``tck``, shift                 685        13.3    10.9    16.7    685        10.0    12.9    16.4
-``tck``, capture               670        13.3    10.9    16.7
+``clk_core``, func and mbist   246        3.9     6.1     8.0     246        3.9     5.0     6.5
+``hclk``, func and mbist       400        3.1     3.2     4.4     400        2.9     3.9     5.0
+``tck``, func and mbist        10         0.3     11.3    16.1    10         3.4     1.0     1.7
+``tck``, shift                 686        11.2    11.2    14.5    685        13.3    10.9    16.7
+``tck``, capture               671        10.1    10.0    14.5    670        13.3    10.9    16.7
 =============================  =========  ======  ======  ======  =========  ======  ======  ======
 
 The port skews, in ps, are those of sign-off's ``clocks`` check in each
@@ -491,24 +579,24 @@ Scan and test
 
 Scan has 16 chains. They are stitched by location after global placement,
 and stitched again by clock leaf once the clock trees are built, so that
-13,110 of the 14,022 links (93.5%) join flops on one leaf in R13 (13,200 in
-R9). Chains 0 to 14 hold registers of the ``clk_core`` domain and chain 15
+13,130 of the 14,022 links (93.6%) join flops on one leaf in R17 (13,110 in
+R13). Chains 0 to 14 hold registers of the ``clk_core`` domain and chain 15
 those of the ``hclk`` domain, and in shift ``tck`` clocks all of them
 through the scan clock muxes. Chain ``k`` runs from ``scan_in[k]`` to
 ``scan_out[k]``. The lengths are those of ``scan_chains.txt`` in the final
-layouts of R13 and R9. They are the same in both, but the order of the flops
-on each chain differs from 1.2's.
+layouts of R17 and R13. They are the same in both, but the order of the
+flops on each chain differs from 1.3's.
 
 ==========================  ============  ===============  ===============
 chains                      domain        flops per chain  flops per chain
-                                          (R13)            (R9)
+                                          (R17)            (R13)
 ==========================  ============  ===============  ===============
 0, 5 and 10                 ``clk_core``  895              895
 1 to 4, 6 to 9, 11 to 14    ``clk_core``  896              896
 15                          ``hclk``      601              601
 ==========================  ============  ===============  ===============
 
-That is 14,038 of the block's 14,106 registers in R13, as in R9. The other
+That is 14,038 of the block's 14,106 registers in R17, as in R13. The other
 68 are the TAP's registers, the two stages of the reset synchronizer, the
 two asynchronously cleared handshake outputs (``pix_ready`` and
 ``rec_valid``) and the first stages of the crossing synchronizers. ASAP7's scan flop has an inverting output, so every
@@ -539,10 +627,10 @@ falling edge of ``tck``.
 ======  ==========  ======  =================================================
 code    name        length  data register
 ======  ==========  ======  =================================================
-0001    IDCODE      32      0x4A5C_0001 in release 1.3 (0x3A5C_0001 in
-                            1.2, 0x2A5C_0001 in 1.1, 0x1A5C_0001 in
-                            1.0), manufacturer field left 0 for the chip
-                            to assign
+0001    IDCODE      32      0x5A5C_0001 in release 1.4 (0x4A5C_0001 in
+                            1.3, 0x3A5C_0001 in 1.2, 0x2A5C_0001 in 1.1,
+                            0x1A5C_0001 in 1.0), manufacturer field left 0
+                            for the chip to assign
 1000    MBIST       3       capture {running, fail, done}, and a 1 in bit 0
                             at Update-DR starts a BIST run unless one is
                             running
@@ -650,10 +738,11 @@ Sign-off holds ``scan_en`` constant in every mode (0 in func, mbist and
 capture, 1 in shift), so no sign-off check times its edges. The layout flow
 times it instead. Its own constraints (``constraints/flow.sdc``) leave
 ``scan_en`` free and time it against ``clk_core`` at 909 ps, which bounds
-its arrival at every scan flop and clock gate to under one core period. On
-R13's routed database the latest scan-enable pin settles 593.5 ps after the
-``scan_en`` port at SS, in the flow's timing with extracted parasitics,
-against the 5 ns that the waveform leaves.
+its arrival at every scan flop and clock gate to under one core period,
+against the 5 ns that the waveform leaves. The latest arrival itself was not
+measured on R17's database. On R13's routed database the latest scan-enable
+pin settled 593.5 ps after the ``scan_en`` port at SS, in the flow's timing
+with extracted parasitics.
 
 ``rst_n`` must stay high through capture. With ``scan_mode`` at 1 the reset
 bypass passes it straight to the synchronous reset of every ``clk_core``
@@ -754,24 +843,30 @@ registers are timed with no exception. ``trst_n`` keeps its 2.5 ns bound,
 as in every mode. Sign-off times capture at SS, TT and FF like the other
 modes, with extracted parasitics.
 
-=====================  ==========  ==========  ===============
-capture, R13           SS          TT          FF
-=====================  ==========  ==========  ===============
-worst setup (ps)       +1,872.0    +1,900.4    +1,915.6
-worst hold (ps)        +22.0       +16.3       +8.7 (estimate)
-=====================  ==========  ==========  ===============
+=================  ==========  ==========  ==========  ==========  ==========  ===============
+capture (ps)       SS, R17     TT, R17     FF, R17     SS, R13     TT, R13     FF, R13
+=================  ==========  ==========  ==========  ==========  ==========  ===============
+worst setup        +1,879.3    +1,913.6    +1,932.4    +1,872.0    +1,900.4    +1,915.6
+worst hold         +27.6       +19.5       +8.5        +22.0       +16.3       +8.7 (estimate)
+=================  ==========  ==========  ==========  ==========  ==========  ===============
 
 Setup is never close, because a capture path has the whole 10 ns period,
-and its worst path is the ``tdo`` output budget, as in shift. At SS and TT
-the worst hold is a crossing, ``u_stats.stat_activity`` into
-``u_cdc.bus_stat_activity``, which capture times as a path on one clock. At
-FF it is bank 6's ``wdata_q[37]`` into its macro's ``wd_in[37]``, the
-block's worst hold in every mode, which rests on the SRAM's typical-only
-view. Each of these figures equals shift's in R13, and sign-off's crossings
-check passes in capture. The skew of ``tck`` in capture is also that of
-shift (Clocks above). In R13 sign-off's spread, with derates, is 24.9 ps at
-FF and its port skew 16.7 ps. Without derates ``make clock-skew`` measures
-17.2 ps at SS and 26.1 ps at FF, within its 30 ps limit.
+and its worst path is the ``tdo`` output budget, as in shift. In R17 the
+worst hold at SS is a crossing, ``u_cdc.stat_request`` (``clk_core``) into
+the first stage of its ``hclk`` synchronizer,
+``u_cdc.u_stat_request_sync.stage1``, which capture times as a path on one
+clock. At TT and FF it is the rate controller's ``chosen_index[60]`` into
+its broadcast copy ``u_ratectl.g_pair[3].copy_index[60]``, the block's worst
+hold in every mode, which passes through no SRAM. In R13 the worst hold at
+SS and TT was the crossing from ``u_stats.stat_activity`` into
+``u_cdc.bus_stat_activity``, and at FF bank 6's ``wdata_q[37]`` into its
+macro, which rested on the SRAM's typical-only view. In both runs each of
+these figures equals shift's, and sign-off's crossings check passes in
+capture. The skew of ``tck`` in capture is also that of shift (Clocks
+above). In R17 sign-off's spread, with derates, is 26.9 ps at FF and its
+port skew in capture 14.5 ps (24.9 and 16.7 ps in R13). Without derates
+``make clock-skew`` measures 18.9 ps at SS and 27.1 ps at FF (17.2 and
+26.1 ps in R13), within its 30 ps limit.
 
 The capture simulation (``make capture-sim``) compares every scan flop of
 the final netlist that no unknown value reaches with the synthesized netlist
@@ -783,14 +878,14 @@ stored word, so that a capture which read or wrote a macro would show. It
 then runs steps 4 to 8 for every pattern. Steps 0 to 2 and 9 are not
 simulated.
 
-On R13's final netlist it ran 64 patterns from seed 1, of which 32 load
+On R17's final netlist it ran 64 patterns from seed 1, of which 32 load
 ``ce_q`` = 1 in all eight banks and 16 of those also ``we_q`` = 1, and all
 64 passed. Of the 68 registers off the chains, 18 are unknown at the
 capture pulse: 6 in the TAP, the two asynchronously cleared registers and 10
 synchronizer first stages. The simulation masks 293 of the 14,038 scan
 flops in some pattern, the 10 synchronizer second stages and 283 registers
 that ``pix_ready`` and ``rec_valid`` reach, and compares 890,466 of the
-898,432 flop captures (99.1%).
+898,432 flop captures (99.1%). R13's run gave the same counts.
 
 Port budgets
 ------------
@@ -825,26 +920,25 @@ registered as its last work item enters the lanes, so a value held from the
 superblock's first beat to its record is the one used.
 
 ================  ==============================================  ==============================================
-worst port path   R13, release 1.3                                R9, release 1.2
+worst port path   R17, release 1.4                                R13, release 1.3
 ================  ==============================================  ==============================================
-input setup       +93.5 ps at SS, ``rec_ready`` to                +123.3 ps at SS, ``rec_ready`` to
-                  ``u_record.rec_data[59]``                       ``u_record.rec_data[76]``
-input hold        +10.3 ps at FF in shift mode, ``scan_in[4]``    +4.3 ps at FF in shift mode, ``scan_in[7]``
-                  to the first flop of chain 4                    to the first flop of chain 7
-                  (``u_lane[0].u.sq_carry[0]``)                   (``u_predictor.u_bank[2].u_bank.rdata[107]``)
-output setup      +174.2 ps at SS, ``u_intake.pix_ready`` to      +226.5 ps at SS, ``u_record.rec_valid`` to
-                  ``pix_ready``                                   ``rec_valid``
-output hold       +46.8 ps at FF in shift and capture,            +47.4 ps at FF in shift mode,
-                  ``u_ahb.hrdata[0]`` to ``hrdata[0]``            ``u_ahb.hrdata[20]`` to ``hrdata[20]``
+input setup       +114.1 ps at SS, ``rec_ready`` to               +93.5 ps at SS, ``rec_ready`` to
+                  ``u_record.rec_data[24]``                       ``u_record.rec_data[59]``
+input hold        +16.3 ps at FF in shift mode, ``scan_in[0]``    +10.3 ps at FF in shift mode, ``scan_in[4]``
+                  to the first flop of chain 0                    to the first flop of chain 4
+                  (``u_mbist.bist_addr[2]``)                      (``u_lane[0].u.sq_carry[0]``)
+output setup      +207.2 ps at SS, ``u_record.rec_valid`` to      +174.2 ps at SS, ``u_intake.pix_ready`` to
+                  ``rec_valid``                                   ``pix_ready``
+output hold       +43.8 ps at FF in shift and capture,            +46.8 ps at FF in shift and capture,
+                  ``u_ahb.hrdata[30]`` to ``hrdata[30]``          ``u_ahb.hrdata[0]`` to ``hrdata[0]``
 ================  ==============================================  ==============================================
 
-The R13 figures are the worst rows of sign-off's timing reports
-(``timing/MODE/CORNER/sta.tsv``) over the four modes and three corners, and
-R9's over its three modes. Outside the scan inputs the tightest input hold
-in R13 is +18.0 ps at FF in shift and capture, from ``hwdata[3]`` to
-``u_ahb.hrdata[3]`` (+6.6 ps in R9, at FF in shift mode, from ``rec_ready``
-to ``u_record.spare_valid``). ``rec_valid``, R9's tightest output for setup,
-has +181.5 ps at SS in R13.
+The figures are the worst rows of each run's sign-off timing reports
+(``timing/MODE/CORNER/sta.tsv``) over the four modes and three corners.
+Outside the scan inputs the tightest input hold in R17 is +22.5 ps at FF in
+shift and capture, from ``pix_data[44]`` to ``u_intake.beat_data[44]``
+(+18.0 ps in R13, from ``hwdata[3]`` to ``u_ahb.hrdata[3]``).
+``pix_ready``, R13's tightest output for setup, has +260.3 ps at SS in R17.
 
 ``rec_ready`` is the tightest port for setup, because it loads the record's
 output stage in the same cycle.
@@ -853,8 +947,8 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of the final layout into ``build/views/``,
-and ``make signoff`` builds them too. The views of release 1.3 are those of
-R13's layout, and the full pin list is in the abstract.
+and ``make signoff`` builds them too. The views of release 1.4 are those of
+R17's layout, and the full pin list is in the abstract.
 
 =====================================  ========================================================
 file                                   contents
@@ -880,11 +974,31 @@ delays leave out the 5% on-chip variation, which their setup and hold
 values keep, so the top applies its 5% derates to the model cell as to any
 other. ``make views`` times each model as a cell and compares it with the
 block's own timing on every bit of the pixel input setup, the record
-clock-to-output and an AHB input hold, and holds the abstract to release
-1.1's outline, pins, pin order and M7 to M9 obstructions.
-``runs/views.txt`` holds the comparison of R13, release 1.3, and
-``runs/views_1.2.txt`` that of R9. The files ending in ``_1.1`` and
-``_1.0`` hold those of the earlier releases.
+clock-to-output and an AHB input hold. It holds the abstract to release
+1.3's (``tests/cases/abstract_1_1.lef``, which 1.1 to 1.3 share) in pin
+names, directions, layers, edges and order along each edge, M7 bands and M9
+supply columns, on the new outline and with M8 blocked over the core.
+
+==================================  ========================================  ========================================
+views check                         R17, release 1.4                          R13, release 1.3
+==================================  ========================================  ========================================
+abstract and GDS extent             227.556 x 192.24 um                       232.47 x 196.56 um
+pins                                374 signal pins, names, directions,       374 signal pins, equal to 1.1's
+                                    layers, edges and order as in 1.3's
+M7                                  16 bands open, 17 strips blocked          16 bands open, 17 strips blocked
+M8                                  no 2.8 um square of the core open         equal to 1.1's
+M9                                  20 supply straps at 1.3's x spans         equal to 1.1's
+                                    over the new core height
+port edges compared per corner      160 pixel setup, 256 record               160, 256, 68
+                                    clock-to-output, 68 AHB hold
+largest model difference            0.8 ps (SS, ``rec_data[33]``              0.6 ps (SS, ``rec_data[125]`` and
+                                    clock-to-output)                          ``hwdata[0]``)
+==================================  ========================================  ========================================
+
+Every compared edge must lie within 5 ps of the block. ``runs/views.txt``
+holds the comparison of R17, release 1.4, and ``runs/views_1.3.txt`` that of
+R13. The files ending in ``_1.2``, ``_1.1`` and ``_1.0`` hold those of the
+earlier releases.
 
 ASAP7's maximum and minimum RC corners are not separate here. The
 platform ships one set of extraction rules, and sign-off extracts with it
@@ -899,18 +1013,20 @@ derates its delays by 10% each way at every corner and counts its power as
 the view's own plus 2 mW. The figures that rest on that view are therefore
 estimates:
 
-- the power on the workload and the SRAMs' share of it (33.9 and 17.0 mW
-  in R13), and the grid load at 1.25 times (42.4 mW)
+- the power on the workload and the SRAMs' share of it (33.6 and 17.0 mW
+  in R17), and the grid load at 1.25 times (42.1 mW)
 - the static drop of both rails, at the peak and at 1.25 times, and the
   shares of the 3% that follow from it
 - the timing of the SRAM read and write paths inside the block, whose
-  tightest is a hold of +8.7 ps at FF, in every mode, from bank 6's
-  ``wdata_q[37]`` into its macro's write data pin ``wd_in[37]`` (R13). This
-  is also the block's worst hold in R13.
+  tightest is a hold of +16.8 ps at FF, in every mode, from bank 6's
+  ``we_q`` into its macro's write enable pin ``we_in`` (R17). In R13 it was
+  +8.7 ps, from bank 6's ``wdata_q[37]`` into ``wd_in[37]``, which was
+  then the block's worst hold.
 
 The power also leaves out glitches, because the workload's activity comes
 from a run without cell delays. No port path passes through an SRAM, so the
 port budgets, the slacks at the ports, the clock arrivals and the port skews
-do not rest on its view. The worst hold that does not pass through an SRAM
-is +9.1 ps at FF, in every mode, from lane 5's ``er_lrate_sum[24]`` to its
-``lrate[24]`` (R13).
+do not rest on its view. The block's worst hold in R17 does not pass
+through an SRAM. It is +8.5 ps at FF, in every mode, from the rate
+controller's ``chosen_index[60]`` to ``g_pair[3].copy_index[60]`` (+9.1 ps
+in R13, from lane 5's ``er_lrate_sum[24]`` to its ``lrate[24]``).
