@@ -69,6 +69,7 @@ R14    ``1b028d7``         release    +92.7      0          +8.7       0        
 R15    ``e2d2ae3``         sign-off   +104.2     0          +11.5      0         0    22,905
 R16    ``0884a8b``         sign-off   +95.5      0          +11.1      0         0    22,952
 R17    ``c559342``         sign-off   +107.3     0          +8.5       0         0    22,992
+R18    ``27bf492``         release    +107.3     0          +8.5       0         0    22,992
 =====  ==================  =========  =========  =========  =========  ========  ===  ==========
 
 ``--`` marks a figure that the run did not measure. P1 and P2 are runs on
@@ -103,7 +104,11 @@ are release 1.4's layouts in the new outline, each ``make signoff``
 still held 1.3's outline, and its own checks were stopped. R16 and R17
 wrote ``signoff.csv`` anew and ended ``SIGNOFF PASS``; R16 then failed
 ``make clock-skew`` (tck at 34.9 ps in shift and capture at SS), and R17
-passed every own check and its bad twin.
+passed every own check and its bad twin. R18, release 1.4, is ``make
+signoff`` with ``--release`` in a fresh clone; it rebuilt R17's DEF byte for
+byte, held all 17 recorded figures, and ended ``SIGNOFF PASS`` with the
+release bars, every own check and the views passing, in 35 minutes
+(``release_1.4.rst``).
 
 Records
 -------
@@ -155,6 +160,8 @@ Records
   tree family that was tried and taken out, and the three layouts;
   ``signoff_R17.txt`` is R17's excerpt and ``power_R17.txt`` its power table
   by unit beside R13's (``make power-table``).
+- ``release_1.4.rst``: release 1.4, run R18, its verdict and the own
+  checks' lines; ``signoff_R18.txt`` is its excerpt.
 - ``units.png``: the routed layout of R17 by unit, with the SRAM row and the
   M7 bands (``make unit-picture``, which runs ``scripts/unit_picture.py``);
   ``units_1.3.png`` is R13's and ``units_1.2.png`` R9's.

@@ -22,9 +22,9 @@ layers, edges and order, the SRAM pairs, the bumps, the M7 bands and the M9
 supply columns keep their rules and move with the outline. The grid gives
 every SRAM channel a strap of each rail at both ends of its rows. Only the
 revision IDs change in the RTL (`ID` 0x5A51_0104, IDCODE 0x5A5C_0001), which
-`make equiv-release` proves against 1.3's RTL. Run R17, `make signoff --record` on the 1.4
-layout, ended `SIGNOFF PASS` with every own check passing, and the figures
-below are its own.
+`make equiv-release` proves against 1.3's RTL. Release 1.4 is signed off: the release run R18 of
+commit `27bf492` ended `SIGNOFF PASS`, and the figures below are those of
+R17, which R18 rebuilt byte for byte.
 
 ![placement by unit, routed, with the SRAM row and the M7 bands](runs/units.png)
 
@@ -175,6 +175,7 @@ gives 64,693 cells (R15 to R17).
 | 1.1 | `d67bb6b` | R7, [runs/release_1.1.rst](runs/release_1.1.rst) | `SIGNOFF PASS` for `guillemot_saq_eco`, 31 passed, 3 not applicable, and for `guillemot_saq`, 30 passed, 4 not applicable | `build/eco/final/`, the ECO's |
 | 1.2 | `55d3a15` | R10, [runs/release_1.2.rst](runs/release_1.2.rst) | `SIGNOFF PASS`, 30 passed, 4 not applicable | `build/flow/final/` |
 | 1.3 | `1b028d7` | R14, [runs/release_1.3.rst](runs/release_1.3.rst) | `SIGNOFF PASS`, 30 passed, 4 not applicable | `build/flow/final/` |
+| 1.4 | `27bf492` | R18, [runs/release_1.4.rst](runs/release_1.4.rst) | `SIGNOFF PASS`, 29 passed, 5 not applicable (`lock` among them, since the clone had no locked limits beside it) | `build/flow/final/` |
 
 A release is rebuilt from its commit in a fresh clone:
 
@@ -184,12 +185,15 @@ git checkout COMMIT
 make signoff THREADS=8 SIGNOFF_ARGS=--release
 ```
 
-with the release's commit from the table in place of `COMMIT`: `1b028d7`
-for release 1.3, `55d3a15` for
+with the release's commit from the table in place of `COMMIT`: `27bf492`
+for release 1.4, `1b028d7` for release 1.3, `55d3a15` for
 release 1.2, `d67bb6b` for release 1.1, and `3231e11` for release 1.0. Each
 release's locked limits stand in its own commit, so an older release is
 rebuilt in a clone of its own, with no newer limits beside it: 1.4's die
-goal of 44,000 um2 fails the 45,694 um2 of the older outline.
+goal of 44,000 um2 fails the 45,694 um2 of the older outline. At `27bf492`
+the run rebuilds 1.4 to GDS and signs it off in four modes (R18 rebuilt
+R17's DEF byte for byte, held every recorded figure and passed every own
+check and the views, in 35 minutes).
 At `1b028d7` the run rebuilds 1.3 (R14 rebuilt R13's DEF byte for byte, in
 38.1 minutes), and at `55d3a15` it rebuilds 1.2 (R10 rebuilt R9's DEF byte
 for byte; the same DEF came back in a clone at 4 threads during the trace of
@@ -241,7 +245,7 @@ came back.
 | mutants | 85% of 30, 70% of 20 | 93.3%, 70.0% (at the bar), the same eight survivors as 1.3 | 93.3%, 70.0% | met |
 | coverage | 90% of lines and of branches | 100% of lines, 99.6% of branches | same | met |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC per mode | `make views` writes and reads back all; every compared model edge within 5 ps of the block; the three SPEF views are one extraction | same | met, SPEF corners open |
-| sign-off | `SIGNOFF PASS` from `make signoff` | `SIGNOFF PASS` in R17 (29 checks passed, `record` renewed) | `SIGNOFF PASS` (R13, R14) | met |
+| sign-off | `SIGNOFF PASS` from `make signoff` | `SIGNOFF PASS` in R17 (29 checks passed, `record` renewed) and with `--release` in R18 (29 passed, `lock` not applicable in the clone), commit `27bf492` | `SIGNOFF PASS` (R13, R14) | met |
 
 ## Open items
 
