@@ -277,4 +277,7 @@ release  ``ID``       IDCODE       change
                                    order
 1.4      0x5A51_0104  0x5A5C_0001  function of 1.3 in a smaller outline; the
                                    chains are stitched again on the new placement
+1.5      0x5A51_0105  0x6A5C_0001  function of 1.3 with clock trees designed from
+                                   the floorplan; the chains are stitched again on
+                                   the new trees
 =======  ===========  ===========  =================================================
