@@ -84,7 +84,7 @@ FLOORPLAN_FILES = $(FLOW_BASE) $(addprefix flow/,scan_swap.tcl floorplan.tcl pos
 PLACE_FILES = $(FLOW_BASE) $(addprefix flow/,post_global_place.tcl regions.tcl scan_stitch.tcl post_detail_place.tcl \
   report_place.tcl check_place.tcl) scripts/ir_early.tcl scripts/bumps.tcl
 CTS_FILES = $(FLOW_BASE) tools/repair.tcl constraints/shift.sdc constraints/capture.sdc $(addprefix flow/,cts.mk gate_place.tcl post_cts.tcl scan_order.tcl \
-  report_cts.tcl timing_modes.tcl)
+  report_cts.tcl timing_modes.tcl tck_tree.tcl)
 ROUTE_FILES = $(CTS_FILES) $(addprefix flow/,route.mk pre_global_route.tcl post_global_route.tcl)
 FINAL_FILES = $(ROUTE_FILES) flow/pre_final_report.tcl scripts/bumps.tcl
 
@@ -114,12 +114,12 @@ $(STAMPS)/equiv.done: $(STAMPS)/equiv.digest
 	  ( $(call equiv_run,$(BUILD)/equiv) ) 2>&1 | tee $(BUILD)/equiv/run.log && \
 	  cp $< $@; }
 
-# Equivalence of rtl/ with the RTL of release 1.3. Each side's ID constants
+# Equivalence of rtl/ with the RTL of release 1.4. Each side's ID constants
 # are first set to one literal, so any other change of logic fails. The
 # release's reference is the golden and a gate form of this checkout's RTL
 # the candidate; a job of its own proves that gate form against this
 # checkout's reference.
-RELEASE_COMMIT := 1b028d7
+RELEASE_COMMIT := 27bf492
 RELEASE_IDS := ID_VALUE IDCODE
 RELEASE_ID_LITERAL := 32'h0000_0000
 RELEASE_EQUIV_DIR ?= $(BUILD)/equiv-release
@@ -131,7 +131,7 @@ design_files = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sy
 # checkout's side; $(1) folder, $(2) patch for this checkout's side or none
 release_inputs = rm -rf $(1) && mkdir -p $(1)/release $(1)/current $(1)/in && \
   { git cat-file -e $(RELEASE_COMMIT)^{commit} 2>/dev/null || \
-    { echo "FAIL release 1.3 ($(RELEASE_COMMIT)) is not in the history of this checkout, as in a shallow clone"; false; }; } && \
+    { echo "FAIL release 1.4 ($(RELEASE_COMMIT)) is not in the history of this checkout, as in a shallow clone"; false; }; } && \
   { git archive $(RELEASE_COMMIT) design.json rtl | tar -x -C $(1)/release || \
     { echo "FAIL no design.json and rtl/ in $(RELEASE_COMMIT)"; false; }; } && \
   cp $(DESIGN_JSON) $(1)/current/design.json && cp -r rtl $(1)/current/ && \
@@ -158,9 +158,9 @@ equiv-release:
 	@$(call release_job,$(RELEASE_EQUIV_DIR),gates); $(call gates_verdict,$(RELEASE_EQUIV_DIR))
 	@$(call release_job,$(RELEASE_EQUIV_DIR),release); \
 	case $$status in \
-	  $(EQUIV_EQUAL)) echo "PASS rtl/ is equivalent to release 1.3 ($(RELEASE_COMMIT)) with the IDs set alike";; \
-	  $(EQUIV_DIFFERENT)) echo "FAIL rtl/ differs from release 1.3 ($(RELEASE_COMMIT)) beyond its IDs, see $(RELEASE_EQUIV_DIR)/release.log"; exit 1;; \
-	  *) echo "FAIL no verdict against release 1.3 (exit $$status), see $(RELEASE_EQUIV_DIR)/release.log"; exit 1;; \
+	  $(EQUIV_EQUAL)) echo "PASS rtl/ is equivalent to release 1.4 ($(RELEASE_COMMIT)) with the IDs set alike";; \
+	  $(EQUIV_DIFFERENT)) echo "FAIL rtl/ differs from release 1.4 ($(RELEASE_COMMIT)) beyond its IDs, see $(RELEASE_EQUIV_DIR)/release.log"; exit 1;; \
+	  *) echo "FAIL no verdict against release 1.4 (exit $$status), see $(RELEASE_EQUIV_DIR)/release.log"; exit 1;; \
 	esac
 
 # The compare must find a copy of rtl/ with one line of logic changed (the
@@ -170,7 +170,7 @@ equiv-release-bad:
 	@$(call release_job,$(RELEASE_EQUIV_BAD_DIR),gates); $(call gates_verdict,$(RELEASE_EQUIV_BAD_DIR))
 	@$(call release_job,$(RELEASE_EQUIV_BAD_DIR),release); \
 	case $$status in \
-	  $(EQUIV_DIFFERENT)) echo "PASS the compare finds rtl/ with $(notdir $(RELEASE_EQUIV_BAD_PATCH)) not equivalent to release 1.3";; \
+	  $(EQUIV_DIFFERENT)) echo "PASS the compare finds rtl/ with $(notdir $(RELEASE_EQUIV_BAD_PATCH)) not equivalent to release 1.4";; \
 	  $(EQUIV_EQUAL)) echo "FAIL equiv-release passed a copy of rtl/ with $(notdir $(RELEASE_EQUIV_BAD_PATCH))"; exit 1;; \
 	  *) echo "FAIL no verdict on $(notdir $(RELEASE_EQUIV_BAD_PATCH)) (exit $$status), see $(RELEASE_EQUIV_BAD_DIR)/release.log"; exit 1;; \
 	esac
@@ -405,13 +405,14 @@ hold-classes: $(STAMPS)/final.done
 	HOLD_DB=6_final.odb HOLD_SDC=6_final.sdc HOLD_SPEF=$(abspath $(BUILD)/final/6_final.spef) \
 	  HOLD_OUT=$(abspath $(BUILD)/final/hold_classes.tsv) \
 	  $(call orfs,$(BUILD)/final) run RUN_SCRIPT=$(CURDIR)/scripts/hold_classes.tcl RUN_LOG_NAME_STEM=hold_classes
-	python3 scripts/hold_summary.py $(BUILD)/final/hold_classes.tsv $(HOLD_LIMITS)
+	python3 scripts/hold_summary.py $(BUILD)/final/hold_classes.tsv $(HOLD_LIMITS) --reference $(HOLD_REFERENCE)
 
-# Half of release 1.1's 3,222 hold buffers on scan links, and at most 3,000
-# in all once capture is timed (release 1.2 had 2,775)
-HOLD_LINK_LIMIT := 1611
-HOLD_TOTAL_LIMIT := 3000
+# At most 900 hold buffers on scan links and 2,333 in all, against R17's 796
+# and 2,333, whose counts by class the reference holds beside the plan's
+HOLD_LINK_LIMIT := 900
+HOLD_TOTAL_LIMIT := 2333
 HOLD_LIMITS = --link-limit $(HOLD_LINK_LIMIT) --total-limit $(HOLD_TOTAL_LIMIT)
+HOLD_REFERENCE := tests/cases/hold_classes_reference.tsv
 
 # The limits must fail on copies of the table: one with 1.1's buffers on its
 # links, and one that holds a buffer more than the total's limit, the last
@@ -437,37 +438,46 @@ $(BUILD)/final/hold_classes.tsv:
 .PHONY: hold-classes hold-classes-bad
 
 # Clock skew by register and SRAM clock pin, per clock, in functional, shift
-# and capture mode at SS and FF, on the routed database and its parasitics
+# and capture mode at SS and FF, on the routed database and its parasitics.
+# In shift and capture tck reaches the TAP directly and every other register
+# through a scan clock mux, and the three parts are reported apart.
 SKEW_DIR ?= $(BUILD)/clock-skew
 SKEW_LIMIT := 30
+SKEW_TCK_SCAN_LIMIT := 25
 SKEW_MODES := func shift capture
 SKEW_CORNERS := ss ff
+SCAN_CLOCK_MUXES := clk_core:u_clk_core_mux.u_mux hclk:u_hclk_mux.u_mux
 # clocks of each mode; in the scan modes tck alone drives every tree
 SKEW_CLOCKS_func := 3
 SKEW_CLOCKS_shift := 1
 SKEW_CLOCKS_capture := 1
-skew_run = SKEW_DB=$(1) SKEW_SPEF=$(2) SKEW_MODE=$(4) SKEW_CORNER=$(call corner_name,$(5)) \
-  SKEW_LIMIT=$(SKEW_LIMIT) SKEW_OUT=$(3)/$(4)_$(5).tsv LIB_FILES='$(call corner_libs,$(5))' \
+skew_limits = SKEW_LIMIT=$(SKEW_LIMIT) SKEW_TCK_SCAN_LIMIT=$(SKEW_TCK_SCAN_LIMIT) SKEW_SCAN_MUXES='$(SCAN_CLOCK_MUXES)'
+skew_run = SKEW_DB=$(1) SKEW_SPEF=$(2) SKEW_MODE=$(4) SKEW_CORNER=$(call corner_name,$(5)) $(skew_limits) \
+  SKEW_OUT=$(3)/$(4)_$(5).tsv LIB_FILES='$(call corner_libs,$(5))' PLATFORM_DIR=$(PLATFORM_DIR) \
   $(OPENROAD_EXE) -threads 4 -no_splash -exit -no_init scripts/clock_skew.tcl > $(3)/$(4)_$(5).log 2>&1
 # Each session must end with a verdict for every clock of its mode; a crash
 # or a missing line fails.
 clock_skew = mkdir -p $(3) && status=0; \
   $(foreach mode,$(SKEW_MODES),$(foreach corner,$(SKEW_CORNERS),\
     { $(call skew_run,$(1),$(2),$(3),$(mode),$(corner)) || status=1; \
-      grep -h -A1 -E '^(PASS|FAIL)' $(3)/$(mode)_$(corner).log; \
+      grep -h -E '^(PASS|FAIL|  (gated|part) )' $(3)/$(mode)_$(corner).log; \
       [ $$(grep -c '^PASS skew $(mode) ' $(3)/$(mode)_$(corner).log) -eq $(or $(SKEW_CLOCKS_$(mode)),none) ] || status=1; };)) \
   [ $$status -eq 0 ]
 
 clock-skew: $(STAMPS)/final.done
 	@$(call clock_skew,$(BUILD)/final/6_final.odb,$(BUILD)/final/6_final.spef,$(SKEW_DIR))
 
-# The check must fail, with a skew verdict, on a routed copy whose busiest
-# clk_core leaf has an extra buffer ahead of its registers, both for clk_core
-# in func and for tck in capture, where tck drives the same leaf.
+# The check must fail, with a skew verdict, on two routed copies. In the
+# first the busiest clk_core leaf has an extra buffer ahead of its
+# registers, which fails clk_core in func and tck in capture, where tck
+# drives the same leaf. In the second a chain of buffers ahead of the TAP's
+# branch of tck puts the spread of tck at SS between the two limits, so
+# shift and capture fail there on the scan modes' limit alone, with the TAP
+# as the part of the latest pin.
 clock-skew-bad: $(STAMPS)/final.done
-	rm -rf $(SKEW_DIR)/bad && mkdir -p $(SKEW_DIR)/bad
+	rm -rf $(SKEW_DIR)/bad $(SKEW_DIR)/bad_tap && mkdir -p $(SKEW_DIR)/bad $(SKEW_DIR)/bad_tap
 	SKEW_DB=$(BUILD)/final/6_final.odb LIB_FILES='$(call corner_libs,ss)' RULES_FILE=$(RCX_RULES) BAD_DIR=$(SKEW_DIR)/bad \
-	  $(OPENROAD_EXE) -threads $(THREADS) -no_splash -exit -no_init tests/cases/bad_skew.tcl > $(SKEW_DIR)/bad/write.log 2>&1
+	  $(OPENROAD_EXE) -threads 4 -no_splash -exit -no_init tests/cases/bad_skew.tcl > $(SKEW_DIR)/bad/write.log 2>&1
 	@if { $(call clock_skew,$(SKEW_DIR)/bad/bad_skew.odb,$(SKEW_DIR)/bad/bad_skew.spef,$(SKEW_DIR)/bad/check); } \
 	    > $(SKEW_DIR)/bad/check.log 2>&1; then \
 	  echo "clock-skew passed a copy with a late leaf"; exit 1; \
@@ -476,13 +486,76 @@ clock-skew-bad: $(STAMPS)/final.done
 	  echo "clock-skew fails on a copy with a late leaf:"; \
 	  grep -m1 '^FAIL skew func' $(SKEW_DIR)/bad/check.log; grep -m1 '^FAIL skew capture' $(SKEW_DIR)/bad/check.log; \
 	else echo "clock-skew failed without a skew verdict on clk_core in func and tck in capture, see $(SKEW_DIR)/bad/check.log"; exit 1; fi
+	SKEW_DB=$(BUILD)/final/6_final.odb SKEW_SPEF=$(BUILD)/final/6_final.spef LIB_FILES='$(call corner_libs,ss)' \
+	  RULES_FILE=$(RCX_RULES) BAD_DIR=$(SKEW_DIR)/bad_tap PLATFORM_DIR=$(PLATFORM_DIR) $(skew_limits) \
+	  $(OPENROAD_EXE) -threads 4 -no_splash -exit -no_init tests/cases/bad_skew_tap.tcl > $(SKEW_DIR)/bad_tap/write.log 2>&1
+	@grep '^bad_skew_tap:' $(SKEW_DIR)/bad_tap/write.log | tail -n 1
+	@if { $(call clock_skew,$(SKEW_DIR)/bad_tap/bad_skew_tap.odb,$(SKEW_DIR)/bad_tap/bad_skew_tap.spef,$(SKEW_DIR)/bad_tap/check); } \
+	    > $(SKEW_DIR)/bad_tap/check.log 2>&1; then \
+	  echo "clock-skew passed a copy with a late TAP branch"; exit 1; \
+	fi; \
+	for mode in shift capture; do \
+	  line=$$(grep -m1 "^FAIL skew $$mode SS tck: .*(TAP part)$$" $(SKEW_DIR)/bad_tap/check.log); \
+	  spread=$$(sed -n 's/.* spread \([0-9.]*\) ps (limit $(SKEW_TCK_SCAN_LIMIT)).*/\1/p' <<< "$$line"); \
+	  if [ -z "$$spread" ] || ! awk -v spread=$$spread 'BEGIN { exit !(spread > $(SKEW_TCK_SCAN_LIMIT) && spread <= $(SKEW_LIMIT)) }'; then \
+	    echo "clock-skew gave no verdict on tck in $$mode at SS between $(SKEW_TCK_SCAN_LIMIT) and $(SKEW_LIMIT) ps with the TAP latest, see $(SKEW_DIR)/bad_tap/check.log"; exit 1; \
+	  fi; \
+	  echo "clock-skew fails on a copy with a late TAP branch: $$line"; \
+	done
 .PHONY: clock-skew clock-skew-bad
+
+# Every cell with an input on a clock net, by master, on the routed database.
+# The kit cells that the RTL places there (clock gates, scan clock muxes) are
+# listed by name, and every buffer or inverter that the flow inserts must be
+# an SLVT cell of the family that the clock tree settings name.
+CELLS_DIR ?= $(BUILD)/clock-cells
+CLOCK_FAMILY ?= $(shell MAKEFLAGS= $(MAKE) --no-print-directory -s -f flow/cts.mk --eval 'clock-family: ; @echo $$(CLOCK_FAMILY)' clock-family)
+TREE_CELL_LIMIT := 1000
+# $(1) database, $(2) log and table without their suffix, $(3) most inserted cells
+clock_cells = CELLS_DB=$(1) CELLS_OUT=$(2).tsv CELLS_LIMIT=$(3) CELLS_FAMILY='$(CLOCK_FAMILY)' \
+  CELLS_MUXES='$(SCAN_CLOCK_MUXES)' CELLS_RTL='$(RTL)' LIB_FILES='$(call corner_libs,ss)' \
+  $(OPENROAD_EXE) -threads 4 -no_splash -exit -no_init scripts/clock_cells.tcl > $(2).log 2>&1
+cells_report = grep -v -E '^(read |generated-by|\[INFO)' $(1).log
+
+clock-cells: $(STAMPS)/final.done
+	@mkdir -p $(CELLS_DIR)
+	@status=0; $(call clock_cells,$(BUILD)/final/6_final.odb,$(CELLS_DIR)/cells,$(TREE_CELL_LIMIT)) || status=1; \
+	$(call cells_report,$(CELLS_DIR)/cells); \
+	[ $$status -eq 0 ] && grep -q '^PASS clock-cells:' $(CELLS_DIR)/cells.log
+
+# The check must fail on a routed copy with one tree buffer swapped to its
+# LVT twin, naming that buffer, and on the count of the routed database with
+# its limit one below that count, while the count itself passes.
+clock-cells-bad: $(STAMPS)/final.done
+	rm -rf $(CELLS_DIR)/bad && mkdir -p $(CELLS_DIR)/bad
+	CELLS_DB=$(BUILD)/final/6_final.odb CELLS_FAMILY='$(CLOCK_FAMILY)' BAD_DIR=$(CELLS_DIR)/bad \
+	  $(OPENROAD_EXE) -threads 4 -no_splash -exit -no_init tests/cases/bad_clock_cells.tcl > $(CELLS_DIR)/bad/write.log 2>&1
+	@$(call clock_cells,$(BUILD)/final/6_final.odb,$(CELLS_DIR)/bad/routed,$(TREE_CELL_LIMIT)); \
+	read buffer twin <<< "$$(sed -n 's/^bad_clock_cells: swapped \([^ ]*\) to \([^ ]*\)$$/\1 \2/p' $(CELLS_DIR)/bad/write.log)"; \
+	if [ -z "$$twin" ]; then echo "no tree buffer was swapped, see $(CELLS_DIR)/bad/write.log"; exit 1; fi; \
+	if grep -qF "FAIL clock-cells: $$buffer (" $(CELLS_DIR)/bad/routed.log; then \
+	  echo "$$buffer fails already in the routed database, see $(CELLS_DIR)/bad/routed.log"; exit 1; fi; \
+	if $(call clock_cells,$(CELLS_DIR)/bad/bad_clock_cells.odb,$(CELLS_DIR)/bad/lvt,$(TREE_CELL_LIMIT)); then \
+	  echo "clock-cells passed a copy with $$buffer as $$twin"; exit 1; \
+	elif grep -F "FAIL clock-cells: $$buffer ($$twin) " $(CELLS_DIR)/bad/lvt.log | grep -q 'LVT, not SLVT'; then \
+	  echo "clock-cells fails on a copy with an LVT tree buffer: $$(grep -F "FAIL clock-cells: $$buffer (" $(CELLS_DIR)/bad/lvt.log)"; \
+	else echo "clock-cells failed without naming $$buffer as LVT, see $(CELLS_DIR)/bad/lvt.log"; exit 1; fi
+	@count=$$(sed -n 's/^[A-Z]* clock-cells count: \([0-9]*\) .*/\1/p' $(CELLS_DIR)/bad/routed.log); \
+	if [ -z "$$count" ]; then echo "clock-cells gave no count, see $(CELLS_DIR)/bad/routed.log"; exit 1; fi; \
+	$(call clock_cells,$(BUILD)/final/6_final.odb,$(CELLS_DIR)/bad/at_count,$$count); \
+	if $(call clock_cells,$(BUILD)/final/6_final.odb,$(CELLS_DIR)/bad/below_count,$$((count - 1))); then \
+	  echo "clock-cells passed $$count tree cells against a limit of $$((count - 1))"; exit 1; \
+	elif grep -q "^PASS clock-cells count: $$count .* at most $$count$$" $(CELLS_DIR)/bad/at_count.log && \
+	    grep -q "^FAIL clock-cells count: $$count .* at most $$((count - 1))$$" $(CELLS_DIR)/bad/below_count.log; then \
+	  echo "clock-cells fails on the count: $$(grep '^FAIL clock-cells count' $(CELLS_DIR)/bad/below_count.log)"; \
+	else echo "clock-cells gave no count verdict at and below $$count, see $(CELLS_DIR)/bad"; exit 1; fi
+.PHONY: clock-cells clock-cells-bad
 
 # The release from a clean checkout: the layout to GDS, then the sign-off
 # command (SIGNOFF_ARGS=--release for a release), the project's own checks
 # and the hand-off views. Every check runs whatever failed before it.
 OWN_CHECKS := check-routed check-routed-bad scan-sim scan-sim-bad capture-sim capture-sim-bad reset-sim reset-sim-bad ir-map ir-map-bad \
-  clock-skew clock-skew-bad hold-classes hold-classes-bad gated-share gated-share-bad power-table power-table-bad \
+  clock-skew clock-skew-bad clock-cells clock-cells-bad hold-classes hold-classes-bad gated-share gated-share-bad power-table power-table-bad \
   views views-bad equiv-release equiv-release-bad
 SIGNOFF_ARGS ?=
 

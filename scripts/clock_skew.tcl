@@ -3,11 +3,20 @@
 # SKEW_DB: database; SKEW_SPEF: its parasitics, or none for placement
 # estimates; SKEW_MODE: func, shift or capture; SKEW_CORNER: a name for the
 # report; LIB_FILES: that corner's libraries; SKEW_LIMIT: largest spread in
-# ps; SKEW_OUT: table of every pin.
+# ps; SKEW_TCK_SCAN_LIMIT: largest spread of tck in shift and capture;
+# SKEW_SCAN_MUXES: PART:INSTANCE for each scan clock mux; SKEW_OUT: table of
+# every pin.
 
 set mode $::env(SKEW_MODE)
 set corner $::env(SKEW_CORNER)
 set limit $::env(SKEW_LIMIT)
+set scan_mode [expr {$mode in {shift capture}}]
+set scan_limit $::env(SKEW_TCK_SCAN_LIMIT)
+set muxes [dict create]
+foreach item $::env(SKEW_SCAN_MUXES) {
+  lassign [split $item :] part name
+  dict set muxes $name $part
+}
 
 suppress_msg 1212
 foreach lib $::env(LIB_FILES) {
@@ -62,34 +71,87 @@ if {$parasitics ne "placement estimate"} {
   }
 }
 
-# Gate above a clock pin, through the tree's buffers and inverters
-proc gate_above {iterm} {
+# Kind of a cell in the clock tree, from its Liberty view, and the name of
+# its clock input
+proc cell_kind {master} {
+  global kinds
+  if {![info exists kinds($master)]} {
+    set cell [lindex [get_lib_cells -quiet */$master] 0]
+    set kinds($master) [list other ""]
+    if {$cell eq ""} {
+      set kinds($master) [list none ""]
+    } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+      set inputs [get_lib_pins -quiet -of_objects $cell -filter "direction == input"]
+      if {[llength $inputs] == 1} {
+        set kinds($master) [list repeater [get_name [lindex $inputs 0]]]
+      }
+    } elseif {[get_property $cell is_clock_gate]} {
+      set inputs [get_lib_pins -quiet -of_objects $cell -filter "direction == input && is_clock"]
+      if {[llength $inputs] == 1} {
+        set kinds($master) [list gate [get_name [lindex $inputs 0]]]
+      }
+    }
+  }
+  return $kinds($master)
+}
+
+# The first clock gate above a clock pin and the root of its path, through
+# the tree's buffers, inverters and gates: {gate {port NAME}}, {gate {mux
+# NAME}}, or {gate {stop DESCRIPTION}} where the path meets anything else
+proc trace_clock {iterm} {
+  global muxes
+  set gate -
   set net [$iterm getNet]
-  while {$net != "NULL"} {
+  while {1} {
+    if {$net == "NULL"} {
+      return [list $gate [list stop "no net"]]
+    }
     set driver [$net getFirstOutput]
     if {$driver == "NULL"} {
-      return -
+      set ports [$net getBTerms]
+      if {[llength $ports] == 1} {
+        return [list $gate [list port [[lindex $ports 0] getName]]]
+      }
+      return [list $gate [list stop "undriven net [$net getName]"]]
     }
     set inst [$driver getInst]
+    set name [$inst getName]
+    if {[dict exists $muxes $name]} {
+      return [list $gate [list mux $name]]
+    }
     set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      return [$inst getName]
+    lassign [cell_kind $master] kind input
+    if {$kind eq "gate" && $gate eq "-"} {
+      set gate $name
     }
-    if {![regexp {^(BUF|CKBUF|INV|CKINV|HB)} $master]} {
-      return -
+    if {$kind ni {repeater gate}} {
+      return [list $gate [list stop "$name ($master)"]]
     }
-    set input [lsearch -inline -not -exact [lmap term [$inst getITerms] {
-      expr {[$term isInputSignal] ? $term : ""}
-    }] ""]
-    set net [[lindex $input 0] getNet]
+    set net [[$inst findITerm $input] getNet]
   }
-  return -
+}
+
+# The parts of tck in the scan modes: the TAP straight from the port, and
+# each tree behind its scan clock mux
+set scan_port [get_name [lindex [get_property [get_clocks tck] sources] 0]]
+proc scan_part {root} {
+  global muxes scan_port
+  lassign $root kind name
+  if {$kind eq "port" && $name eq $scan_port} {
+    return TAP
+  }
+  if {$kind eq "mux"} {
+    return [dict get $muxes $name]
+  }
+  return ""
 }
 
 set table [open $::env(SKEW_OUT) w]
-puts $table "mode\tcorner\tclock\tpin\tlatency_ps\tgate\tleaf_net"
+puts $table "mode\tcorner\tclock\tpin\tlatency_ps\tgate\tleaf_net\tpart"
 set failed 0
 set domains {}
+set parts [dict create]
+set unplaced {}
 foreach pin [all_registers -clock_pins] {
   set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
   if {[llength $clocks] != 1} {
@@ -116,18 +178,32 @@ foreach pin [all_registers -clock_pins] {
     set failed 1
     continue
   }
-  set gate [gate_above $iterm]
+  lassign [trace_clock $iterm] gate root
   set leaf [[$iterm getNet] getName]
-  puts $table "$mode\t$corner\t$clock\t[get_full_name $pin]\t[format %.2f $latency]\t$gate\t$leaf"
-  dict lappend domains $clock [list $latency [get_full_name $pin] $gate]
+  set part -
+  if {$scan_mode && $clock eq "tck"} {
+    set part [scan_part $root]
+    if {$part eq ""} {
+      lappend unplaced "[get_full_name $pin] ([join $root { }])"
+      set part -
+    } else {
+      dict lappend parts $part [list $latency [get_full_name $pin]]
+    }
+  }
+  puts $table "$mode\t$corner\t$clock\t[get_full_name $pin]\t[format %.2f $latency]\t$gate\t$leaf\t$part"
+  dict lappend domains $clock [list $latency [get_full_name $pin] $gate $part]
 }
 close $table
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
 
 # Spread by clock, with the gated and free pins apart
 foreach clock [lsort [dict keys $domains]] {
   set pins [lsort -real -index 0 [dict get $domains $clock]]
-  lassign [lindex $pins 0] early early_pin
-  lassign [lindex $pins end] late late_pin
+  lassign [lindex $pins 0] early early_pin - early_part
+  lassign [lindex $pins end] late late_pin - late_part
   set spread [expr {$late - $early}]
   set values [dict create gated {} free {}]
   foreach item $pins {
@@ -138,18 +214,52 @@ foreach clock [lsort [dict keys $domains]] {
     if {[llength $group] == 0} {
       set summary($kind) "none"
     } else {
-      set mean [expr {[tcl::mathop::+ {*}$group] / double([llength $group])}]
       set summary($kind) [format "%d at %.1f to %.1f, mean %.1f" [llength $group] \
-        [tcl::mathfunc::min {*}$group] [tcl::mathfunc::max {*}$group] $mean]
+        [tcl::mathfunc::min {*}$group] [tcl::mathfunc::max {*}$group] [mean $group]]
     }
   }
-  set verdict [expr {$spread > $limit ? "FAIL" : "PASS"}]
-  if {$spread > $limit} {
+  set split [expr {$scan_mode && $clock eq "tck"}]
+  set bound [expr {$split ? $scan_limit : $limit}]
+  set verdict [expr {$spread > $bound ? "FAIL" : "PASS"}]
+  if {$split} {
+    append early_pin " ($early_part part)"
+    append late_pin " ($late_part part)"
+    set empty 0
+    foreach part [concat TAP [dict values $muxes]] {
+      if {![dict exists $parts $part]} {
+        incr empty
+      }
+    }
+    if {[llength $unplaced] > 0 || $empty > 0} {
+      set verdict FAIL
+      append late_pin ", [llength $unplaced] pins in no part and $empty parts without pins"
+    }
+  }
+  if {$verdict eq "FAIL"} {
     set failed 1
   }
-  puts [format "%s skew %s %s %s: %d pins, %.1f to %.1f ps, spread %.1f ps (limit %s), earliest %s, latest %s" \
-    $verdict $mode $corner $clock [llength $pins] $early $late $spread $limit $early_pin $late_pin]
+  puts [format "%s skew %s %s %s: %d pins, %.1f to %.1f ps, mean %.1f ps, spread %.1f ps (limit %s), earliest %s, latest %s" \
+    $verdict $mode $corner $clock [llength $pins] $early $late [mean [lmap item $pins {lindex $item 0}]] \
+    $spread $bound $early_pin $late_pin]
   puts "  gated $summary(gated); free $summary(free); parasitics: $parasitics"
+  if {!$split} {
+    continue
+  }
+  if {[llength $unplaced] > 0} {
+    puts "  part none: [llength $unplaced] pins whose clock path meets neither $scan_port nor a scan clock mux, such as [lrange $unplaced 0 4]"
+  }
+  foreach part [concat TAP [dict values $muxes]] {
+    if {![dict exists $parts $part]} {
+      puts "  part $part: no pins"
+      continue
+    }
+    set group [lsort -real -index 0 [dict get $parts $part]]
+    lassign [lindex $group 0] first first_pin
+    lassign [lindex $group end] last last_pin
+    puts [format "  part %s: %d pins, %.1f to %.1f ps, mean %.1f ps, spread %.1f ps, earliest %s, latest %s" \
+      $part [llength $group] $first $last [mean [lmap item $group {lindex $item 0}]] [expr {$last - $first}] \
+      $first_pin $last_pin]
+  }
 }
 if {[dict size $domains] == 0} {
   puts "FAIL $mode $corner: no register clock pins"

@@ -33,8 +33,12 @@ def endpoint_class(start, end, leaves="-", end_cell="-", capture_only=False):
         return "clock gate enable"
     if re.search(r"u_bank\d*\.|u_sram|sram", end) and pin not in ("D", "SI", "SE"):
         return "SRAM input"
-    if re.search(r"sync\.stage1|u_cdc\.cfg_pend|u_cdc\.bus_stat_", end):
-        return "crossing"
+    if re.search(r"u_cdc\.cfg_pend", end):
+        return "crossing to cfg_pend"
+    if re.search(r"u_cdc\.bus_stat_", end):
+        return "crossing to bus_stat"
+    if re.search(r"sync\.stage1", end):
+        return "crossing to a synchronizer"
     if "/" not in start:
         port = re.sub(r"\[.*", "", start)
         return f"port input ({port})"
@@ -61,13 +65,35 @@ def read_table(path):
     return rows
 
 
+def read_reference(path):
+    """Counts by endpoint class from a table with the columns class, r17 and expected, after # comments."""
+    counts = {}
+    with open(path) as table:
+        lines = table.readlines()
+    comments = sum(1 for line in lines if line.startswith("#"))
+    reader = csv.DictReader([line for line in lines if not line.startswith("#")], delimiter="\t")
+    if reader.fieldnames != ["class", "r17", "expected"]:
+        sys.exit(f"ERROR {path} must have the columns class, r17 and expected, not {reader.fieldnames}")
+    for number, row in enumerate(reader, start=comments + 2):
+        if None in row or None in row.values() or not all(re.fullmatch(r"\d+", row[key]) for key in ("r17", "expected")):
+            sys.exit(f"ERROR {path} line {number}: cannot read the counts of {row}")
+        if row["class"] in counts:
+            sys.exit(f"ERROR {path}: class {row['class']!r} is listed twice")
+        counts[row["class"]] = (int(row["r17"]), int(row["expected"]))
+    if not counts:
+        sys.exit(f"ERROR {path} has no classes")
+    return counts
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("table")
     parser.add_argument("--link-limit", type=int, help="most hold buffers allowed on scan links")
     parser.add_argument("--total-limit", type=int, help="most hold buffers allowed in all")
+    parser.add_argument("--reference", help="table of R17's and the expected count by endpoint class")
     args = parser.parse_args()
     rows = read_table(args.table)
+    reference = read_reference(args.reference) if args.reference else None
     buffers = collections.Counter()
     near = collections.Counter()
     near_paths = collections.Counter()
@@ -93,6 +119,16 @@ def main():
     print(f"{'endpoint class':32} {'binding scene':14} {'buffers':>8} {'on setup paths under 60 ps':>28}")
     for key, count in sorted(buffers.items(), key=lambda item: -item[1]):
         print(f"{key[0]:32} {key[1]:14} {count:8d} {near[key]:28d}")
+    if reference is not None:
+        measured = collections.Counter()
+        for key, count in buffers.items():
+            measured[key[0]] += count
+        print(f"{'endpoint class':32} {'buffers':>8} {'R17':>8} {'expected':>8}")
+        for name in sorted(set(measured) | set(reference), key=lambda name: -measured[name]):
+            r17, expected = reference.get(name, ("-", "-"))
+            print(f"{name:32} {measured[name]:8d} {r17:>8} {expected:>8}")
+        sums = [sum(values[index] for values in reference.values()) for index in (0, 1)]
+        print(f"{'all':32} {total:8d} {sums[0]:8d} {sums[1]:8d}")
     print("setup paths under 60 ps at SS through hold buffers (start, end, buffers):")
     for (start, end), count in near_paths.most_common(15):
         print(f"  {start} -> {end}: {count}")
