@@ -14,7 +14,19 @@ export SAQ_FLOW_SDC = $(SDC_FILE)
 # gated branches, one cell deeper than the free ones, then came out 11 ps
 # late on average (28 ps of skew at 30). Routing adds up to 20 ps more, so
 # the tree aims at half the specification's 30 ps.
-export CTS_ARGS = -max_skew 15
+CTS_BUFFERS = $(foreach size,2 3 4 4f 5 6f 8 10 12 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
+export CTS_ARGS = -max_skew 15 -buf_list "$(CTS_BUFFERS)"
+
+# every buffer and inverter that the flow puts on a clock net
+CLOCK_FAMILY = $(CTS_BUFFERS) INVx5_ASAP7_75t_SL
+
+# tck distribution
+export SAQ_TCK_LEAF_CELL = BUFx8_ASAP7_75t_SL
+export SAQ_TCK_LEAF_SINKS = 28
+export SAQ_TCK_TRUNK_CELL = BUFx16f_ASAP7_75t_SL
+export SAQ_TCK_TRUNK_STEP = 60
+export SAQ_TCK_DELAY_CELLS = BUFx16f_ASAP7_75t_SL BUFx2_ASAP7_75t_SL
+export SAQ_TCK_INVERTER_CELL = INVx5_ASAP7_75t_SL
 export HOLD_SLACK_MARGIN = 15
 # Repair aims past zero setup slack, since estimates from the extraction rules
 # leave the routed design close to what repair saw.

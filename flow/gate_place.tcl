@@ -76,3 +76,7 @@ if {[llength $offsets] > 0} {
   utl::info FLW 9303 [format "Clock gates after legalization: %.1f um from their centroid on average, %.1f um at most." \
     [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}] [tcl::mathfunc::max {*}$offsets]]
 }
+
+# The tck net is built after the trees by tck_tree.tcl, which needs their
+# latencies.
+set_cts_config -skip_nets tck

@@ -10,6 +10,8 @@ source [file dirname [info script]]/scan_order.tcl
 estimate_parasitics -placement
 source [file dirname [info script]]/timing_modes.tcl
 estimate_parasitics -placement
+source [file dirname [info script]]/tck_tree.tcl
+estimate_parasitics -placement
 
 source [file dirname [info script]]/report_cts.tcl
 report_tree before_repair
