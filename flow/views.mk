@@ -4,13 +4,11 @@ VIEWS := build/views
 FINAL := $(BUILD)/final
 FINAL_DONE := $(STAMPS)/final.done
 
-# The reference holds release 1.1's header, pins and M7 to M9 obstructions,
-# which the abstracts of 1.2 and 1.3 equal. Release 1.4 moves the outline and
-# the pin coordinates, so the abstract is held to the reference in pin names,
-# directions, layers, edges and order along each edge, in its M7 bands and M9
-# supply columns, and to the frozen outline of the floorplan check, with M8
-# blocked over the core.
-ABSTRACT_REFERENCE := tests/cases/abstract_1_1.lef
+# The reference holds release 1.4's outline, pins and M7 to M9 obstructions.
+# Release 1.5 keeps all of them, so they must equal the reference exactly,
+# pin positions included, on the frozen outline of the floorplan check. Only
+# the obstructions on M1 to M6 and the implants follow the new layout.
+ABSTRACT_REFERENCE := tests/cases/abstract_1_4.lef
 FROZEN_OUTLINE := scripts/check_floorplan.py
 abstract_compare = python3 scripts/abstract_compare.py --outline $(FROZEN_OUTLINE) $(ABSTRACT_REFERENCE) $(1)
 VIEW_STAMPS := $(VIEWS)/stamps
@@ -137,10 +135,10 @@ $(VIEW_STAMPS)/check.done: $(VIEW_STAMPS)/check.digest
 # model written without the settings of $(MODEL_SETTINGS) came within the
 # 5 ps on the gated layout (R9), so it no longer serves as a fault. The
 # read-back must fail on abstracts with a band blocked, with a strip between
-# bands left open and with a pin in a band. The compare with 1.3's abstract
-# must fail on the blocked band, two pins swapped on an edge, a taller
-# outline, the largest M8 obstruction or every one of them gone, and the west
-# VDD column missing on M9.
+# bands left open and with a pin in a band. The compare with 1.4's abstract
+# must fail on the blocked band, two pins swapped on an edge, one pin moved
+# 0.1 um along its edge, a taller outline, the largest M8 obstruction or every
+# one of them gone, and the west VDD column missing on M9.
 VIEW_BAD := $(VIEWS)/bad
 bad_model = LIB_FILES='$(call corner_libs,$(or $(3),$(1)))' ODB_FILE=$(FINAL_ODB) SPEF_FILE=$(VIEWS)/$(TOP)_$(1).spef \
   MODEL_SETTINGS=$(MODEL_SETTINGS) SPOIL=$(2) LIBRARY_NAME=$(TOP)_$(1) LIBERTY_FILE=$(VIEW_BAD)/$(2)/$(TOP)_$(1).lib \
@@ -163,8 +161,8 @@ views-bad: $(VIEW_STAMPS)/timing_ff.done $(VIEW_STAMPS)/timing_ss.done $(VIEW_ST
 	  else echo "the read-back fails $$lef: $$(grep -m1 '^FAIL' $$lef.log)"; fi; done; [ $$count -eq 3 ]
 	mkdir -p $(VIEW_BAD)/abstract && python3 tests/cases/bad_abstract.py $(VIEWS)/$(TOP).lef $(VIEW_BAD)/abstract
 	@count=0; for lef in $(VIEW_BAD)/abstract/bad_*.lef $(VIEW_BAD)/bad_blocked_band.lef; do count=$$((count + 1)); \
-	  if $(call abstract_compare,$$lef) > $$lef.compare.log 2>&1; then echo "the compare with 1.3 passed $$lef"; exit 1; \
-	  else echo "the compare with 1.3 fails $$lef: $$(grep -m1 '^FAIL' $$lef.compare.log)"; fi; done; [ $$count -eq 6 ]
+	  if $(call abstract_compare,$$lef) > $$lef.compare.log 2>&1; then echo "the compare with 1.4 passed $$lef"; exit 1; \
+	  else echo "the compare with 1.4 fails $$lef: $$(grep -m1 '^FAIL' $$lef.compare.log)"; fi; done; [ $$count -eq 7 ]
 
 .SECONDARY: $(foreach stage,$(addprefix liberty_,$(VIEW_CORNERS)) $(addprefix timing_,$(VIEW_CORNERS)) \
   $(addprefix sdc_,$(VIEW_MODES)),$(VIEW_STAMPS)/$(stage).digest $(VIEW_STAMPS)/$(stage).done)
@@ -174,5 +172,5 @@ views-excerpt: $(VIEW_STAMPS)/check.done
 	{ echo "# Excerpt of make views: $(VIEWS)/compare.txt (scripts/views_compare.py) and the read-back (scripts/views_layout.py), written by make views-excerpt"; \
 	  echo "input $(FINAL)/$(TOP).def sha256 $$(sha256sum $(FINAL)/$(TOP).def | cut -c1-16)"; \
 	  echo; cat $(VIEWS)/compare.txt; echo; echo "read-back of the abstract and GDS:"; cat $(VIEW_LOGS)/layout.log; \
-	  ! [ -s $(VIEW_LOGS)/abstract.log ] || { echo; echo "abstract against 1.3's:"; cat $(VIEW_LOGS)/abstract.log; }; } > runs/views.txt
+	  ! [ -s $(VIEW_LOGS)/abstract.log ] || { echo; echo "abstract against 1.4's:"; cat $(VIEW_LOGS)/abstract.log; }; } > runs/views.txt
 .PHONY: views-excerpt

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold the abstract to a reference release's: pins by name, edge and order, and the top's layers on the frozen outline."""
+"""Hold the abstract to a reference release's outline, pins and M7 to M9 layers, exactly, on the frozen outline."""
 
 import argparse
 import ast
@@ -16,9 +16,9 @@ SUPPLY_LAYER = "M9"
 
 # The abstract leaves M8 open in the 2 um breaks where a regional strap
 # changes net, and between the last strap and the core's top edge (0.44 um
-# in 1.3's abstract, 1.72 um on the 1.4 floorplan). Openings narrower than
-# one M8 strap slot (2.8 um in flow/pdn.tcl) are accepted for that reason,
-# and any wider one fails.
+# in 1.3's abstract, 1.72 um in 1.4's). Openings narrower than one M8 strap
+# slot (2.8 um in flow/pdn.tcl) are accepted for that reason, and any wider
+# one fails.
 STRAP_SLOT_UM = 2.8
 
 OUTLINE_FILE = pathlib.Path(__file__).with_name("check_floorplan.py")
@@ -65,6 +65,7 @@ def read_abstract(path):
             values = re.findall(r"-?[\d.]+", line)
             if len(values) != 4:
                 raise SystemExit(f"ERROR {path}: a rectangle without four values: {line}")
+            # Kept to a tenth of the 1 nm database unit, so that shapes compare exactly.
             box = tuple(round(float(value), 4) for value in values)
             if pin:
                 pins[pin]["shapes"].append((layer, box))
@@ -74,7 +75,7 @@ def read_abstract(path):
                 raise SystemExit(f"ERROR {path}: a shape outside a pin or OBS: {line}")
         elif pin:
             pins[pin]["lines"].append(line)
-        elif line.startswith(("SIZE", "FOREIGN", "CLASS", "ORIGIN", "SYMMETRY", "SITE", "MACRO")):
+        elif line.startswith(("SIZE", "FOREIGN", "CLASS", "ORIGIN", "SYMMETRY", "SITE", "MACRO", "DATABASE MICRONS")):
             header.append(line)
     if not header or not pins:
         raise SystemExit(f"ERROR {path}: no macro or no pins")
@@ -127,10 +128,6 @@ def edge_order(pins, die):
         order.setdefault(edge, []).append((along, name))
     faults = [f"{len(stray)} signal pins do not lie on exactly one edge of the die, first {stray[0]}"] if stray else []
     return {edge: [name for _, name in sorted(names)] for edge, names in order.items()}, faults
-
-
-def shape_sizes(pin):
-    return [(layer, round(x2 - x1, 4), round(y2 - y1, 4)) for layer, (x1, y1, x2, y2) in pin["shapes"]]
 
 
 def spans(boxes):
@@ -208,10 +205,26 @@ def reduce_abstract(path, out, origin):
             continue
         kept.append(line)
     with open(out, "w") as stream:
-        stream.write(f"# Written by scripts/abstract_compare.py --reduce from {origin or path}: the outline, pins and\n")
-        stream.write("# M7 to M9 obstructions of the abstract, without the obstructions inside the block.\n")
+        stream.write(f"# Written by scripts/abstract_compare.py --reduce from {origin or path}.\n")
+        stream.write("# It keeps the outline, pins and M7 to M9 obstructions, without the obstructions inside the block.\n")
         stream.write("\n".join(kept) + "\n")
     read_abstract(out)
+
+
+def box_text(layer, box):
+    return f"{layer} " + " ".join(f"{value:g}" for value in box)
+
+
+def shape_difference(before, after):
+    """Shapes of the reference missing here and shapes new here, each as text of the first and a count."""
+    missing = sorted(set(before) - set(after))
+    extra = sorted(set(after) - set(before))
+    parts = []
+    if missing:
+        parts.append(f"{len(missing)} of the reference's shapes missing, first {box_text(*missing[0])}")
+    if extra:
+        parts.append(f"{len(extra)} new, first {box_text(*extra[0])}")
+    return ", ".join(parts)
 
 
 def compare(reference, abstract, outline_file):
@@ -223,17 +236,22 @@ def compare(reference, abstract, outline_file):
     print(f"outline from {outline_file}: die {die_width:g} x {die_height:g} um, "
           f"core ({core[0]:g}, {core[1]:g}) to ({core[2]:g}, {core[3]:g}) um")
 
-    # Macro header and outline
+    # Units, macro header and outline
     ref_size = macro_size(ref_header)
     size = macro_size(header)
     if ref_size is None:
         raise SystemExit(f"ERROR {reference}: no SIZE")
+    if not (near(ref_size[0], die_width) and near(ref_size[1], die_height)):
+        faults.append(f"the reference's size {ref_size[0]:g} x {ref_size[1]:g} um is not the frozen die "
+                      f"of {die_width:g} x {die_height:g} um")
     if size is None or not (near(size[0], die_width) and near(size[1], die_height)):
         faults.append(f"macro size is {size}, not the frozen die of {die_width:g} x {die_height:g} um")
-    if [line for line in header if not line.startswith("SIZE")] != [line for line in ref_header if not line.startswith("SIZE")]:
-        faults.append(f"macro header differs outside SIZE: {ref_header} against {header}")
+    header_lines = {line for line in header + ref_header if not line.startswith("SIZE")}
+    for line in sorted(line for line in header_lines if (line in header) != (line in ref_header)):
+        faults.append(f"header line '{line}' is {'only in the reference' if line in ref_header else 'new'}")
 
-    # Pin names, directions, layers and shapes' sizes
+    # Pin names, directions, layers and shapes
+    moved = []
     for name in sorted(set(ref_pins) | set(pins)):
         if name not in pins:
             faults.append(f"pin {name} is missing")
@@ -241,12 +259,21 @@ def compare(reference, abstract, outline_file):
             faults.append(f"pin {name} is new")
         elif pins[name]["lines"] != ref_pins[name]["lines"]:
             faults.append(f"pin {name} differs in direction, use or layers")
-        elif not is_supply(pins[name]) and shape_sizes(pins[name]) != shape_sizes(ref_pins[name]):
-            faults.append(f"pin {name} has other shapes: {shape_sizes(ref_pins[name])} against {shape_sizes(pins[name])}")
+        elif sorted(pins[name]["shapes"]) != sorted(ref_pins[name]["shapes"]):
+            moved.append(name)
+            gone = set(ref_pins[name]["shapes"]) - set(pins[name]["shapes"])
+            new = set(pins[name]["shapes"]) - set(ref_pins[name]["shapes"])
+            if len(gone) == len(new) == 1:
+                faults.append(f"pin {name} moved from {box_text(*gone.pop())} in the reference to {box_text(*new.pop())}")
+            else:
+                difference = shape_difference(ref_pins[name]["shapes"], pins[name]["shapes"])
+                faults.append(f"pin {name} has other shapes: {difference}")
     if list(pins) != list(ref_pins):
         faults.append("pins are listed in another order")
+    if not moved:
+        print(f"pin shapes: {len(set(pins) & set(ref_pins))} pins at the reference's positions")
 
-    # Edge and order along the edge, each on its own outline
+    # Edge and order along the edge
     ref_order, ref_faults = edge_order(ref_pins, (0.0, 0.0) + ref_size)
     if ref_faults:
         raise SystemExit(f"ERROR {reference}: {ref_faults[0]}")
@@ -257,29 +284,33 @@ def compare(reference, abstract, outline_file):
         if before == after:
             print(f"pins on the {edge} edge: {len(after)}, in the reference's order")
             continue
-        moved = sorted(set(before) ^ set(after))
-        if moved:
-            faults.append(f"{edge} edge: {len(moved)} pins moved to or from it, first {moved[0]}")
+        changed = sorted(set(before) ^ set(after))
+        if changed:
+            faults.append(f"{edge} edge: {len(changed)} pins moved to or from it, first {changed[0]}")
         else:
             first = next(index for index, (one, other) in enumerate(zip(before, after)) if one != other)
             faults.append(f"{edge} edge: pins out of order from place {first}, {before[first]} against {after[first]}")
 
-    # M7 bands over the whole die height
-    expected = sorted((x1, die[1], round(min(x2, die[2]), 4), die[3]) for x1, _, x2, _ in ref_obs.get(BAND_LAYER, [])
-                      if x1 < die[2] - TOLERANCE_UM)
-    bands = band_count(ref_obs.get(BAND_LAYER, []), 0.0, ref_size[0])
-    found = sorted(obs.get(BAND_LAYER, []))
-    same = len(found) == len(expected) and all(all(near(a, b) for a, b in zip(one, other))
-                                               for one, other in zip(found, expected))
-    open_bands = band_count(found, die[0], die[2])
-    if not same:
-        faults.append(f"{BAND_LAYER} obstructions differ from the reference's x spans over the die height "
-                      f"({len(expected)} expected, {len(found)} found)")
-    elif open_bands != bands:
-        faults.append(f"{BAND_LAYER} leaves {open_bands} bands open, the reference {bands}")
-    else:
-        print(f"obstructions {BAND_LAYER}: {len(found)} shapes over the die height, "
-              f"{open_bands} bands open as in the reference")
+    # M7 to M9 and every other layer of the top, equal to the reference
+    for layer in sorted(set(ref_obs) | set(obs)):
+        before, after = ref_obs.get(layer, []), obs.get(layer, [])
+        if layer in INNER_LAYERS:
+            changed = len(set(before) ^ set(after))
+            print(f"obstructions {layer}: {len(before)} and {len(after)} shapes, {changed} differ "
+                  "(inside the block, not compared)")
+        elif sorted(before) != sorted(after):
+            difference = shape_difference([(layer, box) for box in before], [(layer, box) for box in after])
+            faults.append(f"obstructions on {layer} differ from the reference's {len(before)}: {difference}")
+        else:
+            print(f"obstructions {layer}: {len(after)} shapes, equal to the reference's")
+
+    # Frozen outline: M7 over the die height with the bands open
+    bands = obs.get(BAND_LAYER, [])
+    short = [box for box in bands if not (near(box[1], die[1]) and near(box[3], die[3]))]
+    if short:
+        faults.append(f"{len(short)} {BAND_LAYER} obstructions do not run the die height, "
+                      f"first {box_text(BAND_LAYER, short[0])}")
+    print(f"{BAND_LAYER} bands: {band_count(bands, die[0], die[2])} open across the die")
 
     # M8 over the core
     # A square of one slot fits in the open core exactly where a point of the
@@ -289,55 +320,23 @@ def compare(reference, abstract, outline_file):
                           (core[0] + half, core[1] + half, core[2] - half, core[3] - half))
     if centres:
         x1, y1, x2, y2 = max(centres, key=lambda piece: (piece[2] - piece[0]) * (piece[3] - piece[1]))
-        faults.append(f"{STRAP_LAYER} obstructions leave the core open wider than {STRAP_SLOT_UM} um in "
-                      f"{len(centres)} areas, the largest from ({x1 - half:g}, {y1 - half:g}) to ({x2 + half:g}, {y2 + half:g})")
+        faults.append(f"{STRAP_LAYER} obstructions leave open areas of the core wider than {STRAP_SLOT_UM} um: "
+                      f"{len(centres)}, the largest from ({x1 - half:g}, {y1 - half:g}) to ({x2 + half:g}, {y2 + half:g})")
     else:
-        print(f"obstructions {STRAP_LAYER}: {len(obs.get(STRAP_LAYER, []))} shapes, "
-              f"no square of {STRAP_SLOT_UM} um of the core open")
+        print(f"obstructions {STRAP_LAYER}: no square of {STRAP_SLOT_UM} um of the core open")
 
-    # M9 supply columns at the reference's x spans, over the core height
+    # M9 supply straps and columns over the core height
     def runs_core(box):
         return box[1] <= core[1] + TOLERANCE_UM and box[3] >= core[3] - TOLERANCE_UM \
             and box[1] >= die[1] - TOLERANCE_UM and box[3] <= die[3] + TOLERANCE_UM
 
-    for name in sorted(name for name, pin in ref_pins.items() if is_supply(pin)):
-        if name not in pins:
-            continue
-        ref_spans = spans(box for layer, box in ref_pins[name]["shapes"] if layer == SUPPLY_LAYER)
-        boxes = [box for layer, box in pins[name]["shapes"] if layer == SUPPLY_LAYER]
-        missing = [span for span in ref_spans if span not in spans(boxes)]
-        extra = [span for span in spans(boxes) if span not in ref_spans]
-        short = [box for box in boxes if not runs_core(box)]
-        if missing or extra:
-            faults.append(f"{name} on {SUPPLY_LAYER}: straps missing at x {span_text(missing) or 'none'}, "
-                          f"new at x {span_text(extra) or 'none'}")
-        if short:
-            faults.append(f"{name} on {SUPPLY_LAYER}: {len(short)} straps do not run the core height, "
-                          f"first {short[0]}")
-        if not (missing or extra or short):
-            print(f"pin {name}: {len(boxes)} {SUPPLY_LAYER} straps at the reference's x spans over the core height")
-    ref_columns = spans(ref_obs.get(SUPPLY_LAYER, []))
-    columns = obs.get(SUPPLY_LAYER, [])
-    if spans(columns) != ref_columns:
-        faults.append(f"{SUPPLY_LAYER} obstructions at x {span_text(spans(columns)) or 'none'} "
-                      f"against the reference's {span_text(ref_columns)}")
-    elif not all(runs_core(box) for box in columns):
-        faults.append(f"{SUPPLY_LAYER} obstructions do not all run the core height")
-    else:
-        print(f"obstructions {SUPPLY_LAYER}: columns at x {span_text(ref_columns)} um over the core height")
-
-    # other layers of the top, equal; the block's own, counted
-    for layer in sorted(set(ref_obs) | set(obs)):
-        if layer in (BAND_LAYER, STRAP_LAYER, SUPPLY_LAYER):
-            continue
-        before, after = set(ref_obs.get(layer, [])), set(obs.get(layer, []))
-        changed = len(before ^ after)
-        if layer in INNER_LAYERS:
-            print(f"obstructions {layer}: {len(before)} and {len(after)} shapes, {changed} differ (inside the block)")
-        elif changed:
-            faults.append(f"obstructions on {layer} differ in {changed} shapes")
-        else:
-            print(f"obstructions {layer}: {len(after)} shapes, equal")
+    supply = [box for pin in pins.values() if is_supply(pin) for layer, box in pin["shapes"] if layer == SUPPLY_LAYER]
+    supply += obs.get(SUPPLY_LAYER, [])
+    short = [box for box in supply if not runs_core(box)]
+    if short:
+        faults.append(f"{len(short)} {SUPPLY_LAYER} straps or columns do not run the core height, "
+                      f"first {box_text(SUPPLY_LAYER, short[0])}")
+    print(f"{SUPPLY_LAYER} columns: x {span_text(spans(obs.get(SUPPLY_LAYER, [])))} um")
 
     print(f"pins: {len(pins)} in both" if len(pins) == len(ref_pins) else f"pins: {len(ref_pins)} and {len(pins)}")
     return faults
@@ -359,10 +358,11 @@ def main():
     for fault in faults[:20]:
         print(f"FAIL {fault}")
     if faults:
-        print(f"FAIL the abstract differs from the reference in {len(faults)} places outside the block's own layers")
+        print("FAIL the abstract differs from the reference outside the block's own layers, "
+              f"{len(faults)} {'fault' if len(faults) == 1 else 'faults'}")
         sys.exit(1)
-    print("PASS the abstract keeps the reference's pins, edges, pin order, M7 bands and M9 columns "
-          "on the frozen outline, with M8 over the core")
+    print("PASS the abstract equals the reference in outline, pins and their positions, edges and order, "
+          "and M7 to M9, on the frozen outline with M8 over the core")
 
 
 if __name__ == "__main__":

@@ -1,4 +1,4 @@
-"""Spoiled copies of the abstract, which the compare with release 1.3's must fail."""
+"""Spoiled copies of the abstract, which the compare with release 1.4's must fail."""
 
 import pathlib
 import re
@@ -18,6 +18,13 @@ def swapped_pins(text):
     first, second = sorted((clock, reset), key=lambda found: found.start(1))
     return (text[:first.start(1)] + second[1] + text[first.end(1):second.start(1)] + first[1]
             + text[second.end(1):])
+
+
+def moved_pin(text):
+    """tdo 0.1 um east along the north edge, still 0.93 um short of scan_mode."""
+    found = pin_rect(text, "tdo")
+    x1, y1, x2, y2 = box(found[1])
+    return text[:found.start(1)] + f"{x1 + 0.1:.3f} {y1:g} {x2 + 0.1:.3f} {y2:g}" + text[found.end(1):]
 
 
 def grown_outline(text):
@@ -73,8 +80,8 @@ def supply_column_gone(text):
 def main():
     lef, out = pathlib.Path(sys.argv[1]), pathlib.Path(sys.argv[2])
     text = lef.read_text()
-    for name, spoil in (("swapped_pins", swapped_pins), ("grown_outline", grown_outline), ("strap_gone", strap_gone),
-                        ("m8_gone", m8_gone), ("supply_column_gone", supply_column_gone)):
+    for name, spoil in (("swapped_pins", swapped_pins), ("moved_pin", moved_pin), ("grown_outline", grown_outline),
+                        ("strap_gone", strap_gone), ("m8_gone", m8_gone), ("supply_column_gone", supply_column_gone)):
         spoiled = spoil(text)
         if spoiled == text:
             raise SystemExit(f"ERROR {name}: {lef} was left as it was")
