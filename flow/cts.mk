@@ -14,19 +14,32 @@ export SAQ_FLOW_SDC = $(SDC_FILE)
 # gated branches, one cell deeper than the free ones, then came out 11 ps
 # late on average (28 ps of skew at 30). Routing adds up to 20 ps more, so
 # the tree aims at half the specification's 30 ps.
+#
+# Left to choose, the builder picked its buffer family from the placement
+# (485 LVT buffers of 1,448 in 1.4), so the twelve SLVT buffer sizes are
+# named. Its timing-driven mode spends skew on data paths, which hold repair
+# then pays for: on the 1.5 placement the tree without it left 2,097 hold
+# buffers after the tree stage against 2,385, for the same skew.
 CTS_BUFFERS = $(foreach size,2 3 4 4f 5 6f 8 10 12 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
-export CTS_ARGS = -max_skew 15 -buf_list "$(CTS_BUFFERS)"
+export CTS_ARGS = -max_skew 15 -no_timing -buf_list "$(CTS_BUFFERS)"
 
-# every buffer and inverter that the flow puts on a clock net
+# every buffer and inverter that the flow puts on a clock net: the builder's
+# list, and the size of the clock inverter ahead of falling-edge registers
 CLOCK_FAMILY = $(CTS_BUFFERS) INVx5_ASAP7_75t_SL
 
-# tck distribution
+# tck distribution (tck_tree.tcl)
+# A BUFx8 drives 28 TAP clock pins and their 30 um of wire, about 20 fF, at a
+# 34 ps edge at SS. BUFx16f repeaters every 60 um keep the trunk's edges near
+# 40 ps over the 272 um from the pin to the muxes. The delays are built of
+# BUFx16f pairs spanning a trunk step, which scale from SS to FF by about
+# 1.42 as the trunk does, and of stacked BUFx2 cells, which scale by 1.65.
 export SAQ_TCK_LEAF_CELL = BUFx8_ASAP7_75t_SL
 export SAQ_TCK_LEAF_SINKS = 28
 export SAQ_TCK_TRUNK_CELL = BUFx16f_ASAP7_75t_SL
 export SAQ_TCK_TRUNK_STEP = 60
 export SAQ_TCK_DELAY_CELLS = BUFx16f_ASAP7_75t_SL BUFx2_ASAP7_75t_SL
 export SAQ_TCK_INVERTER_CELL = INVx5_ASAP7_75t_SL
+
 export HOLD_SLACK_MARGIN = 15
 # Repair aims past zero setup slack, since estimates from the extraction rules
 # leave the routed design close to what repair saw.

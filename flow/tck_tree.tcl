@@ -354,7 +354,8 @@ set tap_chain [balance_branch tap [input_of $tap_root] $root_x $root_y tck_tap_d
 # A falling-edge register's clock takes the falling edge down the TAP's
 # branch, which the chain's cells pass at another delay than the rising one.
 # Its inverter therefore moves to the node of the branch where the register
-# comes nearest the TAP's mean at both corners.
+# comes nearest the TAP's mean at both corners, among the outputs of the
+# stacked cells, which stand by the TAP and drive no long wire.
 proc fall_latency {iterm scene} {
   set name [sta_name $iterm]
   with_output_to_variable text { report_arrival -scene $scene -digits 3 $name }
@@ -368,7 +369,9 @@ proc fall_latency {iterm scene} {
 set tap_means [part_means]
 set nodes [list [[[lindex $tap_leaves 0] getFirstOutput] getNet] [[$tap_root getFirstOutput] getNet]]
 foreach inst $tap_chain {
-  lappend nodes [[$inst getFirstOutput] getNet]
+  if {[[$inst getMaster] getName] eq [lindex $::delay_cells 1]} {
+    lappend nodes [[$inst getFirstOutput] getNet]
+  }
 }
 foreach inverter $tap_inverters {
   set input [input_of $inverter]
