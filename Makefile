@@ -685,6 +685,13 @@ unit-picture:
 	FLOW_HOME=$(FLOW_HOME) $(or $(PYTHON_EXE),python3) scripts/unit_picture.py $(LAYOUT_DEF) $(UNIT_PNG)
 .PHONY: unit-picture
 
+# picture of the routed clock nets by level in each tree, with the tck trunk,
+# its two delay chains, the clock pins and the scan clock muxes
+CLOCK_TREE_PNG ?= runs/clock_tree.png
+clock-tree-picture:
+	FLOW_HOME=$(FLOW_HOME) $(or $(PYTHON_EXE),python3) scripts/clock_tree_picture.py $(LAYOUT_DEF) $(CLOCK_TREE_PNG)
+.PHONY: clock-tree-picture
+
 # Directed runs of the clock gating, in a testbench of their own beside the
 # locked one, on the RTL that design.json lists
 GATING_BENCH := tb/saq_tb_pkg.sv tb/gating_tb.sv
