@@ -2,9 +2,9 @@
 # The tree builder leaves the tck net alone. A trunk runs from the tck pin to
 # the two scan clock muxes, a delay on the branch into u_hclk_mux lifts the
 # hclk tree to the clk_core tree in the scan modes, and a delay ahead of the
-# TAP's leaves brings the TAP to the mean of the muxed registers. Both delays
-# are sized on the shift scenes at SS and FF, from two cell types whose
-# delays scale differently between the corners.
+# TAP's leaves brings the TAP to the mean of the muxed registers. Each delay
+# is sized on the shift scenes at SS and FF together, from two cell types
+# whose delays scale differently between the corners.
 
 set block [ord::get_db_block]
 set ::dbu [$block getDefUnits]
@@ -45,17 +45,24 @@ proc input_of {inst} {
 }
 
 # TAP leaves. The inverter that synthesis puts ahead of a falling-edge
-# register joins a leaf like a clock pin, in the family's inverter size.
+# register takes the family's inverter size and a branch of its own (below).
 set tap_pins {}
-set tap_inverters {}
+set fall_inputs {}
+set ::fall_pins {}
 foreach iterm [$tck_net getITerms] {
   if {[$iterm isInputSignal] && $iterm != $core_pin && $iterm != $hclk_pin} {
-    lappend tap_pins $iterm
     set inst [$iterm getInst]
     if {[string match INV* [[$inst getMaster] getName]]} {
       replace_cell [get_cells [$inst getName]] $::env(SAQ_TCK_INVERTER_CELL)
       lappend ::tck_cells $inst
-      lappend tap_inverters $inst
+      lappend fall_inputs $iterm
+      foreach load [[[$inst getFirstOutput] getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend ::fall_pins $load
+        }
+      }
+    } else {
+      lappend tap_pins $iterm
     }
   }
 }
@@ -145,6 +152,17 @@ proc pin_arrival {iterm scene} {
   expr {($early / 0.95 + $late / 1.05) / 2.0}
 }
 
+# Latency of a falling-edge register, from the falling edge of tck
+proc fall_latency {iterm scene} {
+  set name [sta_name $iterm]
+  with_output_to_variable text { report_arrival -scene $scene -digits 3 $name }
+  if {![regexp {\(tck v\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
+    utl::error FLW 9512 "No falling-edge arrival at $name in scene $scene."
+  }
+  set half [expr {[get_property [get_clocks tck] period] / 2.0}]
+  expr {($early / 0.95 + $late / 1.05) / 2.0 - $half}
+}
+
 set ::scenes {shift_slow shift_fast}
 set ::core_sinks [sinks_below $core_pin]
 set ::hclk_sinks [sinks_below $hclk_pin]
@@ -154,6 +172,13 @@ proc part_means {} {
   foreach scene $::scenes {
     foreach part {core hclk tap} {
       dict set means $part $scene [mean_arrival [set ::${part}_sinks] $scene]
+    }
+    if {[llength $::fall_pins] > 0} {
+      set sum 0.0
+      foreach pin $::fall_pins {
+        set sum [expr {$sum + [fall_latency $pin $scene]}]
+      }
+      dict set means fall $scene [expr {$sum / [llength $::fall_pins]}]
     }
   }
   return $means
@@ -165,7 +190,7 @@ proc part_means {} {
 # much wire, as the trunk's repeaters do, and its delay scales between the
 # corners as theirs does. Cells of the second type stand at the pin.
 # Returns the cells of the chain.
-proc build_chain {target counts x y name} {
+proc build_chain {targets counts x y name} {
   set core [[ord::get_db_block] getCoreArea]
   set middle [expr {([$core yMin] + [$core yMax]) / 2.0 / $::dbu}]
   set step $::env(SAQ_TCK_TRUNK_STEP)
@@ -174,13 +199,13 @@ proc build_chain {target counts x y name} {
   lassign $counts pairs singles
   set cells {}
   for {set i 0} {$i < $singles} {incr i} {
-    set inst [tck_buffer $stacked [list $target] $x $y $name]
-    set target [input_of $inst]
+    set inst [tck_buffer $stacked $targets $x $y $name]
+    set targets [list [input_of $inst]]
     lappend cells $inst
   }
   for {set i 0} {$i < 2 * $pairs} {incr i} {
-    set inst [tck_buffer $spanned [list $target] $x [expr {$i % 2 == 0 ? $far_y : $y}] $name]
-    set target [input_of $inst]
+    set inst [tck_buffer $spanned $targets $x [expr {$i % 2 == 0 ? $far_y : $y}] $name]
+    set targets [list [input_of $inst]]
     lappend cells $inst
   }
   return $cells
@@ -351,56 +376,12 @@ set hclk_chain [balance_branch hclk $hclk_pin $hclk_x $hclk_y tck_hclk_delay $de
 lassign [pin_center [input_of $tap_root]] root_x root_y
 set tap_chain [balance_branch tap [input_of $tap_root] $root_x $root_y tck_tap_delay $delays]
 
-# A falling-edge register's clock takes the falling edge down the TAP's
-# branch, which the chain's cells pass at another delay than the rising one.
-# Its inverter therefore moves to the node of the branch where the register
-# comes nearest the TAP's mean at both corners, among the outputs of the
-# stacked cells, which stand by the TAP and drive no long wire.
-proc fall_latency {iterm scene} {
-  set name [sta_name $iterm]
-  with_output_to_variable text { report_arrival -scene $scene -digits 3 $name }
-  if {![regexp {\(tck v\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
-    utl::error FLW 9512 "No falling-edge arrival at $name in scene $scene."
-  }
-  set half [expr {[get_property [get_clocks tck] period] / 2.0}]
-  expr {($early / 0.95 + $late / 1.05) / 2.0 - $half}
-}
-
-set tap_means [part_means]
-set nodes [list [[[lindex $tap_leaves 0] getFirstOutput] getNet] [[$tap_root getFirstOutput] getNet]]
-foreach inst $tap_chain {
-  if {[[$inst getMaster] getName] eq [lindex $::delay_cells 1]} {
-    lappend nodes [[$inst getFirstOutput] getNet]
-  }
-}
-foreach inverter $tap_inverters {
-  set input [input_of $inverter]
-  set register_pins {}
-  foreach load [[[$inverter getFirstOutput] getNet] getITerms] {
-    if {[$load isInputSignal]} {
-      lappend register_pins $load
-    }
-  }
-  set best_error 1e9
-  foreach node $nodes {
-    $input disconnect
-    $input connect $node
-    estimate_parasitics -placement
-    set error 0.0
-    foreach scene $::scenes {
-      foreach pin $register_pins {
-        set error [expr {max($error, abs([fall_latency $pin $scene] - [dict get $tap_means tap $scene]))}]
-      }
-    }
-    if {$error < $best_error} {
-      set best_error $error
-      set best_node $node
-    }
-  }
-  $input disconnect
-  $input connect $best_node
-  utl::info FLW 9513 [format "tck: %s on %s, its registers %.1f ps from the TAP's mean at worst." \
-    [$inverter getName] [$best_node getName] $best_error]
+# The falling-edge registers' own branch: the chain's cells pass the falling
+# edge later than the rising one, by about 2.5 ps a cell at SS, so their
+# inverter is fed by a chain of its own, brought to clk_core's mean.
+if {[llength $fall_inputs] > 0} {
+  lassign [pin_center [lindex $fall_inputs 0]] fall_x fall_y
+  set fall_chain [balance_branch fall $fall_inputs $fall_x $fall_y tck_fall_delay $delays]
 }
 
 estimate_parasitics -placement
