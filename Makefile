@@ -551,6 +551,17 @@ clock-cells-bad: $(STAMPS)/final.done
 	else echo "clock-cells gave no count verdict at and below $$count, see $(CELLS_DIR)/bad"; exit 1; fi
 .PHONY: clock-cells clock-cells-bad
 
+# Latest arrival of scan_en at a scan-enable pin after its port, at SS and
+# FF on the routed layout, in the flow's constraints (a measurement, no limit)
+scan-en-settle: $(STAMPS)/final.done
+	@$(foreach corner,ss ff,SETTLE_DB=$(BUILD)/final/6_final.odb SETTLE_SPEF=$(BUILD)/final/6_final.spef \
+	  SETTLE_CORNER=$(call corner_name,$(corner)) LIB_FILES='$(call corner_libs,$(corner))' \
+	  $(OPENROAD_EXE) -threads 4 -no_splash -exit -no_init scripts/scan_en_settle.tcl \
+	  > $(BUILD)/final/scan_en_settle_$(corner).log 2>&1; \
+	  grep -h '^scan_en settles\|^FAIL' $(BUILD)/final/scan_en_settle_$(corner).log && \
+	  grep -q '^scan_en settles' $(BUILD)/final/scan_en_settle_$(corner).log || exit 1;)
+.PHONY: scan-en-settle
+
 # The release from a clean checkout: the layout to GDS, then the sign-off
 # command (SIGNOFF_ARGS=--release for a release), the project's own checks
 # and the hand-off views. Every check runs whatever failed before it.
