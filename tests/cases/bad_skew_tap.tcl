@@ -129,6 +129,23 @@ foreach net [lindex $paths 0] {
     break
   }
 }
+# Where the TAP's registers hang on branches of their own from the port
+# (its falling-edge register has one), the branch that carries most of them
+# serves.
+if {$branch eq ""} {
+  set counts [dict create]
+  foreach path $paths {
+    if {[llength $path] > 1} {
+      dict incr counts [lindex $path 1]
+    }
+  }
+  foreach {net count} [lsort -stride 2 -index 1 -integer -decreasing $counts] {
+    if {[$net getFirstOutput] != "NULL" && [reaches_only $net $tap_terms]} {
+      set branch $net
+      break
+    }
+  }
+}
 if {$branch eq ""} {
   puts "bad_skew_tap: the TAP has no branch of its own below the tck port"
   exit 1
