@@ -152,6 +152,9 @@ if {$branch eq ""} {
 }
 set head [[$branch getFirstOutput] getInst]
 set head_pin "[$head getName]/[lindex [role $head] 1]"
+# The flow keeps the cells of tck's distribution from repair; the copy's
+# chain goes in ahead of one of them.
+$head setDoNotTouch 0
 set location [lmap value [$head getLocation] {expr {$value / double([$block getDbUnitsPerMicron])}}]
 
 # earliest and latest arrival of tck, and the TAP's latest, as the check
