@@ -34,6 +34,8 @@ if {$chosen eq ""} {
   exit 1
 }
 
+# The flow keeps the cells of tck's distribution from repair.
+$chosen setDoNotTouch 0
 $chosen swapMaster [$db findMaster $twin]
 file mkdir $::env(BAD_DIR)
 write_db $::env(BAD_DIR)/bad_clock_cells.odb
