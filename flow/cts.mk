@@ -28,17 +28,24 @@ export CTS_ARGS = -max_skew 15 -no_timing -buf_list "$(CTS_BUFFERS)"
 CLOCK_FAMILY = $(CTS_BUFFERS) INVx5_ASAP7_75t_SL
 
 # tck distribution (tck_tree.tcl)
-# A BUFx8 drives 28 TAP clock pins and their 30 um of wire, about 20 fF, at a
-# 34 ps edge at SS. BUFx16f repeaters every 60 um keep the trunk's edges near
-# 40 ps over the 272 um from the pin to the muxes. The delays are built of
-# BUFx16f pairs spanning a trunk step, which scale from SS to FF by about
-# 1.42 as the trunk does, and of stacked BUFx2 cells, which scale by 1.65.
+# A BUFx8 drives up to 28 TAP clock pins and their wire, about 16 fF, at a
+# 29 ps edge at SS. BUFx16f repeaters about every 60 um carry the 272 um from
+# the pin to the muxes at 24 ps a step at SS and 18 ps at FF. The delays are
+# built of BUFx16f pairs spanning a trunk step, which scale from SS to FF by
+# about 1.4 as the trunk does, and of stacked BUFx2 cells, which scale by
+# about 1.67.
 export SAQ_TCK_LEAF_CELL = BUFx8_ASAP7_75t_SL
 export SAQ_TCK_LEAF_SINKS = 28
 export SAQ_TCK_TRUNK_CELL = BUFx16f_ASAP7_75t_SL
 export SAQ_TCK_TRUNK_STEP = 60
 export SAQ_TCK_DELAY_CELLS = BUFx16f_ASAP7_75t_SL BUFx2_ASAP7_75t_SL
 export SAQ_TCK_INVERTER_CELL = INVx5_ASAP7_75t_SL
+# The delays' cells come in steps of 15 ps at SS and 9 ps at FF (a stacked
+# BUFx2), so a part within 5 ps of clk_core's mean leaves the 25 ps of tck's
+# spread in the scan modes to clk_core's own band of about 18 ps.
+export SAQ_TCK_BALANCE_LIMIT = 5
+# scan clock muxes of the RTL, the root of every tree
+export SAQ_CLOCK_MUX_CELL = AO22x2_ASAP7_75t_SL
 
 export HOLD_SLACK_MARGIN = 15
 # Repair aims past zero setup slack, since estimates from the extraction rules

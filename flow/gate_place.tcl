@@ -80,3 +80,11 @@ if {[llength $offsets] > 0} {
 # The tck net is built after the trees by tck_tree.tcl, which needs their
 # latencies.
 set_cts_config -skip_nets tck
+
+# The scan clock muxes of the RTL stand at the root of every tree. Repair
+# swapped their threshold after the tck delays were fitted, which moved the
+# clk_core registers 3.7 ps at SS, so they take their final cell here, and
+# tck_tree.tcl keeps it from repair.
+foreach mux [get_cells {u_clk_core_mux.u_mux u_hclk_mux.u_mux}] {
+  replace_cell $mux $::env(SAQ_CLOCK_MUX_CELL)
+}

@@ -22,3 +22,4 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_tree after_repair
+report_tck_parts "after repair"

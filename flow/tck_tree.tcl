@@ -28,6 +28,9 @@ proc sta_name {iterm} {
 set ::tck_cells {}
 proc tck_buffer {master loads x y name} {
   set pins [lmap iterm $loads {get_pins -quiet [sta_name $iterm]}]
+  if {[llength $pins] != [llength $loads] || [llength $pins] == 0} {
+    utl::error FLW 9514 "tck: [llength $pins] of [llength $loads] load pins found for a new $master."
+  }
   set inst [insert_buffer -buffer_cell $master -load_pins $pins -location [list $x $y] \
     -buffer_name $name -net_name ${name}_net]
   set db_inst [sta::sta_to_db_inst $inst]
@@ -65,6 +68,9 @@ foreach iterm [$tck_net getITerms] {
       lappend tap_pins $iterm
     }
   }
+}
+if {[llength $tap_pins] == 0} {
+  utl::error FLW 9517 "tck: no TAP clock pin on the tck net."
 }
 set leaf_sinks $::env(SAQ_TCK_LEAF_SINKS)
 set leaf_count [expr {max(1, int(ceil([llength $tap_pins] / double($leaf_sinks))))}]
@@ -137,8 +143,9 @@ proc mean_arrival {pins scene} {
       incr count
     }
   }
-  if {$count == 0} {
-    utl::error FLW 9505 "No rising tck arrival read in scene $scene."
+  set sampled [expr {([llength $pins] + $step - 1) / $step}]
+  if {$count == 0 || $count < 0.95 * $sampled} {
+    utl::error FLW 9505 "tck: rising arrivals read at $count of $sampled pins in scene $scene."
   }
   return [expr {$sum / $count}]
 }
@@ -173,13 +180,11 @@ proc part_means {} {
     foreach part {core hclk tap} {
       dict set means $part $scene [mean_arrival [set ::${part}_sinks] $scene]
     }
-    if {[llength $::fall_pins] > 0} {
-      set sum 0.0
-      foreach pin $::fall_pins {
-        set sum [expr {$sum + [fall_latency $pin $scene]}]
-      }
-      dict set means fall $scene [expr {$sum / [llength $::fall_pins]}]
+    set sum 0.0
+    foreach pin $::fall_pins {
+      set sum [expr {$sum + [fall_latency $pin $scene]}]
     }
+    dict set means fall $scene [expr {[llength $::fall_pins] > 0 ? $sum / [llength $::fall_pins] : 0.0}]
   }
   return $means
 }
@@ -213,8 +218,13 @@ proc build_chain {targets counts x y name} {
 
 proc remove_chain {cells} {
   if {[llength $cells] == 0} return
-  remove_buffers {*}[lmap inst $cells {$inst getName}]
-  foreach inst $cells {
+  set names [lmap inst $cells {$inst getName}]
+  remove_buffers {*}$names
+  set block [ord::get_db_block]
+  foreach inst $cells name $names {
+    if {[$block findInst $name] != "NULL"} {
+      utl::error FLW 9515 "tck: $name is still there after its chain was removed."
+    }
     set ::tck_cells [lsearch -all -inline -not -exact $::tck_cells $inst]
   }
 }
@@ -365,6 +375,10 @@ proc balance_branch {part pin x y name delays} {
     if {$best_error < 1.5} break
   }
   set chain [build_chain $pin $best $x $y $name]
+  if {$best_error > $::env(SAQ_TCK_BALANCE_LIMIT)} {
+    utl::error FLW 9516 [format "tck: the %s delay comes no nearer than %.1f ps to clk_core's mean, over %s ps." \
+      $part $best_error $::env(SAQ_TCK_BALANCE_LIMIT)]
+  }
   utl::info FLW 9508 [format "tck: %s delay of %d pairs of %s and %d %s, %.1f ps from clk_core's mean at worst." \
     $part [lindex $best 0] $spanned [lindex $best 1] $stacked $best_error]
   return $chain
@@ -387,12 +401,26 @@ if {[llength $fall_inputs] > 0} {
 estimate_parasitics -placement
 set after [part_means]
 foreach scene $::scenes corner {SS FF} {
-  utl::info FLW 9509 [format "tck at %s, mean arrival before and after: clk_core %.1f and %.1f, hclk %.1f and %.1f, TAP %.1f and %.1f ps." \
+  utl::info FLW 9509 [format "tck at %s, mean arrival before and after: clk_core %.1f and %.1f, hclk %.1f and %.1f, TAP %.1f and %.1f, falling-edge registers %.1f and %.1f ps." \
     $corner [dict get $before core $scene] [dict get $after core $scene] [dict get $before hclk $scene] \
-    [dict get $after hclk $scene] [dict get $before tap $scene] [dict get $after tap $scene]]
+    [dict get $after hclk $scene] [dict get $before tap $scene] [dict get $after tap $scene] \
+    [dict get $before fall $scene] [dict get $after fall $scene]]
+}
+
+# the parts again once repair has run (post_cts.tcl)
+proc report_tck_parts {tag} {
+  set means [part_means]
+  foreach scene $::scenes corner {SS FF} {
+    utl::info FLW 9518 [format "tck at %s %s: clk_core %.1f, hclk %.1f, TAP %.1f, falling-edge registers %.1f ps." \
+      $corner $tag [dict get $means core $scene] [dict get $means hclk $scene] [dict get $means tap $scene] \
+      [dict get $means fall $scene]]
+  }
 }
 
 foreach inst $::tck_cells {
   $inst setDoNotTouch 1
+}
+foreach mux {u_clk_core_mux.u_mux u_hclk_mux.u_mux} {
+  [$block findInst $mux] setDoNotTouch 1
 }
 utl::info FLW 9510 "tck: [llength $::tck_cells] cells in the distribution, kept from repair."
