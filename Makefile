@@ -444,6 +444,9 @@ $(BUILD)/final/hold_classes.tsv:
 SKEW_DIR ?= $(BUILD)/clock-skew
 SKEW_LIMIT := 30
 SKEW_TCK_SCAN_LIMIT := 25
+# The mean clk_core arrival at SS may come no later than 1.4's. This check
+# read 286.9 ps on R17, where sign-off's clock_arrival figure was 281.8 ps.
+SKEW_MEAN_LIMITS := func:SS:clk_core:286.9
 SKEW_MODES := func shift capture
 SKEW_CORNERS := ss ff
 SCAN_CLOCK_MUXES := clk_core:u_clk_core_mux.u_mux hclk:u_hclk_mux.u_mux
@@ -451,7 +454,8 @@ SCAN_CLOCK_MUXES := clk_core:u_clk_core_mux.u_mux hclk:u_hclk_mux.u_mux
 SKEW_CLOCKS_func := 3
 SKEW_CLOCKS_shift := 1
 SKEW_CLOCKS_capture := 1
-skew_limits = SKEW_LIMIT=$(SKEW_LIMIT) SKEW_TCK_SCAN_LIMIT=$(SKEW_TCK_SCAN_LIMIT) SKEW_SCAN_MUXES='$(SCAN_CLOCK_MUXES)'
+skew_limits = SKEW_LIMIT=$(SKEW_LIMIT) SKEW_TCK_SCAN_LIMIT=$(SKEW_TCK_SCAN_LIMIT) SKEW_SCAN_MUXES='$(SCAN_CLOCK_MUXES)' \
+  SKEW_MEAN_LIMITS="$${mean_limits:-$(SKEW_MEAN_LIMITS)}"
 skew_run = SKEW_DB=$(1) SKEW_SPEF=$(2) SKEW_MODE=$(4) SKEW_CORNER=$(call corner_name,$(5)) $(skew_limits) \
   SKEW_OUT=$(3)/$(4)_$(5).tsv LIB_FILES='$(call corner_libs,$(5))' PLATFORM_DIR=$(PLATFORM_DIR) \
   $(OPENROAD_EXE) -threads 4 -no_splash -exit -no_init scripts/clock_skew.tcl > $(3)/$(4)_$(5).log 2>&1
@@ -473,7 +477,8 @@ clock-skew: $(STAMPS)/final.done
 # drives the same leaf. In the second a chain of buffers ahead of the TAP's
 # branch of tck puts the spread of tck at SS between the two limits, so
 # shift and capture fail there on the scan modes' limit alone, with the TAP
-# as the part of the latest pin.
+# as the part of the latest pin. The mean's limit must fail on the routed
+# layout itself once it is set 0.1 ps under the measured mean.
 clock-skew-bad: $(STAMPS)/final.done
 	rm -rf $(SKEW_DIR)/bad $(SKEW_DIR)/bad_tap && mkdir -p $(SKEW_DIR)/bad $(SKEW_DIR)/bad_tap
 	SKEW_DB=$(BUILD)/final/6_final.odb LIB_FILES='$(call corner_libs,ss)' RULES_FILE=$(RCX_RULES) BAD_DIR=$(SKEW_DIR)/bad \
@@ -502,6 +507,17 @@ clock-skew-bad: $(STAMPS)/final.done
 	  fi; \
 	  echo "clock-skew fails on a copy with a late TAP branch: $$line"; \
 	done
+	@rm -rf $(SKEW_DIR)/bad_mean && mkdir -p $(SKEW_DIR)/bad_mean && \
+	$(call skew_run,$(BUILD)/final/6_final.odb,$(BUILD)/final/6_final.spef,$(SKEW_DIR)/bad_mean,func,ss) || true; \
+	mean=$$(sed -n 's/^[A-Z]* mean func SS clk_core: \([0-9.]*\) ps.*/\1/p' $(SKEW_DIR)/bad_mean/func_ss.log); \
+	if [ -z "$$mean" ]; then echo "clock-skew gave no mean clk_core arrival in func at SS, see $(SKEW_DIR)/bad_mean/func_ss.log"; exit 1; fi; \
+	mean_limits=func:SS:clk_core:$$(awk -v mean=$$mean 'BEGIN { printf "%.1f", mean - 0.1 }'); \
+	mv $(SKEW_DIR)/bad_mean/func_ss.log $(SKEW_DIR)/bad_mean/measured.log; \
+	if $(call skew_run,$(BUILD)/final/6_final.odb,$(BUILD)/final/6_final.spef,$(SKEW_DIR)/bad_mean,func,ss); then \
+	  echo "clock-skew passed a mean of $$mean ps against a limit 0.1 ps under it"; exit 1; \
+	elif grep -q '^FAIL mean func SS clk_core' $(SKEW_DIR)/bad_mean/func_ss.log; then \
+	  echo "clock-skew fails on the mean with its limit under it: $$(grep '^FAIL mean' $(SKEW_DIR)/bad_mean/func_ss.log)"; \
+	else echo "clock-skew failed without a mean verdict, see $(SKEW_DIR)/bad_mean/func_ss.log"; exit 1; fi
 .PHONY: clock-skew clock-skew-bad
 
 # Every cell with an input on a clock net, by master, on the routed database.

@@ -4,7 +4,8 @@
 # estimates; SKEW_MODE: func, shift or capture; SKEW_CORNER: a name for the
 # report; LIB_FILES: that corner's libraries; SKEW_LIMIT: largest spread in
 # ps; SKEW_TCK_SCAN_LIMIT: largest spread of tck in shift and capture;
-# SKEW_SCAN_MUXES: PART:INSTANCE for each scan clock mux; SKEW_OUT: table of
+# SKEW_SCAN_MUXES: PART:INSTANCE for each scan clock mux; SKEW_MEAN_LIMITS:
+# MODE:CORNER:CLOCK:PS for each latest mean arrival; SKEW_OUT: table of
 # every pin.
 
 set mode $::env(SKEW_MODE)
@@ -12,6 +13,8 @@ set corner $::env(SKEW_CORNER)
 set limit $::env(SKEW_LIMIT)
 set scan_mode [expr {$mode in {shift capture}}]
 set scan_limit $::env(SKEW_TCK_SCAN_LIMIT)
+set mean_limits $::env(SKEW_MEAN_LIMITS)
+set judged [dict create]
 set muxes [dict create]
 foreach item $::env(SKEW_SCAN_MUXES) {
   lassign [split $item :] part name
@@ -242,6 +245,17 @@ foreach clock [lsort [dict keys $domains]] {
     $verdict $mode $corner $clock [llength $pins] $early $late [mean [lmap item $pins {lindex $item 0}]] \
     $spread $bound $early_pin $late_pin]
   puts "  gated $summary(gated); free $summary(free); parasitics: $parasitics"
+  foreach entry $mean_limits {
+    lassign [split $entry :] limit_mode limit_corner limit_clock bound_mean
+    if {$limit_mode ne $mode || $limit_corner ne $corner || $limit_clock ne $clock} continue
+    set clock_mean [mean [lmap item $pins {lindex $item 0}]]
+    set mean_verdict [expr {$clock_mean > $bound_mean ? "FAIL" : "PASS"}]
+    if {$mean_verdict eq "FAIL"} {
+      set failed 1
+    }
+    puts [format "%s mean %s %s %s: %.1f ps (limit %s)" $mean_verdict $mode $corner $clock $clock_mean $bound_mean]
+    dict set judged $entry 1
+  }
   if {!$split} {
     continue
   }
@@ -264,6 +278,13 @@ foreach clock [lsort [dict keys $domains]] {
 if {[dict size $domains] == 0} {
   puts "FAIL $mode $corner: no register clock pins"
   set failed 1
+}
+foreach entry $mean_limits {
+  lassign [split $entry :] limit_mode limit_corner limit_clock
+  if {$limit_mode eq $mode && $limit_corner eq $corner && ![dict exists $judged $entry]} {
+    puts "FAIL mean $mode $corner $limit_clock: no pins of that clock"
+    set failed 1
+  }
 }
 if {$failed} {
   exit 1
