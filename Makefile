@@ -303,17 +303,21 @@ check-routed-bad: $(STAMPS)/final.done
 SIGNOFF_OUT ?= build/signoff/$(TOP)
 IR_PYTHON ?= $(or $(PYTHON_EXE),python3)
 IR_DIR ?= $(BUILD)/ir-map
+# Each rail stays at or below release 1.4's drop at 1.25 times (R17), since
+# the integration notes leave the top the rest of the 3%.
+IR_RAIL_LIMITS := VDD=8.51 VSS=7.32
 ir-map:
 	FLOW_HOME=$(FLOW_HOME) $(IR_PYTHON) scripts/ir_map.py --report $(SIGNOFF_OUT) --def $(ROUTED_DEF) \
-	  --sources signoff/power_sources.toml --out $(IR_DIR)
+	  --sources signoff/power_sources.toml --out $(IR_DIR) $(addprefix --rail-limit ,$(IR_RAIL_LIMITS))
 
-# the IR map must fail on a drop over the bound, a cut row and a missing file
+# the IR map must fail on a drop over 3%, one over the rail limit, a cut row
+# and a missing file
 ir-map-bad:
 	rm -rf $(IR_DIR)/bad && mkdir -p $(IR_DIR)/bad
-	python3 tests/cases/bad_ir.py $(SIGNOFF_OUT) $(IR_DIR)/bad
+	python3 tests/cases/bad_ir.py $(SIGNOFF_OUT) $(IR_DIR)/bad $(patsubst VDD=%,%,$(filter VDD=%,$(IR_RAIL_LIMITS)))
 	@count=0; for report in $(IR_DIR)/bad/bad_*; do count=$$((count + 1)); \
 	  if FLOW_HOME=$(FLOW_HOME) $(IR_PYTHON) scripts/ir_map.py --report $$report --def $(ROUTED_DEF) \
-	    --sources signoff/power_sources.toml --out $$report/map > $$report.log 2>&1; then \
+	    --sources signoff/power_sources.toml --out $$report/map $(addprefix --rail-limit ,$(IR_RAIL_LIMITS)) > $$report.log 2>&1; then \
 	    echo "ir_map passed $$report, which is bad"; exit 1; \
 	  else echo "ir_map fails $$report: $$(grep -m1 -E '^(ERROR|FAIL)' $$report.log)"; fi; done; [ $$count -gt 0 ]
 

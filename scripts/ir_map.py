@@ -319,6 +319,8 @@ def main():
     parser.add_argument("--sources", required=True, help="power_sources.toml that scripts/bumps.tcl wrote")
     parser.add_argument("--lef", action="append", help="LEF files of the macros to outline")
     parser.add_argument("--out", required=True, help="folder for ir_VDD.png, ir_VSS.png and ir_map.txt")
+    parser.add_argument("--rail-limit", action="append", default=[], metavar="NET=MV",
+                        help="most drop of a rail at the margin, in mV, besides the share of the supply")
     args = parser.parse_args()
 
     lefs = args.lef or [os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7", "lef",
@@ -331,6 +333,14 @@ def main():
     if errors or supply is None or die is None:
         print(f"IR MAP ERROR: inputs missing or unreadable ({len(errors)})")
         sys.exit(1)
+
+    rail_limits = {}
+    for item in args.rail_limit:
+        net, _, value = item.partition("=")
+        if net not in NETS or not re.fullmatch(r"\d+(\.\d+)?", value):
+            print(f"IR MAP ERROR: cannot read the rail limit {item!r}")
+            sys.exit(1)
+        rail_limits[net] = float(value)
 
     os.makedirs(args.out, exist_ok=True)
     limit_mv = 10 * LIMIT_PCT * supply
@@ -352,11 +362,13 @@ def main():
             error(f"{net}: the voltage file's worst drop {measured:.3f} mV differs from the report's "
                   f"{rails[net]['mv']} mV")
         share = 100 * drop[worst] / 1000 / supply
-        verdict = "PASS" if share <= LIMIT_PCT else "FAIL"
+        over_rail = net in rail_limits and drop[worst] > rail_limits[net]
+        verdict = "PASS" if share <= LIMIT_PCT and not over_rail else "FAIL"
         if verdict == "FAIL":
             failed.append(net)
+        bound = f", limit {rail_limits[net]:.2f} mV" if net in rail_limits else ""
         lines.append(f"{verdict} {net}: {drop[worst]:.2f} mV, {share:.2f}% at {MARGIN}x "
-                     f"({measured:.2f} mV measured) at {instance} on {layer} "
+                     f"({measured:.2f} mV measured{bound}) at {instance} on {layer} "
                      f"({x:.1f}, {y:.1f}) um; {len(rows)} nodes")
         title = (f"{net} drop at {MARGIN} x peak power: worst {drop[worst]:.1f} mV, "
                  f"{share:.2f}% of {supply:.2f} V (limit {LIMIT_PCT:g}%)")
@@ -365,9 +377,9 @@ def main():
     if errors:
         lines.append(f"IR MAP ERROR: the inputs disagree ({len(errors)})")
     elif failed:
-        lines.append(f"IR MAP FAIL: {', '.join(failed)} above {LIMIT_PCT}% at {MARGIN}x")
+        lines.append(f"IR MAP FAIL: {', '.join(failed)} above {LIMIT_PCT}% or its rail limit at {MARGIN}x")
     else:
-        lines.append(f"IR MAP PASS: both rails within {LIMIT_PCT}% at {MARGIN}x")
+        lines.append(f"IR MAP PASS: both rails within {LIMIT_PCT}% and their rail limits at {MARGIN}x")
     with open(os.path.join(args.out, "ir_map.txt"), "w") as summary:
         summary.write("\n".join(lines) + "\n")
     print("\n".join(lines))

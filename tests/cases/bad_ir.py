@@ -1,4 +1,5 @@
-"""Bad copies of a sign-off report folder for scripts/ir_map.py, one fault each."""
+"""Bad copies of a sign-off report folder for scripts/ir_map.py, one fault each;
+the third argument is VDD's rail limit in mV at 1.25 times."""
 
 import json
 import os
@@ -23,14 +24,25 @@ def copy(name):
 def vdd_over_limit():
     """The worst VDD node drops 2.6% at the measured load, 3.25% at 1.25 times,
     in the voltage file and in the report alike."""
-    target = copy("bad_vdd_over_limit")
+    raise_vdd("bad_vdd_over_limit", lambda supply: 0.026 * supply)
+
+
+def vdd_over_release():
+    """The worst VDD node drops 0.5 mV more at 1.25 times than the release's
+    rail limit allows, well inside 3%."""
+    limit = float(sys.argv[3])
+    raise_vdd("bad_vdd_over_release", lambda supply: (limit + 0.5) / 1.25 / 1000)
+
+
+def raise_vdd(name, drop_volts):
+    target = copy(name)
     with open(os.path.join(target, "report.json")) as stream:
         report = json.load(stream)
     item = next(item for item in report["checks"]["ir"]["items"] if item["name"] == "drop/VDD")
     share, bar, millivolts = re.match(r"([\d.eE+-]+) % \(at most ([\d.eE+-]+)\), ([\d.eE+-]+) mV",
                                       item["text"]).groups()
     supply = round(float(millivolts) / float(share) / 10, 2)
-    raised = 0.026 * supply
+    raised = drop_volts(supply)
 
     path = os.path.join(target, "ir", "VDD.voltage.csv")
     with open(path) as stream:
@@ -65,6 +77,6 @@ def missing_rail():
     os.remove(os.path.join(target, "ir", "VSS.voltage.csv"))
 
 
-for fault in (vdd_over_limit, unreadable_row, missing_rail):
+for fault in (vdd_over_limit, vdd_over_release, unreadable_row, missing_rail):
     fault()
     print(f"wrote {os.path.join(FOLDER, 'bad_' + fault.__name__)}")
