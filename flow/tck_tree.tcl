@@ -391,8 +391,8 @@ lassign [pin_center [input_of $tap_root]] root_x root_y
 set tap_chain [balance_branch tap [input_of $tap_root] $root_x $root_y tck_tap_delay $delays]
 
 # The falling-edge registers' own branch: the chain's cells pass the falling
-# edge later than the rising one, by about 2.5 ps a cell at SS, so their
-# inverter is fed by a chain of its own, brought to clk_core's mean.
+# edge later than the rising one, by about 1.5 ps a cell at SS once routed,
+# so their inverter is fed by a chain of its own, brought to clk_core's mean.
 if {[llength $fall_inputs] > 0} {
   lassign [pin_center [lindex $fall_inputs 0]] fall_x fall_y
   set fall_chain [balance_branch fall $fall_inputs $fall_x $fall_y tck_fall_delay $delays]
