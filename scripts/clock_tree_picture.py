@@ -27,6 +27,7 @@ MARKS = [
     ("tck_trunk", "tck trunk", 0x0096c8),
     ("tck_hclk_delay", "hclk delay", 0x006d2c),
     ("tck_tap_delay", "TAP delay", 0xb35806),
+    ("tck_fall_delay", "falling-edge delay", 0x8e0152),
 ]
 CELL_COLOUR = 0xe6e6e6
 SRAM_COLOUR = 0x404040
