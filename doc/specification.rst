@@ -1342,34 +1342,22 @@ treats them like any other endpoint.
 Clock trees
 ~~~~~~~~~~~
 
-The tree builder balances the flops behind each gate against the ungated
-flops and the SRAM clock pins of the same domain. A gate's clock pin
-therefore runs early by the gate's delay, and its enable pays for it.
-Balanced the other way, with the gate pins level with the ungated flops,
-every gated flop would be a gate delay late. With three quarters of the
-flops that late, the mean arrival would move by about 55 ps, past the port
-skew that sign-off allows (45.5 ps at clk_core), and paths from ungated to
-gated flops would lose about 35 ps of hold at FF.
+A gate's clock pin runs early by the delay from it to its flops, because the
+tree builder balances the flops behind each gate against the ungated flops
+and the SRAM clock pins (see Clock trees and repair), and the gate's enable
+pays for that lead.
 
 As a worked figure, take an ``ICGx1`` with 16 flops behind it. Their clock
 pins load it with 16 x 0.46 fF = 7.4 fF, and about 28 um of clock wire at
 0.145 fF/um adds 4.1 fF, so 11.5 fF in all. From a 40 ps clock edge at SS the
 kit's table gives a rising delay of 75 ps, with a 136 ps edge at the flops.
 That edge is too slow. At TT the same gate gives an 88 ps edge (a delay of
-50 ps), and sign-off holds the slew at ASAP7 clock pins to 60 ps there. Every gate must therefore drive
-its flops through at least one clock buffer, or be sized up by the tree
-builder. The same load on an ``ICGx4`` gives 41 ps with a 40 ps edge at SS,
-so an upsized gate runs early by less and leaves its enable more time. A
-larger group has a subtree of buffers below its gate, and its lead is the
-whole subtree's delay. The lead in the enable budget above is therefore that
-of the gate with the buffer or the size that the tree builder gives it, and
-the 75 ps of the bare ``ICGx1`` stand there as a worked figure.
-
-Skew is counted at register and SRAM clock pins only, never at gate pins,
-and is held to 30 ps in each domain. The port budgets count from the mean
-arrival at the registers, gated and ungated alike. Gates are placed at the
-centroid of their flops before the tree is built, so that the gated leaves
-stay short.
+50 ps), and sign-off holds the slew at ASAP7 clock pins to 60 ps there. Every
+gate therefore drives its flops through at least one clock buffer, and a
+larger group has a subtree of buffers below its gate, whose whole delay is
+the lead (about 85 ps at SS for a group of 86 flops). The lead in the enable
+budget above is that of the gate with its buffers, and the 75 ps of the bare
+``ICGx1`` stand there as a worked figure.
 
 Resets
 ~~~~~~
@@ -1638,9 +1626,10 @@ term                          points        basis
 ============================  ============  ==================================================
 floorplan                     52.04         ``make check-floorplan`` on the 1.4 floorplan
 placement                     about 1.2     scan swap and repair, 53.20% placed
-clock trees                   about 0.45    1,300 to 1,600 clock cells of 0.117 um2
+clock trees                   about 0.32    857 clock cells, 134.7 um2, in a trial on the 1.5
+                                            placement
 hold repair                   at most 0.52  the 3,000 hold buffers allowed, 0.073 um2 each
-setup repair and sizing       about 1.8     margin
+setup repair and sizing       about 1.9     margin
 routed bound                  56
 ============================  ============  ==================================================
 
@@ -1793,61 +1782,348 @@ the drop of the 1.4 layout.
 Clock trees and repair
 ----------------------
 
-Each clock gets one tree, with skew held to 30 ps at register and SRAM clock
-pins. Before the tree is built each clock gate moves to the centroid of the
-clock pins behind it, and the tree builder aims at 15 ps, because routing
-adds up to about 20 ps and the gated branches, a cell deeper than the free
-ones, come out late when it stops at 30. An SRAM's clock gate is
-a sink of the register tree and its SRAM hangs behind it, so the tree
-balances the SRAM clock pin against the flops. Held off the tree and joined
-afterwards, as a separate macro tree would be, the SRAMs were clocked about
-300 ps after the flops, which the read paths can't afford.
+The tree builder builds the clk_core tree (13,444 flops and the eight SRAM
+clock pins) and the hclk tree (609 flops), and ``flow/tck_tree.tcl`` then
+builds the tck distribution. ``flow/cts.mk`` gives the builder
+``-max_skew 15``, ``-no_timing`` and a ``-buf_list`` of the twelve SLVT buffer
+sizes below, in place of the stock ``-sink_clustering_enable -repair_clock_nets``,
+which the builder applies in any case. We name every size, because up to
+release 1.4 the builder chose a family from the placement and similar layouts
+came out far apart (1,558 tree buffers with 618 LVT in R13, 862 all SLVT in
+R16, 1,448 with 485 LVT in R17, ``runs/outline_1.4.rst``). Skew is held to 30
+ps per clock at register and SRAM clock pins, never at gate pins. The builder
+aims at 15 ps, because routing adds up to about 20 ps and a builder that stops
+at 30 ps leaves the gated branches, one cell deeper, late. Its timing-driven
+mode is off, because it spends skew on data paths that hold repair then pays
+for. On the 1.5 placement it left 2,385 hold buffers after the tree stage and
+2,650 routed, against 2,097 and 2,284 without it, for the same skew. The
+figures below come from the kit's Liberty (a 20 ps input edge into a lumped
+load) and from a trial of this flow on the 1.5 placement, read on its routed
+parasitics without derates unless placement estimates are named, and they are
+estimates until the release run measures them.
 
-The tree builder picks its buffer family from the placement unless one is
-named. On the placement of release 1.3 it mixed 618 LVT buffers into the
-SLVT tree, which came out 361 cells and 0.53 mW above release 1.2's tree, all
-SLVT. The difference lies in the upper levels (585 against 314 cells, 0.60 mW
-more). Replayed on 1.3's placement with the SLVT buffers and inverters named,
-the tree has 1,268 buffers, against 1,197 in release 1.2 and 1,558 in
-release 1.3. On the 1.4 layout the named family gave 862 buffers, but the
-TAP's registers, which tck reaches without a scan clock mux, then came out
-35 ps ahead of the registers behind the muxes in shift and capture at SS,
-over the 30 ps limit, so the flow leaves the choice to the builder
-(``runs/outline_1.4.rst``).
+Cells
+~~~~~
+
+The builder takes its own aim from the library, a 36.2 ps edge at the register
+pins at SS (about 25 ps at TT, well inside the 60 ps that sign-off allows
+there), and the flow sets no slew. Neither the aim nor the leaf sizes below
+are settings of the flow. They are what we expect the builder's choices to
+meet, and the aim sets the load that each cell may drive:
+
+==========  =====  ========  ============  =====  =========================================
+cell        input  load at   delay, 20 fF  SS/FF  level
+            (fF)   aim (fF)  SS / FF (ps)
+==========  =====  ========  ============  =====  =========================================
+BUFx2       0.57   6.4       60.0 / 31.8   1.89   the root beside a mux, tck delay steps
+BUFx3       0.68   9.5       45.1 / 24.7   1.83   the cell below a gate, small leaves
+BUFx4       0.57   11.5      45.8 / 26.7   1.71   small leaves
+BUFx4f      1.07   12.7      37.7 / 21.1   1.79   the cell below a gate, small leaves
+BUFx5       0.68   14.7      38.6 / 22.8   1.69   leaves of ungated flops, below a gate
+BUFx6f      1.30   18.7      30.0 / 17.4   1.73   gated leaves
+BUFx8       0.91   22.0      33.8 / 21.0   1.61   gated and SRAM leaves, the TAP's leaves
+BUFx10      1.30   27.8      29.3 / 18.3   1.60   branch points, SRAM leaves
+BUFx12      1.30   31.2      30.1 / 19.2   1.56   mid levels
+BUFx12f     2.53   33.8      23.3 / 14.6   1.60   the cells above the gates
+BUFx16f     2.53   41.0      24.2 / 15.8   1.54   branches, tck trunk and spanned delays
+BUFx24      2.54   46.9      26.9 / 18.2   1.47   the longest branches
+INVx5       3.14   15.6      24.7 / 14.4   1.71   ahead of ``u_tap.tdo`` only
+ICGx1 (L)   2.21   2.8       116.0 / 54.2  2.14   clock gate (``saq_clock_gate``)
+AO22x2      0.59   6.1       62.7 / 33.3   1.88   scan clock mux (``saq_clock_mux``)
+==========  =====  ========  ============  =====  =========================================
+
+Every cell that the flow inserts on a clock net is ``_ASAP7_75t_SL``, and the
+clock gates stay the RTL's ``ICGx1_ASAP7_75t_L``. The RTL places the scan
+clock muxes as ``AO22x2_ASAP7_75t_L``, and ``flow/gate_place.tcl`` sets both
+to the SLVT cell before the tree is built. In earlier builds repair swapped
+them after the tck delays had been fitted, which moved the clk_core registers
+3.7 ps earlier at SS and hclk's 6.3 ps, so ``flow/tck_tree.tcl`` keeps them
+from repair once tck stands. The LVT cells would put every register behind
+them 3.5 to 3.7 ps later at SS, which the mean-arrival target cannot spare.
+The muxes' select inverters and the reset bypass are on no clock path. A gate
+reaches the aim with only 2.8 fF and a mux with 6.1 fF, so each drives exactly
+one buffer. BUFx2 and BUFx3 drive only short loads, because their edge grows
+by 3 to 5 ps per fF at SS. The list has no inverters, which would have to come
+in pairs. Larger cells slow down less from FF to SS, and wire not at all, so a
+cell that drives a long wire scales less than one that drives the next cell.
+
+Leaves
+~~~~~~
+
+A leaf of N pins among flops of its own at D flops per 1000 um2 covers an area
+of 1000 N / D um2, and its net is about 0.8 N sqrt(1000 / D) um long, as the
+trial's leaves measure. Each pin then costs its clock pin (SDFHx1 at TT, 0.38
+fF as the timer takes it at these edges, 0.49 fF at most) and 0.145 fF/um of
+that wire. On the 1.5 placement, in 10 um tiles averaged over each unit's
+flops, the lanes hold 424 flops per 1000 um2, the gather 529, the intake 674,
+the decision, record and statistics 751, the rate controller 798, the
+predictor and banks 851 and the configuration crossing 1,190.
+
+==================  =========  ========  ==============  ====  =======  ============
+leaf                density    per pin   cell            pins  area     edge SS / TT
+==================  =========  ========  ==============  ====  =======  ============
+ungated lane flops  424        0.56 fF   BUFx5           26    61 um2   36 / 25 ps
+gather sum group    about 200  0.64 fF   BUFx6f          29    145 um2  36 / 25 ps
+SRAM clock pin      one pin    25.5 fF   BUFx8, BUFx10   1     --       41 / 28 ps,
+                                                                        34 / 24 ps
+==================  =========  ========  ==============  ====  =======  ============
+
+A gated group is thinner than its region, because groups interleave. The
+gather's 16 sum gates share an area at 529 flops per 1000 um2, so one group's
+86 flops lie at about 200. Its ICGx1 drives one BUFx5 (2.1 fF, 25 ps at SS),
+which drives three leaves over about 40 um (9.7 fF, 29 ps), each with about 29
+flops (18.6 fF, 29 ps), so the gate's lead is about 85 ps. An SRAM clock pin
+is 25 fF in the Liberty view of ``fakeram_256x128``, as much as 66 flop pins,
+so it is a leaf of its own, and its gate's lead is about 60 ps. The trial's
+579 clk_core leaves take a median of 24 pins, with an edge at TT of 28.3 ps in
+the median and 39.8 ps at worst on placement estimates.
+
+Upper levels
+~~~~~~~~~~~~
+
+clk_core and hclk start at their scan clock muxes, which placement puts at
+about (90.8, 8) um, 23 and 27 um west of the ``clk_core`` and ``hclk`` pins.
+In the trial the clk_core mux drives a BUFx2 whose 50 um net (about 8.5 fF,
+above its 6.4 fF at the aim, so a few ps slower) runs north to a BUFx10 at
+(104.5, 58.6) um, the centre of the tree. It feeds three branches: a BUFx24
+for the intake and lanes 0 to 3, a BUFx10 at the foot of channel 1 that climbs
+the channel to the SRAM gates of all four channels and the BIST controller,
+and a BUFx16f for lanes 4 to 7, the predictor and the record. Gates sit behind
+four to seven buffers, and registers eight to ten cells below the mux. The
+hclk mux drives a BUFx12f 31 um east of it (about 7 fF against 6.1 fF at the
+aim), and the 609 hclk flops and the 92 buffers of their tree stay in the
+configuration guide, six cells deep.
+
+tck enters at its north pin, (2.7, 192.2) um. The TAP lies in the north-west
+strip and has 53 clock pins. Its 52 rising-edge registers hang on two BUFx8
+leaves of 26 pins (at most 28, about 16 fF and a 29 ps edge at SS) under a
+BUFx8 root at (4.8, 185.2) um, and ``u_tap.tdo``, which clocks on the falling
+edge, has a branch of its own. The trunk runs 272 um to the muxes with BUFx16f
+repeaters at most 60 um apart on the straight line, five cells 54 um apart,
+the last of which drives both mux inputs. Routed, each step gives 24.4 ps at
+SS and 17.8 ps at FF.
+
+Layers and spacing
+~~~~~~~~~~~~~~~~~~
+
+Upper-level nets, those that reach no register or macro clock pin, route on M4
+to M6 (12 to 20 ohm/um against 36 to 46 on M2 and M3), because a branch of 50
+to 120 um carries the latency of every register below it. Leaves route on M2
+to M6 (about 40 um in the median). No clock net may go on M7, whose free
+tracks are left to the grid and to signal detours, and before global routing
+the flow gives every net of the trees its range by name (712 upper-level nets
+and 583 leaves in the trial). The routed trial still has 1.2 mm of its 32.5 mm
+of clock wire on M7's free tracks, on 60 nets, 49 of them below clock gates.
+The router keeps the ranges only as far as it can: 27 of those nets have M7
+in their global routes and the rest take it in detailed routing. None of
+that wire lies in the top's bands, and the rule stays open until the router
+can hold it. The builder gives the
+upper half of its levels a rule of double spacing (``CTS_NDR_0``) by its own
+default. In the routed trial 32 nets carry it, 1.5 mm of wire, so it costs few
+tracks and halves the coupling where a change of delay moves a whole branch.
+
+Balance
+~~~~~~~
+
+The builder balances the flops behind each gate against the ungated flops and
+the SRAM clock pins, so a gate's pin runs early by its own lead, which its
+enable pays (see Clock gating). Balanced the other way, three quarters of the
+flops would be a gate delay late, about 55 ps past the port registers and over
+the 45.5 ps of port skew that sign-off allows. An SRAM's gate is a sink of the
+register tree, since the SRAMs of a separate macro tree were clocked about 300
+ps after the flops. ``flow/gate_place.tcl`` moves every gate to the centroid
+of its clock pins first. In the routed trial at SS the gated clk_core pins
+arrive at 284.3 ps on average, the ungated ones at 282.9 ps and the SRAMs at
+290.8 ps, in a band of 18.1 ps (16.7 ps at FF).
+
+The mean clk_core arrival in func at SS may come no later than R17's. The
+target is stated on sign-off's ``clock_arrival`` figure, 281.8 ps on R17, and
+is judged on that figure in the run record. ``make clock-skew`` holds the same
+bound in its own measure, which reads about 5 ps higher on the same layout, so
+its limit is R17's 286.9 ps on the check, and its failing case sets the limit
+0.1 ps under the mean that it reads on the routed layout. The check read 5.1
+ps above sign-off on R17 and 7.5 ps above it (283.9 against 276.4 ps) on the
+first build of this release, signed off with the same trees before the muxes
+were fixed (``runs/clock_tree_1.5.rst``), so a layout that passes the check
+should meet the target. The routed trial reads 284.0 ps on the check, so
+sign-off should give 276 to 279 ps, 3 to 6 ps inside the target, about what
+the LVT muxes would have cost.
+
+The 5% derates of a hold check count only on the unshared part of the two
+clock paths, 0.05 ps on each side for each ps. Two flops on one leaf share all
+but their leaf net. Two flops behind different gates share the tree down to
+the gates' common parent, which at FF leaves a median of 50 to 90 ps unshared
+in the lanes, gather and rate controller and 90 to 115 ps in the intake,
+dispatch, predictor and record. In the scan modes clk_core and hclk share only
+the trunk, and a crossing between them, with 163 to 166 ps of its own on each
+side at FF, loses about 16.4 ps.
+
+Scan modes
+~~~~~~~~~~
+
+In shift and capture tck reaches the TAP directly and every other register
+through the two muxes. A delay on tck's branch into ``u_hclk_mux`` lifts the
+hclk tree to the clk_core tree, so that hclk's functional latency and the AHB
+budgets stay, and a delay ahead of the TAP's root brings the TAP to the mean
+of the muxed registers. The delay cells pass tck's falling edge later than its
+rising edge, by about 1.5 ps a cell at SS and 0.3 ps at FF routed (1.0 to 1.5
+and 0.2 ps in the kit's tables), so behind the TAP's 20 cells ``u_tap.tdo``
+would come about 30 ps late at SS. Its inverter, sized INVx5, is fed by a
+chain of its own from the port instead, fitted on the register's falling-edge
+latency.
+
+``flow/tck_tree.tcl`` sizes the chains on the shift scenes that
+``flow/timing_modes.tcl`` loads, since the flow's own mode holds ``scan_mode``
+at 0. A chain has BUFx16f pairs, two cells a trunk step apart that scale about
+1.4 from FF to SS as the trunk does, and stacked BUFx2 cells of about 15 ps at
+SS and 9 ps at FF that scale about 1.67. Cells load each other and the trunk,
+so the script builds each candidate, measures the parts at SS and FF, fits the
+two types' delays by least squares to every build so far, and keeps the best
+of up to eight builds (a model from one trial chain missed by 40 to 130 ps).
+The falling-edge chain starts from the rising-edge delays, 1.5 ps a cell early
+at SS, which its builds correct. The flow stops (FLW-9516) if a part's best
+build ends more than 5 ps from clk_core's mean at either corner
+(``SAQ_TCK_BALANCE_LIMIT``). clk_core's band spans about 9 ps on either side
+of its mean, so a part with a band of about 6 ps and its mean within 5 ps
+stays inside it, tck spreads about 18 ps like clk_core, and 7 ps of the 25 ps
+remain for what repair and routing move afterwards.
+
+The script's mean takes the derates out of the timer's arrivals. It reads 8 to
+9 ps below ``make clock-skew``'s on the same database, alike for every part,
+so the offsets agree. After repair the flow reports the parts again (FLW-9518)
+without a limit, and the routed check holds the 25 ps for tck as a whole,
+while no check holds a part's own band. The script also stops when it reads
+arrivals at under 95% of a part's pins, misses a load pin or leaves a removed
+chain's cell in place. In the trial the fit took 8 BUFx2 for hclk, 2 pairs and
+16 BUFx2 for the TAP, and 4 pairs and 9 BUFx2 for ``u_tap.tdo``:
+
+================================  ===========  ===========  =============
+mean less clk_core's, SS / FF     hclk         TAP          ``u_tap.tdo``
+================================  ===========  ===========  =============
+fitted (FLW-9509)                 -2.9 / -3.3  +1.5 / -0.6  0.0 / +3.3
+after repair (FLW-9518)           -1.3 / -2.5  +6.3 / +2.0  +0.4 / +3.5
+routed (``make clock-skew``)      +2.9 / -1.4  +0.1 / -3.0  -4.7 / -0.1
+own band, routed                  5.7 / 5.1    2.1 / 1.8    one pin
+================================  ===========  ===========  =============
+
+The TAP column holds the 52 rising-edge registers. After repair, legalization
+had spread the 16 stacked cells of their chain. Routed, every part lies inside
+clk_core's band (410.3 to 428.4 ps at SS, 259.8 to 276.5 ps at FF), and tck
+spreads 18.1 and 16.7 ps in shift and capture. Lifting hclk makes the launch
+of ``hold`` to ``cfg_pend`` later, which favours that hold check, and the
+capture of ``stat_*`` to ``bus_stat_*`` later, which costs it. At FF in shift
+``hold`` is clocked at 266.0 ps against 266.4 ps at ``cfg_pend``, and
+``stat_*`` at 266.5 ps against 267.3 ps at ``bus_stat_*``.
+
+Hold buffers
+~~~~~~~~~~~~
+
+Repair pads hold to a 15 ps margin with LVT BUFx2 and BUFx4 cells, and a BUFx2
+gives about 13.5 ps at FF, taken 5% early. A direct link on one leaf, QN to
+the next flop's SI, has the clock to QN taken 5% early less SI's hold time
+(6.8 ps) and the 8 ps uncertainty. By the kit's tables at FF with a 20 ps
+clock edge that is 13.5 ps when QN drives 0.72 fF and 16.3 ps at 1.44 fF, so
+the load on QN decides. In the routed trial repair padded nearly every
+one-leaf link under 1.45 fF, 60% of those at 1.45 to 1.55 fF and almost none
+above 1.65 fF, its estimates of the short wire and the leaf's skew running
+about 1.6 ps tighter than the tables. The stitch of the 1.5 placement has 548
+links under 1.55 fF, which is the SI pin (0.68 fF), one small input such as an
+INVx1's (0.71 fF) and a micron of wire. About 1,000 links lie in the 1 ps
+around that cut, and 0.1 ps there moves the count by about 120.
+
+A link between two leaves is longer (18 um in the median) and has about 26.5
+ps on the tables, but it loses the skew between its leaves (within 10 ps) and
+about 7.5 ps of derates on 75 ps unshared. It is padded when its table figure
+less its skew is under about 24 ps, as 200 of the 570 are, with about 25 more
+for each ps of cut. A chain's first link is timed from ``scan_in`` with its
+minimum delay lowered by 10 ps, and its flop's clock is late by 5% of about
+267 ps, so its own path must give about 53 ps, three or four buffers. Port
+inputs meet the same demand with D's hold (5.6 ps), but the trial took more
+(4.4 buffers on each ``pix_data`` register input, 5.6 on each ``rt_target``
+one), so we carry its rates rather than derive them.
+
+A ``cfg_pend`` bit's path is the clock to QN of ``hold`` and a NOR2, about 40
+ps at FF and 38 ps taken early, against the margin, the uncertainty, the 16.4
+ps of derates and D's hold, 45 ps. With the two registers level each bit is
+about 7 ps short and takes one buffer, and each ps that ``cfg_pend`` runs
+later adds about 0.07 buffer a bit. A ``bus_stat_*`` bit has the same sum, but
+the ``stat_*`` registers sit with the statistics, away from the crossing, and
+about half the bits have enough wire of their own.
+
+==============================  ============  =====  =====  ========  =========  =====================================
+class                           width         R17    trial  expected  tolerance  basis of the expected count
+==============================  ============  =====  =====  ========  =========  =====================================
+scan link, one leaf             13,452 links  290    525    550       120        548 under 1.55 fF, cut moved 0.1 ps
+scan link, two leaves           570 links     480    199    200       50         200 under 24 ps, cut moved 2 ps
+scan link, first                16 chains     26     47     48        15         three a chain, one a chain either way
+register to register                          356    289    290       150        not derived (see below)
+``hold`` to ``cfg_pend``        209 bits      389    198    210       80         one a bit, hclk moved 5 ps at FF
+``stat_*`` to ``bus_stat_*``    124 bits      70     81     80        30         half the bits, hclk moved 5 ps at FF
+synchronizer inputs             16 stages     22     30     30        10         R17 and two trials, their spread
+port input ``pix_data``         80 bits       346    409    410       60         4.4 a register input, R17's spread
+other port inputs               90 bits       333    412    410       60         the trial's rates, R17's spread
+SRAM input                      8 banks       21     38     40        20         R17 and two trials, their spread
+total                                         2,333  2,228  2,268     235
+on scan links                                 796    771    798       130
+==============================  ============  =====  =====  ========  =========  =====================================
+
+Paths between gate groups lose 5 to 11.5 ps to the derates on 50 to 115 ps
+unshared, and how many of them have less than that to spare is not measured
+here, so we carry the trial's count, with the spread to R17 (356) and to an
+earlier trial on the 1.5 placement (437) as tolerance. The totals add the
+classes' tolerances as independent errors. The expected 2,268 lie 65 under the
+2,333 allowed and the links 102 under their 900, both inside one tolerance, so
+the margin is thin. Most of the doubt lies in the one-leaf links, known once
+the chains are stitched, and in the paths between gates, known only after
+repair.
+
+Expected figures
+~~~~~~~~~~~~~~~~
+
+==================================  ===========  ===========  ============  =======================================
+figure                              target       R17          expected      estimated from
+==================================  ===========  ===========  ============  =======================================
+clock power (mW)                    3.8          4.24         3.5           R17 x 3.74 / 4.51, the same trees on one
+                                                                            proxy (TT, routed), 3.44 at the first
+                                                                            build's sign-off
+logic power (mW)                    16.3         16.61        15.8 to 16.0  12.33 to 12.46 mW besides the trees,
+                                                                            15.86 at the first build's sign-off
+clock cells that the flow inserts   1,000        1,448        857           trial: 711 clk_core, 92 hclk, 54 tck
+mean clk_core arrival at SS (ps)    281.8        281.8        276 to 279    trial: 284.0 on the check, less 5.1
+                                                                            to 7.5
+clk_core spread, SS / FF (ps)       30           26.9, worst  18 / 17       trial: 18.1 and 16.7
+tck spread in shift, SS / FF (ps)   25           18.9 / 27.1  18 / 17       trial: 18.1 and 16.7, clk_core's band
+hold buffers, all / scan links      2,333 / 900  2,333 / 796  2,268 / 798   the table above (trial 2,228 / 771)
+setup at SS, func and mbist (ps)    +90          +107.3       +93 to +100   trial: +92.9 on the flow's constraints,
+                                                                            which read 7.5 under sign-off on the
+                                                                            first build
+drop at 1.25 times, VDD / VSS (mV)  8.51 / 7.32  8.51 / 7.32  8.3 / 7.2     R17 less about 2% for 0.7 mW of trees
+==================================  ===========  ===========  ============  =======================================
+
+The RTL wrappers' cells on clock nets (104 ``ICGx1`` and the two ``AO22x2``)
+are listed by name and not counted. The 54 on tck are the TAP's two leaves and
+root, five trunk cells, 8 on hclk's delay, 20 on the TAP's, 17 on the
+falling-edge chain and synthesis's inverter. Setup rests on the flow's own
+report, 2.9 ps over the target, until sign-off reads it. The drop was not run
+on a trial and assumes that the trees' saving spreads like the rest of the
+load (R17's worst nodes are a filler's rail in the east channel and bank 7's
+SRAM). The run record gives the measured figures.
+
+Repair
+~~~~~~
 
 Port budgets count from the mean clock arrival at the registers, so the
-constraints are read again once the trees stand. From then on every repair
-step times three modes: the flow's own constraints (functional and BIST
-paths, ``scan_en`` free and timed against the chain clocks), shift and
-capture, where tck drives every tree through the scan clock muxes
-(``flow/timing_modes.tcl``). Hold is repaired to a 15 ps margin in each, at
-SS and FF. Shift matters for hold at the chains' first links. Both scan
-modes matter at the crossing registers, whose functional constraints cut hold
-but which share one clock in scan, and capture also times the functional
-input of every scan flop on tck, the paths between the two trees among them.
-Repair pads only the ends that miss the margin. Left to pad ends that
-already met it as well, the repair on the global routes of the first 1.3
-layout added 1,270 buffers for 144 ends under the margin. In the shift and
-capture scenes every input's minimum delay is lowered by 10 ps, because the
-flow picks each port's reference register with both corners loaded, and
-sign-off, which picks one for each corner, read a scan input's first link
-8.4 ps tighter than the flow did (``runs/capture.rst``).
-
-Every layout estimate comes from the extraction rules that timing sign-off
-extracts with, so the tree is balanced and hold is padded against wires as
-they will be extracted. Repair then aims at 80 ps of setup slack, and that
-margin survives routing. With the platform's plain wire values the global
-route step found 811 new hold misses, most of them over-padded once
-extracted, and setup ended at +19 ps (``runs/hold_repair.rst``).
-
-Once the trees stand, the scan chains are stitched again. The flops of each
-domain are grouped by the leaf net that clocks them, the leaves are cut into
-as many strips as the domain has chains, west to east, and each strip runs
-north to south and back, so that both ends stay near the test pins. A link
-between two flops on one leaf sees almost no skew and seldom needs a hold
-buffer. In release 1.2 13,200 of the 14,022 links join flops on one leaf,
-and the scan links carry 834 hold buffers, against 3,222 in release 1.1
-(``runs/gating.rst``).
+constraints are read again once the trees stand, and every repair step then
+times the flow's own constraints, shift and capture
+(``flow/timing_modes.tcl``), with hold repaired to a 15 ps margin at SS and
+FF. In the scan scenes every input's minimum delay is lowered by 10 ps,
+because the flow picks each port's reference register with both corners
+loaded, and sign-off read a scan input's first link 8.4 ps tighter
+(``runs/capture.rst``). Estimates come from the extraction rules of timing
+sign-off, and repair aims at 80 ps of setup slack (``runs/hold_repair.rst``).
+Before repair the chains are stitched again by leaf, in as many strips west to
+east as a domain has chains, each running north to south and back. In the
+trial 13,452 of the 14,022 links join flops on one leaf.
 
 Unit structure
 --------------
