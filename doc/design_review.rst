@@ -956,3 +956,174 @@ fixed for each.
        cells in the table.
      - low
      - rewritten
+
+Release 1.5
+-----------
+
+Release 1.5 keeps the function, pins, outline, grid and constraints of 1.4
+and designs its clock trees. Its plan was reviewed from the requirements and
+the whole plan, with 1.4's clock scripts, constraints, skew and hold-class
+scripts and run records for facts, and gave K1 to K6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - Balancing only the TAP's branch leaves R17's 27.1 ps tck spread at
+       FF, which runs from an hclk synchronizer to a bank register. Lifting
+       hclk to clk_core takes 109.4 ps at SS and 75.1 ps at FF, and a delay
+       set at SS leaves hclk 5 to 8 ps early at FF, on top of clk_core's
+       21.5 ps band.
+     - high
+     - a delay on tck's branch into ``u_hclk_mux`` alone, fitted at SS and
+       FF together; clk_core's own band at most about 20 ps at FF, with the
+       TAP's and hclk's inside it at both corners
+       (``flow/tck_tree.tcl``, specification, Clock trees)
+     - ``make clock-skew``, which reports the TAP, clk_core and hclk parts
+       apart in shift and capture at SS and FF with a 25 ps limit for tck
+       there; it fails on R17's replay (27.1 ps at FF) and on the bad copy
+       with a late TAP branch
+   * - K2
+     - A delay matched to the muxed path at SS drifts at FF, since the path
+       scales 1.54 and a buffer chain about 1.63, and with the TAP's own band
+       its earliest pin came about 42 ps from the muxed latest.
+     - medium
+     - each delay is built of two cell types that scale differently (BUFx16f
+       pairs spanning a trunk step, stacked BUFx2) and fitted on the shift
+       scenes at both corners; the flow stops if a part ends more than 5 ps
+       from clk_core's mean; the TAP's falling-edge register has a branch of
+       its own
+     - the per-part report of ``make clock-skew``; sign-off ``clocks``
+   * - K3
+     - The hold-buffer caps equalled R17's counts with no margin, and moving
+       hclk in the scan modes moves padding between the 209-bit ``hold`` to
+       ``cfg_pend`` and the 124-bit ``stat_*`` to ``bus_stat_*`` crossings.
+     - medium
+     - at most 2,333 in all and 900 on scan links, with each class's
+       expected count derived in the specification (Clock trees, Hold
+       buffers) and the side of each crossing that the hclk delay favours
+     - ``make hold-classes``, which prints each class beside R17's count and
+       the plan's
+   * - K4
+     - With clock power at a 3.9 mW cap, logic power would have been 16.23 to
+       16.36 mW and could fail its 16.3 mW goal with every clock target met.
+     - low
+     - clock power at most 3.8 mW, both locked
+     - sign-off ``goals``; ``make power-table`` by class against R17
+   * - K5
+     - "Every tree cell from the named family" was undefined: R17 has 1,555
+       cells on clock nets, the wrapper cells among them, so a check over all
+       of them fails by construction and one over the builder's buffers
+       alone misses cells that a flow script inserts.
+     - low
+     - tree cells are every buffer and inverter that the flow inserts on a
+       clock net, at most 1,000 and all from the named SLVT family; the
+       wrapper cells are listed by name
+     - ``make clock-cells``, which fails on R17's replay (485 LVT buffers,
+       1,449 cells), and ``make clock-cells-bad``, where it must fail on a
+       copy with one tree buffer swapped to LVT and on a limit one under the
+       count
+   * - K6
+     - "The abstract is 1.4's in every obstruction" cannot hold, since the M1
+       to M6 and implant obstructions follow placement and routing.
+     - low
+     - pins, edges, pin order, M7 bands, M8, M9 and the outline equal 1.4's
+     - ``make views`` against 1.4's abstract
+       (``tests/cases/abstract_1_4.lef``), and ``make views-bad``, where a
+       pin moved 0.1 um along its edge now fails too
+
+The plan of the trees in ``specification.rst`` (Clock trees and repair) was
+then read by a reviewer who had not written it, against the requirements,
+the plan, the flow's scripts and a routed trial of the first design. The
+cell and leaf tables, the trunk, the scan-mode table and the derate costs of
+the crossings were recomputed and found right. P1 to P11 were found, and the
+flow or the text was fixed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 42
+
+   * - id
+     - failing case
+     - severity
+     - fix and what covers it
+   * - P1
+     - A version of ``flow/tck_tree.tcl`` that sized its delays on the flow's
+       own scenes found no tck arrival at the muxed registers, because
+       ``constraints/flow.sdc`` holds ``scan_mode`` at 0, and stopped at the
+       tree stage.
+     - high
+     - the delays are sized on the shift scenes once ``flow/timing_modes.tcl``
+       has read them, as in every signed-off layout; the stage fails rather
+       than goes on when it reads too few arrivals (FLW-9505)
+   * - P2
+     - The mean clk_core arrival at SS sat at its 281.8 ps limit in the
+       plan's own trial (281.9 ps on ``make clock-skew``), and only because
+       repair had swapped the RTL's scan clock muxes to SLVT; no script held
+       the target.
+     - high
+     - the muxes take ``AO22x2_ASAP7_75t_SL`` before the trees are built and
+       keep it (``flow/gate_place.tcl``, ``flow/tck_tree.tcl``);
+       ``make clock-skew`` holds the mean in func at SS to R17's figure on
+       the same check (286.9 ps), and its bad case fails with the limit 0.1
+       ps under the measured mean; the locked target is judged on sign-off's
+       ``clock_arrival_clk_core_func_SS_ns``
+   * - P3
+     - Repair after the tck delays changed the cells they were fitted
+       against: the mux swap moved clk_core 3.7 ps at SS, and the TAP of the
+       first trial ended 20.3 ps late once routed.
+     - medium
+     - the muxes are fixed before the fit, the delay cells and the muxes are
+       kept from repair, and the parts are reported again after repair
+       (FLW-9518); ``make clock-skew`` judges the routed layout
+   * - P4
+     - A fit that missed was accepted with an INFO line, and the plan's
+       bounds on the parts were checked nowhere.
+     - medium
+     - the flow stops when a part ends more than 5 ps from clk_core's mean at
+       either corner (FLW-9516); the routed spread is held by ``make
+       clock-skew``
+   * - P5
+     - The expected hold counts were the trial's, rounded, and did not add
+       up (2,295 against 2,290); "one buffer a bit" on 209 bits gave 200.
+     - medium
+     - each class derived from its width, the clock offsets and the link
+       slack, with a tolerance (specification, Hold buffers); ``make
+       hold-classes`` prints them beside the measured counts
+   * - P6
+     - The non-default rule of the upper levels was said to be set, but no
+       setting named it, and the tree settings replace the stock options.
+     - medium
+     - the specification names the builder's default rule (double spacing on
+       the upper levels) and says that the stock options it replaces are
+       always on in the builder
+   * - P7
+     - The expected tck spread did not follow from its basis.
+     - low
+     - derived again from clk_core's band with the parts inside it
+   * - P8
+     - The expected VSS drop (7.3 mV) rested on another layout and met its
+       7.32 mV bound by 0.02 mV without saying so.
+     - low
+     - stated with its margin; ``make ir-map`` holds both rails to 1.4's
+   * - P9
+     - Figures disagreed: the falling-edge lag a cell, a TAP leaf's load, the
+       cell types' SS to FF ratios, and the hclk delay as built.
+     - low
+     - corrected in the specification and in ``flow/cts.mk``
+   * - P10
+     - The text described the first trial, without the falling-edge
+       register's branch or its cells.
+     - low
+     - rewritten for the design as built
+   * - P11
+     - ``flow/tck_tree.tcl`` could go on quietly after a load pin it did not
+       find, a chain that was not removed, or an empty TAP.
+     - low
+     - each now stops the stage (FLW-9514, FLW-9515, FLW-9517)
