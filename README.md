@@ -10,27 +10,31 @@ record per superblock. The block is built flat in ASAP7 at 1.1 GHz (909 ps),
 with eight 256x128 SRAMs, an AHB-Lite configuration port, memory BIST and a
 TAP.
 
-The sources hold release 1.4. Its function is that of releases 1.1 to 1.3,
+The sources hold release 1.5. Its function is that of releases 1.1 to 1.4,
 which keep a block's stored segment where it runs on the same quantizer
 index as the cheapest segment, with 1.2's 104 clock gates (75.6% of the
-14,106 flops sit behind one), scan chains ordered by clock leaf, and 1.3's
-scan capture (`scan_mode` 1, `scan_en` 0, one `tck` pulse) as a fourth timed
-mode beside func, mbist and shift. Release 1.4 moves the block into an
-outline sized at 52% starting utilization for the 1.3 netlist: a die of
-227.556 x 192.24 um (43,745 um2) in place of 232.47 x 196.56 um. Pin names,
-layers, edges and order, the SRAM pairs, the bumps, the M7 bands and the M9
-supply columns keep their rules and move with the outline. The grid gives
-every SRAM channel a strap of each rail at both ends of its rows. Only the
-revision IDs change in the RTL (`ID` 0x5A51_0104, IDCODE 0x5A5C_0001), which
-`make equiv-release` proves against 1.3's RTL. Release 1.4 is signed off: the release run R18 of
-commit `27bf492` ended `SIGNOFF PASS`, and the figures below are those of
-R17, which R18 rebuilt byte for byte.
+14,106 flops sit behind one), scan chains ordered by clock leaf, 1.3's scan
+capture (`scan_mode` 1, `scan_en` 0, one `tck` pulse) as a fourth timed mode
+beside func, mbist and shift, and 1.4's outline (a die of 227.556 x 192.24
+um). Release 1.5 designs the clock trees. The tree builder builds the
+clk_core and hclk trees from twelve named SLVT buffer sizes without its
+timing-driven skew, and the flow builds tck itself: a trunk from its pin to
+the scan clock muxes, the TAP's leaves, and delays into `u_hclk_mux`, to the
+TAP and to the TAP's falling-edge register, each fitted at SS and FF so that
+every part of tck lines up with clk_core in shift and capture (specification,
+Clock trees and repair). Pins, outline, grid, bumps, bands and constraints
+are 1.4's. Only the revision IDs change in the RTL (`ID` 0x5A51_0105, IDCODE
+0x6A5C_0001), which `make equiv-release` proves against 1.4's RTL. The
+figures below are those of R20, `make signoff --record` on `f33f47f`, which
+ended `SIGNOFF PASS` with every own check passing.
 
 ![placement by unit, routed, with the SRAM row and the M7 bands](runs/units.png)
 
-The picture shows the routed cells of R17 coloured by unit, with the eight
+The picture shows the routed cells of R20 coloured by unit, with the eight
 SRAMs along the north edge and the 16 M7 bands that the top routes in
-(`make unit-picture`).
+(`make unit-picture`). [runs/clock_tree.png](runs/clock_tree.png) shows
+R20's clock nets by level, with tck's trunk and delays marked (`make
+clock-tree-picture`).
 
 ## Test command
 
@@ -73,27 +77,30 @@ eco`, with patches in `eco/*.patch` applied to a copy of the sources).
 | `scan-sim` | scan shift through all 16 chains of the final netlist |
 | `capture-sim` | scan capture of 64 seeded random patterns through all 16 chains of the final netlist, each flop compared with the synthesized netlist before scan; masked flops counted by reason |
 | `reset-sim` | four-state run of the RTL, no unknown control output after reset |
-| `ir-map` | static drop at 1.25 times the signed-off power, per rail, with the bumps (`build/flow/ir-map/`) |
-| `clock-skew` | arrival spread at register and SRAM clock pins per clock, func, shift and capture, SS and FF, at most 30 ps |
-| `hold-classes` | hold buffers of the routed design by endpoint class and clock leaf, with a class for capture-only endpoints; at most 1,611 on scan links and 3,000 in all |
+| `ir-map` | static drop at 1.25 times the signed-off power, per rail, with the bumps (`build/flow/ir-map/`); each rail at most 3% and at most 1.4's drop (VDD 8.51 mV, VSS 7.32 mV) |
+| `clock-skew` | arrival spread at register and SRAM clock pins per clock, func, shift and capture, SS and FF, at most 30 ps, and for tck in shift and capture at most 25 ps with its TAP, clk_core and hclk parts reported apart; the mean clk_core arrival in func at SS at most R17's on the same check (286.9 ps) |
+| `clock-cells` | every cell on a clock net by master: the RTL's clock gates and scan clock muxes listed by name, and every buffer and inverter that the flow inserts from the named SLVT family, at most 1,000 |
+| `hold-classes` | hold buffers of the routed design by endpoint class and clock leaf, beside R17's count and the specification's expected count of each class; at most 900 on scan links and 2,333 in all |
 | `gated-share` | share of flops behind a clock gate, by unit, at least 65% |
 | `power-table` | sign-off power by unit and class, beside release 1.1's R6 where `build/keep/` holds it, agreeing with the report within 1% |
-| `views` | writes the hand-off views into `build/views/`, reads each back, compares the timing models with the block's own timing at SS, TT and FF, and holds the abstract to release 1.3's (`tests/cases/abstract_1_1.lef`, which 1.1 to 1.3 share) in pin names, directions, layers, edges and order along each edge, M7 bands and M9 supply columns, on the frozen outline of `scripts/check_floorplan.py` with M8 blocked over the core |
-| `equiv-release` | `rtl/` equivalent to release 1.3's RTL (`1b028d7`), register by register, with the two ID constants set alike |
+| `views` | writes the hand-off views into `build/views/`, reads each back, compares the timing models with the block's own timing at SS, TT and FF, and holds the abstract to release 1.4's (`tests/cases/abstract_1_4.lef`): outline, pins with their positions, edges and order, and the M7, M8 and M9 shapes equal, on the frozen outline of `scripts/check_floorplan.py` |
+| `equiv-release` | `rtl/` equivalent to release 1.4's RTL (`27bf492`), register by register, with the two ID constants set alike |
 
 Each has a `-bad` twin that runs it on broken inputs and passes only when it
 fails there. The layout stages are described in `flow/` and in the
 specification's sections on the floorplan, power grid and clock trees.
+`make scan-en-settle` measures the latest arrival of `scan_en` at a
+scan-enable pin after its port, at SS and FF, which no sign-off check times
+(519.0 ps at SS and 288.6 ps at FF on R20).
 
 `make equiv-release` shows that a release changes no logic but its IDs. It
-takes release 1.3's `design.json` and `rtl/` from the checkout's own history,
+takes release 1.4's `design.json` and `rtl/` from the checkout's own history,
 so it fails in a shallow clone. `scripts/set_ids.py` sets `ID_VALUE` and
 `IDCODE` to one literal on both sides, and fails unless it finds each of them
 declared exactly once. The equivalence checker then compares the release's
 RTL with a gate form of the present RTL, which a second job proves against
 the present RTL, with no input held. Its bad twin applies
-`tests/cases/bad_equiv_settle.patch` to a copy of `rtl/`. On the RTL of
-`ea85101`, with `THREADS=2`, the check took 25 s and its twin 41 s.
+`tests/cases/bad_equiv_settle.patch` to a copy of `rtl/`.
 
 ## Hand-off
 
@@ -112,8 +119,8 @@ layout into `build/views/`. None is committed.
 The IR maps at 1.25 times the peak power, with the bump positions, are
 [runs/ir_VDD.png](runs/ir_VDD.png) and [runs/ir_VSS.png](runs/ir_VSS.png)
 (figures in [runs/ir_map.txt](runs/ir_map.txt)), from `make ir-map` on
-sign-off run R17; 1.3's, 1.2's, 1.1's and 1.0's are beside them with `_1.3`,
-`_1.2`, `_1.1` and `_1.0` in their names. How to place, feed, clock, reset
+sign-off run R20; 1.4's, 1.3's, 1.2's, 1.1's and 1.0's are beside them with
+`_1.4`, `_1.3`, `_1.2`, `_1.1` and `_1.0` in their names. How to place, feed, clock, reset
 and test the block is in [doc/integration.rst](doc/integration.rst).
 
 ## Tools
@@ -165,7 +172,8 @@ synthesis gives 65,046 cells (R9), and the outline stays that of 1.0.
 Release 1.3's RTL change is the banks' SRAM enable and the IDs (`d9e1e9c`,
 with a comment reworded in `7220632`); its synthesis gives 64,560 cells
 (R11 to R13). Release 1.4 changes only the IDs (`ea85101`); its synthesis
-gives 64,693 cells (R15 to R17).
+gives 64,693 cells (R15 to R17). Release 1.5 changes only the IDs
+(`121ce1d`); its synthesis gives 65,066 cells (R19, R20).
 
 ## Release
 
@@ -207,88 +215,92 @@ releases passed. What is still open is listed under Open items and in
 
 ## Targets and results
 
-Release 1.4's figures are those of R17, `make signoff --record` on the
-1.4 layout ([runs/outline_1.4.rst](runs/outline_1.4.rst), excerpt
-[runs/signoff_R17.txt](runs/signoff_R17.txt)); release 1.3's (R13,
-repeated by its release run R14) stand beside them. The power table by unit
-is [runs/power_R17.txt](runs/power_R17.txt), and
+Release 1.5's figures are those of R20, `make signoff --record` on the 1.5
+layout ([runs/clock_tree_1.5.rst](runs/clock_tree_1.5.rst), excerpt
+[runs/signoff_R20.txt](runs/signoff_R20.txt)); release 1.4's (R17, repeated
+by its release run R18) stand beside them. The power table by unit is
+[runs/power_R20.txt](runs/power_R20.txt), and
 [runs/hold_repair.rst](runs/hold_repair.rst) records how 1.0's setup margin
 came back.
 
-| target | required | 1.4 (R17) | 1.3 (R13) | status |
+| target | required | 1.5 (R20) | 1.4 (R17) | status |
 |---|---|---|---|---|
-| outline | die at most 44,000 um2, 52% starting utilization (51.5 to 52.5%) | core 223.236 x 187.92 um, die 227.556 x 192.24 um (43,745 um2); 52.04% at the floorplan and 54.81% routed (`make check-floorplan`, `make check-routed`) | 45,694 um2; 49.8% at the floorplan | met |
-| logic power, sustained workload | at most 25.0 mW (`power_mw` less `macro_power_mw`), same workload and annotation | 16.61 mW (clock 4.24, flops 7.74, other 4.63), 100% of pins annotated | 16.87 mW (4.54, 7.74, 4.59) | met |
-| total power | as measured | 33.64 mW, SRAMs 17.03 (estimate) | 33.90 mW | |
-| flops behind a clock gate | at least 65% | 75.6% of 14,106, 104 gates (`make gated-share`) | 75.6% | met |
-| hold buffers | at most 1,611 on scan links, at most 3,000 in all, with a class for capture-only endpoints | 796 on scan links of 2,333 in all, none on capture-only endpoints (`make hold-classes`) | 713 of 2,606 | met |
-| clk_core at SS 0.63 V 100 C, 5% OCV, 30 ps | 909 ps; at least +50 ps in func and mbist | setup +107.3 ps, TNS 0 | +92.7 ps | met |
-| scan capture timing | setup and hold met at SS, TT and FF | setup +1,879.3 ps at SS; hold +27.6, +19.5, +8.5 ps at SS, TT, FF | +1,872.0; +22.0, +16.3, +8.7 | met |
-| gating checks | timed in every mode and corner | sign-off `slack` passes, 90 of 90 items, the 104 gates and the enable pins in shift among them | setup +233.7 ps, hold +70.1 ps | met |
-| hold at SS, TT and FF, all modes | no negative slack | +8.5 ps (func, mbist, shift and capture, FF) | +8.7 ps | met |
-| clock skew at register and SRAM pins | at most 30 ps a domain | clk_core 18.9 ps SS, 21.5 ps FF; hclk 4.9, 7.2; tck in shift and capture 18.9, 27.1 (`make clock-skew`) | clk_core 13.8, 19.1; tck 17.2, 26.1 | met |
-| port skew at port registers | as specified (45.5 ps at clk_core) | sign-off `clocks` passes, 16.1 ps worst | 16.7 ps | met |
+| clock power | at most 3.8 mW (sign-off's `clock_power_mw`) | 3.44 mW | 4.24 mW | met |
+| logic power, sustained workload | at most 16.3 mW (`power_mw` less `macro_power_mw`), same workload and annotation | 15.85 mW (clock 3.44, flops 7.79, other 4.62), 100% of pins annotated | 16.61 mW (4.24, 7.74, 4.63) | met |
+| total power | as measured | 32.88 mW, SRAMs 17.03 (estimate) | 33.64 mW | |
+| clock tree cells | every buffer and inverter the flow inserts on a clock net from the named SLVT family, at most 1,000; the RTL's cells listed by name | 857 (803 from the tree builder, 54 of tck's distribution), all of the family; 104 `ICGx1` and 2 `AO22x2` listed (`make clock-cells`) | 1,448 tree buffers, 485 LVT | met |
+| mean clk_core arrival at SS | no later than 281.8 ps (sign-off's `clock_arrival`) | 276.2 ps; 284.0 ps on `make clock-skew`, which read 286.9 ps on R17 | 281.8 ps | met |
+| clock skew at register and SRAM pins | at most 30 ps a clock in func, shift and capture at SS and FF; tck in shift and capture at most 25 ps | clk_core 18.1 ps SS, 16.7 ps FF; hclk 5.7, 5.1; tck in shift and capture 18.1, 16.7, with the TAP (5.6, 4.1 ps) and hclk (5.7, 5.1 ps) inside clk_core's band (`make clock-skew`) | clk_core 18.9, 21.5; tck 18.9, 27.1 | met |
+| hold buffers | at most 900 on scan links and 2,333 in all, each class against the plan | 771 on scan links of 2,228 in all (plan 798 and 2,268); `hold` to `cfg_pend` 198 against R17's 389 (`make hold-classes`) | 796 of 2,333 | met |
+| clk_core at SS 0.63 V 100 C, 5% OCV, 30 ps | 909 ps; at least +90 ps in func and mbist | setup +94.9 ps, TNS 0 | +107.3 ps | met |
+| scan capture timing | setup and hold at least 0 at SS, TT and FF | setup +1,870.2 ps at SS; hold +26.5, +18.7, +6.1 ps at SS, TT, FF | +1,879.3; +27.6, +19.5, +8.5 | met |
+| gating checks | timed in every mode and corner | sign-off `slack` passes, 90 of 90 items | same | met |
+| hold at SS, TT and FF, all modes | positive | +6.1 ps (func, mbist, shift and capture, FF) | +8.5 ps | met |
+| port skew at port registers | within sign-off's limits (45.5 ps at clk_core) | sign-off `clocks` passes, 17.0 ps worst | 16.1 ps | met |
 | hclk, tck | 2.5 ns, 10 ns | setup and hold met in every mode and corner | met | met |
 | crossings | bounded, every one with a scheme, in every mode | 386 crossings, 30 exceptions, each with its reason; `crossings` passes in all four modes | same | met |
 | throughput | mean record interval <= 4,106 cycles | `FIGURE sb_cycles 4106` | 4106 | met |
-| lane count | 8 to 12, nearest 50,000 cells | 8 lanes, 64,693 cells after synthesis | 64,560 | 8 set; count is 29% over the plan |
-| SLVT share | at most 25% of cells | 9.3% of routed cells (`make check-routed`) | 9.2% | met |
-| pins, SRAM row, grid, M7 bands, abstract | rules of 1.3 in the new outline | all routed checks pass; the abstract keeps 1.3's pin names, directions, layers, edges and order, the 16 M7 bands and the M9 columns, with M8 over the new core (`make views`) | 1.1's outline | met |
-| SRAM channel straps | every point of a channel's rows within 2.7 um of a strap of each rail | 2.70 um worst, three straps of each rail in every channel | up to 5.2 um | met |
-| static IR drop | 3% at 1.25 x peak, and at most 1.3's per rail (12.03 mV VDD, 10.60 mV VSS) | 33.6 mW measured: at 1.25 x, VDD 8.51 mV (1.22%), VSS 7.32 mV (1.05%) ([runs/ir_VDD.png](runs/ir_VDD.png)) | 12.03 mV (1.72%), 10.60 mV (1.51%) | met |
-| routing, DRC, LVS | no violation beyond a stock block's | router 0, sign-off `routing`, `drc`, `lvs` pass | same | met |
-| equivalence | final netlist equal to synthesis and RTL; RTL equal to 1.3's but for the IDs | sign-off `equiv` and `rtl` pass; `make equiv` proves synthesis equal to the RTL; `make equiv-release` proves `rtl/` equal to 1.3's with the IDs set alike | no release compare | met |
+| lane count | 8 to 12, nearest 50,000 cells | 8 lanes, 65,066 cells after synthesis | 64,693 | 8 set; count is 30% over the plan |
+| SLVT share | at most 25% of cells | 10.1% of routed cells (`make check-routed`) | 9.3% | met |
+| outline, pins, SRAM row, grid, M7 bands, abstract | 1.4's | the abstract equals 1.4's in outline, pins with their positions, edges and order, and M7 to M9 (`make views`); 52% start unchanged, 54.45% routed (`make check-routed`, bound 56%) | 54.81% routed | met |
+| clock routing layers | upper levels M4 to M6, leaves M2 to M6, never M7 | 60 clock nets carry 1.16 mm of their 32.5 mm on M7's free tracks between the top's bands, none in a band (see Open items) | 167 nets on M7 | not met |
+| static IR drop | 3% at 1.25 x peak, and each rail at most 1.4's (VDD 8.51 mV, VSS 7.32 mV) | 32.9 mW measured: at 1.25 x, VDD 7.88 mV (1.13%), VSS 7.26 mV (1.04%) ([runs/ir_VDD.png](runs/ir_VDD.png), `make ir-map`) | 8.51 mV, 7.32 mV | met, VSS by 0.06 mV |
+| routing, DRC, LVS | router overflow 0, no violation beyond a stock block's | router 0, sign-off `routing`, `drc`, `lvs` pass | same | met |
+| equivalence | final netlist equal to synthesis and RTL; RTL equal to 1.4's but for the IDs | sign-off `equiv` and `rtl` pass; `make equiv` proves synthesis equal to the RTL; `make equiv-release` proves `rtl/` equal to 1.4's with the IDs set alike | against 1.3's | met |
 | scan | 16 chains; every chain shifts, and capture is timed and simulated | 16 of 16 shift in `make scan-sim`; 64 capture patterns pass in `make capture-sim`, 890,466 of 898,432 flop captures compared, 293 flops masked | same | met; no ATPG |
+| `scan_en` settling | measured | 519.0 ps at SS and 288.6 ps at FF after the port (`make scan-en-settle`) | not measured | measured |
 | control outputs after reset | never unknown | `make reset-sim` passes | passes | met |
 | testbench, gate-level | all runs pass on RTL and netlists | `bench` 17 of 17 (12 runs), `gatesim` 24 of 24 | same | met |
 | gating tests | short core reset, `hresetn` alone, `rst_n` alone, BIST then a frame, each failing on a broken enable | 6 runs of `tb/gating_tb.sv` pass, 6 patches caught (`make gating-sim`, `gating-sim-bad`, in `make test`) | same | met |
-| mutants | 85% of 30, 70% of 20 | 93.3%, 70.0% (at the bar), the same eight survivors as 1.3 | 93.3%, 70.0% | met |
+| mutants | 85% of 30, 70% of 20 | 93.3%, 70.0% (at the bar) | 93.3%, 70.0% | met |
 | coverage | 90% of lines and of branches | 100% of lines, 99.6% of branches | same | met |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC per mode | `make views` writes and reads back all; every compared model edge within 5 ps of the block; the three SPEF views are one extraction | same | met, SPEF corners open |
-| sign-off | `SIGNOFF PASS` from `make signoff` | `SIGNOFF PASS` in R17 (29 checks passed, `record` renewed) and with `--release` in R18 (29 passed, `lock` not applicable in the clone), commit `27bf492` | `SIGNOFF PASS` (R13, R14) | met |
+| sign-off | `SIGNOFF PASS` from `make signoff` | `SIGNOFF PASS` in R20 (29 checks passed, `record` renewed), every own check and its bad twin passing | `SIGNOFF PASS` (R17, R18) | met |
 
 ## Open items
 
 Closed: the specification, reference model, RTL at eight lanes, testbench
 with mutants and coverage, constraints with crossing bounds, the layout to
 GDS with its checks, the IR map, the hand-off views, the sign-off runs of
-releases 1.0 to 1.3, and scan capture timed and simulated. For release 1.4:
-the outline sized again at 52% (52.04% at the floorplan of the signed-off
-layout, so the start of 1.0's specification is met again), the IDs with the
-equivalence of `rtl/` against 1.3's RTL, the trace of 1.3's rises in drop
-and clock power, the SRAM channel straps with their check, the views check
-on the new outline with M8 and M9, R17's sign-off and the release run.
-Open or weak, each also a row of `signoff/pending` where it concerns a
-sign-off item:
+releases 1.0 to 1.4, and scan capture timed and simulated. For release 1.5:
+the clock trees by design (the named SLVT family, tck's trunk and delays
+fitted at SS and FF, the falling-edge register's own branch, the muxes fixed
+before the trees), the checks of tck's parts, the mean arrival, the clock
+cells, the hold classes against the plan and each rail's drop against 1.4's,
+the views against 1.4's abstract, the IDs with the equivalence against 1.4's
+RTL, the plan and its review, the `scan_en` settling time, and R20's
+sign-off. Clock power fell from 4.24 to 3.44 mW and tck's spread in the scan
+modes at FF from 27.1 to 16.7 ps. Open or weak, each also a row of
+`signoff/pending` where it concerns a sign-off item:
 
-- The clock-power rise of 1.3 was traced to the tree builder, which picks
-  its buffer family from the placement and mixed LVT buffers into 1.3's
-  tree. Naming the SLVT family gave the 1.4 layout a tree of 862 buffers
-  in place of 1,448, but put tck's skew in shift and capture at 34.9 ps
-  (R16), so the builder still chooses. R17's tree has 1,448 buffers and
-  4.24 mW of clock power, under 1.3's 4.54 mW and over 1.2's 4.01 mW
-  ([runs/outline_1.4.rst](runs/outline_1.4.rst)).
-- The tck skew in shift and capture at FF is 27.1 ps against the limit of
-  30 ps.
+- 60 clock nets of R20 carry 1.16 mm of their 32.5 mm of wire on M7, on
+  its free tracks between the top's bands, against the plan's rule that no
+  clock net goes on M7. The router keeps the layer ranges of
+  `tools/clock_layers.tcl` and global routing's clock range only as far as
+  it can; on a trial of this layout 27 of these nets had M7 in their guides
+  and the rest took it in detailed routing, and a routing priority for the
+  clock nets changed nothing (three tries, `runs/clock_tree_1.5.rst`).
+- The margins are thin in places: VSS drop 7.26 mV against 1.4's 7.32 mV,
+  setup +94.9 ps against +90, hold +6.1 ps, and 2,228 hold buffers against
+  2,333, where the plan's tolerance is 235.
+- After repair at the tree stage the TAP's mean ran 6.3 ps after clk_core's
+  at SS, because legalization spreads the stacked delay cells that the fit
+  measured in place; only the routed spread is checked.
 - No capture pattern set is generated and no stuck-at coverage is measured,
   because both need an ATPG tool, which is not installed. The capture
   simulation runs 64 seeded random patterns.
 - Capture cannot test the reset network (`rst_n` is held high), the SRAM
   boundary beyond one read word a bank, or the TAP, which stays in reset
   (specification, Scan capture). The `scan_en` transition is not timed by
-  sign-off, which holds it constant in every mode. The BIST run before scan
-  that makes the SRAM outputs known is not simulated together with scan.
+  sign-off, which holds it constant in every mode; `make scan-en-settle`
+  measures it. The BIST run before scan that makes the SRAM outputs known is
+  not simulated together with scan.
 - Eight mutants survive the locked testbench, inside the bars, the same as
-  in 1.2 and 1.3, and the control draw sits exactly at its bar (14 of 20).
+  in 1.2 to 1.4, and the control draw sits exactly at its bar (14 of 20).
   Two of them are caught by runs of `tb/gating_tb.sv`, which the sign-off
   command does not run. The other six are argued equivalent in
   `signoff/pending`.
-- The worst hold slack is +8.5 ps at FF. The register-to-register and
-  crossing hold buffers that grew in 1.2 were traced to the 5% clock
-  derates on the clock paths of registers behind different gates, which
-  part near the tree's root; the tree was not rebuilt to share more of
-  them ([runs/capture.rst](runs/capture.rst)).
-- The cell count is 64,693 after synthesis against the plan's 50,000
+- The cell count is 65,066 after synthesis against the plan's 50,000
   (ceiling 100,000).
 - Every SRAM figure (read and write paths, power, drop) rests on the
   typical-only view of `fakeram_256x128` with a 10% derate, so those figures
@@ -298,12 +310,14 @@ sign-off item:
   one extraction, with no separate maximum and minimum RC.
 - Sign-off's DRC runs on the windows that it draws, not on the whole die.
 - The abstract's M8 obstruction leaves narrow openings where the regional
-  straps change net, and a strip along the core's top edge; the views check
-  allows openings narrower than one 2.8 um strap slot.
+  straps change net, and a strip along the core's top edge.
+- Release 1.4's review row O3 named `make ir-map` as the check of each
+  rail's drop against 1.3's, but the script held each rail to 3% alone; the
+  rail limits are checked from release 1.5 on.
 - Not simulated: superblocks beyond number 2,047, frames of more than 2,048
   superblocks, the statistics counters at their limits, and any lane count
   other than 8 at the top level (the rate loop's own unit bench covered 8
   to 12). A failing BIST run is simulated only in `gating_tb` run
   `bist_stuck`.
-- The ECO steps in `eco/` for a late change have not run on the 1.2, 1.3 or
-  1.4 database.
+- The ECO steps in `eco/` for a late change have not run on the 1.2 to 1.5
+  databases.
