@@ -12,15 +12,70 @@ reset it and test it. What the ports and registers do is in
 ``interface.rst``, and how the block works is in ``specification.rst``.
 
 Figures that a new layout can move are given in tables and name their run
-(``runs/README.rst``). They are those of R17, ``make signoff --record`` on
-the release 1.4 layout (commit ``c559342``), which ended ``SIGNOFF PASS``
-with every own check passing (``runs/outline_1.4.rst``). Release 1.4 is a
-new layout in a new outline, with new placement, clock trees and chains, so
-every position, clock, skew, scan, power, drop and port figure moved. The
-figures of release 1.3 stand beside them. They are those of R13, the
-sign-off of the routed 1.3 layout (``runs/capture.rst``), which the release
-run R14 rebuilt byte for byte. Figures that rest on the typical-only view of
-the SRAM are marked as estimates and listed at the end.
+(``runs/README.rst``). They are those of R20, ``make signoff --record`` on
+the release 1.5 layout (commit ``f33f47f``), which ended ``SIGNOFF PASS``
+with every own check passing (``runs/clock_tree_1.5.rst``). Release 1.5
+keeps 1.4's outline, SRAM row, pins and grid, and its layout has a new
+placement, new clock trees and new chains, so every clock, skew, scan,
+power, drop and port figure moved, while the positions of the SRAMs, the
+pins, the bumps and the bands did not. The figures of release 1.4 stand beside them. They are
+those of R17, the sign-off of the 1.4 layout (``runs/outline_1.4.rst``),
+which the release run R18 rebuilt byte for byte. The position tables still
+give R13's positions of release 1.3 beside R17's, since R20's are R17's.
+Figures that rest on the typical-only view of the SRAM are marked as
+estimates and listed at the end.
+
+Release 1.5
+-----------
+
+Release 1.5 is the design of release 1.4 with clock trees built to a plan.
+Up to 1.4 the tree builder chose its own buffers, and similar layouts came
+out with trees far apart. In 1.5 the ``clk_core`` and ``hclk`` trees are
+built from named SLVT clock buffers, and the flow builds the ``tck`` tree
+itself, with delays on its branches to the ``hclk`` scan clock mux and to the
+TAP, so that in shift and capture the TAP and the registers behind both
+muxes see ``tck`` within a few ps of each other (``specification.rst``,
+Clock trees and repair). The function, the register map, the pin list, the
+outline, the power grid, the clocks, the modes, the constraints and the port
+budgets are those of 1.4. The chains are stitched again on the new trees, so
+the revision IDs change: ``ID`` reads 0x5A51_0105 and the TAP IDCODE
+0x6A5C_0001 (0x5A51_0104 and 0x5A5C_0001 in 1.4). Nothing else changes in
+the RTL, which ``make equiv-release`` shows against release 1.4's RTL with
+the two ID constants set alike.
+
+For the chip team these things change:
+
+- Scan content and chain order. A pattern set for 1.4 does not apply to 1.5,
+  and the new IDs let a tester tell the parts apart. The 16 ports, the
+  domains and lengths of the chains and the shift and capture protocols are
+  unchanged.
+- Clock latency. The trees are new. At SS the mean arrival at the registers
+  is 276.2 ps for ``clk_core`` (281.8 ps in R17), 164.3 ps for ``hclk``
+  (172.4 ps), 410.6 ps for ``tck`` in the functional modes (398.9 ps) and
+  406.9 ps for ``tck`` in the scan modes (390.2 ps). A top balanced to 1.4's
+  latencies moves its taps by the difference, and the timing models change
+  with them. In shift and capture the spread of ``tck`` falls from 27.1 ps to
+  16.7 ps at FF (``make clock-skew``). The first table of Clocks below gives
+  every clock and corner of R20 beside R17's.
+- IR drop. The block's static drop at 1.25 times the peak is 7.88 mV on VDD
+  and 7.26 mV on VSS in R20, against 8.51 and 7.32 mV in R17. Of the 21.0 mV
+  that the 3% limit gives each rail, the top now has 13.12 mV on VDD and
+  13.74 mV on VSS, against 12.49 and 13.68 mV in 1.4 (estimates, Power and IR
+  drop below).
+
+The pins, with their positions and their order along each edge, the outline,
+the SRAM row, the power grid, the bumps, the 16 M7 bands and the M9 supply
+columns are those of 1.4, and so are the port budgets, the clocks and their
+uncertainties. The 1.5 abstract equals 1.4's in its outline, pins, edges, pin
+order and M7 to M9 obstructions and supply pins (``make views`` compares it
+with 1.4's abstract). Only its M1 to M6 and implant obstructions follow the
+new placement and routing, as in every release, so a top placed and routed
+around 1.4 needs only the new views and the new latencies.
+
+The specification keeps every clock net off M7, but 60 clock nets still
+carry 1,159 um of wire there in R20, an item that ``signoff/pending`` lists.
+All of it lies on the block's own M7 tracks between the bands, none in a
+band, so the top's bands are as free as in 1.4.
 
 Release 1.4
 -----------
@@ -68,7 +123,7 @@ For the chip team these things change:
   (194.4 ps), 398.9 ps for ``tck`` in the functional modes (371.4 ps) and
   390.2 ps for ``tck`` in the scan modes (361.4 ps). A top balanced to 1.3's
   latencies moves its taps by the difference. The first table of Clocks
-  below gives every clock and corner of R17 beside R13's.
+  below gives R17's means at every corner beside R20's.
 
 The bumps keep their 4 x 4 positions from the die's lower-left corner, and
 so do the 16 M7 bands, which now run the new die height. The M9 supply pins
@@ -210,7 +265,9 @@ mirrored or rotated copy would meet neither.
 The SRAMs stand in four pin-facing pairs. The west one of each pair is
 mirrored, so that the two face the 10 um channel between them. The x
 columns give each SRAM's lower-left corner in R17's DEF and in R13's, and
-every SRAM's lower edge lies at y = 106.08 (110.40 in R13).
+every SRAM's lower edge lies at y = 106.08 (110.40 in R13). R20's DEF
+places every SRAM at R17's position and orientation, so the table holds for
+release 1.5 too.
 
 =====  ===================================================  =======  =======  =============
 bank   instance                                             x, R17   x, R13   orientation
@@ -252,10 +309,11 @@ All 374 signal pins are 0.024 um wide and reach 0.084 um in from the die
 edge, on M4 on the west and east edges and on M5 on the south and north
 edges. The table gives each group's range along its edge (y on the west
 and east edges, x on the south and north edges), at the pin centres, in
-R17's abstract and, beside them, in R13's. Buses run in index order, bit 0
-at the low end. The full list, with every pin's shape, is in the abstract
-``guillemot_saq.lef`` written by ``make views``, and the DEF places every
-pin at the same point.
+R17's abstract and, beside them, in R13's. R20's abstract has every pin at
+R17's position, as ``make views`` checks, so the R17 column holds for
+release 1.5 too. Buses run in index order, bit 0 at the low end. The full
+list, with every pin's shape, is in the abstract ``guillemot_saq.lef``
+written by ``make views``, and the DEF places every pin at the same point.
 
 =====  =====  ====================================  ========================  ========================
 edge   layer  pins                                  position, R17 (um)        position, R13 (um)
@@ -304,8 +362,8 @@ The bands are 4.8 um wide on a 14.4 um pitch from x = 4.8 um and run the
 full die height (y = 0 to 192.24). ``flow/floorplan.tcl`` blocks them for
 every wire and via of the block, the power grid included. The routed check
 (``make check-routed``) fails if any M7 box of the block lies inside them.
-On R17's layout it found none of the 23,463 signal and 2,050 supply boxes
-on M7 inside them (24,714 and 2,201 in R13).
+On R20's layout it found none of the 23,857 signal and 2,050 supply boxes
+on M7 inside them (23,463 and 2,050 in R17).
 
 ====  ===============  ====  ===============
 band  x (um)           band  x (um)
@@ -356,7 +414,7 @@ feeds the block. Under each bump column there are five 1.6 um M9 straps on a
 the core height, from y = 1.96 (VDD) or 2.15 (VSS) to 190.09, where 1.3's
 reached 194.41. Sign-off feeds the grid at three points on each strap
 under each pad (``signoff/power_sources.toml``, written from the built grid
-by ``scripts/bumps.tcl``), 120 points per rail, in R17 as in R13.
+by ``scripts/bumps.tcl``), 120 points per rail, in R20 as in R17.
 
 The grid by layer, from ``flow/pdn.tcl``:
 
@@ -384,8 +442,8 @@ the SRAM pairs, and the rails of a channel's rows stop at the SRAM halos. In
 the drop along such a rail was the whole rise of 1.3's VDD drop
 (``specification.rst``, Power grid). From 1.4 each channel's rows hold three
 straps of each rail, and the routed check holds every point of them within
-2.7 um of a strap of each rail. In R17 the farthest points lie 2.03 to 2.70
-um from one.
+2.7 um of a strap of each rail. In R20, as in R17, the farthest points lie
+2.03 to 2.70 um from one.
 
 Power and IR drop
 -----------------
@@ -397,44 +455,47 @@ mode at the TT corner. Each SRAM is counted at its view's own power plus
 rail at 1.25 times that power.
 
 =============================================  ==========================  ==========================
-figure                                         R17, release 1.4            R13, release 1.3
+figure                                         R20, release 1.5            R17, release 1.4
 =============================================  ==========================  ==========================
-power on the sustained workload                33.6 mW (estimate)          33.9 mW (estimate)
+power on the sustained workload                32.9 mW (estimate)          33.6 mW (estimate)
 of it in the eight SRAMs                       17.0 mW (estimate)          17.0 mW (estimate)
-of it in logic, all but the SRAMs              16.6 mW                     16.9 mW
-of the logic, registers                        7.7 mW                      7.7 mW
-of the logic, the clock network                4.2 mW                      4.5 mW
+of it in logic, all but the SRAMs              15.8 mW                     16.6 mW
+of the logic, registers                        7.8 mW                      7.7 mW
+of the logic, the clock network                3.4 mW                      4.2 mW
 of the logic, other cells                      4.6 mW                      4.6 mW
-grid load, 1.25 times the peak                 42.1 mW (estimate)          42.4 mW (estimate)
-static drop at the peak, VDD                   6.81 mV, 0.97% (estimate)   9.63 mV, 1.38% (estimate)
-static drop at the peak, VSS                   5.85 mV, 0.84% (estimate)   8.48 mV, 1.21% (estimate)
-static drop at 1.25 times, VDD                 8.51 mV, 1.22% (estimate)   12.03 mV, 1.72% (estimate)
-static drop at 1.25 times, VSS                 7.32 mV, 1.05% (estimate)   10.60 mV, 1.51% (estimate)
-share of the 3% used by the block, VDD         41% (estimate)              57% (estimate)
-share of the 3% used by the block, VSS         35% (estimate)              50% (estimate)
-left to the top at 1.25 times, VDD             12.49 mV, 1.78% (estimate)  8.97 mV, 1.28% (estimate)
-left to the top at 1.25 times, VSS             13.68 mV, 1.95% (estimate)  10.40 mV, 1.49% (estimate)
+grid load, 1.25 times the peak                 41.1 mW (estimate)          42.1 mW (estimate)
+static drop at the peak, VDD                   6.31 mV, 0.90% (estimate)   6.81 mV, 0.97% (estimate)
+static drop at the peak, VSS                   5.81 mV, 0.83% (estimate)   5.85 mV, 0.84% (estimate)
+static drop at 1.25 times, VDD                 7.88 mV, 1.13% (estimate)   8.51 mV, 1.22% (estimate)
+static drop at 1.25 times, VSS                 7.26 mV, 1.04% (estimate)   7.32 mV, 1.05% (estimate)
+share of the 3% used by the block, VDD         38% (estimate)              41% (estimate)
+share of the 3% used by the block, VSS         35% (estimate)              35% (estimate)
+left to the top at 1.25 times, VDD             13.12 mV, 1.87% (estimate)  12.49 mV, 1.78% (estimate)
+left to the top at 1.25 times, VSS             13.74 mV, 1.96% (estimate)  13.68 mV, 1.95% (estimate)
 =============================================  ==========================  ==========================
 
-The supply is 0.70 V, so the 3% limit is 21.0 mV per rail. The drop runs
-hold every bump point at its ideal voltage, so the package, the bumps and
-anything the top puts between them and the block's M9 straps are not in
-these figures. Drops of the two levels add, which leaves the top the last
-two rows of the table. Every 1.4 layout of the block is held at or below
-1.3's drop at 1.25 times on each rail (12.03 mV on VDD, 10.60 mV on VSS), so
-a top that keeps to 8.97 mV and 10.40 mV stays inside its share with any of
-them.
+The power by class is sign-off's (``power_mw``, ``macro_power_mw``,
+``logic_power_mw`` and the class figures in each run's ``report.json``), and
+the drops at the peak and at 1.25 times are those of ``make ir-map`` on the
+same run. The supply is 0.70 V, so the 3% limit is 21.0 mV per rail. The
+drop runs hold every bump point at its ideal voltage, so the package, the
+bumps and anything the top puts between them and the block's M9 straps are
+not in these figures. Drops of the two levels add, which leaves the top the
+last two rows of the table, 21.0 mV less the block's drop at 1.25 times.
+``make ir-map`` holds every 1.5 layout of the block at or below R17's drop at
+1.25 times on each rail (8.51 mV on VDD, 7.32 mV on VSS), so a top that
+keeps to the 12.49 mV and 13.68 mV that 1.4 left it stays inside its share
+with any of them.
 
-In R17 the worst VDD point lies on M1 at the rail of a filler cell at
-(206.5, 158.5), in the channel between banks 6 and 7, east of the last VDD
-bump column. The worst VSS point lies at (217.0, 148.0) on M1, at bank 7's
-SRAM in the north-east corner, east of the last VSS column. In R13 both lay
-at clock leaf buffers in SRAM channels, VDD at (205.2, 150.4) between banks
-6 and 7 and VSS at (166.5, 143.6) between banks 4 and 5, in the larger
-outline. ``runs/ir_VDD.png`` and ``runs/ir_VSS.png`` show the drop of R17
-at 1.25 times the peak with the bumps and SRAM outlines, and
-``runs/ir_map.txt`` holds the figures (``make ir-map``). The files ending
-in ``_1.3`` are R13's.
+In R20 the worst point of both rails lies on M1 at bank 7's SRAM, at
+(217.0, 148.0) in the north-east corner, east of the last VDD and VSS bump
+columns. In R17 the worst VDD point lay on M1 at the rail of a filler cell
+at (206.5, 158.5), in the channel between banks 6 and 7, and the worst VSS
+point at the same place as in R20. ``runs/ir_VDD.png`` and
+``runs/ir_VSS.png`` show the drop of R20 at 1.25 times the peak with the
+bumps and SRAM outlines, and ``runs/ir_map.txt`` holds the figures (``make
+ir-map``). The files ending in ``_1.4`` are R17's and those ending in
+``_1.3`` R13's.
 
 Clocks
 ------
@@ -458,64 +519,88 @@ these ports at the same instant as that mean arrival has the whole budget
 for its launch and wires, so the top balances its tree against the
 latencies below, taken as the insertion delay of the block's clock pin. The
 table gives the mean arrival at the registers of each clock from its port
-in R17, and in brackets the earliest and latest register. The last column
-holds R13's means at SS, TT and FF. The functional and BIST modes give the
+in R20, and in brackets the earliest and latest register. The last column
+holds R17's means at SS, TT and FF. The functional and BIST modes give the
 same figures, and so do shift and capture.
 
 =========================================  ======================  ======================  ======================  ===================
-clock and mode                             SS (ps), R17            TT (ps), R17            FF (ps), R17            R13 means (ps)
+clock and mode                             SS (ps), R20            TT (ps), R20            FF (ps), R20            R17 means (ps)
 =========================================  ======================  ======================  ======================  ===================
-``clk_core``, func and mbist               281.8 (274.2 to 293.5)  216.3 (207.6 to 227.8)  180.9 (171.1 to 192.8)  272.0, 208.1, 173.3
-``hclk``, func and mbist                   172.4 (169.4 to 174.7)  129.3 (126.1 to 131.2)  105.8 (101.4 to 108.1)  194.4, 144.3, 116.5
-``tck``, func and mbist                    398.9 (398.6 to 399.2)  309.0 (297.8 to 311.1)  258.6 (242.5 to 262.4)  371.4, 291.3, 246.8
-``tck``, shift and capture, all registers  390.2 (382.6 to 401.9)  301.1 (291.8 to 312.9)  252.8 (238.3 to 265.2)  361.4, 282.8, 240.3
+``clk_core``, func and mbist               276.2 (267.9 to 287.2)  207.4 (200.6 to 218.3)  169.7 (162.0 to 180.2)  281.8, 216.3, 180.9
+``hclk``, func and mbist                   164.3 (160.4 to 167.7)  122.1 (118.7 to 125.0)  98.6 (95.7 to 101.9)    172.4, 129.3, 105.8
+``tck``, func and mbist                    410.6 (409.1 to 422.7)  313.9 (312.5 to 327.9)  260.9 (259.4 to 277.8)  398.9, 309.0, 258.6
+``tck``, shift and capture, all registers  406.9 (398.4 to 422.7)  312.1 (305.2 to 327.9)  261.3 (253.7 to 277.8)  390.2, 301.1, 252.8
 =========================================  ======================  ======================  ======================  ===================
 
 The means are sign-off's ``clock_arrival_*`` figures, and the earliest and
 latest registers come from its timing reports (``timing/MODE/CORNER/sta.tsv``
-in the sign-off output), both with its derates. The widest of these
-spreads, 26.9 ps for ``tck`` in shift and capture at FF, is sign-off's
-``clock_skew_ns`` (24.9 ps in R13, for the same clock and modes).
+in the sign-off output), both with its derates. In R20 the latest ``tck``
+register in every row is ``u_tap.tdo``, which clocks on the falling edge.
+The widest of these spreads, 24.3 ps for ``tck`` in shift and capture at SS,
+is sign-off's ``clock_skew_ns`` (26.9 ps in R17, for the same clock and
+modes at FF).
 
 ``make clock-skew`` (``scripts/clock_skew.tcl``) measures the spread again
 on the routed database with the flow's parasitics and no derates. It counts
 register and SRAM clock pins, never the clock gates' own pins, which the
-tree runs early by the gate's delay, and holds each spread to 30 ps. It
-runs at SS and FF only, in the functional, shift and capture modes, so there
-is no TT or BIST figure.
+tree runs early by the gate's delay. It holds each spread to 30 ps, and
+``tck`` in shift and capture to 25 ps from release 1.5 on. It runs at SS and
+FF only, in the functional, shift and capture modes, so there is no TT or
+BIST figure.
 
 =============================  ==========  ===============  ===============  ===============  ===============
 clock and mode                 clock pins  spread, SS (ps)  spread, FF (ps)  spread, SS (ps)  spread, FF (ps)
-                               (R17)       (R17)            (R17)            (R13)            (R13)
+                               (R20)       (R20)            (R20)            (R17)            (R17)
 =============================  ==========  ===============  ===============  ===============  ===============
-``clk_core``, func             13,452      18.9             21.5             13.8             19.1
-``hclk``, func                 609         4.9              7.2              3.5              6.3
-``tck``, func                  53          2.1              18.7             3.3              2.2
-``tck``, shift                 14,114      18.9             27.1             17.2             26.1
-``tck``, capture               14,114      18.9             27.1             17.2             26.1
+``clk_core``, func             13,452      18.1             16.7             18.9             21.5
+``hclk``, func                 609         5.7              5.1              4.9              7.2
+``tck``, func                  53          5.6              4.1              2.1              18.7
+``tck``, shift                 14,114      18.1             16.7             18.9             27.1
+``tck``, capture               14,114      18.1             16.7             18.9             27.1
 =============================  ==========  ===============  ===============  ===============  ===============
 
 In both runs capture gives the same spread as shift, pin for pin. Of
-clk_core's pins, 10,105 sit behind a clock gate. At SS their mean arrival
-lies 0.1 ps before that of the 3,347 free pins, and at FF 1.5 ps before it
-(R17, against 0.3 ps after and 0.6 ps before in R13).
+clk_core's pins, 10,105 sit behind a clock gate. In R20 their mean arrival
+lies 1.4 ps after that of the 3,347 free pins at SS and 0.6 ps before it at
+FF (0.1 and 1.5 ps before it in R17). The check also holds the mean
+``clk_core`` arrival in func at SS to R17's on the same measure, 286.9 ps,
+and reads 284.0 ps on R20.
+
+In shift and capture ``tck`` reaches the TAP's 53 registers directly and the
+other registers through the two muxes, and from release 1.5 on the check
+reports these three parts apart. In R20 they are the same in shift and in
+capture, and each part's band lies inside that of ``clk_core``:
+
+================  ======  =================================  =================================
+part of ``tck``   pins    SS: earliest, mean, latest (ps)    FF: earliest, mean, latest (ps)
+================  ======  =================================  =================================
+TAP               53      414.5, 419.2, 420.0                263.3, 264.6, 267.4
+``clk_core``      13,452  410.3, 419.2, 428.4                259.8, 267.5, 276.5
+``hclk``          609     419.1, 422.1, 424.8                263.5, 266.1, 268.6
+all               14,114  410.3, 419.3, 428.4                259.8, 267.4, 276.5
+================  ======  =================================  =================================
+
+On R17's layout, rebuilt by R18 and read by this check for release 1.5, the
+parts' means at FF were 260.4 ps (TAP), 255.4 ps (``clk_core``) and 245.3 ps
+(``hclk``), so ``hclk`` sat about 10 ps early (``runs/clock_tree_1.5.rst``).
 
 Port skew is the largest distance of a register on a port path from the
 mean arrival of its clock. Sign-off's figure (``port_skew_ns``) is the
-largest over all modes and corners, 16.1 ps in R17, for ``tck``'s ten port
-registers in the functional modes at FF (16.7 ps in R13, for ``tck`` in
-shift and capture at FF). Capture counts fewer port registers than shift,
-since ``scan_in`` is held at 0 in capture.
+largest over all modes and corners, 17.0 ps in R20, for ``tck``'s ten port
+registers in the functional modes at FF, where ``u_tap.tdo`` lies farthest
+from the mean (16.1 ps in R17, for the same registers and corner). Capture
+counts fewer port registers than shift, since ``scan_in`` is held at 0 in
+capture.
 
 =============================  =========  ======  ======  ======  =========  ======  ======  ======
 clock and mode                 registers  SS      TT      FF      registers  SS      TT      FF
-                               (R17)      (R17)   (R17)   (R17)   (R13)      (R13)   (R13)   (R13)
+                               (R20)      (R20)   (R20)   (R20)   (R17)      (R17)   (R17)   (R17)
 =============================  =========  ======  ======  ======  =========  ======  ======  ======
-``clk_core``, func and mbist   246        3.9     6.1     8.0     246        3.9     5.0     6.5
-``hclk``, func and mbist       400        3.1     3.2     4.4     400        2.9     3.9     5.0
-``tck``, func and mbist        10         0.3     11.3    16.1    10         3.4     1.0     1.7
-``tck``, shift                 686        11.2    11.2    14.5    685        13.3    10.9    16.7
-``tck``, capture               671        10.1    10.0    14.5    670        13.3    10.9    16.7
+``clk_core``, func and mbist   246        6.0     5.1     7.5     246        3.9     6.1     8.0
+``hclk``, func and mbist       400        3.9     3.3     3.3     400        3.1     3.2     4.4
+``tck``, func and mbist        10         12.1    14.0    17.0    10         0.3     11.3    16.1
+``tck``, shift                 685        15.8    15.8    16.5    686        11.2    11.2    14.5
+``tck``, capture               671        15.8    15.8    16.5    671        10.1    10.0    14.5
 =============================  =========  ======  ======  ======  =========  ======  ======  ======
 
 The port skews, in ps, are those of sign-off's ``clocks`` check in each
@@ -579,24 +664,24 @@ Scan and test
 
 Scan has 16 chains. They are stitched by location after global placement,
 and stitched again by clock leaf once the clock trees are built, so that
-13,130 of the 14,022 links (93.6%) join flops on one leaf in R17 (13,110 in
-R13). Chains 0 to 14 hold registers of the ``clk_core`` domain and chain 15
+13,452 of the 14,022 links (95.9%) join flops on one leaf in R20 (13,130 in
+R17). Chains 0 to 14 hold registers of the ``clk_core`` domain and chain 15
 those of the ``hclk`` domain, and in shift ``tck`` clocks all of them
 through the scan clock muxes. Chain ``k`` runs from ``scan_in[k]`` to
 ``scan_out[k]``. The lengths are those of ``scan_chains.txt`` in the final
-layouts of R17 and R13. They are the same in both, but the order of the
-flops on each chain differs from 1.3's.
+layouts of R20 and R17. They are the same in both, but the order of the
+flops on each chain differs from 1.4's.
 
 ==========================  ============  ===============  ===============
 chains                      domain        flops per chain  flops per chain
-                                          (R17)            (R13)
+                                          (R20)            (R17)
 ==========================  ============  ===============  ===============
 0, 5 and 10                 ``clk_core``  895              895
 1 to 4, 6 to 9, 11 to 14    ``clk_core``  896              896
 15                          ``hclk``      601              601
 ==========================  ============  ===============  ===============
 
-That is 14,038 of the block's 14,106 registers in R17, as in R13. The other
+That is 14,038 of the block's 14,106 registers in R20, as in R17. The other
 68 are the TAP's registers, the two stages of the reset synchronizer, the
 two asynchronously cleared handshake outputs (``pix_ready`` and
 ``rec_valid``) and the first stages of the crossing synchronizers. ASAP7's scan flop has an inverting output, so every
@@ -627,10 +712,10 @@ falling edge of ``tck``.
 ======  ==========  ======  =================================================
 code    name        length  data register
 ======  ==========  ======  =================================================
-0001    IDCODE      32      0x5A5C_0001 in release 1.4 (0x4A5C_0001 in
-                            1.3, 0x3A5C_0001 in 1.2, 0x2A5C_0001 in 1.1,
-                            0x1A5C_0001 in 1.0), manufacturer field left 0
-                            for the chip to assign
+0001    IDCODE      32      0x6A5C_0001 in release 1.5 (0x5A5C_0001 in
+                            1.4, 0x4A5C_0001 in 1.3, 0x3A5C_0001 in 1.2,
+                            0x2A5C_0001 in 1.1, 0x1A5C_0001 in 1.0),
+                            manufacturer field left 0 for the chip to assign
 1000    MBIST       3       capture {running, fail, done}, and a 1 in bit 0
                             at Update-DR starts a BIST run unless one is
                             running
@@ -739,10 +824,16 @@ capture, 1 in shift), so no sign-off check times its edges. The layout flow
 times it instead. Its own constraints (``constraints/flow.sdc``) leave
 ``scan_en`` free and time it against ``clk_core`` at 909 ps, which bounds
 its arrival at every scan flop and clock gate to under one core period,
-against the 5 ns that the waveform leaves. The latest arrival itself was not
-measured on R17's database. On R13's routed database the latest scan-enable
-pin settled 593.5 ps after the ``scan_en`` port at SS, in the flow's timing
-with extracted parasitics.
+against the 5 ns that the waveform leaves. ``make scan-en-settle``
+(``scripts/scan_en_settle.tcl``) measures the latest arrival itself on the
+routed database at SS and FF, in the flow's constraints with the final
+parasitics and no derates, over the scan-enable pins of every scan flop and
+clock gate. It is a measurement with no limit, not one of the checks that
+``make signoff`` runs. On R20's database the latest scan-enable pin settles
+519.0 ps after the ``scan_en`` port at SS (``u_lane[4].u.m1_sum[9]``) and
+288.6 ps at FF, over all 14,142 scan-enable pins. R17's database was not
+measured. On R13's routed database the latest scan-enable pin settled 593.5
+ps after the port at SS, in the flow's timing with extracted parasitics.
 
 ``rst_n`` must stay high through capture. With ``scan_mode`` at 1 the reset
 bypass passes it straight to the synchronous reset of every ``clk_core``
@@ -843,30 +934,31 @@ registers are timed with no exception. ``trst_n`` keeps its 2.5 ns bound,
 as in every mode. Sign-off times capture at SS, TT and FF like the other
 modes, with extracted parasitics.
 
-=================  ==========  ==========  ==========  ==========  ==========  ===============
-capture (ps)       SS, R17     TT, R17     FF, R17     SS, R13     TT, R13     FF, R13
-=================  ==========  ==========  ==========  ==========  ==========  ===============
-worst setup        +1,879.3    +1,913.6    +1,932.4    +1,872.0    +1,900.4    +1,915.6
-worst hold         +27.6       +19.5       +8.5        +22.0       +16.3       +8.7 (estimate)
-=================  ==========  ==========  ==========  ==========  ==========  ===============
+=================  ==========  ==========  ===============  ==========  ==========  ==========
+capture (ps)       SS, R20     TT, R20     FF, R20          SS, R17     TT, R17     FF, R17
+=================  ==========  ==========  ===============  ==========  ==========  ==========
+worst setup        +1,870.2    +1,892.0    +1,903.6         +1,879.3    +1,913.6    +1,932.4
+worst hold         +26.5       +18.7       +6.1 (estimate)  +27.6       +19.5       +8.5
+=================  ==========  ==========  ===============  ==========  ==========  ==========
 
 Setup is never close, because a capture path has the whole 10 ns period,
-and its worst path is the ``tdo`` output budget, as in shift. In R17 the
-worst hold at SS is a crossing, ``u_cdc.stat_request`` (``clk_core``) into
-the first stage of its ``hclk`` synchronizer,
-``u_cdc.u_stat_request_sync.stage1``, which capture times as a path on one
-clock. At TT and FF it is the rate controller's ``chosen_index[60]`` into
-its broadcast copy ``u_ratectl.g_pair[3].copy_index[60]``, the block's worst
-hold in every mode, which passes through no SRAM. In R13 the worst hold at
-SS and TT was the crossing from ``u_stats.stat_activity`` into
-``u_cdc.bus_stat_activity``, and at FF bank 6's ``wdata_q[37]`` into its
-macro, which rested on the SRAM's typical-only view. In both runs each of
-these figures equals shift's, and sign-off's crossings check passes in
-capture. The skew of ``tck`` in capture is also that of shift (Clocks
-above). In R17 sign-off's spread, with derates, is 26.9 ps at FF and its
-port skew in capture 14.5 ps (24.9 and 16.7 ps in R13). Without derates
-``make clock-skew`` measures 18.9 ps at SS and 27.1 ps at FF (17.2 and
-26.1 ps in R13), within its 30 ps limit.
+and its worst path is the ``tdo`` output budget, as in shift. In R20 the
+worst hold at SS and TT is a crossing, ``u_cdc.sof_early_seen``
+(``clk_core``) into the first stage of its ``hclk`` synchronizer,
+``u_cdc.u_status_sync.stage1[0]``, which capture times as a path on one
+clock. At FF it is bank 6's ``addr_q[1]`` into its macro's ``addr_in[1]``,
+the block's worst hold in every mode, which rests on the SRAM's typical-only
+view. In R17 the worst hold at SS was the crossing from
+``u_cdc.stat_request`` into ``u_cdc.u_stat_request_sync.stage1``, and at TT
+and FF the rate controller's ``chosen_index[60]`` into its broadcast copy
+``u_ratectl.g_pair[3].copy_index[60]``, which passes through no SRAM. In both
+runs each of these figures equals shift's, and sign-off's crossings check
+passes in capture. The skew of ``tck`` in capture is also that of shift
+(Clocks above). In R20 sign-off's spread, with derates, is 24.3 ps at SS and
+its port skew in capture 16.5 ps at FF (26.9 and 14.5 ps in R17, both at
+FF). Without derates ``make clock-skew`` measures 18.1 ps at SS and 16.7 ps
+at FF (18.9 and 27.1 ps in R17), within the 25 ps that release 1.5 allows
+``tck`` in the scan modes (30 ps in 1.4).
 
 The capture simulation (``make capture-sim``) compares every scan flop of
 the final netlist that no unknown value reaches with the synthesized netlist
@@ -878,14 +970,14 @@ stored word, so that a capture which read or wrote a macro would show. It
 then runs steps 4 to 8 for every pattern. Steps 0 to 2 and 9 are not
 simulated.
 
-On R17's final netlist it ran 64 patterns from seed 1, of which 32 load
+On R20's final netlist it ran 64 patterns from seed 1, of which 32 load
 ``ce_q`` = 1 in all eight banks and 16 of those also ``we_q`` = 1, and all
 64 passed. Of the 68 registers off the chains, 18 are unknown at the
 capture pulse: 6 in the TAP, the two asynchronously cleared registers and 10
 synchronizer first stages. The simulation masks 293 of the 14,038 scan
 flops in some pattern, the 10 synchronizer second stages and 283 registers
 that ``pix_ready`` and ``rec_valid`` reach, and compares 890,466 of the
-898,432 flop captures (99.1%). R13's run gave the same counts.
+898,432 flop captures (99.1%). R17's run gave the same counts.
 
 Port budgets
 ------------
@@ -920,35 +1012,36 @@ registered as its last work item enters the lanes, so a value held from the
 superblock's first beat to its record is the one used.
 
 ================  ==============================================  ==============================================
-worst port path   R17, release 1.4                                R13, release 1.3
+worst port path   R20, release 1.5                                R17, release 1.4
 ================  ==============================================  ==============================================
-input setup       +114.1 ps at SS, ``rec_ready`` to               +93.5 ps at SS, ``rec_ready`` to
-                  ``u_record.rec_data[24]``                       ``u_record.rec_data[59]``
-input hold        +16.3 ps at FF in shift mode, ``scan_in[0]``    +10.3 ps at FF in shift mode, ``scan_in[4]``
-                  to the first flop of chain 0                    to the first flop of chain 4
-                  (``u_mbist.bist_addr[2]``)                      (``u_lane[0].u.sq_carry[0]``)
-output setup      +207.2 ps at SS, ``u_record.rec_valid`` to      +174.2 ps at SS, ``u_intake.pix_ready`` to
-                  ``rec_valid``                                   ``pix_ready``
-output hold       +43.8 ps at FF in shift and capture,            +46.8 ps at FF in shift and capture,
-                  ``u_ahb.hrdata[30]`` to ``hrdata[30]``          ``u_ahb.hrdata[0]`` to ``hrdata[0]``
+input setup       +94.9 ps at SS, ``rec_ready`` to                +114.1 ps at SS, ``rec_ready`` to
+                  ``u_record.rec_data[51]``                       ``u_record.rec_data[24]``
+input hold        +22.9 ps at FF in shift and capture,            +16.3 ps at FF in shift mode, ``scan_in[0]``
+                  ``hwdata[13]`` to                               to the first flop of chain 0
+                  ``u_ahb.shadow_band[13]``                       (``u_mbist.bist_addr[2]``)
+output setup      +210.8 ps at SS, ``u_record.rec_valid`` to      +207.2 ps at SS, ``u_record.rec_valid`` to
+                  ``rec_valid``                                   ``rec_valid``
+output hold       +51.0 ps at FF in shift and capture,            +43.8 ps at FF in shift and capture,
+                  ``u_record.rec_data[88]`` to ``rec_data[88]``   ``u_ahb.hrdata[30]`` to ``hrdata[30]``
 ================  ==============================================  ==============================================
 
 The figures are the worst rows of each run's sign-off timing reports
 (``timing/MODE/CORNER/sta.tsv``) over the four modes and three corners.
-Outside the scan inputs the tightest input hold in R17 is +22.5 ps at FF in
-shift and capture, from ``pix_data[44]`` to ``u_intake.beat_data[44]``
-(+18.0 ps in R13, from ``hwdata[3]`` to ``u_ahb.hrdata[3]``).
-``pix_ready``, R13's tightest output for setup, has +260.3 ps at SS in R17.
+In R20 the tightest scan input is ``scan_in[9]``, +26.2 ps at FF in shift,
+into the first flop of chain 9 (``u_gather.cost_sum[490]``). In R17 the
+tightest input hold outside the scan inputs was +22.5 ps at FF in shift and
+capture, from ``pix_data[44]`` to ``u_intake.beat_data[44]``.
 
 ``rec_ready`` is the tightest port for setup, because it loads the record's
-output stage in the same cycle.
+output stage in the same cycle. In R20 its path to ``rec_data[51]`` is also
+the block's worst setup.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views of the final layout into ``build/views/``,
-and ``make signoff`` builds them too. The views of release 1.4 are those of
-R17's layout, and the full pin list is in the abstract.
+and ``make signoff`` builds them too. The views of release 1.5 are those of
+R20's layout, and the full pin list is in the abstract.
 
 =====================================  ========================================================
 file                                   contents
@@ -975,30 +1068,35 @@ values keep, so the top applies its 5% derates to the model cell as to any
 other. ``make views`` times each model as a cell and compares it with the
 block's own timing on every bit of the pixel input setup, the record
 clock-to-output and an AHB input hold. It holds the abstract to release
-1.3's (``tests/cases/abstract_1_1.lef``, which 1.1 to 1.3 share) in pin
-names, directions, layers, edges and order along each edge, M7 bands and M9
-supply columns, on the new outline and with M8 blocked over the core.
+1.4's (``tests/cases/abstract_1_4.lef``, reduced from the abstract of R18)
+in its outline, in pin names, directions, layers, positions, edges and order
+along each edge, and in the M7, M8 and M9 shapes, which must be equal. The M1
+to M6 and implant obstructions follow the placement and routing and are not
+compared.
 
 ==================================  ========================================  ========================================
-views check                         R17, release 1.4                          R13, release 1.3
+views check                         R20, release 1.5                          R17, release 1.4
 ==================================  ========================================  ========================================
-abstract and GDS extent             227.556 x 192.24 um                       232.47 x 196.56 um
-pins                                374 signal pins, names, directions,       374 signal pins, equal to 1.1's
-                                    layers, edges and order as in 1.3's
-M7                                  16 bands open, 17 strips blocked          16 bands open, 17 strips blocked
-M8                                  no 2.8 um square of the core open         equal to 1.1's
-M9                                  20 supply straps at 1.3's x spans         equal to 1.1's
-                                    over the new core height
+abstract and GDS extent             227.556 x 192.24 um                       227.556 x 192.24 um
+pins                                374 signal pins, names, directions,       374 signal pins, names, directions,
+                                    layers, positions, edges and order as     layers, edges and order as in 1.3's
+                                    in 1.4's
+M7                                  16 bands open, 17 strips blocked, as in   16 bands open, 17 strips blocked
+                                    1.4's
+M8                                  38 shapes as in 1.4's, no 2.8 um square   no 2.8 um square of the core open
+                                    of the core open
+M9                                  20 supply straps as in 1.4's, at 1.3's    20 supply straps at 1.3's x spans
+                                    x spans                                   over the new core height
 port edges compared per corner      160 pixel setup, 256 record               160, 256, 68
                                     clock-to-output, 68 AHB hold
-largest model difference            0.8 ps (SS, ``rec_data[33]``              0.6 ps (SS, ``rec_data[125]`` and
-                                    clock-to-output)                          ``hwdata[0]``)
+largest model difference            0.8 ps (SS, ``rec_data[88]``              0.8 ps (SS, ``rec_data[33]``
+                                    clock-to-output)                          clock-to-output)
 ==================================  ========================================  ========================================
 
 Every compared edge must lie within 5 ps of the block. ``runs/views.txt``
-holds the comparison of R17, release 1.4, and ``runs/views_1.3.txt`` that of
-R13. The files ending in ``_1.2``, ``_1.1`` and ``_1.0`` hold those of the
-earlier releases.
+holds the comparison of R20, release 1.5, and ``runs/views_1.4.txt`` that of
+R17. The files ending in ``_1.3``, ``_1.2``, ``_1.1`` and ``_1.0`` hold those
+of the earlier releases.
 
 ASAP7's maximum and minimum RC corners are not separate here. The
 platform ships one set of extraction rules, and sign-off extracts with it
@@ -1013,20 +1111,22 @@ derates its delays by 10% each way at every corner and counts its power as
 the view's own plus 2 mW. The figures that rest on that view are therefore
 estimates:
 
-- the power on the workload and the SRAMs' share of it (33.6 and 17.0 mW
-  in R17), and the grid load at 1.25 times (42.1 mW)
+- the power on the workload and the SRAMs' share of it (32.9 and 17.0 mW
+  in R20, 33.6 and 17.0 mW in R17), and the grid load at 1.25 times (41.1
+  mW, 42.1 mW in R17)
 - the static drop of both rails, at the peak and at 1.25 times, and the
   shares of the 3% that follow from it
 - the timing of the SRAM read and write paths inside the block, whose
-  tightest is a hold of +16.8 ps at FF, in every mode, from bank 6's
-  ``we_q`` into its macro's write enable pin ``we_in`` (R17). In R13 it was
-  +8.7 ps, from bank 6's ``wdata_q[37]`` into ``wd_in[37]``, which was
-  then the block's worst hold.
+  tightest is a hold of +6.1 ps at FF, in every mode, from bank 6's
+  ``addr_q[1]`` into its macro's address pin ``addr_in[1]`` (R20), which is
+  the block's worst hold. In R17 it was +16.8 ps, from bank 6's ``we_q``
+  into its macro's write enable pin ``we_in``.
 
 The power also leaves out glitches, because the workload's activity comes
 from a run without cell delays. No port path passes through an SRAM, so the
 port budgets, the slacks at the ports, the clock arrivals and the port skews
-do not rest on its view. The block's worst hold in R17 does not pass
-through an SRAM. It is +8.5 ps at FF, in every mode, from the rate
-controller's ``chosen_index[60]`` to ``g_pair[3].copy_index[60]`` (+9.1 ps
-in R13, from lane 5's ``er_lrate_sum[24]`` to its ``lrate[24]``).
+do not rest on its view. Without the SRAM paths the worst hold in R20 is
++11.0 ps at FF, in every mode, on the scan link from bank 0's
+``wdata_q[9]`` to bank 4's ``wdata_q[106]``. The block's worst hold in R17
+did not pass through an SRAM. It was +8.5 ps at FF, in every mode, from the
+rate controller's ``chosen_index[60]`` to ``g_pair[3].copy_index[60]``.
