@@ -72,8 +72,8 @@ R17    ``c559342``         sign-off   +107.3     0          +8.5       0        
 R18    ``27bf492``         release    +107.3     0          +8.5       0         0    22,992
 R19    ``623a24c``         sign-off   +106.6     0          +4.3       0         0    22,874
 R20    ``f33f47f``         sign-off   +94.9      0          +6.1       0         0    22,844
-R21    release 1.5, ``make signoff --release`` in a fresh clone        pending
-=====  ==============================================================  =========================
+R21    ``041ece5``         release    +94.9      0          +6.1       0         0    22,844
+=====  ==================  =========  =========  =========  =========  ========  ===  ==========
 
 ``--`` marks a figure that the run did not measure. P1 and P2 are runs on
 the working tree, whose logs were not kept beyond the figures here. P3 and
@@ -128,9 +128,11 @@ twin, at 32.9 mW (3.44 mW of clock, 15.85 mW of logic), 7.88 and 7.26 mV of
 drop at 1.25 times, 65,066 cells after synthesis, 857 clock-net cells and
 2,228 hold buffers (771 on scan links). Global routing had a total
 overflow of 84 in R19 and 66 in R20, all on edges with free tracks, and in
-both runs the router left 0 violations. R21, release 1.5, will be
-``make signoff`` with ``--release`` in a fresh clone beside the locked
-limits, and its row is filled once it has run.
+both runs the router left 0 violations. R21, release 1.5, is ``make
+signoff`` with ``--release`` in a fresh clone of ``041ece5`` beside the
+locked limits (``release_1.5.rst``). It rebuilt R20's DEF byte for byte,
+passed sign-off's ``lock`` and 29 other checks, held every recorded figure and
+passed every own check, in 39 minutes.
 
 Records
 -------
@@ -184,6 +186,7 @@ Records
   tree family that was tried and taken out, and the three layouts;
   ``signoff_R17.txt`` is R17's excerpt and ``power_R17.txt`` its power table
   by unit beside R13's (``make power-table``).
+- ``release_1.5.rst``: release 1.5 (R21), the release run beside the locked limits.
 - ``release_1.4.rst``: release 1.4, run R18, its verdict and the own
   checks' lines; ``signoff_R18.txt`` is its excerpt.
 - ``clock_tree_1.5.rst``: release 1.5, the replay of R17's database with the

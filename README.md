@@ -26,7 +26,9 @@ Clock trees and repair). Pins, outline, grid, bumps, bands and constraints
 are 1.4's. Only the revision IDs change in the RTL (`ID` 0x5A51_0105, IDCODE
 0x6A5C_0001), which `make equiv-release` proves against 1.4's RTL. The
 figures below are those of R20, `make signoff --record` on `f33f47f`, which
-ended `SIGNOFF PASS` with every own check passing.
+ended `SIGNOFF PASS` with every own check passing. Release 1.5 is signed off:
+the release run R21 of commit `041ece5` ended `SIGNOFF PASS` and rebuilt
+R20's DEF byte for byte.
 
 ![placement by unit, routed, with the SRAM row and the M7 bands](runs/units.png)
 
@@ -184,6 +186,7 @@ gives 64,693 cells (R15 to R17). Release 1.5 changes only the IDs
 | 1.2 | `55d3a15` | R10, [runs/release_1.2.rst](runs/release_1.2.rst) | `SIGNOFF PASS`, 30 passed, 4 not applicable | `build/flow/final/` |
 | 1.3 | `1b028d7` | R14, [runs/release_1.3.rst](runs/release_1.3.rst) | `SIGNOFF PASS`, 30 passed, 4 not applicable | `build/flow/final/` |
 | 1.4 | `27bf492` | R18, [runs/release_1.4.rst](runs/release_1.4.rst) | `SIGNOFF PASS`, 29 passed, 5 not applicable (`lock` among them, since the clone had no locked limits beside it) | `build/flow/final/` |
+| 1.5 | `041ece5` | R21, [runs/release_1.5.rst](runs/release_1.5.rst) | `SIGNOFF PASS`, 30 passed, 4 not applicable, `lock` compared with the locked limits beside the clone | `build/flow/final/` |
 
 A release is rebuilt from its commit in a fresh clone:
 
@@ -193,12 +196,17 @@ git checkout COMMIT
 make signoff THREADS=8 SIGNOFF_ARGS=--release
 ```
 
-with the release's commit from the table in place of `COMMIT`: `27bf492`
-for release 1.4, `1b028d7` for release 1.3, `55d3a15` for
+with the release's commit from the table in place of `COMMIT`: `041ece5`
+for release 1.5, `27bf492` for release 1.4, `1b028d7` for release 1.3, `55d3a15` for
 release 1.2, `d67bb6b` for release 1.1, and `3231e11` for release 1.0. Each
 release's locked limits stand in its own commit, so an older release is
 rebuilt in a clone of its own, with no newer limits beside it: 1.4's die
-goal of 44,000 um2 fails the 45,694 um2 of the older outline. At `27bf492`
+goal of 44,000 um2 fails the 45,694 um2 of the older outline. The release
+run of the newest release stands beside the locked limits, so that sign-off's
+`lock` compares them. At `041ece5` the run rebuilds 1.5 to GDS and signs it
+off in four modes (R21, in a clone beside the locked limits, rebuilt R20's
+DEF byte for byte, held every recorded figure, passed `lock` and every own
+check and the views, in 39 minutes). At `27bf492`
 the run rebuilds 1.4 to GDS and signs it off in four modes (R18 rebuilt
 R17's DEF byte for byte, held every recorded figure and passed every own
 check and the views, in 35 minutes).
@@ -255,7 +263,7 @@ came back.
 | mutants | 85% of 30, 70% of 20 | 93.3%, 70.0% (at the bar) | 93.3%, 70.0% | met |
 | coverage | 90% of lines and of branches | 100% of lines, 99.6% of branches | same | met |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC per mode | `make views` writes and reads back all; every compared model edge within 5 ps of the block; the three SPEF views are one extraction | same | met, SPEF corners open |
-| sign-off | `SIGNOFF PASS` from `make signoff` | `SIGNOFF PASS` in R20 (29 checks passed, `record` renewed), every own check and its bad twin passing | `SIGNOFF PASS` (R17, R18) | met |
+| sign-off | `SIGNOFF PASS` from `make signoff` | `SIGNOFF PASS` in R20 (29 checks passed, `record` renewed) and with `--release` in R21 (30 passed, `lock` compared), commit `041ece5`, every own check and its bad twin passing | `SIGNOFF PASS` (R17, R18) | met |
 
 ## Open items
 
