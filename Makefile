@@ -114,12 +114,14 @@ $(STAMPS)/equiv.done: $(STAMPS)/equiv.digest
 	  ( $(call equiv_run,$(BUILD)/equiv) ) 2>&1 | tee $(BUILD)/equiv/run.log && \
 	  cp $< $@; }
 
-# Equivalence of rtl/ with the RTL of release 1.4. Each side's ID constants
-# are first set to one literal, so any other change of logic fails. The
-# release's reference is the golden and a gate form of this checkout's RTL
-# the candidate; a job of its own proves that gate form against this
-# checkout's reference.
-RELEASE_COMMIT := 27bf492
+# Equivalence of rtl/ with the RTL of the last release. Each side's ID
+# constants are first set to one literal, so any other change of logic fails.
+# The revision cells take their selection from the ID literals, so they are
+# set alike with them. The release's reference is the golden and a gate form
+# of this checkout's RTL the candidate; a job of its own proves that gate
+# form against this checkout's reference.
+RELEASE_NAME := 1.5
+RELEASE_COMMIT := 041ece5
 RELEASE_IDS := ID_VALUE IDCODE
 RELEASE_ID_LITERAL := 32'h0000_0000
 RELEASE_EQUIV_DIR ?= $(BUILD)/equiv-release
@@ -131,7 +133,7 @@ design_files = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sy
 # checkout's side; $(1) folder, $(2) patch for this checkout's side or none
 release_inputs = rm -rf $(1) && mkdir -p $(1)/release $(1)/current $(1)/in && \
   { git cat-file -e $(RELEASE_COMMIT)^{commit} 2>/dev/null || \
-    { echo "FAIL release 1.4 ($(RELEASE_COMMIT)) is not in the history of this checkout, as in a shallow clone"; false; }; } && \
+    { echo "FAIL release $(RELEASE_NAME) ($(RELEASE_COMMIT)) is not in the history of this checkout, as in a shallow clone"; false; }; } && \
   { git archive $(RELEASE_COMMIT) design.json rtl | tar -x -C $(1)/release || \
     { echo "FAIL no design.json and rtl/ in $(RELEASE_COMMIT)"; false; }; } && \
   cp $(DESIGN_JSON) $(1)/current/design.json && cp -r rtl $(1)/current/ && \
@@ -158,9 +160,9 @@ equiv-release:
 	@$(call release_job,$(RELEASE_EQUIV_DIR),gates); $(call gates_verdict,$(RELEASE_EQUIV_DIR))
 	@$(call release_job,$(RELEASE_EQUIV_DIR),release); \
 	case $$status in \
-	  $(EQUIV_EQUAL)) echo "PASS rtl/ is equivalent to release 1.4 ($(RELEASE_COMMIT)) with the IDs set alike";; \
-	  $(EQUIV_DIFFERENT)) echo "FAIL rtl/ differs from release 1.4 ($(RELEASE_COMMIT)) beyond its IDs, see $(RELEASE_EQUIV_DIR)/release.log"; exit 1;; \
-	  *) echo "FAIL no verdict against release 1.4 (exit $$status), see $(RELEASE_EQUIV_DIR)/release.log"; exit 1;; \
+	  $(EQUIV_EQUAL)) echo "PASS rtl/ is equivalent to release $(RELEASE_NAME) ($(RELEASE_COMMIT)) with the IDs set alike";; \
+	  $(EQUIV_DIFFERENT)) echo "FAIL rtl/ differs from release $(RELEASE_NAME) ($(RELEASE_COMMIT)) beyond its IDs, see $(RELEASE_EQUIV_DIR)/release.log"; exit 1;; \
+	  *) echo "FAIL no verdict against release $(RELEASE_NAME) (exit $$status), see $(RELEASE_EQUIV_DIR)/release.log"; exit 1;; \
 	esac
 
 # The compare must find a copy of rtl/ with one line of logic changed (the
@@ -170,7 +172,7 @@ equiv-release-bad:
 	@$(call release_job,$(RELEASE_EQUIV_BAD_DIR),gates); $(call gates_verdict,$(RELEASE_EQUIV_BAD_DIR))
 	@$(call release_job,$(RELEASE_EQUIV_BAD_DIR),release); \
 	case $$status in \
-	  $(EQUIV_DIFFERENT)) echo "PASS the compare finds rtl/ with $(notdir $(RELEASE_EQUIV_BAD_PATCH)) not equivalent to release 1.4";; \
+	  $(EQUIV_DIFFERENT)) echo "PASS the compare finds rtl/ with $(notdir $(RELEASE_EQUIV_BAD_PATCH)) not equivalent to release $(RELEASE_NAME)";; \
 	  $(EQUIV_EQUAL)) echo "FAIL equiv-release passed a copy of rtl/ with $(notdir $(RELEASE_EQUIV_BAD_PATCH))"; exit 1;; \
 	  *) echo "FAIL no verdict on $(notdir $(RELEASE_EQUIV_BAD_PATCH)) (exit $$status), see $(RELEASE_EQUIV_BAD_DIR)/release.log"; exit 1;; \
 	esac
