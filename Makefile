@@ -80,8 +80,9 @@ write_netlist = ODB_FILE=$(1) NETLIST_FILE=$(2) $(OPENROAD_EXE) -exit -no_init f
 
 # inputs of each layout stage, beside the stage before it
 FLOW_BASE = flow/config.mk $(FLOW_SDC_FILES) tools/parasitics.tcl
-FLOORPLAN_FILES = $(FLOW_BASE) $(addprefix flow/,scan_swap.tcl floorplan.tcl post_floorplan.tcl pins.tcl regions.tcl pdn.tcl)
-PLACE_FILES = $(FLOW_BASE) $(addprefix flow/,post_global_place.tcl regions.tcl scan_stitch.tcl post_detail_place.tcl \
+FLOORPLAN_FILES = $(FLOW_BASE) $(addprefix flow/,pre_floorplan.tcl scan_swap.tcl revision_cells.tcl floorplan.tcl post_floorplan.tcl \
+  pins.tcl regions.tcl spares.tcl pdn.tcl)
+PLACE_FILES = $(FLOW_BASE) $(addprefix flow/,post_global_place.tcl regions.tcl scan_stitch.tcl revision_pairs.tcl post_detail_place.tcl \
   report_place.tcl check_place.tcl) scripts/ir_early.tcl scripts/bumps.tcl
 CTS_FILES = $(FLOW_BASE) tools/repair.tcl constraints/shift.sdc constraints/capture.sdc $(addprefix flow/,cts.mk gate_place.tcl post_cts.tcl scan_order.tcl \
   report_cts.tcl timing_modes.tcl tck_tree.tcl)

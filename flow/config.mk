@@ -25,7 +25,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB)
 export CORE_UTILIZATION = 52
 export CORE_ASPECT_RATIO = 0.83
 export CORE_MARGIN = 2
-export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/pre_floorplan.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
 

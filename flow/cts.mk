@@ -41,9 +41,12 @@ export SAQ_TCK_TRUNK_STEP = 60
 export SAQ_TCK_DELAY_CELLS = BUFx16f_ASAP7_75t_SL BUFx2_ASAP7_75t_SL
 export SAQ_TCK_INVERTER_CELL = INVx5_ASAP7_75t_SL
 # The delays' cells come in steps of 15 ps at SS and 9 ps at FF (a stacked
-# BUFx2), so a part within 5 ps of clk_core's mean leaves the 25 ps of tck's
-# spread in the scan modes to clk_core's own band of about 18 ps.
-export SAQ_TCK_BALANCE_LIMIT = 5
+# BUFx2), and the two types scale alike between the corners, so a part whose
+# tree scales otherwise can miss clk_core's mean by half a step at one
+# corner. A part's own band of about 5 ps then sits within 8 ps of the mean,
+# inside clk_core's band of about 17 ps, and the routed spread stays under
+# tck's 25 ps (make clock-skew).
+export SAQ_TCK_BALANCE_LIMIT = 8
 # scan clock muxes of the RTL, the root of every tree
 export SAQ_CLOCK_MUX_CELL = AO22x2_ASAP7_75t_SL
 

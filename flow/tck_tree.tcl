@@ -293,6 +293,8 @@ foreach master $::delay_cells {
 # start. Each chain is built and measured, the two types' delays are fitted
 # by least squares to every chain measured so far, and the nearest counts
 # by that fit, or else an untried neighbour of the best chain, come next.
+# A pair traded for three stacked cells moves the two corners about 3 ps
+# apart, the finest step of the two types, so the neighbours include it.
 proc chain_delay {part pin counts x y name base} {
   set chain [build_chain $pin $counts $x $y $name]
   estimate_parasitics -placement
@@ -341,7 +343,7 @@ proc balance_branch {part pin x y name delays} {
 
   set tried {}
   set best_error 1e9
-  for {set round 0} {$round < 8} {incr round} {
+  for {set round 0} {$round < 12} {incr round} {
     set model {}
     foreach scene $::scenes {
       lassign [least_squares $observations $scene] per_cell per_single
@@ -352,7 +354,7 @@ proc balance_branch {part pin x y name delays} {
     if {$counts in $tried} {
       set counts ""
       lassign $best pairs singles
-      foreach {da db} {1 0 -1 0 0 1 0 -1 1 -1 -1 1 1 -2 -1 2} {
+      foreach {da db} {1 0 -1 0 0 1 0 -1 1 -1 -1 1 1 -2 -1 2 1 -3 -1 3} {
         set next [list [expr {$pairs + $da}] [expr {$singles + $db}]]
         if {[lindex $next 0] >= 0 && [lindex $next 1] >= 0 && $next ni $tried} {
           set counts $next
