@@ -42,11 +42,13 @@ export SAQ_TCK_DELAY_CELLS = BUFx16f_ASAP7_75t_SL BUFx2_ASAP7_75t_SL
 export SAQ_TCK_INVERTER_CELL = INVx5_ASAP7_75t_SL
 # The delays' cells come in steps of 15 ps at SS and 9 ps at FF (a stacked
 # BUFx2), and the two types scale alike between the corners, so a part whose
-# tree scales otherwise can miss clk_core's mean by half a step at one
-# corner. A part's own band of about 5 ps then sits within 8 ps of the mean,
-# inside clk_core's band of about 17 ps, and the routed spread stays under
-# tck's 25 ps (make clock-skew).
-export SAQ_TCK_BALANCE_LIMIT = 8
+# tree scales otherwise can miss clk_core's mean at one corner. An offset at
+# SS counts for half (SAQ_TCK_SS_WEIGHT), and a part within 6 ps of the mean
+# at FF and 12 ps at SS leaves most of the 25 ps of tck's spread to
+# clk_core's own band of about 18 ps, with few hold buffers for the offset at
+# FF.
+export SAQ_TCK_SS_WEIGHT = 0.5
+export SAQ_TCK_BALANCE_LIMIT = 6
 # scan clock muxes of the RTL, the root of every tree
 export SAQ_CLOCK_MUX_CELL = AO22x2_ASAP7_75t_SL
 

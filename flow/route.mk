@@ -3,6 +3,7 @@
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_detail_route.tcl
 
 # clock routing layers, never M7
 export SAQ_CLOCK_TREE_LAYERS = M4-M6

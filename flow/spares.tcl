@@ -19,6 +19,11 @@ namespace eval spares {
   }
   set channel_cells {TIELOx1 TIEHIx1 INVx2 NAND2xp5 NOR2xp33 AOI22xp5 BUFx4}
 
+  # Beside the SRAM row the west strip holds the TAP and few clk_core
+  # registers, so a flop there would need a clock leaf of its own. Its groups
+  # leave the flop out.
+  set strip_cells [lsearch -all -inline -not -exact $full_cells DFFHQNx1]
+
   # Grid in um. Full groups stand on rows 21.6 um apart, 22.32 um apart along
   # a row, every other row offset by half a pitch, the outer rows 7.56 um in
   # from the core edge; that leaves every site within about 13.7 um of a
@@ -183,6 +188,10 @@ namespace eval spares {
   # Full groups on the staggered grid. A point over an SRAM or its halo takes
   # the nearest free row within the search distance, or is dropped.
   set halo [expr {round(2.5 * $dbu)}]
+  set row_bottom [$core yMax]
+  foreach box $macros {
+    set row_bottom [expr {min($row_bottom, [$box yMin])}]
+  }
   set step_x [expr {round($pitch_x * $dbu)}]
   set step_y [expr {round($pitch_y * $dbu)}]
   set row_index 0
@@ -204,7 +213,8 @@ namespace eval spares {
         }
         continue
       }
-      lappend spares {*}[place_group [format spare%03d $groups] $full_cells $spot]
+      set cells [expr {$y > $row_bottom ? $strip_cells : $full_cells}]
+      lappend spares {*}[place_group [format spare%03d $groups] $cells $spot]
       incr groups
     }
     incr row_index

@@ -171,6 +171,11 @@ proc fall_latency {iterm scene} {
 }
 
 set ::scenes {shift_slow shift_fast}
+
+# A part's offset from clk_core's mean is weighed by corner. Hold at SS has
+# about 20 ps more margin than at FF, and setup in the scan modes has the
+# whole tck period, so an offset at SS counts for half of one at FF.
+set ::scene_weights [dict create shift_slow $::env(SAQ_TCK_SS_WEIGHT) shift_fast 1.0]
 set ::core_sinks [sinks_below $core_pin]
 set ::hclk_sinks [sinks_below $hclk_pin]
 set ::tap_sinks $tap_pins
@@ -262,7 +267,7 @@ proc fit_counts {target delays} {
       set error 0.0
       foreach scene $::scenes {
         set delay [expr {2 * $a * [dict get $delays $first $scene] + $b * [dict get $delays $second $scene]}]
-        set error [expr {max($error, abs($delay - [dict get $target $scene]))}]
+        set error [expr {max($error, [dict get $::scene_weights $scene] * abs($delay - [dict get $target $scene]))}]
       }
       if {$error < $best_error - 0.05} {
         set best [list $a $b]
@@ -368,7 +373,7 @@ proc balance_branch {part pin x y name delays} {
     lappend observations {*}$counts $given
     set error 0.0
     foreach scene $::scenes {
-      set error [expr {max($error, abs([dict get $base $scene] - [dict get $given $scene]))}]
+      set error [expr {max($error, [dict get $::scene_weights $scene] * abs([dict get $base $scene] - [dict get $given $scene]))}]
     }
     if {$error < $best_error} {
       set best $counts
@@ -378,10 +383,10 @@ proc balance_branch {part pin x y name delays} {
   }
   set chain [build_chain $pin $best $x $y $name]
   if {$best_error > $::env(SAQ_TCK_BALANCE_LIMIT)} {
-    utl::error FLW 9516 [format "tck: the %s delay comes no nearer than %.1f ps to clk_core's mean, over %s ps." \
+    utl::error FLW 9516 [format "tck: the %s delay comes no nearer than %.1f ps to clk_core's mean, weighed by corner, over %s ps." \
       $part $best_error $::env(SAQ_TCK_BALANCE_LIMIT)]
   }
-  utl::info FLW 9508 [format "tck: %s delay of %d pairs of %s and %d %s, %.1f ps from clk_core's mean at worst." \
+  utl::info FLW 9508 [format "tck: %s delay of %d pairs of %s and %d %s, %.1f ps from clk_core's mean at worst, weighed by corner." \
     $part [lindex $best 0] $spanned [lindex $best 1] $stacked $best_error]
   return $chain
 }
