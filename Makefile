@@ -86,7 +86,7 @@ PLACE_FILES = $(FLOW_BASE) $(addprefix flow/,post_global_place.tcl regions.tcl s
   report_place.tcl check_place.tcl) scripts/ir_early.tcl scripts/bumps.tcl
 CTS_FILES = $(FLOW_BASE) tools/repair.tcl constraints/shift.sdc constraints/capture.sdc $(addprefix flow/,cts.mk gate_place.tcl post_cts.tcl scan_order.tcl \
   report_cts.tcl timing_modes.tcl tck_tree.tcl)
-ROUTE_FILES = $(CTS_FILES) $(addprefix flow/,route.mk pre_global_route.tcl post_global_route.tcl) tools/clock_layers.tcl
+ROUTE_FILES = $(CTS_FILES) $(addprefix flow/,route.mk pre_global_route.tcl post_global_route.tcl post_detail_route.tcl) tools/clock_layers.tcl
 FINAL_FILES = $(ROUTE_FILES) flow/pre_final_report.tcl scripts/bumps.tcl
 
 # synthesis
@@ -302,6 +302,81 @@ check-routed-bad: $(STAMPS)/final.done
 	    echo "check_floorplan passed $$def, which breaks a rule"; exit 1; \
 	  else echo "check_floorplan fails $$def: $$(grep -m1 FAIL $$def.log)"; fi; done; [ $$count -gt 0 ]
 
+# No clock net of the routed layout on M7, where the top's buses and the
+# block's own signals share the tracks
+CLOCK_M7_DIR ?= $(BUILD)/clock-m7
+clock-m7: $(STAMPS)/final.done
+	python3 scripts/clock_m7.py $(ROUTED_DEF) --max-nets 0
+
+# the check must fail on a copy with one clock net given an M7 segment
+clock-m7-bad: $(STAMPS)/final.done
+	rm -rf $(CLOCK_M7_DIR) && mkdir -p $(CLOCK_M7_DIR)
+	python3 tests/cases/bad_clock_m7.py $(ROUTED_DEF) $(CLOCK_M7_DIR)/bad_clock_m7.def
+	@if python3 scripts/clock_m7.py $(CLOCK_M7_DIR)/bad_clock_m7.def --max-nets 0 > $(CLOCK_M7_DIR)/bad.log 2>&1; then \
+	  echo "clock-m7 passed a copy with a clock net on M7"; exit 1; \
+	else echo "clock-m7 fails the copy: $$(grep '^FAIL' $(CLOCK_M7_DIR)/bad.log)"; fi
+.PHONY: clock-m7 clock-m7-bad
+
+# Revision tie cells: eight pairs, each bit's load on the cell that its ID
+# literal names, the partner beside it. CI checks the placement and make
+# signoff the routed layout.
+REVISION_DEF ?= $(BUILD)/place/placed.def
+REVISION_NETLIST ?= $(BUILD)/synth/$(TOP).v
+REVISION_EXPECT ?= id=0x0 version=0x7
+REVISION_DIR ?= $(BUILD)/revision-cells
+revision_cells = FLOW_HOME=$(FLOW_HOME) openroad -python -exit scripts/revision_cells.py --def $(1) \
+  --netlist $(REVISION_NETLIST) $(addprefix --expect ,$(REVISION_EXPECT))
+
+revision-cells: $(STAMPS)/place.done
+	$(call revision_cells,$(REVISION_DEF))
+
+# The check must fail on copies with one pair split, one bit's load on a new
+# tie cell outside the wrapper and one partner deleted, each on its own bit.
+revision-cells-bad: $(STAMPS)/place.done
+	rm -rf $(REVISION_DIR)/bad && mkdir -p $(REVISION_DIR)/bad
+	FLOW_HOME=$(FLOW_HOME) openroad -python -exit tests/cases/bad_revision.py $(REVISION_DEF) $(REVISION_DIR)/bad \
+	  > $(REVISION_DIR)/bad/write.log 2>&1
+	@count=0; while read -r _ def bit; do count=$$((count + 1)); \
+	  if $(call revision_cells,$$def) > $$def.log 2>&1; then \
+	    echo "revision_cells passed $$def, which breaks $$bit"; exit 1; \
+	  elif grep -qF "FAIL revision $$bit:" $$def.log; then \
+	    echo "revision_cells fails $$def: $$(grep -m1 -F "FAIL revision $$bit:" $$def.log)"; \
+	  else echo "revision_cells failed $$def without a verdict on $$bit, see $$def.log"; exit 1; fi; \
+	done < <(grep '^bad_revision: ' $(REVISION_DIR)/bad/write.log); [ $$count -eq 3 ]
+
+# Distance from every site to the nearest spare of each type and to the
+# nearest group, with the group figure held to the limit in every region
+SPARE_DEF ?= $(BUILD)/place/placed.def
+SPARE_DIR ?= $(BUILD)/spare-coverage
+SPARE_LIMIT := 15.0
+spare_coverage = FLOW_HOME=$(FLOW_HOME) openroad -python -exit scripts/spare_coverage.py --def $(1) \
+  --limit $(2) --report $(3)
+
+spare-coverage: $(STAMPS)/place.done
+	@mkdir -p $(SPARE_DIR)
+	$(call spare_coverage,$(SPARE_DEF),$(SPARE_LIMIT),$(SPARE_DIR)/coverage.txt)
+
+# With the group nearest the middle of the logic band deleted, the band must
+# fail at its own figure plus 0.01 um, which the layout itself passes.
+spare-coverage-bad: $(STAMPS)/place.done
+	rm -rf $(SPARE_DIR)/bad && mkdir -p $(SPARE_DIR)/bad
+	FLOW_HOME=$(FLOW_HOME) openroad -python -exit tests/cases/bad_spares.py $(SPARE_DEF) $(SPARE_DIR)/bad \
+	  > $(SPARE_DIR)/bad/write.log 2>&1
+	@$(call spare_coverage,$(SPARE_DEF),$(SPARE_LIMIT),$(SPARE_DIR)/bad/layout.txt) > $(SPARE_DIR)/bad/layout.log 2>&1; \
+	band=$$(sed -n 's/^[A-Z]* spare coverage logic band: farthest site from a group \([0-9.]*\) um.*/\1/p' $(SPARE_DIR)/bad/layout.log); \
+	if [ -z "$$band" ]; then echo "spare-coverage gave no logic band figure, see $(SPARE_DIR)/bad/layout.log"; exit 1; fi; \
+	limit=$$(awk -v band=$$band 'BEGIN { printf "%.2f", band + 0.01 }'); \
+	$(call spare_coverage,$(SPARE_DEF),$$limit,$(SPARE_DIR)/bad/at_band.txt) > $(SPARE_DIR)/bad/at_band.log 2>&1; \
+	if ! grep -q '^PASS spare coverage logic band:' $(SPARE_DIR)/bad/at_band.log; then \
+	  echo "the layout's logic band fails at $$limit um, see $(SPARE_DIR)/bad/at_band.log"; exit 1; fi; \
+	if $(call spare_coverage,$(SPARE_DIR)/bad/bad_spares_group_deleted.def,$$limit,$(SPARE_DIR)/bad/deleted.txt) \
+	    > $(SPARE_DIR)/bad/deleted.log 2>&1; then \
+	  echo "spare-coverage passed a copy with a group deleted at $$limit um"; exit 1; \
+	elif grep -q '^FAIL spare coverage logic band:' $(SPARE_DIR)/bad/deleted.log; then \
+	  echo "spare-coverage fails on $$(sed -n 's/^bad_spares: //p' $(SPARE_DIR)/bad/write.log): $$(grep '^FAIL spare coverage logic band:' $(SPARE_DIR)/bad/deleted.log)"; \
+	else echo "spare-coverage failed without a logic band verdict, see $(SPARE_DIR)/bad/deleted.log"; exit 1; fi
+.PHONY: revision-cells revision-cells-bad spare-coverage spare-coverage-bad
+
 # IR map at 1.25 times the power of a sign-off run that took in power and ir
 SIGNOFF_OUT ?= build/signoff/$(TOP)
 IR_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -451,9 +526,10 @@ $(BUILD)/final/hold_classes.tsv:
 SKEW_DIR ?= $(BUILD)/clock-skew
 SKEW_LIMIT := 30
 SKEW_TCK_SCAN_LIMIT := 25
-# The mean clk_core arrival at SS may come no later than 1.4's. This check
-# read 286.9 ps on R17, where sign-off's clock_arrival figure was 281.8 ps.
-SKEW_MEAN_LIMITS := func:SS:clk_core:286.9
+# The mean clk_core arrival at SS may come no later than 1.5's. This check
+# read 284.0 ps on R20 (286.9 ps on R17), where sign-off's clock_arrival
+# figure was 276.2 ps.
+SKEW_MEAN_LIMITS := func:SS:clk_core:284.0
 SKEW_MODES := func shift capture
 SKEW_CORNERS := ss ff
 SCAN_CLOCK_MUXES := clk_core:u_clk_core_mux.u_mux hclk:u_hclk_mux.u_mux
@@ -587,10 +663,16 @@ scan-en-settle: $(STAMPS)/final.done
 
 # The release from a clean checkout: the layout to GDS, then the sign-off
 # command (SIGNOFF_ARGS=--release for a release), the project's own checks
-# and the hand-off views. Every check runs whatever failed before it.
+# and the hand-off views; then the metal-only ECO on that layout, signed off
+# at its own level with its own checks. Every check runs whatever failed
+# before it.
 OWN_CHECKS := check-routed check-routed-bad scan-sim scan-sim-bad capture-sim capture-sim-bad reset-sim reset-sim-bad ir-map ir-map-bad \
   clock-skew clock-skew-bad clock-cells clock-cells-bad hold-classes hold-classes-bad gated-share gated-share-bad power-table power-table-bad \
-  views views-bad equiv-release equiv-release-bad
+  views views-bad equiv-release equiv-release-bad revision-cells revision-cells-bad spare-coverage spare-coverage-bad clock-m7 clock-m7-bad
+# the layout checks that CI runs on the placement take the routed layout here
+ROUTED_CHECK_DEFS = REVISION_DEF=$(ROUTED_DEF) SPARE_DEF=$(ROUTED_DEF)
+ECO_SIGNOFF_OUT ?= build/signoff/$(TOP)_eco
+ECO_OWN_CHECKS := eco-check-routed eco-ir-map eco-views eco-revision-cells eco-spare-coverage eco-equiv-layout
 SIGNOFF_ARGS ?=
 
 signoff: $(STAMPS)/final.done
@@ -599,9 +681,18 @@ signoff: $(STAMPS)/final.done
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_OUT).log || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; \
-	  $(MAKE) --no-print-directory $$check THREADS=$(THREADS) || { echo "FAIL $$check"; status=1; }; \
+	  $(MAKE) --no-print-directory $$check THREADS=$(THREADS) $(ROUTED_CHECK_DEFS) || { echo "FAIL $$check"; status=1; }; \
 	done; \
+	echo "== eco"; \
+	if $(MAKE) --no-print-directory eco THREADS=$(THREADS); then \
+	  signoff run signoff/$(TOP)_eco.toml -j $(THREADS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(ECO_SIGNOFF_OUT).log || status=1; \
+	  for check in $(ECO_OWN_CHECKS); do \
+	    echo "== $$check"; \
+	    $(MAKE) --no-print-directory $$check THREADS=$(THREADS) || { echo "FAIL $$check"; status=1; }; \
+	  done; \
+	else echo "FAIL eco"; status=1; fi; \
 	echo "$(TOP): $$(grep -h '^SIGNOFF' $(SIGNOFF_OUT).log || echo 'no verdict')"; \
+	echo "$(TOP)_eco: $$(grep -h '^SIGNOFF' $(ECO_SIGNOFF_OUT).log 2>/dev/null || echo 'no verdict')"; \
 	exit $$status
 .PHONY: signoff
 

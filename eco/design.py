@@ -4,11 +4,12 @@
 import json
 import sys
 
-TREES = ("rtl/", "tb/", "model/")
+TREES = ("rtl/", "tb/", "model/", "doc/")
+RUNS = ["+test=zero_target"]
 
 
 def moved(path, root):
-    return f"{root}/{path}" if path.startswith(TREES) or path in ("rtl", "tb", "model") else path
+    return f"{root}/{path}" if path.startswith(TREES) or path in ("rtl", "tb", "model", "doc") else path
 
 
 def main():
@@ -24,7 +25,9 @@ def main():
     bench["files"] = [moved(path, root) for path in bench["files"]]
     bench["inc"] = [moved(path, root) for path in bench["inc"]]
     bench["data"] = [moved(path, root) for path in bench["data"]]
+    bench["plusargs"] = bench["plusargs"] + [run for run in RUNS if run not in bench["plusargs"]]
     design["model"] = moved(design["model"], root)
+    design["spec"] = moved(design["spec"], root)
 
     json.dump(design, sys.stdout, indent=2)
     sys.stdout.write("\n")

@@ -6,7 +6,7 @@ ECO_STAMPS := $(ECO)/stamps
 ECO_DESIGN := $(ECO)/design.json
 ECO_FINAL_DONE := $(ECO_STAMPS)/final.done
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_TREES := rtl tb model
+ECO_TREES := rtl tb model doc
 
 .PHONY: eco-src eco-synth eco-equiv eco-sim eco-reset-sim
 

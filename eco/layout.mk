@@ -1,109 +1,71 @@
-# ECO layout: the steps of a late change on the routed database
+# Metal-only ECO: spare cells of the routed layout reconnected, the touched
+# nets rerouted, and the final stage run again; no cell is added, removed,
+# moved or resized
 
 ECO_LAYOUT := $(ECO)/layout
 ECO_FINAL := $(ECO)/final
-ECO_CHAINS_IN := $(BUILD)/final/scan_chains.txt
-ECO_NETLIST := $(ECO)/synth/$(TOP).v
-ECO_REPAIR_SETTINGS := tools/eco_repair.tcl
+ECO_VIEWS := build/views/eco
+ECO_FILES = eco/layout.mk eco/common.tcl $(FLOW_BASE)
 
-# Setup slack that repair aims at on the new logic, in ps. It lies above the
-# worst slack of the routed design in the flow's final report (+89 ps in 1.0), because the
-# new paths lose slack from the estimates to the extracted wires with fill;
-# with the flow's own 80 ps they became the worst paths of the block.
-ECO_SETUP_MARGIN ?= 110
-ECO_FILES = eco/layout.mk eco/common.tcl $(FLOW_BASE) flow/timing_modes.tcl constraints/shift.sdc constraints/capture.sdc
+# Revision values of the patched copy, from its ID literals
+id_field = $(shell python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+  value = int(re.search(sys.argv[2] + r"\s*=\s*32.h([0-9A-Fa-f_]+)", text).group(1).replace("_", ""), 16); \
+  print((value >> int(sys.argv[3])) & 15)' $(1) $(2) $(3))
+ECO_METAL_REVISION = $(call id_field,$(ECO_SRC)/rtl/saq_ahb_regs.sv,ID_VALUE,12)
+ECO_VERSION = $(call id_field,$(ECO_SRC)/rtl/saq_tap.sv,IDCODE,28)
 
 # One step of the ECO in the router: $(1) script, $(2) database read,
 # $(3) database written, $(4) lists of the database whose nets are compared
-# for rerouting, $(5) parasitics of the repair
-eco_run = ECO_INPUT=$(2) ECO_OUTPUT=$(3) ECO_REFERENCE=$(4) ECO_PARASITICS=$(5) \
-  ECO_CHAINS_IN=$(abspath $(ECO_CHAINS_IN)) ECO_REPAIR_SETTINGS=$(abspath $(ECO_REPAIR_SETTINGS)) \
-  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+# for rerouting
+eco_run = ECO_INPUT=$(2) ECO_OUTPUT=$(3) ECO_REFERENCE=$(4) \
+  ECO_METAL_REVISION=$(ECO_METAL_REVISION) ECO_VERSION=$(ECO_VERSION) \
   $(call orfs,$(ECO_LAYOUT)) run RUN_SCRIPT=$(CURDIR)/eco/$(1).tcl RUN_LOG_NAME_STEM=$(basename $(3))
 
-.PHONY: eco eco-compare eco-registers eco-cones eco-place eco-repair eco-route eco-reroute eco-fill
+.PHONY: eco eco-change eco-route eco-views eco-check-routed eco-ir-map eco-revision-cells eco-spare-coverage
 
-# 1: registers whose cone differs, and the cells that rebuild those cones
-eco-compare: $(ECO_STAMPS)/compare.done
-$(ECO_STAMPS)/compare.digest: $(ECO_STAMPS)/synth.done $(STAMPS)/route.done FORCE
-	$(call digest,$(BUILD)/synth/$(TOP).v $(ECO_NETLIST) $(BUILD)/route/routed.def eco/netlist_compare.py \
-	  eco/layout.mk $(TECH_LEFS) $(SLOW_LIBS),$(OPENROAD_EXE))
-$(ECO_STAMPS)/compare.done: $(ECO_STAMPS)/compare.digest
-	@$(unchanged) || { mkdir -p $(ECO_LAYOUT) && \
+# 1: the new logic on the nearest free spares, and the revision bits moved
+eco-change: $(ECO_STAMPS)/change.done
+$(ECO_STAMPS)/change.digest: $(ECO_STAMPS)/src.done $(STAMPS)/route.done FORCE
+	$(call digest,$(BUILD)/route/routed.def $(ECO_SRC)/rtl/saq_ahb_regs.sv $(ECO_SRC)/rtl/saq_tap.sv eco/change.tcl $(ECO_FILES),$(OPENROAD_EXE))
+$(ECO_STAMPS)/change.done: $(ECO_STAMPS)/change.digest
+	@$(unchanged) || { rm -rf $(ECO_LAYOUT) && mkdir -p $(ECO_LAYOUT) && \
 	  cp $(BUILD)/route/5_route.odb $(ECO_LAYOUT)/0_start.odb && \
 	  cp $(BUILD)/route/5_route.sdc $(ECO_LAYOUT)/0_start.sdc && \
-	  $(call write_netlist,$(ECO_LAYOUT)/0_start.odb,$(ECO_LAYOUT)/1_layout.v) && \
-	  python3 eco/netlist_compare.py --old $(BUILD)/synth/$(TOP).v --new $(ECO_NETLIST) \
-	    --layout $(ECO_LAYOUT)/1_layout.v --lef $(TECH_LEFS) --liberty $(SLOW_LIBS) \
-	    --report $(ECO_LAYOUT)/1_compare.rpt --patch $(ECO_LAYOUT)/1_patch.tsv && \
-	  cp $< $@; }
+	  $(call eco_run,change,0_start.odb,1_change.odb) && cp $< $@; }
 
-# 2: new registers, clocked and stitched into the chains
-eco-registers: $(ECO_STAMPS)/registers.done
-$(ECO_STAMPS)/registers.digest: $(ECO_STAMPS)/compare.done FORCE
-	$(call digest,$(ECO_LAYOUT)/0_start.odb $(ECO_LAYOUT)/1_patch.tsv $(ECO_CHAINS_IN) eco/registers.tcl $(ECO_FILES),$(OPENROAD_EXE))
-$(ECO_STAMPS)/registers.done: $(ECO_STAMPS)/registers.digest
-	@$(unchanged) || { $(call eco_run,registers,0_start.odb,2_registers.odb) && cp $< $@; }
-
-# 3: the changed cones and the sweep of dead gates
-eco-cones: $(ECO_STAMPS)/cones.done
-$(ECO_STAMPS)/cones.digest: $(ECO_STAMPS)/registers.done FORCE
-	$(call digest,$(ECO_LAYOUT)/2_registers.odb eco/cones.tcl $(ECO_FILES),$(OPENROAD_EXE))
-$(ECO_STAMPS)/cones.done: $(ECO_STAMPS)/cones.digest
-	@$(unchanged) || { $(call eco_run,cones,2_registers.odb,3_cones.odb) && cp $< $@; }
-
-# 4: the new cells placed with the old ones locked
-eco-place: $(ECO_STAMPS)/place.done
-$(ECO_STAMPS)/place.digest: $(ECO_STAMPS)/cones.done FORCE
-	$(call digest,$(ECO_LAYOUT)/3_cones.odb eco/place.tcl $(ECO_FILES),$(OPENROAD_EXE))
-$(ECO_STAMPS)/place.done: $(ECO_STAMPS)/place.digest
-	@$(unchanged) || { $(call eco_run,place,3_cones.odb,4_place.odb) && cp $< $@; }
-
-# 5: repair on placement estimates
-eco-repair: $(ECO_STAMPS)/repair.done
-$(ECO_STAMPS)/repair.digest: $(ECO_STAMPS)/place.done FORCE
-	$(call digest,$(ECO_LAYOUT)/4_place.odb eco/repair.tcl $(ECO_REPAIR_SETTINGS) $(ECO_FILES),$(DONT_USE) $(ECO_SETUP_MARGIN) $(OPENROAD_EXE))
-$(ECO_STAMPS)/repair.done: $(ECO_STAMPS)/repair.digest
-	@$(unchanged) || { $(call eco_run,repair,4_place.odb,5_repair.odb,,placement) && cp $< $@; }
-
-# 6: incremental global route of the touched nets, detailed route
+# 2: incremental global route of the touched nets, then detailed route
 eco-route: $(ECO_STAMPS)/route.done
-$(ECO_STAMPS)/route.digest: $(ECO_STAMPS)/repair.done FORCE
-	$(call digest,$(ECO_LAYOUT)/5_repair.odb eco/route.tcl $(ECO_FILES),$(OPENROAD_EXE))
+$(ECO_STAMPS)/route.digest: $(ECO_STAMPS)/change.done FORCE
+	$(call digest,$(ECO_LAYOUT)/1_change.odb eco/route.tcl $(ECO_FILES),$(OPENROAD_EXE))
 $(ECO_STAMPS)/route.done: $(ECO_STAMPS)/route.digest
-	@$(unchanged) || { $(call eco_run,route,5_repair.odb,6_route.odb,0_start) && cp $< $@; }
+	@$(unchanged) || { $(call eco_run,route,1_change.odb,2_route.odb,0_start) && \
+	  $(call write_def,$(ECO_LAYOUT)/2_route.odb,$(ECO_LAYOUT)/2_route.def) && cp $< $@; }
 
-# 7: repair on the routed wires, and the route of what it changed
-eco-reroute: $(ECO_STAMPS)/reroute.done
-$(ECO_STAMPS)/reroute.digest: $(ECO_STAMPS)/route.done FORCE
-	$(call digest,$(ECO_LAYOUT)/6_route.odb eco/repair.tcl $(ECO_REPAIR_SETTINGS) eco/route.tcl $(ECO_FILES),$(DONT_USE) $(ECO_SETUP_MARGIN) $(OPENROAD_EXE))
-$(ECO_STAMPS)/reroute.done: $(ECO_STAMPS)/reroute.digest
-	@$(unchanged) || { $(call eco_run,repair,6_route.odb,7_repair.odb,,routed) && \
-	  $(call eco_run,route,7_repair.odb,7_route.odb,6_route) && \
-	  $(call write_def,$(ECO_LAYOUT)/7_route.odb,$(ECO_LAYOUT)/7_route.def) && \
-	  cp $< $@; }
-
-# 8: fillers back, then fill, reports and GDS by the flow's final stage
-eco-fill: $(ECO_STAMPS)/fill.done
-$(ECO_STAMPS)/fill.digest: $(ECO_STAMPS)/reroute.done FORCE
-	$(call digest,$(ECO_LAYOUT)/7_route.odb eco/fill.tcl $(ECO_FILES),$(OPENROAD_EXE))
-$(ECO_STAMPS)/fill.done: $(ECO_STAMPS)/fill.digest
-	@$(unchanged) || { $(call eco_run,fill,7_route.odb,8_fill.odb) && cp $< $@; }
-
+# 3: reports, abstract and GDS by the flow's final stage, and the timing of
+# the new paths
 eco: $(ECO_STAMPS)/final.done
-$(ECO_STAMPS)/final.digest: $(ECO_STAMPS)/fill.done FORCE
-	$(call digest,$(ECO_LAYOUT)/8_fill.odb $(ECO_LAYOUT)/scan_chains.txt $(FINAL_FILES),$(DONT_USE) $(OPENROAD_EXE))
+$(ECO_STAMPS)/final.digest: $(ECO_STAMPS)/route.done FORCE
+	$(call digest,$(ECO_LAYOUT)/2_route.def $(FINAL_FILES) eco/timing.tcl,$(DONT_USE) $(OPENROAD_EXE))
 $(ECO_STAMPS)/final.done: $(ECO_STAMPS)/final.digest
 	@$(unchanged) || { rm -rf $(ECO_FINAL) && mkdir -p $(ECO_FINAL) && \
-	  cp $(ECO_LAYOUT)/8_fill.odb $(ECO_FINAL)/5_route.odb && \
+	  cp $(ECO_LAYOUT)/2_route.odb $(ECO_FINAL)/5_route.odb && \
 	  cp $(ECO_LAYOUT)/0_start.sdc $(ECO_FINAL)/5_route.sdc && \
 	  $(call orfs,$(ECO_FINAL)) do-finish do-gds && \
 	  $(call sdc_clean,$(ECO_FINAL)) && \
 	  cp $(ECO_FINAL)/6_final.def $(ECO_FINAL)/$(TOP).def && \
 	  cp $(ECO_FINAL)/6_final.gds $(ECO_FINAL)/$(TOP).gds && \
 	  cp $(ECO_FINAL)/6_final.v $(ECO_FINAL)/$(TOP).v && \
-	  cp $(ECO_LAYOUT)/scan_chains.txt $(ECO_FINAL)/ && \
+	  cp $(BUILD)/final/scan_chains.txt $(ECO_FINAL)/ && \
+	  $(call orfs,$(ECO_FINAL)) run RUN_SCRIPT=$(CURDIR)/eco/timing.tcl RUN_LOG_NAME_STEM=3_timing && \
 	  cp $< $@; }
+
+# hand-off views of the ECO layout, written and checked as the release's
+eco-views: $(ECO_STAMPS)/final.done
+	@$(MAKE) --no-print-directory views VIEWS=$(ECO_VIEWS) FINAL=$(ECO_FINAL) FINAL_DONE=$(ECO_STAMPS)/final.done
+
+# floorplan, pin, Vt and M7 targets, and the clock nets off M7, on the ECO layout
+eco-check-routed: $(ECO_STAMPS)/final.done
+	@$(MAKE) --no-print-directory check-routed clock-m7 ROUTED_DEF=$(ECO_FINAL)/$(TOP).def
 
 # equivalence of the final netlist with the patched RTL, in functional mode;
 # the scan outputs that stitching added are left out of both
@@ -119,3 +81,15 @@ $(ECO_STAMPS)/equiv-layout.done: $(ECO_STAMPS)/equiv-layout.digest
 	  $(equiv_job) > $(ECO_LAYOUT)/equiv/job.yaml && \
 	  ( $(call equiv_run,$(ECO_LAYOUT)/equiv) ) 2>&1 | tee $(ECO_LAYOUT)/equiv/run.log && \
 	  cp $< $@; }
+
+# IR map of the ECO layout, from its sign-off run
+eco-ir-map: $(ECO_STAMPS)/final.done
+	@$(MAKE) --no-print-directory ir-map SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) ROUTED_DEF=$(ECO_FINAL)/$(TOP).def IR_DIR=$(ECO)/ir-map
+
+# the revision bits as the patched IDs name them, and the spares left
+eco-revision-cells: $(ECO_STAMPS)/final.done
+	@$(MAKE) --no-print-directory revision-cells REVISION_DEF=$(ECO_FINAL)/$(TOP).def \
+	  REVISION_EXPECT="id=$(ECO_METAL_REVISION) version=$(ECO_VERSION)"
+
+eco-spare-coverage: $(ECO_STAMPS)/final.done
+	@$(MAKE) --no-print-directory spare-coverage SPARE_DEF=$(ECO_FINAL)/$(TOP).def SPARE_DIR=$(ECO)/spare-coverage

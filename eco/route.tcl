@@ -1,5 +1,5 @@
-# ECO steps 6 and 7: incremental global route of the nets whose pins changed,
-# then detailed route
+# ECO step 2: incremental global route of the nets whose pins changed, then
+# detailed route
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT) 0_start.sdc
@@ -11,6 +11,7 @@ set step [file rootname $::env(ECO_OUTPUT)]
 # The old wires of a touched net no longer fit its pins, so they go, and the
 # incremental route gives the net new guides.
 set touched [touched_nets $block $::env(ECO_REFERENCE)]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 set destroyed 0
 foreach net $touched {
@@ -33,7 +34,8 @@ if {$unguided > 0} {
   utl::error ECO 602 "$unguided touched nets have no route guides."
 }
 
-set arguments [list -output_drc $::env(REPORTS_DIR)/${step}_drc.rpt -verbose 1]
+set arguments [list -output_drc $::env(REPORTS_DIR)/${step}_drc.rpt -verbose 1 \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
 if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
   lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }

@@ -44,6 +44,11 @@ step place make place THREADS="$threads"
 step equiv-place make equiv-place THREADS="$threads"
 step check-floorplan make check-floorplan
 step check-floorplan-bad make check-floorplan-bad
+step revision-cells make revision-cells
+step revision-cells-bad make revision-cells-bad
+step spare-coverage make spare-coverage
+step spare-coverage-bad make spare-coverage-bad
+step eco-sim make eco-sim
 step early make early THREADS="$threads"
 step scan-sim make scan-sim
 step scan-sim-bad make scan-sim-bad
