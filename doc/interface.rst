@@ -141,7 +141,8 @@ offset   register       access  fields                                       res
                                 superblocks
 0x20+4s  ``SEG<s>``     RW      [5:0] ``dinit[s]``, [13:8] ``dmin[s]``,      0x001F_2000
                                 [21:16] ``dmax[s]``, two's complement
-0x40     ``ID``         RO      release ID (`Releases`_)                     release ID
+0x40     ``ID``         RO      [31:16] 0x5A51, [15:12] metal revision,      release ID
+                                [11:0] release (`Releases`_)
 0x50     ``STAT_BITS``  RO      estimated bits of the last frame             0
 0x54     ``STAT_DIST``  RO      distortion of the last frame                 0
 0x58     ``STAT_ACT``   RO      activity of the last frame                   0
@@ -280,4 +281,15 @@ release  ``ID``       IDCODE       change
 1.5      0x5A51_0105  0x6A5C_0001  function of 1.3 with clock trees designed from
                                    the floorplan; the chains are stitched again on
                                    the new trees
+1.6      0x5A51_0106  0x7A5C_0001  function of 1.3 with spare cells for metal-only
+                                   changes and the revision bits on tie cells; the
+                                   chains are stitched again on the new placement
 =======  ===========  ===========  =================================================
+
+From release 1.6, ``ID[15:12]`` is the metal revision and ``IDCODE[31:28]``
+the version. Both are set by revision tie cells (``rtl/saq_revision.sv``), a
+TIEHI and a TIELO cell for each bit, with the bit wired to the one that its
+value names. A metal-only change of a release moves these bits by rewiring
+them to the other cell, so it reads a new metal revision and version while
+``ID[31:16]`` and ``ID[11:0]`` keep the values of its release. In every
+earlier release ``ID[15:12]`` is 0.

@@ -587,7 +587,10 @@ clk_core domain and one in the hclk domain, stitched by location after
 global placement and stitched again by clock leaf once the clock trees are
 built (see Clock trees and repair). TAP registers, asynchronously cleared registers and the
 synchronizers' first stages stay off the chains, and no chain ends on a
-synchronizer's first stage.
+synchronizer's first stage. From release 1.6 the spare flops stay off the
+chains as well. They are non-scan DFFHQNx1 cells, added after the scan swap,
+with D tied low and the clock pin on the ungated clk_core tree (see Spare
+cells and metal-only changes).
 
 Changing scan_mode
 ~~~~~~~~~~~~~~~~~~
@@ -1916,8 +1919,14 @@ and 583 leaves in the trial). The routed trial still has 1.2 mm of its 32.5 mm
 of clock wire on M7's free tracks, on 60 nets, 49 of them below clock gates.
 The router keeps the ranges only as far as it can: 27 of those nets have M7
 in their global routes and the rest take it in detailed routing. None of
-that wire lies in the top's bands, and the rule stays open until the router
-can hold it. The builder gives the
+that wire lies in the top's bands. From release 1.6 a pass after detailed
+routing (``flow/post_detail_route.tcl``) takes those nets up again: it
+closes every free M7 track with temporary obstructions that keep clear of
+the wire already there, reroutes the nets incrementally and removes the
+obstructions. On 1.5's tree stage that left no clock net on M7 and moved
+five signal nets, for about 2 ps more clk_core spread, since the wire went
+to M5. ``make clock-m7`` holds the routed layout to no clock net on M7. The
+builder gives the
 upper half of its levels a rule of double spacing (``CTS_NDR_0``) by its own
 default. In the routed trial 32 nets carry it, 1.5 mm of wire, so it costs few
 tracks and halves the coupling where a change of delay moves a whole branch.
@@ -2125,6 +2134,316 @@ Before repair the chains are stitched again by leaf, in as many strips west to
 east as a domain has chains, each running north to south and back. In the
 trial 13,452 of the 14,022 links join flops on one leaf.
 
+Spare cells and metal-only changes
+----------------------------------
+
+Up to release 1.5 the layout holds no spare cells, and the revision IDs are
+constants that synthesis folds into the read logic, so any fix after tape-out
+would need new base layers. From release 1.6 the floorplan step adds groups
+of spare cells over the whole core, and four bits of each ID come from tie
+cells that a change in metal can swap. A metal-only change, of which release
+1.6.1 is the first, then rewires spares and revision bits on the routed 1.6
+database and leaves every cell in its place.
+
+Groups
+~~~~~~
+
+A group is a generic mix of small LVT cells, chosen for the late fixes that a
+block of this kind gets (a qualifier term, a polarity or priority fix, a
+compare, a register) and not for one planned change. The logic area takes
+full groups. The SRAM channels are full of the banks' registers, clock gates
+and hold buffers, so each takes reduced groups without the flop and the wider
+gates. A group stands in one row with its cells abutted.
+
+=========  =====  ========  =========  ==================================================
+group      cells  width     area       cells, all ``_ASAP7_75t_L``
+=========  =====  ========  =========  ==================================================
+full       16     5.292 um  1.429 um2  INVx2 (three), NAND2xp5, NOR2xp33, AND2x2, OR2x2,
+                                       NAND4xp25, NOR4xp25, AOI22xp5, OAI22xp5, XOR2xp5,
+                                       BUFx4, DFFHQNx1, TIEHIx1, TIELOx1
+reduced    7      1.674 um  0.452 um2  INVx2, NAND2xp5, NOR2xp33, AOI22xp5, BUFx4,
+                                       TIEHIx1, TIELOx1
+=========  =====  ========  =========  ==================================================
+
+The small sizes are on the dont-use list of synthesis and repair, which never
+pick them. The spare script places them itself, and each group has a BUFx4
+for a net that has to run far, because an xp25 gate is slow into a long wire.
+
+We checked the mix against real late logic, the cone of the release 1.1 tie
+rule, which is the one change so far that was made as an ECO. It rewrote the
+fan-in of 67 registers (``runs/eco.rst``): the decision's 48 ``segments`` and
+16 ``predicted`` bits, ``u_ahb.hrdata[0]`` for the ``ID`` read, and
+``u_tap.dr_shift[28]`` and ``[29]`` for the IDCODE capture. The synthesized
+netlist of R20 holds the 1.1 rule, which the sources carry since release 1.2.
+``scripts/cone_cells.py`` counts the cells in the fan-in of those registers,
+stopping at registers, ports and macros, and finds 776 cells fed by 274
+registers and 12 port bits. The cone includes logic that 1.1 kept, such as
+the rest of the ``hrdata[0]`` read select, so it samples the logic that an
+ECO touches rather than only what it adds. The last column says how one
+group builds each function, with a cell of its own (an input tied where the
+cone's cell has fewer) or with a few cells together.
+
+=============================  =====  =====  =================================================
+function in the cone           cells  share  from one group
+=============================  =====  =====  =================================================
+inverter                       292    37.6%  INVx2
+buffer                         23     3.0%   BUFx4
+NAND2, NOR2                    20     2.6%   NAND2xp5, NOR2xp33
+AND2, OR2                      86     11.1%  AND2x2, OR2x2
+NAND3, NOR3                    2      0.3%   NAND4xp25, NOR4xp25 with an input tied
+AOI21, OAI21                   13     1.7%   AOI22xp5, OAI22xp5 with an input tied
+AOI22, OAI22                   16     2.1%   AOI22xp5, OAI22xp5
+XOR2                           1      0.1%   XOR2xp5
+AND3, OR3, AND4, OR4           71     9.1%   NAND4xp25 or NOR4xp25 and an inverter
+AO21, OA21, AO22, OA22         67     8.6%   AOI22xp5 or OAI22xp5 and an inverter
+XNOR2                          8      1.0%   XOR2xp5 and an inverter
+AO32 and wider AO, OA          165    21.3%  three cells for an AO32, up to six for the
+                                             widest
+majority                       5      0.6%   OR2x2, AOI22xp5 and an inverter
+full adder                     7      0.9%   two XOR2, so two groups
+total                          776    100%
+=============================  =====  =====  =================================================
+
+So 58% of the cone's cells have a cell of their own in the group and another
+19% take two cells. The kit has no mux cell, and synthesis builds a 2:1 select
+as an AO22 with an inverted select, which a group builds from its AOI22 and
+inverters. The AO32 cells (130 of the 165) are mostly the tie rule's delta
+selects. One of them takes a NAND4 with one input on the TIEHI, the NAND2, and
+the OAI22 with one input of each pair on the TIELO, which is a NAND2 again.
+Only the seven full adders need a second group, for its XOR2. No register was
+added in 1.1, and the flop is there for a change that needs one, such as a
+pipeline stage or a sticky flag.
+
+Built from spares, the cone would draw about 36% of its group cells as
+inverters (474 of about 1,330 in our count). A group with two inverters in
+fifteen cells would run out of them long before its gates, so it holds
+three. A change of 1.1's size (545 copied cells) is far beyond what spares
+are for, though. A metal-only change takes tens of cells near the logic that
+it changes, and on the grid below about six groups lie within 30 um of a
+site.
+
+Where the groups go
+~~~~~~~~~~~~~~~~~~~
+
+``flow/spares.tcl`` adds the groups in the floorplan step, after its tie
+repair and before global placement, fixed on a regular grid, so that the
+placer works around them and an ECO finds them where the grid puts them.
+Two figures set the grid: the nearest group must lie within about 15 um of
+every standard-cell site, channels included, and the spares must leave the
+starting utilization inside its window of 51.5% to 52.5%. The rows of R20's
+floorplan give the areas that the grid must cover.
+
+=============  ==================  =================  ===================================
+area           x (um)              y (um)             size
+=============  ==================  =================  ===================================
+logic band     2.16 to 225.396     2.16 to 103.68     223.236 x 101.52 um, 376 rows
+west strip     2.16 to 44.55       103.68 to 190.08   42.39 x 86.4 um, 320 rows
+channel 0      63.342 to 71.28     103.68 to 190.08   7.938 x 86.4 um, 147 sites a row
+channel 1      108.81 to 116.748   103.68 to 190.08   as channel 0
+channel 2      154.224 to 162.162  103.68 to 190.08   as channel 0
+channel 3      199.692 to 207.63   103.68 to 190.08   as channel 0
+=============  ==================  =================  ===================================
+
+The band ends in the row below the SRAMs' south halo, and the strip and the
+channels end 1 um short of the SRAMs (see SRAM row).
+
+In the band and the west strip the full groups stand on a staggered grid,
+with rows ``py`` apart, groups ``px`` apart along a row and alternate rows
+shifted by ``px / 2``. The site farthest from every group is then the centre
+of the circle through two neighbours in one row and the group between them
+in the next row, at a distance::
+
+    R = (px^2 / 4 + py^2) / (2 py)        for py >= px / 2
+
+Along an edge parallel to the rows, with the outer row ``e`` inside it, the
+farthest site lies on the edge midway between two groups, at
+``sqrt(px^2 / 4 + e^2)``. A row that ends with a group on each side edge
+covers those edges the same way.
+
+We take ``py`` = 21.6 um (80 rows) and ``px`` = 22.32 um, a tenth of the core
+width, so ``R`` = (124.6 + 466.6) / 43.2 = 13.7 um. The core height of 187.92
+um is 2 x 7.56 + 8 x 21.6 um and the band's 101.52 um is 2 x 7.56 + 4 x 21.6
+um, so one set of nine rows, 7.56 um (28 rows) in from the core's south and
+north edges, serves both areas. Rows 0 to 4 (y = 9.72 to 96.12 um) fill the
+band, the outer two 7.56 um inside its edges, and rows 5 to 8 (117.72 to
+182.52 um) cross the west strip. Even rows hold ten groups at x = 13.32 +
+22.32 i um (i = 0 to 9), and odd rows eleven at x = 2.16 + 22.32 i um (i = 0
+to 10), whose two end groups are pulled in to fit the row. Each grid point is
+the centre of its group. Each edge site is then at most
+``sqrt(11.16^2 + 7.56^2)`` = 13.5 um from a group. Over the SRAM row only the
+west strip takes groups. Its odd rows hold three, the third pulled back from x
+= 46.8 um to the strip's east edge, and its even rows two. That is 52 groups
+in the band and 10 in the strip. A sparser grid leaves no margin. With eight
+groups a row (27.9 um apart) ``R`` is 14.9 um even with rows 20.3 um apart.
+
+The channels get reduced groups on their centre lines. A site at a channel's
+edge is within 5 um of the line (4.0 um on the rows), so with groups ``p``
+apart the farthest site is at ``sqrt(p^2 / 4 + 5^2)``, and 15 um allows ``p``
+up to 28.3 um. Three groups would have to stand 28.8 um apart to span the
+86.4 um of rows and leave 15.2 um, so each channel takes four, 21.6 um apart,
+at 10.8 + 21.6 i um above its lowest row (y = 114.48, 136.08, 157.68 and
+179.28 um). Its farthest site is then 11.9 um from a group. A reduced group
+spans 0.84 um on either side of the centre line and stays 3.1 um clear of
+both row ends, where the halos begin and the channel's own M5 straps stand
+(within 0.72 um of the row ends, ``flow/pdn.tcl``).
+
+A trial of this grid on R20's rows, with each group centred on its grid
+point or pulled in to fit its row, puts the farthest site 13.8 um from a
+group centre in the band, 13.7 um in the west strip and 11.5 um in a
+channel. ``flow/spares.tcl`` measures the coverage over every site of the
+1.6 floorplan, and the run record gives that figure.
+
+The ten full groups in the west strip leave the flop out (see below). The
+62 full groups take 85.7 um2 and the 16 channel groups 7.2 um2, 92.9 um2 in
+all, with 982 and 112 cells, and the revision cells below add 0.7 um2.
+R20's floorplan starts at 52.09% of the 41,950.5 um2 core in ``make
+check-floorplan``, which leaves 0.41 points (172 um2) to the top of the
+window. With the spares 1.6 should start at 52.09 + 93.6 / 419.5 = 52.31%,
+0.19 points inside. The window would take about 115 full groups, so coverage
+sets the grid and area does not. The spares add the same 0.22 points to the
+routed layout (54.45% in R20, against the bound of 56%).
+
+Ties and the spare flop
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every input of a spare is tied to its group's TIELO and every output is left
+open, so no spare switches. The TIEHI stays unloaded for a change that needs
+a constant 1, such as an unused input of the NAND4. The spares count among
+the placed cells (``make check-floorplan`` and the routed bound) but not in
+synthesis's cell count, which never sees them. Every spare cell's name starts
+with ``spare``, so a check that has to leave them out does it by name, with
+its reason.
+
+The spare flop is a plain DFFHQNx1 with D on the TIELO and its clock pin on
+the ungated clk_core net, the output of ``u_clk_core_mux.u_mux``, connected
+before the tree is built. The tree builder then takes it as an ordinary sink
+of the ungated tree and balances it like any other register. A flop with its
+clock tied would be an unclocked register, which the placement check
+(``check_setup -no_clock``) and sign-off's ``constrained`` check both fail.
+The spares are added after the scan swap, so the flop stays a non-scan cell
+and the stitcher leaves it off the chains. Like every spare it is fixed and
+kept from repair, but its clock pin stays free for the builder to drive.
+
+Beside the SRAM row the west strip holds the TAP, which tck clocks, and
+few clk_core registers, so the strip's spare flops stood 34 to 53 um from
+the nearest clk_core sink. On a trial with a flop in every group the builder
+gave them a leaf of their own, and the tree came out two levels shallower,
+with longer wires, 17 ps later at FF than R20's, and 2,722 hold buffers. The
+ten groups in the strip therefore leave the flop out, and the same trial
+without them gave 2,314 hold buffers and the mean arrival of R20 or less
+(``runs/spares_1.6.rst``). The other 52 spare flops take the clk_core tree
+from 13,444 to 13,496 flops besides the eight SRAM clock pins, each within a
+few um of a leaf's area, so the builder should add at most a few leaf cells
+to the 857 clock cells of R20. In
+sign-off's power by instance for R20's layout, an ungated lane leaf draws 0.49
+uW a pin at TT on the sustained workload, and a DFFHQNx1 that holds on the
+free clk_core clock (``u_cdc.u_request_sync.stage1``) draws 1.35 uW of its
+own. The spare flops should therefore cost 52 x 0.49 uW = 0.03 mW of clock
+power, or up to 0.06 mW if each adds 5 um of leaf wire (0.7 fF, 0.4 uW at 0.7
+V and 1.1 GHz), and 52 x 1.35 uW = 0.07 mW of sequential power. The other
+spares only leak, about 0.5 uW in all.
+
+Revision bits
+~~~~~~~~~~~~~
+
+The metal revision ``ID[15:12]`` and the version ``IDCODE[31:28]`` come from
+``saq_revision``, placed as ``u_ahb.u_id_revision`` and ``u_tap.u_version``.
+For each bit it places a TIEHIx1 and a TIELOx1 (``g_bit[i].u_high`` and
+``g_bit[i].u_low``) and takes the bit from the one that the ID literal
+names, so ``ID_VALUE`` and ``IDCODE`` in the RTL still define both IDs. In
+1.6 ``ID[15:12]`` is 0, so its four bits hang on TIELO cells, and the version
+7 puts ``IDCODE[30:28]`` on TIEHI cells and ``IDCODE[31]`` on a TIELO. A
+metal-only change moves a bit by rewiring its load to the partner.
+
+The floorplan step would undo this. Its dead-logic sweep deletes the eight
+unloaded cells, and its tie repair replaces each loaded one with a new tie
+named after its load. Equivalence would not show the loss, because the new
+tie gives the same constant. The hook that runs before the floorplan step
+therefore makes the 16 cells and their nets dont_touch, placement puts each
+unloaded cell beside its loaded twin, and a check of the placed and routed
+layouts counts the eight pairs, each bit's load on its wrapper cell with the
+partner beside it, and fails on a layout with a pair split. The release
+equivalence against 1.5 (``041ece5``, ``make equiv-release``) sets both ID
+literals to one value on either side, and the wrapper takes its selection
+from those literals, so the revision bits are set alike with them and any
+other change of logic still fails the compare.
+
+Planned use in release 1.6.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6.1 holds the deltas of a superblock whose compared target
+``target_sb`` is zero, and its record's ``action`` is then 0. The change
+clears both band flags of the stage 7 compare, ``band_above`` and
+``band_below``, while the target is zero. The rate controller's ``take_up``
+and ``take_down`` follow, and so does the decision's ``s8_action``, which
+gives the record's ``action``. Stage 8 and its select nets, which fan out to
+more than a hundred mux selects, stay as they are.
+
+The compare paths into the 16 band registers are among the long ones of
+stage 7. A gate ahead of each D input, even from the nearest group, added
+about 70 ps to them in a trial on the 1.6 layout and took the worst of them
+to +67 ps at SS. The band registers are scan flops, though, so the clear
+goes through their scan mux instead. SE becomes ``scan_en`` or the zero
+flag, and SI is gated with ``scan_en``. In functional mode ``scan_en`` is 0,
+so a zero target loads SI, which is then 0, and any other target loads D as
+before. In shift mode SE and SI are what they were, and the chains are
+unchanged. The D paths keep their delay, and the zero flag has the whole
+cycle to reach SE.
+
+The ECO takes its cells by query from the groups nearest the logic that they
+join. The ``target_sb`` registers are scan flops with only a QN output, so
+the detect works on complements:
+
+===========================  =====  ===================================================
+function                     cells  spares, each from the nearest free group
+===========================  =====  ===================================================
+any bit of four set          8      NAND4xp25 over the QN of four ``target_sb`` bits
+                                    that lie near each other
+half of the target zero      2      NOR4xp25 over four of those outputs
+target zero                  1      AND2x2 of the two halves
+band registers' SE           3      OR2x2 of ``scan_en`` and zero, then a BUFx4 for
+                                    each half of the 16 registers
+band registers' SI           16     AND2x2 of the chain's link and ``scan_en``, or a
+                                    NAND2xp5 and an INVx2 of one group where that
+                                    group is nearer
+===========================  =====  ===================================================
+
+That is 30 to 46 spare cells, with the NAND4s from eight groups. The SI
+gates sit on shift paths, which have the whole tck period, so their
+distance costs nothing but wire. The run record lists the spares used with
+their distances.
+
+The timing is easy. ``target_sb`` loads when a superblock's last work item
+enters the lanes and holds until the next superblock's, and the
+superblock's last block reaches stage 7 about eight cycles later. The timer
+still sees a plain one-cycle path from ``target_sb`` to the band registers'
+SE pins, which needs no exception. In the trial on the 1.6 layout that path
+arrived at 855 ps at SS against 1,089 ps required, the D paths kept their
+slack, and the worst slack of the layout was unchanged.
+
+Expected figures
+~~~~~~~~~~~~~~~~
+
+==================================  ================  =============  ==========================================
+figure                              expected          limit          estimated from
+==================================  ================  =============  ==========================================
+full groups                         62, 982 cells                    nine rows of the 22.32 x 21.6 um grid,
+                                                                     ten in the west strip without the flop
+channel groups                      16, 112 cells                    four a channel, 21.6 um apart
+spare area                          92.9 um2                         the group areas, besides 0.7 um2 of
+                                                                     revision cells
+starting utilization                52.31%            51.5 to 52.5%  R20's 52.09% and 93.6 um2
+routed utilization                  about 54.7%       56%            R20's 54.45% and the same 0.22 points
+farthest site from a group centre   13.8 um, 11.5 um  about 15 um    trial on R20's rows (``R`` = 13.7 um)
+                                    in a channel
+spare flops on the clk_core tree    52                               13,496 flops and the eight SRAM pins
+clock cells that the flow inserts   857 and a few     1,000          R20's count
+clock power (mW)                    3.47 to 3.50      3.8            R20's 3.44 and 0.03 to 0.06
+logic power (mW)                    15.96 to 15.99    16.3           R20's 15.85, the clock and 0.08 sequential
+==================================  ================  =============  ==========================================
+
+Every figure here is an estimate until the 1.6 release run measures it.
+
 Unit structure
 --------------
 
@@ -2154,6 +2473,8 @@ module                      work
 ``saq_mbist``               March C- controller
 ``saq_clock_gate``          kit clock gate
 ``saq_clock_mux``           scan clock mux
+``saq_revision``            four revision bits, each from a tie cell of either
+                            polarity
 ``saq_sync``                two-flop synchronizer
 ``saq_reset_sync``          reset synchronizer with scan bypass
 ==========================  ===========================================================
