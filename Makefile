@@ -810,6 +810,15 @@ unit-picture:
 	FLOW_HOME=$(FLOW_HOME) $(or $(PYTHON_EXE),python3) scripts/unit_picture.py $(LAYOUT_DEF) $(UNIT_PNG)
 .PHONY: unit-picture
 
+# picture of the spare groups over the unit map, with the spares that the
+# metal-only change used
+SPARES_DEF ?= $(ECO)/final/$(TOP).def
+SPARES_REPORT ?= $(ECO)/layout/1_change.rpt
+SPARES_PNG ?= runs/spares.png
+spares-picture:
+	FLOW_HOME=$(FLOW_HOME) $(or $(PYTHON_EXE),python3) scripts/spares_picture.py $(SPARES_DEF) $(SPARES_REPORT) $(SPARES_PNG)
+.PHONY: spares-picture
+
 # picture of the routed clock nets by level in each tree, with the tck trunk,
 # its two delay chains, the clock pins and the scan clock muxes
 CLOCK_TREE_PNG ?= runs/clock_tree.png
