@@ -1127,3 +1127,136 @@ flow or the text was fixed for each.
        find, a chain that was not removed, or an empty TAP.
      - low
      - each now stops the stage (FLW-9514, FLW-9515, FLW-9517)
+
+Release 1.6
+-----------
+
+Release 1.6 adds spare cells and metal-programmable revision bits to 1.5's
+layout, and release 1.6.1 is the first metal-only change on it. The plan was
+reviewed from the requirements, the whole plan and the released 1.5 project,
+and gave L1 to L5. The specification's section on spare cells and metal-only
+changes was then read against the job by a reviewer who had not written it,
+with the flow and ECO scripts and trial layouts of 1.6, and gave P1 to P9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - A spare flop with its clock tied is an unclocked register, which the
+       placement check and sign-off's ``constrained`` check fail; as a scan
+       flop it would also stop the stitcher.
+     - high
+     - the spare flop is a non-scan DFFHQNx1 with D on its group's TIELO and
+       its clock pin on the ungated clk_core net before the tree, off the
+       chains (``flow/spares.tcl``, specification, Spare cells)
+     - the placement check in CI (``placed design: constrained``),
+       ``signoff run --early`` in CI, sign-off ``constrained`` in the release
+       run, ``make clock-cells`` and ``make clock-skew``
+   * - L2
+     - Dead-logic removal deletes the unloaded revision cells and tie repair
+       replaces the loaded ones, so 1.6.1 would have nothing to rewire to,
+       and equivalence does not show it.
+     - high
+     - the 16 cells and their nets are dont_touch before the floorplan step
+       (``flow/revision_cells.tcl``), and each unloaded cell is set beside
+       its twin after global placement (``flow/revision_pairs.tcl``)
+     - ``make revision-cells`` and its bad twin (a pair split, a load on a
+       new tie, a partner removed) in CI on the placement and in ``make
+       signoff`` on the routed and ECO layouts
+   * - L3
+     - Groups kept out of the SRAM channels leave the channels' registers up
+       to 86 um from a spare.
+     - medium
+     - four reduced groups up each channel, 21.6 um apart on its centre line,
+       clear of the halos and the channel straps
+     - ``make spare-coverage`` and its bad twin, over every site: 11.50 um in
+       each channel, 13.77 um overall
+   * - L4
+     - Two setup bars for the ECO, and a gate at stage 8 that would lengthen
+       a net fanning out to more than a hundred selects.
+     - medium
+     - one bar, setup at SS at least +90 ps over the whole ECO layout; the
+       change clears the band flags at stage 7 (see P1 for where)
+     - sign-off timing of ``guillemot_saq_eco`` and the ECO's timing report
+       (``eco/timing.tcl``)
+   * - L5
+     - The release equivalence set only the ID literals alike, so the
+       wrapper's version bits would differ from 1.5's constant.
+     - low
+     - the wrapper takes its selection from the ID literals, which the
+       release equivalence sets alike
+     - ``make equiv-release`` and its bad twin in ``make signoff``
+   * - P1
+     - A gate ahead of each band register's D input, taken from the nearest
+       groups, added 89 to 114 ps to the stage 7 compare paths on two trial
+       databases (to +49.7 ps and -38.4 ps), and the zero detect as first
+       scripted arrived late, since its NOR4 drove 40 um.
+     - high
+     - the clear goes through the band registers' scan mux: SE becomes
+       ``scan_en`` or zero and SI is gated with ``scan_en``, so the D paths
+       keep their delay; the detect takes its NAND4s over nearby
+       ``target_sb`` bits and its NOR4s and AND2 beside them
+       (``eco/change.tcl``)
+     - the ECO's timing report (SE paths +231 ps, the D paths unchanged) and
+       sign-off timing of ``guillemot_saq_eco``
+   * - P2
+     - The first detect's NOR4 output reached a 494 ps edge against the 320
+       ps limit.
+     - medium
+     - each detect gate now drives only a gate beside it, and a BUFx4 drives
+       each half of the band registers
+     - the slew report of ``eco/timing.tcl`` and sign-off ``electrical`` of
+       ``guillemot_saq_eco``
+   * - P3
+     - The coverage check still expected two inverters a group, and neither
+       new check ran in CI or ``make signoff``.
+     - medium
+     - the check reads the groups from ``flow/spares.tcl``; both checks and
+       their bad twins run in CI and ``make signoff``
+     - CI and the release run
+   * - P4
+     - A grid point in the 2 um gap between two SRAM pairs stopped the
+       floorplan (FLW-9703).
+     - low
+     - a point within 2.5 um of an SRAM counts as over it and takes the
+       nearest free row or is dropped; each missed point is named
+       (FLW-9706)
+     - the floorplan step
+   * - P5
+     - 1.5's start figure of 52.09% stood in no record.
+     - low
+     - measured by ``make check-floorplan`` on R20's build before the 1.6
+       rebuild, and recorded in ``runs/spares_1.6.rst``
+     - the 1.6 release run's ``make check-floorplan``
+   * - P6
+     - The west strip's spare flops got a clock leaf of their own, 22 to 42
+       um from its driver.
+     - low
+     - the strip's groups leave the flop out; with a flop in every group the
+       tree came out 17 ps later at FF and took 2,722 hold buffers, without
+       them 2,314
+     - ``make clock-cells``, ``make clock-skew``, ``make hold-classes``
+   * - P7
+     - By the cone's count inverters still run out first in a group.
+     - low
+     - the text says so; the ECO also builds an AND from a NAND2 and an
+       inverter of one group
+     - the cone table in the specification
+   * - P8
+     - ``saq_revision`` was missing from the unit table.
+     - low
+     - added
+     - reading
+   * - P9
+     - The ECO assumes the polarity of the registers that it reads.
+     - low
+     - it stops where a register has no QN net (ECO-704), and the ECO's
+       final netlist is proved against the patched RTL
+     - ``make eco-equiv-layout`` and sign-off ``equiv`` of
+       ``guillemot_saq_eco``
