@@ -5,7 +5,9 @@ import json
 import sys
 
 TREES = ("rtl/", "tb/", "model/", "doc/")
-RUNS = ["+test=zero_target"]
+# Sign-off takes at most twelve bench runs, so the zero-target run joins
+# the rate run.
+RUNS = {"+test=rate": "+test=rate_zero_target"}
 
 
 def moved(path, root):
@@ -25,7 +27,9 @@ def main():
     bench["files"] = [moved(path, root) for path in bench["files"]]
     bench["inc"] = [moved(path, root) for path in bench["inc"]]
     bench["data"] = [moved(path, root) for path in bench["data"]]
-    bench["plusargs"] = bench["plusargs"] + [run for run in RUNS if run not in bench["plusargs"]]
+    bench["plusargs"] = [RUNS.get(run, run) for run in bench["plusargs"]]
+    if not set(RUNS.values()) <= set(bench["plusargs"]):
+        sys.exit("the design file has no run that the zero-target run can join")
     design["model"] = moved(design["model"], root)
     design["spec"] = moved(design["spec"], root)
 

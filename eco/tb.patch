@@ -433,19 +433,26 @@ diff -ruN a/tb/guillemot_saq_tb.sv b/tb/guillemot_saq_tb.sv
    // run selection and watchdog
  
    longint watchdog_cycles = 100000;
-@@ -2207,6 +2543,7 @@
+@@ -2207,6 +2543,8 @@
        "vectors": watchdog_cycles = 60000;
        "ties": watchdog_cycles = 110000;
        "captured": watchdog_cycles = 40000;
 +      "zero_target": watchdog_cycles = 700000;
++      "rate_zero_target": watchdog_cycles = 750000;
        default: watchdog_cycles = 1000;
      endcase
    end
-@@ -2254,6 +2591,7 @@
+@@ -2254,6 +2592,13 @@
        "vectors": run_vectors();
        "ties": run_ties();
        "captured": run_captured();
 +      "zero_target": run_zero_target();
++      // sign-off takes at most twelve runs, so the release adds the zero
++      // target to the rate run
++      "rate_zero_target": begin
++        run_rate();
++        run_zero_target();
++      end
        default: fail($sformatf("unknown run %s", test_name));
      endcase
      verdict();
