@@ -12,9 +12,12 @@ reset it and test it. What the ports and registers do is in
 ``interface.rst``, and how the block works is in ``specification.rst``.
 
 Figures that a new layout can move are given in tables and name their run
-(``runs/README.rst``). They are those of R20, ``make signoff --record`` on
-the release 1.5 layout (commit ``f33f47f``), which ended ``SIGNOFF PASS``
-with every own check passing (``runs/clock_tree_1.5.rst``). Release 1.5
+(``runs/README.rst``). The section on releases 1.6 and 1.6.1 gives those of
+R22, ``make signoff --record`` on commit ``e52dea3``
+(``runs/spares_1.6.rst``). The tables below are those of R20, ``make
+signoff --record`` on the release 1.5 layout (commit ``f33f47f``), which
+ended ``SIGNOFF PASS`` with every own check passing
+(``runs/clock_tree_1.5.rst``). Release 1.5
 keeps 1.4's outline, SRAM row, pins and grid, and its layout has a new
 placement, new clock trees and new chains, so every clock, skew, scan,
 power, drop and port figure moved, while the positions of the SRAMs, the
@@ -24,6 +27,90 @@ which the release run R18 rebuilt byte for byte. The position tables still
 give R13's positions of release 1.3 beside R17's, since R20's are R17's.
 Figures that rest on the typical-only view of the SRAM are marked as
 estimates and listed at the end.
+
+Release 1.6 and 1.6.1
+---------------------
+
+Release 1.6 is the design of release 1.5 with spare cells in its layout and
+revision bits that metal can change, so that a late fix needs new metal
+masks only. Release 1.6.1 is the first such fix. The function of 1.6, the
+register map, the pins and their order, the outline, the SRAM row, the
+power grid, the bumps, the bands, the clocks, the modes, the constraints and
+the port budgets are those of 1.5.
+
+Spare cells. 78 groups of spare cells stand fixed in the layout, named
+``spare*`` (``runs/spares.png``):
+
+=============  ======  ================================================================
+group          count   cells, all LVT ``_ASAP7_75t_L``
+=============  ======  ================================================================
+full           52      three INVx2, NAND2xp5, NOR2xp33, AND2x2, OR2x2, NAND4xp25,
+                       NOR4xp25, AOI22xp5, OAI22xp5, XOR2xp5, BUFx4, DFFHQNx1,
+                       TIEHIx1, TIELOx1
+west strip     10      the full group without the flop
+channel        16      INVx2, NAND2xp5, NOR2xp33, AOI22xp5, BUFx4, TIEHIx1, TIELOx1
+=============  ======  ================================================================
+
+The full groups stand on a 22.32 x 21.6 um staggered grid over the logic
+band and the west strip, and the channel groups four up each SRAM channel, so
+every standard-cell site lies within 13.8 um of a group (``make
+spare-coverage``). Every spare input sits on its group's TIELO and every
+output is open, so no spare switches. The 52 spare flops are non-scan
+sinks of the ungated ``clk_core`` tree with D tied low, off the chains, and
+count in the clock figures.
+
+Revision bits. ``ID[15:12]`` (the metal revision) and ``IDCODE[31:28]``
+(the version) each come from a TIEHI and a TIELO cell placed side by side
+(``u_ahb.u_id_revision.g_bit[i]`` and ``u_tap.u_version.g_bit[i]``). A
+metal-only change moves a bit by wiring its load to the other cell.
+
+A metal-only change. A fix is written as RTL, synthesized for equivalence,
+and built on the routed database from the nearest free spares, rewired in
+metal with every cell left in its place, and the revision bits move with it
+(``make eco``). Sign-off's ``frozen`` check of the ECO level holds the cells
+of the base layers, the pins, their order and the outline.
+
+Release 1.6.1. A superblock whose compared target (``target_sb``) is zero
+now takes the hold set: the deltas stay and the record's ``action`` is 0. A
+commit still restarts the deltas at the next ``pix_sof`` (``interface.rst``
+and ``specification.rst`` of the patched copy, ``eco/doc.patch``). The ECO
+takes 39 spares from 11 groups over the decision and rate-control logic for
+a zero detect and the clear of the band registers, and moves five revision
+bits:
+
+==========  ============  =============
+release     ``ID``        IDCODE
+==========  ============  =============
+1.6         0x5A51_0106   0x7A5C_0001
+1.6.1       0x5A51_1106   0x8A5C_0001
+==========  ============  =============
+
+For the chip team these things change:
+
+- Clock latency. The spare flops joined the ``clk_core`` tree and the tree
+  is new. At SS the mean arrival at the registers is 239.8 ps for
+  ``clk_core`` (276.2 ps in R20), 185.2 ps for ``hclk`` (164.3 ps), 382.0 ps
+  for ``tck`` in the functional modes (410.6 ps) and 371.8 ps for ``tck`` in
+  the scan modes (406.9 ps), in R22 and the same within 0.3 ps on the 1.6.1
+  layout. A top balanced to 1.5's latencies moves its taps by the
+  difference. The spread of ``tck`` in shift and capture is 17.9 ps at SS and
+  15.8 ps at FF (``make clock-skew``).
+- IR drop. The block's static drop at 1.25 times the peak is 7.87 mV on VDD
+  and 7.25 mV on VSS in R22 (7.88 and 7.26 mV in R20), the same on the 1.6.1
+  layout, so the top keeps 13.13 mV on VDD and 13.75 mV on VSS of the 21.0
+  mV (estimates, Power and IR drop below).
+- Scan content. The spare flops are off the chains, and the chains are
+  stitched again on the new placement, so a pattern set for 1.5 does not
+  apply; the IDs tell the parts apart.
+- Clock wire. No clock net runs on M7 any more (``make clock-m7``).
+
+The pins, with their positions and order, the outline, the SRAM row, the
+grid, the bumps, the bands and the abstract's M7 to M9 are those of 1.5, and
+``make views`` and ``make eco-views`` hold both releases' abstracts to them.
+
+After 1.6.1 these spares are left: 193 INVx2, 69 NAND2xp5, 78 NOR2xp33, 54
+AND2x2, 61 OR2x2, 54 NAND4xp25, 60 NOR4xp25, 78 AOI22xp5, 62 OAI22xp5, 62
+XOR2xp5, 76 BUFx4 and 52 DFFHQNx1 (``build/eco/layout/1_change.rpt``).
 
 Release 1.5
 -----------
@@ -712,8 +799,8 @@ falling edge of ``tck``.
 ======  ==========  ======  =================================================
 code    name        length  data register
 ======  ==========  ======  =================================================
-0001    IDCODE      32      0x6A5C_0001 in release 1.5 (0x5A5C_0001 in
-                            1.4, 0x4A5C_0001 in 1.3, 0x3A5C_0001 in 1.2,
+0001    IDCODE      32      0x7A5C_0001 in release 1.6, 0x8A5C_0001 in 1.6.1
+                            (0x6A5C_0001 in 1.5, 0x5A5C_0001 in 1.4, 0x4A5C_0001 in 1.3, 0x3A5C_0001 in 1.2,
                             0x2A5C_0001 in 1.1, 0x1A5C_0001 in 1.0),
                             manufacturer field left 0 for the chip to assign
 1000    MBIST       3       capture {running, fail, done}, and a 1 in bit 0

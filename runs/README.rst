@@ -73,6 +73,8 @@ R18    ``27bf492``         release    +107.3     0          +8.5       0        
 R19    ``623a24c``         sign-off   +106.6     0          +4.3       0         0    22,874
 R20    ``f33f47f``         sign-off   +94.9      0          +6.1       0         0    22,844
 R21    ``041ece5``         release    +94.9      0          +6.1       0         0    22,844
+R22    ``e52dea3``         sign-off   +98.4      0          +8.7       0         0    22,887
+R22e   ``e52dea3``         ECO        +98.4      0          +8.9       0         0    22,887
 =====  ==================  =========  =========  =========  =========  ========  ===  ==========
 
 ``--`` marks a figure that the run did not measure. P1 and P2 are runs on
@@ -133,6 +135,18 @@ signoff`` with ``--release`` in a fresh clone of ``041ece5`` beside the
 locked limits (``release_1.5.rst``). It rebuilt R20's DEF byte for byte,
 passed sign-off's ``lock`` and 29 other checks, held every recorded figure and
 passed every own check, in 39 minutes.
+
+R22 is ``make signoff --record`` on ``e52dea3``, the first whole run of
+release 1.6: the layout with its spare groups and revision cells, signed off
+(``SIGNOFF PASS``, 29 checks) with every own check and its bad twin passing,
+then release 1.6.1's metal-only ECO on that routed database, signed off at
+its own level (row R22e). That level failed one item of ``design``, a
+thirteenth bench run where sign-off takes twelve, and passed the other 29
+checks, ``frozen`` with no cell added, removed, resized or moved among them
+(``spares_1.6.rst``, ``eco_1.6.1.rst``). Its area is the cells' and SRAMs'
+as routed, the same at both levels. R23, the release of 1.6 and 1.6.1, is
+``make signoff`` with ``--release`` in a fresh clone of ``fb59d2a`` beside
+the locked limits (``release_1.6.rst``).
 
 Records
 -------

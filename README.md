@@ -10,30 +10,33 @@ record per superblock. The block is built flat in ASAP7 at 1.1 GHz (909 ps),
 with eight 256x128 SRAMs, an AHB-Lite configuration port, memory BIST and a
 TAP.
 
-The sources hold release 1.5. Its function is that of releases 1.1 to 1.4,
-which keep a block's stored segment where it runs on the same quantizer
-index as the cheapest segment, with 1.2's 104 clock gates (75.6% of the
-14,106 flops sit behind one), scan chains ordered by clock leaf, 1.3's scan
-capture (`scan_mode` 1, `scan_en` 0, one `tck` pulse) as a fourth timed mode
-beside func, mbist and shift, and 1.4's outline (a die of 227.556 x 192.24
-um). Release 1.5 designs the clock trees. The tree builder builds the
-clk_core and hclk trees from twelve named SLVT buffer sizes without its
-timing-driven skew, and the flow builds tck itself: a trunk from its pin to
-the scan clock muxes, the TAP's leaves, and delays into `u_hclk_mux`, to the
-TAP and to the TAP's falling-edge register, each fitted at SS and FF so that
-every part of tck lines up with clk_core in shift and capture (specification,
-Clock trees and repair). Pins, outline, grid, bumps, bands and constraints
-are 1.4's. Only the revision IDs change in the RTL (`ID` 0x5A51_0105, IDCODE
-0x6A5C_0001), which `make equiv-release` proves against 1.4's RTL. The
-figures below are those of R20, `make signoff --record` on `f33f47f`, which
-ended `SIGNOFF PASS` with every own check passing. Release 1.5 is signed off:
-the release run R21 of commit `041ece5` ended `SIGNOFF PASS` and rebuilt
-R20's DEF byte for byte.
+The sources hold release 1.6, and release 1.6.1 as patches in `eco/`.
+Their function is that of releases 1.1 to 1.5, which keep a block's stored
+segment where it runs on the same quantizer index as the cheapest segment,
+with 1.2's 104 clock gates, scan chains ordered by clock leaf, 1.3's scan
+capture as a fourth timed mode beside func, mbist and shift, 1.4's outline
+(a die of 227.556 x 192.24 um) and 1.5's clock trees by design. Release 1.6
+prepares the layout for changes in metal alone: 78 groups of spare cells
+(1,094 cells, 52 of them non-scan flops on the ungated clk_core tree) stand
+fixed on a regular grid, so that every site lies within 13.8 um of a group,
+and four bits of each ID come from tie cells that metal can swap (`ID`
+0x5A51_0106, IDCODE 0x7A5C_0001). No clock net runs on M7 any more.
+Release 1.6.1 is the first such change, made on the routed 1.6 database
+with every cell in its place: a superblock whose compared target is zero
+takes the hold set (`ID` 0x5A51_1106, IDCODE 0x8A5C_0001), built from 39
+spare cells (specification, Spare cells and metal-only changes;
+`runs/eco_1.6.1.rst`). The figures below are those of R22, `make signoff
+--record` on `e52dea3`, which ended `SIGNOFF PASS` for 1.6 with every own
+check passing, and for the ECO level failed one item, a thirteenth bench
+run where sign-off takes twelve, fixed in `4f5ce0d`. The release run R23 of
+`fb59d2a` builds and signs off both levels (see Release).
 
-![placement by unit, routed, with the SRAM row and the M7 bands](runs/units.png)
+![spare groups over the units, with the spares that release 1.6.1 used](runs/spares.png)
 
-The picture shows the routed cells of R20 coloured by unit, with the eight
-SRAMs along the north edge and the 16 M7 bands that the top routes in
+The picture shows the routed cells of the 1.6.1 layout faintly coloured by
+unit, the 78 spare groups as boxes, and in red the 39 spares that the
+metal-only change used (`make spares-picture`). [runs/units.png](runs/units.png)
+shows R20's cells by unit with the 16 M7 bands that the top routes in
 (`make unit-picture`). [runs/clock_tree.png](runs/clock_tree.png) shows
 R20's clock nets by level, with tck's trunk and delays marked (`make
 clock-tree-picture`).
@@ -53,8 +56,11 @@ RTL, runs `signoff run --early` on the placed DEF, holds the placed design to
 the floorplan and scan targets, shifts every scan chain of the placed
 netlist, runs 8 capture patterns through the placed netlist against the
 synthesized one, runs the four-state reset simulation, holds the synthesized
-netlist's share of gated flops, and runs the clock-gating testbench, whose
-runs must also fail on broken enables and on two mutants. The tie cases of
+netlist's share of gated flops, holds the placement's eight revision-cell
+pairs and its spare coverage (at most 15 um from any site to a spare group),
+runs the testbench on the copy of the sources patched for release 1.6.1,
+and runs the clock-gating testbench, whose runs must also fail on broken
+enables and on two mutants. The tie cases of
 the testbench also run on two wrong tie rules, where they must fail. Each of the
 project's own checks also runs on broken inputs, where it must fail.
 
@@ -68,10 +74,14 @@ rebuilds the design from a clean checkout to GDS (synthesis, floorplan,
 placement, clock trees, routing, fill, GDS merge), runs the whole sign-off
 command (all checks, all four modes at SS, TT and FF) with
 `signoff/guillemot_saq.toml` into `build/signoff/guillemot_saq`, then the
-project's own checks on the routed design and its hand-off views, and ends
-with the verdict. `make signoff SIGNOFF_ARGS=--release` is the release run.
-The steps for a late change on the routed database stay in `eco/` (`make
-eco`, with patches in `eco/*.patch` applied to a copy of the sources).
+project's own checks on the routed design and its hand-off views. It then
+builds release 1.6.1 as a metal-only ECO on that routed database (`make
+eco`: the patches in `eco/*.patch` applied to a copy of the sources under
+`build/eco/`, its synthesis, the change on spare cells, the incremental
+route and the final stage), signs it off with
+`signoff/guillemot_saq_eco.toml` into `build/signoff/guillemot_saq_eco`, runs
+the ECO's own checks and its views, and ends with both verdicts. `make
+signoff SIGNOFF_ARGS=--release` is the release run.
 
 | target | check |
 |---|---|
@@ -86,7 +96,11 @@ eco`, with patches in `eco/*.patch` applied to a copy of the sources).
 | `gated-share` | share of flops behind a clock gate, by unit, at least 65% |
 | `power-table` | sign-off power by unit and class, beside release 1.1's R6 where `build/keep/` holds it, agreeing with the report within 1% |
 | `views` | writes the hand-off views into `build/views/`, reads each back, compares the timing models with the block's own timing at SS, TT and FF, and holds the abstract to release 1.4's (`tests/cases/abstract_1_4.lef`): outline, pins with their positions, edges and order, and the M7, M8 and M9 shapes equal, on the frozen outline of `scripts/check_floorplan.py` |
-| `equiv-release` | `rtl/` equivalent to release 1.4's RTL (`27bf492`), register by register, with the two ID constants set alike |
+| `equiv-release` | `rtl/` equivalent to release 1.5's RTL (`041ece5`), register by register, with the two ID constants, and the revision bits that follow them, set alike |
+| `revision-cells` | the eight revision-cell pairs, each bit's load on the cell that its ID names and the partner within 3 um, and the IDs that they read |
+| `spare-coverage` | every spare group in place with its cells, and the farthest standard-cell site from a group in each region, at most 15 um |
+| `clock-m7` | no clock net with wire on M7 |
+| `eco-check-routed`, `eco-ir-map`, `eco-revision-cells` (ID 0x1, version 0x8), `eco-spare-coverage`, `eco-equiv-layout`, `eco-views` | the same checks on the ECO layout, and its final netlist proved equal to the patched RTL |
 
 Each has a `-bad` twin that runs it on broken inputs and passes only when it
 fails there. The layout stages are described in `flow/` and in the
@@ -107,7 +121,8 @@ the present RTL, with no input held. Its bad twin applies
 ## Hand-off
 
 `make views` (also run by `make signoff`) writes the views of the final
-layout into `build/views/`. None is committed.
+layout into `build/views/`, and `make eco-views` those of the ECO layout of
+release 1.6.1 into `build/views/eco/`. None is committed.
 
 | view | file |
 |---|---|
@@ -139,7 +154,7 @@ and test the block is in [doc/integration.rst](doc/integration.rst).
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/sim/` holds the SRAM's behavioural model |
-| `eco/` | steps of a late change: patches applied to a copy of the sources under `build/eco/`, and the ECO's layout steps on the routed database |
+| `eco/` | release 1.6.1 as a metal-only change: patches applied to a copy of the sources under `build/eco/`, and the ECO's steps on the routed database (change on spare cells, incremental route, timing of the new paths) |
 | `tb/` | top-level testbench, the scan shift bench, the reset bench and the clock-gating bench (`gating_tb.sv`) |
 | `model/` | bit-exact reference model and its tests |
 | `tests/cases/` | inputs written by the project, and the writers of broken inputs |
@@ -175,7 +190,11 @@ Release 1.3's RTL change is the banks' SRAM enable and the IDs (`d9e1e9c`,
 with a comment reworded in `7220632`); its synthesis gives 64,560 cells
 (R11 to R13). Release 1.4 changes only the IDs (`ea85101`); its synthesis
 gives 64,693 cells (R15 to R17). Release 1.5 changes only the IDs
-(`121ce1d`); its synthesis gives 65,066 cells (R19, R20).
+(`121ce1d`); its synthesis gives 65,066 cells (R19, R20). Release 1.6 takes
+four bits of each ID from tie cells that metal can swap (`rtl/saq_revision.sv`,
+`6c0cf43`), with `ID` 0x5A51_0106 and IDCODE 0x7A5C_0001; nothing else in the
+RTL changes. Release 1.6.1's RTL change stands as `eco/rtl.patch`, applied
+to a copy, so that `rtl/` still builds 1.6.
 
 ## Release
 
@@ -187,6 +206,7 @@ gives 64,693 cells (R15 to R17). Release 1.5 changes only the IDs
 | 1.3 | `1b028d7` | R14, [runs/release_1.3.rst](runs/release_1.3.rst) | `SIGNOFF PASS`, 30 passed, 4 not applicable | `build/flow/final/` |
 | 1.4 | `27bf492` | R18, [runs/release_1.4.rst](runs/release_1.4.rst) | `SIGNOFF PASS`, 29 passed, 5 not applicable (`lock` among them, since the clone had no locked limits beside it) | `build/flow/final/` |
 | 1.5 | `041ece5` | R21, [runs/release_1.5.rst](runs/release_1.5.rst) | `SIGNOFF PASS`, 30 passed, 4 not applicable, `lock` compared with the locked limits beside the clone | `build/flow/final/` |
+| 1.6 and 1.6.1 | `fb59d2a` | R23, [runs/release_1.6.rst](runs/release_1.6.rst) | see the record | `build/flow/final/` for 1.6, `build/eco/final/` for 1.6.1, the ECO's |
 
 A release is rebuilt from its commit in a fresh clone:
 
@@ -196,8 +216,9 @@ git checkout COMMIT
 make signoff THREADS=8 SIGNOFF_ARGS=--release
 ```
 
-with the release's commit from the table in place of `COMMIT`: `041ece5`
-for release 1.5, `27bf492` for release 1.4, `1b028d7` for release 1.3, `55d3a15` for
+with the release's commit from the table in place of `COMMIT`: `fb59d2a`
+for releases 1.6 and 1.6.1, which builds 1.6 and then 1.6.1 as an ECO on
+its routed database and signs off both levels, `041ece5` for release 1.5, `27bf492` for release 1.4, `1b028d7` for release 1.3, `55d3a15` for
 release 1.2, `d67bb6b` for release 1.1, and `3231e11` for release 1.0. Each
 release's locked limits stand in its own commit, so an older release is
 rebuilt in a clone of its own, with no newer limits beside it: 1.4's die
@@ -223,77 +244,81 @@ releases passed. What is still open is listed under Open items and in
 
 ## Targets and results
 
-Release 1.5's figures are those of R20, `make signoff --record` on the 1.5
-layout ([runs/clock_tree_1.5.rst](runs/clock_tree_1.5.rst), excerpt
-[runs/signoff_R20.txt](runs/signoff_R20.txt)); release 1.4's (R17, repeated
-by its release run R18) stand beside them. The power table by unit is
-[runs/power_R20.txt](runs/power_R20.txt), and
-[runs/hold_repair.rst](runs/hold_repair.rst) records how 1.0's setup margin
-came back.
+Release 1.6's and 1.6.1's figures are those of R22, `make signoff --record`
+on `e52dea3` ([runs/spares_1.6.rst](runs/spares_1.6.rst),
+[runs/eco_1.6.1.rst](runs/eco_1.6.1.rst), excerpts
+[runs/signoff_R22.txt](runs/signoff_R22.txt) and
+[runs/signoff_R22_eco.txt](runs/signoff_R22_eco.txt)); release 1.5's (R20)
+stand beside them. The project's own figures come from the `make` targets
+that R22 ran on its build.
 
-| target | required | 1.5 (R20) | 1.4 (R17) | status |
-|---|---|---|---|---|
-| clock power | at most 3.8 mW (sign-off's `clock_power_mw`) | 3.44 mW | 4.24 mW | met |
-| logic power, sustained workload | at most 16.3 mW (`power_mw` less `macro_power_mw`), same workload and annotation | 15.85 mW (clock 3.44, flops 7.79, other 4.62), 100% of pins annotated | 16.61 mW (4.24, 7.74, 4.63) | met |
-| total power | as measured | 32.88 mW, SRAMs 17.03 (estimate) | 33.64 mW | |
-| clock tree cells | every buffer and inverter the flow inserts on a clock net from the named SLVT family, at most 1,000; the RTL's cells listed by name | 857 (803 from the tree builder, 54 of tck's distribution), all of the family; 104 `ICGx1` and 2 `AO22x2` listed (`make clock-cells`) | 1,448 tree buffers, 485 LVT | met |
-| mean clk_core arrival at SS | no later than 281.8 ps (sign-off's `clock_arrival`) | 276.2 ps; 284.0 ps on `make clock-skew`, which read 286.9 ps on R17 | 281.8 ps | met |
-| clock skew at register and SRAM pins | at most 30 ps a clock in func, shift and capture at SS and FF; tck in shift and capture at most 25 ps | clk_core 18.1 ps SS, 16.7 ps FF; hclk 5.7, 5.1; tck in shift and capture 18.1, 16.7, with the TAP (5.6, 4.1 ps) and hclk (5.7, 5.1 ps) inside clk_core's band (`make clock-skew`) | clk_core 18.9, 21.5; tck 18.9, 27.1 | met |
-| hold buffers | at most 900 on scan links and 2,333 in all, each class against the plan | 771 on scan links of 2,228 in all (plan 798 and 2,268); `hold` to `cfg_pend` 198 against R17's 389 (`make hold-classes`) | 796 of 2,333 | met |
-| clk_core at SS 0.63 V 100 C, 5% OCV, 30 ps | 909 ps; at least +90 ps in func and mbist | setup +94.9 ps, TNS 0 | +107.3 ps | met |
-| scan capture timing | setup and hold at least 0 at SS, TT and FF | setup +1,870.2 ps at SS; hold +26.5, +18.7, +6.1 ps at SS, TT, FF | +1,879.3; +27.6, +19.5, +8.5 | met |
-| gating checks | timed in every mode and corner | sign-off `slack` passes, 90 of 90 items | same | met |
-| hold at SS, TT and FF, all modes | positive | +6.1 ps (func, mbist, shift and capture, FF) | +8.5 ps | met |
-| port skew at port registers | within sign-off's limits (45.5 ps at clk_core) | sign-off `clocks` passes, 17.0 ps worst | 16.1 ps | met |
-| hclk, tck | 2.5 ns, 10 ns | setup and hold met in every mode and corner | met | met |
-| crossings | bounded, every one with a scheme, in every mode | 386 crossings, 30 exceptions, each with its reason; `crossings` passes in all four modes | same | met |
-| throughput | mean record interval <= 4,106 cycles | `FIGURE sb_cycles 4106` | 4106 | met |
-| lane count | 8 to 12, nearest 50,000 cells | 8 lanes, 65,066 cells after synthesis | 64,693 | 8 set; count is 30% over the plan |
-| SLVT share | at most 25% of cells | 10.1% of routed cells (`make check-routed`) | 9.3% | met |
-| outline, pins, SRAM row, grid, M7 bands, abstract | 1.4's | the abstract equals 1.4's in outline, pins with their positions, edges and order, and M7 to M9 (`make views`); 52% start unchanged, 54.45% routed (`make check-routed`, bound 56%) | 54.81% routed | met |
-| clock routing layers | upper levels M4 to M6, leaves M2 to M6, never M7 | 60 clock nets carry 1.16 mm of their 32.5 mm on M7's free tracks between the top's bands, none in a band (see Open items) | 167 nets on M7 | not met |
-| static IR drop | 3% at 1.25 x peak, and each rail at most 1.4's (VDD 8.51 mV, VSS 7.32 mV) | 32.9 mW measured: at 1.25 x, VDD 7.88 mV (1.13%), VSS 7.26 mV (1.04%) ([runs/ir_VDD.png](runs/ir_VDD.png), `make ir-map`) | 8.51 mV, 7.32 mV | met, VSS by 0.06 mV |
-| routing, DRC, LVS | router overflow 0, no violation beyond a stock block's | router 0, sign-off `routing`, `drc`, `lvs` pass | same | met |
-| equivalence | final netlist equal to synthesis and RTL; RTL equal to 1.4's but for the IDs | sign-off `equiv` and `rtl` pass; `make equiv` proves synthesis equal to the RTL; `make equiv-release` proves `rtl/` equal to 1.4's with the IDs set alike | against 1.3's | met |
-| scan | 16 chains; every chain shifts, and capture is timed and simulated | 16 of 16 shift in `make scan-sim`; 64 capture patterns pass in `make capture-sim`, 890,466 of 898,432 flop captures compared, 293 flops masked | same | met; no ATPG |
-| `scan_en` settling | measured | 519.0 ps at SS and 288.6 ps at FF after the port (`make scan-en-settle`) | not measured | measured |
-| control outputs after reset | never unknown | `make reset-sim` passes | passes | met |
-| testbench, gate-level | all runs pass on RTL and netlists | `bench` 17 of 17 (12 runs), `gatesim` 24 of 24 | same | met |
-| gating tests | short core reset, `hresetn` alone, `rst_n` alone, BIST then a frame, each failing on a broken enable | 6 runs of `tb/gating_tb.sv` pass, 6 patches caught (`make gating-sim`, `gating-sim-bad`, in `make test`) | same | met |
-| mutants | 85% of 30, 70% of 20 | 93.3%, 70.0% (at the bar) | 93.3%, 70.0% | met |
-| coverage | 90% of lines and of branches | 100% of lines, 99.6% of branches | same | met |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC per mode | `make views` writes and reads back all; every compared model edge within 5 ps of the block; the three SPEF views are one extraction | same | met, SPEF corners open |
-| sign-off | `SIGNOFF PASS` from `make signoff` | `SIGNOFF PASS` in R20 (29 checks passed, `record` renewed) and with `--release` in R21 (30 passed, `lock` compared), commit `041ece5`, every own check and its bad twin passing | `SIGNOFF PASS` (R17, R18) | met |
+| target | required | 1.6 (R22) | 1.6.1 (R22, ECO) | 1.5 (R20) | status |
+|---|---|---|---|---|---|
+| metal-only change | no cell added, removed, resized or moved, fillers included (`cells_added` and the rest at most 0); base layers, pins, order, outline kept | | 0, 0, 0, 0; sign-off `frozen` passes; 112 nets rerouted | | met |
+| clk_core at SS 0.63 V 100 C, 5% OCV, 30 ps | 909 ps; at least +90 ps in func and mbist | setup +98.4 ps, TNS 0 | +98.4 ps, the new paths +231 ps (`eco/timing.tcl`) | +94.9 ps | met |
+| hold at SS, TT and FF, all modes | positive | +8.7 ps | +8.9 ps | +6.1 ps | met |
+| scan capture timing | setup and hold at least 0 | setup +1,876.2 ps; hold +26.4, +17.6, +8.7 ps | +1,876.8; +26.4, +17.7, +8.9 | +1,870.2; +26.5, +18.7, +6.1 | met |
+| clock power | at most 3.8 mW | 3.39 mW | 3.39 mW | 3.44 mW | met |
+| logic power, sustained workload | at most 16.3 mW | 15.82 mW | 15.82 mW | 15.85 mW | met |
+| clock tree cells | at most 1,000, all of the named SLVT family | 828, all of the family (`make clock-cells`) | same cells | 857 | met |
+| mean clk_core arrival at SS | no later than 1.5's on the same check (284.0 ps) | 247.8 ps on `make clock-skew`; 239.8 ps by sign-off | 240.0 ps by sign-off | 284.0; 276.2 | met |
+| clock skew | at most 30 ps a clock; tck in shift and capture at most 25 ps | clk_core 17.9 / 15.8 ps at SS / FF; tck in shift and capture 17.9 / 15.8 ps with the TAP and hclk inside clk_core's band | tree unchanged | 18.1 / 16.7 | met |
+| hold buffers | at most 2,333, and 900 on scan links | 2,314, 765 on scan links (`make hold-classes`) | unchanged | 2,228, 771 | met, by 19 |
+| port skew | within sign-off's limits | 11.6 ps, sign-off `clocks` passes | 11.4 ps | 17.0 ps | met |
+| clock routing layers | no clock net on M7 | 0 (`make clock-m7`; 62 before the second route) | 0 | 60 nets | met |
+| static IR drop | 3% at 1.25 x peak; VDD at most 8.51 mV, VSS 7.32 mV | VDD 7.87 mV, VSS 7.25 mV (`make ir-map`) | the same (`make eco-ir-map`) | 7.88, 7.26 | met, VSS by 0.07 mV |
+| spares | the nearest group within about 15 um of every site; start inside 51.5 to 52.5% | 78 groups, 1,094 cells, 92.9 um2; 13.77 um (`make spare-coverage`); start 52.27% | 39 used, 1,055 left | none | met |
+| revision bits | eight pairs, each bit's load on its cell, the partner beside it | ID[15:12] 0x0, IDCODE[31:28] 0x7, partners 0.16 to 1.11 um away (`make revision-cells`) | 0x1, 0x8 (`make eco-revision-cells`) | constants | met |
+| throughput | mean record interval <= 4,106 cycles | 4106 | 4106 | 4106 | met |
+| SLVT share | at most 25% | 9.2% | 9.2% | 10.1% | met |
+| outline, pins, abstract | 1.5's | the abstract equals 1.4's and 1.5's in outline, pins with positions, edges and order, and M7 to M9 (`make views`); 54.56% routed (bound 56%) | same (`make eco-views`) | 54.45% | met |
+| equivalence | final netlist equal to synthesis and RTL; RTL equal to 1.5's but for the IDs | sign-off `equiv`, `rtl` pass; `make equiv-release` against `041ece5` passes | sign-off `equiv` against the patched synthesis and `rtl` against the patched RTL pass; `make eco-equiv-layout` passes | against 1.4's | met |
+| routing, DRC, LVS | router 0 violations | 0; sign-off `routing`, `drc`, `lvs` pass | 0; pass | 0 | met |
+| testbench, gate-level | all runs pass | `bench` 17 of 17, `gatesim` 24 of 24 | `bench` 18 of 18 items with 13 runs, which sign-off's `design` check failed (at most 12); 12 runs from `4f5ce0d` | 17 of 17 | met for 1.6; 1.6.1 in R23 |
+| mutants, coverage | 85% of 30, 70% of 20; 90% lines and branches | 93.3%, 70.0%; 100%, 99.6% | coverage passes | same | met |
+| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 passed | `SIGNOFF FAIL` on `design` (13 bench runs), 29 passed | `SIGNOFF PASS` | 1.6 met; 1.6.1 in R23 |
 
 ## Open items
 
 Closed: the specification, reference model, RTL at eight lanes, testbench
 with mutants and coverage, constraints with crossing bounds, the layout to
 GDS with its checks, the IR map, the hand-off views, the sign-off runs of
-releases 1.0 to 1.4, and scan capture timed and simulated. For release 1.5:
-the clock trees by design (the named SLVT family, tck's trunk and delays
-fitted at SS and FF, the falling-edge register's own branch, the muxes fixed
-before the trees), the checks of tck's parts, the mean arrival, the clock
-cells, the hold classes against the plan and each rail's drop against 1.4's,
-the views against 1.4's abstract, the IDs with the equivalence against 1.4's
-RTL, the plan and its review, the `scan_en` settling time, and R20's
-sign-off. Clock power fell from 4.24 to 3.44 mW and tck's spread in the scan
-modes at FF from 27.1 to 16.7 ps. Open or weak, each also a row of
-`signoff/pending` where it concerns a sign-off item:
+releases 1.0 to 1.5, scan capture timed and simulated, and the clock trees
+by design. For release 1.6: the spare groups and their coverage, the
+revision cells through the floorplan step, the plan and its review (L1 to
+L5, P1 to P9 in `doc/design_review.rst`), the clock nets off M7 (the
+`clock_m7` row is closed), the release equivalence against 1.5, and R22's
+`SIGNOFF PASS`. For release 1.6.1: the rule in the specification, interface,
+model and testbench as patches, the metal-only ECO with no cell added,
+removed, moved or resized, and its timing, revision bits and equivalence.
+The figures come from R22 on `e52dea3`; the commits after it change the
+ECO's bench list (`4f5ce0d`) and documents and records only. Open or weak,
+each also a row of `signoff/pending` where it concerns a sign-off item:
 
-- 60 clock nets of R20 carry 1.16 mm of their 32.5 mm of wire on M7, on
-  its free tracks between the top's bands, against the plan's rule that no
-  clock net goes on M7. The router keeps the layer ranges of
-  `tools/clock_layers.tcl` and global routing's clock range only as far as
-  it can; on a trial of this layout 27 of these nets had M7 in their guides
-  and the rest took it in detailed routing, and a routing priority for the
-  clock nets changed nothing (three tries, `runs/clock_tree_1.5.rst`).
-- The margins are thin in places: VSS drop 7.26 mV against 1.4's 7.32 mV,
-  setup +94.9 ps against +90, hold +6.1 ps, and 2,228 hold buffers against
-  2,333, where the plan's tolerance is 235.
-- After repair at the tree stage the TAP's mean ran 6.3 ps after clk_core's
-  at SS, because legalization spreads the stacked delay cells that the fit
-  measured in place; only the routed spread is checked.
+- R22 did not sign off the ECO level: its `design` check failed on a
+  thirteenth bench run, where sign-off takes twelve. The zero-target run now
+  joins the rate run (`4f5ce0d`), and the release run R23 signs off both
+  levels; see Release for its verdict.
+- The release run covers 1.6 and 1.6.1 in one clone of one commit
+  (`fb59d2a`), whose base sources build 1.6 and whose `eco/` builds 1.6.1.
+  1.6 has no release run of its own at an earlier commit.
+- The margins are thin in places: hold buffers 2,314 against 2,333, VSS drop
+  7.25 mV against 7.32 mV, hold +8.7 ps.
+- The tck delay fit now weighs an offset at SS by half and stops past 6 ps
+  (5 ps in 1.5), because with the spares the hclk branch came no nearer
+  than 7.8 ps at FF; on the release layout the branches land within 0.9 to
+  3.0 ps.
+- The spare flops were kept out of the west strip's ten groups after a
+  trial with them gave a shallower tree and 2,722 hold buffers; the plan had
+  a flop in every full group.
+- The ECO's clear of `band_below` cannot be seen by any function test: with
+  a zero target `band_low` is negative, so that flag is never set. A probe
+  mutant without that clear survives the patched bench.
+- The ECO uses the band registers' scan mux as a synchronous clear. Scan
+  shift is unchanged, but the ECO layout's chains were not shifted in a
+  netlist simulation (`make scan-sim` runs on the 1.6 layout only).
+- The seven spare types that only full groups hold are up to 94.6 um from
+  the tops of channels 2 and 3, as the plan has it.
 - No capture pattern set is generated and no stuck-at coverage is measured,
   because both need an ATPG tool, which is not installed. The capture
   simulation runs 64 seeded random patterns.
@@ -304,12 +329,12 @@ modes at FF from 27.1 to 16.7 ps. Open or weak, each also a row of
   measures it. The BIST run before scan that makes the SRAM outputs known is
   not simulated together with scan.
 - Eight mutants survive the locked testbench, inside the bars, the same as
-  in 1.2 to 1.4, and the control draw sits exactly at its bar (14 of 20).
+  in 1.2 to 1.5, and the control draw sits exactly at its bar (14 of 20).
   Two of them are caught by runs of `tb/gating_tb.sv`, which the sign-off
   command does not run. The other six are argued equivalent in
   `signoff/pending`.
-- The cell count is 65,066 after synthesis against the plan's 50,000
-  (ceiling 100,000).
+- The cell count is 64,612 after synthesis of 1.6 (R22) against the plan's
+  50,000 (ceiling 100,000).
 - Every SRAM figure (read and write paths, power, drop) rests on the
   typical-only view of `fakeram_256x128` with a 10% derate, so those figures
   are estimates. The power comes from a run without cell delays, so glitch
@@ -319,13 +344,9 @@ modes at FF from 27.1 to 16.7 ps. Open or weak, each also a row of
 - Sign-off's DRC runs on the windows that it draws, not on the whole die.
 - The abstract's M8 obstruction leaves narrow openings where the regional
   straps change net, and a strip along the core's top edge.
-- Release 1.4's review row O3 named `make ir-map` as the check of each
-  rail's drop against 1.3's, but the script held each rail to 3% alone; the
-  rail limits are checked from release 1.5 on.
 - Not simulated: superblocks beyond number 2,047, frames of more than 2,048
   superblocks, the statistics counters at their limits, and any lane count
   other than 8 at the top level (the rate loop's own unit bench covered 8
   to 12). A failing BIST run is simulated only in `gating_tb` run
   `bist_stuck`.
-- The ECO steps in `eco/` for a late change have not run on the 1.2 to 1.5
-  databases.
+
