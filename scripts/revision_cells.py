@@ -6,9 +6,9 @@ import os
 import re
 import sys
 
-import openroad
 
-MACRO_MASTER = "fakeram_256x128"
+from layout_check import default_lefs, failures, read_def, report
+
 
 # Field, wrapper instance, register and the register bit of the wrapper's bit 0
 FIELDS = {
@@ -23,42 +23,6 @@ TIE = re.compile(r"^TIE(HI|LO)")
 # legalization moves it a few sites at most. 3 um centre to centre is about
 # ten such cells apart, so a partner that the placer carried off fails.
 PAIR_DISTANCE_UM = 3.0
-
-failures = []
-databases = []
-
-
-def report(ok, check, detail):
-    print(f"{'PASS' if ok else 'FAIL'} {check}: {detail}")
-    if not ok:
-        failures.append(check)
-
-
-def default_lefs():
-    platform = os.environ.get("PLATFORM_DIR") or os.path.join(
-        os.environ.get("FLOW_HOME", ""), "platforms", "asap7")
-    lef = os.path.join(platform, "lef")
-    names = ["asap7_tech_1x_201209.lef"]
-    names += [f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]
-    names += [f"{MACRO_MASTER}.lef"]
-    return [os.path.join(lef, name) for name in names]
-
-
-def read_def(lefs, path):
-    if not os.path.isfile(path):
-        report(False, "inputs", f"DEF {path!r} is missing")
-        return None
-    tech = openroad.Tech()
-    for lef in lefs:
-        tech.readLef(lef)
-    design = openroad.Design(tech)
-    design.readDef(path)
-    databases.append((tech, design))
-    block = design.getBlock()
-    if block is None:
-        report(False, "inputs", f"DEF {path} could not be read")
-    return block
-
 
 def plain(name):
     return name.replace("\\", "")

@@ -7,9 +7,9 @@ import sys
 import time
 
 import numpy
-import openroad
 
-MACRO_MASTER = "fakeram_256x128"
+from layout_check import default_lefs, failures, read_def, report
+
 
 # Spare names, as flow/spares.tcl gives them
 FULL_SPARE = re.compile(r"^(spare\d{3,})_([a-z0-9]+)_(\d+)$")
@@ -21,42 +21,6 @@ SUFFIX = "_ASAP7_75t_L"
 # spare within the distance, by Manhattan measure as well, so the figures
 # stay exact; otherwise the distance doubles and the row is measured again.
 WINDOW_UM = 20.0
-
-failures = []
-databases = []
-
-
-def report(ok, check, detail):
-    print(f"{'PASS' if ok else 'FAIL'} {check}: {detail}")
-    if not ok:
-        failures.append(check)
-
-
-def default_lefs():
-    platform = os.environ.get("PLATFORM_DIR") or os.path.join(
-        os.environ.get("FLOW_HOME", ""), "platforms", "asap7")
-    lef = os.path.join(platform, "lef")
-    names = ["asap7_tech_1x_201209.lef"]
-    names += [f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]
-    names += [f"{MACRO_MASTER}.lef"]
-    return [os.path.join(lef, name) for name in names]
-
-
-def read_def(lefs, path):
-    if not os.path.isfile(path):
-        report(False, "inputs", f"DEF {path!r} is missing")
-        return None
-    tech = openroad.Tech()
-    for lef in lefs:
-        tech.readLef(lef)
-    design = openroad.Design(tech)
-    design.readDef(path)
-    databases.append((tech, design))
-    block = design.getBlock()
-    if block is None:
-        report(False, "inputs", f"DEF {path} could not be read")
-    return block
-
 
 def short(master):
     return master[:-len(SUFFIX)] if master.endswith(SUFFIX) else master
