@@ -42,9 +42,10 @@ $(ECO_STAMPS)/route.done: $(ECO_STAMPS)/route.digest
 	  $(call write_def,$(ECO_LAYOUT)/2_route.odb,$(ECO_LAYOUT)/2_route.def) && cp $< $@; }
 
 # 3: reports, abstract and GDS by the flow's final stage, and the timing of
-# the new paths
+# the new paths; the patched synthesis comes first, since sign-off's equiv
+# of the ECO level compares with it
 eco: $(ECO_STAMPS)/final.done
-$(ECO_STAMPS)/final.digest: $(ECO_STAMPS)/route.done FORCE
+$(ECO_STAMPS)/final.digest: $(ECO_STAMPS)/route.done $(ECO_STAMPS)/synth.done FORCE
 	$(call digest,$(ECO_LAYOUT)/2_route.def $(FINAL_FILES) eco/timing.tcl,$(DONT_USE) $(OPENROAD_EXE))
 $(ECO_STAMPS)/final.done: $(ECO_STAMPS)/final.digest
 	@$(unchanged) || { rm -rf $(ECO_FINAL) && mkdir -p $(ECO_FINAL) && \
