@@ -75,6 +75,8 @@ R20    ``f33f47f``         sign-off   +94.9      0          +6.1       0        
 R21    ``041ece5``         release    +94.9      0          +6.1       0         0    22,844
 R22    ``e52dea3``         sign-off   +98.4      0          +8.7       0         0    22,887
 R22e   ``e52dea3``         ECO        +98.4      0          +8.9       0         0    22,887
+R23    ``fb59d2a``         release    +98.4      0          +8.7       0         0    22,887
+R23e   ``d93da10``         ECO        +98.4      0          +8.9       0         0    22,887
 =====  ==================  =========  =========  =========  =========  ========  ===  ==========
 
 ``--`` marks a figure that the run did not measure. P1 and P2 are runs on
@@ -145,8 +147,10 @@ thirteenth bench run where sign-off takes twelve, and passed the other 29
 checks, ``frozen`` with no cell added, removed, resized or moved among them
 (``spares_1.6.rst``, ``eco_1.6.1.rst``). Its area is the cells' and SRAMs'
 as routed, the same at both levels. R23, the release of 1.6 and 1.6.1, is
-``make signoff`` with ``--release`` in a fresh clone of ``fb59d2a`` beside
-the locked limits (``release_1.6.rst``).
+``make signoff`` with ``--release`` in a fresh clone beside the locked limits,
+at ``fb59d2a`` for the block level and, after a second pass, ``d93da10`` for
+the ECO level; both ended ``SIGNOFF PASS`` and rebuilt R22's DEFs byte for
+byte (``release_1.6.rst``).
 
 Records
 -------

@@ -28,8 +28,9 @@ spare cells (specification, Spare cells and metal-only changes;
 `runs/eco_1.6.1.rst`). The figures below are those of R22, `make signoff
 --record` on `e52dea3`, which ended `SIGNOFF PASS` for 1.6 with every own
 check passing, and for the ECO level failed one item, a thirteenth bench
-run where sign-off takes twelve, fixed in `4f5ce0d`. The release run R23 of
-`fb59d2a` builds and signs off both levels (see Release).
+run where sign-off takes twelve, fixed in `4f5ce0d`. Releases 1.6 and 1.6.1
+are commit `d93da10`, whose release run R23 ended `SIGNOFF PASS` at both
+levels (see Release).
 
 ![spare groups over the units, with the spares that release 1.6.1 used](runs/spares.png)
 
@@ -206,7 +207,7 @@ to a copy, so that `rtl/` still builds 1.6.
 | 1.3 | `1b028d7` | R14, [runs/release_1.3.rst](runs/release_1.3.rst) | `SIGNOFF PASS`, 30 passed, 4 not applicable | `build/flow/final/` |
 | 1.4 | `27bf492` | R18, [runs/release_1.4.rst](runs/release_1.4.rst) | `SIGNOFF PASS`, 29 passed, 5 not applicable (`lock` among them, since the clone had no locked limits beside it) | `build/flow/final/` |
 | 1.5 | `041ece5` | R21, [runs/release_1.5.rst](runs/release_1.5.rst) | `SIGNOFF PASS`, 30 passed, 4 not applicable, `lock` compared with the locked limits beside the clone | `build/flow/final/` |
-| 1.6 and 1.6.1 | `fb59d2a` | R23, [runs/release_1.6.rst](runs/release_1.6.rst) | see the record | `build/flow/final/` for 1.6, `build/eco/final/` for 1.6.1, the ECO's |
+| 1.6 and 1.6.1 | `d93da10` | R23, [runs/release_1.6.rst](runs/release_1.6.rst) | `SIGNOFF PASS` for `guillemot_saq`, 30 passed, 4 not applicable, and for `guillemot_saq_eco`, 31 passed, 3 not applicable, `lock` and `record` compared at both levels | `build/flow/final/` for 1.6, `build/eco/final/` for 1.6.1, the ECO's |
 
 A release is rebuilt from its commit in a fresh clone:
 
@@ -216,7 +217,7 @@ git checkout COMMIT
 make signoff THREADS=8 SIGNOFF_ARGS=--release
 ```
 
-with the release's commit from the table in place of `COMMIT`: `fb59d2a`
+with the release's commit from the table in place of `COMMIT`: `d93da10`
 for releases 1.6 and 1.6.1, which builds 1.6 and then 1.6.1 as an ECO on
 its routed database and signs off both levels, `041ece5` for release 1.5, `27bf492` for release 1.4, `1b028d7` for release 1.3, `55d3a15` for
 release 1.2, `d67bb6b` for release 1.1, and `3231e11` for release 1.0. Each
@@ -224,7 +225,13 @@ release's locked limits stand in its own commit, so an older release is
 rebuilt in a clone of its own, with no newer limits beside it: 1.4's die
 goal of 44,000 um2 fails the 45,694 um2 of the older outline. The release
 run of the newest release stands beside the locked limits, so that sign-off's
-`lock` compares them. At `041ece5` the run rebuilds 1.5 to GDS and signs it
+`lock` compares them. At `d93da10` the run rebuilds 1.6 to GDS, signs it off,
+builds 1.6.1 on its routed database and signs that off at its own level (R23
+in a clone beside the locked limits: both levels `SIGNOFF PASS`, both DEFs
+equal to R22's byte for byte, every own check of both levels passing; its
+first pass of the ECO level failed for want of the patched synthesis, which
+`d93da10` makes the ECO ask for, and the ECO level was signed off again in
+the same clone). At `041ece5` the run rebuilds 1.5 to GDS and signs it
 off in four modes (R21, in a clone beside the locked limits, rebuilt R20's
 DEF byte for byte, held every recorded figure, passed `lock` and every own
 check and the views, in 39 minutes). At `27bf492`
@@ -274,9 +281,9 @@ that R22 ran on its build.
 | outline, pins, abstract | 1.5's | the abstract equals 1.4's and 1.5's in outline, pins with positions, edges and order, and M7 to M9 (`make views`); 54.56% routed (bound 56%) | same (`make eco-views`) | 54.45% | met |
 | equivalence | final netlist equal to synthesis and RTL; RTL equal to 1.5's but for the IDs | sign-off `equiv`, `rtl` pass; `make equiv-release` against `041ece5` passes | sign-off `equiv` against the patched synthesis and `rtl` against the patched RTL pass; `make eco-equiv-layout` passes | against 1.4's | met |
 | routing, DRC, LVS | router 0 violations | 0; sign-off `routing`, `drc`, `lvs` pass | 0; pass | 0 | met |
-| testbench, gate-level | all runs pass | `bench` 17 of 17, `gatesim` 24 of 24 | `bench` 18 of 18 items with 13 runs, which sign-off's `design` check failed (at most 12); 12 runs from `4f5ce0d` | 17 of 17 | met for 1.6; 1.6.1 in R23 |
+| testbench, gate-level | all runs pass | `bench` 17 of 17, `gatesim` 24 of 24 | `bench` 18 of 18 items with 13 runs in R22, which sign-off's `design` check failed (at most 12); 17 of 17 with 12 runs in R23 | 17 of 17 | met |
 | mutants, coverage | 85% of 30, 70% of 20; 90% lines and branches | 93.3%, 70.0%; 100%, 99.6% | coverage passes | same | met |
-| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 passed | `SIGNOFF FAIL` on `design` (13 bench runs), 29 passed | `SIGNOFF PASS` | 1.6 met; 1.6.1 in R23 |
+| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 passed in R22; 30 with `--release` in R23 | `SIGNOFF FAIL` on `design` (13 bench runs) in R22; `SIGNOFF PASS`, 31 passed, with `--release` in R23 | `SIGNOFF PASS` | met |
 
 ## Open items
 
@@ -297,11 +304,11 @@ each also a row of `signoff/pending` where it concerns a sign-off item:
 
 - R22 did not sign off the ECO level: its `design` check failed on a
   thirteenth bench run, where sign-off takes twelve. The zero-target run now
-  joins the rate run (`4f5ce0d`), and the release run R23 signs off both
-  levels; see Release for its verdict.
-- The release run covers 1.6 and 1.6.1 in one clone of one commit
-  (`fb59d2a`), whose base sources build 1.6 and whose `eco/` builds 1.6.1.
-  1.6 has no release run of its own at an earlier commit.
+  joins the rate run (`4f5ce0d`), and R23 signed off both levels.
+- The release run covers 1.6 and 1.6.1 in one clone: its layout was built
+  at `17a6d70`, the later commits were pulled in before sign-off, and the
+  ECO level was signed off a second time after `d93da10`. 1.6 has no
+  release run of its own at an earlier commit.
 - The margins are thin in places: hold buffers 2,314 against 2,333, VSS drop
   7.25 mV against 7.32 mV, hold +8.7 ps.
 - The tck delay fit now weighs an offset at SS by half and stops past 6 ps
