@@ -12,7 +12,13 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 set_flatten_separator .
-read_rtl -top $top -ignore_assertions {*}$sources
+
+# the part's defines, from its design list
+set defines {}
+foreach name $::env(SYNTH_DEFINES) {
+  lappend defines -define $name
+}
+read_rtl {*}$defines -top $top -ignore_assertions {*}$sources
 
 # The run stops once the words are split into bits. The suffix .gates.v of
 # the dump asks for generic gates, which the checker reads as a netlist.

@@ -21,7 +21,13 @@ set_design_rules -same_polarity
 # modules, so the flat netlist names every cell by its module path.
 set_keep_hierarchy -all -across
 set_flatten_separator .
-read_rtl -top guillemot_saq -ignore_assertions {*}$sources
+
+# the part's defines, from its design list
+set defines {}
+foreach name $::env(SYNTH_DEFINES) {
+  lappend defines -define $name
+}
+read_rtl {*}$defines -top guillemot_saq -ignore_assertions {*}$sources
 
 read_sdc -read_dir /opt/signoff $sdc
 

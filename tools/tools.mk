@@ -8,10 +8,10 @@ EQUIV_TOOL ?= eqcheck
 # synthesis
 SYNTH_EFFORT ?= medium
 synth_run = SYNTH_LIBS='$(SLOW_LIBS)' SYNTH_LEFS='$(TECH_LEFS)' SYNTH_DONT_USE='$(DONT_USE)' \
-  SYNTH_EFFORT=$(SYNTH_EFFORT) $(SYNTH_TOOL) tools/synth.tcl $(1) $(THREADS) $(2) $(3)
+  SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_DEFINES='$(RTL_DEFINES)' $(SYNTH_TOOL) tools/synth.tcl $(1) $(THREADS) $(2) $(3)
 
 # reference for the equivalence check: $(1) file, $(2) sources, $(3) ports that the netlist lacks
-reference_run = $(SYNTH_TOOL) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --threads $(THREADS) \
+reference_run = $(SYNTH_TOOL) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --threads $(THREADS) $(addprefix -D ,$(RTL_DEFINES)) \
   --ignore-assertions $(addprefix --remove-port ,$(3)) --findings $(1).found -o $(1) $(2)
 
 # equivalence: $(1) folder that holds job.yaml and its inputs one level below
@@ -28,7 +28,7 @@ equiv_run = cd $$(realpath $(1)) && $(EQUIV_TOOL) --config job.yaml
 # the candidate is the RTL in generic gates, from the synthesis front end
 # stopped before mapping; its own job proves it against its reference.
 # gates_run: $(1) file, $(2) sources
-gates_run = SYNTH_LIBS='$(SLOW_LIBS)' $(SYNTH_TOOL) $(CURDIR)/tools/rtl_gates.tcl $(1) $(THREADS) $(TOP) $(2)
+gates_run = SYNTH_LIBS='$(SLOW_LIBS)' SYNTH_DEFINES='$(RTL_DEFINES)' $(SYNTH_TOOL) $(CURDIR)/tools/rtl_gates.tcl $(1) $(THREADS) $(TOP) $(2)
 
 # equiv_rtl_job: $(1) folder with the inputs in in/, $(2) golden reference,
 # $(3) candidate, $(4) job name; registers are compared one to one
