@@ -24,7 +24,7 @@ port                dir    width  clock     meaning
 ``rec_valid``       out    1      clk_core  a record is offered
 ``rec_ready``       in     1      clk_core  mode decision takes the record offered in this cycle
 ``rec_data``        out    128    clk_core  the record
-``rt_target``       in     32     clk_core  rate target in eighths of a bit, a level
+``rt_target``       in     32     clk_core  rate target in eighths of a bit, a level, 0 holds the deltas
 ``hclk``            in     1      clock     AHB clock, 2.5 ns
 ``hresetn``         in     1      hclk      AHB reset, active low, synchronous
 ``hsel``            in     1      hclk      slave select
@@ -111,6 +111,14 @@ value registered in the cycle in which its last work item enters the lanes.
 A value that is stable from the superblock's first beat to its record is
 therefore the one used.
 
+From release 1.6.1 a superblock compared with a target of zero reports
+``action`` 0 and leaves the deltas as they are, whatever its estimate. Frame
+rate control holds the target at zero until it has an estimate. Any other
+value, 1 included, is compared with the estimate and the band as before
+(``specification.rst``, Rate control). In release 1.6 and earlier a zero
+target is compared like any other value, so the deltas move up after every
+superblock whose estimate exceeds the band.
+
 AHB-Lite registers
 ------------------
 
@@ -141,8 +149,9 @@ offset   register       access  fields                                       res
                                 superblocks
 0x20+4s  ``SEG<s>``     RW      [5:0] ``dinit[s]``, [13:8] ``dmin[s]``,      0x001F_2000
                                 [21:16] ``dmax[s]``, two's complement
-0x40     ``ID``         RO      [31:16] 0x5A51, [15:12] metal revision,      release ID
-                                [11:0] release (`Releases`_)
+0x40     ``ID``         RO      [31:16] part (0x5A51 4K120, 0x5A52 4K144),   release ID
+                                [15:12] metal revision, [11:0] release
+                                (`Releases`_)
 0x50     ``STAT_BITS``  RO      estimated bits of the last frame             0
 0x54     ``STAT_DIST``  RO      distortion of the last frame                 0
 0x58     ``STAT_ACT``   RO      activity of the last frame                   0
@@ -184,8 +193,8 @@ Shift-IR and Shift-DR states.
 code    name        length  data register
 ======  ==========  ======  ======================================================
 0001    IDCODE      32      release IDCODE (`Releases`_): version in [31:28],
-                            part 0xA5C0, manufacturer field left 0 for the
-                            chip to assign
+                            part 0xA5C0 (4K120) or 0xA5C1 (4K144),
+                            manufacturer field left 0 for the chip to assign
 1000    MBIST       3       capture {running, fail, done}; on Update-DR a 1 in
                             bit 0 starts a BIST run unless one is running
 1111    BYPASS      1       capture 0
@@ -220,6 +229,9 @@ BIST start while a run is going         ignored
 ``rec_ready`` low for any length        the lanes wait for a free record entry; no record is lost
 rate target change inside a             the value registered when the last work item enters the
 superblock                              lanes is used
+zero rate target in the last            that superblock reports action 0, and the next frame's first
+superblock before a ``pix_sof`` that    superblock still runs on the commit's ``clamp(dinit)``
+applies a commit
 ======================================  ==========================================================
 
 Resets
@@ -284,7 +296,23 @@ release  ``ID``       IDCODE       change
 1.6      0x5A51_0106  0x7A5C_0001  function of 1.3 with spare cells for metal-only
                                    changes and the revision bits on tie cells; the
                                    chains are stitched again on the new placement
+1.6.1    0x5A51_1106  0x8A5C_0001  a zero rate target holds the deltas (`Rate
+                                   target`_), made on the 1.6 layout by rewiring
+                                   metal only
+1.7      0x5A51_0107  0x9A5C_0001  4K120 part: function of 1.6.1 on new base
+                                   layers, clk_core at 909 ps
+1.7      0x5A52_0107  0x9A5C_1001  4K144 part: the same function, pins and
+                                   timing at the ports, clk_core at 753 ps
 =======  ===========  ===========  =================================================
+
+Release 1.7 has two parts from one RTL, which differ only in their IDs and
+in the clk_core period that they are built and signed off for. Software
+tells them apart by ``ID[31:16]`` (0x5A51 for the 4K120 part, 0x5A52 for
+the 4K144 part), and a tester by the part number in ``IDCODE[27:12]``
+(0xA5C0 and 0xA5C1). Every register, field, cycle and reset value above
+holds for both parts. The part is chosen when the RTL is built, by the
+define ``SAQ_4K120`` or ``SAQ_4K144`` of the part's design list, and an RTL
+build with neither has no ID and stops.
 
 From release 1.6, ``ID[15:12]`` is the metal revision and ``IDCODE[31:28]``
 the version. Both are set by revision tie cells (``rtl/saq_revision.sv``), a

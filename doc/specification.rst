@@ -213,8 +213,10 @@ Rate control
 
 The controller holds eight signed 6-bit deltas ``d[s]``. The quantizer index
 of segment ``s`` is ``clamp(base_q + d[s], 0, 255)``. After each superblock,
-with ``T`` the sampled rate target and ``W`` the band::
+with ``T`` the sampled rate target and ``W`` the band, the first row that
+applies is taken::
 
+    T = 0             action hold:  d[s] unchanged
     bits > T + W      action up:    d[s] = clamp(d[s] + step, dmin[s], dmax[s])
     bits + W < T      action down:  d[s] = clamp(d[s] - step, dmin[s], dmax[s])
     otherwise         action hold:  d[s] unchanged
@@ -222,6 +224,16 @@ with ``T`` the sampled rate target and ``W`` the band::
 ``clamp(x, lo, hi)`` is ``lo`` if ``x < lo``, else ``hi`` if ``x > hi``,
 else ``x``, evaluated in that order. The sums are taken without overflow.
 The new deltas apply from the next superblock's first work item.
+
+The first row is new in release 1.6.1. Frame rate control drives
+``rt_target`` to zero until it has its first estimate, and up to release 1.6
+the unit then moved the deltas up after every superblock whose estimate
+exceeded the band. From 1.6.1 a superblock compared with a zero target keeps
+its deltas and reports action hold, and the deltas move again from the first
+superblock whose target is not zero. For example, with ``W = 256`` a
+superblock estimated at 18,000 eighths of a bit takes action up against
+``T = 1`` and hold against ``T = 0``. A commit still restarts the deltas at
+the next ``pix_sof`` (see Frames and configuration), whatever the target.
 
 Frames and configuration
 ------------------------
@@ -290,6 +302,12 @@ configuration is taken instead; it is built when the intake accepts the
 The rate target ``rt_target`` is a level held by frame rate control. It is
 registered every cycle, and the value registered when the superblock's last
 work item enters the lanes is the one compared.
+
+In release 1.6.1 that value (``target_sb``) also feeds a 32-bit zero detect.
+When it is zero, stage 7 registers both band flags as clear, so stage 8 takes
+the hold set and the record's ``action`` reads 0 (see Planned use in release
+1.6.1). ``target_sb`` is loaded about eight cycles before the superblock's
+last block reaches stage 7, so the detect has a full cycle.
 
 The testbench asserts the 10-cycle limit on every superblock, and the
 sustained workload prints ``FIGURE sb_cycles N``, the mean record interval,

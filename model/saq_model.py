@@ -221,6 +221,10 @@ def keep_stored(winners, stored, qindices):
 
 
 def rate_action(bits, target, band):
+    # Frame rate control holds the target at zero until it has an estimate,
+    # so a zero target keeps the deltas whatever the estimate.
+    if target == 0:
+        return ACTION_HOLD
     if bits > target + band:
         return ACTION_UP
     if bits + band < target:

@@ -33,24 +33,25 @@ def main():
             sys.exit(f"ERROR {path} is listed in {design} but missing")
         texts[path] = path.read_text()
 
-    # Each name must be declared exactly once in the whole file list, with a
-    # plain literal, or a renamed or moved constant would pass unseen.
+    # Each name must be declared with a plain literal, once for each part
+    # that the sources tell apart by a define, or a renamed or moved constant
+    # would pass unseen. Every declaration is set.
     failed = False
     for name in args.names:
         found = [(path, match) for path, text in texts.items() for match in declaration(name).finditer(text)]
-        if len(found) != 1:
-            print(f"ERROR {name} is declared {len(found)} times in {args.tree}, not once")
+        if not found:
+            print(f"ERROR {name} is not declared in {args.tree}")
             failed = True
             continue
-        path, match = found[0]
-        old = match.group(1)
-        if not LITERAL.fullmatch(old):
-            print(f"ERROR {name} in {path} is {old}, not a 32-bit hex literal")
-            failed = True
-            continue
-        text = texts[path]
-        texts[path] = text[:match.start(1)] + args.value + text[match.end(1):]
-        print(f"{name} in {path}: {old} set to {args.value}")
+        for path, match in reversed(found):
+            old = match.group(1)
+            if not LITERAL.fullmatch(old):
+                print(f"ERROR {name} in {path} is {old}, not a 32-bit hex literal")
+                failed = True
+                continue
+            text = texts[path]
+            texts[path] = text[:match.start(1)] + args.value + text[match.end(1):]
+            print(f"{name} in {path}: {old} set to {args.value}")
     if failed:
         sys.exit(1)
 
