@@ -2,8 +2,25 @@
 
 TOP := guillemot_saq
 THREADS ?= 8
-BUILD := build/flow
+
+# Two parts come from one RTL: 4k120 (level guillemot_saq, clk_core 909 ps)
+# and 4k144 (level guillemot_saq_4k144, 753 ps). Each has its own design
+# list, sign-off level and build folder, and the constraints take the part
+# from SAQ_PART.
+PARTS := 4k120 4k144
+PART ?= 4k120
+LEVEL_4k120 := guillemot_saq
+LEVEL_4k144 := guillemot_saq_4k144
+BUILD_4k120 := build/flow
+BUILD_4k144 := build/flow_4k144
+DESIGN_4k120 := design.json
+DESIGN_4k144 := design_4k144.json
+VIEWS_4k120 := build/views
+VIEWS_4k144 := build/views_4k144
+LEVEL := $(or $(LEVEL_$(PART)),$(error PART is $(PART), not one of $(PARTS)))
+BUILD := $(BUILD_$(PART))
 STAMPS := $(BUILD)/stamps
+export SAQ_PART := $(PART)
 
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
@@ -35,19 +52,19 @@ TECH_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
 # design sources and bench, as design.json lists them
-DESIGN_JSON ?= design.json
+DESIGN_JSON ?= $(DESIGN_$(PART))
 json = $(shell python3 -c 'import json; d=json.load(open("$(DESIGN_JSON)")); print(" ".join($(1)))')
 RTL := $(call json,d["files"])
+RTL_DEFINES := $(call json,d["defines"])
 BENCH := $(call json,d["bench"]["files"])
 BENCH_TOP := $(call json,[d["bench"]["top"]])
 BENCH_INC := $(call json,d["bench"]["inc"])
 
 # constraints: the flow's own and the files that it sources
 FLOW_SDC := constraints/flow.sdc
-FLOW_SDC_FILES := $(FLOW_SDC) $(addprefix constraints/,clocks.sdc derates.sdc ports.sdc crossings.sdc)
+FLOW_SDC_FILES := $(FLOW_SDC) $(addprefix constraints/,part.sdc clocks.sdc derates.sdc ports.sdc crossings.sdc)
 
 include tools/tools.mk
-include eco/eco.mk
 include flow/views.mk
 .DEFAULT_GOAL := all
 
@@ -92,10 +109,10 @@ FINAL_FILES = $(ROUTE_FILES) flow/pre_final_report.tcl scripts/bumps.tcl
 # synthesis
 synth: $(STAMPS)/synth.done
 $(STAMPS)/synth.digest: FORCE
-	$(call digest,$(RTL) tools/synth.tcl tools/tools.mk $(FLOW_SDC_FILES),$(SLOW_LIBS) $(DONT_USE) $(SYNTH_EFFORT))
+	$(call digest,$(RTL) tools/synth.tcl tools/tools.mk $(FLOW_SDC_FILES),$(SLOW_LIBS) $(DONT_USE) $(SYNTH_EFFORT) $(RTL_DEFINES))
 $(STAMPS)/synth.done: $(STAMPS)/synth.digest
 	@$(unchanged) || { rm -rf $(BUILD)/synth && mkdir -p $(BUILD)/synth && \
-	  $(call synth_run,$(BUILD)/synth,$(FLOW_SDC),$(RTL)) 2>&1 | tee $(BUILD)/synth/synth.log && \
+	  SAQ_SYNTHESIS=1 $(call synth_run,$(BUILD)/synth,$(FLOW_SDC),$(RTL)) 2>&1 | tee $(BUILD)/synth/synth.log && \
 	  cp $< $@; }
 
 # cell counts of the last synthesis, for the run records
@@ -105,7 +122,7 @@ runs/synth_cells.rst: $(STAMPS)/synth.done
 # equivalence of the synthesized netlist with the RTL
 equiv: $(STAMPS)/equiv.done
 $(STAMPS)/equiv.digest: $(STAMPS)/synth.done FORCE
-	$(call digest,$(RTL) $(BUILD)/synth/$(TOP).v $(EQUIV_JOB),$(SLOW_LIBS) $(EQUIV_WALL_S))
+	$(call digest,$(RTL) $(BUILD)/synth/$(TOP).v $(EQUIV_JOB),$(SLOW_LIBS) $(EQUIV_WALL_S) $(RTL_DEFINES))
 $(STAMPS)/equiv.done: $(STAMPS)/equiv.digest
 	@$(unchanged) || { rm -rf $(BUILD)/equiv && mkdir -p $(BUILD)/equiv/in && \
 	  $(call reference_run,$(BUILD)/equiv/in/ref.v,$(RTL)) && \
@@ -120,9 +137,11 @@ $(STAMPS)/equiv.done: $(STAMPS)/equiv.digest
 # The revision cells take their selection from the ID literals, so they are
 # set alike with them. The release's reference is the golden and a gate form
 # of this checkout's RTL the candidate; a job of its own proves that gate
-# form against this checkout's reference.
-RELEASE_NAME := 1.5
-RELEASE_COMMIT := 041ece5
+# form against this checkout's reference. Release 1.6.1 is 1.6's rtl/ with
+# the metal-only change's patch applied, both taken from its commit.
+RELEASE_NAME := 1.6.1
+RELEASE_COMMIT := d93da10
+RELEASE_PATCH := eco/rtl.patch
 RELEASE_IDS := ID_VALUE IDCODE
 RELEASE_ID_LITERAL := 32'h0000_0000
 RELEASE_EQUIV_DIR ?= $(BUILD)/equiv-release
@@ -135,8 +154,10 @@ design_files = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sy
 release_inputs = rm -rf $(1) && mkdir -p $(1)/release $(1)/current $(1)/in && \
   { git cat-file -e $(RELEASE_COMMIT)^{commit} 2>/dev/null || \
     { echo "FAIL release $(RELEASE_NAME) ($(RELEASE_COMMIT)) is not in the history of this checkout, as in a shallow clone"; false; }; } && \
-  { git archive $(RELEASE_COMMIT) design.json rtl | tar -x -C $(1)/release || \
-    { echo "FAIL no design.json and rtl/ in $(RELEASE_COMMIT)"; false; }; } && \
+  { git archive $(RELEASE_COMMIT) design.json rtl $(RELEASE_PATCH) | tar -x -C $(1)/release || \
+    { echo "FAIL no design.json, rtl/ and $(RELEASE_PATCH) in $(RELEASE_COMMIT)"; false; }; } && \
+  { patch -p1 -s -d $(1)/release < $(1)/release/$(RELEASE_PATCH) || \
+    { echo "FAIL $(RELEASE_PATCH) of $(RELEASE_COMMIT) does not apply to its rtl/"; false; }; } && \
   cp $(DESIGN_JSON) $(1)/current/design.json && cp -r rtl $(1)/current/ && \
   $(if $(2),{ patch -p1 -s -d $(1)/current < $(2) || { echo "FAIL $(2) does not apply to rtl/"; false; }; } &&) \
   for side in release current; do \
@@ -183,7 +204,7 @@ equiv-release-bad:
 # scan outputs that stitching added are left out of both
 equiv-place: $(STAMPS)/equiv-place.done
 $(STAMPS)/equiv-place.digest: $(STAMPS)/place.done FORCE
-	$(call digest,$(RTL) $(BUILD)/place/placed.def $(EQUIV_JOB),$(SLOW_LIBS) $(EQUIV_WALL_S))
+	$(call digest,$(RTL) $(BUILD)/place/placed.def $(EQUIV_JOB),$(SLOW_LIBS) $(EQUIV_WALL_S) $(RTL_DEFINES))
 $(STAMPS)/equiv-place.done: $(STAMPS)/equiv-place.digest
 	@$(unchanged) || { rm -rf $(BUILD)/equiv-place && mkdir -p $(BUILD)/equiv-place/in && \
 	  $(call reference_run,$(BUILD)/equiv-place/in/ref.v,$(RTL),scan_out) && \
@@ -262,7 +283,7 @@ $(STAMPS)/final.done: $(STAMPS)/final.digest
 
 # constraints and taps on the placed design, by the sign-off command
 early: $(STAMPS)/place.done
-	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(BUILD)/place/placed.def --out $(BUILD)/early
+	signoff run signoff/$(LEVEL).toml -j $(THREADS) --early $(BUILD)/place/placed.def --out $(BUILD)/early
 
 # floorplan and scan targets on the placed design
 check-floorplan: $(STAMPS)/place.done
@@ -322,7 +343,7 @@ clock-m7-bad: $(STAMPS)/final.done
 # signoff the routed layout.
 REVISION_DEF ?= $(BUILD)/place/placed.def
 REVISION_NETLIST ?= $(BUILD)/synth/$(TOP).v
-REVISION_EXPECT ?= id=0x0 version=0x7
+REVISION_EXPECT ?= id=0x0 version=0x9
 REVISION_DIR ?= $(BUILD)/revision-cells
 revision_cells = FLOW_HOME=$(FLOW_HOME) openroad -python -exit scripts/revision_cells.py --def $(1) \
   --netlist $(REVISION_NETLIST) $(addprefix --expect ,$(REVISION_EXPECT))
@@ -378,7 +399,7 @@ spare-coverage-bad: $(STAMPS)/place.done
 .PHONY: revision-cells revision-cells-bad spare-coverage spare-coverage-bad
 
 # IR map at 1.25 times the power of a sign-off run that took in power and ir
-SIGNOFF_OUT ?= build/signoff/$(TOP)
+SIGNOFF_OUT ?= build/signoff/$(LEVEL)
 IR_PYTHON ?= $(or $(PYTHON_EXE),python3)
 IR_DIR ?= $(BUILD)/ir-map
 # Each rail stays at or below release 1.4's drop at 1.25 times (R17), since
@@ -428,7 +449,7 @@ scan-sim-bad: $(NETLIST)
 
 # scan capture of random patterns through every chain, against the synthesized
 # netlist before scan insertion; on the final netlist once there is one
-CAPTURE_DIR ?= build/capture-sim
+CAPTURE_DIR ?= $(BUILD)/capture-sim
 CAPTURE_NETLIST ?= $(firstword $(wildcard $(BUILD)/final/$(TOP).v) $(CAPTURE_DIR)/placed.v)
 CAPTURE_REFERENCE ?= $(BUILD)/synth/$(TOP).v
 CAPTURE_PATTERNS ?= 64
@@ -464,7 +485,7 @@ capture-sim-bad: $(CAPTURE_NETLIST)
 RESET_DIR ?= $(BUILD)/reset-sim
 RESET_RTL ?= $(RTL)
 RECORD_RTL = $(filter %saq_record.sv,$(RESET_RTL))
-reset_run = mkdir -p $(1) && printf '%s\n' $(2) $(SIM_MODELS) tb/reset_x_tb.sv > $(1)/files.f && \
+reset_run = mkdir -p $(1) && printf '%s\n' $(addprefix +define+,$(RTL_DEFINES)) $(2) $(SIM_MODELS) tb/reset_x_tb.sv > $(1)/files.f && \
   { $(call sim_run,$(1)/files.f,reset_x_tb,$(SIM_SEED),) > $(1)/sim.log 2>&1; status=$$?; \
     grep '^RESET' $(1)/sim.log; [ $$status -eq 0 ] && grep -q '^RESET PASS' $(1)/sim.log; }
 
@@ -526,10 +547,10 @@ $(BUILD)/final/hold_classes.tsv:
 SKEW_DIR ?= $(BUILD)/clock-skew
 SKEW_LIMIT := 30
 SKEW_TCK_SCAN_LIMIT := 25
-# The mean clk_core arrival at SS may come no later than 1.5's. This check
-# read 284.0 ps on R20 (286.9 ps on R17), where sign-off's clock_arrival
-# figure was 276.2 ps.
-SKEW_MEAN_LIMITS := func:SS:clk_core:284.0
+# The mean clk_core arrival at SS stays within 10 ps of 1.6's on this check
+# (247.8 ps on R22), in both parts, so that the top's clock balance holds
+# for either.
+SKEW_MEAN_LIMITS := func:SS:clk_core:237.8:257.8
 SKEW_MODES := func shift capture
 SKEW_CORNERS := ss ff
 SCAN_CLOCK_MUXES := clk_core:u_clk_core_mux.u_mux hclk:u_hclk_mux.u_mux
@@ -560,8 +581,9 @@ clock-skew: $(STAMPS)/final.done
 # drives the same leaf. In the second a chain of buffers ahead of the TAP's
 # branch of tck puts the spread of tck at SS between the two limits, so
 # shift and capture fail there on the scan modes' limit alone, with the TAP
-# as the part of the latest pin. The mean's limit must fail on the routed
-# layout itself once it is set 0.1 ps under the measured mean.
+# as the part of the latest pin. The mean's window must fail on the routed
+# layout itself once it ends 0.1 ps under the measured mean, and once it
+# starts 0.1 ps over it.
 clock-skew-bad: $(STAMPS)/final.done
 	rm -rf $(SKEW_DIR)/bad $(SKEW_DIR)/bad_tap && mkdir -p $(SKEW_DIR)/bad $(SKEW_DIR)/bad_tap
 	SKEW_DB=$(BUILD)/final/6_final.odb LIB_FILES='$(call corner_libs,ss)' RULES_FILE=$(RCX_RULES) BAD_DIR=$(SKEW_DIR)/bad \
@@ -594,13 +616,16 @@ clock-skew-bad: $(STAMPS)/final.done
 	$(call skew_run,$(BUILD)/final/6_final.odb,$(BUILD)/final/6_final.spef,$(SKEW_DIR)/bad_mean,func,ss) || true; \
 	mean=$$(sed -n 's/^[A-Z]* mean func SS clk_core: \([0-9.]*\) ps.*/\1/p' $(SKEW_DIR)/bad_mean/func_ss.log); \
 	if [ -z "$$mean" ]; then echo "clock-skew gave no mean clk_core arrival in func at SS, see $(SKEW_DIR)/bad_mean/func_ss.log"; exit 1; fi; \
-	mean_limits=func:SS:clk_core:$$(awk -v mean=$$mean 'BEGIN { printf "%.1f", mean - 0.1 }'); \
 	mv $(SKEW_DIR)/bad_mean/func_ss.log $(SKEW_DIR)/bad_mean/measured.log; \
-	if $(call skew_run,$(BUILD)/final/6_final.odb,$(BUILD)/final/6_final.spef,$(SKEW_DIR)/bad_mean,func,ss); then \
-	  echo "clock-skew passed a mean of $$mean ps against a limit 0.1 ps under it"; exit 1; \
-	elif grep -q '^FAIL mean func SS clk_core' $(SKEW_DIR)/bad_mean/func_ss.log; then \
-	  echo "clock-skew fails on the mean with its limit under it: $$(grep '^FAIL mean' $(SKEW_DIR)/bad_mean/func_ss.log)"; \
-	else echo "clock-skew failed without a mean verdict, see $(SKEW_DIR)/bad_mean/func_ss.log"; exit 1; fi
+	for window in "0:$$(awk -v mean=$$mean 'BEGIN { printf "%.1f", mean - 0.1 }')" \
+	    "$$(awk -v mean=$$mean 'BEGIN { printf "%.1f", mean + 0.1 }'):1000"; do \
+	  mean_limits=func:SS:clk_core:$$window; \
+	  if $(call skew_run,$(BUILD)/final/6_final.odb,$(BUILD)/final/6_final.spef,$(SKEW_DIR)/bad_mean,func,ss); then \
+	    echo "clock-skew passed a mean of $$mean ps in the window $$window"; exit 1; \
+	  elif grep -q '^FAIL mean func SS clk_core' $(SKEW_DIR)/bad_mean/func_ss.log; then \
+	    echo "clock-skew fails on the mean outside its window: $$(grep '^FAIL mean' $(SKEW_DIR)/bad_mean/func_ss.log)"; \
+	  else echo "clock-skew failed without a mean verdict, see $(SKEW_DIR)/bad_mean/func_ss.log"; exit 1; fi; \
+	done
 .PHONY: clock-skew clock-skew-bad
 
 # Every cell with an input on a clock net, by master, on the routed database.
@@ -661,40 +686,37 @@ scan-en-settle: $(STAMPS)/final.done
 	  grep -q '^scan_en settles' $(BUILD)/final/scan_en_settle_$(corner).log || exit 1;)
 .PHONY: scan-en-settle
 
-# The release from a clean checkout: the layout to GDS, then the sign-off
-# command (SIGNOFF_ARGS=--release for a release), the project's own checks
-# and the hand-off views; then the metal-only ECO on that layout, signed off
-# at its own level with its own checks. Every check runs whatever failed
-# before it.
+# The release from a clean checkout, part by part: the layout to GDS, the
+# sign-off command at the part's level (SIGNOFF_ARGS=--release for a
+# release), the project's own checks and the hand-off views. Every check
+# runs whatever failed before it.
 OWN_CHECKS := check-routed check-routed-bad scan-sim scan-sim-bad capture-sim capture-sim-bad reset-sim reset-sim-bad ir-map ir-map-bad \
   clock-skew clock-skew-bad clock-cells clock-cells-bad hold-classes hold-classes-bad gated-share gated-share-bad power-table power-table-bad \
   views views-bad equiv-release equiv-release-bad revision-cells revision-cells-bad spare-coverage spare-coverage-bad clock-m7 clock-m7-bad
 # the layout checks that CI runs on the placement take the routed layout here
 ROUTED_CHECK_DEFS = REVISION_DEF=$(ROUTED_DEF) SPARE_DEF=$(ROUTED_DEF)
-ECO_SIGNOFF_OUT ?= build/signoff/$(TOP)_eco
-ECO_OWN_CHECKS := eco-check-routed eco-ir-map eco-views eco-revision-cells eco-spare-coverage eco-equiv-layout
 SIGNOFF_ARGS ?=
+signoff_verdict = grep -h '^SIGNOFF' build/signoff/$(1).log 2>/dev/null || echo 'no verdict'
 
-signoff: $(STAMPS)/final.done
+signoff-part: $(STAMPS)/final.done
 	@mkdir -p build/signoff
 	@status=0; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_OUT).log || status=1; \
+	signoff run signoff/$(LEVEL).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_OUT).log || status=1; \
 	for check in $(OWN_CHECKS); do \
-	  echo "== $$check"; \
-	  $(MAKE) --no-print-directory $$check THREADS=$(THREADS) $(ROUTED_CHECK_DEFS) || { echo "FAIL $$check"; status=1; }; \
+	  echo "== $(PART) $$check"; \
+	  $(MAKE) --no-print-directory $$check THREADS=$(THREADS) $(ROUTED_CHECK_DEFS) || { echo "FAIL $(PART) $$check"; status=1; }; \
 	done; \
-	echo "== eco"; \
-	if $(MAKE) --no-print-directory eco THREADS=$(THREADS); then \
-	  signoff run signoff/$(TOP)_eco.toml -j $(THREADS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(ECO_SIGNOFF_OUT).log || status=1; \
-	  for check in $(ECO_OWN_CHECKS); do \
-	    echo "== $$check"; \
-	    $(MAKE) --no-print-directory $$check THREADS=$(THREADS) || { echo "FAIL $$check"; status=1; }; \
-	  done; \
-	else echo "FAIL eco"; status=1; fi; \
-	echo "$(TOP): $$(grep -h '^SIGNOFF' $(SIGNOFF_OUT).log || echo 'no verdict')"; \
-	echo "$(TOP)_eco: $$(grep -h '^SIGNOFF' $(ECO_SIGNOFF_OUT).log 2>/dev/null || echo 'no verdict')"; \
+	echo "$(LEVEL): $$($(call signoff_verdict,$(LEVEL)))"; \
 	exit $$status
-.PHONY: signoff
+
+signoff:
+	@status=0; \
+	for part in $(PARTS); do \
+	  $(MAKE) --no-print-directory signoff-part PART=$$part THREADS=$(THREADS) SIGNOFF_ARGS='$(SIGNOFF_ARGS)' || status=1; \
+	done; \
+	$(foreach part,$(PARTS),echo "$(LEVEL_$(part)): $$($(call signoff_verdict,$(LEVEL_$(part))))";) \
+	exit $$status
+.PHONY: signoff signoff-part
 
 # the project's test command
 test:
@@ -707,7 +729,8 @@ SIM_TESTS ?= $(patsubst +test=%,%,$(filter +test=%,$(call json,d["bench"]["plusa
 SIM_SEED ?= 1
 sim:
 	@mkdir -p $(BUILD)/sim
-	@printf '%s\n' $(addprefix +incdir+,$(BENCH_INC)) $(RTL) $(SIM_MODELS) $(BENCH) > $(BUILD)/sim/files.f
+	@printf '%s\n' $(addprefix +define+,$(RTL_DEFINES)) $(addprefix +incdir+,$(BENCH_INC)) $(RTL) $(SIM_MODELS) $(BENCH) \
+	  > $(BUILD)/sim/files.f
 	@passed=0; failed=0; \
 	for test in $(SIM_TESTS); do \
 	  $(call sim_run,$(BUILD)/sim/files.f,$(BENCH_TOP),$(SIM_SEED),+test=$$test) > $(BUILD)/sim/$$test.log 2>&1; \
@@ -810,10 +833,11 @@ unit-picture:
 	FLOW_HOME=$(FLOW_HOME) $(or $(PYTHON_EXE),python3) scripts/unit_picture.py $(LAYOUT_DEF) $(UNIT_PNG)
 .PHONY: unit-picture
 
-# picture of the spare groups over the unit map, with the spares that the
-# metal-only change used
-SPARES_DEF ?= $(ECO)/final/$(TOP).def
-SPARES_REPORT ?= $(ECO)/layout/1_change.rpt
+# Picture of the spare groups over the unit map, with the spares that a
+# metal-only change used. Release 1.6.1's change is built at its own commit
+# (d93da10), whose make eco leaves its layout and report under build/eco/.
+SPARES_DEF ?= build/eco/final/$(TOP).def
+SPARES_REPORT ?= build/eco/layout/1_change.rpt
 SPARES_PNG ?= runs/spares.png
 spares-picture:
 	FLOW_HOME=$(FLOW_HOME) $(or $(PYTHON_EXE),python3) scripts/spares_picture.py $(SPARES_DEF) $(SPARES_REPORT) $(SPARES_PNG)

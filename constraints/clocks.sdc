@@ -4,9 +4,10 @@
 # drives every tree through the scan clock muxes.
 set saq_scan_mode [expr {$saq_mode in {shift capture}}]
 
-# core clock, 1.1 GHz
+# core clock, 1.1 GHz in the 4K120 part and 1.33 GHz in the 4K144 part
+source constraints/part.sdc
 if {!$saq_scan_mode} {
-  create_clock -name clk_core -period 909 [get_ports clk_core]
+  create_clock -name clk_core -period $saq_core_period [get_ports clk_core]
   set_clock_uncertainty -setup 30 [get_clocks clk_core]
   set_clock_uncertainty -hold 8 [get_clocks clk_core]
 }

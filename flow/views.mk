@@ -1,6 +1,6 @@
 # Hand-off views of the final layout, and their read-back
 
-VIEWS := build/views
+VIEWS := $(VIEWS_$(PART))
 FINAL := $(BUILD)/final
 FINAL_DONE := $(STAMPS)/final.done
 

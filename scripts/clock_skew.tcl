@@ -5,8 +5,8 @@
 # report; LIB_FILES: that corner's libraries; SKEW_LIMIT: largest spread in
 # ps; SKEW_TCK_SCAN_LIMIT: largest spread of tck in shift and capture;
 # SKEW_SCAN_MUXES: PART:INSTANCE for each scan clock mux; SKEW_MEAN_LIMITS:
-# MODE:CORNER:CLOCK:PS for each latest mean arrival; SKEW_OUT: table of
-# every pin.
+# MODE:CORNER:CLOCK:EARLIEST:LATEST for each window of a mean arrival, in
+# ps; SKEW_OUT: table of every pin.
 
 set mode $::env(SKEW_MODE)
 set corner $::env(SKEW_CORNER)
@@ -224,14 +224,21 @@ foreach clock [lsort [dict keys $domains]] {
     $spread $bound $early_pin $late_pin]
   puts "  gated $summary(gated); free $summary(free); parasitics: $parasitics"
   foreach entry $mean_limits {
-    lassign [split $entry :] limit_mode limit_corner limit_clock bound_mean
+    lassign [split $entry :] limit_mode limit_corner limit_clock bound_early bound_late
     if {$limit_mode ne $mode || $limit_corner ne $corner || $limit_clock ne $clock} continue
+    if {![string is double -strict $bound_early] || ![string is double -strict $bound_late]} {
+      puts "FAIL mean $mode $corner $clock: no window in $entry"
+      set failed 1
+      dict set judged $entry 1
+      continue
+    }
     set clock_mean [mean [lmap item $pins {lindex $item 0}]]
-    set mean_verdict [expr {$clock_mean > $bound_mean ? "FAIL" : "PASS"}]
+    set mean_verdict [expr {$clock_mean < $bound_early || $clock_mean > $bound_late ? "FAIL" : "PASS"}]
     if {$mean_verdict eq "FAIL"} {
       set failed 1
     }
-    puts [format "%s mean %s %s %s: %.1f ps (limit %s)" $mean_verdict $mode $corner $clock $clock_mean $bound_mean]
+    puts [format "%s mean %s %s %s: %.1f ps (window %s to %s)" $mean_verdict $mode $corner $clock $clock_mean \
+      $bound_early $bound_late]
     dict set judged $entry 1
   }
   if {!$split} {

@@ -28,7 +28,8 @@ step() {
   fi
 }
 
-# Sign-off's bench, mutant and coverage checks run beside the layout flow.
+# Sign-off's bench, mutant and coverage checks of the 4K120 part, and the
+# bench of the 4K144 part, run beside the layout flow.
 echo "== function (in the background)"
 signoff run signoff/guillemot_saq.toml --only lock,design,bench,mutants,coverage -j "$function_threads" \
   --out "$out/function" > "$out/function.log" 2>&1 &
@@ -36,6 +37,8 @@ function_pid=$!
 
 step lock signoff lock
 step model python3 -m pytest -q model
+
+# the 4K120 part, with the bad twins of the project's own checks
 step synth make synth THREADS="$threads"
 step gated-share make gated-share
 step gated-share-bad make gated-share-bad
@@ -48,7 +51,6 @@ step revision-cells make revision-cells
 step revision-cells-bad make revision-cells-bad
 step spare-coverage make spare-coverage
 step spare-coverage-bad make spare-coverage-bad
-step eco-sim make eco-sim
 step early make early THREADS="$threads"
 step scan-sim make scan-sim
 step scan-sim-bad make scan-sim-bad
@@ -61,6 +63,22 @@ step vectors-bad make vectors-bad
 step bench-bad make bench-bad
 step gating-sim make gating-sim
 step gating-sim-bad make gating-sim-bad
+
+# the 4K144 part: its bench, placement and the same layout checks
+echo "== function-4k144 (in the background)"
+signoff run signoff/guillemot_saq_4k144.toml --only lock,design,bench -j "$function_threads" \
+  --out "$out/function-4k144" > "$out/function-4k144.log" 2>&1 &
+function_4k144_pid=$!
+
+step synth-4k144 make synth PART=4k144 THREADS="$threads"
+step equiv-4k144 make equiv PART=4k144 THREADS="$threads"
+step place-4k144 make place PART=4k144 THREADS="$threads"
+step equiv-place-4k144 make equiv-place PART=4k144 THREADS="$threads"
+step check-floorplan-4k144 make check-floorplan PART=4k144
+step revision-cells-4k144 make revision-cells PART=4k144
+step spare-coverage-4k144 make spare-coverage PART=4k144
+step early-4k144 make early PART=4k144 THREADS="$threads"
+step reset-sim-4k144 make reset-sim PART=4k144
 
 background() {
   local name=$1
@@ -78,6 +96,7 @@ background() {
 }
 
 background function "$function_pid"
+background function-4k144 "$function_4k144_pid"
 
 [ ${#failures[@]} -eq 0 ] || echo "failed: ${failures[*]}"
 echo "$passed passed, $failed failed"

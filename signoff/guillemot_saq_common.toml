@@ -1,24 +1,8 @@
-# Modes, power, scan, allowances and crossings of every release
+# Power, scan, allowances and crossings of both parts
 
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/sim/fakeram_256x128.sv"]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["constraints/mbist.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/capture.sdc"]
 
 [power]
 mode = "func"

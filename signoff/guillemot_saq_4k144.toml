@@ -1,0 +1,35 @@
+include = ["signoff/guillemot_saq_4k144.limits.toml", "signoff/guillemot_saq_common.toml", "signoff/power_sources.toml"]
+design = "design_4k144.json"
+
+[files]
+synth = "build/flow_4k144/synth/guillemot_saq.v"
+def = "build/flow_4k144/final/guillemot_saq.def"
+gds = "build/flow_4k144/final/guillemot_saq.gds"
+
+# Bump feed points, from the grid as built. Both parts share the bumps and
+# the grid from M7 up, so they share the committed file.
+[[rebuilt]]
+committed = "signoff/power_sources.toml"
+built = "build/flow_4k144/final/power_sources.toml"
+
+# modes of the 4K144 part, clk_core at 753 ps
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { SAQ_PART = "4k144" }
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+vars = { SAQ_PART = "4k144" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { SAQ_PART = "4k144" }
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+vars = { SAQ_PART = "4k144" }
