@@ -686,6 +686,49 @@ scan-en-settle: $(STAMPS)/final.done
 	  grep -q '^scan_en settles' $(BUILD)/final/scan_en_settle_$(corner).log || exit 1;)
 .PHONY: scan-en-settle
 
+# Setup endpoints under the 4K144 part's bar (+38 ps) at SS in func and
+# mbist, by class, with the cells and wire of each class's worst path, on a
+# routed layout and its parasitics; the same on any part, layout or bar
+CLASSES_LAYOUT ?= $(BUILD)/final/6_final.odb
+CLASSES_SPEF ?= $(BUILD)/final/6_final.spef
+CLASSES_DIR ?= $(BUILD)/timing-classes
+CLASSES_DEF ?= $(BUILD)/final/$(TOP).def
+CLASSES_PNG ?= $(CLASSES_DIR)/slack.png
+timing_classes_run = CLASSES_LAYOUT=$(1) CLASSES_SPEF=$(2) CLASSES_MODE=$(4) CLASSES_OUT=$(3) PLATFORM_DIR=$(PLATFORM_DIR) \
+  $(OPENROAD_EXE) -exit -no_init -threads 4 -no_splash scripts/timing_classes.tcl > $(3)/$(4).log 2>&1
+timing-classes:
+	@mkdir -p $(CLASSES_DIR)
+	@for mode in func mbist; do \
+	  $(call timing_classes_run,$(CLASSES_LAYOUT),$(CLASSES_SPEF),$(CLASSES_DIR),$$mode) || \
+	    { echo "FAIL timing-classes: no table in $$mode, see $(CLASSES_DIR)/$$mode.log"; exit 1; }; \
+	done
+	python3 scripts/timing_classes.py $(CLASSES_DIR)/func.tsv $(CLASSES_DIR)/mbist.tsv > $(CLASSES_DIR)/classes.rst
+	@grep -m2 '^Worst setup slack' $(CLASSES_DIR)/classes.rst
+
+# picture of those endpoints by slack over the unit map
+slack-picture: $(CLASSES_DIR)/func.tsv
+	FLOW_HOME=$(FLOW_HOME) $(or $(PYTHON_EXE),python3) scripts/slack_picture.py $(CLASSES_DEF) $(CLASSES_PNG) \
+	  $(CLASSES_DIR)/func.tsv $(CLASSES_DIR)/mbist.tsv
+$(CLASSES_DIR)/func.tsv:
+	$(MAKE) --no-print-directory timing-classes
+
+# The table must fail on a copy with one slack that does not parse and on one
+# with an endpoint that no class takes.
+timing-classes-bad: $(CLASSES_DIR)/func.tsv
+	@rm -rf $(CLASSES_DIR)/bad && mkdir -p $(CLASSES_DIR)/bad
+	@awk -F'\t' -v OFS='\t' '!/^#/ && ++row == 2 { $$3 = "none" } { print }' $< > $(CLASSES_DIR)/bad/unparsed.tsv
+	@awk -F'\t' -v OFS='\t' '!/^#/ && ++row == 2 { $$1 = "u_nowhere.flop$$_DFF_P_/D"; $$2 = "u_nowhere.start$$_DFF_P_/QN" } { print }' \
+	  $< > $(CLASSES_DIR)/bad/unclassed.tsv
+	@for case in unparsed:'a number does not parse' unclassed:'no class for'; do \
+	  name=$${case%%:*}; verdict=$${case#*:}; \
+	  if python3 scripts/timing_classes.py $(CLASSES_DIR)/bad/$$name.tsv > $(CLASSES_DIR)/bad/$$name.txt; then \
+	    echo "timing-classes passed the $$name copy"; exit 1; \
+	  elif grep -q "^FAIL timing-classes: .*$$verdict" $(CLASSES_DIR)/bad/$$name.txt; then \
+	    echo "timing-classes fails on the $$name copy: $$(grep -m1 '^FAIL' $(CLASSES_DIR)/bad/$$name.txt)"; \
+	  else echo "timing-classes failed the $$name copy without its verdict, see $(CLASSES_DIR)/bad/$$name.txt"; exit 1; fi; \
+	done
+.PHONY: timing-classes timing-classes-bad slack-picture
+
 # The release from a clean checkout, part by part: the layout to GDS, the
 # sign-off command at the part's level (SIGNOFF_ARGS=--release for a
 # release), the project's own checks and the hand-off views. Every check
