@@ -16,7 +16,8 @@ Rates and sizes
 ---------------
 
 One pipe is rated for 4K120 luma, 995.3 Mpixel/s. With 10% spare this sets
-clk_core at 1.1 GHz. The quantizer lanes do one work item (one coefficient
+clk_core at 1.1 GHz. The same RTL also builds a 4K144 part with clk_core at
+753 ps (see The 4K144 part). The quantizer lanes do one work item (one coefficient
 for one segment) per lane per cycle, so ``LANES`` lanes take
 ``ceil(32,768 / LANES)`` cycles for the 4,096 coefficients x 8 segments of a
 superblock. The rate loop adds at most 10 idle cycles, which gives the
@@ -303,10 +304,10 @@ The rate target ``rt_target`` is a level held by frame rate control. It is
 registered every cycle, and the value registered when the superblock's last
 work item enters the lanes is the one compared.
 
-In release 1.6.1 that value (``target_sb``) also feeds a 32-bit zero detect.
-When it is zero, stage 7 registers both band flags as clear, so stage 8 takes
-the hold set and the record's ``action`` reads 0 (see Planned use in release
-1.6.1). ``target_sb`` is loaded about eight cycles before the superblock's
+From release 1.6.1 that value (``target_sb``) also feeds a 32-bit zero
+detect. When it is zero, stage 7 registers both band flags as clear, so stage
+8 takes the hold set and the record's ``action`` reads 0 (see Planned use in
+release 1.6.1). ``target_sb`` is loaded about eight cycles before the superblock's
 last block reaches stage 7, so the detect has a full cycle.
 
 The testbench asserts the 10-cycle limit on every superblock, and the
@@ -526,6 +527,7 @@ Clocks, resets and modes
 clock     port       period    domain
 ========  =========  ========  ====================================================
 clk_core  clk_core   909 ps    intake, lanes, rate loop, predictor, record, BIST
+                     (753 ps   in the 4K144 part)
 hclk      hclk       2.5 ns    AHB-Lite slave and shadow registers
 tck       tck        10 ns     TAP; every register in scan shift and capture
 ========  =========  ========  ====================================================
@@ -545,25 +547,32 @@ and these paths are timed like any other.
 ==============================  ========  ==============================================
 crossing                        bound     reason
 ==============================  ========  ==============================================
-``hold`` to ``cfg_pend``        909 ps    word and request leave on one hclk edge
-``stat_*`` to ``bus_stat_*``    1.818 ns  words are loaded two clk_core cycles before
-                                          their request
+``hold`` to ``cfg_pend``        one       word and request leave on one hclk edge
+                                period
+``stat_*`` to ``bus_stat_*``    two       words are loaded two clk_core cycles before
+                                periods   their request
 ==============================  ========  ==============================================
+
+Both bounds count clk_core periods, so ``constraints/crossings.sdc`` derives
+them from the part's period in ``constraints/part.sdc``: 909 ps and 1.818 ns
+in the 4K120 part, 753 ps and 1.506 ns in the 4K144 part. The reasons below
+hold in either part, with its own period.
 
 For the configuration, ``hold`` and ``request`` change on the same hclk edge.
 The first stage of the request synchronizer can catch the request at the very
 next clk_core edge, the second stage passes it one edge later, and
 ``cfg_pend`` loads on the edge after that. The earliest capture is therefore
-two clk_core periods (1.818 ns) after the launch. We bound the data path to
-one period, which leaves the other for the latency difference between the two
-trees, the capture register's setup and a first stage that resolves early.
+two clk_core periods (1.818 ns in the 4K120 part) after the launch. We bound
+the data path to one period, which leaves the other for the latency
+difference between the two trees, the capture register's setup and a first
+stage that resolves early.
 Under the 2.5 ns bound alone, a 2.0 ns path from ``hold`` could still be
 changing when ``cfg_pend`` loads.
 
 For the statistics, ``saq_stats`` loads the snapshot on the frame start, in
 the same cycle in which ``stat_update`` rises. ``stat_pending`` follows one
 cycle later and ``stat_request`` one cycle after that, so the words are two
-clk_core periods ahead of their request. A data path of at most 1.818 ns has
+clk_core periods ahead of their request. A data path of at most two periods has
 settled before the request leaves, and hclk loads ``bus_stat_*`` at least two
 hclk edges after that.
 
@@ -2389,6 +2398,14 @@ other change of logic still fails the compare.
 Planned use in release 1.6.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+Release 1.6.1 was made this way on the routed 1.6 layout, in metal alone,
+and stands as the hand-off of commit ``d93da10``. From release 1.7 the same
+function is part of the RTL of both parts, with the zero detect in the rate
+controller and the clear in the decision's band registers (``target_zero``),
+because both parts are new base layers. The spare groups and the revision
+cells stay, for later metal-only changes of either part. The rest of this
+section describes the change as it was planned for the 1.6 layout.
+
 Release 1.6.1 holds the deltas of a superblock whose compared target
 ``target_sb`` is zero, and its record's ``action`` is then 0. The change
 clears both band flags of the stage 7 compare, ``band_above`` and
@@ -2461,6 +2478,158 @@ logic power (mW)                    15.96 to 15.99    16.3           R20's 15.85
 ==================================  ================  =============  ==========================================
 
 Every figure here is an estimate until the 1.6 release run measures it.
+
+The 4K144 part
+--------------
+
+The same RTL builds a second part for the SoC's 4K144 product, which runs the
+same two pipes. At 8 lanes a frame takes 2,040 x 4,106 = 8,376,240 cycles,
+so 144 frames/s need 1,206.2 MHz. The rule that set the 4K120 part's clock,
+the rate plus 10% spare, gives 1,326.8 MHz, and the 4K144 part runs at 753
+ps (1,328 MHz, 10.1% spare). Both parts have the same function, pins,
+outline, abstract, bumps, M7 to M9 grid, bands, spare grid and clock plan, so
+one top floorplan and grid serve either of them.
+
+==============================  ====================  ====================
+item                            4K120 part            4K144 part
+==============================  ====================  ====================
+sign-off level                  ``guillemot_saq``     ``guillemot_saq_4k144``
+design list                     ``design.json``       ``design_4k144.json``
+define                          ``SAQ_4K120``         ``SAQ_4K144``
+``ID``, IDCODE                  0x5A51_0107,          0x5A52_0107,
+                                0x9A5C_0001           0x9A5C_1001
+clk_core period                 909 ps                753 ps
+synthesis period                909 ps                830 ps
+``hold`` to ``cfg_pend``        909 ps                753 ps
+``stat_*`` to ``bus_stat_*``    1.818 ns              1.506 ns
+setup target at SS              +90 ps                +38 ps (5%)
+logic / clock power             16.3 / 3.8 mW         19.7 / 4.6 mW
+build folder                    ``build/flow``        ``build/flow_4k144``
+==============================  ====================  ====================
+
+The power goals scale by 1,328 / 1,100, so the energy per cycle is the same.
+The period lives in ``constraints/part.sdc``, which every mode's constraints
+read, and ``SAQ_PART`` names the part there (the Makefile sets it from
+``PART``, and each sign-off level sets it for its modes). The two crossing
+bounds that count clk_core cycles follow from it (see Clocks, resets and
+modes). hclk, tck, every port budget in absolute time (pixel stream 320 ps,
+record 455 ps, rate target 410 ps, AHB 1.0 ns, test 3.0 ns), uncertainties,
+derates and corners are the same in both parts. The testbench runs at each
+level's period through sign-off's ``+period_ns``. The rate loop keeps its
+eleven stages and its 10-cycle window, so the 4K144 part has the same
+4,106-cycle superblock interval, and no register stage may be added from a
+lane's input to the quantizer registers.
+
+A clock gate's enable has 753 - 30 - 57 - 75 = 591 ps at SS in the 4K144
+part (see Enables and their timing), and the record's output stage sees
+``rec_ready`` with 753 - 455 - 30 = 268 ps left for its fanout, against 424
+ps in the 4K120 part.
+
+Where the time goes
+~~~~~~~~~~~~~~~~~~~
+
+Every path with less than about 194 ps of slack at 909 ps misses the 4K144
+part's bar, since 156 ps of period go and the bar asks for 38 ps. We timed
+the routed 1.6 layout (R23) at 753 ps in func and mbist at SS, with sign-off's
+extracted parasitics, without a new layout (``make timing-classes
+PART=4k144`` with that layout and SPEF, ``scripts/timing_classes.tcl``), and
+sorted the endpoints under the bar by class. Both modes give the same
+table, since the BIST paths have more than 97 ps to spare.
+
+===============================  ========  =========  ==========  =====================================
+class                            under 0   under +38  worst (ps)  worst path (cells, cell / net ps)
+===============================  ========  =========  ==========  =====================================
+record ports (``rec_ready``)     130       131        -54.7       ``rec_ready`` to ``rec_data[125]``
+                                                                  (9, 256.6 / 7.5)
+lane stage 1 (``m1_``)           41        196        -28.3       ``in_segment`` to ``m1_sum`` (13)
+lane stage 2 (``lv_``)           76        77         -61.0       ``m1_carry`` to ``lv_level[9]``
+                                                                  (26, 735.7 / 3.6)
+lane stage 3 (``rt_``)           24        111        -23.3       ``lv_segment`` to ``rt_dq_sum`` (15)
+lane stage 4 (``er_``)           11        73         -43.5       ``rt_dq_carry`` to ``er_error`` (19)
+lane stage 5 (``sq_``, rate)     7         29         -41.5       ``er_lrate_carry`` to ``lrate`` (19)
+intake and dispatch              362       519        -56.2       ``half_row`` to ``column_sum``
+                                                                  (26, 734.3 / 8.9)
+gather                           306       538        -57.5       lane ``sq_carry`` to ``cost_sum``
+                                                                  (19, 718.8 / 13.6)
+decision                         129       156        -52.3       ``band_low`` to ``margin_low`` (29)
+rate controller                  2         46         -0.6        ``deltas`` to ``up_deltas`` (14)
+predictor, SRAM and BIST         0         8          +0.4        ``frame_h`` to ``frame_size`` (18)
+statistics                       23        80         -45.7       ``bits_sum`` to ``stat_bits`` (29)
+pixel stream ports               0         1          +16.6       ``pix_ready`` register to its pin
+rate target, AHB and test ports  0         0
+crossings                        0         0
+all                              1,111     1,965      -61.0
+===============================  ========  =========  ==========  =====================================
+
+Wire is short on every class but the ports (48 to 108 um a path, against
+115 um on ``rec_ready`` and 229 um on ``pix_ready``), so the missing time is
+in the cells. The lane, intake, gather, decision and statistics paths are
+deep carry chains that synthesis built for 909 ps, mostly LVT: stage 2's
+carry-save resolve spends 384 ps in eleven ripple carries. ``rec_ready``
+reaches its 130 loads (128 ``rec_data`` bits, ``rec_valid`` and
+``spare_valid``) through nine cells, three of them hold buffers that 1.6's
+repair added for the port's minimum delay. The SRAM paths, which the plan
+feared with the 10% derate of the typical-only view, are not a class: the
+worst SRAM input keeps +189.6 ps and the worst BIST register +30.6 ps, on
+the 1.6 layout at 753 ps.
+
+Fixes by class
+~~~~~~~~~~~~~~
+
+Each class is fixed at its cause, in order of cost, and each idea is judged
+at placement or global route before a layout is routed.
+
+1. Synthesis at a shorter period. The deep classes (lanes, intake, gather,
+   decision, statistics) need faster adders, which only synthesis builds.
+   Synthesis of the 4K144 part aims at 830 ps (see Start below) and repair
+   after placement and after the trees closes the rest at 753 ps.
+2. Placement and sizing. Repair after the trees and at global route times
+   753 ps, with SLVT swaps where a class needs them, under the 25% cap. The
+   lanes and the intake take most of them. We expect about 20 to 23% SLVT
+   in the routed 4K144 part against about 10% in the 4K120 part.
+3. The record port. ``rec_ready`` keeps its same-cycle reload of the
+   record's output stage, as ``interface.rst`` states it. The fix is a
+   short, buffered fanout beside the east pins, and the output stage's clock
+   near the tree's mean, since its budget counts from the mean arrival.
+4. RTL, only for a class that the layout cannot close, with the report as
+   the reason. No class needed it in this release (``runs/part_4k144.rst``).
+
+Start
+~~~~~
+
+Synthesis reads the period, and the 4K120 part starts at 52.32% (the window
+is 51.5 to 52.5%), so a 17% shorter period can push the start out of the
+window, which by the floorplan's rule would size the outline and abstract
+again. A trial synthesis and floorplan of the 4K144 part at each period
+gave:
+
+=====================  ============  ===============  ======================
+synthesis period (ps)  cell area     start            WNS at 753 ps, placed
+=====================  ============  ===============  ======================
+753                    20,783.6 um2  52.77%           -117.7 ps
+790                    20,711.4 um2  52.59%           -122.5 ps
+820                    20,674.1 um2  52.51%           -189.2 ps
+830                    20,652.9 um2  52.46%           -139.8 ps
+850                    20,623.1 um2  52.40%           -209.8 ps
+909 (4K120 part)       20,599.1 um2  52.32%
+=====================  ============  ===============  ======================
+
+830 ps is the shortest period in these steps whose netlist starts inside the
+window, so synthesis of the 4K144 part aims there, with the crossing bounds
+of 830 ps and 1.66 ns that follow from it. The placed WNS before the trees
+does not follow the synthesis period closely, because repair after
+placement and after the trees does most of the work. The routed bound of
+56% then holds the area that repair adds.
+
+Power grid
+~~~~~~~~~~
+
+The 4K144 part draws about 10% more at 1.25 times peak power, since logic
+power follows the clock while the 16 mW counted for the SRAMs does not. The
+block's share of the 3% (8.51 mV on VDD and 7.32 mV on VSS, the top keeping
+12.49 and 13.68 mV, see the integration notes) holds in both parts, so the
+4K144 part may change its grid below M7, which the abstract does not show,
+but not M7 to M9, the bumps or the bands.
 
 Unit structure
 --------------
