@@ -51,6 +51,14 @@ export SAQ_TCK_SS_WEIGHT = 0.5
 export SAQ_TCK_BALANCE_LIMIT = 6
 # scan clock muxes of the RTL, the root of every tree
 export SAQ_CLOCK_MUX_CELL = AO22x2_ASAP7_75t_SL
+# clk_core root (gate_place.tcl). A kept BUFx16f 5 um from the mux toward
+# its loads gave trees of 668 and 785 buffers in 7 to 9 levels on the 4K120
+# and 4K144 placements, where the builder's own root gave 772 and 1,241 in
+# 10. Farther out the mux drives the wire itself and the mean arrival comes
+# later (3 to 4 ps at 10 um, 16 to 19 ps at 55 um). A BUFx12, BUFx12f or
+# BUFx24 there changed the tree below it from placement to placement.
+export SAQ_CLOCK_ROOT_CELL = BUFx16f_ASAP7_75t_SL
+export SAQ_CLOCK_ROOT_STEP = 5
 
 export HOLD_SLACK_MARGIN = 15
 # Repair aims past zero setup slack, since estimates from the extraction rules

@@ -88,3 +88,34 @@ set_cts_config -skip_nets tck
 foreach mux [get_cells {u_clk_core_mux.u_mux u_hclk_mux.u_mux}] {
   replace_cell $mux $::env(SAQ_CLOCK_MUX_CELL)
 }
+
+# Root of the clk_core tree. Left to itself the builder put a small cell
+# (BUFx4 or BUFx5) beside the mux to drive 100 to 125 um of wire to a
+# branch point far north of the registers, and its tree below came out
+# different with every placement. A strong cell a short step from the mux,
+# toward the clock pins that the mux drives, is kept from the builder, which
+# then builds the tree from its output.
+set mux [$block findInst u_clk_core_mux.u_mux]
+set mux_net [[$mux getFirstOutput] getNet]
+set root_loads {}
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm [$mux_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  lassign [center_of [$iterm getBBox]] x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+  lappend root_loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+lassign [center_of [[$mux getFirstOutput] getBBox]] mux_x mux_y
+set to_x [expr {$sum_x / [llength $root_loads] - $mux_x}]
+set to_y [expr {$sum_y / [llength $root_loads] - $mux_y}]
+set step [expr {$::env(SAQ_CLOCK_ROOT_STEP) * $dbu / hypot($to_x, $to_y)}]
+set root_x [expr {($mux_x + $to_x * $step) / $dbu}]
+set root_y [expr {($mux_y + $to_y * $step) / $dbu}]
+set root [insert_buffer -buffer_cell $::env(SAQ_CLOCK_ROOT_CELL) -load_pins $root_loads \
+  -location [list $root_x $root_y] -buffer_name clk_core_root -net_name clk_core_root_net]
+[sta::sta_to_db_inst $root] setDoNotTouch 1
+detailed_placement
+utl::info FLW 9304 [format "clk_core root: %s at (%.1f, %.1f) um ahead of %d clock pins." \
+  $::env(SAQ_CLOCK_ROOT_CELL) $root_x $root_y [llength $root_loads]]
