@@ -56,6 +56,7 @@ DESIGN_JSON ?= $(DESIGN_$(PART))
 json = $(shell python3 -c 'import json; d=json.load(open("$(DESIGN_JSON)")); print(" ".join($(1)))')
 RTL := $(call json,d["files"])
 RTL_DEFINES := $(call json,d["defines"])
+CORE_PERIOD_NS := $(call json,[str(c["period_ns"]) for c in d["clocks"] if c["port"] == "clk_core"])
 BENCH := $(call json,d["bench"]["files"])
 BENCH_TOP := $(call json,[d["bench"]["top"]])
 BENCH_INC := $(call json,d["bench"]["inc"])
@@ -284,6 +285,34 @@ $(STAMPS)/final.done: $(STAMPS)/final.digest
 # constraints and taps on the placed design, by the sign-off command
 early: $(STAMPS)/place.done
 	signoff run signoff/$(LEVEL).toml -j $(THREADS) --early $(BUILD)/place/placed.def --out $(BUILD)/early
+
+# The part's design list, sign-off level and build folder against the part
+# that the constraints name: its define, clk_core period, modes and files
+PART_CHECK_DIR ?= $(BUILD)/check-part
+check_part = python3 scripts/check_part.py --part $(PART) --design $(1) --config $(2) --build $(BUILD)
+check-part:
+	@$(call check_part,$(DESIGN_JSON),signoff/$(LEVEL).toml)
+
+# The check must fail on a design list with the other part's define and on
+# a sign-off level with one mode set to the other part.
+other_part = $(firstword $(filter-out $(PART),$(PARTS)))
+check-part-bad:
+	@rm -rf $(PART_CHECK_DIR) && mkdir -p $(PART_CHECK_DIR)
+	@sed 's/"SAQ_$(shell echo $(PART) | tr a-z A-Z)"/"SAQ_$(shell echo $(other_part) | tr a-z A-Z)"/' $(DESIGN_JSON) \
+	  > $(PART_CHECK_DIR)/define.json
+	@awk '/SAQ_PART = "$(PART)"/ && !done { sub("$(PART)", "$(other_part)"); done = 1 } { print }' signoff/$(LEVEL).toml \
+	  > $(PART_CHECK_DIR)/mode.toml
+	@for case in define.json:$(DESIGN_JSON):signoff/$(LEVEL).toml:define \
+	    mode.toml:$(DESIGN_JSON):$(PART_CHECK_DIR)/mode.toml:modes; do \
+	  IFS=: read name design config verdict <<< "$$case"; \
+	  [ $$name = define.json ] && design=$(PART_CHECK_DIR)/define.json; \
+	  if $(call check_part,$$design,$$config) > $(PART_CHECK_DIR)/$$name.log; then \
+	    echo "check-part passed $$name, which names the other part"; exit 1; \
+	  elif grep -q "^FAIL part $(PART) $$verdict:" $(PART_CHECK_DIR)/$$name.log; then \
+	    echo "check-part fails on $$name: $$(grep -m1 "^FAIL part $(PART) $$verdict:" $(PART_CHECK_DIR)/$$name.log)"; \
+	  else echo "check-part failed $$name without its verdict, see $(PART_CHECK_DIR)/$$name.log"; exit 1; fi; \
+	done
+.PHONY: check-part check-part-bad
 
 # floorplan and scan targets on the placed design
 check-floorplan: $(STAMPS)/place.done
@@ -735,7 +764,8 @@ timing-classes-bad: $(CLASSES_DIR)/func.tsv
 # runs whatever failed before it.
 OWN_CHECKS := check-routed check-routed-bad scan-sim scan-sim-bad capture-sim capture-sim-bad reset-sim reset-sim-bad ir-map ir-map-bad \
   clock-skew clock-skew-bad clock-cells clock-cells-bad hold-classes hold-classes-bad gated-share gated-share-bad power-table power-table-bad \
-  views views-bad equiv-release equiv-release-bad revision-cells revision-cells-bad spare-coverage spare-coverage-bad clock-m7 clock-m7-bad
+  views views-bad equiv-release equiv-release-bad revision-cells revision-cells-bad spare-coverage spare-coverage-bad clock-m7 clock-m7-bad \
+  check-part check-part-bad gating-sim gating-sim-bad timing-classes timing-classes-bad
 # the layout checks that CI runs on the placement take the routed layout here
 ROUTED_CHECK_DEFS = REVISION_DEF=$(ROUTED_DEF) SPARE_DEF=$(ROUTED_DEF)
 SIGNOFF_ARGS ?=
@@ -776,7 +806,8 @@ sim:
 	  > $(BUILD)/sim/files.f
 	@passed=0; failed=0; \
 	for test in $(SIM_TESTS); do \
-	  $(call sim_run,$(BUILD)/sim/files.f,$(BENCH_TOP),$(SIM_SEED),+test=$$test) > $(BUILD)/sim/$$test.log 2>&1; \
+	  $(call sim_run,$(BUILD)/sim/files.f,$(BENCH_TOP),$(SIM_SEED),+test=$$test +period_ns=$(CORE_PERIOD_NS)) \
+	    > $(BUILD)/sim/$$test.log 2>&1; \
 	  if [ $$? -eq 0 ] && grep -q '^BENCH PASS' $(BUILD)/sim/$$test.log; then \
 	    passed=$$((passed + 1)); echo "pass $$test"; \
 	  else \

@@ -15,6 +15,6 @@ set saq_core_period [dict get $saq_part_periods $::env(SAQ_PART)]
 # 820 ps at 52.51%, so synthesis aims at 830 ps (52.46%) and repair after
 # placement closes the rest at 753 ps.
 set saq_synthesis_periods {4k120 909 4k144 830}
-if {[info exists ::env(SAQ_SYNTHESIS)]} {
+if {[info exists ::env(SAQ_SYNTHESIS)] && $::env(SAQ_SYNTHESIS) eq "1"} {
   set saq_core_period [dict get $saq_synthesis_periods $::env(SAQ_PART)]
 }

@@ -37,6 +37,10 @@ function_pid=$!
 
 step lock signoff lock
 step model python3 -m pytest -q model
+step check-part make check-part
+step check-part-bad make check-part-bad
+step check-part-4k144 make check-part PART=4k144
+step check-part-4k144-bad make check-part-bad PART=4k144
 
 # the 4K120 part, with the bad twins of the project's own checks
 step synth make synth THREADS="$threads"
@@ -79,6 +83,7 @@ step revision-cells-4k144 make revision-cells PART=4k144
 step spare-coverage-4k144 make spare-coverage PART=4k144
 step early-4k144 make early PART=4k144 THREADS="$threads"
 step reset-sim-4k144 make reset-sim PART=4k144
+step gating-sim-4k144 make gating-sim PART=4k144
 
 background() {
   local name=$1
