@@ -2483,10 +2483,13 @@ The 4K144 part
 --------------
 
 The same RTL builds a second part for the SoC's 4K144 product, which runs the
-same two pipes. At 8 lanes a frame takes 2,040 x 4,106 = 8,376,240 cycles,
-so 144 frames/s need 1,206.2 MHz. The rule that set the 4K120 part's clock,
-the rate plus 10% spare, gives 1,326.8 MHz, and the 4K144 part runs at 753
-ps (1,328 MHz, 10.1% spare). Both parts have the same function, pins,
+same two pipes. The 4K120 part's clock came from the luma rate plus 10%. For
+the 4K144 part we count cycles instead, which is stricter, because it takes
+in the padded bottom row and the 10-cycle stall of every superblock. At 8
+lanes a frame takes 2,040 x 4,106 = 8,376,240 cycles, so 144 frames/s need
+1,206.2 MHz, and with 10% spare 1,326.8 MHz. The 4K144 part runs at 753 ps
+(1,328 MHz, 10.1% spare). On the same count the 4K120 part needs 1,005.1
+MHz, and 909 ps leaves it 9.4% spare. Both parts have the same function, pins,
 outline, abstract, bumps, M7 to M9 grid, bands, spare grid and clock plan, so
 one top floorplan and grid serve either of them.
 
@@ -2534,7 +2537,11 @@ the routed 1.6 layout (R23) at 753 ps in func and mbist at SS, with sign-off's
 extracted parasitics, without a new layout (``make timing-classes
 PART=4k144`` with that layout and SPEF, ``scripts/timing_classes.tcl``), and
 sorted the endpoints under the bar by class. Both modes give the same
-table, since the BIST paths have more than 97 ps to spare.
+table, because no BIST path is worse than the functional paths of its
+endpoint below the bar (the two modes first differ above +97 ps). The
+router's timer, which the script runs in, reads the 1.6 layout 3.4 ps under
+sign-off at 909 ps (+95.0 against +98.4 ps), on one conditional arc of
+``AO221x1``, so the table is a few ps pessimistic.
 
 ===============================  ========  =========  ==========  =====================================
 class                            under 0   under +38  worst (ps)  worst path (cells, cell / net ps)
@@ -2554,24 +2561,23 @@ gather                           306       538        -57.5       lane ``sq_carr
 decision                         129       156        -52.3       ``band_low`` to ``margin_low`` (29)
 rate controller                  2         46         -0.6        ``deltas`` to ``up_deltas`` (14)
 predictor, SRAM and BIST         0         8          +0.4        ``frame_h`` to ``frame_size`` (18)
-statistics                       23        80         -45.7       ``bits_sum`` to ``stat_bits`` (29)
+other (statistics and the rest)  23        80         -45.7       ``bits_sum`` to ``stat_bits`` (29)
 pixel stream ports               0         1          +16.6       ``pix_ready`` register to its pin
 rate target, AHB and test ports  0         0
 crossings                        0         0
 all                              1,111     1,965      -61.0
 ===============================  ========  =========  ==========  =====================================
 
-Wire is short on every class but the ports (48 to 108 um a path, against
-115 um on ``rec_ready`` and 229 um on ``pix_ready``), so the missing time is
-in the cells. The lane, intake, gather, decision and statistics paths are
+Wire is short on most classes (32 to 115 um a path, every branch counted,
+against 229 um on ``pix_ready``), so the missing time is in the cells. The lane, intake, gather, decision and statistics paths are
 deep carry chains that synthesis built for 909 ps, mostly LVT: stage 2's
 carry-save resolve spends 384 ps in eleven ripple carries. ``rec_ready``
 reaches its 130 loads (128 ``rec_data`` bits, ``rec_valid`` and
 ``spare_valid``) through nine cells, three of them hold buffers that 1.6's
 repair added for the port's minimum delay. The SRAM paths, which the plan
-feared with the 10% derate of the typical-only view, are not a class: the
-worst SRAM input keeps +189.6 ps and the worst BIST register +30.6 ps, on
-the 1.6 layout at 753 ps.
+feared with the 10% derate of the typical-only view, are not a class of
+their own: the worst SRAM input keeps +189.6 ps, and the banks' BIST error
+registers (+29.7 ps at worst) fall in the predictor's row.
 
 Fixes by class
 ~~~~~~~~~~~~~~
@@ -2590,7 +2596,14 @@ at placement or global route before a layout is routed.
 3. The record port. ``rec_ready`` keeps its same-cycle reload of the
    record's output stage, as ``interface.rst`` states it. The fix is a
    short, buffered fanout beside the east pins, and the output stage's clock
-   near the tree's mean, since its budget counts from the mean arrival.
+   near the tree's mean, since its budget counts from the mean arrival. The
+   path also has a floor. In capture at FF, with its minimum input delay of
+   0 (less the flow's 10 ps pad), it must still meet hold at the output
+   stage, and that does not follow the period. A faster fanout or a later
+   output-stage clock spends that hold slack, and repair then pads the same
+   paths, so each such change is judged on the record row of ``make
+   timing-classes`` and the ``rec_ready`` row of ``make hold-classes``
+   together.
 4. RTL, only for a class that the layout cannot close, with the report as
    the reason. No class needed it in this release (``runs/part_4k144.rst``).
 
