@@ -42,6 +42,35 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.35
 
+# Denser M5 in the 4K144 part
+# On the 4K120 grid the 4K144 part dropped VSS 10.26 mV at 1.25 times (limit
+# 7.32 mV), at a 58 uW clock buffer halfway between two VSS straps. Where a
+# rail lies far from its bumps, it gets an M5 strap 0.6 um on each side of
+# every strap of the other rail, so that its rails reach a strap within
+# 1.05 um: VSS from x = 100 um east, VDD from 50 to 100 um and from 150 um
+# east, each zone starting halfway between two bump columns. The VSS rails
+# also end 4 um past their first strap in the west, where a clock buffer
+# dropped 8.74 mV, so VSS gets a strap 0.6 um west of the first VDD strap.
+set dense_grid [expr {$::env(SAQ_PART) eq "4k144"}]
+set vdd_west [tcl::mathfunc::min {*}[dict get $columns VDD]]
+set vss_east [tcl::mathfunc::max {*}[dict get $columns VSS]]
+set dense_vss_x [expr {($vss_west + $vdd_east) / 2}]
+set dense_zones [list VSS $dense_vss_x $core_ux 1.35 \
+                      VDD [expr {($vdd_west + $vss_west) / 2}] $dense_vss_x 4.05 \
+                      VDD [expr {($vdd_east + $vss_east) / 2}] $core_ux 4.05]
+if {$dense_grid} {
+  foreach {net x1 x2 other_offset} $dense_zones {
+    set other [expr {$core_lx + $other_offset + 5.4 * ceil(($x1 - $core_lx - $other_offset) / 5.4)}]
+    foreach side {-0.6 0.6} {
+      set first [expr {$other + $side}]
+      set count [expr {int(floor((min($x2, $core_ux - 0.06) - $first) / 5.4)) + 1}]
+      add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 5.28 -pitch 5.4 -number_of_straps $count -nets $net \
+        -offset [expr {$first - $core_lx}]
+    }
+  }
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 5.28 -pitch 5.4 -number_of_straps 1 -nets VSS -offset 0.75
+}
+
 # M6 in slots of 2.7 um; the first and third of every four here
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 0.675
 
@@ -124,6 +153,24 @@ foreach {layer slot} {M6 2.7 M8 2.8} {
         set x2 [expr {$x2 == $core_ux ? $x2 : $x2 - 1.0}]
         add_strap $net $layer $x1 [expr {$y1 + $shift}] $x2 [expr {$y2 + $shift}]
       }
+    }
+  }
+}
+
+# One more M6 VSS strap in four east of x = 100 um in the 4K144 part
+if {$dense_grid} {
+  set base {}
+  foreach wire [[$block findNet VDD] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M6" && [$box xMin] == [$core xMin]} {
+        lappend base [list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+      }
+    }
+  }
+  foreach strap [lsort -unique $base] {
+    lassign $strap y1 y2
+    if {$y2 + 1.35 <= $core_uy} {
+      add_strap VSS M6 $dense_vss_x [expr {$y1 + 1.35}] $core_ux [expr {$y2 + 1.35}]
     }
   }
 }
