@@ -60,7 +60,13 @@ export SAQ_CLOCK_MUX_CELL = AO22x2_ASAP7_75t_SL
 export SAQ_CLOCK_ROOT_CELL = BUFx16f_ASAP7_75t_SL
 export SAQ_CLOCK_ROOT_STEP = 5
 
-export HOLD_SLACK_MARGIN = 15
+# Hold repair aims 10 ps past zero. At 15 ps, with this release's trees, the
+# 4K120 part took 2,809 hold buffers (803 on scan links, against limits of
+# 2,333 and 900), most of them on ends that already met hold by 10 to 15 ps,
+# where release 1.6 took 2,314 and read +8.7 ps at sign-off. At 10 ps the
+# same layout took 1,704 (137 on scan links) and read +0.9 ps of hold at
+# sign-off, and at 8 ps a tdi end missed by 1.0 ps.
+export HOLD_SLACK_MARGIN = 10
 # Repair aims past zero setup slack, since estimates from the extraction rules
 # leave the routed design close to what repair saw.
 export SETUP_SLACK_MARGIN = 80
