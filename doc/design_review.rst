@@ -1260,3 +1260,143 @@ with the flow and ECO scripts and trial layouts of 1.6, and gave P1 to P9.
        final netlist is proved against the patched RTL
      - ``make eco-equiv-layout`` and sign-off ``equiv`` of
        ``guillemot_saq_eco``
+
+Release 1.7
+-----------
+
+Release 1.7 builds two parts from one RTL, the 4K120 part at 909 ps and a
+4K144 part at 753 ps, with 1.6.1's zero-target hold folded into the RTL.
+The plan was first written as a 1.25 GHz grade that replaced the 1.1 GHz
+part. Two readers who had no part in it worked cases through it against
+its budgets and limits, and gave M1 to M7, after which the plan became the
+two parts. The specification's section on the 4K144 part was then read
+against the job by a reviewer who had not written it, with the constraints,
+sign-off levels, design lists, IDs and Makefile, and gave N1 to N8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - Raising the block's drop limits to 9.67 and 8.32 mV takes part of
+       the top's share of the 3% (block and top would reach 22.16 and 22.00
+       mV against 21.0), and the SRAMs' 16 mW does not follow the clock, so
+       VSS on 1.6's grid comes to about 8 mV.
+     - high
+     - both parts keep 8.51 and 7.32 mV; the 4K144 part gets denser M5 and
+       M6 straps where a rail lies far from its bumps (``flow/pdn.tcl``),
+       M7 to M9 unchanged
+     - ``make ir-map PART=4k144`` in ``make signoff``, sign-off ``ir``,
+       ``make views`` against 1.4's abstract
+   * - M2
+     - 800 ps leaves 4K144 3.6% spare, where the rule asks for 10%.
+     - high
+     - 753 ps (1,328 MHz, 10.1%); the 4K120 part stays at 909 ps
+     - the locked limits of ``guillemot_saq_4k144`` and its sign-off
+   * - M3
+     - Replacing the 1.1 GHz part breaks 1.6's goals at 909 ps (SLVT
+       leakage, drop), and kept 1.6.1 as the 1.1 GHz hand-off.
+     - medium
+     - two parts, each its own level, limits, design list and build folder;
+       1.6 and 1.6.1 stay the hand-off of ``d93da10``
+     - both levels in one ``make signoff``
+   * - M4
+     - A 17% shorter period can push the start out of 51.5 to 52.5%.
+     - medium
+     - trial syntheses at 753 to 850 ps; synthesis of the 4K144 part aims
+       at 830 ps (52.46%), repair closes the rest at 753 ps
+     - ``make check-floorplan PART=4k144`` in CI; specification, Start
+   * - M5
+     - The crossing bounds written as clk_core cycles (909 and 1,818 ps)
+       make their reasons false at a shorter period.
+     - low
+     - both bounds follow the part's period in ``constraints/part.sdc``
+       (753 and 1,506 ps in the 4K144 part), reasons restated
+     - sign-off ``crossings`` and ``exceptions`` on both levels
+   * - M6
+     - Loading the record's output stage only when empty changes a port's
+       cycles, and "RTL, IDs aside" conflicted with RTL fixes.
+     - low
+     - ``rec_ready`` keeps its same-cycle reload; the layout closes the
+       class, and no RTL change was needed
+     - the locked testbench on both levels; the record row of ``make
+       timing-classes``
+   * - M7
+     - Re-applying 1.6.1 as an ECO on a faster database puts its band
+       compare below zero at 753 ps.
+     - medium
+     - the change is folded into the RTL of both parts and the ECO level
+       leaves main
+     - ``make equiv-release`` of ``rtl/`` against 1.6.1 (``d93da10`` with
+       its ``eco/rtl.patch``), and its failing case
+   * - N1
+     - The 4K144 period counts cycles while the 4K120 clock came from luma
+       pixels, so "the same rule" gives 761 ps on pixels and 904 ps for the
+       4K120 part on cycles.
+     - low
+     - the section says that the cycle count is stricter and gives both
+       parts' spare on it (9.4% and 10.1%)
+     - the specification; ``bench_sb_cycles`` at most 4,106 at 0.753 ns
+   * - N2
+     - A faster ``rec_ready`` fanout or a later output-stage clock gains
+       setup only by spending hold slack in capture at FF, which repair
+       then pays back on the same paths.
+     - medium
+     - the section states the hold floor, and changes to the record path are
+       judged on its setup and hold rows together
+     - ``make timing-classes PART=4k144``, ``make hold-classes PART=4k144``,
+       sign-off hold in capture at FF
+   * - N3
+     - The section named no grid change, yet on 1.6's grid both rails of
+       the 4K144 part fail (about 8.7 and 8.0 mV); the early drop step
+       spreads one load by area and cannot tell the parts apart.
+     - medium
+     - the grid change is named with its figures; the early step stays a
+       guide for the background, since a strong clock buffer between two
+       straps decided every trial
+     - ``make ir-map PART=4k144`` and sign-off ``ir``
+   * - N4
+     - The IDs could silently be the other part's: a design list with the
+       wrong define builds and signs off, and with both defines the 4K144
+       branch won.
+     - medium
+     - a build with both defines stops as one with neither; ``make
+       check-part`` holds each level's define, period, modes and folders
+       to its part
+     - ``make check-part`` and its bad twin on both parts, in CI and in
+       ``make signoff``
+   * - N5
+     - The project's own bench runs never saw 753 ps, and the gating bench
+       ran on neither part in ``make signoff``.
+     - low
+     - ``make sim`` and ``make gating-sim`` pass the design list's period;
+       the gating bench runs on both parts; the locked reset bench keeps its
+       own 909 ps clock
+     - ``make gating-sim PART=4k144`` in CI and in ``make signoff``
+   * - N6
+     - The class table and its text differed from the generated table (row
+       names, the BIST registers under the bar, wire lengths) and did not
+       say that its timer reads 3.4 ps low.
+     - low
+     - the table follows ``make timing-classes``, with the timer's offset
+       stated
+     - ``make timing-classes`` on the 1.6 layout
+   * - N7
+     - Any value of ``SAQ_SYNTHESIS`` switched the constraints to the
+       synthesis period, and the stage digests would not notice.
+     - low
+     - only the value 1, which the synthesis recipe alone sets
+     - ``make early`` on both parts in CI
+   * - N8
+     - Interchangeable parts need the same clock insertion at the top, and
+       the section gave no arrival; the builds then read 313.4 and 293.1 ps,
+       both outside 247.8 +/- 10 ps.
+     - medium
+     - a kept root buffer beside the clk_core mux gives both trees 1.6's
+       shape; the mean arrival of each part is held to the window
+     - ``make clock-skew`` with its window on both parts in ``make signoff``
