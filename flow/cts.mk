@@ -67,6 +67,10 @@ export SAQ_CLOCK_ROOT_STEP = 5
 # same layout took 1,704 (137 on scan links) and read +0.9 ps of hold at
 # sign-off, and at 8 ps a tdi end missed by 1.0 ps.
 export HOLD_SLACK_MARGIN = 10
+# Input hold in the scan scenes is padded by 10 ps (timing_modes.tcl), and
+# by 15 ps in the 4K144 part, where with 10 ps sign-off read rec_ready into
+# rec_valid 0.14 ps short in shift and capture at FF.
+export SAQ_INPUT_HOLD_PAD = $(if $(filter 4k144,$(SAQ_PART)),15,10)
 # Repair aims past zero setup slack, since estimates from the extraction rules
 # leave the routed design close to what repair saw.
 export SETUP_SLACK_MARGIN = 80

@@ -9,9 +9,9 @@ set ::clock_tree_built 1
 source $::env(SAQ_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# Input hold in the scan modes gets 10 ps more here than sign-off asks
-# (constraints/ports.sdc).
-set ::saq_input_hold_pad 10
+# Input hold in the scan modes gets more here than sign-off asks
+# (constraints/ports.sdc), by the part's pad (cts.mk).
+set ::saq_input_hold_pad $::env(SAQ_INPUT_HOLD_PAD)
 foreach {mode sdc} [list shift $::env(SAQ_SHIFT_SDC) capture $::env(SAQ_CAPTURE_SDC)] {
   read_sdc -mode $mode $sdc
   set_mode $mode
