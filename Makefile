@@ -742,12 +742,20 @@ $(CLASSES_DIR)/func.tsv:
 	$(MAKE) --no-print-directory timing-classes
 
 # The table must fail on a copy with one slack that does not parse and on one
-# with an endpoint that no class takes.
-timing-classes-bad: $(CLASSES_DIR)/func.tsv
+# with an endpoint that no class takes. The copies come from a table of its
+# own with the bar at 400 ps, so that a layout with no endpoint under the
+# part's bar still gives rows to break.
+CLASSES_BAD_BAR := 400
+timing-classes-bad:
 	@rm -rf $(CLASSES_DIR)/bad && mkdir -p $(CLASSES_DIR)/bad
-	@awk -F'\t' -v OFS='\t' '!/^#/ && ++row == 2 { $$3 = "none" } { print }' $< > $(CLASSES_DIR)/bad/unparsed.tsv
+	@CLASSES_BAR=$(CLASSES_BAD_BAR) $(call timing_classes_run,$(CLASSES_LAYOUT),$(CLASSES_SPEF),$(CLASSES_DIR)/bad,func) || \
+	  { echo "FAIL timing-classes: no table at $(CLASSES_BAD_BAR) ps, see $(CLASSES_DIR)/bad/func.log"; exit 1; }
+	@rows=$$(grep -vc '^#' $(CLASSES_DIR)/bad/func.tsv); [ $$rows -ge 3 ] || \
+	  { echo "FAIL timing-classes: $$rows rows at $(CLASSES_BAD_BAR) ps, too few to break"; exit 1; }
+	@awk -F'\t' -v OFS='\t' '!/^#/ && ++row == 2 { $$3 = "none" } { print }' $(CLASSES_DIR)/bad/func.tsv \
+	  > $(CLASSES_DIR)/bad/unparsed.tsv
 	@awk -F'\t' -v OFS='\t' '!/^#/ && ++row == 2 { $$1 = "u_nowhere.flop$$_DFF_P_/D"; $$2 = "u_nowhere.start$$_DFF_P_/QN" } { print }' \
-	  $< > $(CLASSES_DIR)/bad/unclassed.tsv
+	  $(CLASSES_DIR)/bad/func.tsv > $(CLASSES_DIR)/bad/unclassed.tsv
 	@for case in unparsed:'a number does not parse' unclassed:'no class for'; do \
 	  name=$${case%%:*}; verdict=$${case#*:}; \
 	  if python3 scripts/timing_classes.py $(CLASSES_DIR)/bad/$$name.tsv > $(CLASSES_DIR)/bad/$$name.txt; then \
