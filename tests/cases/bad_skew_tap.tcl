@@ -183,8 +183,15 @@ proc arrivals {} {
   return [list [expr {$late - $early}] [tcl::mathfunc::max {*}$tap] $late]
 }
 
+# A count of 0 resizes the head to the cell instead, a finer step where one
+# buffer ahead of the branch already overshoots the window.
+set head_master [[$head getMaster] getName]
 proc insert_chain {cell count} {
-  global head_pin location
+  global head head_pin location
+  if {$count == 0} {
+    replace_cell [get_cells [$head getName]] $cell
+    return {}
+  }
   set made {}
   for {set index 0} {$index < $count} {incr index} {
     lappend made [insert_buffer -buffer_cell $cell -load_pins [get_pins $head_pin] -location $location \
@@ -207,11 +214,15 @@ foreach cell [lsort [get_lib_cells */BUF*_SL]] {
   if {![get_property $cell is_buffer]} {
     continue
   }
-  foreach count {1 2 3} {
+  foreach count {0 1 2 3} {
     set made [insert_chain [get_name $cell] $count]
     estimate_parasitics -placement
     lappend trials [list [get_name $cell] $count [lindex [arrivals] 0]]
-    remove_buffers $made
+    if {$count == 0} {
+      replace_cell [get_cells [$head getName]] $head_master
+    } else {
+      remove_buffers $made
+    }
   }
 }
 
@@ -229,9 +240,12 @@ while {1} {
   }]] 0]
   lassign $best cell count predicted
   lappend tried [list $cell $count]
-  if {[llength $chain] > 0} {
+  if {[llength $chain] > 0 || [[$head getMaster] getName] ne $head_master} {
     global_route -start_incremental
-    remove_buffers $chain
+    if {[llength $chain] > 0} {
+      remove_buffers $chain
+    }
+    replace_cell [get_cells [$head getName]] $head_master
   }
   set chain [insert_chain $cell $count]
   detailed_placement
@@ -255,7 +269,7 @@ while {1} {
   write_spef $::env(BAD_DIR)/bad_skew_tap.spef
   read_spef $::env(BAD_DIR)/bad_skew_tap.spef
   lassign [arrivals] spread tap_late late
-  puts [format "bad_skew_tap: %d x %s ahead of %s, the TAP's branch: tck spread in shift at SS %.1f ps (%.1f foreseen), TAP latest %.1f ps, latest of all %.1f ps" \
+  puts [format "bad_skew_tap: %d x %s ahead of %s (0: the head resized), the TAP's branch: tck spread in shift at SS %.1f ps (%.1f foreseen), TAP latest %.1f ps, latest of all %.1f ps" \
     $count $cell $head_pin $spread [expr {$predicted + $offset}] $tap_late $late]
   incr rounds
   if {$spread >= $low + 1.0 && $spread <= $high - 1.0 && $tap_late >= $late} {
