@@ -1,8 +1,9 @@
 Guillemot-SAQ integration notes
 ===============================
 
-Guillemot-SAQ comes to the chip as one hardened block, ``guillemot_saq``,
-built flat in ASAP7 for 1.1 GHz. Luma enters on the west edge, one record
+Guillemot-SAQ comes to the chip as one hardened block, built flat in ASAP7,
+as the 4K120 part ``guillemot_saq`` for 1.1 GHz or the 4K144 part
+``guillemot_saq_4k144`` for 1.33 GHz. Luma enters on the west edge, one record
 per superblock leaves on the east edge, configuration arrives over AHB-Lite
 on the south edge, and the TAP and the 16 scan chains sit on the north edge.
 The block takes its supply straight from the package bumps above it, on its
@@ -12,7 +13,9 @@ reset it and test it. What the ports and registers do is in
 ``interface.rst``, and how the block works is in ``specification.rst``.
 
 Figures that a new layout can move are given in tables and name their run
-(``runs/README.rst``). The section on releases 1.6 and 1.6.1 gives those of
+(``runs/README.rst``). The section on release 1.7 gives those of R24 and
+R25, the two parts' sign-off runs (``runs/release_1.7.rst``), and the
+section on releases 1.6 and 1.6.1 those of
 R22, ``make signoff --record`` on commit ``e52dea3``
 (``runs/spares_1.6.rst``). The tables below are those of R20, ``make
 signoff --record`` on the release 1.5 layout (commit ``f33f47f``), which
@@ -27,6 +30,69 @@ which the release run R18 rebuilt byte for byte. The position tables still
 give R13's positions of release 1.3 beside R17's, since R20's are R17's.
 Figures that rest on the typical-only view of the SRAM are marked as
 estimates and listed at the end.
+
+Release 1.7
+-----------
+
+Release 1.7 comes as two parts from one RTL, the 4K120 part
+(``guillemot_saq``, clk_core at 909 ps) and the 4K144 part
+(``guillemot_saq_4k144``, clk_core at 753 ps, for 4K144 on the same two
+pipes). Both have the function of release 1.6.1, whose zero-target hold is
+now part of the RTL, and the same register map, pins and their order,
+outline, SRAM row, bumps, bands, M7 to M9 grid, spare grid and clock plan.
+Both abstracts equal release 1.4's reference in outline, pins, edges, order
+and M7 to M9 (``make views``), so either part drops into the same place of
+the top floorplan and grid. They differ in the clk_core period, in the
+crossing bounds that follow it, in the 4K144 part's denser straps on M5 and
+M6, which the abstract does not show, and in their IDs, by which software
+and the tester tell them apart:
+
+==========  ===========  ===========  =========================
+part        ``ID``       IDCODE       clk_core
+==========  ===========  ===========  =========================
+4K120       0x5A51_0107  0x9A5C_0001  909 ps, 1.1 GHz
+4K144       0x5A52_0107  0x9A5C_1001  753 ps, 1.33 GHz
+==========  ===========  ===========  =========================
+
+``ID[31:16]`` gives the part (0x5A51 or 0x5A52) and ``IDCODE[27:12]`` its
+part number (0xA5C0 or 0xA5C1). Every port budget is the same absolute time
+in both parts, so the top's budgets do not change with the part, but the
+record's ``rec_ready`` leaves the 4K144 part's output stage 268 ps in place
+of 424 ps, and the 4K144 part needs a clk_core that meets its period.
+
+The figures of R24 (4K120) and R25 (4K144), at SS unless named:
+
+=========================================  ============  ============
+figure                                     4K120 (R24)   4K144 (R25)
+=========================================  ============  ============
+mean clk_core arrival, sign-off            254.8 ps      266.5 ps
+mean clk_core arrival, clock-skew check    261.7 ps      276.4 ps
+mean hclk arrival                          158.2 ps      181.3 ps
+mean tck arrival, func                     410.8 ps      419.9 ps
+mean tck arrival, shift and capture        386.2 ps      399.3 ps
+setup, worst                               +98.7 ps      +36.1 ps
+worst port slack, pixel stream             +227.7 ps     +117.1 ps
+worst port slack, record                   +95.2 ps      +38.1 ps
+worst port slack, rate target              +226.5 ps     +77.2 ps
+worst port slack, AHB                      +918.5 ps     +795.1 ps
+power at TT, sustained workload            32.98 mW      36.79 mW
+logic power                                15.95 mW      19.76 mW
+clock power                                3.46 mW       4.22 mW
+drop at 1.25 times, VDD                    7.91 mV       7.97 mV
+drop at 1.25 times, VSS                    7.29 mV       5.55 mV
+SLVT share                                 10.2%         19.7%
+=========================================  ============  ============
+
+The port slacks come from ``make timing-classes`` with a bar of 3,000 ps
+on sign-off's parasitics, whose timer reads within about 3 ps of sign-off's.
+Both parts keep the block's share of the 3% drop, 8.51 mV on VDD and 7.32 mV
+on VSS, so the top keeps 12.49 mV and 13.68 mV of the 21.0 mV with either
+part. The mean clk_core arrival differs between the parts by 11.7 ps at SS on sign-off's figure
+(254.8 and 266.5 ps), so a top tree balanced to one part must move its taps by that much
+for the other; both miss the window of 247.8 +/- 10 ps that was set to keep
+1.6's balance (``signoff/pending``, ``clock_mean_window``). The chains are
+stitched again on each part's placement, so each part has its own pattern
+set, told apart by the IDs.
 
 Release 1.6 and 1.6.1
 ---------------------

@@ -77,6 +77,8 @@ R22    ``e52dea3``         sign-off   +98.4      0          +8.7       0        
 R22e   ``e52dea3``         ECO        +98.4      0          +8.9       0         0    22,887
 R23    ``fb59d2a``         release    +98.4      0          +8.7       0         0    22,887
 R23e   ``d93da10``         ECO        +98.4      0          +8.9       0         0    22,887
+R24    ``3194c55``         sign-off   +98.7      0          +0.9       0         0    22,948
+R25    ``1a2e49f``         sign-off   +36.1      0          +1.3       0         0    23,177
 =====  ==================  =========  =========  =========  =========  ========  ===  ==========
 
 ``--`` marks a figure that the run did not measure. P1 and P2 are runs on
@@ -152,6 +154,20 @@ at ``fb59d2a`` for the block level and, after a second pass, ``d93da10`` for
 the ECO level; both ended ``SIGNOFF PASS`` and rebuilt R22's DEFs byte for
 byte (``release_1.6.rst``).
 
+R24 and R25 are release 1.7's two parts, each ``make signoff-part`` with
+``--record`` in the working tree: R24 the 4K120 part on ``3194c55`` and R25
+the 4K144 part on ``1a2e49f`` (``part_4k144.rst``, ``release_1.7.rst``).
+R24 ended ``SIGNOFF PASS`` with 29 checks, and every own check passed but
+``clock-skew`` (the mean clk_core arrival of 261.7 ps, over its window),
+``clock-skew-bad`` (its late-TAP copy found no step inside the window,
+mended in ``add6a5d``) and ``timing-classes-bad`` (no row to break under
+the bar, mended in ``1a2e49f``). A rebuild at ``2e065cd`` gave R24's DEF
+byte for byte. R25
+ended ``SIGNOFF OPEN`` with 28 checks passed and the logic power goal
+open (19.76 mW against 19.7 mW, ``signoff/pending``), setup +36.1 ps and
+hold +1.3 ps, and its own checks passed but ``clock-skew`` (276.4 ps, over
+the window); every other own check and its bad twin passed, ``clock-skew-bad`` with its resized TAP head at 27.7 ps.
+
 Records
 -------
 
@@ -175,10 +191,19 @@ Records
   not run.
 - ``hold_repair.rst``: the hold buffers of R2 by class and cause, and the
   runs H1 to H4 that recovered the setup margin.
-- ``signoff.csv``: R20's main figures, written by ``signoff run --record``,
-  which later runs are held to (R2's until R4, R4's until R9, R9's until
-  R12, R13's until R16, R17's until R19, and R6's for the ECO configuration
-  of release 1.1).
+- ``part_4k144.rst``: the 4K144 part, from the 1.6 layout timed at 753 ps
+  to R25, by class, with the trials; ``slack_4k144.png`` shows its
+  endpoints under +38 ps by slack on the 1.6 layout at 753 ps (top) and on
+  R25's layout (bottom), from ``make slack-picture`` on each, stacked with
+  ImageMagick's ``convert -append``; ``units_4k144.png`` is R25's layout by
+  unit (``make unit-picture PART=4k144``).
+- ``release_1.7.rst``: release 1.7's two parts, R24 and R25, their verdicts
+  and figures; ``signoff_R24.txt`` and ``signoff_R25.txt`` are excerpts.
+- ``signoff.csv``: R24's and R25's main figures, one set a level, written
+  by ``signoff run --record``, which later runs are held to (R2's until R4,
+  R4's until R9, R9's until R12, R13's until R16, R17's until R19, R20's
+  until R22, R22's until R24, and R6's for the ECO configuration of release
+  1.1).
 - ``eco.rst``: release 1.1's ECO, run R6: what changed, cells and nets,
   timing, power and drop before and after, the tests that fail on 1.0, and
   what was not run; ``signoff_R6.txt`` is its excerpt.
