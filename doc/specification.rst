@@ -1924,6 +1924,17 @@ hclk mux drives a BUFx12f 31 um east of it (about 7 fF against 6.1 fF at the
 aim), and the 609 hclk flops and the 92 buffers of their tree stay in the
 configuration guide, six cells deep.
 
+From release 1.7 the clk_core mux drives one kept BUFx16f placed 5 um from
+it toward its loads (``clk_core_root``, ``flow/gate_place.tcl``), and the
+builder builds the tree from that cell's output. Left to choose, the builder
+put a small cell beside the mux to drive 100 to 125 um of trunk, and its
+tree came out one level deeper with every branch padded to the latest, 772
+and 1,241 buffers on the two parts' placements in 1.7, with a mean arrival
+of 293.1 and 313.4 ps at SS. With the root the trees have 790 and 823 cells
+on clock nets in 7 to 9 levels (``runs/part_4k144.rst``). Hold repair aims
+at 10 ps in 1.7, in place of 15 ps, since the new trees left most of 2,809
+hold buffers on ends that met hold by 10 to 15 ps.
+
 tck enters at its north pin, (2.7, 192.2) um. The TAP lies in the north-west
 strip and has 53 clock pins. Its 52 rising-edge registers hang on two BUFx8
 leaves of 26 pins (at most 28, about 16 fF and a 29 ps edge at SS) under a
