@@ -139,10 +139,14 @@ $(STAMPS)/equiv.done: $(STAMPS)/equiv.digest
 # set alike with them. The release's reference is the golden and a gate form
 # of this checkout's RTL the candidate; a job of its own proves that gate
 # form against this checkout's reference. Release 1.6.1 is 1.6's rtl/ with
-# the metal-only change's patch applied, both taken from its commit.
+# the metal-only change's patch applied, both taken from its commit. The
+# reset repair of 1.7 changed the commit and statistics crossings, so those
+# files are taken from this checkout on both sides, and the compare holds
+# every other file to 1.6.1.
 RELEASE_NAME := 1.6.1
 RELEASE_COMMIT := d93da10
 RELEASE_PATCH := eco/rtl.patch
+RELEASE_REPAIRED := rtl/guillemot_saq.sv rtl/saq_cfg_cdc.sv rtl/saq_stats.sv
 RELEASE_IDS := ID_VALUE IDCODE
 RELEASE_ID_LITERAL := 32'h0000_0000
 RELEASE_EQUIV_DIR ?= $(BUILD)/equiv-release
@@ -159,6 +163,7 @@ release_inputs = rm -rf $(1) && mkdir -p $(1)/release $(1)/current $(1)/in && \
     { echo "FAIL no design.json, rtl/ and $(RELEASE_PATCH) in $(RELEASE_COMMIT)"; false; }; } && \
   { patch -p1 -s -d $(1)/release < $(1)/release/$(RELEASE_PATCH) || \
     { echo "FAIL $(RELEASE_PATCH) of $(RELEASE_COMMIT) does not apply to its rtl/"; false; }; } && \
+  cp $(RELEASE_REPAIRED) $(1)/release/rtl/ && \
   cp $(DESIGN_JSON) $(1)/current/design.json && cp -r rtl $(1)/current/ && \
   $(if $(2),{ patch -p1 -s -d $(1)/current < $(2) || { echo "FAIL $(2) does not apply to rtl/"; false; }; } &&) \
   for side in release current; do \
@@ -183,7 +188,7 @@ equiv-release:
 	@$(call release_job,$(RELEASE_EQUIV_DIR),gates); $(call gates_verdict,$(RELEASE_EQUIV_DIR))
 	@$(call release_job,$(RELEASE_EQUIV_DIR),release); \
 	case $$status in \
-	  $(EQUIV_EQUAL)) echo "PASS rtl/ is equivalent to release $(RELEASE_NAME) ($(RELEASE_COMMIT)) with the IDs set alike";; \
+	  $(EQUIV_EQUAL)) echo "PASS rtl/ is equivalent to release $(RELEASE_NAME) ($(RELEASE_COMMIT)) with the IDs set alike and $(notdir $(RELEASE_REPAIRED)) as here";; \
 	  $(EQUIV_DIFFERENT)) echo "FAIL rtl/ differs from release $(RELEASE_NAME) ($(RELEASE_COMMIT)) beyond its IDs, see $(RELEASE_EQUIV_DIR)/release.log"; exit 1;; \
 	  *) echo "FAIL no verdict against release $(RELEASE_NAME) (exit $$status), see $(RELEASE_EQUIV_DIR)/release.log"; exit 1;; \
 	esac
@@ -715,6 +720,34 @@ scan-en-settle: $(STAMPS)/final.done
 	  grep -q '^scan_en settles' $(BUILD)/final/scan_en_settle_$(corner).log || exit 1;)
 .PHONY: scan-en-settle
 
+# Worst setup and hold of the paths from the BIST select register, at SS and
+# FF in mbist, where the select is free, on the routed layout with sign-off's
+# parasitics, each corner in a session of its own. The bad twin reads mbist
+# with the select held at 1, as in func, and must find no path to time.
+SELECT_DIR ?= $(BUILD)/bist-select
+SELECT_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+SELECT_SDC ?= constraints/mbist.sdc
+select_run = SELECT_LAYOUT=$(BUILD)/final/6_final.odb SELECT_SPEF=$(SELECT_SPEF_DIR)/$(call corner_name,$(2)).spef \
+  SELECT_CORNER=$(call corner_name,$(2)) SELECT_SDC=$(3) LIB_FILES='$(call corner_libs,$(2))' \
+  $(OPENROAD_EXE) -threads 4 -no_splash -exit -no_init scripts/bist_select.tcl > $(1)/$(2).log 2>&1
+bist-select: $(STAMPS)/final.done
+	@mkdir -p $(SELECT_DIR)
+	@$(foreach corner,ss ff,$(call select_run,$(SELECT_DIR),$(corner),$(SELECT_SDC)) || \
+	  { grep -h '^FAIL' $(SELECT_DIR)/$(corner).log || echo "FAIL bist-select: no verdict, see $(SELECT_DIR)/$(corner).log"; exit 1; }; \
+	  grep -h '^bist-select' $(SELECT_DIR)/$(corner).log;)
+bist-select-bad: $(STAMPS)/final.done
+	@mkdir -p $(SELECT_DIR)/bad
+	@sed 's|^# The BIST select is left free.*|set_case_analysis 1 [get_pins {u_mbist.bist_sel*/QN}]\n&|' $(SELECT_SDC) \
+	  > $(SELECT_DIR)/bad/held.sdc
+	@grep -q '^set_case_analysis 1 .*bist_sel' $(SELECT_DIR)/bad/held.sdc || \
+	  { echo "FAIL bist-select-bad: the held copy of $(SELECT_SDC) holds nothing"; exit 1; }
+	@if $(call select_run,$(SELECT_DIR)/bad,ss,$(SELECT_DIR)/bad/held.sdc); then \
+	  echo "bist-select passed with the select held at 1"; exit 1; \
+	elif grep -q '^FAIL bist-select setup SS: no timed path' $(SELECT_DIR)/bad/ss.log; then \
+	  echo "bist-select fails with the select held: $$(grep -m1 '^FAIL' $(SELECT_DIR)/bad/ss.log)"; \
+	else echo "bist-select failed without the no-path verdict, see $(SELECT_DIR)/bad/ss.log"; exit 1; fi
+.PHONY: bist-select bist-select-bad
+
 # Setup endpoints under the 4K144 part's bar (+38 ps) at SS in func and
 # mbist, by class, with the cells and wire of each class's worst path, on a
 # routed layout and its parasitics; the same on any part, layout or bar
@@ -935,7 +968,8 @@ clock-tree-picture:
 # Directed runs of the clock gating, in a testbench of their own beside the
 # locked one, on the RTL that design.json lists
 GATING_BENCH := tb/saq_tb_pkg.sv tb/gating_tb.sv
-GATING_TESTS ?= short_reset hreset core_reset bist_frame second_commit bist_stuck
+GATING_TESTS ?= short_reset hreset core_reset bist_frame second_commit bist_stuck commit_core_reset commit_reset_retake \
+  stats_hreset_frame
 gating-sim:
 	@$(MAKE) --no-print-directory sim BUILD=$(BUILD)/gating BENCH='$(GATING_BENCH)' BENCH_TOP=gating_tb \
 	  SIM_TESTS='$(GATING_TESTS)'
@@ -947,7 +981,8 @@ GATING_BAD := $(BUILD)/gating-bad
 GATING_BAD_RTL ?= rtl
 GATING_BAD_PATCHES ?= tests/cases
 GATING_BAD_CASES ?= bad_gate_stats_hresetn:hreset bad_gate_restart_settle:short_reset bad_gate_sums_core_reset:core_reset \
-  bad_gate_bist_port:bist_frame mutant_bank_bist_data:bist_stuck mutant_ratectl_next_configuration:second_commit
+  bad_gate_bist_port:bist_frame mutant_bank_bist_data:bist_stuck mutant_ratectl_next_configuration:second_commit \
+  bad_gate_commit_core_reset:commit_core_reset bad_gate_commit_retake:commit_reset_retake bad_gate_stats_frozen:stats_hreset_frame
 gating-sim-bad:
 	@rm -rf $(GATING_BAD) && mkdir -p $(GATING_BAD)
 	@count=0; for item in $(GATING_BAD_CASES); do count=$$((count + 1)); \

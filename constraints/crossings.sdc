@@ -42,7 +42,7 @@ if {!$saq_scan_mode} {
   set bus_words [get_cells {u_cdc.bus_stat_bits[* u_cdc.bus_stat_dist[* u_cdc.bus_stat_activity[* u_cdc.bus_stat_count[*}]
   set_max_delay [expr {2 * $saq_core_period}] -ignore_clock_latency -from $stat_words -to $bus_words
 
-  # The BIST start toggle enters clk_core through a synchronizer.
+  # The BIST start level enters clk_core through a synchronizer.
   set_max_delay 2500 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk_core]
   set_false_path -hold -from [get_clocks tck] -to [get_clocks clk_core]
 

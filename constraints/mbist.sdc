@@ -9,9 +9,9 @@ set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 # scan_in reaches only SI pins, which scan_en deselects in this mode.
 set_case_analysis 0 [get_ports {scan_in[*]}]
-# The BIST owns the SRAMs. The BIST select flop gives bist_sel inverted on
-# QN, so QN is held at 0.
-set_case_analysis 0 [get_pins {u_mbist.bist_sel*/QN}]
+# The BIST select is left free. It rises while traffic runs and falls after
+# the last March element, so its loads are timed here at speed, and this
+# mode times every path of func as well.
 
 source constraints/derates.sdc
 source constraints/ports.sdc

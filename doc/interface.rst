@@ -177,10 +177,17 @@ become the statistics of the last frame, and the sums restart. Sums stop at
 2^32 - 1 and the count at 4,095. The four values cross to hclk as one set,
 a few hclk cycles later, and the sequence number in ``STAT_SB`` then goes up
 by one, so software that reads it before and after the other three knows
-whether they belong together. A core reset clears the sums but sends no new
-set, and a set already crossing when ``rst_n`` falls arrives whole or not at
-all. ``hresetn`` clears the hclk copies and the sequence number to zero, and a
-set crossing at that moment then arrives with sequence number 1.
+whether they belong together. Each set arrives at most once, and a frame
+that ends while the previous set is still crossing sends none. A set
+crosses in a few tens of clk_core cycles, so this happens only while
+``hresetn`` is low. A core reset clears the sums but sends no new set, and a
+set already crossing when ``rst_n`` falls arrives whole or not at all.
+``hresetn`` clears the hclk copies and the sequence number to zero. While it
+is low one set waits: the one that had not reached the hclk copies when it
+fell, or else that of the first frame to end. That set arrives with
+sequence number 1 within a few hclk cycles after ``hresetn`` rises, and the
+statistics of the other frames that end while it is low are lost. A set
+that reached the copies just before ``hresetn`` fell is cleared with them.
 
 Test access port
 ----------------
@@ -244,16 +251,19 @@ reset      effect
 =========  ====================================================================================
 rst_n      ``pix_ready`` and ``rec_valid`` fall at once. The intake, lanes, rate loop, record
            buffer, predictor state, BIST controller and core side of the commit handshake
-           clear: the configuration in force returns to the reset values, a pending commit is dropped,
-           the deltas to ``clamp(dinit)``, ``prev_valid``, ``SOF_EARLY`` and the BIST result
-           to 0, and a BIST run stops. SRAM contents are kept but never used, because
-           ``prev_valid`` is 0. ``pix_ready`` is high again by the third rising edge of
-           clk_core after ``rst_n`` rises, and a beat offered in that first cycle is taken. A commit in flight is taken
-           again once the reset ends. A commit that had finished, with ``CTRL`` reading 0,
-           was pending in the core and is dropped with it, so software commits again
-           after a core reset. One that finished in the last three hclk cycles before
-           ``rst_n`` fell may be taken again, which is harmless because it carries the
-           same values.
+           clear: the configuration in force returns to the reset values, the deltas to
+           ``clamp(dinit)``, ``prev_valid``, ``SOF_EARLY`` and the BIST result to 0, and a
+           BIST run stops. SRAM contents are kept but never used, because ``prev_valid`` is
+           0. ``pix_ready`` is high again by the third rising edge of clk_core after
+           ``rst_n`` rises, and a beat offered in that first cycle is taken. Every commit
+           that the core has not applied is dropped: one pending in the core, one in
+           flight, and one whose ``COMMIT`` is written while ``rst_n`` is low. Within
+           seven hclk cycles of ``rst_n`` falling, ``CTRL`` reads 0 and a configuration
+           write that waits for a commit completes, and ``CTRL`` reads 1 again only after
+           a new ``COMMIT``. A ``COMMIT`` written in the first ten hclk cycles after
+           ``rst_n`` rises may also be dropped, so software commits again once ``rst_n``
+           has been high for ten hclk cycles. Cycles count from the write's address
+           phase.
 hresetn    The configuration registers and ``CTRL`` return to their reset values and a commit
            in flight is abandoned on the hclk side. ``hreadyout`` is high and no transfer is
            taken while ``hresetn`` is low; a transfer whose address phase is in the first

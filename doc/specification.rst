@@ -240,8 +240,8 @@ Frames and configuration
 ------------------------
 
 A configuration commit (``interface.rst``) is pending in the clk_core domain
-until the intake accepts a beat with ``pix_sof``. A core reset drops a
-pending commit. That superblock and the
+until the intake accepts a beat with ``pix_sof``. A core reset drops every
+commit that the core has not applied, pending or in flight. That superblock and the
 rest of its frame then use the new configuration: base index, step,
 ``lambda``, band, frame size and the delta bounds, and the deltas restart at
 ``clamp(dinit[s], dmin[s], dmax[s])``. A later commit waits for the next
@@ -569,12 +569,29 @@ stage that resolves early.
 Under the 2.5 ns bound alone, a 2.0 ns path from ``hold`` could still be
 changing when ``cfg_pend`` loads.
 
-For the statistics, ``saq_stats`` loads the snapshot on the frame start, in
-the same cycle in which ``stat_update`` rises. ``stat_pending`` follows one
-cycle later and ``stat_request`` one cycle after that, so the words are two
-clk_core periods ahead of their request. A data path of at most two periods has
-settled before the request leaves, and hclk loads ``bus_stat_*`` at least two
-hclk edges after that.
+For the statistics, ``saq_stats`` loads the snapshot on a frame start that
+finds the statistics handshake idle (``stat_busy`` low), in the same cycle in
+which ``stat_update`` rises. ``stat_pending`` follows one cycle later and
+``stat_request`` one cycle after that, so the words are two clk_core periods
+ahead of their request. A data path of at most two periods has settled
+before the request leaves, and hclk loads ``bus_stat_*`` at least two hclk
+edges after that. ``stat_busy`` is high from ``stat_pending`` until the
+acknowledge has gone again, so the words stay still for as long as hclk may
+copy them. A frame that starts meanwhile sends no set, which happens only
+while ``hresetn`` holds the acknowledge low. After a core reset, which drops
+the request, ``stat_busy`` stays high until ``core_up`` rises, at least 17
+clk_core cycles later, and hclk can take the old request for three hclk
+cycles at most.
+
+The commit handshake sees a core reset through ``core_up``, which stays low
+for 15 clk_core cycles after the core reset ends, and reaches hclk through a
+synchronizer. While hclk sees the core in reset it drops the commit in
+flight, lowers its request and starts none, so a configuration write never
+waits on the core reset. The core in turn takes no request after its reset
+until it has seen the request low with ``core_up`` high. A request raised on
+hclk just before it saw the reset has reached the core by then (three hclk
+cycles are ten clk_core cycles in the 4K144 part), so such a commit is
+dropped on both sides and never taken after the reset.
 
 Each domain has its own reset and a reset of one domain leaves the others
 running. ``interface.rst`` lists what each reset does.
@@ -598,14 +615,17 @@ off the chains.
 mode     clocks                      held by case analysis
 =======  ==========================  ==================================================
 func     clk_core, hclk, tck         scan_mode = 0, scan_en = 0, BIST select = 0
-mbist    clk_core, hclk, tck         scan_mode = 0, scan_en = 0, BIST select = 1
+mbist    clk_core, hclk, tck         scan_mode = 0, scan_en = 0, BIST select free
 shift    tck                         scan_mode = 1, scan_en = 1, clk_core = hclk = 0
 capture  tck                         scan_mode = 1, scan_en = 0, clk_core = hclk = 0,
                                      rst_n = 1
 =======  ==========================  ==================================================
 
 The BIST select is the register ``u_mbist.bist_sel`` in ``saq_mbist``, set
-through the TAP. In both scan modes ``saq_clock_mux`` puts tck on the
+through the TAP. It rises on the clk_core edge after a BIST start, which may
+come while traffic runs, and falls after the last March element, so mbist
+leaves it free and times its loads at speed (the controller's state and
+every bank's entry registers) together with every path of func. In both scan modes ``saq_clock_mux`` puts tck on the
 clk_core and hclk trees and the reset synchronizer ``u_rst_sync`` passes
 ``rst_n`` straight through. In shift every clock gate is opened by
 ``scan_en``, and in capture every gate follows its functional enable (see
@@ -1236,7 +1256,8 @@ domain's reset (see Resets below).
    * - ``u_stats.u_snapshot_gate``
      - ``stat_bits``, ``stat_dist``, ``stat_activity``, ``stat_count``
      - 108
-     - a frame starts (``sb_start`` with ``sb_sof``), never on reset
+     - a frame starts (``sb_start`` with ``sb_sof``) with ``stat_busy``
+       low, never on reset
      - once a frame
    * - ``u_record.u_spare_gate``
      - ``spare_data``
@@ -1496,9 +1517,9 @@ register                     clock     flops  gate and enable
 ``u_cdc.cfg_pend``           clk_core  209    ``u_pending_gate``, on ``capture``, the first cycle
                                               of the synchronized commit request, or the core
                                               reset
-``u_stats.stat_*``           clk_core  108    ``u_snapshot_gate``, on the frame start, two cycles
-                                              before the statistics request rises, never on the
-                                              core reset
+``u_stats.stat_*``           clk_core  108    ``u_snapshot_gate``, on a frame start with
+                                              ``stat_busy`` low, two cycles before the statistics
+                                              request rises, never on the core reset
 ``u_cdc.bus_stat_*``         hclk      124    ``u_statistics_gate``, on ``stat_capture``, the
                                               first cycle of the synchronized statistics
                                               request, or ``hresetn``
@@ -2759,6 +2780,8 @@ The statistics unit takes ``word_valid``, ``word_data``, ``sb_start`` and
 ``sb_sof`` and gives ``stat_update`` (a pulse with a new set), ``stat_bits``,
 ``stat_dist``, ``stat_activity`` and ``stat_count`` to the crossing, which
 copies them into hclk registers by a four-phase request and acknowledge.
+The crossing returns ``stat_busy`` while a set crosses, and the unit keeps
+its snapshot meanwhile.
 
 The predictor holds the last word until the next ``sb_start`` and then
 writes it before its read, so the last superblock of a stream stays in that

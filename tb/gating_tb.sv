@@ -92,6 +92,7 @@ module gating_tb;
   bit tck_enable = 1'b0;
   realtime core_edge_time = -1.0;
   realtime hclk_edge_time = -1.0;
+  longint hclk_cycle = 0;
 
   initial begin
     real high;
@@ -111,6 +112,7 @@ module gating_tb;
     #0.337;
     forever begin
       hclk_edge_time = $realtime;
+      hclk_cycle++;
       hclk = 1'b1;
       #1.25 hclk = 1'b0;
       #1.25;
@@ -167,7 +169,7 @@ module gating_tb;
     bit sof;
   } plan_t;
 
-  plan_t plan [0:63];
+  plan_t plan [0:127];
   int plan_size = 0;
 
   function automatic int add_superblock(int unsigned seed, int kind, bit sof);
@@ -208,6 +210,10 @@ module gating_tb;
   longint release_cycle = -1;
   longint ready_due = -1;
   longint first_beat_cycle = -1;
+
+  // frame starts taken at the pixel port, and the hclk edge count at the last one
+  int sof_taken = 0;
+  longint sof_hclk = -1;
 
   // BIST window, in which pix_ready must stay low
   longint bist_low_from = -1;
@@ -265,6 +271,10 @@ module gating_tb;
         fail("bench: a pix_sof beat was taken while a commit was in flight");
       model.accept(pix_data, pix_sof, longint'(rt_target));
       beats_taken++;
+      if (pix_sof) begin
+        sof_taken++;
+        sof_hclk = hclk_cycle;
+      end
       if (first_beat_cycle < 0)
         first_beat_cycle = cycle;
       last_progress = cycle;
@@ -413,6 +423,8 @@ module gating_tb;
     logic [31:0] rdata;
     int waits;
     longint done_cycle;
+    longint phase_hclk;
+    longint done_hclk;
   } bus_op_t;
 
   bus_op_t bus_ops [0:63];
@@ -454,6 +466,8 @@ module gating_tb;
     bus_ops[bus_count].rdata = 'x;
     bus_ops[bus_count].waits = 0;
     bus_ops[bus_count].done_cycle = -1;
+    bus_ops[bus_count].phase_hclk = -1;
+    bus_ops[bus_count].done_hclk = -1;
     bus_count++;
   endfunction
 
@@ -491,6 +505,7 @@ module gating_tb;
             if (!bus_ops[busy].write)
               bus_ops[busy].rdata = s_hrdata;
             bus_ops[busy].done_cycle = cycle;
+            bus_ops[busy].done_hclk = hclk_cycle;
             busy = -1;
           end else begin
             bus_ops[busy].waits++;
@@ -501,6 +516,7 @@ module gating_tb;
           end
         end
         if (ready && next < bus_count) begin
+          bus_ops[next].phase_hclk = hclk_cycle;
           busy = next;
           next++;
         end
@@ -1339,6 +1355,630 @@ module gating_tb;
       fail($sformatf("MBIST status %03b after the good run, expected done only", status));
   endtask
 
+  // Core resets against the commit handshake
+
+  localparam real CORE_RESET_LONG_NS = 2700.0;
+  localparam int WRITE_WAIT_LIMIT = 2;
+  localparam int RESET_RELEASE_LIMIT = 7;
+
+  longint core_reset_fall_hclk = -1;
+  longint core_reset_rise_hclk = -1;
+
+  // With stall_check set, hreadyout may stay low for seven hclk cycles at most while rst_n is low,
+  // which also bounds a write that was waiting for a commit when rst_n fell. One error per reset.
+  bit stall_check = 1'b0;
+  bit stall_reported = 1'b0;
+  int stall_cycles = 0;
+
+  always @(negedge rst_n)
+    stall_reported = 1'b0;
+
+  always @(posedge hclk) begin
+    if (stall_check && rst_n === 1'b0 && s_hreadyout === 1'b0) begin
+      stall_cycles++;
+      if (stall_cycles > RESET_RELEASE_LIMIT && !stall_reported) begin
+        fail($sformatf("hreadyout held low for %0d hclk cycles while rst_n is low, so the slave stalls the bus on the core reset",
+                       stall_cycles));
+        stall_reported = 1'b1;
+      end
+    end else begin
+      stall_cycles = 0;
+    end
+  end
+
+  // rst_n falls a drive delay after hclk edge fall_edge and rises a drive delay after a clk_core
+  // edge, low_ns later
+  task automatic pulse_core_reset(longint fall_edge, real low_ns);
+    if (hclk_cycle > fall_edge)
+      fail($sformatf("bench: rst_n due after hclk edge %0d, but edge %0d has passed", fall_edge, hclk_cycle));
+    while (hclk_cycle < fall_edge)
+      @(posedge hclk);
+    #(hclk_drive);
+    rst_n = 1'b0;
+    core_reset_fall_hclk = hclk_cycle;
+    #(low_ns);
+    core_step();
+    release_core_reset();
+    core_reset_rise_hclk = hclk_cycle;
+  endtask
+
+  // A drive delay after an hclk edge, so that an aligned bus_run takes its first address phase at the
+  // next edge, cycle 0 of the run
+  task automatic aligned_start(output longint base);
+    @(posedge hclk);
+    #(hclk_drive);
+    base = hclk_cycle + 1;
+  endtask
+
+  // CTRL reads of a run against a core reset that fell after hclk edge fall_edge, with no COMMIT
+  // written after commit_edge. Once CTRL has read 0 it must stay 0, and it must read 0 from the
+  // seventh edge after the fall on.
+  bit ctrl_zero_seen = 1'b0;
+  bit ctrl_failed = 1'b0;
+  longint ctrl_zero_phase = -1;
+
+  function automatic void ctrl_start();
+    ctrl_zero_seen = 1'b0;
+    ctrl_failed = 1'b0;
+    ctrl_zero_phase = -1;
+  endfunction
+
+  function automatic void ctrl_check(string what, longint fall_edge, longint commit_edge);
+    for (int i = 0; i < bus_count && !ctrl_failed; i++) begin
+      if (bus_ops[i].write || bus_ops[i].addr != ADDR_CTRL || bus_ops[i].phase_hclk <= commit_edge + 1)
+        continue;
+      if (bus_ops[i].rdata[0] === 1'b0) begin
+        if (!ctrl_zero_seen)
+          ctrl_zero_phase = bus_ops[i].phase_hclk;
+        ctrl_zero_seen = 1'b1;
+      end else if (ctrl_zero_seen) begin
+        fail($sformatf("%s: CTRL read 1 again %0d hclk cycles after rst_n fell, with no COMMIT written since it read 0",
+                       what, bus_ops[i].phase_hclk - fall_edge));
+        ctrl_failed = 1'b1;
+      end else if (bus_ops[i].phase_hclk >= fall_edge + RESET_RELEASE_LIMIT) begin
+        fail($sformatf("%s: CTRL still reads 1 %0d hclk cycles after rst_n fell, so the commit waits on the core reset",
+                       what, bus_ops[i].phase_hclk - fall_edge));
+        ctrl_failed = 1'b1;
+      end
+    end
+  endfunction
+
+  // a QCFG write of a run, which waited wait_limit hclk cycles at most
+  function automatic int write_waits(int op, int wait_limit, string what);
+    if (bus_ops[op].waits > wait_limit)
+      fail($sformatf("%s: the QCFG write held hreadyout low for %0d hclk cycles, at most %0d allowed",
+                     what, bus_ops[op].waits, wait_limit));
+    note_write(bus_ops[op].addr, bus_ops[op].data);
+    return bus_ops[op].waits;
+  endfunction
+
+  // CTRL reads in batches until rst_n has risen
+  task automatic ctrl_poll_reset(string what, longint fall_edge, longint commit_edge);
+    while (rst_n !== 1'b1) begin
+      bus_clear();
+      for (int i = 0; i < 16; i++)
+        bus_add(1'b0, ADDR_CTRL, 0);
+      bus_run(1'b0);
+      ctrl_check(what, fall_edge, commit_edge);
+    end
+  endtask
+
+  // one superblock with pix_sof, whose record is held on offer until take_frame
+  logic [127:0] frame_record = '0;
+
+  task automatic offer_frame(int unsigned seed);
+    int first = plan_size;
+    int offered = offers;
+    rec_mode = READY_NEVER;
+    void'(add_superblock(seed, KIND_MIXED, 1'b1));
+    start_plan(first, first + 1);
+    wait_offers(offered + 1);
+    frame_record = s_rec_data;
+  endtask
+
+  task automatic take_frame();
+    rec_mode = READY_ALWAYS;
+    drain();
+  endtask
+
+  function automatic logic [47:0] restart_deltas_of(reg_image_t image);
+    config_t c = config_of(image);
+    logic [47:0] d;
+    for (int s = 0; s < 8; s++)
+      d[6 * s +: 6] = 6'(clamp(signed6(c.dinit[s]), signed6(c.dmin[s]), signed6(c.dmax[s])));
+    return d;
+  endfunction
+
+  // the record of the last frame against a configuration's base_q and restart deltas
+  function automatic bit frame_ran_on(reg_image_t image);
+    return frame_record[119:112] === image[0][7:0] && frame_record[111:64] === restart_deltas_of(image);
+  endfunction
+
+  function automatic void expect_frame_on(reg_image_t image, string configuration, string what);
+    if (!frame_ran_on(image))
+      fail($sformatf("%s: the frame ran on base_q %0d, deltas %012h, not on %s (base_q %0d, deltas %012h)",
+                     what, frame_record[119:112], frame_record[111:64], configuration, image[0][7:0],
+                     restart_deltas_of(image)));
+  endfunction
+
+  // From an aligned start, COMMIT in cycle 0 and a CTRL read in each cycle up to the last, with a QCFG
+  // write in cycle write_at instead of a read when write_at > 0.
+  function automatic void queue_commit_run(int last, int write_at, logic [31:0] qcfg);
+    bus_add(1'b1, ADDR_CTRL, 32'h1);
+    for (int c = 1; c <= last; c++)
+      if (c == write_at)
+        bus_add(1'b1, reg_address(0), qcfg);
+      else
+        bus_add(1'b0, ADDR_CTRL, 0);
+  endfunction
+
+  // The handshake without a reset: hclk cycles from the COMMIT to the first CTRL read of 0
+  task automatic measure_handshake(output int handshake);
+    longint base;
+    model.commit(config_of(shadow));
+    bus_clear();
+    queue_commit_run(30, 0, '0);
+    aligned_start(base);
+    bus_run(1'b1);
+    handshake = -1;
+    for (int i = 1; i < bus_count && handshake < 0; i++)
+      if (bus_ops[i].rdata[0] === 1'b0)
+        handshake = int'(bus_ops[i].phase_hclk - base);
+    if (bus_ops[1].rdata[0] !== 1'b1 || handshake < 2) begin
+      fail($sformatf("bench: a commit without a reset read CTRL %b in cycle 1 and 0 first in cycle %0d",
+                     bus_ops[1].rdata[0], handshake));
+      handshake = 12;
+    end
+    note($sformatf("commit handshake: CTRL reads 1 from hclk cycle 1 and 0 from cycle %0d", handshake));
+  endtask
+
+  // A core reset in every cycle of a commit and just after it must release the bus: CTRL reads 0
+  // within seven hclk cycles of rst_n falling and stays 0, a write waiting for the commit completes
+  // as soon, and writes issued in the reset, COMMIT among them, barely wait. Commits in flight, pending
+  // or written in the reset are dropped, and a commit after the reset is applied.
+  task automatic run_commit_core_reset();
+    reg_image_t image;
+    reg_image_t reset_configuration;
+    longint base;
+    longint fall;
+    string what;
+    int handshake;
+    int waits;
+    int zero_worst = 0;
+    int write_worst = 0;
+    int release_worst = 0;
+    int last_dropped = -1;
+    int first_taken = -1;
+    int after_rise;
+    bit taken;
+
+    bring_up();
+    stall_check = 1'b1;
+    rt_target = 32'd40000;
+    rec_mode = READY_ALWAYS;
+    reset_configuration = reset_image();
+    image = bounded_spread(make_image(60, 3, 200, 300, 1, 1), -14, 4);
+    program_image(image);
+    measure_handshake(handshake);
+
+    // A: rst_n falls in cycle d for 2.7 us, and QCFG is written 30 cycles into it
+    for (int d = 0; d <= handshake + 3; d++) begin
+      what = $sformatf("case A, rst_n in cycle %0d", d);
+      model.commit(config_of(shadow));
+      bus_clear();
+      queue_commit_run(d + 38, d + 30, 32'h0001_0010);
+      aligned_start(base);
+      ctrl_start();
+      fork
+        pulse_core_reset(base + d, CORE_RESET_LONG_NS);
+        begin
+          bus_run(1'b1);
+          fall = core_reset_fall_hclk;
+          waits = write_waits(d + 30, WRITE_WAIT_LIMIT, what);
+          write_worst = waits > write_worst ? waits : write_worst;
+          ctrl_check(what, fall, base);
+          ctrl_poll_reset(what, fall, base);
+        end
+      join
+      if (!ctrl_zero_seen)
+        fail($sformatf("%s: CTRL never read 0 in the reset", what));
+      else if (ctrl_zero_phase > fall && ctrl_zero_phase - fall > zero_worst)
+        zero_worst = int'(ctrl_zero_phase - fall);
+
+      // a new commit, more than ten hclk cycles after the release, and a frame on it
+      repeat (12) @(posedge hclk);
+      commit($sformatf("%s, commit after the reset", what));
+      offer_frame(32'hC0C0_0000 + 32'(d));
+      expect_frame_on(shadow, "the commit after the reset", what);
+      take_frame();
+    end
+
+    // C: a QCFG write waiting for the commit when rst_n falls
+    for (int d = 1; d < handshake - 1; d++) begin
+      what = $sformatf("case C, rst_n in cycle %0d", d);
+      model.commit(config_of(shadow));
+      bus_clear();
+      queue_commit_run(handshake + 8, 1, 32'h0002_0030 + 32'(d));
+      aligned_start(base);
+      ctrl_start();
+      fork
+        pulse_core_reset(base + d, 250.0);
+        bus_run(1'b1);
+      join
+      fall = core_reset_fall_hclk;
+      void'(write_waits(1, handshake + 8, what));
+      if (bus_ops[1].done_hclk - fall > RESET_RELEASE_LIMIT)
+        fail($sformatf("%s: the QCFG write waiting for the commit completed %0d hclk cycles after rst_n fell",
+                       what, bus_ops[1].done_hclk - fall));
+      if (bus_ops[1].done_hclk - fall > release_worst)
+        release_worst = int'(bus_ops[1].done_hclk - fall);
+      ctrl_check(what, fall, base);
+      repeat (12) @(posedge hclk);
+      commit($sformatf("%s, commit after the reset", what));
+    end
+    offer_frame(32'hC0C1_0000);
+    expect_frame_on(shadow, "the commit after the reset", "case C");
+    take_frame();
+
+    // B: COMMIT and a QCFG write while rst_n is low; the commit is dropped
+    fork
+      pulse_core_reset(hclk_cycle + 1, CORE_RESET_LONG_NS);
+      begin
+        repeat (20) @(posedge hclk);
+        bus_clear();
+        queue_commit_run(20, 1, 32'h0001_0020);
+        aligned_start(base);
+        ctrl_start();
+        bus_run(1'b1);
+        waits = write_waits(1, WRITE_WAIT_LIMIT, "case B");
+        write_worst = waits > write_worst ? waits : write_worst;
+        ctrl_check("case B, COMMIT in the reset", core_reset_fall_hclk, base);
+        ctrl_poll_reset("case B, COMMIT in the reset", core_reset_fall_hclk, base);
+      end
+    join
+    repeat (12) @(posedge hclk);
+    offer_frame(32'hC0C2_0000);
+    expect_frame_on(reset_configuration, "the reset configuration", "case B, a COMMIT written while rst_n was low");
+    take_frame();
+    commit("case B, commit after the reset");
+    offer_frame(32'hC0C2_0001);
+    expect_frame_on(shadow, "the commit after the reset", "case B");
+    take_frame();
+
+    // D: rst_n low for three clk_core periods in cycle d of a commit, which is dropped
+    for (int d = 0; d <= handshake + 1; d++) begin
+      what = $sformatf("case D, short rst_n in cycle %0d", d);
+      model.commit(config_of(shadow));
+      bus_clear();
+      queue_commit_run(handshake + 14, 0, '0);
+      aligned_start(base);
+      ctrl_start();
+      fork
+        pulse_core_reset(base + d, 3.0 * core_period);
+        bus_run(1'b1);
+      join
+      ctrl_check(what, core_reset_fall_hclk, base);
+      repeat (12) @(posedge hclk);
+      offer_frame(32'hC0C3_0000 + 32'(d));
+      expect_frame_on(reset_configuration, "the reset configuration", what);
+      take_frame();
+    end
+
+    // E: COMMIT k hclk cycles after rst_n rises. Up to ten cycles it is dropped or taken, CTRL and
+    // the next frame agreeing on which, and after ten it is taken.
+    for (int k = 1; k <= 11; k++) begin
+      pulse_core_reset(hclk_cycle + 1, 100.0);
+      bus_clear();
+      queue_commit_run(handshake + 6, 0, '0);
+      while (hclk_cycle < core_reset_rise_hclk + k - 1)
+        @(posedge hclk);
+      #(hclk_drive);
+      base = hclk_cycle + 1;
+      bus_run(1'b1);
+      after_rise = int'(base - core_reset_rise_hclk);
+      what = $sformatf("case E, COMMIT %0d hclk cycles after rst_n rose", after_rise);
+      taken = bus_ops[2].rdata[0] === 1'b1;
+      if (taken) begin
+        model.commit(config_of(shadow));
+        if (first_taken < 0)
+          first_taken = after_rise;
+        for (int i = 1; i < handshake - 3; i++)
+          if (bus_ops[i].rdata[0] !== 1'b1)
+            fail($sformatf("%s: CTRL read 0 in cycle %0d of a commit that went on", what, i));
+      end else begin
+        last_dropped = after_rise;
+        if (after_rise > 10)
+          fail($sformatf("%s: the commit was dropped", what));
+        for (int i = 2; i <= handshake + 6; i++)
+          if (bus_ops[i].rdata[0] !== 1'b0)
+            fail($sformatf("%s: CTRL read 1 in cycle %0d of a dropped commit", what, i));
+      end
+      repeat (12) @(posedge hclk);
+      offer_frame(32'hC0C4_0000 + 32'(k));
+      if (taken)
+        expect_frame_on(shadow, "the commit, which CTRL showed taken", what);
+      else
+        expect_frame_on(reset_configuration, "the reset configuration, as CTRL showed the commit dropped", what);
+      take_frame();
+    end
+    if (first_taken < 0 || first_taken <= last_dropped)
+      fail($sformatf("case E: COMMIT dropped up to %0d hclk cycles after the rise and taken from %0d",
+                     last_dropped, first_taken));
+
+    note($sformatf("worst: CTRL read 0 %0d hclk cycles after rst_n fell, a waiting write completed %0d cycles after it, a write in the reset waited %0d",
+                   zero_worst, release_worst, write_worst));
+    note($sformatf("COMMIT after rst_n rose: dropped up to cycle %0d, taken from cycle %0d", last_dropped, first_taken));
+    expect_registers("registers at the end");
+  endtask
+
+  // A commit that the core had not applied when rst_n fell must not come back after the reset with
+  // registers written since. QCFG changes right after the handshake ends, two cycles after rst_n
+  // fell, and the next frame must run on the reset configuration.
+  task automatic run_commit_reset_retake();
+    reg_image_t image;
+    reg_image_t reset_configuration;
+    logic [31:0] changed;
+    longint base;
+    string what;
+    int handshake;
+    int fall;
+
+    bring_up();
+    stall_check = 1'b1;
+    rt_target = 32'd40000;
+    rec_mode = READY_ALWAYS;
+    reset_configuration = reset_image();
+    image = bounded_spread(make_image(0, 2, 200, 300, 1, 1), 9, 3);
+    changed = {image[0][31:8], 8'h81};
+    program_image(image);
+    measure_handshake(handshake);
+
+    // the fall two cycles ahead of the write first, then the cycles around it
+    for (int step = 0; step < 6; step++) begin
+      fall = handshake - 2 + (step % 2 == 0 ? -step / 2 : (step + 1) / 2);
+      what = $sformatf("rst_n in cycle %0d, QCFG written in cycle %0d", fall, handshake);
+      bus_write(reg_address(0), image[0]);
+      model.commit(config_of(shadow));
+      bus_clear();
+      queue_commit_run(handshake + 4, handshake, changed);
+      aligned_start(base);
+      fork
+        pulse_core_reset(base + fall, 40 * 2.5);
+        bus_run(1'b1);
+      join
+      note_write(reg_address(0), changed);
+      if (verbose)
+        note($sformatf("%s: QCFG write waited %0d hclk cycles", what, bus_ops[handshake].waits));
+
+      repeat (20) @(posedge hclk);
+      offer_frame(32'hE7A0_0000 + 32'(fall));
+      if (frame_record[119:112] === 8'h81 && frame_record[111:64] === restart_deltas_of(image))
+        fail($sformatf("%s: the frame after the core reset ran on base_q 0x81, written after COMMIT, with the deltas of the commit that the reset dropped",
+                       what));
+      else
+        expect_frame_on(reset_configuration, "the reset configuration", what);
+      take_frame();
+    end
+    expect_registers("registers at the end");
+  endtask
+
+  // hresetn alone across frame ends. It falls while a statistics set is on its way to hclk and stays
+  // low past the next frame end. That set arrives once as sequence 1, the next frame's is lost, and
+  // the set of the first frame to end after the release follows as sequence 2.
+  localparam int STAT_LENGTHS[5] = '{2, 3, 4, 2, 3};
+  localparam int STAT_LEADS[5] = '{2, 4, 6, 8, 9};
+
+  logic [107:0] sets_seen [$];
+
+  function automatic logic [107:0] set_key(logic [31:0] sb, logic [31:0] bits, logic [31:0] distortion,
+                                           logic [31:0] activity);
+    return {sb[11:0], bits, distortion, activity};
+  endfunction
+
+  function automatic logic [107:0] model_key(int index);
+    statistics_t want = model.sent[index];
+    return {12'(want.count), 32'(want.bits), 32'(want.distortion), 32'(want.activity)};
+  endfunction
+
+  function automatic string key_text(logic [107:0] key);
+    return $sformatf("count %0d bits %0d distortion %0d activity %0d", key[107:96], key[95:64], key[63:32], key[31:0]);
+  endfunction
+
+  // STAT_SB alone, read back to back while hresetn is high, until its sequence number differs from
+  // `from`; reads whose address phase comes after hclk edge last_edge do not count
+  task automatic watch_sequence(logic [15:0] from, longint last_edge, output longint seen_hclk);
+    seen_hclk = -1;
+    while (hresetn === 1'b1 && seen_hclk < 0 && hclk_cycle < last_edge) begin
+      bus_clear();
+      for (int i = 0; i < 16; i++)
+        bus_add(1'b0, ADDR_STAT_SB, 0);
+      bus_run(1'b0);
+      for (int i = 0; i < 16 && seen_hclk < 0; i++)
+        if (bus_ops[i].phase_hclk <= last_edge && bus_ops[i].rdata[31:16] !== from)
+          seen_hclk = bus_ops[i].phase_hclk;
+    end
+  endtask
+
+  // STAT_SB and the three sums, read in groups back to back until a steady group shows a sequence
+  // number other than `from`, or the cycle limit passes. A group is steady when the next group's
+  // STAT_SB reads the same. seen_hclk is the first read of a new number. With log set, the new set is
+  // checked against every earlier one and kept.
+  task automatic next_set(logic [15:0] from, longint limit, bit log, output logic [15:0] number,
+                          output logic [107:0] key, output longint seen_hclk);
+    logic [31:0] sb;
+    number = from;
+    seen_hclk = -1;
+    while (cycle < limit) begin
+      bus_clear();
+      for (int g = 0; g < 4; g++) begin
+        bus_add(1'b0, ADDR_STAT_SB, 0);
+        bus_add(1'b0, ADDR_STAT_BITS, 0);
+        bus_add(1'b0, ADDR_STAT_DIST, 0);
+        bus_add(1'b0, ADDR_STAT_ACT, 0);
+      end
+      bus_add(1'b0, ADDR_STAT_SB, 0);
+      bus_run(1'b0);
+      for (int g = 0; g < 4; g++) begin
+        sb = bus_ops[4 * g].rdata;
+        if (sb[31:16] === from)
+          continue;
+        if (seen_hclk < 0)
+          seen_hclk = bus_ops[4 * g].phase_hclk;
+        if (bus_ops[4 * g + 4].rdata !== sb)
+          continue;
+        number = sb[31:16];
+        key = set_key(sb, bus_ops[4 * g + 1].rdata, bus_ops[4 * g + 2].rdata, bus_ops[4 * g + 3].rdata);
+        if (!log)
+          return;
+        foreach (sets_seen[i])
+          if (sets_seen[i] === key)
+            fail($sformatf("STAT_SB sequence %0d repeats a set already shown, %s", number, key_text(key)));
+        sets_seen.push_back(key);
+        return;
+      end
+    end
+  endtask
+
+  task automatic run_stats_hreset_frame();
+    reg_image_t image;
+    logic [15:0] number;
+    logic [107:0] key;
+    longint seen;
+    longint shown;
+    longint fall;
+    longint rise;
+    longint limit;
+    int arrival;
+    int first;
+    int sofs;
+    int waiting;
+    int lost;
+    int after;
+    int latency_worst = 0;
+    string what;
+
+    bring_up();
+    image = bounded_spread(make_image(90, 2, 250, 400, 1, 1), -12, 5);
+    program_image(image);
+    commit("statistics, configuration in force");
+    rt_target = 32'd41000;
+    rec_mode = READY_ALWAYS;
+
+    // two frames to time the crossing, then per fall frames of 1, 2 to 4 and 1 superblocks, and one
+    // more whose start ends the last
+    first = plan_size;
+    void'(add_superblock(32'h57A7_0000, KIND_MIXED, 1'b1));
+    void'(add_superblock(32'h57A7_0001, KIND_MIXED, 1'b1));
+    void'(add_superblock(32'h57A7_0002, KIND_MIXED, 1'b0));
+    for (int i = 0; i < 5; i++) begin
+      void'(add_superblock(32'h57A7_1000 + 32'(16 * i), KIND_MIXED, 1'b1));
+      for (int j = 0; j < STAT_LENGTHS[i]; j++)
+        void'(add_superblock(32'h57A7_1001 + 32'(16 * i + j), KIND_MIXED, j == 0));
+      void'(add_superblock(32'h57A7_100C + 32'(16 * i), KIND_MIXED, 1'b1));
+    end
+    void'(add_superblock(32'h57A7_2000, KIND_MIXED, 1'b1));
+    start_plan(first, plan_size);
+
+    // The set of the first frame, loaded on hclk a fixed time after the second pix_sof beat. A read
+    // shows it from the edge after the load, and one in the cycle after hresetn falls reads 0, so a
+    // set loaded on the edge just before the fall can never be read.
+    sets_seen.delete();
+    wait_beats(300);
+    next_set(16'd0, cycle + 500, 1'b1, number, key, seen);
+    if (number !== 16'd1 || key !== model_key(0))
+      fail($sformatf("bench: first set as sequence %0d, %s", number, key_text(key)));
+    watch_sequence(16'd1, hclk_cycle + 2 * INTERVAL_LIMIT, seen);
+    arrival = int'(seen - sof_hclk) - 1;
+    next_set(16'd1, cycle + 100, 1'b1, number, key, seen);
+    if (number !== 16'd2 || key !== model_key(1) || sof_taken != 2)
+      fail($sformatf("bench: second set as sequence %0d after %0d frame starts, %s", number, sof_taken, key_text(key)));
+    note($sformatf("a set is loaded on hclk %0d hclk cycles after its pix_sof beat", arrival));
+    if (arrival < STAT_LEADS[4] + 10)
+      fail($sformatf("bench: %0d hclk cycles from pix_sof to the set leave no room for the leads", arrival));
+    sofs = 2;
+
+    for (int i = 0; i < 5; i++) begin
+      what = $sformatf("hresetn %0d hclk cycles before the set of a frame of 1 arrives, low over a frame of %0d",
+                       STAT_LEADS[i], STAT_LENGTHS[i]);
+
+      // fall ahead of the set that the next frame start sends
+      sofs++;
+      while (sof_taken < sofs + 1)
+        core_step();
+      waiting = model.sent.size() - 1;
+      fall = sof_hclk + arrival - STAT_LEADS[i];
+      next_set(16'hFFFF, cycle + 100, 1'b0, number, key, seen);
+      if (key !== model_key(waiting - 1))
+        fail($sformatf("bench: %s: sequence %0d %s on the bus before the fall", what, number, key_text(key)));
+      fork
+        begin
+          while (hclk_cycle < fall)
+            @(posedge hclk);
+          #(hclk_drive);
+          hresetn = 1'b0;
+        end
+        watch_sequence(number, fall, seen);
+      join
+      if (seen >= 0)
+        fail($sformatf("bench: %s: the set arrived %0d hclk cycles before hresetn fell", what, fall - seen));
+
+      // low past the next frame start and a quarter of a superblock into the frame after it
+      sofs++;
+      while (sof_taken < sofs + 1)
+        core_step();
+      lost = model.sent.size() - 1;
+      core_wait(INTERVAL_LIMIT / 4);
+      @(posedge hclk);
+      #(hclk_drive);
+      hresetn = 1'b1;
+      rise = hclk_cycle;
+      shadow = reset_image();
+      if (rise - fall < 2200 || rise - fall > 6700)
+        fail($sformatf("bench: %s: hresetn low for %0d hclk cycles", what, rise - fall));
+
+      // the waiting set as sequence 1, then nothing until the next frame ends
+      next_set(16'd0, cycle + 100, 1'b1, number, key, seen);
+      if (seen < 0 || seen - rise > 40) begin
+        fail($sformatf("%s: no set arrived within 40 hclk cycles of hresetn rising", what));
+      end else begin
+        if (seen - rise > latency_worst)
+          latency_worst = int'(seen - rise);
+        if (key === model_key(lost))
+          fail($sformatf("%s: sequence %0d carries the set of the frame that ended while hresetn was low, and the set that was crossing when it fell is lost",
+                         what, number));
+        else if (number !== 16'd1 || key !== model_key(waiting))
+          fail($sformatf("%s: after hresetn sequence %0d %s, expected sequence 1 %s", what, number,
+                         key_text(key), key_text(model_key(waiting))));
+      end
+      sofs++;
+      limit = cycle + 2 * INTERVAL_LIMIT;
+      fork
+        begin
+          while (sof_taken < sofs + 1 && cycle < limit)
+            core_step();
+          core_wait(400);
+        end
+        begin
+          watch_sequence(number, hclk_cycle + INTERVAL_LIMIT, seen);
+          next_set(number, limit, 1'b1, number, key, shown);
+        end
+      join
+      after = model.sent.size() - 1;
+      if (verbose)
+        note($sformatf("%s: sequence %0d shown %0d hclk cycles after its pix_sof beat", what, number, seen - sof_hclk));
+      if (seen < 0)
+        fail($sformatf("%s: no set arrived after sequence 1", what));
+      else if (seen - sof_hclk < arrival - 2 || sof_taken != sofs + 1)
+        fail($sformatf("%s: sequence %0d %s arrived %0d hclk cycles after hresetn rose, before the next frame ended",
+                       what, number, key_text(key), seen - rise));
+      else if (number !== 16'd2 || key !== model_key(after))
+        fail($sformatf("%s: the next set was sequence %0d %s, expected sequence 2 %s", what, number,
+                       key_text(key), key_text(model_key(after))));
+    end
+    note($sformatf("the waiting set showed at most %0d hclk cycles after hresetn rose", latency_worst));
+    drain();
+  endtask
+
   // run selection and watchdog
 
   longint watchdog_cycles = 100000;
@@ -1354,6 +1994,9 @@ module gating_tb;
       "bist_frame": watchdog_cycles = 60000;
       "second_commit": watchdog_cycles = 30000;
       "bist_stuck": watchdog_cycles = 40000;
+      "commit_core_reset": watchdog_cycles = 400000;
+      "commit_reset_retake": watchdog_cycles = 60000;
+      "stats_hreset_frame": watchdog_cycles = 200000;
       default: watchdog_cycles = 1000;
     endcase
   end
@@ -1387,6 +2030,9 @@ module gating_tb;
       "bist_frame": run_bist_frame();
       "second_commit": run_second_commit();
       "bist_stuck": run_bist_stuck();
+      "commit_core_reset": run_commit_core_reset();
+      "commit_reset_retake": run_commit_reset_retake();
+      "stats_hreset_frame": run_stats_hreset_frame();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     verdict();
