@@ -618,7 +618,8 @@ fixed. None of the fixes changes the RTL.
      - high
      - step 0: with the clocks running, after a core reset and with
        ``pix_valid`` low, BIST runs through the TAP (MBIST, a 1 in bit 0 at
-       Update-DR, ``done`` after 2,573 ``clk_core`` cycles), and its last
+       Update-DR, ``pix_ready`` high again 2,573 ``clk_core`` cycles after the
+       start request), and its last
        element, up(r0), leaves 0 on every macro when it passes. The word is
        named as that of the last access. The simulation's random read word,
        which differs from every stored word, is named as standing for it.

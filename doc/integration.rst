@@ -865,10 +865,10 @@ falling edge of ``tck``.
 ======  ==========  ======  =================================================
 code    name        length  data register
 ======  ==========  ======  =================================================
-0001    IDCODE      32      0x7A5C_0001 in release 1.6, 0x8A5C_0001 in 1.6.1
-                            (0x6A5C_0001 in 1.5, 0x5A5C_0001 in 1.4, 0x4A5C_0001 in 1.3, 0x3A5C_0001 in 1.2,
-                            0x2A5C_0001 in 1.1, 0x1A5C_0001 in 1.0),
-                            manufacturer field left 0 for the chip to assign
+0001    IDCODE      32      0x9A5C_0001 in the 4K120 part, 0x9A5C_1001 in
+                            the 4K144 part (earlier releases in the
+                            interface's release table), manufacturer field
+                            left 0 for the chip to assign
 1000    MBIST       3       capture {running, fail, done}, and a 1 in bit 0
                             at Update-DR starts a BIST run unless one is
                             running
@@ -876,8 +876,8 @@ code    name        length  data register
 ======  ==========  ======  =================================================
 
 The memory BIST runs March C- on all eight SRAMs at once, on ``clk_core``,
-which must run. A run takes 2,573 ``clk_core`` cycles and begins within four
-``clk_core`` cycles of the start request. While it runs
+which must run. ``pix_ready`` is high again 2,573 ``clk_core`` cycles after
+the start request (``specification.rst``, Memory BIST). While it runs
 ``pix_ready`` is low and the predictor's previous-frame data is marked
 invalid, so the frame after a BIST run has no predicted blocks. At its end
 every SRAM word is zero, and ``done`` and ``fail`` stay until the next run
@@ -916,8 +916,8 @@ to step 8.
      - ``clk_core``, ``hclk`` and ``tck`` running, a core reset, and
        ``pix_valid`` held low from then on. BIST runs through the TAP: the
        instruction MBIST (1000), then a 1 in bit 0 of its data register at
-       Update-DR. The run begins within four ``clk_core`` cycles and takes
-       2,573. ``done`` (bit 0 of the MBIST register, the first bit out on
+       Update-DR. ``pix_ready`` is high again 2,573 ``clk_core`` cycles
+       after the start request. ``done`` (bit 0 of the MBIST register, the first bit out on
        ``tdo`` after Capture-DR, or ``STATUS`` bit 2) shows its end, and
        ``fail`` (bit 1, or ``STATUS`` bit 3) must be 0. Then ``clk_core``,
        ``hclk`` and ``tck`` stop low.

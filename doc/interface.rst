@@ -57,7 +57,8 @@ both high. ``pix_ready`` comes from a register and does not look at
 ``pix_valid``, so the source may present a beat at any time. The intake
 lowers it while both coefficient buffers are full, while it pads a
 superblock after an early ``pix_sof``, while BIST runs, and during and
-right after reset.
+right after reset. A beat that has not been taken may be withdrawn or
+changed.
 
 Record stream
 ~~~~~~~~~~~~~
@@ -124,11 +125,14 @@ AHB-Lite registers
 
 The slave decodes ``haddr[11:2]``. Every access is a word access whatever
 ``hsize`` says, and every response is OKAY. Unmapped addresses read zero and
-ignore writes, and bits that the table does not list read zero. A write to a configuration register (0x08 to 0x3C) while a
-commit is in flight waits, with ``hreadyout`` low, until the commit is done,
+ignore writes, and bits that the table does not list read zero. A write to
+any address from 0x08 to 0x3C, mapped or not, while a commit is in flight
+waits, with ``hreadyout`` low, until the commit is done,
 so the registers that cross never change during the handshake. Reads never
 wait. A write of ``COMMIT`` while a commit is in flight does not wait. It is
-held and starts a second commit when the first is done. The handshake assumes
+held and starts a second commit when the first is done. Configuration writes
+wait until no commit is in flight or held, so the held commit carries the
+registers as they were when ``COMMIT`` was written. The handshake assumes
 that clk_core runs faster than hclk, as it does in the functional and BIST
 modes.
 
@@ -207,9 +211,10 @@ code    name        length  data register
 1111    BYPASS      1       capture 0
 ======  ==========  ======  ======================================================
 
-The start request is a level held for the tck cycle after Update-DR. It
-crosses into clk_core through a synchronizer, and the run begins within four
-clk_core cycles. A level is used, not a toggle, so that ``trst_n`` can never
+The start request is a level. It rises on the rising tck edge that enters
+Update-DR and is held for that tck cycle. It crosses into clk_core through a
+synchronizer, and ``pix_ready`` is high again 2,573 clk_core cycles after it
+(``specification.rst``, Memory BIST). A level is used, not a toggle, so that ``trst_n`` can never
 leave a pending edge behind that would start a run.
 
 Where requests meet
@@ -229,7 +234,10 @@ a ``pix_sof`` beat is taken             a beat taken in that cycle applies the p
 predictor write and read in one         write of superblock s - 1 first, then read of s; they are
 bank                                    never in the same cycle
 BIST and a functional SRAM access       BIST wins from the cycle it starts; the functional access
-                                        is dropped and ``prev_valid`` cleared
+                                        is dropped and ``prev_valid`` cleared. Blocks decided after
+                                        the run starts are not flagged, so the superblock being
+                                        decided at that moment may carry ``pred`` flags on its first
+                                        blocks only
 BIST start while a run is going         ignored
 ``pix_sof`` inside a superblock         the superblock is padded with zeros and flagged; the beat
                                         starts the new frame
@@ -265,9 +273,11 @@ rst_n      ``pix_ready`` and ``rec_valid`` fall at once. The intake, lanes, rate
            has been high for ten hclk cycles. Cycles count from the write's address
            phase.
 hresetn    The configuration registers and ``CTRL`` return to their reset values and a commit
-           in flight is abandoned on the hclk side. ``hreadyout`` is high and no transfer is
-           taken while ``hresetn`` is low; a transfer whose address phase is in the first
-           cycle after it rises is served. The configuration in force in clk_core is kept.
+           in flight is abandoned on the hclk side. The core applies that commit whole at the
+           next ``pix_sof`` if it had already taken it, and otherwise not at all.
+           ``hreadyout`` is high and no transfer is taken while ``hresetn`` is low; a transfer
+           whose address phase is in the first cycle after it rises is served. The
+           configuration in force in clk_core is kept.
 trst_n     The TAP goes to Test-Logic-Reset with ``IDCODE`` selected, at once and with tck
            stopped. A BIST run already started goes on to its end.
 =========  ====================================================================================

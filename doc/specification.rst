@@ -357,7 +357,8 @@ stored words. The previous frame was complete when it began with
 ``pix_sof`` after the last core reset, had exactly ``frame_w x frame_h``
 superblocks (at most 2,048), none padded, and the new frame has the same
 ``frame_w`` and ``frame_h``. A BIST run that is active at any time from the
-previous frame's ``pix_sof`` to the write of its last word clears it, and
+moment the previous frame's first superblock enters the lanes (after the
+padding, for an early ``pix_sof``) to the write of its last word clears it, and
 every BIST run clears ``prev_valid`` of the frame in progress at once. A
 core reset clears it. Random power-up contents, stale words of another
 frame size and BIST patterns are so never compared.
@@ -737,8 +738,9 @@ to step 8. The tester drives the pins in this order:
 0. With ``clk_core``, ``hclk`` and ``tck`` running, after a core reset and
    with ``pix_valid`` held low, BIST runs through the TAP (see Memory BIST).
    The TAP loads the instruction MBIST (1000), and a 1 in bit 0 of the
-   MBIST data register at Update-DR starts the run, which begins within four
-   ``clk_core`` cycles and takes 2,573. It has ended when ``done`` reads 1,
+   MBIST data register at Update-DR starts the run, and ``pix_ready`` is
+   high again 2,573 ``clk_core`` cycles after the start request (see Memory
+   BIST). It has ended when ``done`` reads 1,
    which a Capture-DR of the MBIST register shifts out first on ``tdo``
    (``STATUS`` bit 2 shows it as well), and it has passed when ``fail``, the
    next bit, is 0. With ``pix_valid`` low no superblock starts, so no
@@ -1604,8 +1606,12 @@ A TAP instruction starts March C- on all eight SRAMs at once, at clk_core::
 
 with all-zero and all-one words, one operation a cycle, so 2,560 cycles and
 the pipeline of the bank registers. The BIST controls are registered again at
-the entry of each bank, so that their fanout stays inside the bank, and a run
-takes 2,573 cycles in all. While it runs ``pix_ready`` is low, the
+the entry of each bank, so that their fanout stays inside the bank. A run is
+counted from the start request, the rising tck edge that enters Update-DR.
+``pix_ready`` falls four or five clk_core cycles after it, once the request
+has passed its synchronizer, and stays low for 2,569 cycles, so it is high
+again 2,573 cycles after the request (2,574 where the synchronizer takes the
+request a cycle late). The run takes those 2,573 cycles. While it runs ``pix_ready`` is low, the
 functional SRAM accesses are dropped, and ``prev_valid`` is cleared. The
 superblocks already in the pipeline finish and their records leave. When it
 ends, every word is zero, ``done`` is set and ``fail`` tells whether any read
