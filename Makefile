@@ -146,7 +146,7 @@ $(STAMPS)/equiv.done: $(STAMPS)/equiv.digest
 RELEASE_NAME := 1.6.1
 RELEASE_COMMIT := d93da10
 RELEASE_PATCH := eco/rtl.patch
-RELEASE_REPAIRED := rtl/guillemot_saq.sv rtl/saq_cfg_cdc.sv rtl/saq_stats.sv
+RELEASE_REPAIRED := rtl/guillemot_saq.sv rtl/saq_ahb_regs.sv rtl/saq_cfg_cdc.sv rtl/saq_stats.sv
 RELEASE_IDS := ID_VALUE IDCODE
 RELEASE_ID_LITERAL := 32'h0000_0000
 RELEASE_EQUIV_DIR ?= $(BUILD)/equiv-release

@@ -21,8 +21,8 @@ if {!$saq_scan_mode} {
   set_max_delay 2500 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
   set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
 
-  # The configuration word leaves hold on the hclk edge that raises the
-  # request, and cfg_pend takes it two clk_core edges after the request's
+  # The configuration word leaves hold on or before the hclk edge that raises
+  # the request, and cfg_pend takes it two clk_core edges after the request's
   # first synchronizer stage catches the request, two clk_core periods at the
   # least (1,818 ps in the 4K120 part, 1,506 ps in the 4K144 part). The word
   # must settle within one clk_core period, which leaves the other for the

@@ -128,11 +128,14 @@ The slave decodes ``haddr[11:2]``. Every access is a word access whatever
 ignore writes, and bits that the table does not list read zero. A write to
 any address from 0x08 to 0x3C, mapped or not, while a commit is in flight
 waits, with ``hreadyout`` low, until the commit is done,
-so the registers that cross never change during the handshake. Reads never
+so the registers that cross never change during the handshake. While the
+core is in reset a write waits only until the commit's word is held
+(Resets). Reads never
 wait. A write of ``COMMIT`` while a commit is in flight does not wait. It is
 held and starts a second commit when the first is done. Configuration writes
 wait until no commit is in flight or held, so the held commit carries the
-registers as they were when ``COMMIT`` was written. The handshake assumes
+registers as they were when ``COMMIT`` was written. In a core reset the
+word is loaded at once and the writes go on. The handshake assumes
 that clk_core runs faster than hclk, as it does in the functional and BIST
 modes.
 
@@ -223,8 +226,9 @@ Where requests meet
 ======================================  ==========================================================
 requests                                outcome
 ======================================  ==========================================================
-AHB write and core read of a            no overlap: the write waits while a commit is in flight,
-configuration register                  and the core copies only during the handshake
+AHB write and core read of a            no overlap: the write waits while a commit is in flight
+configuration register                  (in a core reset only until its word is held), and the core
+                                        copies only the held word, during the handshake
 two commits before one ``pix_sof``      the later one is applied
 commit arriving while a frame runs      pending until the next ``pix_sof`` beat is taken; the
                                         old frame finishes on the old configuration
@@ -263,15 +267,17 @@ rst_n      ``pix_ready`` and ``rec_valid`` fall at once. The intake, lanes, rate
            ``clamp(dinit)``, ``prev_valid``, ``SOF_EARLY`` and the BIST result to 0, and a
            BIST run stops. SRAM contents are kept but never used, because ``prev_valid`` is
            0. ``pix_ready`` is high again by the third rising edge of clk_core after
-           ``rst_n`` rises, and a beat offered in that first cycle is taken. Every commit
-           that the core has not applied is dropped: one pending in the core, one in
-           flight, and one whose ``COMMIT`` is written while ``rst_n`` is low. Within
-           seven hclk cycles of ``rst_n`` falling, ``CTRL`` reads 0 and a configuration
-           write that waits for a commit completes, and ``CTRL`` reads 1 again only after
-           a new ``COMMIT``. A ``COMMIT`` written in the first ten hclk cycles after
-           ``rst_n`` rises may also be dropped, so software commits again once ``rst_n``
-           has been high for ten hclk cycles. Cycles count from the write's address
-           phase.
+           ``rst_n`` rises, and a beat offered in that first cycle is taken. A commit that
+           has finished, with ``CTRL`` reading 0, was pending in the core and is dropped
+           with it. A commit still in flight when the reset reaches hclk, up to three hclk
+           cycles after ``rst_n`` falls, is sent again once the core runs, with the values
+           it was committed with, and so is one whose ``COMMIT`` is written while the core
+           is in reset, with the registers as they were at that write. ``CTRL`` reads 1
+           until the core has taken such a commit, within 20 hclk cycles after ``rst_n``
+           rises. Configuration writes do not wait for the core: a write waiting for a
+           commit when ``rst_n`` falls, or issued in the three hclk cycles after, completes
+           within seven hclk cycles of the fall, and one issued later in the reset within
+           three cycles of its address phase.
 hresetn    The configuration registers and ``CTRL`` return to their reset values and a commit
            in flight is abandoned on the hclk side. The core applies that commit whole at the
            next ``pix_sof`` if it had already taken it, and otherwise not at all.

@@ -240,8 +240,9 @@ Frames and configuration
 ------------------------
 
 A configuration commit (``interface.rst``) is pending in the clk_core domain
-until the intake accepts a beat with ``pix_sof``. A core reset drops every
-commit that the core has not applied, pending or in flight. That superblock and the
+until the intake accepts a beat with ``pix_sof``. A core reset drops a
+pending commit, and a commit still in flight is sent again once the reset
+ends (``interface.rst``, Resets). That superblock and the
 rest of its frame then use the new configuration: base index, step,
 ``lambda``, band, frame size and the delta bounds, and the deltas restart at
 ``clamp(dinit[s], dmin[s], dmax[s])``. A later commit waits for the next
@@ -548,8 +549,8 @@ and these paths are timed like any other.
 ==============================  ========  ==============================================
 crossing                        bound     reason
 ==============================  ========  ==============================================
-``hold`` to ``cfg_pend``        one       word and request leave on one hclk edge
-                                period
+``hold`` to ``cfg_pend``        one       the word leaves no later than the request's
+                                period    hclk edge
 ``stat_*`` to ``bus_stat_*``    two       words are loaded two clk_core cycles before
                                 periods   their request
 ==============================  ========  ==============================================
@@ -559,7 +560,9 @@ them from the part's period in ``constraints/part.sdc``: 909 ps and 1.818 ns
 in the 4K120 part, 753 ps and 1.506 ns in the 4K144 part. The reasons below
 hold in either part, with its own period.
 
-For the configuration, ``hold`` and ``request`` change on the same hclk edge.
+For the configuration, ``hold`` changes on the hclk edge that raises
+``request``, or earlier while the core is in reset, and never while the
+request is up.
 The first stage of the request synchronizer can catch the request at the very
 next clk_core edge, the second stage passes it one edge later, and
 ``cfg_pend`` loads on the edge after that. The earliest capture is therefore
@@ -586,13 +589,16 @@ cycles at most.
 
 The commit handshake sees a core reset through ``core_up``, which stays low
 for 15 clk_core cycles after the core reset ends, and reaches hclk through a
-synchronizer. While hclk sees the core in reset it drops the commit in
-flight, lowers its request and starts none, so a configuration write never
-waits on the core reset. The core in turn takes no request after its reset
-until it has seen the request low with ``core_up`` high. A request raised on
-hclk just before it saw the reset has reached the core by then (three hclk
-cycles are ten clk_core cycles in the 4K144 part), so such a commit is
-dropped on both sides and never taken after the reset.
+synchronizer. While hclk sees the core in reset it lowers its request and
+raises none. A commit in flight is then wanted again with the word that
+``hold`` already carries, and a commit wanted meanwhile has its word loaded
+into ``hold`` at once (``word_ready``), so configuration writes need not wait
+for the core and a commit always carries the registers of its own
+``COMMIT``. The core in turn takes no request after its reset until it has
+seen the request low with ``core_up`` high. A request raised on hclk just
+before it saw the reset has reached the core by then (three hclk cycles are
+ten clk_core cycles in the 4K144 part), so each commit is taken once, after
+the reset.
 
 Each domain has its own reset and a reset of one domain leaves the others
 running. ``interface.rst`` lists what each reset does.
@@ -1275,7 +1281,8 @@ domain's reset (see Resets below).
    * - ``u_cdc.u_hold_gate``, hclk
      - ``hold``
      - 209
-     - a commit raises its request (``launch``), never on reset
+     - a commit raises its request (``launch``), or a commit is wanted
+       while the core is in reset (``word_load``), never on reset
      - once per commit
    * - ``u_cdc.u_statistics_gate``, hclk
      - ``bus_stat_bits``, ``bus_stat_dist``, ``bus_stat_activity``,
@@ -1515,7 +1522,8 @@ register loaded on a synchronized request is gated by that request.
 register                     clock     flops  gate and enable
 ===========================  ========  =====  ====================================================
 ``u_cdc.hold``               hclk      209    ``u_hold_gate``, on ``launch``, the edge that raises
-                                              the commit request, never on ``hresetn``
+                                              the commit request, or on ``word_load`` while the
+                                              core is in reset, never on ``hresetn``
 ``u_cdc.cfg_pend``           clk_core  209    ``u_pending_gate``, on ``capture``, the first cycle
                                               of the synchronized commit request, or the core
                                               reset
@@ -1527,9 +1535,9 @@ register                     clock     flops  gate and enable
                                               request, or ``hresetn``
 ===========================  ========  =====  ====================================================
 
-``hold`` is not opened by ``hresetn``. It has no reset and is loaded at
-every ``launch``, so its gate needs no reset term, and ``hold`` changes only
-on ``launch``, as in 1.1. The bounds of both
+``hold`` is not opened by ``hresetn``. It has no reset and is loaded for
+every commit, at ``launch`` or at ``word_load``, so its gate needs no reset
+term, and ``hold`` never changes while the request is up. The bounds of both
 crossings (909 ps and 1.818 ns, see Clocks, resets and modes) stand as they
 were. The status bits, the commit request and acknowledge and the BIST start
 pass their synchronizers on the free clock.

@@ -1358,27 +1358,43 @@ module gating_tb;
   // Core resets against the commit handshake
 
   localparam real CORE_RESET_LONG_NS = 2700.0;
-  localparam int WRITE_WAIT_LIMIT = 2;
+  localparam int RESET_REACH = 3;
   localparam int RESET_RELEASE_LIMIT = 7;
+  localparam int RESET_WRITE_LIMIT = 3;
+  localparam int AFTER_RISE_WATCH = 32;
+  localparam int RETAKE_LIMIT = 200;
 
   longint core_reset_fall_hclk = -1;
   longint core_reset_rise_hclk = -1;
+  int handshake_shortest = -1;
 
-  // With stall_check set, hreadyout may stay low for seven hclk cycles at most while rst_n is low,
-  // which also bounds a write that was waiting for a commit when rst_n fell. One error per reset.
+  // worst figures of a run
+  int waiting_write_worst = -1;
+  int reset_write_worst = -1;
+  int dropped_zero_worst = -1;
+  int retaken_zero_best = -1;
+  int retaken_zero_worst = -1;
+
+  // With stall_check set, hreadyout may be low while rst_n is low for a transfer issued up to three
+  // hclk cycles after the fall until seven cycles after it, and otherwise for two wait states. One
+  // error per reset.
   bit stall_check = 1'b0;
   bit stall_reported = 1'b0;
   int stall_cycles = 0;
+  longint stall_phase = -1;
 
   always @(negedge rst_n)
     stall_reported = 1'b0;
 
   always @(posedge hclk) begin
     if (stall_check && rst_n === 1'b0 && s_hreadyout === 1'b0) begin
+      if (stall_cycles == 0)
+        stall_phase = hclk_cycle - 1;
       stall_cycles++;
-      if (stall_cycles > RESET_RELEASE_LIMIT && !stall_reported) begin
-        fail($sformatf("hreadyout held low for %0d hclk cycles while rst_n is low, so the slave stalls the bus on the core reset",
-                       stall_cycles));
+      if (!stall_reported && (stall_phase > core_reset_fall_hclk + RESET_REACH ? stall_cycles >= RESET_WRITE_LIMIT
+                                                                            : hclk_cycle - core_reset_fall_hclk >= RESET_RELEASE_LIMIT)) begin
+        fail($sformatf("hreadyout held low for %0d hclk cycles while rst_n is low, for a transfer issued %0d cycles after it fell, so the slave stalls the bus on the core reset",
+                       stall_cycles, stall_phase - core_reset_fall_hclk));
         stall_reported = 1'b1;
       end
     end else begin
@@ -1410,9 +1426,8 @@ module gating_tb;
     base = hclk_cycle + 1;
   endtask
 
-  // CTRL reads of a run against a core reset that fell after hclk edge fall_edge, with no COMMIT
-  // written after commit_edge. Once CTRL has read 0 it must stay 0, and it must read 0 from the
-  // seventh edge after the fall on.
+  // CTRL reads of a run, with no COMMIT written after commit_edge. Once CTRL has read 0 it must stay
+  // 0. The first read of 0 is kept.
   bit ctrl_zero_seen = 1'b0;
   bit ctrl_failed = 1'b0;
   longint ctrl_zero_phase = -1;
@@ -1427,7 +1442,11 @@ module gating_tb;
     for (int i = 0; i < bus_count && !ctrl_failed; i++) begin
       if (bus_ops[i].write || bus_ops[i].addr != ADDR_CTRL || bus_ops[i].phase_hclk <= commit_edge + 1)
         continue;
-      if (bus_ops[i].rdata[0] === 1'b0) begin
+      if ($isunknown(bus_ops[i].rdata[0])) begin
+        fail($sformatf("%s: CTRL read %b %0d hclk cycles after rst_n fell", what, bus_ops[i].rdata[0],
+                       bus_ops[i].phase_hclk - fall_edge));
+        ctrl_failed = 1'b1;
+      end else if (bus_ops[i].rdata[0] === 1'b0) begin
         if (!ctrl_zero_seen)
           ctrl_zero_phase = bus_ops[i].phase_hclk;
         ctrl_zero_seen = 1'b1;
@@ -1435,33 +1454,88 @@ module gating_tb;
         fail($sformatf("%s: CTRL read 1 again %0d hclk cycles after rst_n fell, with no COMMIT written since it read 0",
                        what, bus_ops[i].phase_hclk - fall_edge));
         ctrl_failed = 1'b1;
-      end else if (bus_ops[i].phase_hclk >= fall_edge + RESET_RELEASE_LIMIT) begin
-        fail($sformatf("%s: CTRL still reads 1 %0d hclk cycles after rst_n fell, so the commit waits on the core reset",
-                       what, bus_ops[i].phase_hclk - fall_edge));
-        ctrl_failed = 1'b1;
       end
     end
   endfunction
 
-  // a QCFG write of a run, which waited wait_limit hclk cycles at most
-  function automatic int write_waits(int op, int wait_limit, string what);
-    if (bus_ops[op].waits > wait_limit)
-      fail($sformatf("%s: the QCFG write held hreadyout low for %0d hclk cycles, at most %0d allowed",
-                     what, bus_ops[op].waits, wait_limit));
-    note_write(bus_ops[op].addr, bus_ops[op].data);
-    return bus_ops[op].waits;
-  endfunction
-
-  // CTRL reads in batches until rst_n has risen
-  task automatic ctrl_poll_reset(string what, longint fall_edge, longint commit_edge);
-    while (rst_n !== 1'b1) begin
-      bus_clear();
-      for (int i = 0; i < 16; i++)
-        bus_add(1'b0, ADDR_CTRL, 0);
-      bus_run(1'b0);
-      ctrl_check(what, fall_edge, commit_edge);
-    end
+  task automatic ctrl_batch(string what, longint fall_edge, longint commit_edge);
+    bus_clear();
+    for (int i = 0; i < 16; i++)
+      bus_add(1'b0, ADDR_CTRL, 0);
+    bus_run(1'b0);
+    ctrl_check(what, fall_edge, commit_edge);
   endtask
+
+  // The fate of a commit against a core reset, told by CTRL alone, which is read while rst_n is low,
+  // for AFTER_RISE_WATCH hclk cycles after it rises, and on until it reads 0. A commit that had
+  // finished before the reset reached hclk reads 0 within seven cycles of the fall, and the core
+  // drops it. Any other reads 1 until the core has taken it again after the reset. A first 0 more
+  // than two cycles ahead of the shortest handshake seen without a reset is a commit dropped in
+  // flight; the margin covers the drift of the clocks against each other.
+  task automatic ctrl_outcome(string what, longint fall_edge, longint commit_edge, output bit retaken);
+    longint rise;
+    int after;
+    retaken = 1'b0;
+    while (rst_n !== 1'b1 && !ctrl_failed)
+      ctrl_batch(what, fall_edge, commit_edge);
+    rise = core_reset_rise_hclk;
+    while (!ctrl_failed && hclk_cycle < rise + RETAKE_LIMIT && (!ctrl_zero_seen || hclk_cycle < rise + AFTER_RISE_WATCH))
+      ctrl_batch(what, fall_edge, commit_edge);
+    if (ctrl_failed)
+      return;
+
+    if (!ctrl_zero_seen) begin
+      fail($sformatf("%s: CTRL still reads 1 %0d hclk cycles after rst_n rose, so the commit is never taken",
+                     what, hclk_cycle - rise));
+    end else if (ctrl_zero_phase - fall_edge <= RESET_RELEASE_LIMIT) begin
+      if (ctrl_zero_phase - commit_edge < handshake_shortest - 2)
+        fail($sformatf("%s: CTRL read 0 %0d hclk cycles after COMMIT, sooner than the %0d of a commit without a reset, so a commit in flight was dropped",
+                       what, ctrl_zero_phase - commit_edge, handshake_shortest));
+      if (ctrl_zero_phase - fall_edge > dropped_zero_worst)
+        dropped_zero_worst = int'(ctrl_zero_phase - fall_edge);
+    end else if (ctrl_zero_phase < rise) begin
+      fail($sformatf("%s: CTRL read 0 %0d hclk cycles after rst_n fell, while it was still low, so a commit in flight or written in the reset was dropped",
+                     what, ctrl_zero_phase - fall_edge));
+    end else begin
+      retaken = 1'b1;
+      after = int'(ctrl_zero_phase - rise);
+      if (retaken_zero_best < 0 || after < retaken_zero_best)
+        retaken_zero_best = after;
+      if (after > retaken_zero_worst)
+        retaken_zero_worst = after;
+    end
+    if (verbose)
+      note($sformatf("%s: CTRL first read 0 %0d hclk cycles after COMMIT, %0d after rst_n fell, %0d after it rose",
+                     what, ctrl_zero_phase - commit_edge, ctrl_zero_phase - fall_edge, ctrl_zero_phase - rise));
+  endtask
+
+  // A QCFG write of a run against a core reset that fell after hclk edge fall_edge. One that was
+  // waiting when rst_n fell, or was issued up to three hclk cycles later, completes within seven
+  // cycles of the fall, and one issued later while rst_n is low within three cycles of its address
+  // phase.
+  function automatic void reset_write(int op, longint fall_edge, string what);
+    longint phase = bus_ops[op].phase_hclk;
+    longint done = bus_ops[op].done_hclk;
+    bit risen = core_reset_rise_hclk > fall_edge;
+    note_write(bus_ops[op].addr, bus_ops[op].data);
+    if (done < 0) begin
+      fail($sformatf("%s: the QCFG write never completed", what));
+    end else if (done <= fall_edge) begin
+      return;
+    end else if (phase <= fall_edge + RESET_REACH) begin
+      if (done - fall_edge > RESET_RELEASE_LIMIT)
+        fail($sformatf("%s: the QCFG write issued %0d hclk cycles from the fall of rst_n completed %0d cycles after it, at most %0d allowed",
+                       what, phase - fall_edge, done - fall_edge, RESET_RELEASE_LIMIT));
+      if (done - fall_edge > waiting_write_worst)
+        waiting_write_worst = int'(done - fall_edge);
+    end else if (!risen || phase < core_reset_rise_hclk) begin
+      if (done - phase > RESET_WRITE_LIMIT)
+        fail($sformatf("%s: the QCFG write issued %0d hclk cycles into the core reset completed %0d cycles after its address phase, at most %0d allowed",
+                       what, phase - fall_edge, done - phase, RESET_WRITE_LIMIT));
+      if (done - phase > reset_write_worst)
+        reset_write_worst = int'(done - phase);
+    end
+  endfunction
 
   // one superblock with pix_sof, whose record is held on offer until take_frame
   logic [127:0] frame_record = '0;
@@ -1501,6 +1575,25 @@ module gating_tb;
                      restart_deltas_of(image)));
   endfunction
 
+  // The frame after a core reset, on the configuration that CTRL told: the registers of the COMMIT
+  // if the commit was taken again, the reset configuration if it was dropped. A base_q written after
+  // the COMMIT, with the commit's deltas, is named apart.
+  task automatic outcome_frame(int unsigned seed, bit retaken, reg_image_t committed, string what);
+    reg_image_t later = committed;
+    later[0] = shadow[0];
+    if (retaken)
+      model.commit(config_of(committed));
+    offer_frame(seed);
+    if (later[0][7:0] !== committed[0][7:0] && frame_ran_on(later))
+      fail($sformatf("%s: the frame after the core reset ran on base_q 0x%02h, written after COMMIT, with the deltas of that commit",
+                     what, later[0][7:0]));
+    else if (retaken)
+      expect_frame_on(committed, "the registers of the COMMIT, as CTRL read 1 until the core took it after the reset", what);
+    else
+      expect_frame_on(reset_image(), "the reset configuration, as CTRL read 0 before the reset reached hclk", what);
+    take_frame();
+  endtask
+
   // From an aligned start, COMMIT in cycle 0 and a CTRL read in each cycle up to the last, with a QCFG
   // write in cycle write_at instead of a read when write_at > 0.
   function automatic void queue_commit_run(int last, int write_at, logic [31:0] qcfg);
@@ -1512,61 +1605,79 @@ module gating_tb;
         bus_add(1'b0, ADDR_CTRL, 0);
   endfunction
 
-  // The handshake without a reset: hclk cycles from the COMMIT to the first CTRL read of 0
+  // The handshake without a reset, in hclk cycles from the COMMIT to the first CTRL read of 0. The
+  // clocks drift against each other, so four commits are timed, and the longest is returned and the
+  // shortest kept in handshake_shortest.
   task automatic measure_handshake(output int handshake);
     longint base;
-    model.commit(config_of(shadow));
-    bus_clear();
-    queue_commit_run(30, 0, '0);
-    aligned_start(base);
-    bus_run(1'b1);
+    int cycles;
     handshake = -1;
-    for (int i = 1; i < bus_count && handshake < 0; i++)
-      if (bus_ops[i].rdata[0] === 1'b0)
-        handshake = int'(bus_ops[i].phase_hclk - base);
-    if (bus_ops[1].rdata[0] !== 1'b1 || handshake < 2) begin
-      fail($sformatf("bench: a commit without a reset read CTRL %b in cycle 1 and 0 first in cycle %0d",
-                     bus_ops[1].rdata[0], handshake));
-      handshake = 12;
+    for (int n = 0; n < 4; n++) begin
+      model.commit(config_of(shadow));
+      bus_clear();
+      queue_commit_run(30, 0, '0);
+      aligned_start(base);
+      bus_run(1'b1);
+      cycles = -1;
+      for (int i = 1; i < bus_count && cycles < 0; i++)
+        if (bus_ops[i].rdata[0] === 1'b0)
+          cycles = int'(bus_ops[i].phase_hclk - base);
+      if (bus_ops[1].rdata[0] !== 1'b1 || cycles < 2) begin
+        fail($sformatf("bench: a commit without a reset read CTRL %b in cycle 1 and 0 first in cycle %0d",
+                       bus_ops[1].rdata[0], cycles));
+        cycles = 12;
+      end
+      if (handshake_shortest < 0 || cycles < handshake_shortest)
+        handshake_shortest = cycles;
+      if (cycles > handshake)
+        handshake = cycles;
+      repeat (int'(bus_random() % 3)) @(posedge hclk);
     end
-    note($sformatf("commit handshake: CTRL reads 1 from hclk cycle 1 and 0 from cycle %0d", handshake));
+    note($sformatf("commit handshake: CTRL reads 1 from hclk cycle 1 and 0 from cycle %0d to %0d", handshake_shortest, handshake));
   endtask
 
-  // A core reset in every cycle of a commit and just after it must release the bus: CTRL reads 0
-  // within seven hclk cycles of rst_n falling and stays 0, a write waiting for the commit completes
-  // as soon, and writes issued in the reset, COMMIT among them, barely wait. Commits in flight, pending
-  // or written in the reset are dropped, and a commit after the reset is applied.
+  // Both outcomes over a sweep of the fall from cycle earliest to cycle latest of a commit
+  function automatic void expect_both(string name, int dropped, int retaken, int earliest, int latest);
+    note($sformatf("%s: %0d commits dropped and %0d taken again after the reset", name, dropped, retaken));
+    if (retaken == 0)
+      fail($sformatf("%s: no commit was taken again after the reset, though rst_n fell as early as hclk cycle %0d of its commit",
+                     name, earliest));
+    if (dropped == 0)
+      fail($sformatf("%s: no commit was dropped, though rst_n fell as late as hclk cycle %0d of its commit, after CTRL read 0",
+                     name, latest));
+  endfunction
+
+  // A core reset in every cycle of a commit and just after it. A commit that CTRL showed finished
+  // before the reset is dropped, and one still in flight, or written in the reset, is taken once the
+  // core runs, with the registers of its COMMIT. Configuration writes never wait for the core.
   task automatic run_commit_core_reset();
     reg_image_t image;
-    reg_image_t reset_configuration;
+    reg_image_t committed;
     longint base;
     longint fall;
     string what;
     int handshake;
-    int waits;
-    int zero_worst = 0;
-    int write_worst = 0;
-    int release_worst = 0;
-    int last_dropped = -1;
-    int first_taken = -1;
-    int after_rise;
-    bit taken;
+    int dropped;
+    int taken;
+    int commit_zero_worst = -1;
+    bit retaken;
 
     bring_up();
     stall_check = 1'b1;
     rt_target = 32'd40000;
     rec_mode = READY_ALWAYS;
-    reset_configuration = reset_image();
     image = bounded_spread(make_image(60, 3, 200, 300, 1, 1), -14, 4);
     program_image(image);
     measure_handshake(handshake);
 
     // A: rst_n falls in cycle d for 2.7 us, and QCFG is written 30 cycles into it
+    dropped = 0;
+    taken = 0;
     for (int d = 0; d <= handshake + 3; d++) begin
       what = $sformatf("case A, rst_n in cycle %0d", d);
-      model.commit(config_of(shadow));
+      committed = shadow;
       bus_clear();
-      queue_commit_run(d + 38, d + 30, 32'h0001_0010);
+      queue_commit_run(d + 38, d + 30, 32'h0001_0010 + 32'(d));
       aligned_start(base);
       ctrl_start();
       fork
@@ -1574,53 +1685,47 @@ module gating_tb;
         begin
           bus_run(1'b1);
           fall = core_reset_fall_hclk;
-          waits = write_waits(d + 30, WRITE_WAIT_LIMIT, what);
-          write_worst = waits > write_worst ? waits : write_worst;
+          reset_write(d + 30, fall, what);
           ctrl_check(what, fall, base);
-          ctrl_poll_reset(what, fall, base);
+          ctrl_outcome(what, fall, base, retaken);
         end
       join
-      if (!ctrl_zero_seen)
-        fail($sformatf("%s: CTRL never read 0 in the reset", what));
-      else if (ctrl_zero_phase > fall && ctrl_zero_phase - fall > zero_worst)
-        zero_worst = int'(ctrl_zero_phase - fall);
-
-      // a new commit, more than ten hclk cycles after the release, and a frame on it
-      repeat (12) @(posedge hclk);
-      commit($sformatf("%s, commit after the reset", what));
-      offer_frame(32'hC0C0_0000 + 32'(d));
-      expect_frame_on(shadow, "the commit after the reset", what);
-      take_frame();
+      if (retaken)
+        taken++;
+      else
+        dropped++;
+      outcome_frame(32'hC0C0_0000 + 32'(d), retaken, committed, what);
     end
+    expect_both("case A", dropped, taken, 0, handshake + 3);
+    commit("case A, commit after the resets");
+    offer_frame(32'hC0C0_00F0);
+    expect_frame_on(shadow, "the commit after the resets", "case A");
+    take_frame();
 
-    // C: a QCFG write waiting for the commit when rst_n falls
+    // C: a QCFG write waiting for the commit when rst_n falls for 250 ns
     for (int d = 1; d < handshake - 1; d++) begin
       what = $sformatf("case C, rst_n in cycle %0d", d);
-      model.commit(config_of(shadow));
+      committed = shadow;
       bus_clear();
       queue_commit_run(handshake + 8, 1, 32'h0002_0030 + 32'(d));
       aligned_start(base);
       ctrl_start();
       fork
         pulse_core_reset(base + d, 250.0);
-        bus_run(1'b1);
+        begin
+          bus_run(1'b1);
+          fall = core_reset_fall_hclk;
+          reset_write(1, fall, what);
+          ctrl_check(what, fall, base);
+          ctrl_outcome(what, fall, base, retaken);
+        end
       join
-      fall = core_reset_fall_hclk;
-      void'(write_waits(1, handshake + 8, what));
-      if (bus_ops[1].done_hclk - fall > RESET_RELEASE_LIMIT)
-        fail($sformatf("%s: the QCFG write waiting for the commit completed %0d hclk cycles after rst_n fell",
-                       what, bus_ops[1].done_hclk - fall));
-      if (bus_ops[1].done_hclk - fall > release_worst)
-        release_worst = int'(bus_ops[1].done_hclk - fall);
-      ctrl_check(what, fall, base);
-      repeat (12) @(posedge hclk);
-      commit($sformatf("%s, commit after the reset", what));
+      outcome_frame(32'hC0C1_0000 + 32'(d), retaken, committed, what);
     end
-    offer_frame(32'hC0C1_0000);
-    expect_frame_on(shadow, "the commit after the reset", "case C");
-    take_frame();
 
-    // B: COMMIT and a QCFG write while rst_n is low; the commit is dropped
+    // B: COMMIT and a QCFG write while rst_n is low; the commit is taken once the core runs
+    what = "case B, COMMIT in the reset";
+    committed = shadow;
     fork
       pulse_core_reset(hclk_cycle + 1, CORE_RESET_LONG_NS);
       begin
@@ -1630,135 +1735,153 @@ module gating_tb;
         aligned_start(base);
         ctrl_start();
         bus_run(1'b1);
-        waits = write_waits(1, WRITE_WAIT_LIMIT, "case B");
-        write_worst = waits > write_worst ? waits : write_worst;
-        ctrl_check("case B, COMMIT in the reset", core_reset_fall_hclk, base);
-        ctrl_poll_reset("case B, COMMIT in the reset", core_reset_fall_hclk, base);
+        fall = core_reset_fall_hclk;
+        reset_write(1, fall, what);
+        ctrl_check(what, fall, base);
+        ctrl_outcome(what, fall, base, retaken);
       end
     join
-    repeat (12) @(posedge hclk);
-    offer_frame(32'hC0C2_0000);
-    expect_frame_on(reset_configuration, "the reset configuration", "case B, a COMMIT written while rst_n was low");
-    take_frame();
+    outcome_frame(32'hC0C2_0000, 1'b1, committed, what);
     commit("case B, commit after the reset");
     offer_frame(32'hC0C2_0001);
     expect_frame_on(shadow, "the commit after the reset", "case B");
     take_frame();
 
-    // D: rst_n low for three clk_core periods in cycle d of a commit, which is dropped
+    // D: rst_n low for three clk_core periods in cycle d of a commit, with a QCFG write waiting for it
+    dropped = 0;
+    taken = 0;
     for (int d = 0; d <= handshake + 1; d++) begin
       what = $sformatf("case D, short rst_n in cycle %0d", d);
-      model.commit(config_of(shadow));
+      committed = shadow;
       bus_clear();
-      queue_commit_run(handshake + 14, 0, '0);
+      queue_commit_run(handshake + 14, 1, 32'h0003_0050 + 32'(d));
       aligned_start(base);
       ctrl_start();
       fork
         pulse_core_reset(base + d, 3.0 * core_period);
         bus_run(1'b1);
       join
-      ctrl_check(what, core_reset_fall_hclk, base);
-      repeat (12) @(posedge hclk);
-      offer_frame(32'hC0C3_0000 + 32'(d));
-      expect_frame_on(reset_configuration, "the reset configuration", what);
-      take_frame();
+      fall = core_reset_fall_hclk;
+      reset_write(1, fall, what);
+      ctrl_check(what, fall, base);
+      ctrl_outcome(what, fall, base, retaken);
+      if (retaken)
+        taken++;
+      else
+        dropped++;
+      outcome_frame(32'hC0C3_0000 + 32'(d), retaken, committed, what);
     end
+    expect_both("case D", dropped, taken, 0, handshake + 1);
 
-    // E: COMMIT k hclk cycles after rst_n rises. Up to ten cycles it is dropped or taken, CTRL and
-    // the next frame agreeing on which, and after ten it is taken.
+    // E: COMMIT k hclk cycles after rst_n rises and QCFG in the next cycle. Every such commit is
+    // taken, with the registers of its COMMIT.
     for (int k = 1; k <= 11; k++) begin
       pulse_core_reset(hclk_cycle + 1, 100.0);
+      committed = shadow;
       bus_clear();
-      queue_commit_run(handshake + 6, 0, '0);
+      queue_commit_run(handshake + 6, 1, 32'h0001_0060 + 32'(k));
       while (hclk_cycle < core_reset_rise_hclk + k - 1)
         @(posedge hclk);
       #(hclk_drive);
       base = hclk_cycle + 1;
+      what = $sformatf("case E, COMMIT %0d hclk cycles after rst_n rose", base - core_reset_rise_hclk);
+      ctrl_start();
       bus_run(1'b1);
-      after_rise = int'(base - core_reset_rise_hclk);
-      what = $sformatf("case E, COMMIT %0d hclk cycles after rst_n rose", after_rise);
-      taken = bus_ops[2].rdata[0] === 1'b1;
-      if (taken) begin
-        model.commit(config_of(shadow));
-        if (first_taken < 0)
-          first_taken = after_rise;
-        for (int i = 1; i < handshake - 3; i++)
-          if (bus_ops[i].rdata[0] !== 1'b1)
-            fail($sformatf("%s: CTRL read 0 in cycle %0d of a commit that went on", what, i));
-      end else begin
-        last_dropped = after_rise;
-        if (after_rise > 10)
-          fail($sformatf("%s: the commit was dropped", what));
-        for (int i = 2; i <= handshake + 6; i++)
-          if (bus_ops[i].rdata[0] !== 1'b0)
-            fail($sformatf("%s: CTRL read 1 in cycle %0d of a dropped commit", what, i));
-      end
-      repeat (12) @(posedge hclk);
+      note_write(bus_ops[1].addr, bus_ops[1].data);
+      ctrl_check(what, core_reset_fall_hclk, base);
+      while (!ctrl_failed && !ctrl_zero_seen && hclk_cycle < base + RETAKE_LIMIT)
+        ctrl_batch(what, core_reset_fall_hclk, base);
+      if (!ctrl_failed && !ctrl_zero_seen)
+        fail($sformatf("%s: CTRL still reads 1 %0d hclk cycles after COMMIT, so the commit is never taken",
+                       what, hclk_cycle - base));
+      else if (ctrl_zero_seen && ctrl_zero_phase - base < handshake_shortest - 2)
+        fail($sformatf("%s: CTRL read 0 %0d hclk cycles after COMMIT, sooner than the %0d of a commit without a reset, so the commit was dropped",
+                       what, ctrl_zero_phase - base, handshake_shortest));
+      else if (ctrl_zero_seen && ctrl_zero_phase - base > commit_zero_worst)
+        commit_zero_worst = int'(ctrl_zero_phase - base);
+      model.commit(config_of(committed));
       offer_frame(32'hC0C4_0000 + 32'(k));
-      if (taken)
-        expect_frame_on(shadow, "the commit, which CTRL showed taken", what);
+      if (committed[0][7:0] !== shadow[0][7:0] && frame_record[119:112] === shadow[0][7:0])
+        fail($sformatf("%s: the frame ran on base_q 0x%02h, written after COMMIT", what, shadow[0][7:0]));
       else
-        expect_frame_on(reset_configuration, "the reset configuration, as CTRL showed the commit dropped", what);
+        expect_frame_on(committed, "the registers of the COMMIT", what);
       take_frame();
     end
-    if (first_taken < 0 || first_taken <= last_dropped)
-      fail($sformatf("case E: COMMIT dropped up to %0d hclk cycles after the rise and taken from %0d",
-                     last_dropped, first_taken));
 
-    note($sformatf("worst: CTRL read 0 %0d hclk cycles after rst_n fell, a waiting write completed %0d cycles after it, a write in the reset waited %0d",
-                   zero_worst, release_worst, write_worst));
-    note($sformatf("COMMIT after rst_n rose: dropped up to cycle %0d, taken from cycle %0d", last_dropped, first_taken));
+    note($sformatf("worst: a waiting write completed %0d hclk cycles after rst_n fell, a write issued in the reset %0d cycles after its address phase",
+                   waiting_write_worst, reset_write_worst));
+    note($sformatf("CTRL: a dropped commit first read 0 at most %0d hclk cycles after rst_n fell, a commit taken again %0d to %0d cycles after rst_n rose",
+                   dropped_zero_worst, retaken_zero_best, retaken_zero_worst));
+    note($sformatf("COMMIT 1 to 11 hclk cycles after rst_n rose: every one taken, CTRL read 0 at most %0d cycles after it",
+                   commit_zero_worst));
     expect_registers("registers at the end");
   endtask
 
-  // A commit that the core had not applied when rst_n fell must not come back after the reset with
-  // registers written since. QCFG changes right after the handshake ends, two cycles after rst_n
-  // fell, and the next frame must run on the reset configuration.
+  // A commit that the core had not taken when the reset reached hclk must come back after it with the
+  // registers of its COMMIT, and never with a QCFG written since. QCFG changes right after the
+  // handshake would end, around the fall, and the next frame must run on the reset configuration or
+  // on the commit whole, as CTRL told.
   task automatic run_commit_reset_retake();
     reg_image_t image;
-    reg_image_t reset_configuration;
     logic [31:0] changed;
     longint base;
+    longint fall_edge;
     string what;
     int handshake;
     int fall;
+    int dropped = 0;
+    int taken = 0;
+    int changed_in_reset = 0;
+    longint write_done;
+    int write_waits;
+    bit retaken;
 
     bring_up();
     stall_check = 1'b1;
     rt_target = 32'd40000;
     rec_mode = READY_ALWAYS;
-    reset_configuration = reset_image();
     image = bounded_spread(make_image(0, 2, 200, 300, 1, 1), 9, 3);
     changed = {image[0][31:8], 8'h81};
     program_image(image);
     measure_handshake(handshake);
 
     // the fall two cycles ahead of the write first, then the cycles around it
-    for (int step = 0; step < 6; step++) begin
+    for (int step = 0; step < 9; step++) begin
       fall = handshake - 2 + (step % 2 == 0 ? -step / 2 : (step + 1) / 2);
       what = $sformatf("rst_n in cycle %0d, QCFG written in cycle %0d", fall, handshake);
       bus_write(reg_address(0), image[0]);
-      model.commit(config_of(shadow));
       bus_clear();
       queue_commit_run(handshake + 4, handshake, changed);
       aligned_start(base);
+      ctrl_start();
       fork
         pulse_core_reset(base + fall, 40 * 2.5);
-        bus_run(1'b1);
+        begin
+          bus_run(1'b1);
+          fall_edge = core_reset_fall_hclk;
+          write_done = bus_ops[handshake].done_hclk;
+          write_waits = bus_ops[handshake].waits;
+          reset_write(handshake, fall_edge, what);
+          ctrl_check(what, fall_edge, base);
+          ctrl_outcome(what, fall_edge, base, retaken);
+        end
       join
-      note_write(reg_address(0), changed);
+      if (retaken) begin
+        taken++;
+        if (write_done < ctrl_zero_phase)
+          changed_in_reset++;
+      end else begin
+        dropped++;
+      end
       if (verbose)
-        note($sformatf("%s: QCFG write waited %0d hclk cycles", what, bus_ops[handshake].waits));
-
-      repeat (20) @(posedge hclk);
-      offer_frame(32'hE7A0_0000 + 32'(fall));
-      if (frame_record[119:112] === 8'h81 && frame_record[111:64] === restart_deltas_of(image))
-        fail($sformatf("%s: the frame after the core reset ran on base_q 0x81, written after COMMIT, with the deltas of the commit that the reset dropped",
-                       what));
-      else
-        expect_frame_on(reset_configuration, "the reset configuration", what);
-      take_frame();
+        note($sformatf("%s: QCFG write waited %0d hclk cycles", what, write_waits));
+      outcome_frame(32'hE7A0_0000 + 32'(fall), retaken, image, what);
     end
+    expect_both("the retake steps", dropped, taken, handshake - 6, handshake + 2);
+    if (changed_in_reset == 0)
+      fail("bench: no commit taken again after the reset had QCFG written before the core took it");
+    note($sformatf("worst: a waiting write completed %0d hclk cycles after rst_n fell, a write issued in the reset %0d cycles after its address phase",
+                   waiting_write_worst, reset_write_worst));
     expect_registers("registers at the end");
   endtask
 
@@ -1994,8 +2117,8 @@ module gating_tb;
       "bist_frame": watchdog_cycles = 60000;
       "second_commit": watchdog_cycles = 30000;
       "bist_stuck": watchdog_cycles = 40000;
-      "commit_core_reset": watchdog_cycles = 400000;
-      "commit_reset_retake": watchdog_cycles = 60000;
+      "commit_core_reset": watchdog_cycles = 600000;
+      "commit_reset_retake": watchdog_cycles = 80000;
       "stats_hreset_frame": watchdog_cycles = 200000;
       default: watchdog_cycles = 1000;
     endcase
