@@ -21,7 +21,16 @@ export SAQ_FLOW_SDC = $(SDC_FILE)
 # then pays for: on the 1.5 placement the tree without it left 2,097 hold
 # buffers after the tree stage against 2,385, for the same skew.
 CTS_BUFFERS = $(foreach size,2 3 4 4f 5 6f 8 10 12 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
-export CTS_ARGS = -max_skew 15 -no_timing -buf_list "$(CTS_BUFFERS)"
+#
+# The builder also picks its sink clusters and trunk cells from the
+# placement, and on the 4K144 placement of the repaired RTL it picked small
+# clusters: about 1,000 leaves of 14 sinks and 1,310 buffers, where the same
+# part had built about 600 leaves of 24 sinks before. That part's tree is
+# therefore built from BUFx12f trunk cells, which keep the mean arrival low,
+# in clusters of at most 30 sinks and 40 um, near the earlier leaves
+# (786 buffers, mean 273.1 ps at SS on make clock-skew).
+CTS_OPTIONS_4k144 := -tree_buf BUFx12f_ASAP7_75t_SL -sink_clustering_size 30 -sink_clustering_max_diameter 40
+export CTS_ARGS = -max_skew 15 -no_timing -buf_list "$(CTS_BUFFERS)" $(CTS_OPTIONS_$(SAQ_PART))
 
 # every buffer and inverter that the flow puts on a clock net: the builder's
 # list, and the size of the clock inverter ahead of falling-edge registers
@@ -72,7 +81,10 @@ export HOLD_SLACK_MARGIN = 10
 # rec_valid 0.14 ps short in shift and capture at FF.
 export SAQ_INPUT_HOLD_PAD = $(if $(filter 4k144,$(SAQ_PART)),15,10)
 # Repair aims past zero setup slack, since estimates from the extraction rules
-# leave the routed design close to what repair saw.
-export SETUP_SLACK_MARGIN = 80
+# leave the routed design close to what repair saw. The 4K120 part's target
+# is +90 ps at sign-off, over the 80 ps that serve the 4K144 part: with an
+# aim of 80 the repaired RTL's 4K120 layout read +80.7 ps at sign-off, on
+# rec_ready into the record's output stage, so that part aims at 110.
+export SETUP_SLACK_MARGIN = $(if $(filter 4k144,$(SAQ_PART)),80,110)
 export SAQ_SHIFT_SDC = $(PROJECT)/constraints/shift.sdc
 export SAQ_CAPTURE_SDC = $(PROJECT)/constraints/capture.sdc

@@ -1,4 +1,4 @@
-# Routing stage, after detailed routing: clock nets off M7
+# Routing stage, after detailed routing: clock nets off M7, then threshold swaps for power
 # The router keeps the clock nets' layer ranges only as far as it can. Each
 # clock net that still has wire on M7 is therefore routed again, with the
 # free M7 tracks of the whole die closed by temporary obstructions that leave
@@ -163,3 +163,5 @@ if {[llength $clock_nets] > 0} {
     utl::info FLW 9613 "No clock net has wire on M7 after the second route."
   }
 }
+
+source [file dirname [info script]]/power_recovery.tcl
