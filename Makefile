@@ -807,7 +807,7 @@ timing-classes-bad:
 OWN_CHECKS := check-routed check-routed-bad scan-sim scan-sim-bad capture-sim capture-sim-bad reset-sim reset-sim-bad ir-map ir-map-bad \
   clock-skew clock-skew-bad clock-cells clock-cells-bad hold-classes hold-classes-bad gated-share gated-share-bad power-table power-table-bad \
   views views-bad equiv-release equiv-release-bad revision-cells revision-cells-bad spare-coverage spare-coverage-bad clock-m7 clock-m7-bad \
-  check-part check-part-bad gating-sim gating-sim-bad timing-classes timing-classes-bad
+  check-part check-part-bad gating-sim gating-sim-bad timing-classes timing-classes-bad bist-select bist-select-bad
 # the layout checks that CI runs on the placement take the routed layout here
 ROUTED_CHECK_DEFS = REVISION_DEF=$(ROUTED_DEF) SPARE_DEF=$(ROUTED_DEF)
 SIGNOFF_ARGS ?=
