@@ -1,4 +1,4 @@
-# Routing stage, after detailed routing: clock nets off M7, then threshold swaps for power
+# Routing stage, after detailed routing: clock nets off M7, threshold swaps for power, hold ECO
 # The router keeps the clock nets' layer ranges only as far as it can. Each
 # clock net that still has wire on M7 is therefore routed again, with the
 # free M7 tracks of the whole die closed by temporary obstructions that leave
@@ -165,3 +165,6 @@ if {[llength $clock_nets] > 0} {
 }
 
 source [file dirname [info script]]/power_recovery.tcl
+if {$::env(SAQ_HOLD_ECO_MARGIN) ne ""} {
+  source [file dirname [info script]]/hold_eco.tcl
+}
