@@ -33,3 +33,10 @@ vars = { SAQ_PART = "4k144" }
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 vars = { SAQ_PART = "4k144" }
+
+# Synthesis at 830 ps merges bits of the intake's column sums, so their
+# names do not pair with the RTL's. make equiv PART=4k144 proves the
+# synthesized netlist equal to the RTL.
+[[retimed]]
+registers = ["u_intake.partial_a*", "u_intake.partial_b*"]
+reason = "synthesis of the 4K144 part merges and renames bits of the intake's partial column sums, which the equivalence proof of the synthesized netlist against the RTL covers"
