@@ -21,34 +21,40 @@ foreach inst [$block getInsts] {
 }
 
 # SLVT cells by the setup slack at their output, latest first
-proc output_slack {inst} {
+proc worst_slack_of {iterms} {
   set worst ""
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
-      if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
-        set worst $slack
-      }
+  foreach iterm $iterms {
+    set slack [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slack_max]
+    if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
     }
   }
   return $worst
 }
 
+proc output_slack {inst} {
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend outputs $iterm
+    }
+  }
+  return [worst_slack_of $outputs]
+}
+
 # A swap also changes the load on the nets into the cell, so their drivers
 # must keep the margin as well.
 proc input_driver_slack {inst} {
-  set worst ""
+  set drivers {}
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
     foreach driver [[$iterm getNet] getITerms] {
-      if {![$driver isOutputSignal]} continue
-      set slack [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] slack_max]
-      if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
-        set worst $slack
+      if {[$driver isOutputSignal]} {
+        lappend drivers $driver
       }
     }
   }
-  return $worst
+  return [worst_slack_of $drivers]
 }
 
 # The timer carries the worst slew of any input on, so a slower edge also
