@@ -1970,6 +1970,24 @@ on clock nets in 7 to 9 levels (``runs/part_4k144.rst``). Hold repair aims
 at 10 ps in 1.7, in place of 15 ps, since the new trees left most of 2,809
 hold buffers on ends that met hold by 10 to 15 ps.
 
+The builder also picks its sink clusters from the placement, and after the
+reset repair of 1.7 it built the 4K144 part's tree of about 1,000 leaves of
+14 sinks and 1,310 buffers, where the same part had about 600 leaves of 24.
+That part's tree is therefore built from BUFx12f trunk cells in clusters of
+at most 30 sinks and 40 um (``flow/cts.mk``), which keeps both the count and
+the mean arrival down.
+
+Two steps end the routing stage. ``flow/power_recovery.tcl`` swaps SLVT
+cells to the LVT cell of the same footprint where the cell, the drivers of
+its inputs and the cells that it drives keep 120 ps of setup slack in the
+4K120 part and 60 ps in the 4K144 part, so no wire moves and no path below
+the margin changes. In the 4K144 part ``flow/hold_eco.tcl`` then buffers
+each end of an input path that is still under -12.5 ps of hold at FF in the
+padded scan scenes, judged on extracted wires, where its setup slack at SS
+keeps 55 ps, and routes those nets again with every other cell locked.
+Route-stage repair pads such ends too, but takes its padding back when
+another end loses setup.
+
 tck enters at its north pin, (2.7, 192.2) um. The TAP lies in the north-west
 strip and has 53 clock pins. Its 52 rising-edge registers hang on two BUFx8
 leaves of 26 pins (at most 28, about 16 fF and a 29 ps edge at SS) under a
@@ -2202,7 +2220,9 @@ FF. In the scan scenes every input's minimum delay is lowered by 10 ps,
 because the flow picks each port's reference register with both corners
 loaded, and sign-off read a scan input's first link 8.4 ps tighter
 (``runs/capture.rst``). Estimates come from the extraction rules of timing
-sign-off, and repair aims at 80 ps of setup slack (``runs/hold_repair.rst``).
+sign-off, and repair aims at 80 ps of setup slack in the 4K144 part and 110
+ps in the 4K120 part, whose target of +90 ps lies above 80
+(``runs/hold_repair.rst``, ``runs/repair_1.7.rst``).
 Before repair the chains are stitched again by leaf, in as many strips west to
 east as a domain has chains, each running north to south and back. In the
 trial 13,452 of the 14,022 links join flops on one leaf.

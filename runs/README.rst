@@ -79,6 +79,8 @@ R23    ``fb59d2a``         release    +98.4      0          +8.7       0        
 R23e   ``d93da10``         ECO        +98.4      0          +8.9       0         0    22,887
 R24    ``3194c55``         sign-off   +98.7      0          +0.9       0         0    22,948
 R25    ``1a2e49f``         sign-off   +36.1      0          +1.3       0         0    23,177
+R26    ``0d5de90``         sign-off   +115.9     0          +3.6       0         0    23,022
+R27    ``838285f``         sign-off   +37.4      0          +3.0       0         0    23,238
 =====  ==================  =========  =========  =========  =========  ========  ===  ==========
 
 ``--`` marks a figure that the run did not measure. P1 and P2 are runs on
@@ -168,6 +170,16 @@ open (19.76 mW against 19.7 mW, ``signoff/pending``), setup +36.1 ps and
 hold +1.3 ps, and its own checks passed but ``clock-skew`` (276.4 ps, over
 the window); every other own check and its bad twin passed, ``clock-skew-bad`` with its resized TAP head at 27.7 ps.
 
+R26 and R27 are the two parts again after the reset repair of 1.7
+(``repair_1.7.rst``): R26 the 4K120 part, ``make signoff-part`` with
+``--record`` on ``0d5de90``, ``SIGNOFF PASS`` with 29 checks, and R27 the
+4K144 part, the same on ``bd9c663`` (``SIGNOFF FAIL`` on ``rtl``, with the
+own checks) and the sign-off command again with ``--record`` on ``838285f``
+after the intake's partial sums were listed as retimed, ``SIGNOFF OPEN``
+with 28 passed and the logic power goal open. Both fail ``clock-skew`` and
+``clock-skew-bad`` on tck's spread in the scan modes, and every other own
+check passed. The later commits rebuild both DEFs byte for byte.
+
 Records
 -------
 
@@ -195,8 +207,11 @@ Records
   to R25, by class, with the trials; ``slack_4k144.png`` shows its
   endpoints under +38 ps by slack on the 1.6 layout at 753 ps (top) and on
   R25's layout (bottom), from ``make slack-picture`` on each, stacked with
-  ImageMagick's ``convert -append``; ``units_4k144.png`` is R25's layout by
-  unit (``make unit-picture PART=4k144``).
+  ImageMagick's ``convert -append``.
+- ``repair_1.7.rst``: the reset repair of 1.7, its tests, the layout
+  trials and R26 and R27, with the excerpts ``signoff_R26.txt`` and
+  ``signoff_R27.txt``; ``units_4k144.png`` and ``clock_tree_4k144.png``
+  show R27's layout by unit and its clock nets.
 - ``release_1.7.rst``: release 1.7's two parts, R24 and R25, their verdicts
   and figures; ``signoff_R24.txt`` and ``signoff_R25.txt`` are excerpts.
 - ``signoff.csv``: R24's and R25's main figures, one set a level, written

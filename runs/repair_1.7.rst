@@ -1,0 +1,165 @@
+Release 1.7 reset repair: R26 and R27
+=====================================
+
+Three faults of the crossings let a reset of one domain act on the other,
+and the BIST select's at-speed paths were timed in no sign-off mode. The
+repair changes ``saq_cfg_cdc``, ``saq_stats``, ``saq_ahb_regs`` and the top's
+wiring, and the mbist mode's constraints, and both parts were laid out again
+from the repaired RTL: R26 is the 4K120 part (``make signoff-part
+SIGNOFF_ARGS=--record`` on ``0d5de90``, whose DEF the later commits rebuild
+byte for byte) and R27 the 4K144 part (the same on ``bd9c663``).
+
+Faults and repair
+-----------------
+
+A core reset held the AHB bus. ``commit_busy`` stayed high while the core
+was in reset, because the core side of the commit handshake was held
+cleared and never answered, so a configuration write waited with
+``hreadyout`` low for the whole reset. The hclk side now lowers its request
+while it sees the core in reset, and ``saq_ahb_regs`` waits on
+``commit_wait``, which leaves out a commit whose word is already held. A
+commit in flight is sent again after the reset with the word in ``hold``,
+never reloaded from the shadow registers, which mends the second fault (a
+commit taken again after a core reset carried a value written after it).
+A commit that hclk had finished is pending in the core and is dropped with
+it, so ``CTRL`` never reads 0 and then 1 again without a new ``COMMIT``.
+
+A bus reset held across a frame start lost one statistics set and sent the
+next twice, because the snapshot reloaded at every frame start while its
+request was up. The snapshot now loads only while the handshake is idle
+(``stat_busy``), so each set crosses at most once and the words stay still
+while their request is up, as the statistics crossing's bound and exception
+reason state.
+
+The mbist mode leaves the BIST select free. ``make bist-select`` reports
+the worst setup and hold of the paths from it on sign-off's parasitics:
+
+=====  ============  ==========  ============  ==========
+part   setup at SS   hold at SS  setup at FF   hold at FF
+=====  ============  ==========  ============  ==========
+4K120  +223.3 ps     +46.5 ps    +525.9 ps     +18.9 ps
+4K144  +130.8 ps     +62.6 ps    +398.8 ps     +27.8 ps
+=====  ============  ==========  ============  ==========
+
+Each is the worst of 67 endpoints: the controller's state and every bank's
+entry registers (``bist_data_q``, ``bist_check_q``, ``bist_we_q``, ``ce_q``,
+``data_sel_q``, ``bist_op_q``). Its bad twin, with the select held as in
+func, finds no path to time.
+
+Tests
+-----
+
+``tb/gating_tb.sv`` has three new runs, each seen failing on the RTL before
+the repair (``04dd4e6``):
+
+- ``commit_core_reset``: "hreadyout held low for 3 hclk cycles while rst_n
+  is low, for a transfer issued 30 cycles after it fell, so the slave
+  stalls the bus on the core reset"
+- ``commit_reset_retake``: "rst_n in cycle 11, QCFG written in cycle 12:
+  CTRL read 1 again 4 hclk cycles after rst_n fell, with no COMMIT written
+  since it read 0"
+- ``stats_hreset_frame``: "hresetn 2 hclk cycles before the set of a frame
+  of 1 arrives, low over a frame of 2: sequence 1 carries the set of the
+  frame that ended while hresetn was low, and the set that was crossing
+  when it fell is lost"
+
+A first repair that dropped every commit met by a core reset failed the
+locked testbench's run ``resets``, which pulls ``rst_n`` low right behind a
+``COMMIT`` and expects the commit applied after the reset, and was replaced
+before layout. All nine gating runs pass on both parts, and
+``gating-sim-bad`` fails each run on a patch that brings its fault back.
+
+Layout
+------
+
+The repaired RTL changes a few hundred cells, but global placement moves
+throughout and the clock tree builder picks its clusters from the placement.
+Trials on the repaired RTL, by ``make clock-skew`` and ``make clock-cells``
+on each routed layout (the flow's own parasitics):
+
+=============================  ========  =======  ===========  ===========  ============================
+trial                          clk_core  mean at  clk_core     tck in scan  result
+                               buffers   SS (ps)  spread SS    SS / FF
+=============================  ========  =======  ===========  ===========  ============================
+R24 (4K120, before)            669       261.7    14.1         17.8 / 22.9
+4K120, first repair            1,126     267.0    19.9                      1,000-cell limit broken
+4K120, clusters 32 / 40 um     1,131     later                              dropped
+4K120, present RTL             672       254.7    25.0         27.5 / 25.6  sign-off setup +80.7 ps
+4K120, repair aim 110 (R26)    672       255.6    25.0         28.7 / 29.4  signed off
+R25 (4K144, before)                      276.4    21.7         21.8 / 22.3
+4K144, builder's choice        1,310                                        1,000-cell limit broken
+4K144, -max_skew 20            705       282.4    25.5         25.5 / 18.1  19.87 mW of logic
+4K144, BUFx12f trunks          1,195     253.6    19.2         20.9 / 25.8  1,319 clock cells, hold -2.3
+4K144, trunks, clusters 30     786       273.1    24.4         24.4 / 35.9  hold -2.6 ps, then ECO (R27)
+=============================  ========  =======  ===========  ===========  ============================
+
+The 4K120 part's repair now aims at 110 ps of setup, over its +90 ps
+target, since at 80 ps the rec_ready class into the record's output stage
+read +80.7 ps at sign-off. The 4K144 part's tree is built from BUFx12f
+trunk cells in clusters of at most 30 sinks and 40 um. SLVT cells whose
+path, input drivers and loads keep the part's margin (120 and 60 ps) become
+LVT at the end of routing, 2,410 and 3,560 cells, with the worst setup slack
+unchanged. A hold ECO in the 4K144 part buffers the one record input end
+that sign-off read 2.6 ps short at FF in the scan modes
+(``u_record.spare_valid``, 67.0 ps of setup to spare).
+
+Results
+-------
+
+R26 ended ``SIGNOFF PASS`` with 29 checks. R27 ended ``SIGNOFF FAIL`` on
+``rtl`` at ``bd9c663``: synthesis at 830 ps merged and renamed 39 bits of
+the intake's partial column sums, which the check could not pair, and
+``make equiv PART=4k144`` proves that netlist equal to the RTL. With those
+registers listed as retimed, the sign-off command run again with
+``--record`` on ``838285f`` ended ``SIGNOFF OPEN``, 28 passed, with the logic
+power goal open. Excerpts: ``signoff_R26.txt``, ``signoff_R27.txt``.
+
+::
+
+  R26  SIGNOFF PASS guillemot_saq: 29 passed; not applicable: frozen, antenna, levels, faults, record
+  R27  SIGNOFF OPEN guillemot_saq_4k144 (not signed off): 28 passed; open: goals
+       fail logic_power_mw: 19.92 (at most 19.7)
+
+=========================  ==========  ==========  ==========  ==========
+figure                     R24         R26         R25         R27
+=========================  ==========  ==========  ==========  ==========
+setup at SS (ps)           +98.7       +115.9      +36.1       +37.4
+hold (ps)                  +0.9        +3.6        +1.3        +3.0
+logic power (mW)           15.95       15.99       19.76       19.92
+clock power (mW)           3.46        3.47        4.22        4.31
+clock cells                790         809         823         912
+mean clk_core at SS (ps)   261.7       255.6       276.4       273.1
+tck spread in scan (ps)    17.8/22.9   28.7/29.4   21.8/22.3   24.4/35.9
+hold buffers (scan links)  1,704 (137) 1,929 (160) 1,550 (166) 1,934 (257)
+drop VDD / VSS (mV)        7.91/7.29   7.84/7.23   7.97/5.55   7.72/5.10
+SLVT share                 10.2%       9.7%        19.7%       18.1%
+routed utilization         54.70%      54.88%      55.25%      55.39%
+=========================  ==========  ==========  ==========  ==========
+
+Every other own check of both parts passed with its bad twin:
+``check-routed``, ``scan-sim``, ``capture-sim``, ``reset-sim``, ``ir-map``,
+``clock-cells``, ``hold-classes``, ``gated-share``, ``power-table``,
+``views``, ``equiv-release``, ``revision-cells``, ``spare-coverage``,
+``clock-m7``, ``check-part``, ``gating-sim``, ``timing-classes`` and
+``bist-select``. CI (``.ci/run`` in a clean clone with an empty ``HOME``)
+passed 42 of 42 steps on ``bd9c663``.
+
+Not met or not run
+------------------
+
+- The 4K144 part's logic power grew from 19.76 to 19.92 mW against its
+  19.7 mW goal. Each tree that the builder made from the repaired RTL's
+  placement and that kept to 1,000 clock cells read 19.87 mW or more, and
+  the threshold swaps moved the power at TT little.
+- ``make clock-skew`` fails on both parts, on tck in shift and capture:
+  28.7 / 29.4 ps on the 4K120 part and 24.4 / 35.9 ps on the 4K144 part,
+  against 25 ps, where R24 and R25 passed. ``clock-skew-bad`` fails with it,
+  since its late-TAP copy finds no step between the two limits on a layout
+  already over the first.
+- The 4K144 part's setup stays under its +38 ps target (+37.4 ps), and its
+  mean clock arrival outside its window (273.1 ps), both nearer than R25.
+- A leaf-resizing trim of the tree (clusters toward the mean) was tried on
+  the 4K120 trial's database and dropped: the late leaves sat behind clock
+  gates whose whole branch was late, and resizing the leaf drivers moved
+  the spread from 24.0 to 27.5 and 22.7 ps over three rounds.
+- No release run was made; each part was signed off in the working tree.

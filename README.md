@@ -19,22 +19,30 @@ serves either, and they differ in their IDs (`ID` 0x5A51_0107 and
 the bounds that follow it, and in the 4K144 part's denser M5 and M6 straps.
 Their function is that of release 1.6.1, whose zero-target hold (a
 superblock compared with a zero rate target keeps its deltas) is now part of
-the RTL. Releases 1.6 and 1.6.1 stay the earlier hand-off at `d93da10`.
+the RTL, with a repair of the resets: a core reset no longer holds the AHB
+bus, a commit sent again after it carries its own registers, a bus reset
+neither loses nor repeats a statistics set, and the BIST select's paths are
+timed at speed in mbist (`runs/repair_1.7.rst`). Releases 1.6 and 1.6.1
+stay the earlier hand-off at `d93da10`.
 
-The 4K120 part is signed off: R24 (`make signoff-part PART=4k120
-SIGNOFF_ARGS=--record` on `3194c55`, whose layout the present commit
-rebuilds byte for byte) ended `SIGNOFF PASS`. The 4K144 part is not: R25
-(the same on `1a2e49f`) ended `SIGNOFF OPEN` with 28 checks passed and its
-logic power goal open, at 19.76 mW against 19.7 mW. The targets that are
-not met are listed under Open items.
+Both parts were laid out again from the repaired RTL. The 4K120 part is
+signed off: R26 (`make signoff-part PART=4k120 SIGNOFF_ARGS=--record` on
+`0d5de90`, whose layout the present commit rebuilds byte for byte) ended
+`SIGNOFF PASS`. The 4K144 part is not: R27 (the same on `bd9c663`, and
+the sign-off command again on `838285f`) ended `SIGNOFF OPEN` with 28
+checks passed and its logic power goal open at 19.92 mW against 19.7 mW, more
+than R25's 19.76 mW on the layout before the repair. Own checks that fail,
+and targets that are not met, are listed under Open items.
 
 ![the 4K144 part's routed cells by unit, with the SRAM row and the M7 bands](runs/units_4k144.png)
 
-The picture shows the 4K144 part's routed cells by unit with the 16 M7
-bands that the top routes in (`make unit-picture PART=4k144`).
-[runs/slack_4k144.png](runs/slack_4k144.png) shows its endpoints under +38
-ps by slack over the units, on the 1.6 layout at 753 ps (top) and on the
-4K144 layout (bottom). [runs/spares.png](runs/spares.png) shows the spare
+The picture shows R27's routed cells of the 4K144 part by unit with the 16
+M7 bands that the top routes in (`make unit-picture PART=4k144`), and
+[runs/clock_tree_4k144.png](runs/clock_tree_4k144.png) its clock nets by
+level, with the BUFx12f trunks (`make clock-tree-picture PART=4k144`).
+[runs/slack_4k144.png](runs/slack_4k144.png) shows the part's endpoints
+under +38 ps by slack over the units, on the 1.6 layout at 753 ps (top) and
+on R25's layout (bottom). [runs/spares.png](runs/spares.png) shows the spare
 groups with the cells that release 1.6.1's metal-only change used, and
 [runs/clock_tree.png](runs/clock_tree.png) release 1.5's clock nets.
 
@@ -93,12 +101,13 @@ signoff SIGNOFF_ARGS=--release` is the release run. Every target below takes
 | `gated-share` | share of flops behind a clock gate, by unit, at least 65% |
 | `power-table` | sign-off power by unit and class, beside release 1.1's R6 where `build/keep/` holds it, agreeing with the report within 1% |
 | `views` | writes the hand-off views into `build/views/`, reads each back, compares the timing models with the block's own timing at SS, TT and FF, and holds the abstract to release 1.4's (`tests/cases/abstract_1_4.lef`): outline, pins with their positions, edges and order, and the M7, M8 and M9 shapes equal, on the frozen outline of `scripts/check_floorplan.py` |
-| `equiv-release` | `rtl/` equivalent to release 1.6.1's RTL (1.6's `rtl/` with `eco/rtl.patch` at `d93da10`), register by register, with the two ID constants, and the revision bits that follow them, set alike |
+| `equiv-release` | `rtl/` equivalent to release 1.6.1's RTL (1.6's `rtl/` with `eco/rtl.patch` at `d93da10`), register by register, with the two ID constants, and the revision bits that follow them, set alike, and the four files of 1.7's reset repair (`guillemot_saq.sv`, `saq_ahb_regs.sv`, `saq_cfg_cdc.sv`, `saq_stats.sv`) taken from this checkout on both sides |
 | `revision-cells` | the eight revision-cell pairs, each bit's load on the cell that its ID names and the partner within 3 um, and the IDs that they read |
 | `spare-coverage` | every spare group in place with its cells, and the farthest standard-cell site from a group in each region, at most 15 um |
 | `clock-m7` | no clock net with wire on M7 |
 | `check-part` | the part's design list (its define and clk_core period), sign-off modes (`SAQ_PART`) and files against the part that `constraints/part.sdc` names |
-| `gating-sim` | the clock-gating testbench's six directed runs at the part's period |
+| `gating-sim` | the directed testbench `tb/gating_tb.sv` at the part's period: six runs of the clock gates under each domain's reset and BIST, and three of the resets against the commit and statistics handshakes (`commit_core_reset`, `commit_reset_retake`, `stats_hreset_frame`) |
+| `bist-select` | worst setup and hold of the paths from the BIST select register at SS and FF in mbist, where the select is free, on sign-off's parasitics; its twin holds the select as func does and must find no path |
 | `timing-classes` | setup endpoints under +38 ps at SS in func and mbist by class, with the cells and wire of each class's worst path; `make slack-picture` draws them over the units |
 
 Each has a `-bad` twin that runs it on broken inputs and passes only when it
@@ -108,7 +117,8 @@ specification's sections on the floorplan, power grid and clock trees.
 scan-enable pin after its port, at SS and FF, which no sign-off check times
 (519.0 ps at SS and 288.6 ps at FF on R20).
 
-`make equiv-release` shows that a release changes no logic but its IDs. It
+`make equiv-release` shows that a release changes no logic but its IDs and
+the reset repair. It
 takes release 1.6.1's `design.json`, `rtl/` and `eco/rtl.patch` from the
 checkout's own history (`d93da10`), so it fails in a shallow clone.
 `scripts/set_ids.py` sets every declaration of `ID_VALUE` and `IDCODE`
@@ -198,8 +208,9 @@ four bits of each ID from tie cells that metal can swap (`rtl/saq_revision.sv`,
 RTL changes. Release 1.6.1's RTL change stood as `eco/rtl.patch` at
 `d93da10`. Release 1.7 folds it into `rtl/` (`250c751`), with the IDs of each
 part chosen by the define of its design list (`SAQ_4K120`, `SAQ_4K144`); a
-build with neither or both stops. Its synthesis gives 64,954 cells for the
-4K120 part (R24) and 65,445 for the 4K144 part at 830 ps (R25).
+build with neither or both stops. After the reset repair its synthesis
+gives 64,815 cells for the 4K120 part (R26) and 65,524 for the 4K144 part
+at 830 ps (R27).
 
 ## Release
 
@@ -212,7 +223,7 @@ build with neither or both stops. Its synthesis gives 64,954 cells for the
 | 1.4 | `27bf492` | R18, [runs/release_1.4.rst](runs/release_1.4.rst) | `SIGNOFF PASS`, 29 passed, 5 not applicable (`lock` among them, since the clone had no locked limits beside it) | `build/flow/final/` |
 | 1.5 | `041ece5` | R21, [runs/release_1.5.rst](runs/release_1.5.rst) | `SIGNOFF PASS`, 30 passed, 4 not applicable, `lock` compared with the locked limits beside the clone | `build/flow/final/` |
 | 1.6 and 1.6.1 | `d93da10` | R23, [runs/release_1.6.rst](runs/release_1.6.rst) | `SIGNOFF PASS` for `guillemot_saq`, 30 passed, 4 not applicable, and for `guillemot_saq_eco`, 31 passed, 3 not applicable, `lock` and `record` compared at both levels | `build/flow/final/` for 1.6, `build/eco/final/` for 1.6.1, the ECO's |
-| 1.7 | not yet released | none yet | R24 `SIGNOFF PASS` for `guillemot_saq`; R25 `SIGNOFF OPEN`, 28 passed, with the logic power goal open for `guillemot_saq_4k144` | `build/flow/final/`, `build/flow_4k144/final/` |
+| 1.7 | not yet released | none yet | R26 `SIGNOFF PASS` for `guillemot_saq`; R27 `SIGNOFF OPEN`, 28 passed, with the logic power goal open for `guillemot_saq_4k144` | `build/flow/final/`, `build/flow_4k144/final/` |
 
 A release is rebuilt from its commit in a fresh clone:
 
@@ -257,39 +268,40 @@ releases passed. What is still open is listed under Open items and in
 
 ## Targets and results
 
-The 4K120 part's figures are those of R24 and the 4K144 part's those of
-R25, `make signoff-part SIGNOFF_ARGS=--record` of each part on `3194c55`
-and `1a2e49f` ([runs/part_4k144.rst](runs/part_4k144.rst),
-[runs/release_1.7.rst](runs/release_1.7.rst), excerpts
-[runs/signoff_R24.txt](runs/signoff_R24.txt) and
-[runs/signoff_R25.txt](runs/signoff_R25.txt)); 1.6's (R22) stand beside
-them. The project's own figures come from the `make` targets that each run
-ran on its build. The present commit rebuilds both layouts byte for byte.
+The 4K120 part's figures are those of R26 and the 4K144 part's those of
+R27, `make signoff-part SIGNOFF_ARGS=--record` of each part on `0d5de90`
+and `bd9c663`, the 4K144 part's sign-off command run again with `--record`
+on `838285f` (`runs/repair_1.7.rst`, excerpts
+[runs/signoff_R26.txt](runs/signoff_R26.txt) and
+[runs/signoff_R27.txt](runs/signoff_R27.txt)). R24 and R25, the same parts
+before the reset repair, stand beside them. The project's own figures come
+from the `make` targets that each run ran on its build. The present commit
+rebuilds both layouts byte for byte.
 
-| target | required (4K120 / 4K144) | 4K120 part (R24) | 4K144 part (R25) | 1.6 (R22) | status |
+| target | required (4K120 / 4K144) | 4K120 part (R26) | 4K144 part (R27) | before (R24 / R25) | status |
 |---|---|---|---|---|---|
-| clk_core at SS 0.63 V 100 C, 5% OCV, 30 ps | 909 / 753 ps; setup at least +90 / +38 ps in func and mbist | +98.7 ps | +36.1 ps | +98.4 ps | 4K120 met; 4K144 missed by 1.9 ps (`rec_ready`) |
-| hold at SS, TT and FF, all modes | positive | +0.9 ps (shift and capture at FF) | +1.3 ps (shift and capture at FF) | +8.7 ps | met, thin |
-| scan capture timing | setup and hold at least 0 | setup +1,677.1 ps; hold +25.8, +12.3, +0.9 ps at SS, TT, FF | setup +1,864.3 ps; hold +18.8, +6.7, +1.3 ps | +1,876.2; +26.4, +17.6, +8.7 | met |
-| clock power | at most 3.8 / 4.6 mW | 3.46 mW | 4.22 mW | 3.39 mW | met |
-| logic power, sustained workload | at most 16.3 / 19.7 mW | 15.95 mW | 19.76 mW | 15.82 mW | 4K120 met; 4K144 missed by 0.06 mW |
-| clock tree cells | at most 1,000, all of the named SLVT family | 790 (`make clock-cells`) | 823 | 828 | met |
-| mean clk_core arrival at SS | within 10 ps of 1.6's 247.8 ps on `make clock-skew` | 261.7 ps; 254.8 ps by sign-off | 276.4 ps | 247.8; 239.8 | missed on both parts |
-| clock skew | at most 30 ps a clock; tck in shift and capture at most 25 ps | clk_core 14.1 / 17.1 ps at SS / FF; tck in shift and capture 17.8 / 22.9 ps | clk_core 21.7 / 22.3 ps; tck in shift and capture 21.8 / 22.3 ps | 17.9 / 15.8 | met |
-| hold buffers | at most 2,333, and 900 on scan links | 1,704, 137 on scan links (`make hold-classes`) | 1,550, 166 on scan links | 2,314, 765 | met |
-| port skew | within sign-off's limits | 27.8 ps, sign-off `clocks` passes | 21.5 ps, `clocks` passes | 11.6 ps | met |
-| clock routing layers | no clock net on M7 | 0 (`make clock-m7`) | 0 (`make clock-m7`) | 0 | met |
-| static IR drop | 3% at 1.25 x peak; VDD at most 8.51 mV, VSS 7.32 mV | VDD 7.91 mV, VSS 7.29 mV (`make ir-map`) | VDD 7.97 mV, VSS 5.55 mV | 7.87, 7.25 | met, 4K120 VSS by 0.03 mV |
-| spares and revision bits | the nearest group within 15 um of every site; eight pairs | 13.77 um; eight pairs, ID[15:12] 0x0, IDCODE[31:28] 0x9 | 13.77 um; eight pairs, 0x0, 0x9 | 13.77 um; 0x0, 0x7 | met |
-| start and routed utilization | 51.5 to 52.5%; at most 56% | 52.32%; 54.70% | 52.46% (synthesis at 830 ps); 55.25% | 52.27%; 54.56% | met |
+| clk_core at SS 0.63 V 100 C, 5% OCV, 30 ps | 909 / 753 ps; setup at least +90 / +38 ps in func and mbist | +115.9 ps | +37.4 ps | +98.7 / +36.1 ps | 4K120 met; 4K144 missed by 0.6 ps (`rec_ready`) |
+| hold at SS, TT and FF, all modes | positive | +3.6 ps (shift and capture at FF) | +3.0 ps (shift and capture at FF) | +0.9 / +1.3 ps | met |
+| BIST select paths in mbist, sign-off parasitics | setup and hold at least 0 | setup +223.3 / +525.9 ps, hold +46.5 / +18.9 ps at SS / FF (`make bist-select`) | setup +130.8 / +398.8 ps, hold +62.6 / +27.8 ps | not timed | met |
+| scan capture timing | setup and hold at least 0 | setup +1,600.3 ps; hold +22.0, +12.1, +3.6 ps at SS, TT, FF | setup +1,860.7 ps; hold +20.8, +11.4, +3.0 ps | +1,677.1 / +1,864.3 ps setup | met |
+| clock power | at most 3.8 / 4.6 mW | 3.47 mW | 4.31 mW | 3.46 / 4.22 mW | met |
+| logic power, sustained workload | at most 16.3 / 19.7 mW | 15.99 mW | 19.92 mW | 15.95 / 19.76 mW | 4K120 met; 4K144 missed by 0.22 mW, more than R25 |
+| clock tree cells | at most 1,000, all of the named SLVT family | 809 (`make clock-cells`) | 912 | 790 / 823 | met |
+| mean clk_core arrival at SS | within 10 ps of 1.6's 247.8 ps on `make clock-skew` | 255.6 ps | 273.1 ps | 261.7 / 276.4 ps | 4K120 met; 4K144 missed, less than R25 |
+| clock skew | at most 30 ps a clock; tck in shift and capture at most 25 ps | clk_core 28.7 / 29.4 ps at SS / FF; tck in shift and capture 28.7 / 29.4 ps | clk_core 24.4 / 26.0 ps; tck in shift and capture 24.4 / 35.9 ps | tck 17.8 / 22.9 and 21.8 / 22.3 ps | clk_core met; tck in the scan modes missed on both parts |
+| hold buffers | at most 2,333, and 900 on scan links | 1,929, 160 on scan links (`make hold-classes`) | 1,934, 257 on scan links | 1,704 / 1,550 | met |
+| port skew | within sign-off's limits | sign-off `clocks` passes | sign-off `clocks` passes | passes | met |
+| static IR drop | 3% at 1.25 x peak; VDD at most 8.51 mV, VSS 7.32 mV | VDD 7.84 mV, VSS 7.23 mV (`make ir-map`) | VDD 7.72 mV, VSS 5.10 mV | 7.91, 7.29 / 7.97, 5.55 mV | met |
+| spares and revision bits | the nearest group within 15 um of every site; eight pairs | 13.77 um; eight pairs | 13.77 um; eight pairs | the same | met |
+| routed utilization | at most 56% | 54.88% | 55.39% | 54.70% / 55.25% | met |
 | throughput | mean record interval at most 4,106 cycles | 4106 | 4106 | 4106 | met |
-| SLVT share | at most 25% | 10.2% | 19.7% | 9.2% | met |
-| outline, pins, abstract | 1.6's; the 4K144 part's equal to the 4K120 part's | the abstract equals 1.4's in outline, pins with positions, edges and order, and M7 to M9 (`make views`) | the abstract equals 1.4's, and so the 4K120 part's, in outline, pins with positions, edges and order, and M7 to M9 (`make views PART=4k144`) | the same | met |
-| equivalence | final netlist equal to synthesis and RTL; RTL equal to 1.6.1's but for the IDs | sign-off `equiv`, `rtl` pass; `make equiv-release` against `d93da10` passes | sign-off `equiv`, `rtl` pass; `make equiv-release` passes | against 1.5's | met |
+| SLVT share | at most 25% | 9.7% | 18.1% | 10.2% / 19.7% | met |
+| outline, pins, abstract | 1.6's; the 4K144 part's equal to the 4K120 part's | the abstract equals 1.4's in outline, pins with positions, edges and order, and M7 to M9 (`make views`) | the same (`make views PART=4k144`) | the same | met |
+| equivalence | final netlist equal to synthesis and RTL; RTL equal to 1.6.1's but for the IDs and the reset repair | sign-off `equiv`, `rtl` pass; `make equiv-release` passes | sign-off `equiv` passes, and `rtl` with the intake's partial sums listed as retimed; `make equiv-release` passes | pass | met |
 | routing, DRC, LVS | router 0 violations | 0; sign-off `routing`, `drc`, `lvs` pass | 0; sign-off `routing`, `drc`, `lvs` pass | 0 | met |
-| testbench, gate-level | all runs pass | `bench` 17 of 17, `gatesim` 24 of 24 | `bench` 17 of 17, `gatesim` 24 of 24 | 17 of 17 | met |
-| mutants, coverage | 85% of 30, 70% of 20; 90% lines and branches | 93.3%, 70.0%; 100%, 99.6% | 93.3%, 70.0%; 100%, 99.6% | 93.3%, 70.0% | met |
-| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 passed | `SIGNOFF OPEN`, 28 passed, with the logic power goal open | `SIGNOFF PASS` | 4K120 signed off; 4K144 open |
+| testbench, gate-level | all runs pass | `bench` 17 of 17, `gatesim` 24 of 24, `gating-sim` 9 of 9 | the same | 17 of 17 | met |
+| mutants, coverage | 85% of 30, 70% of 20; 90% lines and branches | 93.3%, 75.0%; 100%, 99.6% | 93.3%, 75.0%; 100%, 99.6% | 93.3%, 70.0% | met |
+| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 passed | `SIGNOFF OPEN`, 28 passed, with the logic power goal open | `SIGNOFF PASS` / `SIGNOFF OPEN` | 4K120 signed off; 4K144 open |
 
 ## Open items
 
@@ -298,36 +310,39 @@ with mutants and coverage, constraints with crossing bounds, the layout to
 GDS with its checks, the IR map, the hand-off views, the sign-off runs and
 release runs of releases 1.0 to 1.6.1, scan capture timed and simulated, the
 clock trees by design, the spare groups and revision cells. For release 1.7:
-1.6.1's function folded into the RTL, model, testbench and documents, with
-`make equiv-release` against 1.6.1; the two parts with their IDs, design
-lists, levels, constraints, build folders and CI; the class table of the
-1.6 layout at 753 ps and the specification's section on the 4K144 part,
-with its review (M1 to M7, N1 to N8 in `doc/design_review.rst`); the 4K144
-grid for the drop; and R24's `SIGNOFF PASS` of the 4K120 part. Figures come
-from R24 and R25 unless a row names another run. Open or weak, each also a
-row of `signoff/pending` where it concerns a sign-off item:
+1.6.1's function folded into the RTL, model, testbench and documents; the
+two parts with their IDs, design lists, levels, constraints, build folders
+and CI; the reset repair of the commit and statistics crossings with its
+directed runs, and the BIST select timed in mbist; and R26's `SIGNOFF PASS`
+of the 4K120 part. Figures come from R26 and R27 unless a row names another
+run. Open or weak, each also a row of `signoff/pending` where it concerns a
+sign-off item:
 
-- The 4K144 part is not signed off: R25 ended `SIGNOFF OPEN` on its logic
-  power, 19.76 mW against 19.7 mW (row
-  `guillemot_saq_4k144:goals:logic_power_mw`). Repair at 753 ps leaves
-  19.7% SLVT, and the part's denser M5 straps for the drop lengthen
-  detours; a repair aim of 50 ps in place of 80 gave 19.72 mW and lost hold
-  on `rec_ready` (`runs/part_4k144.rst`).
-- The 4K144 part's setup at SS is +36.1 ps against its +38 ps target, on
-  `rec_ready` into the record's output stage, the one class left under the
-  bar (11 endpoints by `make timing-classes`). The output stage is clocked
-  at the early end of the tree, and a later clock or a faster fanout would
-  spend the hold slack of the same paths in capture at FF.
+- The 4K144 part is not signed off: R27 ended `SIGNOFF OPEN` on its logic
+  power, 19.92 mW against 19.7 mW (row
+  `guillemot_saq_4k144:goals:logic_power_mw`), 0.16 mW more than R25 read
+  on the layout before the reset repair. The repaired RTL's placement gave
+  the tree builder other clusters, and of the trees that kept to 1,000
+  clock cells none read under 19.87 mW; threshold swaps of routed SLVT cells
+  with slack to spare left the power at TT about where it was
+  (`runs/repair_1.7.rst`).
+- The 4K144 part's setup at SS is +37.4 ps against its +38 ps target, on
+  `rec_ready` into the record's output stage (7 endpoints under the bar by
+  `make timing-classes`, worst +36.1 ps on the flow's parasitics). The same
+  paths are tight for hold at FF in the scan modes, where one end takes a
+  buffer in the routing stage's hold ECO.
+- `make clock-skew` fails on both parts: tck in shift and capture spreads
+  28.7 / 29.4 ps (4K120, SS / FF) and 24.4 / 35.9 ps (4K144) against 25 ps,
+  where R24 and R25 read 17.8 / 22.9 and 21.8 / 22.3 ps. In the 4K120 part
+  clk_core's own spread is 28.7 / 29.4 ps (limit 30), and in the 4K144 part
+  the TAP's falling-edge `tdo` arrives 9.8 ps before clk_core's earliest
+  pin at FF, on a clk_core spread of 26.0 ps. Its bad twin's late-TAP case then finds no step that puts the
+  spread between its two limits, so `clock-skew-bad` fails as well.
 - The mean clk_core arrival at SS misses its window of 247.8 +/- 10 ps on
-  both parts (261.7 ps on the 4K120 part, 276.4 ps on the 4K144 part, by
-  `make clock-skew`; row `clock_mean_window`). A kept root buffer beside the
-  mux took the trees from 293.1 and 313.4 ps to these figures, and the tree
-  builder moves the 4K144 part's tree again with its grid
-  (`runs/part_4k144.rst`). The top's clock balance therefore differs
-  between the parts by about 11.7 ps (254.8 and 266.5 ps by sign-off).
-- The margins are thin: hold at sign-off is +0.9 ps on the 4K120 part
-  (hold repair now aims at 10 ps, because at 15 ps it took 2,809 buffers),
-  and the 4K120 part's VSS drop is 7.29 mV against 7.32 mV.
+  the 4K144 part (273.1 ps, row `clock_mean_window`), where it was 276.4
+  ps; the 4K120 part is inside it at 255.6 ps.
+- Hold at sign-off is thin on both parts (+3.6 and +3.0 ps at FF in the
+  scan modes), and the 4K120 part's VSS drop is 7.23 mV against 7.32 mV.
 - 1.7 has no release run yet: `make signoff SIGNOFF_ARGS=--release` in a
   fresh clone beside the locked limits has not been run, and each part was
   signed off by `make signoff-part` in this working tree.
@@ -346,7 +361,7 @@ row of `signoff/pending` where it concerns a sign-off item:
 - Eight mutants survive the locked testbench, inside the bars, as in 1.2 to
   1.6; two of them are caught by runs of `tb/gating_tb.sv`, and the other
   six are argued equivalent in `signoff/pending`.
-- The cell count is 64,954 after synthesis of the 4K120 part (R24) against
+- The cell count is 64,815 after synthesis of the 4K120 part (R26) against
   the plan's 50,000 (ceiling 100,000).
 - Every SRAM figure rests on the typical-only view of `fakeram_256x128` with
   a 10% derate, so those figures are estimates. The power comes from a run
