@@ -120,21 +120,21 @@ power goal open. Excerpts: ``signoff_R26.txt``, ``signoff_R27.txt``.
   R27  SIGNOFF OPEN guillemot_saq_4k144 (not signed off): 28 passed; open: goals
        fail logic_power_mw: 19.92 (at most 19.7)
 
-=========================  ==========  ==========  ==========  ==========
-figure                     R24         R26         R25         R27
-=========================  ==========  ==========  ==========  ==========
-setup at SS (ps)           +98.7       +115.9      +36.1       +37.4
-hold (ps)                  +0.9        +3.6        +1.3        +3.0
-logic power (mW)           15.95       15.99       19.76       19.92
-clock power (mW)           3.46        3.47        4.22        4.31
-clock cells                790         809         823         912
-mean clk_core at SS (ps)   261.7       255.6       276.4       273.1
-tck spread in scan (ps)    17.8/22.9   28.7/29.4   21.8/22.3   24.4/35.9
-hold buffers (scan links)  1,704 (137) 1,929 (160) 1,550 (166) 1,934 (257)
-drop VDD / VSS (mV)        7.91/7.29   7.84/7.23   7.97/5.55   7.72/5.10
-SLVT share                 10.2%       9.7%        19.7%       18.1%
-routed utilization         54.70%      54.88%      55.25%      55.39%
-=========================  ==========  ==========  ==========  ==========
+=========================  ===========  ===========  ===========  ===========
+figure                     R24          R26          R25          R27
+=========================  ===========  ===========  ===========  ===========
+setup at SS (ps)           +98.7        +115.9       +36.1        +37.4
+hold (ps)                  +0.9         +3.6         +1.3         +3.0
+logic power (mW)           15.95        15.99        19.76        19.92
+clock power (mW)           3.46         3.47         4.22         4.31
+clock cells                790          809          823          912
+mean clk_core at SS (ps)   261.7        255.6        276.4        273.1
+tck spread in scan (ps)    17.8/22.9    28.7/29.4    21.8/22.3    24.4/35.9
+hold buffers (scan links)  1,704 (137)  1,929 (160)  1,550 (166)  1,934 (257)
+drop VDD / VSS (mV)        7.91/7.29    7.84/7.23    7.97/5.55    7.72/5.10
+SLVT share                 10.2%        9.7%         19.7%        18.1%
+routed utilization         54.70%       54.88%       55.25%       55.39%
+=========================  ===========  ===========  ===========  ===========
 
 Every other own check of both parts passed with its bad twin:
 ``check-routed``, ``scan-sim``, ``capture-sim``, ``reset-sim``, ``ir-map``,
