@@ -50,16 +50,6 @@ TECH_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 # Cells kept out of synthesis and repair. DFFHQx4 has no scan twin, so every
 # flop is a DFFHQN that the scan swap can replace with an SDFH.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
-# The routing and finishing stages also load the RVT cells, for the threshold
-# swaps at the end of routing (flow/power_recovery.tcl), which read their LEF
-# themselves: the databases of the earlier stages hold no RVT cell, so no
-# repair can pick one. The hand-off views and the checks of the routed
-# design read all three.
-LAYOUT_VT := $(SYNTH_VT) RVT
-LATE_STAGE_VARS = ASAP7_USE_VT='$(LAYOUT_VT)'
-LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-  $(foreach vt,$(LAYOUT_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef) \
-  $(SRAM_LEF)
 
 # design sources and bench, as design.json lists them
 DESIGN_JSON ?= $(DESIGN_$(PART))
@@ -96,7 +86,7 @@ FORCE:
 # layout flow on the kit's scripts, in the stage folder $(1)
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(THREADS) \
-  $(PNR_FLOW_VARS) DONT_USE_CELLS='$(DONT_USE)' $(2) \
+  $(PNR_FLOW_VARS) DONT_USE_CELLS='$(DONT_USE)' \
   RESULTS_DIR=$(abspath $(1)) LOG_DIR=$(abspath $(1))/logs \
   REPORTS_DIR=$(abspath $(1))/reports OBJECTS_DIR=$(abspath $(1))/objects
 # A constraint that names no object is only a warning to the timer, so the
@@ -274,11 +264,11 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.digest
 # global and detailed routing, with repair on the global routes
 route: $(STAMPS)/route.done
 $(STAMPS)/route.digest: $(STAMPS)/cts.done FORCE
-	$(call digest,$(BUILD)/cts/cts.def $(ROUTE_FILES),$(DONT_USE) $(LAYOUT_VT) $(OPENROAD_EXE))
+	$(call digest,$(BUILD)/cts/cts.def $(ROUTE_FILES),$(DONT_USE) $(OPENROAD_EXE))
 $(STAMPS)/route.done: $(STAMPS)/route.digest
 	@$(unchanged) || { rm -rf $(BUILD)/route && mkdir -p $(BUILD)/route && \
 	  cp $(BUILD)/cts/4_cts.odb $(BUILD)/cts/4_cts.sdc $(BUILD)/route/ && \
-	  $(call orfs,$(BUILD)/route,$(LATE_STAGE_VARS)) do-route && \
+	  $(call orfs,$(BUILD)/route) do-route && \
 	  $(call sdc_clean,$(BUILD)/route) && \
 	  $(call write_def,$(BUILD)/route/5_route.odb,$(BUILD)/route/routed.def) && \
 	  cp $< $@; }
@@ -286,11 +276,11 @@ $(STAMPS)/route.done: $(STAMPS)/route.digest
 # fill, final reports, the GDS merge, and the views for sign-off in final/
 final: $(STAMPS)/final.done
 $(STAMPS)/final.digest: $(STAMPS)/route.done FORCE
-	$(call digest,$(BUILD)/route/routed.def $(FINAL_FILES),$(DONT_USE) $(LAYOUT_VT) $(OPENROAD_EXE))
+	$(call digest,$(BUILD)/route/routed.def $(FINAL_FILES),$(DONT_USE) $(OPENROAD_EXE))
 $(STAMPS)/final.done: $(STAMPS)/final.digest
 	@$(unchanged) || { rm -rf $(BUILD)/final && mkdir -p $(BUILD)/final && \
 	  cp $(BUILD)/route/5_route.odb $(BUILD)/route/5_route.sdc $(BUILD)/final/ && \
-	  $(call orfs,$(BUILD)/final,$(LATE_STAGE_VARS)) do-finish do-gds && \
+	  $(call orfs,$(BUILD)/final) do-finish do-gds && \
 	  $(call sdc_clean,$(BUILD)/final) && \
 	  cp $(BUILD)/final/6_final.def $(BUILD)/final/$(TOP).def && \
 	  cp $(BUILD)/final/6_final.gds $(BUILD)/final/$(TOP).gds && \
@@ -552,7 +542,7 @@ reset-sim-bad:
 hold-classes: $(STAMPS)/final.done
 	HOLD_DB=6_final.odb HOLD_SDC=6_final.sdc HOLD_SPEF=$(abspath $(BUILD)/final/6_final.spef) \
 	  HOLD_OUT=$(abspath $(BUILD)/final/hold_classes.tsv) \
-	  $(call orfs,$(BUILD)/final,$(LATE_STAGE_VARS)) run RUN_SCRIPT=$(CURDIR)/scripts/hold_classes.tcl RUN_LOG_NAME_STEM=hold_classes
+	  $(call orfs,$(BUILD)/final) run RUN_SCRIPT=$(CURDIR)/scripts/hold_classes.tcl RUN_LOG_NAME_STEM=hold_classes
 	python3 scripts/hold_summary.py $(BUILD)/final/hold_classes.tsv $(HOLD_LIMITS) --reference $(HOLD_REFERENCE)
 
 # At most 900 hold buffers on scan links and 2,333 in all, against R17's 796

@@ -1981,16 +1981,7 @@ Two steps end the routing stage. ``flow/power_recovery.tcl`` swaps SLVT
 cells to the LVT cell of the same footprint where the cell, the drivers of
 its inputs and the cells that it drives keep 120 ps of setup slack in the
 4K120 part and 60 ps in the 4K144 part, so no wire moves and no path below
-the margin changes. The same script then swaps LVT cells to RVT, flops
-included, where those slacks keep 130 and 80 ps: an RVT flop takes less
-energy at its clock pin on every edge, which is most of the logic power of a
-block with 14,000 flops. A flop is swapped only where each of its inputs
-keeps 15 ps of hold in every fast scene, the scan modes included, and a swap
-that leaves an input under 10 ps is taken back. Synchronizer stages, tie
-cells, spares and the cells kept from repair stay as they are. The RVT cells
-join the routing and finishing stages only, whose libraries and LEF list
-name all three thresholds; the earlier stages' databases hold no RVT cell,
-so no repair picks one. In the 4K144 part ``flow/hold_eco.tcl`` then buffers
+the margin changes. In the 4K144 part ``flow/hold_eco.tcl`` then buffers
 each end of an input path that is still under -12.5 ps of hold at FF in the
 padded scan scenes, judged on extracted wires, where its setup slack at SS
 keeps 55 ps, and routes those nets again with every other cell locked.

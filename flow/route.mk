@@ -9,16 +9,6 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_detail_route.tcl
 # slack on the routed wires: the part's sign-off target (+90 and +38 ps) with
 # room for the 10 to 20 ps by which sign-off's extraction reads differently.
 export SAQ_RECOVERY_SETUP_MARGIN = $(if $(filter 4k144,$(SAQ_PART)),60,120)
-# The RVT step keeps more, the margin of the repair after the tree (80 and
-# 110 ps) and 20 ps over it in the 4K120 part, since it swaps several times
-# as many cells onto the critical side. Flops whose inputs read under 15 ps
-# of hold in a fast scene stay LVT, and a swap that leaves an input under the
-# hold repair's own 10 ps is taken back.
-export SAQ_RECOVERY_RVT_SETUP_MARGIN = $(if $(filter 4k144,$(SAQ_PART)),80,130)
-export SAQ_RECOVERY_HOLD_GUARD = 15
-export SAQ_RECOVERY_HOLD_FLOOR = 10
-# the RVT cells' LEF, which the routing stage reads into its database
-export SAQ_RVT_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 
 # Hold ECO at the routed record inputs (hold_eco.tcl), in the 4K144 part
 # only: input ends under -12.5 ps in the padded scan scenes get a buffer

@@ -3,12 +3,6 @@
 # capture join them, so that hold is also met where tck drives every tree,
 # both while the chains shift and at the capture pulse. Naming the first mode
 # drops what was read before, so the flow's constraints are read again here.
-# A session reads the modes once: a later call only names the flow's mode.
-
-if {[info exists ::saq_timing_modes]} {
-  set_mode flow
-  return
-}
 
 set_mode flow
 set ::clock_tree_built 1
@@ -29,4 +23,3 @@ foreach {mode sdc} [list shift $::env(SAQ_SHIFT_SDC) capture $::env(SAQ_CAPTURE_
 }
 unset ::saq_input_hold_pad
 set_mode flow
-set ::saq_timing_modes 1

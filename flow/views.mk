@@ -20,7 +20,7 @@ FINAL_ODB := $(FINAL)/6_final.odb
 VIEW_CORNERS := ss tt ff
 VIEW_MODES := func mbist shift capture
 corner_name = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
-corner_libs = $(foreach vt,$(LAYOUT_VT),$(subst _SS_,_$(call corner_name,$(1))_,$(call slow_libs,$(vt)))) $(SRAM_LIB)
+corner_libs = $(foreach vt,$(SYNTH_VT),$(subst _SS_,_$(call corner_name,$(1))_,$(call slow_libs,$(vt)))) $(SRAM_LIB)
 
 MODEL_SETTINGS := tools/timing_model.tcl
 RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
@@ -64,10 +64,10 @@ $(VIEW_STAMPS)/database.done: $(VIEW_STAMPS)/database.digest
 # wire capacitance than sign-off's does.
 $(VIEW_STAMPS)/spef.digest: $(FINAL_DONE) FORCE
 	@mkdir -p $(VIEW_STAMPS)
-	$(call digest,$(FINAL)/$(TOP).def $(LAYOUT_LEFS) $(RCX_RULES) $(RC_SETTINGS) flow/views_spef.tcl,$(VIEW_CORNERS))
+	$(call digest,$(FINAL)/$(TOP).def $(TECH_LEFS) $(RCX_RULES) $(RC_SETTINGS) flow/views_spef.tcl,$(VIEW_CORNERS))
 $(VIEW_STAMPS)/spef.done: $(VIEW_STAMPS)/spef.digest
 	@$(unchanged) || { mkdir -p $(VIEW_LOGS) && \
-	  LEF_FILES='$(LAYOUT_LEFS)' DEF_FILE=$(FINAL)/$(TOP).def RC_FILE=$(RC_SETTINGS) RULES_FILE=$(RCX_RULES) \
+	  LEF_FILES='$(TECH_LEFS)' DEF_FILE=$(FINAL)/$(TOP).def RC_FILE=$(RC_SETTINGS) RULES_FILE=$(RCX_RULES) \
 	  SPEF_FILES='$(VIEW_SPEFS)' openroad -threads $(VIEW_THREADS) -no_splash -exit -no_init flow/views_spef.tcl \
 	    > $(VIEW_LOGS)/spef.log 2>&1 && \
 	  $(call view_log,$(VIEW_LOGS)/spef.log) && cp $< $@; }

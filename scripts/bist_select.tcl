@@ -26,7 +26,7 @@ foreach lib $::env(LIB_FILES) {
 if {[file extension $layout] eq ".def"} {
   set platform $::env(PLATFORM_DIR)
   read_lef $platform/lef/asap7_tech_1x_201209.lef
-  foreach flavour {L SL R} {
+  foreach flavour {L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
   }
   read_lef $platform/lef/fakeram_256x128.lef

@@ -33,11 +33,6 @@ if {![regexp -line {^export ASAP7_USE_VT = (.+)$} $config_text -> flavours]} {
   puts "FAIL timing-classes: flow/config.mk sets no ASAP7_USE_VT"
   exit 1
 }
-# The routing stage adds the RVT cells of its threshold swaps (Makefile,
-# LAYOUT_VT).
-if {"RVT" ni $flavours} {
-  lappend flavours RVT
-}
 set libs {}
 foreach flavour $flavours {
   foreach family {AO OA SIMPLE INVBUF SEQ} {
