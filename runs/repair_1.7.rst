@@ -163,3 +163,59 @@ Not met or not run
   gates whose whole branch was late, and resizing the leaf drivers moved
   the spread from 24.0 to 27.5 and 22.7 ps over three rounds.
 - No release run was made; each part was signed off in the working tree.
+
+Trials after R27
+----------------
+
+Two changes of the routing stage were tried on R26's and R27's trees
+(their clock tree stage databases, rebuilt byte for byte) and taken out
+again; neither is in the flow.
+
+Threshold swaps to RVT. On R27's routed layout, with sign-off's TT
+libraries, parasitics and workload activity, every SDFH flop swapped to RVT
+took the flops from 9.34 to 8.86 mW, and every LVT logic cell swapped took
+the rest of the logic from 10.51 to 10.13 mW, so RVT promised up to
+0.86 mW. A step at the end of routing (commit ``2c307c7``, taken out in
+``594cb53``) swapped LVT cells to RVT where the cell, its input drivers and
+its loads kept 130 ps (4K120) and 80 ps (4K144) of setup on the global
+routing estimate, and flops only where each input kept 15 ps of hold in
+every fast scene, the scan modes included. It swapped 29,595 cells (6,934
+flops) in the 4K120 part and 21,606 (3,716 of 7,850 candidate flops) in the
+4K144 part. In the 4K144 part the routed layout then read +32.8 ps of setup
+on the flow's own extraction, against +37.5 ps for R27, and sign-off's
+power and slack (T2 below) gave 19.81 mW of logic power (R27: 19.92),
++36.5 ps of setup (R27: +37.4) and -2.8 ps of hold at FF in shift and
+capture, on ``rec_ready`` into ``u_record.spare_valid``, which the hold ECO
+no longer met under its margin. The hold guard kept most flops LVT, the
+power stayed over both 19.7 mW and R25's 19.76 mW, and the setup miss would
+have grown.
+
+Clock leaf trim. The routed clock arrivals of a leaf differed from the
+placement estimate, on which the tree is built, by -0.6 to +14.3 ps in the
+4K120 part, and from a global routing's estimate by only -2.0 to +4.2 ps
+(4K144: +0.6 to +8.0 ps). A step before the routing stage's global routing
+therefore routed the design globally once, and put BUFx2 cells (12.3 ps at
+SS and 7.6 ps at FF each) ahead of the driver of each leaf whose earliest
+pin lay more than 20 ps under tck's latest pin in the capture scenes, where
+the leaf's own latest pin kept room. It trimmed 68 leaves of the 4K120 part
+(28 without room) and 35 of the 4K144 part (54 without room), with the RVT
+swaps above (T1). ``make clock-skew`` on the routed layouts:
+
+=====================  ===============  ===============  ===============
+layout                 tck in scan,     clk_core, func   setup, flow's
+                       SS / FF (ps)     SS / FF (ps)     extraction (ps)
+=====================  ===============  ===============  ===============
+R26                    28.7 / 29.4      28.7 / 29.4      +99.3
+T1, 4K120              29.0 / 27.7      28.7 / 23.6      +102.7
+R27                    24.4 / 35.9      24.4 / 26.0      +37.5
+T1, 4K144              25.5 / 37.4      25.3 / 29.7      +31.5
+=====================  ===============  ===============  ===============
+
+In all four the earliest pin in the scan modes is the TAP's falling-edge
+``tdo``, whose leaf had no room at SS, and in T1 the 4K144 part's hold ECO
+met 41 record input ends under its margin, against 3 in R27. Sign-off's
+power and slack on T1's 4K144 layout: 19.78 mW of logic power, and hold at
+FF in shift and capture -1.3 ps on ``rec_ready`` into ``u_record.rec_data``.
+
+T1 and T2 are ``signoff run --only power,slack`` of the 4K144 part in a
+working tree at ``2c307c7``, T1 with the uncommitted trim step as well.

@@ -326,6 +326,13 @@ sign-off item:
   clock cells none read under 19.87 mW; threshold swaps of routed SLVT cells
   with slack to spare left the power at TT about where it was
   (`runs/repair_1.7.rst`).
+- Two routing-stage changes were tried on R26's and R27's trees after R27
+  and are not in the flow (`runs/repair_1.7.rst`, Trials after R27): LVT
+  to RVT swaps, after which sign-off read the 4K144 part at 19.81 mW of
+  logic power, +36.5 ps of setup (R27: +37.4) and -2.8 ps of hold at FF in
+  the scan modes, and a clock leaf trim on a first global
+  routing, which left tck's spread in the scan modes over 25 ps on both
+  parts, with the TAP's falling-edge `tdo` earliest.
 - The 4K144 part's setup at SS is +37.4 ps against its +38 ps target, on
   `rec_ready` into the record's output stage (7 endpoints under the bar by
   `make timing-classes`, worst +36.1 ps on the flow's parasitics). The same
