@@ -137,7 +137,8 @@ wait until no commit is in flight or held, so the held commit carries the
 registers as they were when ``COMMIT`` was written. In a core reset the
 word is loaded at once and the writes go on. The handshake assumes
 that clk_core runs faster than hclk, as it does in the functional and BIST
-modes.
+modes, and that hclk's period is at most 10 ns, so that hclk sees every
+core reset.
 
 =======  =============  ======  ===========================================  ===========
 offset   register       access  fields                                       reset
@@ -273,11 +274,11 @@ rst_n      ``pix_ready`` and ``rec_valid`` fall at once. The intake, lanes, rate
            cycles after ``rst_n`` falls, is sent again once the core runs, with the values
            it was committed with, and so is one whose ``COMMIT`` is written while the core
            is in reset, with the registers as they were at that write. ``CTRL`` reads 1
-           until the core has taken such a commit, within 20 hclk cycles after ``rst_n``
-           rises. Configuration writes do not wait for the core: a write waiting for a
-           commit when ``rst_n`` falls, or issued in the three hclk cycles after, completes
-           within seven hclk cycles of the fall, and one issued later in the reset within
-           three cycles of its address phase.
+           until the core has taken such a commit, at hclk's 2.5 ns within 20 hclk cycles
+           after ``rst_n`` rises. Configuration writes do not wait for the core: a write
+           waiting for a commit when ``rst_n`` falls, or issued in the three hclk cycles
+           after, completes within seven hclk cycles of the fall, and one issued later in
+           the reset within three cycles of its address phase.
 hresetn    The configuration registers and ``CTRL`` return to their reset values and a commit
            in flight is abandoned on the hclk side. The core applies that commit whole at the
            next ``pix_sof`` if it had already taken it, and otherwise not at all.

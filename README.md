@@ -21,9 +21,9 @@ Their function is that of release 1.6.1, whose zero-target hold (a
 superblock compared with a zero rate target keeps its deltas) is now part of
 the RTL, with a repair of the resets: a core reset no longer holds the AHB
 bus, a commit sent again after it carries its own registers, a bus reset
-neither loses nor repeats a statistics set, and the BIST select's paths are
-timed at speed in mbist (`runs/repair_1.7.rst`). Releases 1.6 and 1.6.1
-stay the earlier hand-off at `d93da10`.
+no longer repeats a statistics set (each set arrives at most once), and the
+BIST select's paths are timed at speed in mbist (`runs/repair_1.7.rst`).
+Releases 1.6 and 1.6.1 stay the earlier hand-off at `d93da10`.
 
 Both parts were laid out again from the repaired RTL. The 4K120 part is
 signed off: R26 (`make signoff-part PART=4k120 SIGNOFF_ARGS=--record` on
