@@ -50,7 +50,7 @@ equiv_verdict = sed -n 's/^.*Verdict: //p' $(1) | head -n 1
 OPENROAD_EXE := $(shell command -v $(PNR_TOOL))
 PNR_FLOW_VARS = OPENROAD_EXE=$(or $(OPENROAD_EXE),$(error $(PNR_TOOL) is not on the PATH)) \
   LAYER_PARASITICS_FILE=$(CURDIR)/tools/parasitics.tcl SAQ_REPAIR_SETTINGS=$(CURDIR)/tools/repair.tcl \
-  SAQ_CLOCK_LAYERS=$(CURDIR)/tools/clock_layers.tcl
+  SAQ_CLOCK_LAYERS=$(CURDIR)/tools/clock_layers.tcl SAQ_EXTRACTION=$(CURDIR)/tools/extraction.tcl
 
 # simulation: $(1) file list, $(2) top, $(3) seed, $(4) plusargs
 sim_run = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) --threads $(THREADS) $(4)
