@@ -104,8 +104,8 @@ PLACE_FILES = $(FLOW_BASE) $(addprefix flow/,post_global_place.tcl regions.tcl s
   report_place.tcl check_place.tcl) scripts/ir_early.tcl scripts/bumps.tcl
 CTS_FILES = $(FLOW_BASE) tools/repair.tcl constraints/shift.sdc constraints/capture.sdc $(addprefix flow/,cts.mk gate_place.tcl post_cts.tcl scan_order.tcl \
   report_cts.tcl timing_modes.tcl tck_tree.tcl)
-ROUTE_FILES = $(CTS_FILES) $(addprefix flow/,route.mk pre_global_route.tcl post_global_route.tcl post_detail_route.tcl power_recovery.tcl hold_eco.tcl) \
-  tools/clock_layers.tcl
+ROUTE_FILES = $(CTS_FILES) $(addprefix flow/,route.mk pre_global_route.tcl post_global_route.tcl post_detail_route.tcl skew_eco.tcl power_recovery.tcl hold_eco.tcl) \
+  tools/clock_layers.tcl tools/extraction.tcl
 FINAL_FILES = $(ROUTE_FILES) flow/pre_final_report.tcl scripts/bumps.tcl
 
 # synthesis

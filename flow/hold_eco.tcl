@@ -17,8 +17,7 @@ set cell $::env(SAQ_HOLD_ECO_CELL)
 # The ends are judged on extracted wires, which read the record's input ends
 # closer to sign-off than the routing estimate does.
 source [file dirname [info script]]/timing_modes.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+source $::env(SAQ_EXTRACTION)
 
 # Setup slack of an end, the worst over every scene; the functional scenes
 # give it, since tck's period is 10 ns.

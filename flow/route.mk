@@ -10,6 +10,34 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_detail_route.tcl
 # room for the 10 to 20 ps by which sign-off's extraction reads differently.
 export SAQ_RECOVERY_SETUP_MARGIN = $(if $(filter 4k144,$(SAQ_PART)),60,120)
 
+# Clock skew ECO after detailed routing (skew_eco.tcl): tck's spread in the
+# capture scenes is brought toward 22.5 ps, under the scan modes' 25 ps, by
+# BUFx2 cells ahead of early leaves and one size up or down for tree
+# buffers, at most 60 changes. The registers that a change moves keep 5 ps
+# of hold and the part's setup target with 10 ps to spare, or lose nothing.
+export SAQ_SKEW_ECO_TARGET = 22.5
+export SAQ_SKEW_ECO_CHANGES = 40
+export SAQ_SKEW_ECO_PASSES = 4
+# A change moves eight leaves at most: a BUFx16f over 41 leaves, moved by
+# legalization, made them 10 ps later once routed in a trial.
+export SAQ_SKEW_ECO_LEAVES = 8
+export SAQ_SKEW_ECO_HOLD = 5
+export SAQ_SKEW_ECO_SETUP = $(if $(filter 4k144,$(SAQ_PART)),48,100)
+export SAQ_SKEW_ECO_INSERT_CELLS = BUFx2_ASAP7_75t_SL
+# A BUFx2 ahead of a leaf driver delayed 1.34 to 1.42 times as much as one
+# in the tck chains, once routed, in trial runs on R26's and R27's trees.
+export SAQ_SKEW_ECO_INSERT_SCALE = 1.4
+export SAQ_SKEW_ECO_SIZES = $(foreach size,2 3 4 4f 5 6f 8 10 12 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
+# The mean clk_core arrival at SS may rise by 1 ps in the 4K120 part, which
+# keeps it inside its window. The 4K144 part lies above its window, and its
+# mean may rise by 0.3 ps while the spread comes down, but each pass ends
+# with it 0.05 ps under where the ECO found it.
+export SAQ_SKEW_ECO_MEAN_RISE = $(if $(filter 4k144,$(SAQ_PART)),0.3,1)
+export SAQ_SKEW_ECO_MEAN_END = $(if $(filter 4k144,$(SAQ_PART)),-0.05,1)
+export SAQ_SKEW_ECO_CORE_MUX = u_clk_core_mux.u_mux
+# the RTL's clock gates may change size, and threshold between LVT and SLVT
+export SAQ_SKEW_ECO_GATE_SIZES = $(foreach size,1 2 3 4 5,ICGx$(size)_ASAP7_75t_L ICGx$(size)_ASAP7_75t_SL)
+
 # Hold ECO at the routed record inputs (hold_eco.tcl), in the 4K144 part
 # only: input ends under -12.5 ps in the padded scan scenes get a buffer
 # where setup at SS keeps 55 ps, since a BUFx2 costs about 15 ps there and

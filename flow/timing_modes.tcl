@@ -4,6 +4,13 @@
 # both while the chains shift and at the capture pulse. Naming the first mode
 # drops what was read before, so the flow's constraints are read again here.
 
+# A session reads them once; a later step finds them in place.
+if {[info exists ::saq_timing_modes]} {
+  set_mode flow
+  return
+}
+set ::saq_timing_modes 1
+
 set_mode flow
 set ::clock_tree_built 1
 source $::env(SAQ_FLOW_SDC)
