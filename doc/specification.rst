@@ -2115,6 +2115,39 @@ capture of ``stat_*`` to ``bus_stat_*`` later, which costs it. At FF in shift
 ``hold`` is clocked at 266.0 ps against 266.4 ps at ``cfg_pend``, and
 ``stat_*`` at 266.5 ps against 267.3 ps at ``bus_stat_*``.
 
+Skew ECO after routing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is balanced on placement estimates, and routing moves some leaves by
+several ps, so a few leaves can end outside the 25 ps that tck may spread in
+the scan modes. The routing stage therefore ends its detailed routing with a
+skew ECO (``flow/skew_eco.tcl``, settings in ``flow/route.mk``). It extracts
+the routed wires and reads every register and SRAM clock pin in the capture
+scenes at SS and FF, the way ``make clock-skew`` reads them (the late
+arrival, derate taken out, from the edge that clocks the pin), and groups
+the pins by the driver of their net. It then moves the leaves at the edges
+of the corner whose spread is larger, one change at a time, on the leaf's
+driver or one of the three tree cells above it that drives eight leaves or
+fewer: a BUFx2 ahead of the cell for an early leaf, or another size of the
+tree's buffer family, or of the RTL's clock gate in LVT or SLVT, within two
+steps of the cell's own. (Over 41 leaves, a BUFx16f that legalization moved
+made them 10 ps later once routed in a trial.) A change is kept where it
+raises neither the two corners' spreads over 22.5 ps in sum nor the larger
+one, and lowers the sum or the reach of the leaves out of a 22.5 ps window
+around each corner's middle, so that a leaf can move in while another holds
+the edge, and where the registers that it moves keep
+5 ps of hold and the part's setup target with 10 ps to spare, at their data
+pins, at their gates' enables and on the paths that they launch, or lose
+nothing where they were already below. The mean clk_core arrival at SS may
+rise by 1 ps in the 4K120 part, whose mean lies inside its window, and in
+the 4K144 part, whose mean lies above it, each pass ends with its mean
+0.05 ps or more below where the ECO found it, by other sizes for the
+drivers of the latest leaves. Each pass places the changed cells with every
+other cell locked, routes their nets again, takes clock wire off M7 as the
+stage does, and measures again; four passes run. A new BUFx2 is judged by
+the delay of the tck chains' BUFx2 cells times 1.4 in the first pass, and by
+the routed delay of the first pass's new cells after it.
+
 Hold buffers
 ~~~~~~~~~~~~
 

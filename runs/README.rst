@@ -81,6 +81,8 @@ R24    ``3194c55``         sign-off   +98.7      0          +0.9       0        
 R25    ``1a2e49f``         sign-off   +36.1      0          +1.3       0         0    23,177
 R26    ``0d5de90``         sign-off   +115.9     0          +3.6       0         0    23,022
 R27    ``838285f``         sign-off   +37.4      0          +3.0       0         0    23,238
+R28    ``2597feb``         sign-off   +115.9     0          +3.6       0         0    23,021
+R29    ``2597feb``         sign-off   +37.2      0          +2.9       0         0    23,238
 =====  ==================  =========  =========  =========  =========  ========  ===  ==========
 
 ``--`` marks a figure that the run did not measure. P1 and P2 are runs on
@@ -178,7 +180,16 @@ own checks) and the sign-off command again with ``--record`` on ``838285f``
 after the intake's partial sums were listed as retimed, ``SIGNOFF OPEN``
 with 28 passed and the logic power goal open. Both fail ``clock-skew`` and
 ``clock-skew-bad`` on tck's spread in the scan modes, and every other own
-check passed. The later commits rebuild both DEFs byte for byte.
+check passed.
+
+R28 and R29 are the two parts with the routing stage's clock skew ECO
+(``repair_1.7.rst``), each ``make final`` at 7 threads at ``2597feb`` from
+R26's and R27's tree stages and the sign-off command with ``--record`` on
+that build, then every own check: R28, the 4K120 part, ``SIGNOFF PASS``
+with 29 checks and every own check passing, and R29, the 4K144 part,
+``SIGNOFF OPEN`` with 28 passed and the logic power goal open, failing
+``clock-skew`` on the mean window and ``clock-skew-bad`` on its late-TAP
+copy.
 
 Records
 -------
@@ -209,9 +220,10 @@ Records
   R25's layout (bottom), from ``make slack-picture`` on each, stacked with
   ImageMagick's ``convert -append``.
 - ``repair_1.7.rst``: the reset repair of 1.7, its tests, the layout
-  trials and R26 and R27, with the excerpts ``signoff_R26.txt`` and
-  ``signoff_R27.txt``; ``units_4k144.png`` and ``clock_tree_4k144.png``
-  show R27's layout by unit and its clock nets.
+  trials, R26 and R27, and the clock skew ECO with R28 and R29, with the
+  excerpts ``signoff_R26.txt`` to ``signoff_R29.txt``;
+  ``units_4k144.png`` and ``clock_tree_4k144.png`` show R29's layout by
+  unit and its clock nets.
 - ``release_1.7.rst``: release 1.7's two parts, R24 and R25, their verdicts
   and figures; ``signoff_R24.txt`` and ``signoff_R25.txt`` are excerpts.
 - ``signoff.csv``: R24's and R25's main figures, one set a level, written

@@ -1,5 +1,5 @@
-Release 1.7 reset repair: R26 and R27
-=====================================
+Release 1.7 reset repair: R26 to R29
+====================================
 
 Three faults of the crossings let a reset of one domain act on the other,
 and the BIST select's at-speed paths were timed in no sign-off mode. The
@@ -219,3 +219,101 @@ FF in shift and capture -1.3 ps on ``rec_ready`` into ``u_record.rec_data``.
 
 T1 and T2 are ``signoff run --only power,slack`` of the 4K144 part in a
 working tree at ``2c307c7``, T1 with the uncommitted trim step as well.
+
+Clock skew ECO: R28 and R29
+---------------------------
+
+``make clock-skew`` failed on R26 and R27 on tck's spread in the scan
+modes: 28.7 / 29.4 ps (4K120, SS / FF) and 24.4 / 35.9 ps (4K144) against
+25 ps, with the 4K144 part's falling-edge ``tdo`` 9.8 ps early at FF. The
+routing stage now ends its detailed routing with a skew ECO
+(``flow/skew_eco.tcl``, ``2597feb``; specification, Skew ECO after
+routing), and both parts were laid out again from their tree stages, which
+are R26's and R27's: R28 is the 4K120 part and R29 the 4K144 part, each
+``make final`` at 7 threads in a second working tree at ``2597feb`` and the sign-off
+command with ``--record`` on that build, then the own checks.
+
+Trials on R26's and R27's routing stage, which shaped the step:
+
+- The ECO's first measure read about 10 ps below ``make clock-skew`` at SS
+  and found another earliest pin at FF than the check's ``tdo``: it took
+  the mean of the early and late arrivals, and a later form divided a
+  falling-edge arrival by the derate with the edge's own 5 ns in it. Read as the check reads it, the late arrival
+  with the derate taken out of the latency only, it equalled the check on
+  R27's routed database (397.4 to 421.7 ps at SS, 258.1 to 293.9 ps at FF).
+- A buffer that splits a net leaves that net's extraction unfit, so new
+  buffers are judged by an expected delay. The tck chains' BUFx2 gave 15.2
+  to 15.6 ps at SS and 9.1 to 9.4 ps at FF; ahead of a leaf driver, once
+  routed, 20.4 to 22.2 ps and 11.7 to 12.6 ps, so the first pass scales
+  the chain figure by 1.4 and later passes take the routed one.
+- Larger tree buffers mostly made their leaves later, through their own
+  input load; the family's sizes are therefore timed each, within two
+  steps. On the 4K120 part the late leaves sit behind the banks' read-data
+  clock gates, which no buffer size moved; the gates' SLVT and larger cells
+  did (ICGx1 LVT to ICGx2 SLVT on bank 1).
+- The clock nets' second route off M7 moved leaves after the ECO: the
+  4K144 part read 24.0 ps at FF in the ECO and 24.6 ps on the check. Each
+  pass now takes its nets off M7 before it measures.
+- A BUFx16f over 41 leaves, moved by legalization, made them 10 ps later
+  once routed (the 4K120 part at 35.1 ps at SS), so a change moves eight
+  leaves at most.
+- Where two leaves held an edge, no single change lowered the spread and
+  the ECO stopped at 25.0 ps at FF on the 4K120 part; the reach of the
+  leaves out of a 22.5 ps window now counts as well.
+- The 4K144 part's mean clk_core arrival at SS lies above its window, and
+  the first full trial raised it from 273.149 to 273.194 ps, which reads
+  273.2 ps. Each pass now ends with the mean 0.05 ps or more below where
+  the ECO found it, by other sizes for the drivers of the latest leaves.
+
+The routing stage's hold ECO in the 4K144 part judged its record input
+ends on the global routing estimate, since the router's extraction reaches
+its timer only with an option of its own (``tools/extraction.tcl``); it now
+judges them on the extracted wires, as its comment said, and buffered one
+end, ``u_record.spare_valid``, as in R27.
+
+Results. R28 ended ``SIGNOFF PASS`` with 29 checks and every own check
+passed with its bad twin. R29 ended ``SIGNOFF OPEN``, 28 passed, with the
+logic power goal open; of its own checks ``clock-skew`` fails on the mean
+window alone and ``clock-skew-bad`` fails, since its late-TAP copy, which
+resizes the head of the TAP's branch and reroutes it, reads 30.2 to 31.2 ps
+at SS with a clk_core pin latest (432.2 ps) and finds no copy between 25
+and 30 ps with the TAP latest. Every other own check passed with its bad
+twin. Excerpts: ``signoff_R28.txt``, ``signoff_R29.txt``.
+
+::
+
+  R28  SIGNOFF PASS guillemot_saq: 29 passed; not applicable: frozen, antenna, levels, faults, record
+  R29  SIGNOFF OPEN guillemot_saq_4k144 (not signed off): 28 passed; open: goals
+       fail logic_power_mw: 19.92 (at most 19.7)
+
+The ECO made 17 changes on 15 cells of the 4K120 part's trees, all
+resizes, among them the read-data clock gates of banks 0 and 1 and the
+rate controller's target gate to SLVT, and 15 changes on 12 cells of the
+4K144 part's, among them one new BUFx2 ahead of ``tdo``'s inverter, which a
+later pass resized to BUFx4, over four passes each (FLW-9807 and FLW-9815
+in the routing stage's log).
+
+=========================  ===========  ===========  ===========  ===========
+figure                     R26          R28          R27          R29
+=========================  ===========  ===========  ===========  ===========
+setup at SS (ps)           +115.9       +115.9       +37.4        +37.2
+hold (ps)                  +3.6         +3.6         +3.0         +2.9
+logic power (mW)           15.99        15.99        19.92        19.92
+clock power (mW)           3.47         3.47         4.31         4.31
+clock cells                809          809          912          913
+mean clk_core at SS (ps)   255.6        255.9        273.1        273.1
+tck spread in scan (ps)    28.7/29.4    21.2/23.2    24.4/35.9    22.2/24.6
+clk_core spread, func      28.7/29.4    21.2/23.2    24.4/26.0    22.2/24.6
+hold buffers (scan links)  1,929 (160)  1,929 (160)  1,934 (257)  1,934 (257)
+drop VDD / VSS (mV)        7.84/7.23    7.84/7.23    7.72/5.10    7.72/5.09
+BIST select setup SS (ps)  +223.3       +223.2       +130.8       +126.8
+routed utilization         54.88%       54.88%       55.39%       55.39%
+=========================  ===========  ===========  ===========  ===========
+
+The 4K144 part's setup miss grew by 0.2 ps: its worst path, ``rec_ready``
+into ``u_record.rec_data[50]``, has the same data and capture delays as in
+R27 and starts 0.2 ps later (the input's external delay from 738.4 to
+738.6 ps), since the port budget counts from the register nearest the mean
+clock arrival and the ECO moved the arrivals around that mean. Its mean
+clk_core arrival came down from 273.149 to 273.085 ps, and its hold at FF
+in the scan modes from +2.96 to +2.95 ps.

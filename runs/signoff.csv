@@ -1,31 +1,31 @@
 name,figure,value
 guillemot_saq,bench_sb_cycles,4106
-guillemot_saq,cell_area_um2,11785.8
+guillemot_saq,cell_area_um2,11785.6
 guillemot_saq,core_area_um2,41950.5
 guillemot_saq,die_area_um2,43745.4
 guillemot_saq,excepted_endpoints,4680
 guillemot_saq,exceptions,29
-guillemot_saq,hold_slack_ns,0.003574
-guillemot_saq,logic_power_mw,15.9931
+guillemot_saq,hold_slack_ns,0.003607
+guillemot_saq,logic_power_mw,15.9943
 guillemot_saq,max_delays_ns,5.227
 guillemot_saq,period_ns,0.909
-guillemot_saq,power_mw,33.0256
-guillemot_saq,setup_slack_ns,0.115867
+guillemot_saq,power_mw,33.0269
+guillemot_saq,setup_slack_ns,0.115853
 guillemot_saq,synth_cells,64815
 guillemot_saq,timed_endpoints,117297
-guillemot_saq,wire_length_um,849929
+guillemot_saq,wire_length_um,849935
 guillemot_saq_4k144,bench_sb_cycles,4106
-guillemot_saq_4k144,cell_area_um2,12002.3
+guillemot_saq_4k144,cell_area_um2,12002.5
 guillemot_saq_4k144,core_area_um2,41950.5
 guillemot_saq_4k144,die_area_um2,43745.4
 guillemot_saq_4k144,excepted_endpoints,4680
 guillemot_saq_4k144,exceptions,29
-guillemot_saq_4k144,hold_slack_ns,0.002961
-guillemot_saq_4k144,logic_power_mw,19.92
+guillemot_saq_4k144,hold_slack_ns,0.002947
+guillemot_saq_4k144,logic_power_mw,19.9196
 guillemot_saq_4k144,max_delays_ns,4.759
 guillemot_saq_4k144,period_ns,0.753
-guillemot_saq_4k144,power_mw,36.9528
-guillemot_saq_4k144,setup_slack_ns,0.037403
+guillemot_saq_4k144,power_mw,36.9523
+guillemot_saq_4k144,setup_slack_ns,0.037167
 guillemot_saq_4k144,synth_cells,65524
 guillemot_saq_4k144,timed_endpoints,117297
-guillemot_saq_4k144,wire_length_um,834254
+guillemot_saq_4k144,wire_length_um,834261
