@@ -1978,10 +1978,14 @@ at most 30 sinks and 40 um (``flow/cts.mk``), which keeps both the count and
 the mean arrival down.
 
 Two steps end the routing stage. ``flow/power_recovery.tcl`` swaps SLVT
-cells to the LVT cell of the same footprint where the cell, the drivers of
-its inputs and the cells that it drives keep 120 ps of setup slack in the
-4K120 part and 60 ps in the 4K144 part, so no wire moves and no path below
-the margin changes. In the 4K144 part ``flow/hold_eco.tcl`` then buffers
+cells to the LVT cell of the same footprint, so no wire moves, one cell at
+a time with the most slack first, on the extracted wires. A swap stays where
+the cell, the drivers of its inputs and the cells that it drives keep 120 ps
+of setup slack in the 4K120 part and 42 ps in the 4K144 part, and no setup
+end within 10 ps over that margin loses any slack; otherwise it is taken
+back. The last guard keeps sign-off's worst paths as they were: sign-off
+budgets the ports apart from the flow, and its worst path, ``rec_ready``
+into the record, reads a few ps more in the flow. In the 4K144 part ``flow/hold_eco.tcl`` then buffers
 each end of an input path that is still under -12.5 ps of hold at FF in the
 padded scan scenes, judged on extracted wires, where its setup slack at SS
 keeps 55 ps, and routes those nets again with every other cell locked.

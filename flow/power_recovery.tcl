@@ -1,6 +1,7 @@
-# Routing stage, last step: threshold swaps for power on the routed layout
-# Repair at 753 ps leaves SLVT cells on paths that have slack to spare, and
-# SLVT leaks several times more than LVT. A swap to the LVT cell of the same
+# Routing stage, after the skew ECO: threshold swaps for power on the routed
+# layout
+# Repair leaves SLVT cells on paths that have slack to spare, and SLVT leaks
+# several times more than LVT and takes more energy a transition. A swap to the LVT cell of the same
 # footprint keeps every pin and wire where it is, so no routing is redone.
 # Paths keep the part's margin (route.mk) on the extracted wires, and the
 # clock cells are left alone, since the trees are SLVT by design.
@@ -8,7 +9,7 @@
 set block [ord::get_db_block]
 set margin $::env(SAQ_RECOVERY_SETUP_MARGIN)
 
-estimate_parasitics -global_routing
+source $::env(SAQ_EXTRACTION)
 
 # clock cells kept
 set kept [dict create]
@@ -101,31 +102,41 @@ foreach inst [$block getInsts] {
 set candidates [lsort -real -decreasing -index 1 $candidates]
 set slack_before [sta::worst_slack -max]
 
-# Every candidate is swapped, then each swap that left its cell, a driver of
-# its inputs or a cell that it drives under the margin is taken back, pass by pass. Taking a swap
-# back only adds slack,
-# so the last pass leaves every swapped cell at the margin or above.
-set swapped {}
-foreach item $candidates {
-  lassign $item inst slack twin
-  lappend swapped [list $inst [$inst getMaster]]
-  $inst swapMaster $twin
+# Setup ends within the watch band over the margin, with their slack now.
+# Sign-off's constraints budget the ports apart from the flow's, so a port
+# path that the flow reads over the margin can be sign-off's worst; a swap
+# beside such a path, on a net that it shares, must not cost it anything.
+set watch_band [expr {$margin + $::env(SAQ_RECOVERY_WATCH)}]
+# The stage sources this file inside a procedure, so the list is global.
+set ::saq_recovery_watched {}
+foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $watch_band] {
+  set pin [get_property $path endpoint]
+  lappend ::saq_recovery_watched [list $pin [get_property $pin slack_max]]
 }
-for {set pass 0} {$pass < 20} {incr pass} {
-  set kept_swaps {}
-  set reverted 0
-  foreach item $swapped {
-    lassign $item inst master
-    set slack [swap_slack $inst]
-    if {$slack ne "" && $slack < $margin} {
-      $inst swapMaster $master
-      incr reverted
-    } else {
-      lappend kept_swaps $item
+proc watched_kept {} {
+  foreach item $::saq_recovery_watched {
+    lassign $item pin slack
+    if {[get_property $pin slack_max] < $slack} {
+      return 0
     }
   }
-  set swapped $kept_swaps
-  if {$reverted == 0} break
+  return 1
 }
-utl::info FLW 9701 [format "Power recovery: %d of %d SLVT cells over the %s ps margin swapped to LVT, setup slack %.1f ps before and %.1f ps after." \
-  [llength $swapped] [llength $candidates] $margin $slack_before [sta::worst_slack -max]]
+
+# One candidate at a time, most slack first: a swap stays where its cell,
+# the drivers of its inputs and the cells that it drives keep the margin and
+# no watched end loses slack, and is taken back otherwise.
+set swapped 0
+foreach item $candidates {
+  lassign $item inst slack twin
+  set master [$inst getMaster]
+  $inst swapMaster $twin
+  set slack [swap_slack $inst]
+  if {($slack ne "" && $slack < $margin) || ![watched_kept]} {
+    $inst swapMaster $master
+  } else {
+    incr swapped
+  }
+}
+utl::info FLW 9701 [format "Power recovery: %d of %d SLVT cells over the %s ps margin swapped to LVT, %d ends under %s ps watched, setup slack %.1f ps before and %.1f ps after." \
+  $swapped [llength $candidates] $margin [llength $::saq_recovery_watched] $watch_band $slack_before [sta::worst_slack -max]]

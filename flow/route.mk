@@ -6,9 +6,11 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_detail_route.tcl
 
 # Threshold swaps after routing (power_recovery.tcl) keep this much setup
-# slack on the routed wires: the part's sign-off target (+90 and +38 ps) with
-# room for the 10 to 20 ps by which sign-off's extraction reads differently.
-export SAQ_RECOVERY_SETUP_MARGIN = $(if $(filter 4k144,$(SAQ_PART)),60,120)
+# slack on the extracted wires: the 4K144 part's sign-off target of +38 ps
+# with 4 ps to spare, and the 4K120 part's +90 ps with 30 ps to spare. Setup
+# ends up to 10 ps over the margin lose nothing.
+export SAQ_RECOVERY_SETUP_MARGIN = $(if $(filter 4k144,$(SAQ_PART)),42,120)
+export SAQ_RECOVERY_WATCH = 10
 
 # Clock skew ECO after detailed routing (skew_eco.tcl): tck's spread in the
 # capture scenes is brought toward 22.5 ps, under the scan modes' 25 ps, by
