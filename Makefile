@@ -613,8 +613,8 @@ clock-skew: $(STAMPS)/final.done
 # The check must fail, with a skew verdict, on two routed copies. In the
 # first the busiest clk_core leaf has an extra buffer ahead of its
 # registers, which fails clk_core in func and tck in capture, where tck
-# drives the same leaf. In the second a chain of buffers ahead of the TAP's
-# branch of tck puts the spread of tck at SS between the two limits, so
+# drives the same leaf. In the second LVT twins of repeaters in the TAP's
+# branch of tck put the spread of tck at SS between the two limits, so
 # shift and capture fail there on the scan modes' limit alone, with the TAP
 # as the part of the latest pin. The mean's window must fail on the routed
 # layout itself once it ends 0.1 ps under the measured mean, and once it
@@ -632,7 +632,7 @@ clock-skew-bad: $(STAMPS)/final.done
 	  grep -m1 '^FAIL skew func' $(SKEW_DIR)/bad/check.log; grep -m1 '^FAIL skew capture' $(SKEW_DIR)/bad/check.log; \
 	else echo "clock-skew failed without a skew verdict on clk_core in func and tck in capture, see $(SKEW_DIR)/bad/check.log"; exit 1; fi
 	SKEW_DB=$(BUILD)/final/6_final.odb SKEW_SPEF=$(BUILD)/final/6_final.spef LIB_FILES='$(call corner_libs,ss)' \
-	  RULES_FILE=$(RCX_RULES) BAD_DIR=$(SKEW_DIR)/bad_tap PLATFORM_DIR=$(PLATFORM_DIR) $(skew_limits) \
+	  BAD_DIR=$(SKEW_DIR)/bad_tap $(skew_limits) \
 	  $(OPENROAD_EXE) -threads 4 -no_splash -exit -no_init tests/cases/bad_skew_tap.tcl > $(SKEW_DIR)/bad_tap/write.log 2>&1
 	@grep '^bad_skew_tap:' $(SKEW_DIR)/bad_tap/write.log | tail -n 1
 	@if { $(call clock_skew,$(SKEW_DIR)/bad_tap/bad_skew_tap.odb,$(SKEW_DIR)/bad_tap/bad_skew_tap.spef,$(SKEW_DIR)/bad_tap/check); } \

@@ -1,10 +1,11 @@
 # A routed copy of the final layout in which the TAP's branch of tck runs
-# late: a chain of buffers goes in ahead of the branch, so that the spread of
-# tck in shift at SS lies between the scan modes' limit and the general one,
-# and the change is routed and extracted again. The clock skew check must
-# fail on it and name the TAP as the part of the latest pin. SKEW_DB,
-# SKEW_SPEF, LIB_FILES (slow corner), RULES_FILE, SKEW_LIMIT,
-# SKEW_TCK_SCAN_LIMIT, SKEW_SCAN_MUXES, BAD_DIR.
+# late: repeaters of the branch's chain become their LVT twins, so that the
+# spread of tck in shift at SS lies between the scan modes' limit and the
+# general one. The twins keep each footprint, so the copy keeps the layout's
+# wires and parasitics. The clock skew check must fail on it and name the
+# TAP as the part of the latest pin. SKEW_DB, SKEW_SPEF, LIB_FILES (slow
+# corner, LVT and SLVT), SKEW_LIMIT, SKEW_TCK_SCAN_LIMIT, SKEW_SCAN_MUXES,
+# BAD_DIR.
 
 suppress_msg 1212
 foreach lib $::env(LIB_FILES) {
@@ -16,7 +17,6 @@ set clock_tree_built 1
 source constraints/shift.sdc
 unset_case_analysis [get_ports scan_en]
 unset_timing_derate
-source [file dirname [info script]]/../../tools/parasitics.tcl
 
 set block [ord::get_db_block]
 set muxes [lmap item $::env(SKEW_SCAN_MUXES) {lindex [split $item :] end}]
@@ -150,19 +150,48 @@ if {$branch eq ""} {
   puts "bad_skew_tap: the TAP has no branch of its own below the tck port"
   exit 1
 }
+set branch_pins {}
+foreach pin $tap_pins path $paths {
+  if {$branch in $path} {
+    lappend branch_pins $pin
+  }
+}
 set head [[$branch getFirstOutput] getInst]
 set head_pin "[$head getName]/[lindex [role $head] 1]"
-# The flow keeps the cells of tck's distribution from repair; the copy's
-# chain goes in ahead of one of them.
-$head setDoNotTouch 0
-set location [lmap value [$head getLocation] {expr {$value / double([$block getDbUnitsPerMicron])}}]
 
-# earliest and latest arrival of tck, and the TAP's latest, as the check
-# takes them
+# The repeaters that every register of the branch sits behind: the head and
+# each one that the one before drives alone, down to the first that drives
+# more than one cell.
+proc branch_chain {first} {
+  set chain [list $first]
+  set inst $first
+  while {1} {
+    set net [[output_of $inst] getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] != 1 || [lindex [role [lindex $loads 0]] 0] ne "repeater"} {
+      break
+    }
+    set inst [lindex $loads 0]
+    lappend chain $inst
+  }
+  return $chain
+}
+
+# spread of tck, the TAP's latest arrival, the latest of all and the latest
+# behind the branch, as the check takes them
 proc arrivals {} {
-  global half tap_pins
+  global half tap_pins branch_pins
   set all {}
   set tap {}
+  set behind {}
   foreach pin [all_registers -clock_pins] {
     if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] tck] < 0} {
       continue
@@ -177,109 +206,77 @@ proc arrivals {} {
     if {[get_full_name $pin] in $tap_pins} {
       lappend tap $latency
     }
+    if {[get_full_name $pin] in $branch_pins} {
+      lappend behind $latency
+    }
   }
   set early [tcl::mathfunc::min {*}$all]
   set late [tcl::mathfunc::max {*}$all]
-  return [list [expr {$late - $early}] [tcl::mathfunc::max {*}$tap] $late]
+  return [list [expr {$late - $early}] [tcl::mathfunc::max {*}$tap] $late [tcl::mathfunc::max {*}$behind]]
 }
 
-# A count of 0 resizes the head to the cell instead, a finer step where one
-# buffer ahead of the branch already overshoots the window.
-set head_master [[$head getMaster] getName]
-proc insert_chain {cell count} {
-  global head head_pin location
-  if {$count == 0} {
-    replace_cell [get_cells [$head getName]] $cell
-    return {}
-  }
-  set made {}
-  for {set index 0} {$index < $count} {incr index} {
-    lappend made [insert_buffer -buffer_cell $cell -load_pins [get_pins $head_pin] -location $location \
-      -buffer_name bad_skew_tap -net_name bad_skew_tap]
-  }
-  return $made
-}
-
-# Each SLVT buffer, one to three deep, is tried on placement estimates, and
-# the one whose spread, moved by the difference that the extracted wires
-# make, lands nearest the middle of the two limits is routed.
-lassign [arrivals] extracted_spread
-remove_fillers
-global_route -start_incremental
-estimate_parasitics -placement
-lassign [arrivals] estimated_spread
-set offset [expr {$extracted_spread - $estimated_spread}]
-set trials {}
-foreach cell [lsort [get_lib_cells */BUF*_SL]] {
-  if {![get_property $cell is_buffer]} {
+# SLVT repeaters of the chain with an LVT twin of the same footprint. A swap
+# to the twin keeps every pin and wire where it is, so the copy keeps the
+# layout's routing and parasitics and only the cells' delays change.
+set db [ord::get_db]
+set steps {}
+foreach inst [branch_chain $head] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {![string match *_SL $name]} {
     continue
   }
-  foreach count {0 1 2 3} {
-    set made [insert_chain [get_name $cell] $count]
-    estimate_parasitics -placement
-    lappend trials [list [get_name $cell] $count [lindex [arrivals] 0]]
-    if {$count == 0} {
-      replace_cell [get_cells [$head getName]] $head_master
-    } else {
-      remove_buffers $made
-    }
+  set twin [$db findMaster [string range $name 0 end-2]L]
+  if {$twin ne "NULL" && [$twin getWidth] == [$master getWidth]} {
+    # The flow keeps the cells of tck's distribution from repair.
+    $inst setDoNotTouch 0
+    lappend steps [list $inst $master $twin]
   }
 }
+if {[llength $steps] == 0} {
+  puts "bad_skew_tap: the TAP's branch has no SLVT repeater with an LVT twin"
+  exit 1
+}
 
-# A chain that misses the window after routing is not tried again, and the
-# next guess takes the difference that it showed.
-set rounds 0
-set chain {}
-set tried {}
-while {1} {
-  set best [lindex [lsort -real -index 3 [lmap trial $trials {
-    if {[lrange $trial 0 1] in $tried} {
-      continue
-    }
-    list {*}$trial [expr {abs([lindex $trial 2] + $offset - $target)}]
-  }]] 0]
-  lassign $best cell count predicted
-  lappend tried [list $cell $count]
-  if {[llength $chain] > 0 || [[$head getMaster] getName] ne $head_master} {
-    global_route -start_incremental
-    if {[llength $chain] > 0} {
-      remove_buffers $chain
-    }
-    replace_cell [get_cells [$head getName]] $head_master
-  }
-  set chain [insert_chain $cell $count]
-  detailed_placement
-  set touched {}
-  foreach inst [concat [list $head] [lmap buffer $chain {sta::sta_to_db_inst $buffer}]] {
-    foreach term [$inst getITerms] {
-      if {[$term getSigType] ni {POWER GROUND} && [$term getNet] != "NULL"} {
-        lappend touched [$term getNet]
-      }
-    }
-  }
-  foreach net [lsort -unique $touched] {
-    if {[$net getWire] != "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  detailed_route
-  extract_parasitics -ext_model_file $::env(RULES_FILE)
-  file mkdir $::env(BAD_DIR)
-  write_spef $::env(BAD_DIR)/bad_skew_tap.spef
-  read_spef $::env(BAD_DIR)/bad_skew_tap.spef
-  lassign [arrivals] spread tap_late late
-  puts [format "bad_skew_tap: %d x %s ahead of %s (0: the head resized), the TAP's branch: tck spread in shift at SS %.1f ps (%.1f foreseen), TAP latest %.1f ps, latest of all %.1f ps" \
-    $count $cell $head_pin $spread [expr {$predicted + $offset}] $tap_late $late]
-  incr rounds
-  if {$spread >= $low + 1.0 && $spread <= $high - 1.0 && $tap_late >= $late} {
+# Each swap's delay on the latest pin behind the branch, one at a time, then
+# swaps, largest first, while the foreseen spread stays under the window's
+# top, until it reaches the window.
+lassign [arrivals] spread tap_late late branch_late
+set early [expr {$late - $spread}]
+set bottom [expr {$low + 1.0}]
+set top [expr {$high - 1.0}]
+set delays {}
+foreach step $steps {
+  lassign $step inst master twin
+  replace_cell [get_cells [$inst getName]] [$twin getName]
+  lassign [arrivals] - - - moved
+  replace_cell [get_cells [$inst getName]] [$master getName]
+  lappend delays [list {*}$step [expr {$moved - $branch_late}]]
+}
+set chosen {}
+set foreseen $branch_late
+foreach item [lsort -real -decreasing -index 3 $delays] {
+  if {max($foreseen, $late) - $early >= $bottom} {
     break
   }
-  if {$rounds == 6} {
-    puts "bad_skew_tap: no chain put the spread between [expr {$low + 1.0}] and [expr {$high - 1.0}] ps with the TAP latest"
-    exit 1
+  lassign $item inst master twin delay
+  if {max($foreseen + $delay, $late) - $early <= $top} {
+    lappend chosen $item
+    set foreseen [expr {$foreseen + $delay}]
   }
-  set offset [expr {$spread - $predicted}]
+}
+foreach item $chosen {
+  lassign $item inst master twin
+  replace_cell [get_cells [$inst getName]] [$twin getName]
+}
+lassign [arrivals] spread tap_late late
+puts [format "bad_skew_tap: %d of %d SLVT repeaters from %s down swapped to LVT: tck spread in shift at SS %.1f ps (%.1f foreseen), TAP latest %.1f ps, latest of all %.1f ps" \
+  [llength $chosen] [llength $steps] $head_pin $spread [expr {max($foreseen, $late) - $early}] $tap_late $late]
+if {$spread < $bottom || $spread > $top || $tap_late < $late} {
+  puts "bad_skew_tap: no set of swaps put the spread between $bottom and $top ps with the TAP latest"
+  exit 1
 }
 
+file mkdir $::env(BAD_DIR)
 write_db $::env(BAD_DIR)/bad_skew_tap.odb
+file copy -force $::env(SKEW_SPEF) $::env(BAD_DIR)/bad_skew_tap.spef
