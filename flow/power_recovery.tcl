@@ -9,6 +9,21 @@
 set block [ord::get_db_block]
 set margin $::env(SAQ_RECOVERY_SETUP_MARGIN)
 
+# Sign-off's mbist mode, which leaves the BIST select free and so times
+# every path of func as well, joins the flow's modes at SS. The flow's own
+# constraints leave scan_en free, and some paths read up to 9 ps more slack
+# under them than under sign-off's (a lane multiplier path of the 4K144 part
+# +43.9 ps against +34.7 ps).
+if {![info exists ::saq_recovery_modes]} {
+  set ::saq_recovery_modes 1
+  read_sdc -mode mbist $::env(SAQ_MBIST_SDC)
+  set_mode mbist
+  set_propagated_clock [all_clocks]
+  define_scene mbist_slow -mode mbist \
+    -liberty [concat [lmap lib [get_libs *_SS_*] {get_name $lib}] fakeram_256x128]
+  set_mode flow
+}
+
 source $::env(SAQ_EXTRACTION)
 
 # clock cells kept

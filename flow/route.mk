@@ -11,6 +11,7 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_detail_route.tcl
 # ends up to 10 ps over the margin lose nothing.
 export SAQ_RECOVERY_SETUP_MARGIN = $(if $(filter 4k144,$(SAQ_PART)),42,120)
 export SAQ_RECOVERY_WATCH = 10
+export SAQ_MBIST_SDC = $(PROJECT)/constraints/mbist.sdc
 
 # Clock skew ECO after detailed routing (skew_eco.tcl): tck's spread in the
 # capture scenes is brought toward 22.5 ps, under the scan modes' 25 ps, by
