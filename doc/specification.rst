@@ -1977,20 +1977,22 @@ That part's tree is therefore built from BUFx12f trunk cells in clusters of
 at most 30 sinks and 40 um (``flow/cts.mk``), which keeps both the count and
 the mean arrival down.
 
-Two steps end the routing stage. ``flow/power_recovery.tcl`` swaps SLVT
-cells to the LVT cell of the same footprint, so no wire moves, one cell at
-a time with the most slack first, on the extracted wires. A swap stays where
+Two steps end the routing stage. ``flow/power_recovery.tcl`` swaps SLVT cells
+to the LVT cell of the same footprint, so no wire moves, one cell at a time
+with the most slack first, on the extracted wires, under the flow's
+constraints and sign-off's mbist constraints at SS (mbist leaves the BIST
+select free and so times every func path too; the flow's constraints leave
+scan_en free and read some lane paths up to 9 ps higher). A swap stays where
 the cell, the drivers of its inputs and the cells that it drives keep 120 ps
-of setup slack in the 4K120 part and 42 ps in the 4K144 part, and no setup
-end within 10 ps over that margin loses any slack; otherwise it is taken
-back. The last guard keeps sign-off's worst paths as they were: sign-off
-budgets the ports apart from the flow, and its worst path, ``rec_ready``
-into the record, reads a few ps more in the flow. In the 4K144 part ``flow/hold_eco.tcl`` then buffers
-each end of an input path that is still under -12.5 ps of hold at FF in the
-padded scan scenes, judged on extracted wires, where its setup slack at SS
-keeps 55 ps, and routes those nets again with every other cell locked.
-Route-stage repair pads such ends too, but takes its padding back when
-another end loses setup.
+of setup slack in the 4K120 part and 42 ps in the 4K144 part, and no setup end
+within 10 ps over that margin loses any slack; otherwise it is taken back. In
+the 4K144 part ``flow/hold_eco.tcl`` then buffers each end of an input path
+that is still under -10 ps of hold at FF in the padded scan scenes, judged on
+extracted wires, where its setup slack at SS keeps 55 ps, and routes those
+nets again with every other cell locked. The routing stage reads these ends a
+few ps higher than sign-off does, so the margin keeps 5 ps over the 15 ps pad.
+Route-stage repair pads such ends too, but takes its padding back when another
+end loses setup.
 
 tck enters at its north pin, (2.7, 192.2) um. The TAP lies in the north-west
 strip and has 53 clock pins. Its 52 rising-edge registers hang on two BUFx8
