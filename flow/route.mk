@@ -43,13 +43,15 @@ export SAQ_SKEW_ECO_GATE_SIZES = $(foreach size,1 2 3 4 5,ICGx$(size)_ASAP7_75t_
 
 # Hold ECO at the routed record inputs (hold_eco.tcl), in the 4K144 part
 # only: input ends under -10 ps in the padded scan scenes get a buffer where
-# setup at SS keeps 55 ps, since a BUFx2 costs about 15 ps there and the
-# part's target is +38 ps. The routing stage read u_record.spare_valid over
+# setup at SS keeps 55 ps. The routing stage read u_record.spare_valid over
 # -12.5 ps on a layout where sign-off read it at +0.008 ps unpadded, so the
-# margin keeps 5 ps over the pad.
+# margin keeps 5 ps over the pad. The buffer is an SLVT BUFx2: on that
+# layout an LVT one cost 20 ps at SS, and sign-off read the record input
+# ends with about 5 ps less setup than the routing stage, so an LVT buffer
+# took u_record.rec_data[110] to +34.5 ps.
 export SAQ_HOLD_ECO_MARGIN = $(if $(filter 4k144,$(SAQ_PART)),-10,)
 export SAQ_HOLD_ECO_SETUP = 55
-export SAQ_HOLD_ECO_CELL = BUFx2_ASAP7_75t_L
+export SAQ_HOLD_ECO_CELL = BUFx2_ASAP7_75t_SL
 
 # clock routing layers, never M7
 export SAQ_CLOCK_TREE_LAYERS = M4-M6
