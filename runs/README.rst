@@ -83,6 +83,8 @@ R26    ``0d5de90``         sign-off   +115.9     0          +3.6       0        
 R27    ``838285f``         sign-off   +37.4      0          +3.0       0         0    23,238
 R28    ``2597feb``         sign-off   +115.9     0          +3.6       0         0    23,021
 R29    ``2597feb``         sign-off   +37.2      0          +2.9       0         0    23,238
+R30    ``f85edee``         sign-off   +124.5     0          +4.8       0         0    23,021
+R31    ``919da85``         sign-off   +36.8      0          +3.8       0         0    23,239
 =====  ==================  =========  =========  =========  =========  ========  ===  ==========
 
 ``--`` marks a figure that the run did not measure. P1 and P2 are runs on
@@ -191,6 +193,19 @@ with 29 checks and every own check passing, and R29, the 4K144 part,
 ``clock-skew`` on the mean window and ``clock-skew-bad`` on its late-TAP
 copy.
 
+R30 and R31 are the two parts with the routing stage's threshold swaps made
+one cell at a time and timed under sign-off's mbist constraints, and the
+4K144 part's hold ECO at -10 ps with SLVT buffers (``repair_1.7.rst``), each
+``make final`` at 7 threads from R28's and R29's tree stages: R30, the 4K120
+part at ``f85edee``, whose DEF ``702c1bf`` rebuilds byte for byte, ``make
+signoff-part SIGNOFF_ARGS=--record``, ``SIGNOFF PASS`` with 29 checks and
+every own check passing; R31, the 4K144 part, ``make final`` at ``702c1bf``
+and the sign-off command with ``--record`` at ``919da85``, once the logic
+power row had left ``signoff/pending`` (a first whole run at ``702c1bf``
+failed on that row alone, since nothing failed under it), ``SIGNOFF PASS``
+with 29 checks, and every own check passing but ``clock-skew``, which fails
+on the part's mean window alone.
+
 Records
 -------
 
@@ -220,17 +235,18 @@ Records
   R25's layout (bottom), from ``make slack-picture`` on each, stacked with
   ImageMagick's ``convert -append``.
 - ``repair_1.7.rst``: the reset repair of 1.7, its tests, the layout
-  trials, R26 and R27, and the clock skew ECO with R28 and R29, with the
-  excerpts ``signoff_R26.txt`` to ``signoff_R29.txt``;
-  ``units_4k144.png`` and ``clock_tree_4k144.png`` show R29's layout by
-  unit and its clock nets.
+  trials, R26 and R27, the clock skew ECO with R28 and R29, and the
+  threshold swaps and hold ECO with R30 and R31, with the excerpts
+  ``signoff_R26.txt`` to ``signoff_R31.txt``; ``units_4k144.png`` and
+  ``clock_tree_4k144.png`` show R31's layout by unit and its clock nets.
 - ``release_1.7.rst``: release 1.7's two parts, R24 and R25, their verdicts
   and figures; ``signoff_R24.txt`` and ``signoff_R25.txt`` are excerpts.
-- ``signoff.csv``: R24's and R25's main figures, one set a level, written
+- ``signoff.csv``: R30's and R31's main figures, one set a level, written
   by ``signoff run --record``, which later runs are held to (R2's until R4,
   R4's until R9, R9's until R12, R13's until R16, R17's until R19, R20's
-  until R22, R22's until R24, and R6's for the ECO configuration of release
-  1.1).
+  until R22, R22's until R24, R24's and R25's until R26 and R27, R26's and
+  R27's until R28 and R29, R28's and R29's until R30 and R31, and R6's for
+  the ECO configuration of release 1.1).
 - ``eco.rst``: release 1.1's ECO, run R6: what changed, cells and nets,
   timing, power and drop before and after, the tests that fail on 1.0, and
   what was not run; ``signoff_R6.txt`` is its excerpt.

@@ -1,4 +1,4 @@
-Release 1.7 reset repair: R26 to R29
+Release 1.7 reset repair: R26 to R31
 ====================================
 
 Three faults of the crossings let a reset of one domain act on the other,
@@ -317,3 +317,92 @@ R27 and starts 0.2 ps later (the input's external delay from 738.4 to
 clock arrival and the ECO moved the arrivals around that mean. Its mean
 clk_core arrival came down from 273.149 to 273.085 ps, and its hold at FF
 in the scan modes from +2.96 to +2.95 ps.
+
+Threshold swaps and the hold ECO: R30 and R31
+---------------------------------------------
+
+R29 left the 4K144 part's logic power at 19.92 mW against its 19.7 mW goal
+and R25's 19.76 mW. On R29's routed layout, with sign-off's TT libraries,
+parasitics and workload activity, every SLVT logic cell swapped to LVT
+would have saved 0.32 mW, every clock tree cell 0.29 mW (the trees stay
+SLVT by design) and every LVT flop swapped to RVT 0.45 mW. The routing
+stage's swap step had put every candidate on LVT at once and then taken
+back, pass by pass, each swap whose cell or neighbours fell under the
+margin, so a path with many candidates lost all of them: 3,593 of 14,928
+candidates stayed.
+
+Changes, in ``flow/power_recovery.tcl`` and ``flow/route.mk``:
+
+- ``e898aba``: one candidate at a time, the most slack first, on the
+  extracted wires; a swap stays where the cell, its input drivers and its
+  loads keep the margin and no setup end within 10 ps over the margin loses
+  slack. The 4K144 part's margin is 42 ps (was 60 on the global routing
+  estimate); the 4K120 part keeps 120 ps. Tried on R29's routed layout,
+  this took 9,706 more cells to LVT and the logic power to 19.69 mW with
+  the worst setup unchanged at +37.17 ps; without the watched ends it read
+  +37.03 ps.
+- ``f85edee``: the first layout with that step kept the flow's worst setup,
+  but ``make timing-classes`` read +34.7 ps with 60 ends under +38 ps: the
+  flow's constraints leave scan_en free, and under them a lane multiplier
+  path into ``u_lane[2].u.m1_sum[9]`` read +43.9 ps where sign-off's read
+  +34.7 ps. The step now also times sign-off's mbist constraints at SS
+  (mbist leaves the BIST select free and so times every func path).
+- ``f86c6f9`` and ``702c1bf``: on that layout the routing stage's hold ECO
+  read ``u_record.spare_valid`` over its -12.5 ps margin in the padded scan
+  scenes and left it, and sign-off (``signoff run --only power,slack``)
+  read its hold at +0.008 ps at FF in shift and capture, with 19.693 mW of
+  logic power and +36.8 ps of setup. The margin is now -10 ps, 5 ps over
+  the 15 ps pad. It then buffered four ends (``spare_valid`` and
+  ``rec_data[110]``, ``[112]`` and ``[117]``); with LVT buffers, which cost
+  about 20 ps at SS, sign-off put ``rec_data[110]`` at +34.5 ps of setup,
+  so the buffer is now an SLVT BUFx2.
+
+R30 is the 4K120 part, ``make final`` at 7 threads at ``f85edee`` from
+R28's tree stage and ``make signoff-part SIGNOFF_ARGS=--record``; the
+layout at ``702c1bf`` rebuilds its DEF byte for byte (sha256
+``6777ce241dab43fc``). R31 is the 4K144 part, ``make final`` at 7 threads
+at ``702c1bf`` from R29's tree stage and ``make signoff-part
+SIGNOFF_ARGS=--record``, whose sign-off run failed on ``goals`` alone since
+nothing failed under the logic power row of ``signoff/pending``; with that
+row gone (``919da85``), the sign-off command with ``--record`` on the same
+build. Every own check of both parts passed with its bad twin, but the 4K144
+part's ``clock-skew``, on the mean window alone; ``clock-skew-bad`` passed
+on both, its late-TAP copy at 27.8 ps (4K120) and 27.1 ps (4K144) with a
+TAP register latest. Excerpts: ``signoff_R30.txt``, ``signoff_R31.txt``.
+
+::
+
+  R30  SIGNOFF PASS guillemot_saq: 29 passed; not applicable: frozen, antenna, levels, faults, record
+  R31  SIGNOFF PASS guillemot_saq_4k144: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+=========================  ===========  ===========  ===========  ===========
+figure                     R28          R30          R29          R31
+=========================  ===========  ===========  ===========  ===========
+SLVT cells swapped         --           6,706        3,593        13,159
+setup at SS (ps)           +115.9       +124.5       +37.2        +36.8
+hold (ps)                  +3.6         +4.8         +2.9         +3.8
+logic power (mW)           15.99        15.91        19.92        19.69
+clock power (mW)           3.47         3.47         4.31         4.31
+sequential power (mW)      --           7.86         9.34         9.34
+combinational power (mW)   --           4.59         6.27         6.05
+clock cells                809          809          913          913
+mean clk_core at SS (ps)   255.9        255.8        273.1        273.1
+tck spread in scan (ps)    21.2/23.2    21.2/23.2    22.2/24.6    22.2/24.6
+hold buffers (scan links)  1,929 (160)  1,929 (160)  1,934 (257)  1,937 (257)
+drop VDD / VSS (mV)        7.84/7.23    7.84/7.23    7.72/5.09    7.71/5.09
+BIST select setup SS (ps)  +223.2       +223.2       +126.8       +126.8
+SLVT share                 9.7%         4.2%         18.1%        6.2%
+=========================  ===========  ===========  ===========  ===========
+
+The 4K144 part's setup figure reads 0.4 ps under R29's: its worst path,
+``rec_ready`` into ``u_record.rec_data[50]``, has the same cells and
+delays, and its input budget counts from another register near the mean
+clock arrival, 0.4 ps later (``u_predictor.u_bank[4].u_bank.wdata_q[100]``
+at 284.0 ps against ``u_lane[2].u.m1_coef[5]`` at 283.6 ps). It stays over
+R25's +36.1 ps, the figure before the reset repair, and under the +38 ps
+target. The 4K120 part's setup rose by 8.6 ps; its worst path is now
+``u_intake.beat_count[5]`` into ``u_intake.half_value[7][10]``.
+
+The 4K144 part's logic power meets its goal by 0.007 mW. Sign-off reads
+the power of the layout deterministically from the workload, but any later
+change of the part's layout may lose that margin.

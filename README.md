@@ -25,19 +25,21 @@ no longer repeats a statistics set (each set arrives at most once), and the
 BIST select's paths are timed at speed in mbist (`runs/repair_1.7.rst`).
 Releases 1.6 and 1.6.1 stay the earlier hand-off at `d93da10`.
 
-Both parts were laid out again from the repaired RTL (R26 and R27), and
-then once more with a clock skew ECO at the end of the routing stage (R28
-and R29, `make final` of each part at `2597feb` and the sign-off command
-with `--record` on that build, `runs/repair_1.7.rst`). The 4K120 part is
-signed off: R28 ended `SIGNOFF PASS`. The 4K144 part is not: R29 ended
-`SIGNOFF OPEN`, 28 checks passed, with its logic power goal open at 19.92
-mW against 19.7 mW, more than R25's 19.76 mW on the layout before the
-repair. Own checks that fail,
-and targets that are not met, are listed under Open items.
+Both parts were laid out again from the repaired RTL (R26 and R27), then
+with a clock skew ECO at the end of the routing stage (R28 and R29), and
+last with threshold swaps that the routing stage makes one cell at a time
+under sign-off's constraints and, in the 4K144 part, a hold ECO with SLVT
+buffers (R30 at `f85edee` and R31 at `702c1bf`, `make final` of each part
+and the sign-off command with `--record` on that build, R31's at `919da85`,
+`runs/repair_1.7.rst`). Both parts are signed off in working trees: R30
+and R31 each ended `SIGNOFF PASS` with 29 checks, R31 with 19.69 mW of
+logic power against the 4K144 part's 19.7 mW. No release run of 1.7 has
+been made. Own checks that fail, and targets that are not met,
+are listed under Open items.
 
 ![the 4K144 part's routed cells by unit, with the SRAM row and the M7 bands](runs/units_4k144.png)
 
-The picture shows R29's routed cells of the 4K144 part by unit with the 16
+The picture shows R31's routed cells of the 4K144 part by unit with the 16
 M7 bands that the top routes in (`make unit-picture PART=4k144`), and
 [runs/clock_tree_4k144.png](runs/clock_tree_4k144.png) its clock nets by
 level, with the BUFx12f trunks (`make clock-tree-picture PART=4k144`).
@@ -224,7 +226,7 @@ at 830 ps (R27).
 | 1.4 | `27bf492` | R18, [runs/release_1.4.rst](runs/release_1.4.rst) | `SIGNOFF PASS`, 29 passed, 5 not applicable (`lock` among them, since the clone had no locked limits beside it) | `build/flow/final/` |
 | 1.5 | `041ece5` | R21, [runs/release_1.5.rst](runs/release_1.5.rst) | `SIGNOFF PASS`, 30 passed, 4 not applicable, `lock` compared with the locked limits beside the clone | `build/flow/final/` |
 | 1.6 and 1.6.1 | `d93da10` | R23, [runs/release_1.6.rst](runs/release_1.6.rst) | `SIGNOFF PASS` for `guillemot_saq`, 30 passed, 4 not applicable, and for `guillemot_saq_eco`, 31 passed, 3 not applicable, `lock` and `record` compared at both levels | `build/flow/final/` for 1.6, `build/eco/final/` for 1.6.1, the ECO's |
-| 1.7 | not yet released | none yet | R28 `SIGNOFF PASS` for `guillemot_saq`, 29 passed; R29 `SIGNOFF OPEN`, 28 passed, with the logic power goal open for `guillemot_saq_4k144` | `build/flow/final/`, `build/flow_4k144/final/` |
+| 1.7 | not yet released | none yet | R30 `SIGNOFF PASS` for `guillemot_saq`, 29 passed; R31 `SIGNOFF PASS`, 29 passed for `guillemot_saq_4k144` | `build/flow/final/`, `build/flow_4k144/final/` |
 
 A release is rebuilt from its commit in a fresh clone:
 
@@ -269,40 +271,40 @@ releases passed. What is still open is listed under Open items and in
 
 ## Targets and results
 
-The 4K120 part's figures are those of R28 and the 4K144 part's those of
-R29: `make final` of each part at `2597feb`, the sign-off command with
-`--record` on that build, then every own check (`runs/repair_1.7.rst`,
-excerpts [runs/signoff_R28.txt](runs/signoff_R28.txt) and
-[runs/signoff_R29.txt](runs/signoff_R29.txt)). R24 and R25, the same parts
-before the reset repair, stand beside them; R26 and R27, the repaired RTL
-without the skew ECO, are in the run record. The project's own figures come
-from the `make` targets run on each build. The commits after `2597feb`
-change no layout input.
+The 4K120 part's figures are those of R30 and the 4K144 part's those of
+R31: `make final` of each part (R30 at `f85edee`, whose DEF `702c1bf`
+rebuilds byte for byte; R31 at `702c1bf`), the sign-off command with
+`--record` on that build (R31's at `919da85`, which changes no layout input), then every own check (`runs/repair_1.7.rst`,
+excerpts [runs/signoff_R30.txt](runs/signoff_R30.txt) and
+[runs/signoff_R31.txt](runs/signoff_R31.txt)). R24 and R25, the same parts
+before the reset repair, stand beside them; R26 to R29 are in the run
+record. The project's own figures come from the `make` targets run on each
+build. The commits after `702c1bf` change no layout input.
 
-| target | required (4K120 / 4K144) | 4K120 part (R28) | 4K144 part (R29) | before (R24 / R25) | status |
+| target | required (4K120 / 4K144) | 4K120 part (R30) | 4K144 part (R31) | before (R24 / R25) | status |
 |---|---|---|---|---|---|
-| clk_core at SS 0.63 V 100 C, 5% OCV, 30 ps | 909 / 753 ps; setup at least +90 / +38 ps in func and mbist | +115.9 ps | +37.2 ps | +98.7 / +36.1 ps | 4K120 met; 4K144 missed by 0.8 ps (`rec_ready`), 0.2 ps more than R27 |
-| hold at SS, TT and FF, all modes | positive | +3.6 ps (shift and capture at FF) | +2.9 ps (shift and capture at FF) | +0.9 / +1.3 ps | met |
+| clk_core at SS 0.63 V 100 C, 5% OCV, 30 ps | 909 / 753 ps; setup at least +90 / +38 ps in func and mbist | +124.5 ps | +36.8 ps | +98.7 / +36.1 ps | 4K120 met; 4K144 missed by 1.2 ps (`rec_ready`), less than R25 and 0.4 ps more than R29 |
+| hold at SS, TT and FF, all modes | positive | +4.8 ps (all modes at FF) | +3.8 ps (shift and capture at FF) | +0.9 / +1.3 ps | met |
 | BIST select paths in mbist, sign-off parasitics | setup and hold at least 0 | setup +223.2 / +525.9 ps, hold +46.5 / +18.9 ps at SS / FF (`make bist-select`) | setup +126.8 / +397.8 ps, hold +62.6 / +27.8 ps | not timed | met |
-| scan capture timing | setup and hold at least 0 | setup +1,606.4 ps; hold +22.1, +12.1, +3.6 ps at SS, TT, FF | setup +1,838.3 ps; hold +20.8, +11.5, +2.9 ps | +1,677.1 / +1,864.3 ps setup | met |
+| scan capture timing | setup and hold at least 0 | setup +1,606.4 ps; hold +26.9, +16.3, +4.8 ps at SS, TT, FF | setup +1,838.0 ps; hold +21.2, +11.5, +3.8 ps | +1,677.1 / +1,864.3 ps setup | met |
 | clock power | at most 3.8 / 4.6 mW | 3.47 mW | 4.31 mW | 3.46 / 4.22 mW | met |
-| logic power, sustained workload | at most 16.3 / 19.7 mW | 15.99 mW | 19.92 mW | 15.95 / 19.76 mW | 4K120 met; 4K144 missed by 0.22 mW, more than R25 |
+| logic power, sustained workload | at most 16.3 / 19.7 mW | 15.91 mW | 19.69 mW | 15.95 / 19.76 mW | met (the 4K144 part by 0.007 mW) |
 | clock tree cells | at most 1,000, all of the named SLVT family | 809 (`make clock-cells`) | 913 | 790 / 823 | met |
-| mean clk_core arrival at SS | within 10 ps of 1.6's 247.8 ps on `make clock-skew` | 255.9 ps | 273.1 ps (273.085, R27 273.149) | 261.7 / 276.4 ps | 4K120 met; 4K144 missed, less than R25 and R27 |
+| mean clk_core arrival at SS | within 10 ps of 1.6's 247.8 ps on `make clock-skew` | 255.8 ps | 273.1 ps (R29 273.1, R27 273.149) | 261.7 / 276.4 ps | 4K120 met; 4K144 missed, less than R25 |
 | clock skew | at most 30 ps a clock; tck in shift and capture at most 25 ps | clk_core 21.2 / 23.2 ps at SS / FF; tck in shift and capture 21.2 / 23.2 ps (`make clock-skew`) | clk_core 22.2 / 24.6 ps; tck in shift and capture 22.2 / 24.6 ps | tck 17.8 / 22.9 and 21.8 / 22.3 ps | met |
-| hold buffers | at most 2,333, and 900 on scan links | 1,929, 160 on scan links (`make hold-classes`) | 1,934, 257 on scan links | 1,704 / 1,550 | met |
+| hold buffers | at most 2,333, and 900 on scan links | 1,929, 160 on scan links (`make hold-classes`) | 1,937, 257 on scan links | 1,704 / 1,550 | met |
 | port skew | within sign-off's limits | sign-off `clocks` passes | sign-off `clocks` passes | passes | met |
-| static IR drop | 3% at 1.25 x peak; VDD at most 8.51 mV, VSS 7.32 mV | VDD 7.84 mV, VSS 7.23 mV (`make ir-map`) | VDD 7.72 mV, VSS 5.09 mV | 7.91, 7.29 / 7.97, 5.55 mV | met |
+| static IR drop | 3% at 1.25 x peak; VDD at most 8.51 mV, VSS 7.32 mV | VDD 7.84 mV, VSS 7.23 mV (`make ir-map`) | VDD 7.71 mV, VSS 5.09 mV | 7.91, 7.29 / 7.97, 5.55 mV | met |
 | spares and revision bits | the nearest group within 15 um of every site; eight pairs | 13.77 um; eight pairs | 13.77 um; eight pairs | the same | met |
-| routed utilization | at most 56% | 54.88% | 55.39% | 54.70% / 55.25% | met |
+| routed utilization | at most 56% | 54.88% | 55.40% | 54.70% / 55.25% | met |
 | throughput | mean record interval at most 4,106 cycles | 4106 | 4106 | 4106 | met |
-| SLVT share | at most 25% | 9.7% | 18.1% | 10.2% / 19.7% | met |
+| SLVT share | at most 25% | 4.2% | 6.2% | 10.2% / 19.7% | met |
 | outline, pins, abstract | 1.6's; the 4K144 part's equal to the 4K120 part's | the abstract equals 1.4's in outline, pins with positions, edges and order, and M7 to M9 (`make views`) | the same (`make views PART=4k144`) | the same | met |
 | equivalence | final netlist equal to synthesis and RTL; RTL equal to 1.6.1's but for the IDs and the reset repair | sign-off `equiv`, `rtl` pass; `make equiv-release` passes | sign-off `equiv` passes, and `rtl` with the intake's partial sums listed as retimed; `make equiv-release` passes | pass | met |
 | routing, DRC, LVS | router 0 violations | 0; sign-off `routing`, `drc`, `lvs` pass | 0; sign-off `routing`, `drc`, `lvs` pass | 0 | met |
 | testbench, gate-level | all runs pass | `bench` 17 of 17, `gatesim` 24 of 24, `gating-sim` 9 of 9 | the same | 17 of 17 | met |
 | mutants, coverage | 85% of 30, 70% of 20; 90% lines and branches | 93.3%, 75.0%; 100%, 99.6% | 93.3%, 75.0%; 100%, 99.6% | 93.3%, 70.0% | met |
-| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 passed | `SIGNOFF OPEN`, 28 passed, with the logic power goal open | `SIGNOFF PASS` / `SIGNOFF OPEN` | 4K120 signed off; 4K144 open |
+| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 passed | `SIGNOFF PASS`, 29 passed | `SIGNOFF PASS` / `SIGNOFF OPEN` | both parts signed off |
 
 ## Open items
 
@@ -316,18 +318,16 @@ two parts with their IDs, design lists, levels, constraints, build folders
 and CI; the reset repair of the commit and statistics crossings with its
 directed runs, and the BIST select timed in mbist; the clock skew ECO of
 the routing stage, after which `make clock-skew` meets tck's 25 ps in the
-scan modes on both parts; and R28's `SIGNOFF PASS` of the 4K120 part.
-Figures come from R28 and R29 unless a row names another run. Open or weak, each also a row of `signoff/pending` where it concerns a
-sign-off item:
+scan modes on both parts; the routing stage's threshold swaps one cell at a
+time under sign-off's constraints, which bring the 4K144 part's logic power
+under its goal; and the sign-off runs of both parts, R30's `SIGNOFF PASS`
+and R31's `SIGNOFF PASS`, 29 passed. Figures come from R30 and R31 unless a row names
+another run. Open or weak, each also a row of `signoff/pending` where it
+concerns a sign-off item:
 
-- The 4K144 part is not signed off: R29 ended `SIGNOFF OPEN` on its logic
-  power, 19.92 mW against 19.7 mW (row
-  `guillemot_saq_4k144:goals:logic_power_mw`), as R27 read, and 0.16 mW
-  more than R25 read on the layout before the reset repair. The repaired RTL's placement gave
-  the tree builder other clusters, and of the trees that kept to 1,000
-  clock cells none read under 19.87 mW; threshold swaps of routed SLVT cells
-  with slack to spare left the power at TT about where it was
-  (`runs/repair_1.7.rst`).
+- The 4K144 part meets its logic power goal by 0.007 mW (19.693 mW against
+  19.7 mW). Sign-off reads the layout's power deterministically, but a later
+  change of that part's layout may lose the margin.
 - Two routing-stage changes were tried on R26's and R27's trees after R27
   and are not in the flow (`runs/repair_1.7.rst`, Trials after R27): LVT
   to RVT swaps, after which sign-off read the 4K144 part at 19.81 mW of
@@ -335,33 +335,29 @@ sign-off item:
   the scan modes, and a clock leaf trim on a first global
   routing, which left tck's spread in the scan modes over 25 ps on both
   parts, with the TAP's falling-edge `tdo` earliest.
-- The 4K144 part's setup at SS is +37.2 ps against its +38 ps target, on
-  `rec_ready` into the record's output stage (6 endpoints under the bar by
-  `make timing-classes`, worst +36.6 ps on the flow's parasitics). This
-  listed miss grew by 0.2 ps from R27's +37.4 ps: the same path, with the
-  same data and capture delays, starts 0.2 ps later, because the port
-  budget counts from the register nearest the mean clock arrival and the
-  skew ECO moved the arrivals around that mean. The same
-  paths are tight for hold at FF in the scan modes, where one end takes a
-  buffer in the routing stage's hold ECO.
+- The 4K144 part's setup at SS is +36.8 ps against its +38 ps target, on
+  `rec_ready` into the record's output stage (8 endpoints under the bar by
+  `make timing-classes`, worst +36.1 ps on the flow's parasitics). R25 read
+  +36.1 ps before the reset repair and R29 +37.2 ps: the same path, with
+  the same cells and delays, starts 0.4 ps later than in R29, because the
+  port budget counts from the register nearest the mean clock arrival and
+  another register, 0.4 ps later, is now nearest. The same paths are tight
+  for hold at FF in the scan modes, where four ends take an SLVT buffer in
+  the routing stage's hold ECO.
 - tck's spread in the scan modes meets 25 ps with little to spare: 21.2 /
   23.2 ps (4K120, SS / FF) and 22.2 / 24.6 ps (4K144) on `make clock-skew`.
   In the 4K144 part `make clock-skew` still fails, on the mean window
-  alone (next item), and `clock-skew-bad` fails: its late-TAP copy, which
-  resizes the head of the TAP's branch and reroutes it, already reads 30.2
-  to 31.2 ps at SS with a clk_core pin latest (432.2 ps), so it finds no
-  copy with the spread between 25 and 30 ps and the TAP latest. On the
-  4K120 part both pass.
+  alone (next item); `clock-skew-bad` passes on both parts.
 - The mean clk_core arrival at SS misses its window of 247.8 +/- 10 ps on
   the 4K144 part (273.1 ps, row `clock_mean_window`), where R25 read 276.4
-  ps and R27 273.1 ps (273.085 against 273.149 ps unrounded); the 4K120
-  part is inside it at 255.9 ps.
-- Hold at sign-off is thin on both parts (+3.6 and +2.9 ps at FF in the
-  scan modes; R27 read +3.0 ps), and the 4K120 part's VSS drop is 7.23 mV
-  against 7.32 mV.
+  ps; the 4K120 part is inside it at 255.8 ps.
+- Hold at sign-off is thin on both parts (+4.8 and +3.8 ps at FF), and the
+  4K120 part's VSS drop is 7.23 mV against 7.32 mV.
 - 1.7 has no release run yet: `make signoff SIGNOFF_ARGS=--release` in a
-  fresh clone beside the locked limits has not been run, and each part was
-  signed off by `make signoff-part` in this working tree.
+  fresh clone beside the locked limits has not been run. R30 is `make
+  signoff-part` in this working tree; R31 is the sign-off command with
+  `--record` in a second working tree at the same commit, after `make
+  signoff-part`'s own checks on the same build.
 - The zero-target clear of `band_below` cannot be seen by a function test:
   with a zero target `band_low` is negative, so that flag is never set, and
   a probe mutant without the clear survives (carried over from 1.6.1).
