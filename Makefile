@@ -966,11 +966,12 @@ clock-tree-picture:
 	FLOW_HOME=$(FLOW_HOME) $(or $(PYTHON_EXE),python3) scripts/clock_tree_picture.py $(LAYOUT_DEF) $(CLOCK_TREE_PNG)
 .PHONY: clock-tree-picture
 
-# Directed runs of the clock gating, in a testbench of their own beside the
-# locked one, on the RTL that design.json lists
+# Directed runs of the clock gating and of the register reads right after a
+# write, in a testbench of their own beside the locked one, on the RTL that
+# design.json lists
 GATING_BENCH := tb/saq_tb_pkg.sv tb/gating_tb.sv
 GATING_TESTS ?= short_reset hreset core_reset bist_frame second_commit bist_stuck commit_core_reset commit_reset_retake \
-  stats_hreset_frame
+  stats_hreset_frame read_after_write
 gating-sim:
 	@$(MAKE) --no-print-directory sim BUILD=$(BUILD)/gating BENCH='$(GATING_BENCH)' BENCH_TOP=gating_tb \
 	  SIM_TESTS='$(GATING_TESTS)'
@@ -983,7 +984,8 @@ GATING_BAD_RTL ?= rtl
 GATING_BAD_PATCHES ?= tests/cases
 GATING_BAD_CASES ?= bad_gate_stats_hresetn:hreset bad_gate_restart_settle:short_reset bad_gate_sums_core_reset:core_reset \
   bad_gate_bist_port:bist_frame mutant_bank_bist_data:bist_stuck mutant_ratectl_next_configuration:second_commit \
-  bad_gate_commit_core_reset:commit_core_reset bad_gate_commit_retake:commit_reset_retake bad_gate_stats_frozen:stats_hreset_frame
+  bad_gate_commit_core_reset:commit_core_reset bad_gate_commit_retake:commit_reset_retake bad_gate_stats_frozen:stats_hreset_frame \
+  mutant_ahb_regs_delta_min:read_after_write
 gating-sim-bad:
 	@rm -rf $(GATING_BAD) && mkdir -p $(GATING_BAD)
 	@count=0; for item in $(GATING_BAD_CASES); do count=$$((count + 1)); \

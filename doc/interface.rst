@@ -131,7 +131,8 @@ waits, with ``hreadyout`` low, until the commit is done,
 so the registers that cross never change during the handshake. While the
 core is in reset a write waits only until the commit's word is held
 (Resets). Reads never
-wait. A write of ``COMMIT`` while a commit is in flight does not wait. It is
+wait, and a read returns the word as the last write left it, also in the
+transfer right after that write. A write of ``COMMIT`` while a commit is in flight does not wait. It is
 held and starts a second commit when the first is done. Configuration writes
 wait until no commit is in flight or held, so the held commit carries the
 registers as they were when ``COMMIT`` was written. In a core reset the

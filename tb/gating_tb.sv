@@ -1,5 +1,6 @@
 `timescale 1ns/1ps
-// Resets of each domain and BIST beside traffic, for the gated clocks of Guillemot-SAQ
+// Resets of each domain and BIST beside traffic, for the gated clocks of Guillemot-SAQ, and the
+// register reads in the transfer right after a write
 module gating_tb;
   import saq_tb_pkg::*;
 
@@ -2102,6 +2103,53 @@ module gating_tb;
     drain();
   endtask
 
+  // A read in the transfer right after a write returns what the write left in the word: the
+  // written fields when it reads the same word, and the word's own value when it reads another.
+  // Each configuration word takes all ones, all zeros and both alternating patterns this way, so
+  // every field bit of the read path is seen at 1 and at 0 in the cycle of its write.
+  task automatic run_read_after_write();
+    logic [31:0] patterns [4] = '{32'hFFFF_FFFF, 32'hAAAA_AAAA, 32'h0000_0000, 32'h5555_5555};
+    logic [31:0] want;
+    int next_slot;
+
+    bring_up();
+    for (int p = 0; p < 4; p++) begin
+      // each word written and read in the next transfer
+      bus_clear();
+      for (int slot = 0; slot < 12; slot++) begin
+        bus_add(1'b1, reg_address(slot), patterns[p]);
+        bus_add(1'b0, reg_address(slot), 0);
+      end
+      bus_run(1'b0);
+      for (int slot = 0; slot < 12; slot++) begin
+        note_write(reg_address(slot), patterns[p]);
+        want = patterns[p] & reg_mask(slot);
+        if (bus_ops[2 * slot + 1].rdata !== want)
+          fail($sformatf("register %03h read %08h right after a write of %08h, expected %08h",
+                         reg_address(slot), bus_ops[2 * slot + 1].rdata, patterns[p], want));
+        if (bus_ops[2 * slot].waits != 0 || bus_ops[2 * slot + 1].waits != 0)
+          fail($sformatf("a transfer to %03h wait-stated with no commit in flight", reg_address(slot)));
+      end
+
+      // each word written with the inverse and the next word read in the next transfer
+      bus_clear();
+      for (int slot = 0; slot < 12; slot++) begin
+        bus_add(1'b1, reg_address(slot), ~patterns[p]);
+        bus_add(1'b0, reg_address((slot + 1) % 12), 0);
+      end
+      bus_run(1'b0);
+      for (int slot = 0; slot < 12; slot++) begin
+        note_write(reg_address(slot), ~patterns[p]);
+        next_slot = (slot + 1) % 12;
+        want = shadow[next_slot];
+        if (bus_ops[2 * slot + 1].rdata !== want)
+          fail($sformatf("register %03h read %08h right after a write of %08h to %03h, expected %08h",
+                         reg_address(next_slot), bus_ops[2 * slot + 1].rdata, ~patterns[p], reg_address(slot), want));
+      end
+      expect_registers($sformatf("registers after the writes of pattern %08h and its inverse", patterns[p]));
+    end
+  endtask
+
   // run selection and watchdog
 
   longint watchdog_cycles = 100000;
@@ -2120,6 +2168,7 @@ module gating_tb;
       "commit_core_reset": watchdog_cycles = 600000;
       "commit_reset_retake": watchdog_cycles = 80000;
       "stats_hreset_frame": watchdog_cycles = 200000;
+      "read_after_write": watchdog_cycles = 20000;
       default: watchdog_cycles = 1000;
     endcase
   end
@@ -2156,6 +2205,7 @@ module gating_tb;
       "commit_core_reset": run_commit_core_reset();
       "commit_reset_retake": run_commit_reset_retake();
       "stats_hreset_frame": run_stats_hreset_frame();
+      "read_after_write": run_read_after_write();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     verdict();

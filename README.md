@@ -69,7 +69,7 @@ site to a spare group), and runs the four-state reset simulation and the
 clock-gating testbench. On the 4K120 part it also shifts every scan chain of
 the placed netlist, runs 8 capture patterns through it against the
 synthesized one, holds the share of gated flops, and runs the clock-gating
-testbench's bad twins on broken enables and two mutants and the tie cases
+testbench's bad twins on broken enables and three mutants and the tie cases
 on two wrong tie rules, where they must fail. Each of the project's own
 checks also runs on broken inputs, where it must fail. It took about 15
 minutes on this machine.
@@ -109,7 +109,7 @@ signoff SIGNOFF_ARGS=--release` is the release run. Every target below takes
 | `spare-coverage` | every spare group in place with its cells, and the farthest standard-cell site from a group in each region, at most 15 um |
 | `clock-m7` | no clock net with wire on M7 |
 | `check-part` | the part's design list (its define and clk_core period), sign-off modes (`SAQ_PART`) and files against the part that `constraints/part.sdc` names |
-| `gating-sim` | the directed testbench `tb/gating_tb.sv` at the part's period: six runs of the clock gates under each domain's reset and BIST, and three of the resets against the commit and statistics handshakes (`commit_core_reset`, `commit_reset_retake`, `stats_hreset_frame`) |
+| `gating-sim` | the directed testbench `tb/gating_tb.sv` at the part's period: six runs of the clock gates under each domain's reset and BIST, three of the resets against the commit and statistics handshakes (`commit_core_reset`, `commit_reset_retake`, `stats_hreset_frame`), and one of the register reads in the transfer right after a write (`read_after_write`) |
 | `bist-select` | worst setup and hold of the paths from the BIST select register at SS and FF in mbist, where the select is free, on sign-off's parasitics; its twin holds the select as func does and must find no path |
 | `timing-classes` | setup endpoints under +38 ps at SS in func and mbist by class, with the cells and wire of each class's worst path; `make slack-picture` draws them over the units |
 
@@ -302,7 +302,7 @@ build. The commits after `702c1bf` change no layout input.
 | outline, pins, abstract | 1.6's; the 4K144 part's equal to the 4K120 part's | the abstract equals 1.4's in outline, pins with positions, edges and order, and M7 to M9 (`make views`) | the same (`make views PART=4k144`) | the same | met |
 | equivalence | final netlist equal to synthesis and RTL; RTL equal to 1.6.1's but for the IDs and the reset repair | sign-off `equiv`, `rtl` pass; `make equiv-release` passes | sign-off `equiv` passes, and `rtl` with the intake's partial sums listed as retimed; `make equiv-release` passes | pass | met |
 | routing, DRC, LVS | router 0 violations | 0; sign-off `routing`, `drc`, `lvs` pass | 0; sign-off `routing`, `drc`, `lvs` pass | 0 | met |
-| testbench, gate-level | all runs pass | `bench` 17 of 17, `gatesim` 24 of 24, `gating-sim` 9 of 9 | the same | 17 of 17 | met |
+| testbench, gate-level | all runs pass | `bench` 17 of 17, `gatesim` 24 of 24, `gating-sim` 9 of 9 (its tenth run, `read_after_write`, came later and passes in CI) | the same | 17 of 17 | met |
 | mutants, coverage | 85% of 30, 70% of 20; 90% lines and branches | 93.3%, 75.0%; 100%, 99.6% | 93.3%, 75.0%; 100%, 99.6% | 93.3%, 70.0% | met |
 | sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 passed | `SIGNOFF PASS`, 29 passed | `SIGNOFF PASS` / `SIGNOFF OPEN` | both parts signed off |
 
@@ -373,6 +373,12 @@ concerns a sign-off item:
 - Eight mutants survive the locked testbench, inside the bars, as in 1.2 to
   1.6; two of them are caught by runs of `tb/gating_tb.sv`, and the other
   six are argued equivalent in `signoff/pending`.
+- The value that a read returns in the transfer right after a write to the
+  same word (the read bypass of `saq_ahb_regs`) is checked for every field
+  bit at 1 and at 0 only by `read_after_write` in `tb/gating_tb.sv`, which
+  CI runs and sign-off's bench check does not. The locked testbench lets
+  through the bypass fault of `tests/cases/mutant_ahb_regs_delta_min.patch`,
+  on which `read_after_write` fails.
 - The cell count is 64,815 after synthesis of the 4K120 part (R26) against
   the plan's 50,000 (ceiling 100,000).
 - Every SRAM figure rests on the typical-only view of `fakeram_256x128` with
